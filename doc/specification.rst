@@ -1,0 +1,803 @@
+.. ============================================================================
+.. specification.rst : design, floorplan, clocking and budgets of the bridge
+.. ============================================================================
+
+======================================
+Sunrose IOTLB bridge: specification
+======================================
+
+1 Design
+========
+
+The bridge sits on the I/O die between the GPU fabric of one compute die and
+four die-to-die links. It translates the 48-bit device virtual address of
+each fabric request into a 40-bit physical address and sends the request to
+one of the four links, chosen by a hash of the physical address. Responses
+from the links return to the fabric port named in the response flit. The I/O
+die carries two bridges. The kit is ASAP7 and the core clock ``clk`` runs at
+888 ps (1.126 GHz).
+
+Pages are 4 KB and page tables have four levels of 512 entries. Requests and
+responses are single 256-bit flits. The ports, flit fields, registers and
+everything else seen at the boundary are specified in *Sunrose IOTLB bridge:
+interface*, called the interface page below. This page gives the design
+behind that boundary.
+
+1.1 Blocks
+----------
+
+The design has two levels. Four identical ``iotlb_slice`` partitions each
+serve one fabric port, and ``iotlb_top`` holds what the slices share. The
+blocks and their connections are listed in the following table.
+
+=====================  =====  ===========================================  ==========================================
+Block                  Level  Function                                     Connects to
+=====================  =====  ===========================================  ==========================================
+ingress                slice  2-entry skid buffer on the request port      fabric port K, L1 stage
+TLB                    slice  256 sets of 4 ways, one macro per way        L1 to L3 stages, fills from the walker
+miss tracker           slice  merges same-page misses, tracks walks        L3 stage, walker, fault queue
+held-flit buffer       slice  128 flits in two macros                      L4 stage (write), sequencer (read)
+sequencer              slice  replays held flits in order                  L4 stage, response egress
+response egress        slice  responses and error responses to the fabric  response crossbar, fabric port K
+page walker            top    16 walks over AXI4                           slices, walk cache, ``ptw_*``
+walk cache             top    level 2 frames, two ways of 256 sets         walker
+link hash              top    picks the link of each request               request crossbar
+request crossbar       top    4x4, one queue per slice, credit flow        slices, ``lnkJ_tx_*``
+response crossbar      top    4x4, routed by the flit's port field         ``lnkJ_rx_*``, slices
+fault queue            top    16 fault records, raises ``csr_irq``         slices, register file
+register file          top    AXI4-Lite slave on ``ctl_clk``               ``csr_*``, slices' commands and status
+clocks and resets      top    control clock gate, reset synchronisers      every block
+=====================  =====  ===========================================  ==========================================
+
+A slice translates one hit a cycle and holds up to MISS_ENTRIES misses in
+flight. The plan's value of MISS_ENTRIES is 16, and the first synthesis may
+set it anywhere from 8 to 24 (section 6).
+
+2 Slice
+=======
+
+2.1 Pipeline
+------------
+
+A slice is a five-stage pipeline with the miss path beside it. Each stage
+registers its result on the edge given in the following table, counted from
+edge 0, the edge that accepts the flit at the fabric port.
+
+====  ===========  ===========================================================
+Edge  Stage        Result registered on the edge
+====  ===========  ===========================================================
+0     I0 ingress   flit taken into the 2-entry skid buffer
+1     L1 read      set index (virtual page bits 7:0) taken by the four way
+                   macros
+2     L2 compare   four tag compares, then hit, way, physical page and permissions
+3     L3 decide    tracker compare, the issue, merge or allocate decision and
+                   the tracker entry update
+4     L4 output    physical address composed in the slice output register
+                   (``xb_req``), or the flit written to the held-flit buffer
+====  ===========  ===========================================================
+
+``fab_req_ready`` comes from a flip-flop. The skid buffer takes the flit that
+is in flight when ready falls, so the fabric is never asked to withdraw a
+flit.
+
+The pipeline stalls at L3. L3 holds its lookup, and the stages before it hold
+theirs, in the following cases: the tracker or the buffer is nearly full
+(section 2.3), the sequencer has L4 (section 2.5), L4 cannot send because
+``xb_req_ready`` is low, and for one cycle whenever the faulted-stream vector
+changes (section 2.6). While L3 holds, the lookup in L1 reads its set again
+on every cycle, because the macro's read data is valid only in the cycle after
+an enabled read.
+
+2.2 TLB
+-------
+
+The TLB has 256 sets of four ways, one ``fakeram_256x64`` macro per way,
+indexed by virtual page bits 7:0. An entry uses 63 of the macro's 64 bits, as
+given in the following table.
+
+=======  ==========  ==============================================
+Bits     Field       Meaning
+=======  ==========  ==============================================
+0        valid       the entry holds a translation
+1        read        reads allowed
+2        write       writes allowed
+6:3      stream      stream ID
+34:7     tag         virtual page bits 35:8
+62:35    page        physical page number (physical address 39:12)
+63                   spare, written 0
+=======  ==========  ==============================================
+
+A lookup hits when a way holds a valid entry of its stream and virtual page
+whose permission allows its access. A valid entry without the permission
+counts as a miss, so the page is walked again and the request faults at replay
+if the walk returns the same permission.
+
+A fill writes the translation that a walk returned. It first checks whether
+the page is already in the set and then rewrites that way. Otherwise it
+takes the first invalid way, or the way named by a 2-bit victim counter that
+advances with every fill. Fills and invalidations use the macros' single port
+and take one lookup slot each, ahead of the flit waiting in I0. They never
+wait for L3.
+
+A fill is compared with the lookups in L1 and L2 on stream and virtual page,
+and a matching lookup that missed becomes a hit with the fill's translation.
+Without this compare, a lookup that read the set before the fill would reach
+L3 after the entry has been freed, miss, and start a second walk for the same
+page.
+
+2.3 Miss tracker
+----------------
+
+The tracker holds MISS_ENTRIES entries. The fields of an entry are given in
+the following table.
+
+=============  =====  ===================================================
+Field          Bits   Meaning
+=============  =====  ===================================================
+state          3      free, walk pending, walking, replaying, faulted
+stream         4      stream of the page
+page           36     virtual page number
+translation    30     physical page number, read and write permission,
+                      stored when the walk returns
+head, tail     14     first and last held flit (buffer slots)
+fault          1      set when the entry faults (section 2.6)
+stale          1      set by an invalidation (section 2.7)
+=============  =====  ===================================================
+
+In L3 every lookup is compared with every live entry on stream and virtual
+page. The outcome is given in the following table.
+
+===============  ==================  =====================================================
+TLB result (L2)  Live entry matches  Outcome in L3
+===============  ==================  =====================================================
+hit              no                  issued to L4 as a hit
+hit              yes                 merged behind the entry, held with its physical
+                                     address and the translated flag set
+miss             yes                 merged behind the entry, held untranslated
+miss             no                  allocates an entry, held, walk requested
+===============  ==================  =====================================================
+
+A lookup that matches a live entry is merged even when the TLB hits, because
+its page still has older held flits. The compare, the decision and the entry
+update finish in the L3 cycle, so the next lookup sees them. Each lookup is
+counted once, as a hit, a merge or a miss, as it leaves L3 (``ev_hit``,
+``ev_merge``, ``ev_miss``).
+
+An entry in the walk-pending state requests a walk on ``walk_req_*`` and
+holds the request until ``walk_req_ready``. Entries waiting to request are
+served in entry order. When the walk returns, the entry stores the
+translation, the TLB is filled and the entry starts to replay. A walk that
+returns a fault puts the entry in the faulted state (section 2.6). An entry
+is freed only when its list of held flits is empty and no merge to it is in
+L3 or L4.
+
+The stall flags for a full tracker and a full buffer are registered a cycle
+ahead. L3 stalls while at most one entry or one buffer slot is free, so the
+one lookup that passes L3 before the stall takes effect always finds room. A
+stall taken from the same-cycle compare does not reach the macro enables in
+time.
+
+2.4 Held-flit buffer
+--------------------
+
+The buffer stores 128 flits in two ``fakeram7_64x256`` macros, slots 0 to 63
+in the first and 64 to 127 in the second. The macro holds the flit. The
+next-slot pointer and the translated flag of each slot are flip-flops beside
+the macros. Each entry owns a linked list of its held flits in arrival order.
+
+Each macro has one port, so a write and a read in one cycle must use
+different macros. Free slots are kept in one free list and one free count for
+each macro. An L4 write takes a slot from the macro that the sequencer is not
+reading in that cycle. When that macro has no free slot, the write takes a
+slot in the other macro, and the sequencer's read waits one cycle. The
+sequencer never reads a slot on the edge on which it is written, so the L4
+write data is bypassed to the sequencer.
+
+2.5 Sequencer
+-------------
+
+The sequencer replays the held flits of an entry in list order once its walk
+returns or software resumes it. It reads one slot a cycle. When several
+entries are replaying they are served round-robin, a flit at a time. A
+replayed flit goes to L4 in the cycle after its read. Its handling is given
+in the following table.
+
+==================================  ============================================
+Flit                                Handling at replay
+==================================  ============================================
+translated flag set, entry not      sent unchanged
+stale
+untranslated, or entry stale        takes the entry's stored translation and is
+                                    checked against its stored permission
+fails the permission check          the entry faults with this flit at the head
+                                    of its list, and the flits before it have left
+==================================  ============================================
+
+The permissions stored in the entry are checked for each flit, so a write
+merged behind a read miss to a read-only page faults at replay instead of
+leaving with a read-only translation.
+
+When the sequencer and L3 both wait for L4 they alternate, so a hit to
+another page waits at most one cycle and a long replay cannot starve the
+port. A page that keeps receiving requests while it replays keeps its
+backlog, because order within the page is kept.
+
+2.6 Faults, resume and abort
+----------------------------
+
+A faulted entry sends one fault record on ``fault_*``, holds it until
+``fault_ready`` and then waits for software. The record's write bit is that of
+the flit at the head of the list. Software answers through ``ENTRY_CMD``,
+which the top passes to the slice as a resume or abort command. A resume
+walks the page again, and the entry replays as in section 2.5. An abort makes
+the sequencer read the whole list in order. Each untranslated flit, or every
+flit if the entry is stale, goes to the response egress as an error response,
+and each translated flit goes to L4. A command for an entry that is not
+faulted is ignored.
+
+Each entry has a fault bit. It is set when the entry faults and cleared when
+the last of the entry's held flits has left the slice, not when software
+resumes the entry. The faulted-stream vector holds one bit for each stream,
+set while a live entry of that stream has its fault bit set. The vector is
+registered beside the L3 decision, feeds ``stat_faulted`` and is the only
+input that the slice ECO needs (section 10). L3 stalls for one cycle whenever
+the vector changes, so that the registered vector is never a cycle late.
+
+2.7 Invalidation
+----------------
+
+The top sends an invalidation to every slice as a command (page, stream or
+all). A slice then does the following, in this order and before it reports
+``cmd_done``:
+
+* removes the matching TLB entries, with one lookup slot for a page, and one
+  or two for each of the 256 sets for a stream or all,
+* marks every matching tracker entry stale,
+* makes every matching lookup in L1 to L3 miss,
+* waits until no flit translated before the command is at or ahead of its
+  ``xb_req`` output register.
+
+A stale entry ignores the translated flags of its held flits. Its walk result
+is dropped, fills nothing, and the entry walks again before it replays.
+Flits that left L3 before the command already carry the old translation, so
+completion waits for them to leave. The top clears the busy flag only after
+every flit translated before the command has left its link port (section
+3.4). A link without credits therefore holds an invalidation open.
+
+2.8 Response egress
+-------------------
+
+Response flits from the top are registered at the slice's east edge and
+again at the west edge in a 2-entry skid buffer that drives ``fab_rsp_*``.
+Error responses of aborted requests join at the east register, and the two
+sources alternate when both wait. ``xb_rsp_ready`` comes from a flip-flop.
+
+2.9 Ordering
+------------
+
+Requests of one stream to one 4 KB page leave a slice in arrival order, and
+requests to different pages are unordered, so hits pass held misses. The link
+hash keeps every 256-byte block on one link, so order to one address holds up
+to the link ports. The outcome wherever two requests meet on one address or
+resource is given in section 10 of the interface page.
+
+3 Top
+=====
+
+3.1 Page walker
+---------------
+
+The walker keeps 16 walks. Walk requests from the four slices are taken
+round-robin into free walk slots, and ``walk_req_ready`` comes from a top
+flip-flop. A walk of a stream whose enable bit is clear faults at once
+without a read. Any other walk first looks up the walk cache and then reads
+the remaining levels, one single-beat AXI4 read at a time, with the walk slot
+as ``ptw_arid``. Walks therefore complete out of order. A not-present entry
+or a read response other than OKAY ends the walk as a fault. The walker
+returns the leaf's frame and its read and write bits. It does not check
+permissions, which the slice checks for each flit at replay. Results go back
+on the slice's ``walk_rsp_*``, at most one a cycle for each slice. The page
+table format and read addresses are given in section 6 of the interface page.
+
+An invalidation marks every matching walk slot stale before the slices
+report completion. A stale walk fills nothing in the walk cache. Its result
+still returns to the slice, whose entry is stale too and drops it.
+
+The 16 slots are shared by the four slices, so the miss throughput of the
+bridge is about 16 walks per walk time (four reads on a walk cache miss, one
+on a hit). MISS_ENTRIES sets how many misses of one slice can wait, not how
+many walk at once.
+
+3.2 Walk cache
+--------------
+
+The walk cache holds the level 2 frame of recent walks, which stands for the
+level 4, 3 and 2 entries of a path. It has two ways of 256 sets, one
+``fakeram_256x64`` macro per way, indexed by virtual address bits 28:21 and
+tagged with the stream and bits 47:29. A walk that finds its key reads only
+the level 1 entry. A walk that misses fills the cache after its level 2 read,
+unless it is stale, into the first invalid way or else the way named by a
+victim bit that toggles with every fill. Two walks of one key can fill both
+ways with equal contents, and a lookup then takes either. Invalidations by
+stream and of everything clear the whole cache, one set a cycle, while new
+walks wait.
+
+3.3 Link hash
+-------------
+
+The link of a request is the XOR of the 16 two-bit groups of physical address
+bits 39:8, so every 256-byte block maps to one link (interface page, section
+5.4). The hash is registered with the flit in the request crossbar's input
+queue. In the ECO revision the link-disable register then folds a disabled
+link onto its pair (section 10).
+
+3.4 Request crossbar
+--------------------
+
+Each slice has a 2-entry input queue at the crossbar. The queue's ready
+comes from a flip-flop and is high while at most one entry will be held after
+the current edge, which sustains one flit a cycle. For each link a
+round-robin arbiter chooses among the queue heads bound for that link, and
+sends only while the link's credit counter is above zero. The winner is
+registered in the link output register.
+
+A flit that waits for its link holds back the flits behind it in the same
+queue. With four busy slices and a uniform hash, each port then carries about
+65 flits per 100 cycles, the saturation rate of a 4x4 input-queued crossbar,
+and a link without credits stops every slice whose head flit is bound for
+it. The throughput figure (section 8.3) is therefore defined with each
+slice's traffic hashed to its own link.
+
+For an invalidation the crossbar marks the flits that it holds when the last
+slice reports ``cmd_done``, and reports the drain when no marked flit is left
+in a queue or a link output register.
+
+3.5 Response crossbar and receive buffers
+-----------------------------------------
+
+Each link has a receive buffer of 4 flits. The credit loop spans 4 edges:
+the bridge's credit register, the link layer's credit input and flit output
+registers, and the bridge's receive register. Four slots therefore sustain
+one flit a cycle, against a link layer that registers once on each side. For
+each slice a round-robin arbiter chooses among the buffer heads whose port
+field names that slice. A fabric port that holds ``fabK_rsp_ready`` low
+stops the heads bound for it, and the responses behind them in the same
+buffers wait.
+
+3.6 Fault queue
+---------------
+
+The fault queue holds 16 records. It takes the slices' ``fault_*`` records
+round-robin, and ``fault_ready`` is low while the queue is full, so records
+wait in their slices. ``csr_irq`` comes from a ``ctl_clk`` register and is
+high while the queue is not empty. ``FAULT_POP`` removes one record for each
+write (section 4.2).
+
+3.7 Register file
+-----------------
+
+The register file is the AXI4-Lite slave on ``ctl_clk``. Its map and access
+rules are given in section 7 of the interface page. The stream contexts,
+``LINK_DISABLE``, the counters and the fault queue are kept in the core
+domain, so that a control reset alone does not change them under traffic.
+``INV_VPN_LO``, ``INV_VPN_HI`` and the AXI4-Lite state are kept in the control
+domain. The top sends each slice one command at a time on ``cmd_*`` and waits
+for ``cmd_done``. An invalidation is sent to all four slices, and its busy
+flag clears after the crossbar's drain (section 3.4).
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+===========  ===========  ======  ===============================================
+Clock        Period (ps)  Mode    Source
+===========  ===========  ======  ===============================================
+``clk``      888          func    port ``clk``
+``ctl_clk``  1,776        func    ``clk`` through one clock gate
+``clk``      5,000        shift   port ``clk``, 200 MHz
+===========  ===========  ======  ===============================================
+
+The gate's enable is ``ctl_clk_en`` registered once on ``clk``. The clock
+controller outside drives ``ctl_clk_en`` high on every second cycle. ``ctl_clk``
+rises on the ``clk`` edge after the edge that samples ``ctl_clk_en`` high, so
+its rising edges coincide with rising edges of ``clk``. The AXI4-Lite master
+must be clocked on those same edges, which it finds as ``ctl_clk_en`` delayed
+by one cycle (interface page, section 12). The enable register has no reset,
+because it samples its input on every cycle. A reset of it would stop the
+control clock, or run it at the core rate. ``ctl_clk_en`` keeps toggling
+through both resets. While ``scan_en`` is high the gate passes every ``clk``
+edge.
+
+4.2 Paths between the clocks
+----------------------------
+
+The two clocks are synchronous, and paths between them are timed at one core
+period. A multicycle path between them is used only where a proof or a
+testbench assertion covers it. A strobe from the control domain spans two
+core edges, so the core side takes it only on the edge that the registered
+phase marks, the edge that is also a ``ctl_clk`` edge. A ``FAULT_POP`` or a
+command therefore acts once. Events of the core domain (hits, misses, merges
+and faults) are counted in the core domain and read from there. Every
+``csr_*`` output, ``csr_irq`` included, comes from a ``ctl_clk`` register.
+
+4.3 Resets
+----------
+
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Each
+is asserted asynchronously and released through a synchroniser in its own
+domain. The two synchronisers use the kit's flip-flop with an asynchronous
+reset, and every other flip-flop takes a synchronous reset, because the kit
+has no scan flip-flop with an asynchronous reset. The slices receive the
+synchronised core reset as a registered input. The minimum length of each
+reset is given in the following table.
+
+=============  ===================================  =======================================
+Reset          Minimum length                       Release
+=============  ===================================  =======================================
+``rst_n``      8 ``clk`` cycles                     core logic out of reset at most 4
+                                                    cycles after ``rst_n`` is sampled high
+``ctl_rst_n``  4 ``ctl_clk`` cycles (8 ``clk``)     control logic out of reset at most 2
+                                                    ``ctl_clk`` edges after ``ctl_rst_n``
+                                                    is sampled high
+=============  ===================================  =======================================
+
+Inside the bridge three core edges carry the core reset to every flip-flop:
+the synchroniser's output asserts at once, the top's reset register and the
+slices' registered input take it on the next edge, and the synchronous resets
+act on the edge after. The 8-cycle minimum covers these with room for one more
+register stage in the reset tree at layout. The control domain needs two
+``ctl_clk`` edges in the same way, and its 4-cycle minimum gives the same
+room.
+
+A core reset alone clears every request in flight, the TLB, the trackers and
+held buffers, the walker and walk cache, the crossbars and their queues, the
+credit counters, the fault queue, the counters, the stream registers and
+``LINK_DISABLE``. A command in flight in the core domain is dropped, and its
+busy flag reads 0 after the reset. The control domain keeps its state. While
+the core domain is in reset, and until the TLB and walk cache have been
+cleared (256 cycles after the release), ``fabK_req_ready`` is low. Until the
+release, ``fabK_rsp_valid``, ``lnkJ_tx_valid``, ``lnkJ_rx_credit``,
+``ptw_arvalid`` and ``ptw_rready`` are low and the AXI4-Lite port accepts
+nothing. An AXI4-Lite transaction accepted before the core reset asserted is
+answered, a read of a core-domain register with its reset value and a write
+to one without effect.
+
+A control reset alone clears the AXI4-Lite port, any transaction not yet
+answered, ``INV_VPN_LO``, ``INV_VPN_HI`` and the ``csr_irq`` register, which
+follows the fault queue again from the first control edge after the release.
+Translation goes on. A command already passed to the core domain completes,
+and the stream registers, ``LINK_DISABLE``, the fault queue and the counters
+keep their values. The AXI4-Lite master is reset with ``ctl_rst_n``.
+
+4.4 Link and walker partners
+----------------------------
+
+The fabric partners, the link layer and the AXI4 interconnect are reset with
+``rst_n``, because the walk slot is the AXI4 ID and credits and flits in
+flight would otherwise outlive the reset. After a core reset each link
+transmitter holds no credits, and each receiver returns its buffer depth in
+credit pulses.
+
+The two sides of a link may leave reset in different cycles. The bridge's
+core logic leaves reset at most 4 cycles after ``rst_n`` is sampled high, and
+the link layer must leave reset within 8 cycles. Each receiver returns its
+first credit no earlier than 16 cycles after ``rst_n`` is sampled high, so the
+other side's counter is already out of reset and no initial credit is lost.
+The bridge pulses ``lnkJ_rx_credit`` 4 times on consecutive edges, starting 16
+cycles after its core logic leaves reset, which is 16 to 20 cycles after
+``rst_n`` is sampled high (interface page, section 5.3).
+
+5 Scan
+======
+
+In the shift mode every chain shifts on ``clk`` at 200 MHz with ``scan_en``
+high, and the control clock gate passes every edge. A chain holds at most 600
+flip-flops. The chains of each level are given in the following table.
+
+=========  ======  ========  =======================================
+Level      Chains  Capacity  Flip-flops planned
+=========  ======  ========  =======================================
+slice      10      6,000     about 5,100 at MISS_ENTRIES = 16
+top, own   24      14,400    about 9,000 in the receive buffers and
+                             crossbar registers, plus the rest
+=========  ======  ========  =======================================
+
+Chains 10s to 10s+9 run through slice s and chains 40 to 63 through the
+top's own flip-flops (interface page, section 13). Each additional tracker
+entry adds about 90 flip-flops, so 10 chains still hold a slice at
+MISS_ENTRIES = 24 (about 5,800). The chain count is checked against the first
+synthesis, with room for the ECO flip-flops, because the partition pins
+freeze with the netlist. The reset synchronisers have no scan version and
+stay off the chains. Chains are stitched by location after the first global
+placement.
+
+6 Memories and size
+===================
+
+The design holds the 26 macros listed in the following table. Their views
+are the kit's single-corner (typical, 0.7 V, 25 C) views. ``fakeram7_64x256``
+ships no behavioural model, so the project keeps its own behind the wrapper.
+
+=================  =================  =============  =========  ======  =====
+Use                Macro              Size (um)      Per slice  At top  Total
+=================  =================  =============  =========  ======  =====
+TLB way            fakeram_256x64     16.72 x 42.0   4                  16
+held-flit buffer   fakeram7_64x256    33.25 x 46.8   2                  8
+walk cache way     fakeram_256x64     16.72 x 42.0              2       2
+=================  =================  =============  =========  ======  =====
+
+The planned size is 22,000 cells in each slice and 17,000 of the top's own,
+105,000 in all, and these figures are the plan's until the first synthesis
+counts them. MISS_ENTRIES is then set within 8 to 24 to come nearest the
+plan. The top's receive buffers and crossbar registers alone hold about 9,000
+flip-flops, so its own count may come out above 17,000. It is then reported
+and the planned size corrected, with nothing cut or added to meet it.
+
+Areas at 0.165 um2 a cell are given in the following table. They are
+recomputed from the first synthesis.
+
+=========  ======  ===============  ================  ==================
+Level      Cells   Cell area (um2)  Macro area (um2)  Core at 46% (um2)
+=========  ======  ===============  ================  ==================
+slice      22,000  3,630            5,921             20,760
+top, own   17,000  2,805            1,404             set by the outline
+=========  ======  ===============  ================  ==================
+
+Utilization is standard-cell and macro area over core area, as the placer
+reports it. The project's own floorplan check measures it, because the
+sign-off figure counts the bounding box.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The die is an L of 355 x 480 um with its northeast corner, 80 x 240 um,
+taken by the link layer's retry buffers. Its area is 355 x 480 less 80 x 240,
+151,200 um2. The regions are given in the following table, with the origin at
+the southwest corner of the die.
+
+===================  ===========  ===========  =========================================
+Region               x (um)       y (um)       Contents
+===================  ===========  ===========  =========================================
+slice s              5 to 195     5 + 120s to  one slice, slice 0 at the south
+                                  115 + 120s
+channels             5 to 195     115 to 125,  top channels between the slices,
+                                  235 to 245,  10 um wide
+                                  355 to 365
+strip                195 to 275   240 to 480   buses of slices 2 and 3 and links 2
+                                               and 3
+crossbars            205 to 275   205 to 275   input queues, arbiters, receive
+                                               buffers, link registers, across the
+                                               strip and the south arm
+south arm            195 to 355   0 to 240     walker, walk cache, fault queue,
+                                               register file, clock and reset
+notch                275 to 355   240 to 480   link layer, outside the bridge
+===================  ===========  ===========  =========================================
+
+The outline follows from the slices. The die height is two 5 um margins,
+four slices of 110 um and three channels of 10 um, 480 um. The width is the
+5 um west margin, a 190 um slice, the 80 um strip and the 80 um notch, 355 um.
+The channels carry only the clock and reset feeds of the slices and the top
+grid's strap ties, because top signals cross the slices on M7. They are kept
+at 10 um, under the specification's 12 um limit.
+
+The crossbars sit at the notch's inner corner, level with the channel between
+slices 1 and 2. From the middle of any slice's east edge the nearest crossbar
+register is about 155 um away and the farthest about 225 um, so every slice
+reaches the crossbar in one register-to-register hop of under 250 um.
+
+7.2 Slice
+---------
+
+The slice is 190 x 110 um. Its core at 46% utilization needs 20,760 um2
+(section 6), and 190 x 110 um gives 20,900 um2, which is 45.7% at the
+planned cell area. The height is set by the column of two buffer macros,
+2 x 46.8 um plus halos, and the width by the area.
+
+The four TLB macros stand in two columns of two, with their pins facing a
+central compare channel about 20 um wide (left column MY, right column R0).
+The L2 compare registers sit in that channel. The two buffer macros stand in
+one column between the tracker and the east edge. The fabric pins are on the
+west edge and every other pin is on the east edge. Every slice port goes to or
+comes from a flip-flop.
+
+The west edge carries 516 fabric signals and the east edge about 750 (the
+crossbar buses, walk, fault, command, status, event and scan signals). The
+horizontal pin layers M4 and M6 give about 36 tracks a micrometre, or about
+4,000 tracks on a 110 um edge, so both edges use under a fifth of them.
+
+7.3 Strip width
+---------------
+
+The strip width follows from its wires. Just above the crossbars it carries
+about 1,400 signals of slices 2 and 3 (crossbar, walk, fault, command and
+status buses) and the 1,032 signals of links 2 and 3, whose pins face the
+strip, 2,432 wires in all. The vertical layers M3, M5 and M7 have pitches of
+36, 48 and 64 nm, about 64 tracks a micrometre together. Half of them are
+taken as usable, so the wires need 76 um, and the strip is 80 um wide.
+
+7.4 Pins
+--------
+
+The pin sides are given in the following table.
+
+===========================================  ============================================
+Pins                                         Edge
+===========================================  ============================================
+``fabK_*``                                   west edge, level with slice K
+``lnk2_*``, ``lnk3_*``                       notch's west inner edge, next to the corner
+``lnk0_*``, ``lnk1_*``                       notch's south inner edge
+``ptw_*``, ``csr_*``, clock, resets, scan    south edge
+===========================================  ============================================
+
+The notch's south inner edge is 80 um long and carries the 1,032 signals of
+links 0 and 1. On M5 and M7, about 36 tracks a micrometre, that is about 35%
+of the tracks.
+
+7.5 Routing layers
+------------------
+
+Slices route signals on M1 to M6 and the top on M1 to M7. Top signals cross
+the slices only on M7, so a slice's obstructions stop at M6. M8 and M9 carry
+power only.
+
+8 Timing
+========
+
+8.1 Stage budget
+----------------
+
+Every stage has one 888 ps cycle. Less 27 ps of setup uncertainty, 861 ps
+remain. Data paths are derated by 5% for on-chip variation, and the macros'
+views by a further 10% because they exist at one typical corner only. A path
+of cells and wires alone may therefore take about 820 ps at the slow corner.
+Hold is checked with 8 ps of uncertainty at the fast corner. Figures in this
+section that include a macro are estimates.
+
+8.2 Tight paths
+---------------
+
+The tight paths are given in the following table.
+
+=======================================  ===========  =========================================
+Path                                     Estimate     Note
+=======================================  ===========  =========================================
+macro output through the four-way        630 ps       218 ps clock to output, 240 ps with the
+compare into L2                                       10% derate, leaves 591 ps for the compare
+tracker compare, decision and update     500 ps       one cycle, so the next lookup sees it
+in L3
+stall into I0, L1 and the macro enables  registered   from flags registered a cycle ahead
+slice to crossbar                        600 ps       register to register, under 250 um of M7
+slices 2 and 3 to the south arm          fits         about 400 um, and unbuffered 400 um of M7 at
+                                                      the kit's layer RC is about 150 ps, well
+                                                      inside the top's 600 ps share (section 8.4)
+=======================================  ===========  =========================================
+
+No ready signal crosses a partition edge combinationally. Stalls are taken
+through skid buffers, and every slice port is registered in the slice.
+
+8.3 Hit latency and throughput
+------------------------------
+
+A hit is registered in L4 on edge 4. The top registers it with its hash in
+the crossbar's input queue on edge 5 and in the link output register on edge
+6, and the link layer samples it on edge 7. Hit latency is counted from the
+edge that accepts the flit at the fabric port to the edge on which the link
+layer samples it, for a hit that matches no live entry and meets no other
+flit for its link. The design gives 7 cycles against the specification's
+limit of 8, which leaves one stage for wire pipelining.
+
+The throughput figure ``hit_rate_per_100`` is the lowest, over the four
+slices, of hits translated per 100 cycles in the workload's all-hit phase,
+with each slice's addresses hashed to its own link and credits returned at
+full rate. Its goal is at least 99. The workload also reports the rate under
+a uniform hash, about 65 (section 3.4).
+
+8.4 Port budgets
+----------------
+
+Input and output delays at the top are the specification's, given in section
+2.2 of the interface page: 320 ps for the fabric ports, 355 ps for the link
+ports, 480 ps for the walker port and 890 ps for the AXI4-Lite port. The
+remaining inputs of the top take the budgets in the following table.
+
+==================================  ===========  =====  ===============================
+Port                                Budget (ps)  Mode   Note
+==================================  ===========  =====  ===============================
+``ctl_clk_en``                      480          func   south edge, as the walker port
+``scan_in``, ``scan_out``           2,000        shift
+``rst_n``, ``ctl_rst_n``                                asynchronous, into their
+                                                        synchronisers only
+``scan_en``                                             constant in each mode
+==================================  ===========  =====  ===============================
+
+The slice's budgets are derived from the top's. The fabric pins face the die
+edge 5 um away, so the slice takes the top's 320 ps plus 10 ps for that wire.
+Every east pin is one end of a register-to-register hop across the boundary.
+The slice keeps 261 ps between its register and its pin, and the top's wire
+and register get the rest of the 861 ps. The planned slice budgets are given
+in the following table. They are the plan's until the slice constraints set
+them, and the top's view of the slice then carries the same figures.
+
+===================================================  ===========  =====
+Slice ports                                          Budget (ps)  Mode
+===================================================  ===========  =====
+``fab_*``                                            330          func
+``xb_*``, ``walk_*``, ``fault_*``, ``cmd_*``,        600          func
+``stat_*``, ``ev_*``, ``rst_n``
+``scan_in``, ``scan_out``                            2,000        shift
+===================================================  ===========  =====
+
+Cell usage is limited to 28% SLVT cells at each level, and LVT is the base
+library.
+
+9 Power grid and IR drop
+========================
+
+The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top grid has M7 straps that land on the slices' M6 pins, and M8
+and M9 meshes fed at bumps on M9 at a 50 um pitch for each rail, about 60
+bumps a rail over the L. Each SRAM is taken at 3 mW, 78 mW for the 26. The
+logic is estimated at about 100 mW from the planned cell count, so the bridge
+draws about 180 mW, about 260 mA at 0.7 V. These figures are estimates until
+the workload gives activity.
+
+The drops of the two levels add, so the specification's 3% static limit is
+shared as given in the following table, at the 0.7 V typical supply at which
+the drop is checked.
+
+=====================================  =====  =======
+Level                                  Share  At 0.7 V
+=====================================  =====  =======
+top, bumps to the slices' M6 pins      2.2%   15.4 mV
+slice, its M6 pins to the cells        0.8%   5.6 mV
+=====================================  =====  =======
+
+The slice's check feeds its grid at its M6 pins, and the top's check measures
+the drop at those pins.
+
+10 ECO provisions
+=================
+
+Two functional ECOs follow the netlist freeze, as scripts on the routed
+database. Both revisions ship. Macros, partition pins, the clock tree and the
+power grid stay frozen. Each ECO may add cells and move up to 200 existing
+ones, and new flip-flops take existing clock leaf nets and existing scan
+chains. Both ECOs are written as RTL patches and synthesized once before the
+RTL freeze, to confirm that the base leaves them room.
+
+In the slice ECO, a hit of a stream whose bit is set in the faulted-stream
+vector (section 2.6) waits in L3, stalling the slice, until the bit clears.
+The patch adds the stream compare to the hit-issue term and must stay under
+100 gates and two flip-flops. Lookups that merge behind a live entry do not
+wait. Holding such a hit on the faulted entry's list would be wrong, because
+an abort would fail it and a resume would give it the faulted page's
+translation. The vector's bit stays set until the faulted flits have left, so
+a hit that waited cannot pass the faulted request after software resumes it.
+Fills, replays, fault records and aborts never wait for L3, so a stalled L3
+cannot hold up the fault that it waits for. The base provides the vector, the
+one-cycle stall when it changes, and free rows beside L3.
+
+In the top ECO, a four-bit link-disable register folds a disabled link's
+share of the hash onto its pair link (0 with 1, 2 with 3). The register is in
+the core domain and is cleared by a core reset only. Software changes it only
+while the idle flag is set, because a change under traffic would let a later
+request to one address pass an earlier one on the other link. A value that
+disables both links of a pair is not applied and sets an error flag. The base
+reserves the register's address, reads it as 0, and leaves free rows beside
+the hash and the register file.
+
+11 Protocol models
+==================
+
+The tracker, sequencer and invalidation rules are checked in two Murphi
+models before their RTL is written: one of the messages (walk, fault, resume,
+abort, replay and invalidation) and one of the L1 to L4 pipeline with its
+tables, fills, stall and bypass, cycle by cycle. What they found and what
+they left out is given here once they have run.
