@@ -1,0 +1,1011 @@
+// ============================================================================
+// iotlb_tb_tests.svh : test sequences of the bridge testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Shared set-up
+  // ==========================================================================
+  task automatic start(int streams);
+    boot();
+    for (int s = 0; s < streams; s++) program_stream(s, 1'b1);
+    wait_ready();
+  endtask
+
+  function automatic int lowest(longint values[PORTS]);
+    longint low;
+    low = values[0];
+    for (int p = 1; p < PORTS; p++) if (values[p] < low) low = values[p];
+    return int'(low);
+  endfunction
+
+  // Latency of one request alone in the bridge, accept edge to link edge
+  task automatic lone_latency(int port, flit_t flit, output int latency);
+    int serial;
+    serial = flit_serial(flit);
+    fab_queue[port].push_back(flit);
+    wait_sent(port);
+    while (!egress_cycle.exists(serial) && model.pending.exists(serial)) @(posedge clk);
+    latency = egress_cycle.exists(serial) ? int'(egress_cycle[serial] - last_accept_cycle[port]) : -1;
+    drain(2000);
+    wait_cycles(20);
+  endtask
+
+  task automatic read_counter(logic [15:0] base, int slice, output logic [31:0] value);
+    csr_read(base + 16'(4 * slice), value);
+  endtask
+
+  task automatic expect_counts(int slice, logic [31:0] hits0, logic [31:0] misses0, logic [31:0] merges0,
+                               int hits, int misses, int merges, string label);
+    logic [31:0] h;
+    logic [31:0] m;
+    logic [31:0] g;
+    read_counter(REG_HIT_COUNT, slice, h);
+    read_counter(REG_MISS_COUNT, slice, m);
+    read_counter(REG_MERGE_COUNT, slice, g);
+    if (h - hits0 != 32'(hits) || m - misses0 != 32'(misses) || g - merges0 != 32'(merges)) begin
+      fail($sformatf("cycle %0d: %s: slice %0d counted %0d hits, %0d misses, %0d merges, expected %0d, %0d, %0d",
+                     cycle, label, slice, h - hits0, m - misses0, g - merges0, hits, misses, merges));
+    end
+  endtask
+
+  task automatic snapshot_counts(int slice, output logic [31:0] h, output logic [31:0] m, output logic [31:0] g);
+    read_counter(REG_HIT_COUNT, slice, h);
+    read_counter(REG_MISS_COUNT, slice, m);
+    read_counter(REG_MERGE_COUNT, slice, g);
+  endtask
+
+  // ==========================================================================
+  // Workload: throughput, latency and the activity for power
+  // ==========================================================================
+  task automatic test_workload();
+    longint earlier[PORTS];
+    longint counted[PORTS];
+    int     latency;
+    int     worst;
+    logic [31:0] misses_before[PORTS];
+    logic [31:0] misses_after;
+
+    start(4);
+    for (int p = 0; p < PORTS; p++) begin
+      add_pool(p, p, 36'h0_0010_0000 + 36'(p * 'h1000), 48, 1'b1, 1'b1);
+      gen_link[p]      = p;
+      gen_write_pct[p] = 40;
+    end
+
+    // Warm every slice's TLB, then wait for the walks to end
+    generators(1'b1);
+    wait_cycles(1500);
+    for (int p = 0; p < PORTS; p++) read_counter(REG_MISS_COUNT, p, misses_before[p]);
+
+    // All hits, each slice on its own link
+    for (int p = 0; p < PORTS; p++) earlier[p] = link_flits[p];
+    wait_cycles(1000);
+    for (int p = 0; p < PORTS; p++) counted[p] = (link_flits[p] - earlier[p]) * 100 / 1000;
+    $display("FIGURE hit_rate_per_100 %0d", lowest(counted));
+    for (int p = 0; p < PORTS; p++) begin
+      read_counter(REG_MISS_COUNT, p, misses_after);
+      if (misses_after != misses_before[p]) begin
+        fail($sformatf("cycle %0d: slice %0d missed %0d times in the all-hit phase",
+                       cycle, p, misses_after - misses_before[p]));
+      end
+    end
+
+    // Hit latency, one request alone
+    generators(1'b0);
+    drain(4000);
+    wait_cycles(20);
+    worst = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      lone_latency(p, request(p, pool_vpn[p][3], 1'b0, p), latency);
+      $display("port %0d: hit latency %0d cycles", p, latency);
+      if (latency > worst || latency < 0) worst = latency < 0 ? 999 : latency;
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+
+    // All hits under the uniform hash
+    for (int p = 0; p < PORTS; p++) gen_link[p] = -1;
+    generators(1'b1);
+    wait_cycles(300);
+    for (int p = 0; p < PORTS; p++) earlier[p] = port_accepts[p];
+    wait_cycles(1000);
+    for (int p = 0; p < PORTS; p++) counted[p] = (port_accepts[p] - earlier[p]) * 100 / 1000;
+    $display("FIGURE hit_rate_uniform_per_100 %0d", lowest(counted));
+
+    // Mixed traffic: new pages, shared pages, back-pressure and faults
+    service_on = 1;
+    service_abort_pct = 20;
+    for (int p = 0; p < PORTS; p++) begin
+      rsp_ready_pct[p] = 85;
+      gen_rate[p]      = 90;
+    end
+    for (int round = 0; round < 6; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        add_pool(p, (p + round) % 4, 36'h0_0020_0000 + 36'(round * 'h40 + p * 'h400), 8, 1'b1, 1'b1);
+        pool_stream[p].push_back(p);
+        pool_vpn[p].push_back(36'h0_0030_0000 + 36'(round * 16 + p));
+        pool_ppn[p].push_back('0);
+      end
+      wait_cycles(400);
+    end
+  endtask
+
+  // ==========================================================================
+  // Misses, merges, latency and the fill race
+  // ==========================================================================
+  task automatic test_misses();
+    logic [31:0] misses_before[PORTS];
+    logic [31:0] h;
+    logic [31:0] m;
+    logic [31:0] g;
+    int          latency;
+    logic [35:0] vpn;
+
+    start(4);
+
+    // Latency of a hit is 7 edges (interface, fabric ports)
+    for (int p = 0; p < PORTS; p++) begin
+      vpn = 36'h0_0100_0000 + 36'(p);
+      void'(map_page(p, vpn, 1'b1, 1'b1));
+      lone_latency(p, request(p, vpn, 1'b0, p), latency);
+      lone_latency(p, request(p, vpn, 1'b1, (p + 1) % 4), latency);
+      if (latency != 7) fail($sformatf("cycle %0d: port %0d hit latency %0d, expected 7", cycle, p, latency));
+    end
+
+    // One miss and seven merges behind a slow walk
+    read_latency_lo = 60;
+    read_latency_hi = 80;
+    for (int p = 0; p < PORTS; p++) begin
+      vpn = 36'h0_0110_0000 + 36'(p * 'h200);
+      void'(map_page(p, vpn, 1'b1, 1'b1));
+      snapshot_counts(p, h, m, g);
+      for (int i = 0; i < 8; i++) fab_queue[p].push_back(request(p, vpn, bit'(i % 3 == 1)));
+      wait_sent(p);
+      drain(4000);
+      expect_counts(p, h, m, g, 0, 1, 7, "merge behind a miss");
+    end
+
+    // Same page from four slices: one walk each, in any order
+    vpn = 36'h0_0120_0000;
+    void'(map_page(0, vpn, 1'b1, 1'b1));
+    for (int p = 0; p < PORTS; p++) begin
+      snapshot_counts(p, h, m, g);
+      fab_queue[p].push_back(request(0, vpn, 1'b0));
+      fab_queue[p].push_back(request(0, vpn, 1'b1));
+      drain(4000);
+      expect_counts(p, h, m, g, 0, 1, 1, "shared page");
+    end
+
+    // Fills racing lookups of their page: no page walked twice (R5)
+    read_latency_lo = 3;
+    read_latency_hi = 30;
+    for (int p = 0; p < PORTS; p++) begin
+      read_counter(REG_MISS_COUNT, p, misses_before[p]);
+      for (int page = 0; page < 40; page++) begin
+        vpn = 36'h0_0140_0000 + 36'(p * 'h1000 + page);
+        void'(map_page(p, vpn, 1'b1, 1'b1));
+        for (int i = 0; i < 2 + page % 7; i++) fab_queue[p].push_back(request(p, vpn, 1'b0));
+      end
+    end
+    drain(20000);
+    for (int p = 0; p < PORTS; p++) begin
+      logic [31:0] m2;
+      read_counter(REG_MISS_COUNT, p, m2);
+      if (m2 - misses_before[p] != 40) begin
+        fail($sformatf("cycle %0d: slice %0d walked %0d times for 40 pages", cycle, p, m2 - misses_before[p]));
+      end
+    end
+
+    // Full tracker: more pages than entries, all four ports at once
+    read_latency_lo = 20;
+    read_latency_hi = 120;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int page = 0; page < 30; page++) begin
+        vpn = 36'h0_0180_0000 + 36'(p * 'h1000 + page * 'h200);
+        void'(map_page(p, vpn, 1'b1, 1'b1));
+        fab_queue[p].push_back(request(p, vpn, bit'(page % 2)));
+        fab_queue[p].push_back(request(p, vpn, 1'b0));
+      end
+    end
+    drain(20000);
+    read_latency_lo = 4;
+    read_latency_hi = 40;
+  endtask
+
+  // ==========================================================================
+  // Faults, resume, abort and the fault queue
+  // ==========================================================================
+  task automatic test_faults();
+    fault_record_t record;
+    fault_record_t records[$];
+    logic [31:0]   value;
+    logic [35:0]   vpn;
+    bit            eco;
+    int            serial_faulted;
+    int            serial_hit;
+    int            latency;
+
+    eco = $test$plusargs("eco");
+    start(4);
+    program_stream(5, 1'b0);
+    read_latency_lo = 40;
+    read_latency_hi = 60;
+
+    // Not present, then resumed after mapping; faulted-stream vector
+    vpn = 36'h0_0200_0001;
+    send(0, 0, vpn, 1'b0, 3);
+    expect_record(record, 0, 0, vpn, int'(CAUSE_NOT_PRESENT), 1'b0);
+    csr_read(REG_SLICE_STATUS, value);
+    if (!value[0]) fail($sformatf("cycle %0d: SLICE_STATUS %h does not show stream 0 faulted", cycle, value));
+    csr_read(REG_STATUS, value);
+    if (value[1]) fail($sformatf("cycle %0d: STATUS %h shows a record after the only one was removed", cycle, value));
+    void'(map_page(0, vpn, 1'b1, 1'b1));
+    entry_command(record.slice, record.entry, 1'b0);
+    drain(4000);
+    csr_read(REG_SLICE_STATUS, value);
+    if (value[15:0] != 16'd0) fail($sformatf("cycle %0d: SLICE_STATUS %h still shows a faulted stream", cycle, value));
+
+    // Not present, then aborted: every held request comes back as an error
+    vpn = 36'h0_0200_0002;
+    send(1, 1, vpn, 1'b0, 2);
+    send(1, 1, vpn, 1'b1, 2);
+    expect_record(record, 1, 1, vpn, int'(CAUSE_NOT_PRESENT), 1'b0);
+    abort_fault(record);
+    drain(4000);
+    if (model.error_count[1] != 4) fail($sformatf("cycle %0d: %0d error responses for 4 aborted requests", cycle, model.error_count[1]));
+
+    // A write merged behind a read miss on a read-only page faults at replay
+    for (int variant = 0; variant < 2; variant++) begin
+      int port;
+      port = 2 + variant;
+      vpn = 36'h0_0200_0010 + 36'(variant);
+      void'(map_page(port, vpn, 1'b1, 1'b0));
+      read_latency_lo = 150;
+      read_latency_hi = 150;
+      fab_queue[port].push_back(request(port, vpn, 1'b0));
+      fab_queue[port].push_back(request(port, vpn, 1'b1));
+      fab_queue[port].push_back(request(port, vpn, 1'b0));
+      expect_record(record, port, port, vpn, int'(CAUSE_PERMISSION), 1'b1);
+      read_latency_lo = 40;
+      read_latency_hi = 60;
+      if (variant == 0) begin
+        abort_fault(record);
+      end else begin
+        repair_and_resume(record);
+      end
+      drain(4000);
+    end
+    if (model.error_count[2] < 1) fail($sformatf("cycle %0d: the write on a read-only page was not failed", cycle));
+
+    // Disabled stream, enabled and resumed
+    vpn = 36'h0_0200_0020;
+    void'(map_page(5, vpn, 1'b1, 1'b1));
+    send(0, 5, vpn, 1'b1, 2);
+    expect_record(record, 0, 5, vpn, int'(CAUSE_DISABLED), 1'b1);
+    repair_and_resume(record);
+    drain(4000);
+
+    // Bus error on a walk read, resumed
+    vpn = 36'h0_0210_0000;
+    void'(map_page(1, vpn, 1'b1, 1'b1));
+    read_error_pct = 100;
+    send(1, 1, vpn, 1'b0, 2);
+    wait_irq(4000);
+    read_error_pct = 0;
+    read_fault(record);
+    check_fault(record);
+    if (record.cause != int'(CAUSE_BUS_ERROR)) fail($sformatf("cycle %0d: bus error reported as cause %0d", cycle, record.cause));
+    csr_write(REG_FAULT_POP, 32'd1);
+    repair_and_resume(record);
+    drain(4000);
+
+    // More faults than the queue holds, popped record by record
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 5; i++) send(p, p, 36'h0_0220_0000 + 36'(p * 'h100 + i * 'h10), bit'(i % 2), 1);
+    end
+    wait_cycles(2000);
+    for (int n = 0; n < 20; n++) begin
+      wait_irq(4000);
+      read_fault(record);
+      if (!record.valid) begin
+        fail($sformatf("cycle %0d: record %0d of 20 missing", cycle, n));
+        break;
+      end
+      check_fault(record);
+      foreach (records[i]) begin
+        if (records[i].slice == record.slice && records[i].entry == record.entry) begin
+          fail($sformatf("cycle %0d: fault of slice %0d entry %0d reported twice", cycle, record.slice, record.entry));
+        end
+      end
+      records.push_back(record);
+      csr_write(REG_FAULT_POP, 32'd1);
+    end
+    wait_cycles(40);
+    csr_read(REG_FAULT_INFO, value);
+    if (value[0] || csr_irq) fail($sformatf("cycle %0d: fault queue not empty after 20 removals", cycle));
+    foreach (records[i]) begin
+      if (i % 3 == 0) abort_fault(records[i]);
+      else repair_and_resume(records[i]);
+    end
+    drain(8000);
+
+    // Hits of a faulted stream to another page (ECO revision waits)
+    vpn = 36'h0_0230_0000;
+    void'(map_page(3, vpn + 36'd1, 1'b1, 1'b1));
+    lone_latency(3, request(3, vpn + 36'd1, 1'b0), latency);
+    fab_queue[3].push_back(request(3, vpn, 1'b0));
+    serial_faulted = serial_next - 1;
+    wait_irq(4000);
+    fab_queue[3].push_back(request(3, vpn + 36'd1, 1'b0, 2));
+    serial_hit = serial_next - 1;
+    wait_cycles(60);
+    read_fault(record);
+    csr_read(REG_SLICE_STATUS + 16'd12, value);
+    if (!value[3]) fail($sformatf("cycle %0d: SLICE_STATUS of slice 3 %h does not show stream 3 faulted", cycle, value));
+    csr_write(REG_FAULT_POP, 32'd1);
+    repair_and_resume(record);
+    drain(4000);
+    if (eco && egress_cycle.exists(serial_hit) && egress_cycle.exists(serial_faulted) &&
+        egress_cycle[serial_hit] < egress_cycle[serial_faulted]) begin
+      fail($sformatf("cycle %0d: a hit of faulted stream 3 passed the faulted request", cycle));
+    end
+  endtask
+
+  // ==========================================================================
+  // Invalidation during walks and of held translations
+  // ==========================================================================
+  task automatic test_invalidate();
+    logic [35:0] vpn;
+    longint      reads;
+
+    start(4);
+
+    // Remap and invalidate while a walk holds the old leaf (R7)
+    read_latency_lo = 120;
+    read_latency_hi = 160;
+    vpn = 36'h0_0300_0000;
+    void'(map_page(0, vpn, 1'b1, 1'b1));
+    reads = walk_reads;
+    send(0, 0, vpn, 1'b0, 2);
+    while (walk_reads < reads + 4) @(posedge clk);
+    wait_cycles(5);
+    void'(map_page(0, vpn, 1'b1, 1'b1));
+    invalidate(1, 0, vpn);
+    send(0, 0, vpn, 1'b1, 3);
+    drain(8000);
+    send(0, 0, vpn, 1'b0, 2);
+    drain(4000);
+
+    // Hits merged behind a replaying entry keep no old frame (case 1)
+    read_latency_lo = 4;
+    read_latency_hi = 10;
+    vpn = 36'h0_0310_0000;
+    void'(map_page(1, vpn, 1'b1, 1'b0));
+    send(1, 1, vpn, 1'b0, 1);
+    drain(4000);
+    read_latency_lo = 300;
+    read_latency_hi = 300;
+    send(1, 1, vpn, 1'b1, 1);
+    send(1, 1, vpn, 1'b0, 6);
+    wait_sent(1);
+    wait_cycles(20);
+    void'(map_page(1, vpn, 1'b1, 1'b1));
+    invalidate(1, 1, vpn);
+    send(1, 1, vpn, 1'b0, 2);
+    drain(8000);
+
+    // A hit stalled behind a full tracker (case 1)
+    read_latency_lo = 4;
+    read_latency_hi = 10;
+    vpn = 36'h0_0320_0000;
+    void'(map_page(2, vpn, 1'b1, 1'b1));
+    send(2, 2, vpn, 1'b0, 1);
+    drain(4000);
+    memory_frozen = 1'b1;
+    for (int page = 1; page <= 20; page++) begin
+      void'(map_page(2, vpn + 36'(page * 'h200), 1'b1, 1'b1));
+      send(2, 2, vpn + 36'(page * 'h200), 1'b0, 1);
+    end
+    send(2, 2, vpn, 1'b0, 4);
+    wait_cycles(200);
+    void'(map_page(2, vpn, 1'b1, 1'b1));
+    invalidate(1, 2, vpn);
+    memory_frozen = 1'b0;
+    drain(8000);
+
+    // Stream and full invalidations with walks in flight
+    read_latency_lo = 20;
+    read_latency_hi = 80;
+    for (int p = 0; p < PORTS; p++) add_pool(p, p, 36'h0_0330_0000 + 36'(p * 'h100), 12, 1'b1, 1'b1);
+    generators(1'b1);
+    for (int round = 0; round < 6; round++) begin
+      int p;
+      int index;
+      p = round % 4;
+      wait_cycles(150);
+      index = $urandom_range(11, 0);
+      model.map(p, pool_vpn[p][index], 1'b1, model.new_frame(), 1'b1, 1'b1, cycle);
+      invalidate(round % 2 == 0 ? 2 : 3, p, pool_vpn[p][index]);
+    end
+    generators(1'b0);
+    drain(8000);
+    read_latency_lo = 4;
+    read_latency_hi = 40;
+  endtask
+
+  // ==========================================================================
+  // Link credits
+  // ==========================================================================
+  // Fill one link while it drains nothing: it must get exactly its 15
+  task automatic credit_fill(int link);
+    longint earlier;
+    link_starve[link] = 1;
+    earlier = link_flits[link];
+    for (int i = 0; i < 20; i++) fab_queue[link].push_back(request(link, 36'h0_0400_0000 + 36'(link), 1'b0, link));
+    wait_cycles(300);
+    if (link_flits[link] - earlier != LINK_DEPTH) begin
+      fail($sformatf("cycle %0d: link %0d took %0d flits on %0d credits", cycle, link, link_flits[link] - earlier, LINK_DEPTH));
+    end
+    link_starve[link] = 0;
+    drain(4000);
+  endtask
+
+  task automatic test_credits();
+    longint earlier[LINKS];
+
+    for (int j = 0; j < LINKS; j++) link_extra[j] = 2 * j + (j == 3 ? 2 : 0);
+    start(4);
+    for (int j = 0; j < LINKS; j++) void'(map_page(j, 36'h0_0400_0000 + 36'(j), 1'b1, 1'b1));
+    for (int j = 0; j < LINKS; j++) credit_fill(j);
+
+    // Core reset in traffic, then the credit count again with other skews
+    for (int p = 0; p < PORTS; p++) add_pool(p, p, 36'h0_0410_0000 + 36'(p * 'h100), 16, 1'b1, 1'b1);
+    service_on = 1;
+    generators(1'b1);
+    wait_cycles(600);
+    for (int j = 0; j < LINKS; j++) link_extra[j] = 8 - 2 * j;
+    pulse_resets(1'b1, 1'b0, 8);
+    for (int s = 0; s < 4; s++) program_stream(s, 1'b1);
+    wait_ready();
+    for (int j = 0; j < LINKS; j++) credit_fill(j);
+
+    // One link starved under the uniform hash (R1)
+    for (int p = 0; p < PORTS; p++) gen_link[p] = -1;
+    generators(1'b1);
+    wait_cycles(300);
+    link_starve[2] = 1;
+    for (int j = 0; j < LINKS; j++) earlier[j] = link_flits[j];
+    wait_cycles(600);
+    $display("starved link 2: flits in 600 cycles per link %0d %0d %0d %0d",
+             link_flits[0] - earlier[0], link_flits[1] - earlier[1],
+             link_flits[2] - earlier[2], link_flits[3] - earlier[3]);
+    link_starve[2] = 0;
+    wait_cycles(300);
+
+    // Responses held by a stopped fabric port stop that link's receive credits
+    rsp_ready_pct[1] = 0;
+    wait_cycles(600);
+    rsp_ready_pct[1] = 100;
+    generators(1'b0);
+    drain(8000);
+  endtask
+
+  // ==========================================================================
+  // Long replay against hits of other pages, and a full buffer macro
+  // ==========================================================================
+  task automatic test_replay();
+    logic [35:0]   vpn;
+    logic [35:0]   other;
+    int            serials[$];
+    int            latency;
+    int            worst;
+    longint        replay_first;
+    longint        replay_last;
+    int            between;
+    fault_record_t record;
+
+    start(4);
+
+    // 75 flits of one page behind a 150-cycle walk, hits of other pages
+    // arriving during the replay (R2)
+    vpn   = 36'h0_0500_0000;
+    other = 36'h0_0500_0100;
+    void'(map_page(0, vpn, 1'b1, 1'b1));
+    for (int i = 0; i < 4; i++) begin
+      void'(map_page(0, other + 36'(i), 1'b1, 1'b1));
+      lone_latency(0, request(0, other + 36'(i), 1'b0, 2), latency);
+    end
+    read_latency_lo = 150;
+    read_latency_hi = 150;
+    for (int i = 0; i < 75; i++) fab_queue[0].push_back(request(0, vpn, bit'(i % 4 == 0), 1));
+    replay_first = serial_next - 75;
+    wait_sent(0);
+    for (int i = 0; i < 60; i++) begin
+      fab_queue[0].push_back(request(0, other + 36'(i % 4), 1'b0, 2));
+      serials.push_back(serial_next - 1);
+      wait_sent(0);
+      wait_cycles(2);
+    end
+    drain(8000);
+    read_latency_lo = 4;
+    read_latency_hi = 40;
+    worst = 0;
+    between = 0;
+    replay_last = 0;
+    for (int i = 0; i < 75; i++) begin
+      if (egress_cycle.exists(int'(replay_first) + i) && egress_cycle[int'(replay_first) + i] > replay_last) begin
+        replay_last = egress_cycle[int'(replay_first) + i];
+      end
+    end
+    foreach (serials[i]) begin
+      if (egress_cycle.exists(serials[i]) && egress_cycle.exists(int'(replay_first))) begin
+        if (egress_cycle[serials[i]] > egress_cycle[int'(replay_first)] && egress_cycle[serials[i]] < replay_last) between++;
+      end
+    end
+    $display("long replay: %0d hits of other pages left during the replay", between);
+    if (between < 5) fail($sformatf("cycle %0d: only %0d hits of other pages left during a 75-flit replay", cycle, between));
+
+    // Wait of each hit during a replay, sent one at a time
+    read_latency_lo = 150;
+    read_latency_hi = 150;
+    vpn = 36'h0_0500_0200;
+    void'(map_page(0, vpn, 1'b1, 1'b1));
+    for (int i = 0; i < 75; i++) fab_queue[0].push_back(request(0, vpn, 1'b0, 1));
+    wait_sent(0);
+    while (walk_reads == 0 || ptw_rvalid == 1'b0) @(posedge clk);
+    for (int i = 0; i < 30; i++) begin
+      flit_t flit;
+      int    serial;
+      flit = request(0, other + 36'(i % 4), 1'b0, 2);
+      serial = flit_serial(flit);
+      fab_queue[0].push_back(flit);
+      wait_sent(0);
+      while (!egress_cycle.exists(serial) && model.pending.exists(serial)) @(posedge clk);
+      if (egress_cycle.exists(serial)) begin
+        latency = int'(egress_cycle[serial] - last_accept_cycle[0]);
+        if (latency > worst) worst = latency;
+      end
+    end
+    $display("long replay: worst hit latency %0d cycles", worst);
+    if (worst > 8) fail($sformatf("cycle %0d: a hit waited %0d cycles behind a replay, more than one", cycle, worst - 7));
+    drain(8000);
+    read_latency_lo = 4;
+    read_latency_hi = 40;
+
+    // A faulted page holding 64 flits, another page replaying, new misses
+    // arriving (case 5)
+    vpn = 36'h0_0510_0000;
+    for (int i = 0; i < 64; i++) fab_queue[1].push_back(request(1, vpn, bit'(i % 5 == 0)));
+    wait_irq(4000);
+    read_fault(record);
+    check_fault(record);
+    csr_write(REG_FAULT_POP, 32'd1);
+    read_latency_lo = 100;
+    read_latency_hi = 100;
+    other = 36'h0_0510_0100;
+    void'(map_page(1, other, 1'b1, 1'b1));
+    for (int i = 0; i < 30; i++) fab_queue[1].push_back(request(1, other, 1'b0));
+    wait_sent(1);
+    read_latency_lo = 20;
+    read_latency_hi = 40;
+    for (int page = 1; page <= 6; page++) begin
+      void'(map_page(1, other + 36'(page), 1'b1, 1'b1));
+      for (int i = 0; i < 5; i++) fab_queue[1].push_back(request(1, other + 36'(page), 1'b1));
+    end
+    wait_cycles(400);
+    repair_and_resume(record);
+    drain(8000);
+  endtask
+
+  // ==========================================================================
+  // Resets in traffic
+  // ==========================================================================
+  task automatic traffic_on();
+    service_on = 1;
+    generators(1'b1);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0]   value;
+    logic [31:0]   hits_before;
+    fault_record_t record;
+
+    start(4);
+    for (int p = 0; p < PORTS; p++) begin
+      add_pool(p, p, 36'h0_0600_0000 + 36'(p * 'h100), 24, 1'b1, 1'b1);
+      pool_stream[p].push_back(p);
+      pool_vpn[p].push_back(36'h0_0610_0000 + 36'(p));
+      pool_ppn[p].push_back('0);
+    end
+    service_abort_pct = 30;
+    traffic_on();
+    wait_cycles(800);
+
+    // Core reset alone at its minimum length, with a fabric request and a
+    // register access waiting at its end
+    service_on = 0;
+    while (csr_lock) @(posedge clk);
+    pulse_resets(1'b1, 1'b0, 8);
+    fab_queue[0].push_back(make_flit(0, 36'h0_0600_0000, 12'h040, 1'b0));
+    fork
+      csr_read(REG_ID, value);
+    join_none
+    wait_cycles(1);
+    while (csr_lock) @(posedge clk);
+    if (value != 32'h10B7_0001) fail($sformatf("cycle %0d: ID reads %h after a core reset", cycle, value));
+    for (int s = 0; s < 4; s++) program_stream(s, 1'b1);
+    wait_ready();
+    traffic_on();
+    wait_cycles(600);
+
+    // Control reset alone: translation goes on, core-domain state is kept
+    service_on = 0;
+    while (csr_lock) @(posedge clk);
+    csr_read(REG_HIT_COUNT, hits_before);
+    csr_write(REG_INV_VPN_LO, 32'h1234_5678);
+    fab_queue[2].push_back(make_flit(2, 36'h0_0620_0000, 12'h0, 1'b0));
+    wait_irq(4000);
+    fork
+      begin
+        wait_cycles(3);
+        pulse_resets(1'b0, 1'b1, 8);
+      end
+      csr_read(REG_STATUS, value);
+    join
+    while (csr_lock) @(posedge clk);
+    csr_read(REG_ID, value);
+    if (value != 32'h10B7_0001) fail($sformatf("cycle %0d: ID reads %h after a control reset", cycle, value));
+    csr_read(REG_INV_VPN_LO, value);
+    if (value != 32'd0) fail($sformatf("cycle %0d: INV_VPN_LO %h kept through a control reset", cycle, value));
+    csr_read(REG_STREAM_LO + 16'd8, value);
+    if (value[31:12] != model.stream_base[1][31:12] || !value[0]) begin
+      fail($sformatf("cycle %0d: STREAM_LO of stream 1 reads %h after a control reset", cycle, value));
+    end
+    csr_read(REG_HIT_COUNT, value);
+    if (value < hits_before) fail($sformatf("cycle %0d: hit counter fell from %0d to %0d over a control reset", cycle, hits_before, value));
+    read_fault(record);
+    if (!record.valid) fail($sformatf("cycle %0d: fault queue lost its records in a control reset", cycle));
+    service_on = 1;
+    wait_cycles(800);
+
+    // Both resets together at the minimum length
+    service_on = 0;
+    while (csr_lock) @(posedge clk);
+    pulse_resets(1'b1, 1'b1, 8);
+    fab_queue[3].push_back(make_flit(3, 36'h0_0600_0300, 12'h080, 1'b1));
+    csr_read(REG_ID, value);
+    if (value != 32'h10B7_0001) fail($sformatf("cycle %0d: ID reads %h after both resets", cycle, value));
+    for (int s = 0; s < 4; s++) program_stream(s, 1'b1);
+    wait_ready();
+    traffic_on();
+    wait_cycles(600);
+
+    // Core reset with a register read held open across it
+    service_on = 0;
+    while (csr_lock) @(posedge clk);
+    fork
+      pulse_resets(1'b1, 1'b0, 12);
+      begin
+        wait_cycles(2);
+        csr_read(REG_MISS_COUNT, value);
+      end
+    join
+    while (csr_lock) @(posedge clk);
+    for (int s = 0; s < 4; s++) program_stream(s, 1'b1);
+    wait_ready();
+    traffic_on();
+    wait_cycles(500);
+    service_on = 1;
+  endtask
+
+  // ==========================================================================
+  // Transfers between the clocks, a reset in each cycle
+  // ==========================================================================
+  // Make a fault in each of 'count' pages of slice 0, left unanswered
+  task automatic make_faults(int count, logic [35:0] base);
+    for (int i = 0; i < count; i++) send(0, 0, base + 36'(i * 'h20), 1'b0, 1);
+    wait_cycles(600);
+  endtask
+
+  task automatic count_records(output int count);
+    logic [31:0]   value;
+    fault_record_t record;
+    count = 0;
+    forever begin
+      read_fault(record);
+      if (!record.valid) break;
+      abort_fault(record);
+      csr_write(REG_FAULT_POP, 32'd1);
+      count++;
+      if (count > 20) break;
+    end
+  endtask
+
+  task automatic test_crossing();
+    logic [31:0] value;
+    int          count;
+    logic [35:0] base;
+
+    start(4);
+
+    // Records popped one at a time, five pops for five records (R10)
+    base = 36'h0_0700_0000;
+    make_faults(5, base);
+    count_records(count);
+    if (count != 5) fail($sformatf("cycle %0d: %0d records read back for 5 faults", cycle, count));
+    drain(4000);
+
+    // A control reset, then a core reset, in each cycle of a pop
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        base = 36'h0_0710_0000 + 36'((kind * 16 + offset) * 'h100);
+        make_faults(3, base);
+        fork
+          csr_write(REG_FAULT_POP, 32'd1);
+          begin
+            wait_cycles(offset);
+            pulse_resets(kind == 1, kind == 0, 8);
+          end
+        join
+        while (csr_lock) @(posedge clk);
+        if (kind == 1) begin
+          for (int s = 0; s < 4; s++) program_stream(s, 1'b1);
+          wait_ready();
+        end else begin
+          count_records(count);
+          if (count != 2 && count != 3) begin
+            fail($sformatf("cycle %0d: control reset %0d cycles into a pop left %0d of 3 records", cycle, offset, count));
+          end
+        end
+        csr_read(REG_ID, value);
+        if (value != 32'h10B7_0001) fail($sformatf("cycle %0d: ID reads %h after a reset %0d cycles into a pop", cycle, value, offset));
+        drain(4000);
+      end
+    end
+
+    // Resets in each cycle of a core-domain read and of a stream write
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        logic [31:0] written;
+        written = {20'(offset + 1), 11'd0, 1'b1};
+        fork
+          csr_write(REG_STREAM_LO + 16'(8 * 9), written);
+          begin
+            wait_cycles(offset);
+            pulse_resets(kind == 1, kind == 0, 8);
+          end
+        join
+        while (csr_lock) @(posedge clk);
+        if (kind == 1) begin
+          for (int s = 0; s < 4; s++) program_stream(s, 1'b1);
+          wait_ready();
+        end
+        csr_read(REG_STREAM_LO + 16'(8 * 9), value);
+        if (kind == 1 ? value != 32'd0 && value != written : value != written && value != {20'(offset), 11'd0, offset != 0}) begin
+          fail($sformatf("cycle %0d: stream 9 reads %h after a reset %0d cycles into writing %h", cycle, value, offset, written));
+        end
+        csr_write(REG_STREAM_LO + 16'(8 * 9), written);
+        csr_read(REG_STREAM_LO + 16'(8 * 9), value);
+        if (value != written) fail($sformatf("cycle %0d: stream 9 reads %h after writing %h", cycle, value, written));
+        fork
+          csr_read(REG_HIT_COUNT, value);
+          begin
+            wait_cycles(offset);
+            pulse_resets(kind == 1, kind == 0, 8);
+          end
+        join
+        while (csr_lock) @(posedge clk);
+        if (kind == 1) begin
+          for (int s = 0; s < 4; s++) program_stream(s, 1'b1);
+          wait_ready();
+        end
+      end
+    end
+    send(0, 0, 36'h0_0720_0000, 1'b0, 1);
+    void'(map_page(0, 36'h0_0720_0001, 1'b1, 1'b1));
+    send(1, 0, 36'h0_0720_0001, 1'b0, 4);
+    service_on = 1;
+    drain(4000);
+  endtask
+
+  // ==========================================================================
+  // Registers and counters
+  // ==========================================================================
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] h;
+    logic [31:0] m;
+    logic [31:0] g;
+    logic [35:0] vpn;
+    int          latency;
+
+    boot();
+    csr_read(REG_ID, value);
+    if (value != 32'h10B7_0001) fail($sformatf("cycle %0d: ID reads %h", cycle, value));
+
+    // Unused addresses read 0 and ignore writes
+    for (int i = 0; i < 6; i++) begin
+      logic [15:0] address;
+      address = i == 0 ? 16'h0008 : i == 1 ? 16'h001C : i == 2 ? 16'h0034 :
+                i == 3 ? 16'h0080 : i == 4 ? 16'h0200 : 16'hFFFC;
+      csr_write(address, 32'hFFFF_FFFF);
+      csr_read(address, value);
+      if (value != 32'd0) fail($sformatf("cycle %0d: unused address %h reads %h", cycle, address, value));
+    end
+
+    // The link-disable register reads 0 in the base revision
+    if (!$test$plusargs("eco")) begin
+      csr_write(REG_LINK_DISABLE, 32'h0000_0005);
+      csr_read(REG_LINK_DISABLE, value);
+      if (value != 32'd0) fail($sformatf("cycle %0d: LINK_DISABLE reads %h in the base revision", cycle, value));
+    end
+
+    // Stream registers hold what was written
+    for (int s = 0; s < STREAMS; s++) program_stream(s, 1'b1);
+    for (int s = 0; s < STREAMS; s++) begin
+      csr_read(REG_STREAM_LO + 16'(8 * s), value);
+      if (value != {model.stream_base[s][31:12], 11'd0, 1'b1}) fail($sformatf("cycle %0d: STREAM_LO %0d reads %h", cycle, s, value));
+      csr_read(REG_STREAM_HI + 16'(8 * s), value);
+      if (value != {24'd0, model.stream_base[s][39:32]}) fail($sformatf("cycle %0d: STREAM_HI %0d reads %h", cycle, s, value));
+    end
+    csr_write(REG_INV_VPN_LO, 32'hA5A5_0F0F);
+    csr_write(REG_INV_VPN_HI, 32'hFFFF_FFF9);
+    csr_read(REG_INV_VPN_LO, value);
+    if (value != 32'hA5A5_0F0F) fail($sformatf("cycle %0d: INV_VPN_LO reads %h", cycle, value));
+    csr_read(REG_INV_VPN_HI, value);
+    if (value != 32'h0000_0009) fail($sformatf("cycle %0d: INV_VPN_HI reads %h", cycle, value));
+
+    // Rest state
+    wait_ready();
+    csr_read(REG_STATUS, value);
+    if (value != 32'h0000_0F01) fail($sformatf("cycle %0d: STATUS reads %h at rest", cycle, value));
+    csr_read(REG_INV_CMD, value);
+    if (value[31]) fail($sformatf("cycle %0d: INV_CMD busy at rest", cycle));
+    csr_read(REG_ENTRY_CMD, value);
+    if (value[31]) fail($sformatf("cycle %0d: ENTRY_CMD busy at rest", cycle));
+    csr_read(REG_FAULT_INFO, value);
+    if (value[0] || csr_irq) fail($sformatf("cycle %0d: fault queue not empty at rest", cycle));
+    csr_write(REG_FAULT_POP, 32'd0);
+    for (int s = 0; s < PORTS; s++) begin
+      csr_read(REG_SLICE_STATUS + 16'(4 * s), value);
+      if (value != 32'h0001_0000) fail($sformatf("cycle %0d: SLICE_STATUS %0d reads %h at rest", cycle, s, value));
+      csr_read(REG_HIT_COUNT + 16'(4 * s), value);
+      if (value != 0) fail($sformatf("cycle %0d: HIT_COUNT %0d reads %0d after reset", cycle, s, value));
+    end
+
+    // An entry command to an entry that is not faulted does nothing
+    entry_command(1, 3, 1'b1);
+    entry_command(2, 0, 1'b0);
+
+    // Exact counts: one miss, three merges, then four hits
+    read_latency_lo = 80;
+    read_latency_hi = 80;
+    for (int p = 0; p < PORTS; p++) begin
+      vpn = 36'h0_0800_0000 + 36'(p * 'h10);
+      void'(map_page(p, vpn, 1'b1, 1'b1));
+      snapshot_counts(p, h, m, g);
+      send(p, p, vpn, 1'b0, 4);
+      drain(4000);
+      send(p, p, vpn, 1'b1, 4);
+      drain(4000);
+      expect_counts(p, h, m, g, 4, 1, 3, "counted sequence");
+    end
+
+    // Entries in use and the busy slice seen in the status registers
+    read_latency_lo = 400;
+    read_latency_hi = 400;
+    for (int i = 0; i < 3; i++) begin
+      vpn = 36'h0_0810_0000 + 36'(i * 'h200);
+      void'(map_page(1, vpn, 1'b1, 1'b1));
+      send(1, 1, vpn, 1'b0, 1);
+    end
+    wait_cycles(60);
+    csr_read(REG_SLICE_STATUS + 16'd4, value);
+    if (value[28:24] != 5'd3 || value[16]) fail($sformatf("cycle %0d: SLICE_STATUS 1 reads %h with three walks open", cycle, value));
+    csr_read(REG_STATUS, value);
+    if (value[0] || value[9]) fail($sformatf("cycle %0d: STATUS reads %h with slice 1 busy", cycle, value));
+    drain(4000);
+    read_latency_lo = 4;
+    read_latency_hi = 40;
+
+    // Link choice by the hash for every link from every port
+    for (int p = 0; p < PORTS; p++) begin
+      for (int j = 0; j < LINKS; j++) begin
+        lone_latency(p, request(p, 36'h0_0800_0000 + 36'(p * 'h10), bit'(j % 2), j), latency);
+        if (latency != 7) fail($sformatf("cycle %0d: port %0d to link %0d took %0d cycles alone", cycle, p, j, latency));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Random mix with background remapping
+  // ==========================================================================
+  task automatic test_random();
+    logic [27:0] frame;
+    bit          frame_read;
+    bit          frame_write;
+
+    start(8);
+    read_latency_lo = $urandom_range(10, 2);
+    read_latency_hi = $urandom_range(150, 20);
+    read_error_pct  = 2;
+    ar_ready_pct    = $urandom_range(100, 40);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int page = 0; page < 24; page++) begin
+        int          stream;
+        logic [35:0] vpn;
+        int          kind;
+        stream = $urandom_range(7, 0);
+        vpn    = 36'h0_0900_0000 + 36'($urandom_range(63, 0) * 3 + $urandom_range(1, 0) * 'h40000);
+        kind   = $urandom_range(9, 0);
+        pool_stream[p].push_back(stream);
+        pool_vpn[p].push_back(vpn);
+        if (kind == 0) begin
+          pool_ppn[p].push_back('0);
+        end else begin
+          pool_ppn[p].push_back(map_page(stream, vpn, 1'b1, kind != 1));
+        end
+      end
+      gen_rate[p]      = $urandom_range(100, 30);
+      gen_write_pct[p] = $urandom_range(60, 10);
+      rsp_ready_pct[p] = $urandom_range(100, 50);
+      drain_pct[p]     = $urandom_range(100, 40);
+      rx_rate[p]       = $urandom_range(100, 50);
+      rsp_latency[p]   = $urandom_range(30, 1);
+    end
+    service_on = 1;
+    service_abort_pct = 25;
+    generators(1'b1);
+    for (int round = 0; round < 12; round++) begin
+      int p;
+      int index;
+      wait_cycles(400);
+      p = $urandom_range(3, 0);
+      index = $urandom_range(pool_vpn[p].size() - 1, 0);
+      if (round % 3 == 1) link_starve[$urandom_range(3, 0)] = 1;
+      if (round % 3 == 2) for (int j = 0; j < LINKS; j++) link_starve[j] = 0;
+      if (model.walk(pool_stream[p][index], pool_vpn[p][index], frame, frame_read, frame_write)) begin
+        model.map(pool_stream[p][index], pool_vpn[p][index], 1'b1, model.new_frame(), 1'b1, 1'b1, cycle);
+        invalidate(round % 4 == 3 ? 3 : round % 4 == 2 ? 2 : 1, pool_stream[p][index], pool_vpn[p][index]);
+      end
+    end
+    for (int j = 0; j < LINKS; j++) link_starve[j] = 0;
+    read_error_pct = 0;
+  endtask
+
+  // ==========================================================================
+  // Directed cases from the design review and the protocol models
+  // ==========================================================================
+  // A request arriving in each cycle around the end of a replay (R3)
+  task automatic test_cases();
+    logic [35:0] vpn;
+    logic [35:0] region;
+    longint      reads;
+
+    start(4);
+    read_latency_lo = 40;
+    read_latency_hi = 40;
+    for (int p = 0; p < PORTS; p++) begin
+      region = 36'h0_0a00_0000 + 36'(p * 'h1000);
+      void'(map_page(p, region, 1'b1, 1'b1));
+      send(p, p, region, 1'b0, 1);
+    end
+    drain(4000);
+    for (int gap = 0; gap < 24; gap++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        vpn = 36'h0_0a00_0000 + 36'(p * 'h1000 + gap + 1);
+        void'(map_page(p, vpn, 1'b1, 1'b1));
+        for (int i = 0; i < 1 + p; i++) fab_queue[p].push_back(request(p, vpn, bit'(i % 2)));
+      end
+      reads = walk_reads;
+      while (walk_reads < reads + 4) @(posedge clk);
+      wait_cycles(40 + gap - 8);
+      for (int p = 0; p < PORTS; p++) begin
+        vpn = 36'h0_0a00_0000 + 36'(p * 'h1000 + gap + 1);
+        fab_queue[p].push_back(request(p, vpn, 1'b1));
+        fab_queue[p].push_back(request(p, vpn, 1'b0));
+      end
+      drain(4000);
+    end
+    read_latency_lo = 4;
+    read_latency_hi = 40;
+  endtask
