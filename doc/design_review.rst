@@ -1,0 +1,227 @@
+.. ============================================================================
+.. design_review.rst : findings of the design reviews and their cover
+.. ============================================================================
+
+======================================
+Sunrose IOTLB bridge: design review
+======================================
+
+1 Review of the plan
+====================
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, on ordinary operation, on limits, errors and mode changes, and on
+the budgets. Each finding is given in the following table with its failing
+case, its severity, the fix and the section of *Sunrose IOTLB bridge:
+specification* that holds it, and the test or run that covers it. Tests are
+named as planned until the testbench lists its runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix (specification section)
+     - Covered by
+   * - R1
+     - Four slices hit every cycle under a uniform hash. The input-queued
+       crossbar passes about 65 flits per 100 cycles a port, a link without
+       credits stops every slice whose head flit is bound for it, and the
+       last of four flits for one link leaves on edge 9.
+     - serious
+     - Stated as the crossbar's behaviour. The rate figure hashes each slice
+       to its own link, the latency limit applies to an uncontended hit, and
+       the uniform-hash rate is reported as well (3.4, 8.3).
+     - workload run (``hit_rate_per_100`` and the uniform-hash rate); credit
+       run with one link starved
+   * - R2
+     - A 150-cycle walk collects 75 held flits of one page. Their replay then
+       takes L4 on every cycle, and a hit to another page waits about 81
+       cycles.
+     - serious
+     - The sequencer and L3 alternate at L4 when both wait (2.5).
+     - replay run, checking the wait of each hit; pipeline model
+   * - R3
+     - A flit merges in L3 in the cycle in which the sequencer moves to its
+       slot. The macro gets a read and a write on one edge, or the entry is
+       freed while the merge is in L4 and the flit is lost.
+     - serious
+     - L4 write data is bypassed to the sequencer. An entry is freed only
+       with an empty list and no merge to it in L3 or L4 (2.3, 2.4).
+     - pipeline model; directed run from its counterexample
+   * - R4
+     - ECO revision. A hit of a faulted stream to another page, held on the
+       faulted entry's list, is failed by an abort or sent to the faulted
+       page by a resume, and a second fault of the stream is passed.
+     - serious
+     - The hit waits in L3 until its stream's bit clears. The base keeps the
+       registered faulted-stream vector and stalls L3 for one cycle when it
+       changes. Fills, replays, fault records and aborts never wait for L3
+       (2.6, 10).
+     - fault run in the ECO revision (abort and resume with blocked hits of
+       another page, two faults of one stream); message model
+   * - R5
+     - A stall spans a walk's return. Lookups of the page that read the TLB
+       before the fill reach L3 after the entry is freed, miss, and start a
+       second walk of the page.
+     - moderate
+     - A fill is compared with the lookups in L1 and L2, and checks for its
+       page in the set before choosing a victim (2.2).
+     - assertion of one walk per page in a slice; miss run
+   * - R6
+     - The ``ctl_clk_en`` register takes a reset. The control clock then
+       stops under the control reset, or under a core reset with a read
+       pending, or runs at the core rate.
+     - serious
+     - The register has no reset and the phase keeps toggling through both
+       resets (4.1).
+     - reset run: each reset alone in mid-traffic, with an AXI4-Lite access
+       in the first cycle after it
+   * - R7
+     - A walk reads the old leaf of a page, software remaps the page and
+       invalidates, and the walk then fills the old translation, which later
+       hits.
+     - serious
+     - An invalidation marks matching entries and walk slots stale before it
+       completes. A stale walk fills nothing and its entry walks again.
+       Stream and full invalidations clear the walk cache (2.7, 3.1, 3.2).
+     - invalidation run with a remap during a walk; message model
+   * - R8
+     - A core reset alone with 16 reads and link flits in flight. A late read
+       beat with ID 0 completes a new walk, and link credits are lost or
+       overflow.
+     - serious
+     - The fabric partners, the link layer and the AXI4 interconnect are
+       reset with ``rst_n``. Transmitters start with no credits and
+       receivers return their depth (4.4).
+     - reset run in mid-traffic with the partners reset together, credit
+       counts checked afterwards
+   * - R9
+     - ECO revision. The link-disable register is set to 0011, changed while
+       a write waits for its link, or cleared by a control reset. Flits go
+       to a disabled link, a later read passes the write, or traffic returns
+       to a failed link.
+     - serious
+     - The register is in the core domain and is changed only while the
+       bridge is idle. A value that disables both links of a pair is refused
+       with an error flag (10).
+     - register run in the ECO revision: every value, both links of a pair,
+       a write while busy
+   * - R10
+     - A control strobe spans two core edges and pops two fault records. Core
+       events are seen only on alternate control edges. ``csr_irq`` launched
+       on ``clk`` misses its 890 ps budget by about 130 ps.
+     - moderate
+     - Control strobes are taken on the edge that the phase marks, core
+       events are counted in the core domain, and every ``csr_*`` output
+       comes from a ``ctl_clk`` register (4.2).
+     - crossing run popping the queue record by record; counters checked
+       against the testbench's counts; sign-off timing of ``csr_*``
+   * - R11
+     - The strip beside slices 2 and 3 carries 2,432 wires, but at 50 um it
+       has about 1,600 usable tracks.
+     - serious
+     - The strip is 80 um wide and the die about 355 x 480 um (7.1, 7.3).
+     - top global route: overflow and congestion map of the strip
+   * - R12
+     - A slice holds about 5,100 flip-flops, more than 8 chains of 600 take.
+     - moderate
+     - 10 chains a slice, checked against the first synthesis with room for
+       the ECO flip-flops (5).
+     - floorplan and scan check in CI; scan shift simulation
+   * - R13
+     - Seven registers lie on the hit path, so one stage is spare, not two.
+     - moderate
+     - Latency is counted from acceptance to the link layer's sampling edge,
+       7 cycles (8.3).
+     - workload figure ``hit_latency_cycles`` against the goal of 8
+   * - R14
+     - A stall taken from the same-cycle tracker compare reaches the TLB
+       macro enables in about 800 ps once hold padding is in.
+     - moderate
+     - The stall comes from flags registered a cycle ahead, with one entry
+       and one slot in reserve (2.3).
+     - placed slice timing, with the stall path reported
+   * - R15
+     - The top's receive buffers and crossbar registers alone hold about
+       9,000 flip-flops, against 17,000 cells planned for the top.
+     - minor
+     - The first synthesis counts the top, and the planned size is corrected
+       with nothing cut or padded (6).
+     - cell report of the first synthesis
+
+The review found no fault in the slice utilization (45.7% at the planned cell
+area), the pin count of a slice's east edge, the link pins on the notch's
+south inner edge, the macro output through the four-way compare (about 630
+ps of 861), the tracker loop (about 500 ps), the slice-to-crossbar hop (about
+600 ps) or the static IR drop (about 180 mW, under 1% against the 3% limit).
+These are estimates, resting on the single-corner SRAM views and the planned
+cell counts.
+
+2 Review of the changes
+=======================
+
+The rules added while the specification and the interface were written were
+reviewed in the same way. The cases that held against the earlier plan are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix (specification section)
+     - Covered by
+   * - S1
+     - An invalidation reports completion while the old translation can
+       still leave: a held flit keeps its earlier translated flag, a lookup
+       past L2 keeps its old hit, or a flit already past L3 is still on its
+       way to the link.
+     - serious
+     - A stale entry ignores the translated flags of its flits, matching
+       lookups in L1 to L3 miss, and completion waits until the flits past
+       L3 have left the link ports (2.7, 3.4).
+     - invalidation run; message model
+   * - S2
+     - A write merges behind a read miss to a read-only page and leaves with
+       the read-only translation.
+     - serious
+     - The returned permissions are stored in the entry and every flit is
+       checked at replay. A failure faults the entry with that flit at the
+       head of its list (2.5).
+     - fault run
+   * - S3
+     - Slice ECO. A hit waiting on a faulted stream passes the faulted request
+       as soon as software resumes it, because the vector followed the
+       faulted state.
+     - serious
+     - Each entry has a fault bit, set by a fault and cleared when its held
+       flits have left, and the vector is built from these bits. Merges do
+       not wait (2.6, 10).
+     - fault run in the ECO revision, resume with a waiting hit
+   * - S4
+     - The two sides of a link leave reset in different cycles, and the
+       initial credits returned by the earlier side are lost.
+     - serious
+     - Both sides have a maximum reset-release latency, and each receiver
+       waits before its first credit (4.4).
+     - credit and reset runs with the link layer released late
+   * - S5
+     - One buffer macro is full while the sequencer reads the other, and the
+       L4 write has no legal slot.
+     - serious
+     - A free count is kept for each macro. The write goes to the macro being
+       read and the sequencer's read waits one cycle (2.4).
+     - replay run that fills one macro; pipeline model
+   * - S6
+     - ``ctl_clk`` rose one core cycle after the phase at the boundary, so
+       the AXI4-Lite master and the register file disagreed on the control
+       edge.
+     - moderate
+     - ``ctl_clk`` rises on the ``clk`` edge after the edge that samples
+       ``ctl_clk_en`` high, and the master uses that edge (4.1).
+     - crossing run at both starting phases
