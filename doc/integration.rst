@@ -1,0 +1,146 @@
+.. ============================================================================
+.. integration.rst : notes for the chip team on placing the bridge
+.. ============================================================================
+
+======================================
+Sunrose IOTLB bridge: integration
+======================================
+
+1 Design
+========
+
+The bridge is delivered as one hard block, ``iotlb_top``, which contains
+four copies of the hard partition ``iotlb_slice``. The I/O die carries two
+bridges. Each level is delivered in a base and an ECO revision, signed off
+against the same targets. The design is given in *Sunrose IOTLB bridge:
+specification* and the ports and registers in *Sunrose IOTLB bridge:
+interface*, cited below as the specification and the interface page.
+
+2 Views
+=======
+
+The views delivered for each level and revision are given in the following
+table. They are built from a clean checkout by the root Makefile, and the
+tools that run each step are listed in the README of tools/.
+
+==============  =====================================  ==========================
+View            Content                                Corners
+==============  =====================================  ==========================
+GDS             merged layout, macros included         
+LEF             outline, pins, obstructions            
+Liberty         timing model of the level's ports      SS 0.63 V 100 C, FF
+netlist         routed Verilog netlist                 
+SPEF            extracted parasitics                   each timing corner
+SDC             constraints by mode (func, shift)      
+==============  =====================================  ==========================
+
+The macros' own views are the kit's and have one typical corner, so timing
+that passes through a macro is an estimate at the other corners.
+
+3 Outline and pins
+==================
+
+The block is an L of 355 x 480 um. Its northeast corner, 80 x 240 um, is left
+for the link layer's retry buffers. The pin sides are given in the following
+table.
+
+===========================================  ============================================
+Pins                                         Edge
+===========================================  ============================================
+``fabK_*``                                   west edge, level with slice K (slice 0 south)
+``lnk2_*``, ``lnk3_*``                       notch's west inner edge, next to the corner
+``lnk0_*``, ``lnk1_*``                       notch's south inner edge
+``ptw_*``, ``csr_*``, clock, resets, scan    south edge
+===========================================  ============================================
+
+Signals use M1 to M7. M8 and M9 carry the bridge's power mesh, fed at bumps
+on M9 at a 50 um pitch for each rail.
+
+4 Clocks
+========
+
+``clk`` runs at 888 ps. The clock controller drives ``ctl_clk_en`` from a
+``clk`` flip-flop, high on every second cycle and low on the others, and
+keeps it toggling through both resets. The bridge makes ``ctl_clk`` from
+``clk``, and ``ctl_clk`` rises on the ``clk`` edge after each edge that
+samples ``ctl_clk_en`` high. The AXI4-Lite master must be clocked on those same
+edges, which it finds as ``ctl_clk_en`` delayed by one ``clk`` cycle. In the
+shift mode the bridge ignores ``ctl_clk_en`` and shifts every flip-flop on
+``clk`` at 200 MHz.
+
+5 Resets and link partners
+==========================
+
+The reset rules that the chip must keep are the following:
+
+* ``rst_n`` is held low for at least 8 ``clk`` cycles, and ``ctl_rst_n`` for
+  at least 4 ``ctl_clk`` cycles (8 ``clk`` cycles). Either may be asserted
+  alone, at any time.
+* The fabric partners, the link layer and the walker's AXI4 interconnect are
+  reset with ``rst_n``. The AXI4-Lite master is reset with ``ctl_rst_n``.
+* The link layer leaves reset within 8 cycles after ``rst_n`` is sampled
+  high and returns its first credit no earlier than 16 cycles after it. Its
+  receive buffer holds at most 15 flits, the reach of the bridge's credit
+  counter.
+* The bridge returns 4 credits on each link, on consecutive edges starting
+  16 to 20 cycles after ``rst_n`` is sampled high.
+* ``fabK_req_ready`` stays low for 256 cycles after the core reset ends,
+  while the bridge clears its TLBs and walk cache.
+
+What each reset does alone is given in section 4.3 of the specification.
+
+6 Scan
+======
+
+The bridge has 64 scan chains, shifted on ``clk`` at 200 MHz with
+``scan_en`` high. Chains 10s to 10s+9 run through slice s and chains 40 to 63
+through the top's own flip-flops. Each chain holds at most 600 flip-flops and
+may invert between them. The reset synchronisers are not on any chain.
+
+7 Port budgets
+==============
+
+The input and output delays that the bridge meets are given in the following
+table. They count from the mean clock arrival at the port registers, and
+every port is registered inside the bridge.
+
+==================================  ===========  =====
+Ports                               Budget (ps)  Mode
+==================================  ===========  =====
+``fab*``                            320          func
+``lnk*``                            355          func
+``ptw_*``, ``ctl_clk_en``           480          func
+``csr_*``                           890          func
+``scan_in``, ``scan_out``           2,000        shift
+==================================  ===========  =====
+
+``rst_n`` and ``ctl_rst_n`` are asynchronous and go only to their
+synchronisers. The budgets of the slice partition are derived from these in
+section 8.4 of the specification.
+
+8 Power and IR drop
+===================
+
+The static drop limit of 3% is shared between the levels, because their drops
+add. The top takes 2.2% from the bumps to the slices' M6 supply pins and each
+slice 0.8% within its own grid, 15.4 mV and 5.6 mV at 0.7 V. Each SRAM is
+taken at 3 mW. The bridge draws about 180 mW, an estimate until the workload
+gives its activity. The chip's grid must deliver the supply at the bumps with
+the drop counted outside the bridge.
+
+9 ECO revisions
+===============
+
+Both ECO revisions keep the macros, the partition pins, the clock tree and the
+power grid of the base, so the LEF views do not change. The netlist, GDS,
+SPEF and Liberty views do.
+
+The slice revision makes a hit of a stream with an outstanding fault wait
+behind the faulted request instead of passing it. It stalls the fabric port
+only while a stream of that port has a fault outstanding. Register
+``SLICE_STATUS`` reads as in the base.
+
+The top revision implements ``LINK_DISABLE`` (interface page, section 15).
+Software writes it only while ``STATUS`` reads the bridge idle, and a value
+that disables both links of a pair is refused and sets ``STATUS[4]``. In the
+base the register reads 0 and ignores writes.
