@@ -78,13 +78,17 @@ Edge  Stage        Result registered on the edge
 
 ``fab_req_ready`` comes from a flip-flop. The skid buffer takes the flit that
 is in flight when ready falls, so the fabric is never asked to withdraw a
-flit.
+flit. L4 has one skid entry of its own behind the output register, and
+``xb_req_ready`` drives only these two registers. It arrives late in the cycle
+from the top, and would not reach the L3 stall and the macro enables in time.
+The skid entry is empty on an uncontended hit, so it adds no latency.
 
 The pipeline stalls at L3. L3 holds its lookup, and the stages before it hold
 theirs, in the following cases: the tracker or the buffer is nearly full
-(section 2.3), the sequencer has L4 (section 2.5), L4 cannot send because
-``xb_req_ready`` is low, and for one cycle whenever the faulted-stream vector
-changes (section 2.6). While L3 holds, the lookup in L1 reads its set again
+(section 2.3), the sequencer has L4 (section 2.5), the skid entry behind
+L4 is full, and for one cycle whenever the faulted-stream vector
+changes (section 2.6). Each of these is known from a register a cycle ahead.
+The sequencer, for example, claims L4 when it reads the slot. While L3 holds, the lookup in L1 reads its set again
 on every cycle, because the macro's read data is valid only in the cycle after
 an enabled read.
 
@@ -247,22 +251,27 @@ the vector changes, so that the registered vector is never a cycle late.
 ----------------
 
 The top sends an invalidation to every slice as a command (page, stream or
-all). A slice then does the following, in this order and before it reports
-``cmd_done``:
+all). A slice then does the following before it reports ``cmd_done``:
 
-* removes the matching TLB entries, with one lookup slot for a page, and one
-  or two for each of the 256 sets for a stream or all,
-* marks every matching tracker entry stale,
-* makes every matching lookup in L1 to L3 miss,
+* marks every matching live tracker entry stale as the command arrives,
+* drops a fill of a matching page that has not yet written the TLB,
+* removes the matching TLB entries, with one or two lookup slots for a page,
+  and one or two for each of the 256 sets for a stream or all,
+* makes every matching lookup in L1 to L3 miss, from the command's arrival
+  until its last TLB write,
 * waits until no flit translated before the command is at or ahead of its
   ``xb_req`` output register.
 
 A stale entry ignores the translated flags of its held flits. Its walk result
-is dropped, fills nothing, and the entry walks again before it replays.
-Flits that left L3 before the command already carry the old translation, so
-completion waits for them to leave. The top clears the busy flag only after
-every flit translated before the command has left its link port (section
-3.4). A link without credits therefore holds an invalidation open.
+is dropped, fills nothing, and the entry walks again before it replays. An
+entry that is replaying when it is marked stale stops after the flit that is
+already being read and walks again. Lookups continue during a stream or full
+invalidation, but every lookup in its scope misses until the sweep ends, so
+no flit takes an old translation after the command. Flits that left L3
+before the command already carry the old translation, so completion waits for
+them to leave. The top clears the busy flag only after every flit translated
+before the command has left its link port (section 3.4). A link without
+credits therefore holds an invalidation open.
 
 2.8 Response egress
 -------------------
@@ -445,13 +454,14 @@ Reset          Minimum length                       Release
                                                     is sampled high
 =============  ===================================  =======================================
 
-Inside the bridge three core edges carry the core reset to every flip-flop:
-the synchroniser's output asserts at once, the top's reset register and the
-slices' registered input take it on the next edge, and the synchronous resets
-act on the edge after. The 8-cycle minimum covers these with room for one more
-register stage in the reset tree at layout. The control domain needs two
-``ctl_clk`` edges in the same way, and its 4-cycle minimum gives the same
-room.
+The synchroniser's output falls as soon as ``rst_n`` is asserted. The top's
+reset register, the slices' input register and the synchronous resets
+themselves then take one edge each, so three core edges reach every
+flip-flop. The release takes the same path plus the synchroniser's second
+stage, which gives the 4 cycles above. The 8-cycle minimum covers the
+assertion path with room for one more register stage in the reset tree at
+layout. The control domain has no second register stage and needs two
+``ctl_clk`` edges, and its 4-cycle minimum gives the same room.
 
 A core reset alone clears every request in flight, the TLB, the trackers and
 held buffers, the walker and walk cache, the crossbars and their queues, the
@@ -598,7 +608,10 @@ reaches the crossbar in one register-to-register hop of under 250 um.
 The slice is 190 x 110 um. Its core at 46% utilization needs 20,760 um2
 (section 6), and 190 x 110 um gives 20,900 um2, which is 45.7% at the
 planned cell area. The height is set by the column of two buffer macros,
-2 x 46.8 um plus halos, and the width by the area.
+2 x 46.8 um plus halos, and the width by the area. The floorplan derives the
+outline from the synthesized cell area in the same way, so these sizes, and
+the die height that follows from them, are the plan's until the first
+synthesis.
 
 The four TLB macros stand in two columns of two, with their pins facing a
 central compare channel about 20 um wide (left column MY, right column R0).
