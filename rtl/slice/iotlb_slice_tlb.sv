@@ -1,0 +1,406 @@
+// ============================================================================
+// iotlb_slice_tlb.sv : four-way TLB, lookup stages L1 and L2
+// ============================================================================
+
+module iotlb_slice_tlb
+  import iotlb_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset,
+
+  // Lookups from the ingress skid
+  input  logic                in_valid,
+  input  logic [FLIT_W-1:0]   in_flit,
+  output logic                in_take,
+  output logic                ready,
+
+  // L2 register towards the L3 decision
+  input  logic                l3_stall,
+  output logic                l2_valid,
+  output logic [FLIT_W-1:0]   l2_flit,
+  output logic                l2_hit,
+  output logic [PPN_W-1:0]    l2_ppn,
+  output logic [1:0]          l2_way,
+
+  // Fill from a walk result
+  input  logic                fill_slot,
+  input  logic                fill_write,
+  input  logic [1:0]          fill_way,
+  input  logic [STREAM_W-1:0] fill_stream,
+  input  logic [VPN_W-1:0]    fill_vpn,
+  input  logic [PPN_W-1:0]    fill_ppn,
+  input  logic                fill_read,
+  input  logic                fill_write_perm,
+
+  // Invalidation
+  input  logic                inv_start,
+  input  logic [2:0]          inv_op,
+  input  logic [STREAM_W-1:0] inv_stream,
+  input  logic [VPN_W-1:0]    inv_vpn,
+  output logic                inv_done,
+  output logic                idle
+);
+
+  // ==========================================================================
+  // Entry layout
+  // ==========================================================================
+  localparam int E_VALID     = 63;
+  localparam int E_READ      = 62;
+  localparam int E_WRITE     = 61;
+  localparam int E_STREAM_LO = 56;
+  localparam int E_TAG_LO    = 28;
+  localparam int TAG_W       = VPN_W - 8;
+
+  typedef enum logic [2:0] {
+    SWEEP_IDLE,
+    SWEEP_READ,
+    SWEEP_COMPARE,
+    SWEEP_WRITE,
+    SWEEP_CLEAR,
+    SWEEP_DONE
+  } sweep_state_t;
+
+  // ==========================================================================
+  // Declarations
+  // ==========================================================================
+  logic                r1_valid;
+  logic                r1_fresh;
+  logic                r1_force;
+  logic [FLIT_W-1:0]   r1_flit;
+  logic                r1_move;
+  logic                r2_move;
+  logic                r2_force;
+  logic                r2_hit;
+  logic                port_free;
+  logic                new_read;
+  logic                reread;
+  logic                lookup_read;
+  logic [7:0]          lookup_set;
+
+  sweep_state_t        sweep_state;
+  logic [7:0]          sweep_set;
+  logic                sweep_single;
+  logic                sweep_stream;
+  logic                sweep_for_command;
+  logic [STREAM_W-1:0] sweep_key_stream;
+  logic [TAG_W-1:0]    sweep_key_tag;
+  logic [3:0]          sweep_match;
+  logic                sweep_read_go;
+  logic                sweep_write_go;
+  logic                sweep_clear_go;
+  logic                sweep_last;
+
+  logic [3:0]          way_enable;
+  logic                way_write;
+  logic [7:0]          way_address;
+  logic [63:0]         way_write_data;
+  logic [63:0]         way_data [4];
+  logic [1:0]          replace;
+
+  logic [STREAM_W-1:0] key_stream;
+  logic [TAG_W-1:0]    key_tag;
+  logic [3:0]          way_valid;
+  logic [3:0]          stream_equal;
+  logic [3:0]          tag_equal;
+  logic [3:0]          tag_match;
+  logic [3:0]          permit;
+  logic [3:0]          sweep_hit;
+  logic                lookup_hit;
+  logic [PPN_W-1:0]    lookup_ppn;
+  logic [1:0]          match_way;
+  logic [1:0]          victim_way;
+  logic [1:0]          lookup_way;
+
+  logic                r1_inv_match;
+  logic                r2_inv_match;
+  logic                r1_fill_match;
+  logic                r2_fill_match;
+  logic                r1_fill_permit;
+  logic                r2_fill_permit;
+
+  // ==========================================================================
+  // Port use: fill, then sweep, then lookups
+  // ==========================================================================
+  assign sweep_read_go  = ~fill_slot & (sweep_state == SWEEP_READ);
+  assign sweep_write_go = ~fill_slot & (sweep_state == SWEEP_WRITE) & (|sweep_match);
+  assign sweep_clear_go = ~fill_slot & (sweep_state == SWEEP_CLEAR);
+  assign port_free      = ~fill_slot & (sweep_state == SWEEP_IDLE) & ~inv_start & ready;
+
+  assign r2_move     = l2_valid & ~l3_stall;
+  assign r1_move     = r1_valid & r1_fresh & (~l2_valid | r2_move);
+  assign new_read    = in_valid & (~r1_valid | r1_move) & port_free;
+  assign reread      = r1_valid & ~r1_move & port_free;
+  assign lookup_read = new_read | reread;
+  assign in_take     = new_read;
+  assign lookup_set  = new_read ? in_flit[19:12] : r1_flit[19:12];
+
+  always_comb begin
+    way_enable     = 4'b0000;
+    way_write      = 1'b0;
+    way_address    = lookup_set;
+    way_write_data = '0;
+    if (fill_slot) begin
+      way_enable     = {4{fill_write}} & (4'b0001 << fill_way);
+      way_write      = 1'b1;
+      way_address    = fill_vpn[7:0];
+      way_write_data = {1'b1, fill_read, fill_write_perm, 1'b0, fill_stream, fill_vpn[VPN_W-1:8], fill_ppn};
+    end else if (sweep_clear_go) begin
+      way_enable  = 4'b1111;
+      way_write   = 1'b1;
+      way_address = sweep_set;
+    end else if (sweep_write_go) begin
+      way_enable  = sweep_match;
+      way_write   = 1'b1;
+      way_address = sweep_set;
+    end else if (sweep_read_go) begin
+      way_enable  = 4'b1111;
+      way_address = sweep_set;
+    end else if (lookup_read) begin
+      way_enable = 4'b1111;
+    end
+  end
+
+  // ==========================================================================
+  // Way macros
+  // ==========================================================================
+  for (genvar w = 0; w < 4; w++) begin : g_way
+    iotlb_sram_256x64 u_way (
+      .clk        (clk),
+      .enable     (way_enable[w]),
+      .write      (way_write),
+      .address    (way_address),
+      .write_data (way_write_data),
+      .read_data  (way_data[w])
+    );
+  end
+
+  // ==========================================================================
+  // Four-way compare (L2)
+  // ==========================================================================
+  // The sweep shares the comparators; it runs only while lookups are held off.
+  assign key_stream = (sweep_state == SWEEP_COMPARE) ? sweep_key_stream : r1_flit[F_STREAM_HI:F_STREAM_LO];
+  assign key_tag    = (sweep_state == SWEEP_COMPARE) ? sweep_key_tag : r1_flit[F_ADDR_HI:20];
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_valid[w]    = way_data[w][E_VALID];
+      stream_equal[w] = way_data[w][E_STREAM_LO +: STREAM_W] == key_stream;
+      tag_equal[w]    = way_data[w][E_TAG_LO +: TAG_W] == key_tag;
+      tag_match[w]    = way_valid[w] & stream_equal[w] & tag_equal[w];
+      permit[w]       = r1_flit[F_WRITE] ? way_data[w][E_WRITE] : way_data[w][E_READ];
+      sweep_hit[w]    = way_valid[w] & stream_equal[w] & (tag_equal[w] | sweep_stream);
+    end
+  end
+
+  always_comb begin
+    lookup_hit = |(tag_match & permit);
+    lookup_ppn = '0;
+    for (int w = 0; w < 4; w++) begin
+      lookup_ppn = lookup_ppn | ({PPN_W{tag_match[w]}} & way_data[w][PPN_W-1:0]);
+    end
+  end
+
+  // A fill goes to the way that already holds the page, else to a free way,
+  // else to the rotating victim, so that a page never sits in two ways.
+  always_comb begin
+    match_way = {tag_match[3] | tag_match[2], tag_match[3] | tag_match[1]};
+    if (~way_valid[0]) begin
+      victim_way = 2'd0;
+    end else if (~way_valid[1]) begin
+      victim_way = 2'd1;
+    end else if (~way_valid[2]) begin
+      victim_way = 2'd2;
+    end else if (~way_valid[3]) begin
+      victim_way = 2'd3;
+    end else begin
+      victim_way = replace;
+    end
+    lookup_way = (|tag_match) ? match_way : victim_way;
+  end
+
+  // ==========================================================================
+  // Fill and invalidation matches on lookups in flight
+  // ==========================================================================
+  function automatic logic inv_covers(input logic [STREAM_W-1:0] stream, input logic [VPN_W-1:0] vpn);
+    logic stream_hit;
+    logic page_hit;
+    stream_hit = stream == inv_stream;
+    page_hit   = vpn == inv_vpn;
+    case (inv_op)
+      CMD_INV_PAGE:   inv_covers = stream_hit & page_hit;
+      CMD_INV_STREAM: inv_covers = stream_hit;
+      default:        inv_covers = 1'b1;
+    endcase
+  endfunction
+
+  assign r1_inv_match   = inv_start & inv_covers(r1_flit[F_STREAM_HI:F_STREAM_LO], r1_flit[F_ADDR_HI:12]);
+  assign r2_inv_match   = inv_start & inv_covers(l2_flit[F_STREAM_HI:F_STREAM_LO], l2_flit[F_ADDR_HI:12]);
+  assign r1_fill_match  = fill_write & (r1_flit[F_STREAM_HI:F_STREAM_LO] == fill_stream) & (r1_flit[F_ADDR_HI:12] == fill_vpn);
+  assign r2_fill_match  = fill_write & (l2_flit[F_STREAM_HI:F_STREAM_LO] == fill_stream) & (l2_flit[F_ADDR_HI:12] == fill_vpn);
+  assign r1_fill_permit = r1_flit[F_WRITE] ? fill_write_perm : fill_read;
+  assign r2_fill_permit = l2_flit[F_WRITE] ? fill_write_perm : fill_read;
+
+  // ==========================================================================
+  // L1 register
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      r1_valid <= 1'b0;
+      r1_fresh <= 1'b0;
+      r1_force <= 1'b0;
+    end else begin
+      if (new_read) begin
+        r1_valid <= 1'b1;
+        r1_force <= 1'b0;
+      end else if (r1_move) begin
+        r1_valid <= 1'b0;
+      end else if (r1_inv_match) begin
+        r1_force <= 1'b1;
+      end
+      r1_fresh <= lookup_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (new_read) begin
+      r1_flit <= in_flit;
+    end
+  end
+
+  // ==========================================================================
+  // L2 register
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      l2_valid <= 1'b0;
+      r2_force <= 1'b0;
+    end else begin
+      if (r1_move) begin
+        l2_valid <= 1'b1;
+        r2_force <= r1_force | r1_inv_match;
+      end else if (r2_move) begin
+        l2_valid <= 1'b0;
+      end else if (r2_inv_match) begin
+        r2_force <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r1_move) begin
+      l2_flit <= r1_flit;
+      if (r1_fill_match) begin
+        r2_hit <= r1_fill_permit;
+        l2_ppn <= fill_ppn;
+        l2_way <= fill_way;
+      end else begin
+        r2_hit <= lookup_hit;
+        l2_ppn <= lookup_ppn;
+        l2_way <= lookup_way;
+      end
+    end else if (~r2_move & r2_fill_match) begin
+      r2_hit <= r2_fill_permit;
+      l2_ppn <= fill_ppn;
+      l2_way <= fill_way;
+    end
+  end
+
+  assign l2_hit = r2_hit & ~r2_force;
+
+  // ==========================================================================
+  // Replacement pointer
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replace <= 2'd0;
+    end else if (fill_write) begin
+      replace <= replace + 2'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Clear after reset and invalidation sweeps
+  // ==========================================================================
+  assign sweep_last = sweep_single | (sweep_set == 8'hFF);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sweep_state       <= SWEEP_CLEAR;
+      sweep_set         <= 8'd0;
+      sweep_single      <= 1'b0;
+      sweep_stream      <= 1'b0;
+      sweep_for_command <= 1'b0;
+      sweep_match       <= 4'b0000;
+      ready             <= 1'b0;
+      inv_done          <= 1'b0;
+    end else begin
+      inv_done <= 1'b0;
+      // A command that lands during the clear after reset is covered by it
+      if (inv_start & (sweep_state != SWEEP_IDLE)) begin
+        sweep_for_command <= 1'b1;
+      end
+      case (sweep_state)
+        SWEEP_IDLE: begin
+          if (inv_start) begin
+            sweep_for_command <= 1'b1;
+            sweep_stream      <= inv_op == CMD_INV_STREAM;
+            sweep_single      <= inv_op == CMD_INV_PAGE;
+            if (inv_op == CMD_INV_PAGE) begin
+              sweep_set   <= inv_vpn[7:0];
+              sweep_state <= SWEEP_READ;
+            end else if (inv_op == CMD_INV_STREAM) begin
+              sweep_set   <= 8'd0;
+              sweep_state <= SWEEP_READ;
+            end else begin
+              sweep_set   <= 8'd0;
+              sweep_state <= SWEEP_CLEAR;
+            end
+          end
+        end
+        SWEEP_READ: begin
+          if (sweep_read_go) begin
+            sweep_state <= SWEEP_COMPARE;
+          end
+        end
+        SWEEP_COMPARE: begin
+          sweep_match <= sweep_hit;
+          sweep_state <= SWEEP_WRITE;
+        end
+        SWEEP_WRITE: begin
+          if (~(|sweep_match) | sweep_write_go) begin
+            sweep_set <= sweep_set + 8'd1;
+            if (sweep_last) begin
+              sweep_state <= SWEEP_DONE;
+            end else begin
+              sweep_state <= SWEEP_READ;
+            end
+          end
+        end
+        SWEEP_CLEAR: begin
+          if (sweep_clear_go) begin
+            sweep_set <= sweep_set + 8'd1;
+            if (sweep_set == 8'hFF) begin
+              sweep_state <= SWEEP_DONE;
+            end
+          end
+        end
+        default: begin
+          ready             <= 1'b1;
+          inv_done          <= sweep_for_command;
+          sweep_for_command <= 1'b0;
+          sweep_state       <= SWEEP_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (inv_start) begin
+      sweep_key_stream <= inv_stream;
+      sweep_key_tag    <= inv_vpn[VPN_W-1:8];
+    end
+  end
+
+  assign idle = ~r1_valid & ~l2_valid & (sweep_state == SWEEP_IDLE) & ready;
+
+endmodule
