@@ -25,7 +25,7 @@ create_clock -name clk -period $clk_period [get_ports clk]
 # takes its latency through the gate. In func the gate passes the clk edge
 # after each edge that samples ctl_clk_en high (edges 1, 2 and 5 of clk). In
 # shift scan_en opens the gate and ctl_clk follows clk.
-set ctl_gate_out [get_pins u_ctl_clock_gate.u_cell/GCLK]
+set ctl_gate_out [get_pins u_ctl_gate.u_cell/GCLK]
 if {$MODE eq "shift"} {
   create_generated_clock -name ctl_clk -source [get_ports clk] -master_clock clk -divide_by 1 $ctl_gate_out
 } else {
