@@ -2,6 +2,10 @@
 # tools.mk : tool commands, synthesis, equivalence and simulation
 # ============================================================================
 
+# The flow's own makefiles include this file too, so it reads once.
+ifndef TOOLS_MK_READ
+TOOLS_MK_READ := 1
+
 # ============================================================================
 # Tool commands
 # ============================================================================
@@ -170,3 +174,5 @@ sim:
 	$(SIM) --top iotlb_tb --seed $(SEED) $(foreach dir,$(BENCH_INC),-I $(dir)) \
 	  $(TOP_RTL) $(MODELS_SV) $(BENCH_SV) +test=$(TEST) 2>&1 | tee $(SIM_DIR)/$(TEST)_$(SEED).log; \
 	  exit $${PIPESTATUS[0]}
+
+endif
