@@ -32,5 +32,9 @@ awk '
   }
 ' "$dir/cells.txt"
 
-# Worst setup slack of the synthesis estimate
+# Worst setup slack, ideal clocks and fan-out wires
 grep -m1 '^worst slack' "$dir/results.txt" | awk '{ printf "%-24s %10s\n", "worst slack (ps)", $3 }'
+
+# The tool's own layout estimate, which counts the clock tree and wires
+sed -n 's/.*\[FLOW-040\].*; \(the clock of .*\), by an estimate.*/\1/p' "$dir/synth.log" | head -1 \
+  | awk '{ printf "%-24s %s\n", "layout estimate", $0 }'
