@@ -1,0 +1,24 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_L.sv : behavioural model of the kit clock gate
+// ============================================================================
+
+// The latch is open while CLK is low, so an enable change after a rising
+// edge reaches GCLK only on the following rising edge.
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

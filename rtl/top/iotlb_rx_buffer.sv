@@ -1,0 +1,72 @@
+// ============================================================================
+// iotlb_rx_buffer.sv : link receive buffer, four flits
+// ============================================================================
+
+module iotlb_rx_buffer
+  import iotlb_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              rx_valid,
+  input  logic [FLIT_W-1:0] rx_flit,
+  output logic              rx_credit,
+  input  logic              initial_credit,
+
+  output logic              head_valid,
+  output logic [FLIT_W-1:0] head_flit,
+  output logic [1:0]        head_port,
+  input  logic              pop,
+
+  output logic              idle
+);
+
+  logic [RX_DEPTH-1:0][FLIT_W-1:0] entry;
+  logic [1:0]                      write_pointer;
+  logic [1:0]                      read_pointer;
+  logic [2:0]                      count;
+
+  // ==========================================================================
+  // Storage, written straight from the port
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RX_DEPTH; i++) begin
+      if (rx_valid && (write_pointer == 2'(i))) begin
+        entry[i] <= rx_flit;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+      rx_credit     <= 1'b0;
+    end else begin
+      if (rx_valid) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      count     <= count + 3'(rx_valid) - 3'(pop);
+      rx_credit <= pop | initial_credit;
+    end
+  end
+
+  // ==========================================================================
+  // Head
+  // ==========================================================================
+  assign head_valid = (count != '0);
+  assign head_flit  = entry[read_pointer];
+  assign head_port  = head_flit[F_PORT_HI:F_PORT_LO];
+  assign idle       = (count == '0);
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    !(rx_valid & (count == 3'(RX_DEPTH))));
+
+endmodule

@@ -1,0 +1,523 @@
+// ============================================================================
+// iotlb_walker.sv : shared page walker, sixteen walk slots
+// ============================================================================
+
+module iotlb_walker
+  import iotlb_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  input  logic [PORTS-1:0]                  req_valid,
+  input  logic [PORTS-1:0][ENTRY_W-1:0]     req_entry,
+  input  logic [PORTS-1:0][STREAM_W-1:0]    req_stream,
+  input  logic [PORTS-1:0][VPN_W-1:0]       req_vpn,
+  output logic [PORTS-1:0]                  req_ready,
+
+  output logic [PORTS-1:0]                  rsp_valid,
+  output logic [ENTRY_W-1:0]                rsp_entry,
+  output logic                              rsp_fault,
+  output logic [1:0]                        rsp_cause,
+  output logic [PPN_W-1:0]                  rsp_ppn,
+  output logic                              rsp_read,
+  output logic                              rsp_write,
+
+  input  logic [STREAMS-1:0]                stream_enable,
+  input  logic [STREAMS-1:0][PPN_W-1:0]     stream_base,
+
+  input  logic                              inv_valid,
+  input  logic [2:0]                        inv_op,
+  input  logic [STREAM_W-1:0]               inv_stream,
+  input  logic [VPN_W-1:0]                  inv_vpn,
+  output logic                              sweeping,
+  output logic                              idle,
+
+  output logic                              ptw_arvalid,
+  input  logic                              ptw_arready,
+  output logic [PA_W-1:0]                   ptw_araddr,
+  output logic [3:0]                        ptw_arid,
+  input  logic                              ptw_rvalid,
+  output logic                              ptw_rready,
+  input  logic [FLIT_W-1:0]                 ptw_rdata,
+  input  logic [3:0]                        ptw_rid,
+  input  logic [1:0]                        ptw_rresp
+);
+
+  // Slot states
+  localparam logic [2:0] FREE   = 3'd0;
+  localparam logic [2:0] LOOKUP = 3'd1;
+  localparam logic [2:0] CACHE  = 3'd2;
+  localparam logic [2:0] ISSUE  = 3'd3;
+  localparam logic [2:0] READ   = 3'd4;
+  localparam logic [2:0] DONE   = 3'd5;
+
+  // Level 3 is the first table read, level 0 the leaf.
+  localparam logic [1:0] LEVEL_LEAF = 2'd0;
+  localparam logic [1:0] LEVEL_DIR  = 2'd1;
+  localparam logic [1:0] LEVEL_TOP  = 2'd3;
+
+  // ==========================================================================
+  // Capture registers, one request a slice
+  // ==========================================================================
+  logic [PORTS-1:0]               capture_valid;
+  logic [PORTS-1:0][ENTRY_W-1:0]  capture_entry;
+  logic [PORTS-1:0][STREAM_W-1:0] capture_stream;
+  logic [PORTS-1:0][VPN_W-1:0]    capture_vpn;
+  logic [PORTS-1:0]               capture_take;
+  logic [PORTS-1:0]               capture_grant;
+  logic [1:0]                     capture_index;
+  logic                           capture_any;
+
+  // ==========================================================================
+  // Slot state
+  // ==========================================================================
+  logic [WALK_SLOTS-1:0][2:0]          slot_state;
+  logic [WALK_SLOTS-1:0][1:0]          slot_port;
+  logic [WALK_SLOTS-1:0][ENTRY_W-1:0]  slot_entry;
+  logic [WALK_SLOTS-1:0][STREAM_W-1:0] slot_stream;
+  logic [WALK_SLOTS-1:0][VPN_W-1:0]    slot_vpn;
+  logic [WALK_SLOTS-1:0][1:0]          slot_level;
+  logic [WALK_SLOTS-1:0][PA_W-1:3]     slot_address;
+  logic [WALK_SLOTS-1:0][1:0]          slot_ways_valid;
+  logic [WALK_SLOTS-1:0]               slot_stale;
+  logic [WALK_SLOTS-1:0]               slot_fault;
+  logic [WALK_SLOTS-1:0][1:0]          slot_cause;
+  logic [WALK_SLOTS-1:0]               slot_read;
+  logic [WALK_SLOTS-1:0]               slot_write;
+
+  logic [WALK_SLOTS-1:0]               slot_free;
+  logic [WALK_SLOTS-1:0]               slot_lookup;
+  logic [WALK_SLOTS-1:0]               slot_issue;
+  logic [WALK_SLOTS-1:0]               slot_done;
+  logic [WALK_SLOTS-1:0]               inv_match;
+
+  // ==========================================================================
+  // Events of this cycle
+  // ==========================================================================
+  logic                  allocate;
+  logic [3:0]            allocate_slot;
+  logic                  allocate_stale;
+  logic [STREAM_W-1:0]   new_stream;
+  logic [VPN_W-1:0]      new_vpn;
+
+  logic                  lookup_any;
+  logic                  lookup_go;
+  logic [3:0]            lookup_slot;
+  logic                  lookup_ready;
+
+  logic                  result_valid;
+  logic [3:0]            result_slot;
+  logic                  result_hit;
+  logic [PPN_W-1:0]      result_frame;
+  logic [1:0]            result_ways_valid;
+  logic [STREAM_W-1:0]   result_stream;
+  logic [8:0]            result_top_index;
+  logic [8:0]            result_leaf_index;
+  logic                  result_enabled;
+  logic [PPN_W-1:0]      result_base;
+
+  logic                  issue_go;
+  logic [3:0]            issue_slot;
+  logic                  issue_any;
+  logic [WALK_SLOTS-1:0] issue_grant;
+  logic                  address_free;
+
+  logic                  response_valid;
+  logic [3:0]            response_id;
+  logic [1:0]            response_resp;
+  logic [FLIT_W-1:0]     response_data;
+  logic                  response_go;
+  logic [1:0]            response_level;
+  logic [1:0]            response_lane;
+  logic [VPN_W-1:0]      response_vpn;
+  logic [63:0]           response_entry;
+  logic                  response_bus_error;
+  logic                  response_absent;
+  logic                  response_last;
+  logic [8:0]            response_index;
+  logic                  response_fill;
+
+  logic                  deliver_go;
+  logic [3:0]            deliver_slot;
+  logic [WALK_SLOTS-1:0] deliver_grant;
+
+  logic                  cache_clear;
+
+  // ==========================================================================
+  // Request capture
+  // ==========================================================================
+  assign capture_take = req_valid & req_ready;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < PORTS; s++) begin
+      if (capture_take[s]) begin
+        capture_entry[s]  <= req_entry[s];
+        capture_stream[s] <= req_stream[s];
+        capture_vpn[s]    <= req_vpn[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= '0;
+      req_ready     <= '0;
+    end else begin
+      for (int s = 0; s < PORTS; s++) begin
+        if (capture_take[s]) begin
+          capture_valid[s] <= 1'b1;
+          req_ready[s]     <= 1'b0;
+        end else if (allocate && capture_grant[s]) begin
+          capture_valid[s] <= 1'b0;
+          req_ready[s]     <= 1'b1;
+        end else begin
+          req_ready[s]     <= !capture_valid[s];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Allocation: round-robin over slices, lowest free slot
+  // ==========================================================================
+  always_comb begin
+    for (int i = 0; i < WALK_SLOTS; i++) begin
+      slot_free[i]   = (slot_state[i] == FREE);
+      slot_lookup[i] = (slot_state[i] == LOOKUP);
+      slot_issue[i]  = (slot_state[i] == ISSUE);
+      slot_done[i]   = (slot_state[i] == DONE);
+    end
+  end
+
+  iotlb_rr_arbiter #(
+    .WIDTH (2)
+  ) u_capture_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (capture_valid),
+    .advance (allocate),
+    .grant   (capture_grant)
+  );
+
+  always_comb begin
+    capture_index = '0;
+    for (int s = 0; s < PORTS; s++) begin
+      if (capture_grant[s]) begin
+        capture_index = capture_index | 2'(s);
+      end
+    end
+  end
+
+  always_comb begin
+    allocate_slot = '0;
+    for (int i = WALK_SLOTS - 1; i >= 0; i--) begin
+      if (slot_free[i]) begin
+        allocate_slot = 4'(i);
+      end
+    end
+  end
+
+  assign capture_any = (capture_valid != '0);
+  assign allocate    = capture_any & (slot_free != '0);
+  assign new_stream  = capture_stream[capture_index];
+  assign new_vpn     = capture_vpn[capture_index];
+
+  // ==========================================================================
+  // Invalidation match
+  // ==========================================================================
+  // A request allocated on the command's own edge is matched too, because it
+  // was accepted from the slice before the command.
+  always_comb begin
+    for (int i = 0; i < WALK_SLOTS; i++) begin
+      case (inv_op)
+        CMD_INV_PAGE   : inv_match[i] = (slot_stream[i] == inv_stream) & (slot_vpn[i] == inv_vpn);
+        CMD_INV_STREAM : inv_match[i] = (slot_stream[i] == inv_stream);
+        CMD_INV_ALL    : inv_match[i] = 1'b1;
+        default        : inv_match[i] = 1'b0;
+      endcase
+      inv_match[i] = inv_match[i] & inv_valid & !slot_free[i];
+    end
+    case (inv_op)
+      CMD_INV_PAGE   : allocate_stale = (new_stream == inv_stream) & (new_vpn == inv_vpn);
+      CMD_INV_STREAM : allocate_stale = (new_stream == inv_stream);
+      CMD_INV_ALL    : allocate_stale = 1'b1;
+      default        : allocate_stale = 1'b0;
+    endcase
+    allocate_stale = allocate_stale & inv_valid;
+  end
+
+  assign cache_clear = inv_valid & ((inv_op == CMD_INV_STREAM) | (inv_op == CMD_INV_ALL));
+
+  // ==========================================================================
+  // Walk cache
+  // ==========================================================================
+  always_comb begin
+    lookup_slot = '0;
+    for (int i = WALK_SLOTS - 1; i >= 0; i--) begin
+      if (slot_lookup[i]) begin
+        lookup_slot = 4'(i);
+      end
+    end
+  end
+
+  assign lookup_any = (slot_lookup != '0);
+  assign lookup_go  = lookup_any & lookup_ready;
+
+  iotlb_walk_cache u_cache (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .lookup_valid      (lookup_any),
+    .lookup_slot       (lookup_slot),
+    .lookup_stream     (slot_stream[lookup_slot]),
+    .lookup_key        (slot_vpn[lookup_slot][VPN_W-1:9]),
+    .lookup_ready      (lookup_ready),
+    .result_valid      (result_valid),
+    .result_slot       (result_slot),
+    .result_hit        (result_hit),
+    .result_frame      (result_frame),
+    .result_ways_valid (result_ways_valid),
+    .fill_valid        (response_fill),
+    .fill_stream       (slot_stream[response_id]),
+    .fill_key          (response_vpn[VPN_W-1:9]),
+    .fill_frame        (response_entry[PTE_FRAME_HI:PTE_FRAME_LO]),
+    .fill_ways_valid   (slot_ways_valid[response_id]),
+    .clear             (cache_clear),
+    .sweeping          (sweeping)
+  );
+
+  // A disabled stream faults here, before any read.
+  assign result_stream     = slot_stream[result_slot];
+  assign result_top_index  = slot_vpn[result_slot][35:27];
+  assign result_leaf_index = slot_vpn[result_slot][8:0];
+  assign result_enabled    = stream_enable[result_stream];
+  assign result_base       = stream_base[result_stream];
+
+  // ==========================================================================
+  // Read address channel
+  // ==========================================================================
+  iotlb_rr_arbiter #(
+    .WIDTH (4)
+  ) u_issue_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (slot_issue),
+    .advance (issue_go),
+    .grant   (issue_grant)
+  );
+
+  always_comb begin
+    issue_slot = '0;
+    for (int i = 0; i < WALK_SLOTS; i++) begin
+      if (issue_grant[i]) begin
+        issue_slot = issue_slot | 4'(i);
+      end
+    end
+  end
+
+  assign issue_any    = (slot_issue != '0);
+  assign address_free = !ptw_arvalid | ptw_arready;
+  assign issue_go     = issue_any & address_free;
+
+  always_ff @(posedge clk) begin
+    if (issue_go) begin
+      ptw_araddr <= {slot_address[issue_slot][PA_W-1:5], 5'b00000};
+      ptw_arid   <= issue_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ptw_arvalid <= 1'b0;
+      ptw_rready  <= 1'b0;
+    end else begin
+      ptw_rready <= 1'b1;
+      if (address_free) begin
+        ptw_arvalid <= issue_any;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read data channel
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= ptw_rvalid & ptw_rready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ptw_rvalid) begin
+      response_id   <= ptw_rid;
+      response_resp <= ptw_rresp;
+      response_data <= ptw_rdata;
+    end
+  end
+
+  assign response_go        = response_valid & (slot_state[response_id] == READ);
+  assign response_level     = slot_level[response_id];
+  assign response_lane      = slot_address[response_id][4:3];
+  assign response_vpn       = slot_vpn[response_id];
+  assign response_entry     = response_data[64*response_lane +: 64];
+  assign response_bus_error = (response_resp != 2'b00);
+  assign response_absent    = !response_entry[PTE_PRESENT];
+  assign response_last      = response_bus_error | response_absent | (response_level == LEVEL_LEAF);
+
+  always_comb begin
+    case (response_level)
+      2'd3    : response_index = response_vpn[26:18];
+      2'd2    : response_index = response_vpn[17:9];
+      default : response_index = response_vpn[8:0];
+    endcase
+  end
+
+  // A walk marked stale, or matched by this cycle's command, fills nothing.
+  assign response_fill = response_go & !response_last & (response_level == LEVEL_DIR) & !slot_stale[response_id] & !inv_match[response_id];
+
+  // ==========================================================================
+  // Results to the slices, one a cycle
+  // ==========================================================================
+  iotlb_rr_arbiter #(
+    .WIDTH (4)
+  ) u_deliver_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (slot_done),
+    .advance (deliver_go),
+    .grant   (deliver_grant)
+  );
+
+  always_comb begin
+    deliver_slot = '0;
+    for (int i = 0; i < WALK_SLOTS; i++) begin
+      if (deliver_grant[i]) begin
+        deliver_slot = deliver_slot | 4'(i);
+      end
+    end
+  end
+
+  assign deliver_go = (slot_done != '0);
+
+  always_ff @(posedge clk) begin
+    if (deliver_go) begin
+      rsp_entry <= slot_entry[deliver_slot];
+      rsp_fault <= slot_fault[deliver_slot];
+      rsp_cause <= slot_cause[deliver_slot];
+      rsp_ppn   <= slot_address[deliver_slot][PA_W-1:12];
+      rsp_read  <= slot_read[deliver_slot];
+      rsp_write <= slot_write[deliver_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= '0;
+    end else begin
+      for (int s = 0; s < PORTS; s++) begin
+        rsp_valid[s] <= deliver_go & (slot_port[deliver_slot] == 2'(s));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Slot updates
+  // ==========================================================================
+  for (genvar i = 0; i < WALK_SLOTS; i++) begin : g_slot
+    logic allocate_here;
+    logic lookup_here;
+    logic result_here;
+    logic issue_here;
+    logic response_here;
+    logic deliver_here;
+
+    assign allocate_here = allocate & (allocate_slot == 4'(i));
+    assign lookup_here   = lookup_go & (lookup_slot == 4'(i));
+    assign result_here   = result_valid & (result_slot == 4'(i));
+    assign issue_here    = issue_go & issue_grant[i];
+    assign response_here = response_go & (response_id == 4'(i));
+    assign deliver_here  = deliver_go & deliver_grant[i];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_state[i] <= FREE;
+        slot_stale[i] <= 1'b0;
+      end else begin
+        if (allocate_here) begin
+          slot_state[i] <= LOOKUP;
+          slot_stale[i] <= allocate_stale;
+        end else if (inv_match[i]) begin
+          slot_stale[i] <= 1'b1;
+        end
+        if (lookup_here) begin
+          slot_state[i] <= CACHE;
+        end
+        if (result_here) begin
+          slot_state[i] <= result_enabled ? ISSUE : DONE;
+        end
+        if (issue_here) begin
+          slot_state[i] <= READ;
+        end
+        if (response_here) begin
+          slot_state[i] <= response_last ? DONE : ISSUE;
+        end
+        if (deliver_here) begin
+          slot_state[i] <= FREE;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate_here) begin
+        slot_port[i]   <= capture_index;
+        slot_entry[i]  <= capture_entry[capture_index];
+        slot_stream[i] <= new_stream;
+        slot_vpn[i]    <= new_vpn;
+        slot_fault[i]  <= 1'b0;
+        slot_cause[i]  <= CAUSE_NOT_PRESENT;
+        slot_read[i]   <= 1'b0;
+        slot_write[i]  <= 1'b0;
+      end
+      if (result_here) begin
+        slot_ways_valid[i] <= result_ways_valid;
+        if (!result_enabled) begin
+          slot_fault[i] <= 1'b1;
+          slot_cause[i] <= CAUSE_DISABLED;
+        end else if (result_hit) begin
+          slot_level[i]   <= LEVEL_LEAF;
+          slot_address[i] <= {result_frame, result_leaf_index};
+        end else begin
+          slot_level[i]   <= LEVEL_TOP;
+          slot_address[i] <= {result_base, result_top_index};
+        end
+      end
+      if (response_here) begin
+        slot_level[i] <= slot_level[i] - 1'b1;
+        if (response_bus_error) begin
+          slot_fault[i] <= 1'b1;
+          slot_cause[i] <= CAUSE_BUS_ERROR;
+        end else if (response_absent) begin
+          slot_fault[i] <= 1'b1;
+          slot_cause[i] <= CAUSE_NOT_PRESENT;
+        end else begin
+          slot_address[i] <= {response_entry[PTE_FRAME_HI:PTE_FRAME_LO], response_index};
+          slot_read[i]    <= response_entry[PTE_READ];
+          slot_write[i]   <= response_entry[PTE_WRITE];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+  assign idle = !capture_any & (slot_free == '1) & !ptw_arvalid & (rsp_valid == '0);
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  a_response_expected : assert property (@(posedge clk) disable iff (!rst_n)
+    response_valid |-> (slot_state[response_id] == READ));
+
+endmodule
