@@ -1,0 +1,110 @@
+# ============================================================================
+# flow.mk : physical flow stages and views of each block
+# ============================================================================
+
+# The router's command comes from the tools include as PNR; OPENROAD is the
+# open viewer used for pictures and the floorplan check.
+PNR           ?=
+PNR_HOOK      ?=
+OPENROAD      ?= openroad
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS  ?= 4
+FLOW_VTS      ?= LVT SLVT
+FLOW_ROOT     := build/flow
+FLOW_COMMON   := flow/common/setup.tcl
+
+.PHONY: flow-check-tools FORCE
+FORCE:
+
+flow-check-tools:
+	@test -n "$(PNR)" || { echo "flow: PNR (the router's command) is not set by tools/tools.mk"; exit 1; }
+
+# ============================================================================
+# Stage rule
+# ============================================================================
+# A stage runs again when the content of its inputs changes: its stamp holds
+# a hash of every input file and setting, and is rewritten only on a change.
+#   $(1) block  $(2) stage name  $(3) script  $(4) input files
+#   $(5) output file, by default the stage's database
+define flow_stage
+$(FLOW_ROOT)/$(1)/$(2).stamp: $(4) $$(FLOW_SDC_$(1)) flow/$(1)/$(3).tcl flow/$(1)/settings.tcl $(FLOW_COMMON) FORCE | flow-check-tools
+	@mkdir -p $$(@D)/logs
+	@{ cat $$(filter-out FORCE flow-check-tools,$$^); \
+	   echo "$$(PNR) $(FLOW_VTS) $$(FLOW_MACROS_$(1)) $$(FLOW_SDC_$(1)) $$(FLOW_CELL_AREA)"; } | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_ROOT)/$(1)/$(if $(5),$(5),$(2).odb): $(FLOW_ROOT)/$(1)/$(2).stamp
+	@echo "flow: $(1) $(2)"
+	@rm -f $$@
+	@FLOW_BLOCK=$(1) FLOW_BUILD=$(FLOW_ROOT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_THREADS=$(FLOW_THREADS) FLOW_VTS="$(FLOW_VTS)" FLOW_MACROS="$$(FLOW_MACROS_$(1))" \
+	  FLOW_NETLIST=$$(FLOW_NETLIST_$(1)) FLOW_SDC="$$(FLOW_SDC_$(1))" FLOW_CELL_AREA=$(FLOW_CELL_AREA) \
+	  ROUTER_HOOK=$$(PNR_HOOK) \
+	  $$(PNR) -exit flow/$(1)/$(3).tcl > $(FLOW_ROOT)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(FLOW_ROOT)/$(1)/logs/$(2).log; exit 1; }
+	@test -f $$@
+endef
+
+# ============================================================================
+# Slice
+# ============================================================================
+SLICE                     := iotlb_slice
+SLICE_BUILD               := $(FLOW_ROOT)/$(SLICE)
+FLOW_NETLIST_iotlb_slice  ?= build/synth/iotlb_slice/synth.v
+FLOW_SDC_iotlb_slice      ?= constraints/iotlb_slice.sdc
+FLOW_MACROS_iotlb_slice   := fakeram_256x64 fakeram7_64x256
+
+$(eval $(call flow_stage,$(SLICE),1_floorplan,floorplan,$(FLOW_NETLIST_iotlb_slice)))
+$(eval $(call flow_stage,$(SLICE),2_pdn,pdn,$(SLICE_BUILD)/1_floorplan.odb))
+$(eval $(call flow_stage,$(SLICE),3_scan,scan,$(SLICE_BUILD)/2_pdn.odb flow/common/scan.tcl))
+$(eval $(call flow_stage,$(SLICE),4_gpl,gpl,$(SLICE_BUILD)/3_scan.odb flow/common/scan.tcl))
+$(eval $(call flow_stage,$(SLICE),5_place,place,$(SLICE_BUILD)/4_gpl.odb flow/common/report.tcl))
+$(eval $(call flow_stage,$(SLICE),abstract,abstract,$(SLICE_BUILD)/2_pdn.odb flow/common/abstract.tcl,$(SLICE).lef))
+
+.PHONY: slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-lef slice-image
+slice-floorplan: $(SLICE_BUILD)/1_floorplan.odb
+slice-pdn:       $(SLICE_BUILD)/2_pdn.odb
+slice-scan:      $(SLICE_BUILD)/3_scan.odb
+slice-gpl:       $(SLICE_BUILD)/4_gpl.odb
+slice-place:     $(SLICE_BUILD)/5_place.odb
+slice-lef:       $(SLICE_BUILD)/$(SLICE).lef
+
+slice-image: $(SLICE_BUILD)/5_place.odb
+	FLOW_IMAGE_DEF=$(SLICE_BUILD)/5_place.def FLOW_IMAGE_PNG=$(SLICE_BUILD)/reports/place.png \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VTS="$(FLOW_VTS)" FLOW_MACROS="$(FLOW_MACROS_iotlb_slice)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/common/image.tcl \
+	  > $(SLICE_BUILD)/logs/image.log 2>&1
+
+# ============================================================================
+# Floorplan and scan check
+# ============================================================================
+# The floorplan's own DEF gives the starting utilization; the placed DEF
+# gives pins, macros, keep-outs, layers and chains.
+FLOORPLAN_CHECK = FLOW_BLOCK=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VTS="$(FLOW_VTS)" \
+  FLOW_MACROS="$(FLOW_MACROS_iotlb_slice)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+.PHONY: floorplan-check floorplan-check-bad
+floorplan-check: $(SLICE_BUILD)/4_gpl.odb
+	CHECK_STAGE=floorplan CHECK_DEF=$(SLICE_BUILD)/1_floorplan.def $(FLOORPLAN_CHECK) \
+	  > $(SLICE_BUILD)/logs/check_floorplan.log 2>&1 || { grep -E "^(FAIL|Error)" $(SLICE_BUILD)/logs/check_floorplan.log; exit 1; }
+	CHECK_STAGE=placed CHECK_DEF=$(SLICE_BUILD)/4_gpl.def $(FLOORPLAN_CHECK) \
+	  > $(SLICE_BUILD)/logs/check_placed.log 2>&1 || { grep -E "^(FAIL|Error)" $(SLICE_BUILD)/logs/check_placed.log; exit 1; }
+	@grep -h -E "^(PASS|FAIL)" $(SLICE_BUILD)/logs/check_floorplan.log $(SLICE_BUILD)/logs/check_placed.log
+
+# The bad case must fail, and for its two planted faults.
+FLOORPLAN_BAD_LOG := $(FLOW_ROOT)/floorplan_bad.log
+floorplan-check-bad:
+	@mkdir -p $(FLOW_ROOT)
+	@if CHECK_STAGE=floorplan CHECK_DEF=tests/cases/floorplan_bad/floorplan.def $(FLOORPLAN_CHECK) \
+	    > $(FLOORPLAN_BAD_LOG) 2>&1; then \
+	  echo "floorplan check passed the bad case"; exit 1; \
+	fi
+	@grep -q "^FAIL tlb_orientation" $(FLOORPLAN_BAD_LOG) && grep -q "^FAIL pin_sides" $(FLOORPLAN_BAD_LOG) \
+	  || { echo "floorplan check failed the bad case for another reason"; cat $(FLOORPLAN_BAD_LOG); exit 1; }
+	@grep "^FAIL" $(FLOORPLAN_BAD_LOG)
+	@echo "floorplan check failed the bad case, as it must"
+
+# ============================================================================
+# Other blocks
+# ============================================================================
+-include flow/iotlb_top/top.mk

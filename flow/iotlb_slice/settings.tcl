@@ -1,0 +1,98 @@
+# ============================================================================
+# settings.tcl : slice floorplan, grid, scan and placement settings
+# ============================================================================
+
+# ============================================================================
+# Core and die
+# ============================================================================
+# The core is sized from the netlist: cell and macro area over core area.
+set site_name           asap7sc7p5t
+set core_utilization    0.46
+set core_aspect         [expr {110.0 / 190.0}]
+set core_margin         1.08
+set utilization_margin  0.005
+
+# ============================================================================
+# Macros
+# ============================================================================
+set tlb_master          fakeram_256x64
+set tlb_count           4
+set tlb_west_strip      20.0
+set tlb_channel         20.0
+set tlb_row_gap         10.0
+
+set buffer_master       fakeram7_64x256
+set buffer_count        2
+set buffer_east_strip   15.0
+set buffer_row_gap      10.0
+
+# Rows are kept this far from every macro edge.
+set macro_halo          2.0
+
+# ============================================================================
+# Taps
+# ============================================================================
+# A cell must lie within 30 um of a tap on both wells; rows alternate, so
+# a step of 24 um leaves every cell within 12 um.
+set tap_distance        24.0
+set tap_limit           30.0
+
+# ============================================================================
+# Pins, south to north on each edge
+# ============================================================================
+set pin_layer           M4
+set pin_corner_space    2.0
+set pins_west {
+  fab_req_valid fab_req_flit fab_req_ready
+  fab_rsp_ready fab_rsp_flit fab_rsp_valid
+}
+set pins_east {
+  xb_rsp_valid xb_rsp_flit xb_rsp_ready
+  walk_rsp_valid walk_rsp_entry walk_rsp_fault walk_rsp_cause walk_rsp_ppn
+  walk_rsp_read walk_rsp_write
+  walk_req_valid walk_req_ready walk_req_entry walk_req_stream walk_req_vpn
+  clk rst_n scan_en scan_in scan_out
+  cmd_valid cmd_op cmd_entry cmd_stream cmd_vpn cmd_done
+  fault_valid fault_ready fault_entry fault_stream fault_vpn fault_cause fault_write
+  stat_idle stat_faulted stat_entries ev_hit ev_miss ev_merge
+  xb_req_ready xb_req_flit xb_req_valid
+}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+set supply_layer        M6
+set rail_width          0.018
+set strap_m5_width      0.120
+set strap_m5_pitch      10.8
+set strap_m6_width      0.288
+set strap_m6_pitch      10.8
+set macro_strap_pitch   5.4
+# Under the row halo, so that the rails next to a macro still meet a strap.
+set macro_grid_halo     1.0
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+set signal_layers       M2-M6
+set clock_layers        M4-M6
+set layer_min           M1
+set layer_max           M6
+
+# ============================================================================
+# Scan
+# ============================================================================
+set scan_chains         10
+set scan_chain_limit    600
+set scan_enable_port    scan_en
+set scan_enable_fanout  32
+set scan_enable_buffer  BUFx4_ASAP7_75t_L
+# Flops that are never the last of a chain: the first stage of a
+# synchroniser must see only its asynchronous input in shift mode.
+set scan_no_end         {*sync*stage_reg[0]* *sync*meta*}
+
+# ============================================================================
+# Placement
+# ============================================================================
+set place_density       0.60
+set setup_slack_target  -0.044
