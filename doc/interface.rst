@@ -90,14 +90,20 @@ Input and output delays are counted from the mean clock arrival at the
 registers. Every port listed in the following table goes to or comes from a
 flip-flop, with no logic between two ports.
 
-================  ==============  ============
-Interface         Ports           Budget (ps)
-================  ==============  ============
-fabric            ``fab*``        320
-link              ``lnk*``        355
-walker AXI4       ``ptw_*``       480
-AXI4-Lite         ``csr_*``       890
-================  ==============  ============
+================  ===============================  ===================
+Interface         Ports                            Budget (ps)
+================  ===============================  ===================
+fabric            ``fab*``                         320
+link              ``lnk*``                         355
+walker AXI4       ``ptw_*``                        480
+AXI4-Lite         ``csr_*``                        890, on ``ctl_clk``
+clock phase       ``ctl_clk_en``                   480
+scan              ``scan_in``, ``scan_out``        2,000 in shift mode
+resets            ``rst_n``, ``ctl_rst_n``         asynchronous, into
+                                                   their synchronisers
+================  ===============================  ===================
+
+``scan_en`` is constant in each mode.
 
 3 Flits
 =======
@@ -342,7 +348,9 @@ queue is full, further fault records wait in their slices.
 Software answers a faulted entry with ``ENTRY_CMD``. Resume walks the page
 again and replays as above. Abort turns every held request of the entry
 that has no valid translation into an error response on its fabric port, in
-arrival order, and sends on the others. A command for an entry that is not
+arrival order, and sends on the others. In a stale entry (section 9) no held
+request counts as translated, so an abort of a stale entry turns every held
+request into an error response. A command for an entry that is not
 faulted is ignored. ``ENTRY_CMD`` reads busy until the slice has taken the
 command, and software waits for that before the next command.
 
@@ -367,7 +375,8 @@ cache, and its entry walks again before it replays. A stale entry ignores the
 translations that its held requests already carry. Lookups that match and
 are still in L1 to L3 are made to miss. Stream and full invalidations also
 clear the walk cache. Busy clears only after every request translated before
-the command has left its link port. A request accepted after busy clears
+the command has left its link port, so it stays set while a link that holds
+such a request receives no credits. A request accepted after busy clears
 never uses a translation that the invalidation removed. A request accepted
 while the invalidation runs may use the old or the new translation.
 
@@ -397,6 +406,8 @@ stream register write under traffic of the stream   walks that start after the w
                                                     use the new value; software invalidates
 resume and abort of one entry                       in the order written; the second is ignored
                                                     if the first left the entry not faulted
+responses in one link's receive buffer behind a     wait, whatever their port, until the
+response for a port that holds its ready low        response ahead of them is taken
 ==================================================  =================================================
 
 11 Resets
@@ -414,8 +425,12 @@ registers and ``LINK_DISABLE``. The control domain keeps its state. While the
 core domain is in reset, and until the TLB and walk cache are cleared (256
 cycles after its release), ``fabK_req_ready`` is low. From the assertion until
 the release, ``fabK_rsp_valid``, ``lnkJ_tx_valid``, ``lnkJ_rx_credit`` and
-``ptw_arvalid`` are low, and the AXI4-Lite port accepts nothing. The fabric
-partners, the link layer and the AXI4 interconnect are reset with ``rst_n``.
+``ptw_arvalid`` are low, and the AXI4-Lite port accepts nothing. An AXI4-Lite
+transaction already accepted when ``rst_n`` asserts is answered. A read of a
+core-domain register then returns its reset value, and a write to one has no
+effect. A command already passed to the core domain is dropped, and its busy
+bit reads 0. The fabric partners, the link layer and the AXI4 interconnect are
+reset with ``rst_n``.
 
 11.2 Control reset
 ------------------

@@ -31,6 +31,26 @@ name = "shift"
 sdc  = ["constraints/iotlb_slice.sdc"]
 vars = { MODE = "shift" }
 
+# Port budgets: fabric pins keep the fabric budget; east-edge pins leave
+# 600 ps of the period to the hop between slice and crossbar
+[[timing.port]]
+name      = "fab_*"
+input_ns  = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -31,6 +31,53 @@ name = "shift"
 sdc  = ["constraints/iotlb_top.sdc"]
 vars = { MODE = "shift" }
 
+# Port budgets beyond the specification's: the clock phase comes from the
+# south edge like the walker port; the locked budgets hold in shift too
+[[timing.port]]
+name      = "ctl_clk_en"
+input_ns  = [0.0, 0.480]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "fab*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name      = "lnk*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name      = "ptw_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+
+[[timing.port]]
+name      = "csr_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.890]
+output_ns = [0.0, 0.890]
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
