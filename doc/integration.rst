@@ -115,7 +115,7 @@ Ports                               Budget (ps)  Mode
 ==================================  ===========  =====
 
 ``rst_n`` and ``ctl_rst_n`` are asynchronous and go only to their
-synchronisers. The budgets of the slice partition are derived from these in
+synchronisers, which they must reach within 888 ps. The budgets of the slice partition are derived from these in
 section 8.4 of the specification.
 
 8 Power and IR drop

@@ -717,35 +717,40 @@ a uniform hash, about 65 (section 3.4).
 
 Input and output delays at the top are the specification's, given in section
 2.2 of the interface page: 320 ps for the fabric ports, 355 ps for the link
-ports, 480 ps for the walker port and 890 ps for the AXI4-Lite port. The
-remaining inputs of the top take the budgets in the following table.
+ports, 480 ps for the walker port and 890 ps for the AXI4-Lite port. The remaining ports of the top take the budgets in the following table.
 
-==================================  ===========  =====  ===============================
+==================================  ===========  =====  ====================================
 Port                                Budget (ps)  Mode   Note
-==================================  ===========  =====  ===============================
+==================================  ===========  =====  ====================================
 ``ctl_clk_en``                      480          func   south edge, as the walker port
 ``scan_in``, ``scan_out``           2,000        shift
-``rst_n``, ``ctl_rst_n``                                asynchronous, into their
-                                                        synchronisers only
+``rst_n``, ``ctl_rst_n``            888          both   maximum delay to their synchronisers,
+                                                        without hold, as they are
+                                                        asynchronous
 ``scan_en``                                             constant in each mode
-==================================  ===========  =====  ===============================
+==================================  ===========  =====  ====================================
 
-The slice's budgets are derived from the top's. The fabric pins face the die
-edge 5 um away, so the slice takes the top's 320 ps plus 10 ps for that wire.
-Every east pin is one end of a register-to-register hop across the boundary.
-The slice keeps 261 ps between its register and its pin, and the top's wire
-and register get the rest of the 861 ps. The planned slice budgets are given
-in the following table. They are the plan's until the slice constraints set
-them, and the top's view of the slice then carries the same figures.
+The slice's budgets are derived from the top's and are set in the slice
+constraints as given in the following table.
 
-===================================================  ===========  =====
+===================================================  ===========  ============
 Slice ports                                          Budget (ps)  Mode
-===================================================  ===========  =====
-``fab_*``                                            330          func
-``xb_*``, ``walk_*``, ``fault_*``, ``cmd_*``,        600          func
+===================================================  ===========  ============
+``fab_*``                                            320          func, shift
+``xb_*``, ``walk_*``, ``fault_*``, ``cmd_*``,        600          func, shift
 ``stat_*``, ``ev_*``, ``rst_n``
-``scan_in``, ``scan_out``                            2,000        shift
-===================================================  ===========  =====
+``scan_in``, ``scan_out``                            600          func
+``scan_in``, ``scan_out``                            2,600        shift
+===================================================  ===========  ============
+
+The fabric pins face the die edge 5 um away, and that wire takes a few
+picoseconds, so the slice keeps the top's 320 ps. The top's own check covers
+the wire. Every east pin is one end of a register-to-register hop across the
+boundary. Outside the slice the hop takes about 600 ps of clock to output,
+wire and repeaters, so the slice keeps 888 - 27 - 600 = 261 ps between its
+register and its pin. The slice's scan pins in the shift mode take the top's
+2,000 ps plus the same 600 ps hop. The top's view of the slice carries these
+figures.
 
 Cell usage is limited to 28% SLVT cells at each level, and LVT is the base
 library.
