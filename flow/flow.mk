@@ -30,16 +30,17 @@ define flow_stage
 $(FLOW_ROOT)/$(1)/$(2).stamp: $(4) $$(FLOW_SDC_$(1)) flow/$(1)/$(3).tcl flow/$(1)/settings.tcl $(FLOW_COMMON) FORCE | flow-check-tools
 	@mkdir -p $$(@D)/logs
 	@{ cat $$(filter-out FORCE flow-check-tools,$$^); \
-	   echo "$$(PNR) $(FLOW_VTS) $$(FLOW_MACROS_$(1)) $$(FLOW_SDC_$(1)) $$(FLOW_CELL_AREA)"; } | sha1sum > $$@.new
+	   echo "$$(PNR) $(FLOW_VTS) $$(FLOW_MACROS_$(1)) $$(FLOW_SDC_$(1)) $$(FLOW_CELL_AREA) $$(FLOW_VIEWS_FROM_$(1))"; } \
+	  | sha1sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 
 $(FLOW_ROOT)/$(1)/$(if $(5),$(5),$(2).odb): $(FLOW_ROOT)/$(1)/$(2).stamp
 	@echo "flow: $(1) $(2)"
 	@rm -f $$@
-	@FLOW_BLOCK=$(1) FLOW_BUILD=$(FLOW_ROOT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	@FLOW_BLOCK=$(1) FLOW_STAGE=$(2) FLOW_BUILD=$(FLOW_ROOT)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
 	  FLOW_THREADS=$(FLOW_THREADS) FLOW_VTS="$(FLOW_VTS)" FLOW_MACROS="$$(FLOW_MACROS_$(1))" \
 	  FLOW_NETLIST=$$(FLOW_NETLIST_$(1)) FLOW_SDC="$$(FLOW_SDC_$(1))" FLOW_CELL_AREA=$(FLOW_CELL_AREA) \
-	  ROUTER_HOOK=$$(PNR_HOOK) \
+	  FLOW_VIEWS_SDC="$$(FLOW_VIEWS_SDC_$(1))" FLOW_VIEWS_FROM=$$(FLOW_VIEWS_FROM_$(1)) ROUTER_HOOK=$$(PNR_HOOK) \
 	  $$(PNR) -exit flow/$(1)/$(3).tcl > $(FLOW_ROOT)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(FLOW_ROOT)/$(1)/logs/$(2).log; exit 1; }
 	@test -f $$@
@@ -53,6 +54,8 @@ SLICE_BUILD               := $(FLOW_ROOT)/$(SLICE)
 FLOW_NETLIST_iotlb_slice  ?= build/synth/iotlb_slice/synth.v
 FLOW_SDC_iotlb_slice      ?= constraints/iotlb_slice.sdc
 FLOW_MACROS_iotlb_slice   := fakeram_256x64 fakeram7_64x256
+FLOW_VIEWS_SDC_iotlb_slice ?= constraints/iotlb_slice_views.sdc
+FLOW_VIEWS_FROM_iotlb_slice ?= 5_place
 
 $(eval $(call flow_stage,$(SLICE),1_floorplan,floorplan,$(FLOW_NETLIST_iotlb_slice)))
 $(eval $(call flow_stage,$(SLICE),2_pdn,pdn,$(SLICE_BUILD)/1_floorplan.odb))
@@ -61,13 +64,20 @@ $(eval $(call flow_stage,$(SLICE),4_gpl,gpl,$(SLICE_BUILD)/3_scan.odb flow/commo
 $(eval $(call flow_stage,$(SLICE),5_place,place,$(SLICE_BUILD)/4_gpl.odb flow/common/report.tcl))
 $(eval $(call flow_stage,$(SLICE),abstract,abstract,$(SLICE_BUILD)/2_pdn.odb flow/common/abstract.tcl,$(SLICE).lef))
 
-.PHONY: slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-lef slice-image
+# Timing views, one corner a session, from the stage named by FLOW_VIEWS_FROM
+SLICE_VIEWS_INPUTS := $(SLICE_BUILD)/$(FLOW_VIEWS_FROM_iotlb_slice).odb $(FLOW_VIEWS_SDC_iotlb_slice)
+$(eval $(call flow_stage,$(SLICE),views_slow,views,$(SLICE_VIEWS_INPUTS),$(SLICE)_slow.lib))
+$(eval $(call flow_stage,$(SLICE),views_typ,views,$(SLICE_VIEWS_INPUTS),$(SLICE)_typ.lib))
+$(eval $(call flow_stage,$(SLICE),views_fast,views,$(SLICE_VIEWS_INPUTS),$(SLICE)_fast.lib))
+
+.PHONY: slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-lef slice-views slice-image
 slice-floorplan: $(SLICE_BUILD)/1_floorplan.odb
 slice-pdn:       $(SLICE_BUILD)/2_pdn.odb
 slice-scan:      $(SLICE_BUILD)/3_scan.odb
 slice-gpl:       $(SLICE_BUILD)/4_gpl.odb
 slice-place:     $(SLICE_BUILD)/5_place.odb
 slice-lef:       $(SLICE_BUILD)/$(SLICE).lef
+slice-views:     $(SLICE_BUILD)/$(SLICE)_slow.lib $(SLICE_BUILD)/$(SLICE)_typ.lib $(SLICE_BUILD)/$(SLICE)_fast.lib
 
 slice-image: $(SLICE_BUILD)/5_place.odb
 	FLOW_IMAGE_DEF=$(SLICE_BUILD)/5_place.def FLOW_IMAGE_PNG=$(SLICE_BUILD)/reports/place.png \

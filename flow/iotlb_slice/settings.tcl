@@ -89,7 +89,7 @@ set scan_enable_fanout  32
 set scan_enable_buffer  BUFx4_ASAP7_75t_L
 # Flops that are never the last of a chain: the first stage of a
 # synchroniser must see only its asynchronous input in shift mode.
-set scan_no_end         {*sync*stage_reg[0]* *sync*meta*}
+set scan_no_end         {*sync*stage*}
 
 # ============================================================================
 # Placement
