@@ -86,9 +86,11 @@ The skid entry is empty on an uncontended hit, so it adds no latency.
 The pipeline stalls at L3. L3 holds its lookup, and the stages before it hold
 theirs, in the following cases: the tracker or the buffer is nearly full
 (section 2.3), the sequencer has L4 (section 2.5), the skid entry behind
-L4 is full, and for one cycle whenever the faulted-stream vector
-changes (section 2.6). Each of these is known from a register a cycle ahead.
-The sequencer, for example, claims L4 when it reads the slot. While L3 holds, the lookup in L1 reads its set again
+L4 is full, for one cycle whenever the faulted-stream vector changes
+(section 2.6), and for the cycle in which an invalidation arrives, because it
+borrows the tracker's comparators (section 2.7). Each of these comes from a
+register, and the sequencer claims L4 a cycle ahead, when it reads the slot.
+While L3 holds, the lookup in L1 reads its set again
 on every cycle, because the macro's read data is valid only in the cycle after
 an enabled read.
 
@@ -357,7 +359,7 @@ and a link without credits stops every slice whose head flit is bound for
 it. The throughput figure (section 8.3) is therefore defined with each
 slice's traffic hashed to its own link.
 
-For an invalidation the crossbar marks the flits that it holds when the last
+For an invalidation the crossbar marks the flits in a slice's queue when that
 slice reports ``cmd_done``, and reports the drain when no marked flit is left
 in a queue or a link output register.
 
