@@ -23,6 +23,9 @@ module iotlb_skid #(
   logic             take;
   logic             main_free;
   logic             spare_valid_next;
+  logic [WIDTH-1:0] data_taken;
+  logic [WIDTH-1:0] data_held;
+  logic [WIDTH-1:0] spare_held;
 
   assign load      = in_valid & in_ready;
   assign take      = out_valid & out_ready;
@@ -55,14 +58,34 @@ module iotlb_skid #(
   end
 
   // Data
-  always_ff @(posedge clk) begin
-    if (main_free & spare_valid) begin
-      out_data <= spare_data;
-    end else if (main_free & load) begin
-      out_data <= in_data;
+  // out_ready arrives late from the partition edge, so it is the last select
+  // of each register and reaches nothing else.
+  always_comb begin
+    if (spare_valid) begin
+      data_taken = spare_data;
+    end else if (load) begin
+      data_taken = in_data;
+    end else begin
+      data_taken = out_data;
     end
-    if (~main_free & load) begin
-      spare_data <= in_data;
+    if (~out_valid & load) begin
+      data_held = in_data;
+    end else begin
+      data_held = out_data;
+    end
+    if (out_valid & ~spare_valid & load) begin
+      spare_held = in_data;
+    end else begin
+      spare_held = spare_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_ready) begin
+      out_data <= data_taken;
+    end else begin
+      out_data   <= data_held;
+      spare_data <= spare_held;
     end
   end
 

@@ -9,8 +9,6 @@ module iotlb_slice_buffer
   input  logic                  reset,
 
   // Slot for the next L3 decision
-  input  logic                  read_now,
-  input  logic                  read_now_macro,
   output logic [6:0]            alloc_slot,
   input  logic                  alloc,
   output logic                  slots_low,
@@ -44,7 +42,9 @@ module iotlb_slice_buffer
   logic [127:0]       free;
   logic [1:0][6:0]    free_count;
   logic [1:0][5:0]    first_free;
-  logic               prefer;
+  logic [1:0][7:0]    group_any;
+  logic [1:0][7:0][2:0] group_first;
+  logic [1:0][2:0]    first_group;
   logic               chosen;
   logic [1:0]         macro_enable;
   logic [1:0]         macro_write;
@@ -56,29 +56,34 @@ module iotlb_slice_buffer
   // ==========================================================================
   // Free slots
   // ==========================================================================
+  // Lowest free slot of each macro, found by groups of eight
+  function automatic logic [2:0] lowest(input logic [7:0] bits);
+    lowest = 3'd0;
+    for (int b = 7; b >= 0; b--) begin
+      if (bits[b]) begin
+        lowest = 3'(b);
+      end
+    end
+  endfunction
+
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      first_free[m] = 6'd0;
-      for (int s = 63; s >= 0; s--) begin
-        if (free[m*64+s]) begin
-          first_free[m] = 6'(s);
-        end
+      for (int g = 0; g < 8; g++) begin
+        group_any[m][g]   = |free[m*64+g*8 +: 8];
+        group_first[m][g] = lowest(free[m*64+g*8 +: 8]);
       end
+      first_group[m] = lowest(group_any[m]);
+      first_free[m]  = {first_group[m], group_first[m][first_group[m]]};
     end
   end
 
-  // Write the macro that the sequencer is not reading; it then rarely has
-  // to give way to the L4 write on the next edge.
+  // Write the macro that the sequencer read last, since it rarely reads the
+  // same macro twice in a row; the sequencer gives way if it does.
   always_comb begin
-    if (read_now) begin
-      prefer = ~read_now_macro;
+    if (free_count[~read_macro] == 7'd0) begin
+      chosen = read_macro;
     end else begin
-      prefer = free_count[1] > free_count[0];
-    end
-    if (free_count[prefer] == 7'd0) begin
-      chosen = ~prefer;
-    end else begin
-      chosen = prefer;
+      chosen = ~read_macro;
     end
   end
 
@@ -144,11 +149,28 @@ module iotlb_slice_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
+    if (reset) begin
+      read_macro <= 1'b0;
+    end else if (read_valid) begin
       read_macro <= read_slot[6];
     end
   end
 
   assign read_data = read_macro ? macro_data[1] : macro_data[0];
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  a_one_access: assert property (@(posedge clk) disable iff (reset)
+    ~(read_valid & write_valid & (read_slot[6] == write_slot[6])));
+
+  a_alloc_free: assert property (@(posedge clk) disable iff (reset)
+    alloc |-> free[alloc_slot]);
+
+  a_release_held: assert property (@(posedge clk) disable iff (reset)
+    release_valid |-> ~free[release_slot]);
+
+  a_write_held: assert property (@(posedge clk) disable iff (reset)
+    write_valid |-> ~free[write_slot]);
 
 endmodule

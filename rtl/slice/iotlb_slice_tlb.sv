@@ -44,11 +44,12 @@ module iotlb_slice_tlb
   // ==========================================================================
   // Entry layout
   // ==========================================================================
-  localparam int E_VALID     = 63;
-  localparam int E_READ      = 62;
-  localparam int E_WRITE     = 61;
-  localparam int E_STREAM_LO = 56;
-  localparam int E_TAG_LO    = 28;
+  localparam int E_VALID     = 0;
+  localparam int E_READ      = 1;
+  localparam int E_WRITE     = 2;
+  localparam int E_STREAM_LO = 3;
+  localparam int E_TAG_LO    = 7;
+  localparam int E_PAGE_LO   = 35;
   localparam int TAG_W       = VPN_W - 8;
 
   typedef enum logic [2:0] {
@@ -82,8 +83,14 @@ module iotlb_slice_tlb
   logic                sweep_single;
   logic                sweep_stream;
   logic                sweep_for_command;
-  logic [STREAM_W-1:0] sweep_key_stream;
-  logic [TAG_W-1:0]    sweep_key_tag;
+  logic                sweep_active;
+  logic                sweep_port;
+  logic                clear_turn;
+  logic [2:0]          sweep_op;
+  logic [VPN_W-1:0]    sweep_vpn;
+  logic [STREAM_W-1:0] sweep_stream_key;
+  logic                in_sweep_match;
+  logic                r1_sweep_match;
   logic [3:0]          sweep_match;
   logic                sweep_read_go;
   logic                sweep_write_go;
@@ -121,10 +128,14 @@ module iotlb_slice_tlb
   // ==========================================================================
   // Port use: fill, then sweep, then lookups
   // ==========================================================================
+  // An invalidation's sweep leaves every other slot to lookups. The clear
+  // after reset takes every slot, since no lookup is accepted before it ends.
   assign sweep_read_go  = ~fill_slot & (sweep_state == SWEEP_READ);
   assign sweep_write_go = ~fill_slot & (sweep_state == SWEEP_WRITE) & (|sweep_match);
-  assign sweep_clear_go = ~fill_slot & (sweep_state == SWEEP_CLEAR);
-  assign port_free      = ~fill_slot & (sweep_state == SWEEP_IDLE) & ~inv_start & ready;
+  assign sweep_clear_go = ~fill_slot & (sweep_state == SWEEP_CLEAR) & (clear_turn | ~sweep_for_command);
+  assign sweep_port     = (sweep_state == SWEEP_READ) | ((sweep_state == SWEEP_WRITE) & (|sweep_match)) | ((sweep_state == SWEEP_CLEAR) & (clear_turn | ~sweep_for_command));
+  assign sweep_active   = sweep_for_command & (sweep_state != SWEEP_IDLE) & (sweep_state != SWEEP_DONE);
+  assign port_free      = ~fill_slot & ~sweep_port & ~inv_start & ready;
 
   assign r2_move     = l2_valid & ~l3_stall;
   assign r1_move     = r1_valid & r1_fresh & (~l2_valid | r2_move);
@@ -143,7 +154,7 @@ module iotlb_slice_tlb
       way_enable     = {4{fill_write}} & (4'b0001 << fill_way);
       way_write      = 1'b1;
       way_address    = fill_vpn[7:0];
-      way_write_data = {1'b1, fill_read, fill_write_perm, 1'b0, fill_stream, fill_vpn[VPN_W-1:8], fill_ppn};
+      way_write_data = {1'b0, fill_ppn, fill_vpn[VPN_W-1:8], fill_stream, fill_write_perm, fill_read, 1'b1};
     end else if (sweep_clear_go) begin
       way_enable  = 4'b1111;
       way_write   = 1'b1;
@@ -178,8 +189,8 @@ module iotlb_slice_tlb
   // Four-way compare (L2)
   // ==========================================================================
   // The sweep shares the comparators; it runs only while lookups are held off.
-  assign key_stream = (sweep_state == SWEEP_COMPARE) ? sweep_key_stream : r1_flit[F_STREAM_HI:F_STREAM_LO];
-  assign key_tag    = (sweep_state == SWEEP_COMPARE) ? sweep_key_tag : r1_flit[F_ADDR_HI:20];
+  assign key_stream = (sweep_state == SWEEP_COMPARE) ? sweep_stream_key : r1_flit[F_STREAM_HI:F_STREAM_LO];
+  assign key_tag    = (sweep_state == SWEEP_COMPARE) ? sweep_vpn[VPN_W-1:8] : r1_flit[F_ADDR_HI:20];
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -196,7 +207,7 @@ module iotlb_slice_tlb
     lookup_hit = |(tag_match & permit);
     lookup_ppn = '0;
     for (int w = 0; w < 4; w++) begin
-      lookup_ppn = lookup_ppn | ({PPN_W{tag_match[w]}} & way_data[w][PPN_W-1:0]);
+      lookup_ppn = lookup_ppn | ({PPN_W{tag_match[w]}} & way_data[w][E_PAGE_LO +: PPN_W]);
     end
   end
 
@@ -217,6 +228,26 @@ module iotlb_slice_tlb
     end
     lookup_way = (|tag_match) ? match_way : victim_way;
   end
+
+  // ==========================================================================
+  // Lookups in the scope of a running invalidation
+  // ==========================================================================
+  // Such a lookup misses from the command's arrival until the sweep's last
+  // TLB write, whichever set it reads.
+  function automatic logic sweep_covers(input logic [STREAM_W-1:0] stream, input logic [VPN_W-1:0] vpn);
+    logic stream_hit;
+    logic page_hit;
+    stream_hit = stream == sweep_stream_key;
+    page_hit   = vpn == sweep_vpn;
+    case (sweep_op)
+      CMD_INV_PAGE:   sweep_covers = stream_hit & page_hit;
+      CMD_INV_STREAM: sweep_covers = stream_hit;
+      default:        sweep_covers = 1'b1;
+    endcase
+  endfunction
+
+  assign in_sweep_match = sweep_active & sweep_covers(in_flit[F_STREAM_HI:F_STREAM_LO], in_flit[F_ADDR_HI:12]);
+  assign r1_sweep_match = sweep_active & sweep_covers(r1_flit[F_STREAM_HI:F_STREAM_LO], r1_flit[F_ADDR_HI:12]);
 
   // ==========================================================================
   // Fill and invalidation matches on lookups in flight
@@ -251,10 +282,10 @@ module iotlb_slice_tlb
     end else begin
       if (new_read) begin
         r1_valid <= 1'b1;
-        r1_force <= 1'b0;
+        r1_force <= in_sweep_match;
       end else if (r1_move) begin
         r1_valid <= 1'b0;
-      end else if (r1_inv_match) begin
+      end else if (r1_inv_match | (reread & r1_sweep_match)) begin
         r1_force <= 1'b1;
       end
       r1_fresh <= lookup_read;
@@ -331,10 +362,12 @@ module iotlb_slice_tlb
       sweep_stream      <= 1'b0;
       sweep_for_command <= 1'b0;
       sweep_match       <= 4'b0000;
+      clear_turn        <= 1'b0;
       ready             <= 1'b0;
       inv_done          <= 1'b0;
     end else begin
-      inv_done <= 1'b0;
+      inv_done   <= 1'b0;
+      clear_turn <= ~clear_turn;
       // A command that lands during the clear after reset is covered by it
       if (inv_start & (sweep_state != SWEEP_IDLE)) begin
         sweep_for_command <= 1'b1;
@@ -396,8 +429,9 @@ module iotlb_slice_tlb
 
   always_ff @(posedge clk) begin
     if (inv_start) begin
-      sweep_key_stream <= inv_stream;
-      sweep_key_tag    <= inv_vpn[VPN_W-1:8];
+      sweep_op         <= inv_op;
+      sweep_stream_key <= inv_stream;
+      sweep_vpn        <= inv_vpn;
     end
   end
 
