@@ -10,8 +10,11 @@ proc report_placed {name} {
   report_tns >> $path
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
   report_design_area >> $path
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set file [open $path a]
   puts $file [vt_share]
+  puts $file [format "setup slack %.1f ps against a target of %.1f ps: %s" $worst $::setup_slack_target \
+    [expr {$worst >= $::setup_slack_target ? "met" : "missed"}]]
   close $file
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap input_pins fanout} -digits 1 >> $path

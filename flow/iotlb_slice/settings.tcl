@@ -95,4 +95,5 @@ set scan_no_end         {*sync*stage*}
 # Placement
 # ============================================================================
 set place_density       0.60
-set setup_slack_target  -0.044
+# Worst setup slack at placement, in ps (SS, ideal clocks, derates in)
+set setup_slack_target  -44
