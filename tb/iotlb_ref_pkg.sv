@@ -2,6 +2,8 @@
 // iotlb_ref_pkg.sv : reference model of translation, ordering and faults
 // ============================================================================
 
+`timescale 1ns/1ps
+
 package iotlb_ref_pkg;
 
   import iotlb_pkg::*;
@@ -309,10 +311,11 @@ package iotlb_ref_pkg;
     endfunction
 
     function void invalidation_started(int kind, int stream, logic [35:0] vpn, longint now);
+      translation t;
       foreach (history[key]) begin
         if (covers(kind, stream, vpn, key)) begin
           foreach (history[key].list[i]) begin
-            translation t = history[key].list[i];
+            t = history[key].list[i];
             if (t.replaced != NEVER && t.invalidated_from == NEVER) t.invalidated_from = now;
           end
         end
@@ -320,10 +323,11 @@ package iotlb_ref_pkg;
     endfunction
 
     function void invalidation_done(int kind, int stream, logic [35:0] vpn, longint now);
+      translation t;
       foreach (history[key]) begin
         if (covers(kind, stream, vpn, key)) begin
           foreach (history[key].list[i]) begin
-            translation t = history[key].list[i];
+            t = history[key].list[i];
             if (t.invalidated_from != NEVER && t.removed == NEVER) t.removed = now;
           end
         end
@@ -337,12 +341,13 @@ package iotlb_ref_pkg;
     // removed translation after the completion was read.
     function string translation_fault(request r, logic [27:0] ppn, longint now);
       page_history h;
+      translation  t;
       string       seen;
       seen = "";
       if (!history.exists(page_key(r.stream, r.vpn))) return "page never mapped";
       h = history[page_key(r.stream, r.vpn)];
       foreach (h.list[i]) begin
-        translation t = h.list[i];
+        t = h.list[i];
         if (!t.present || t.ppn != ppn) continue;
         if (t.installed > now) continue;
         if (t.replaced != NEVER && t.replaced < r.accepted && t.removed <= r.accepted) begin

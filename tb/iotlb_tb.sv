@@ -39,7 +39,7 @@ module iotlb_tb;
   string    test_name   = "workload";
   int       seed        = 1;
   int       start_phase = 0;
-  longint   timeout     = 400000;
+  longint   timeout     = 150000;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -330,7 +330,6 @@ module iotlb_tb;
   longint       rx_last_pulse [LINKS];
   flit_t        link_responses[LINKS][$];
   longint       link_response_due[LINKS][$];
-  bit           link_reset_done = 1'b0;
 
   bit           read_busy  [WALK_SLOTS];
   longint       read_due   [WALK_SLOTS];
@@ -475,7 +474,7 @@ module iotlb_tb;
   // --------------------------------------------------------------------------
   task automatic sample_links();
     for (int j = 0; j < LINKS; j++) begin
-      if (lnk_tx_valid[j] && rst_n && link_reset_done) begin
+      if (lnk_tx_valid[j] && rst_n) begin
         int    port;
         flit_t response;
         link_occupancy[j]++;
@@ -491,7 +490,7 @@ module iotlb_tb;
             response[w*32+:32] = $urandom();
           end
           response[47:0]                    = lnk_tx_flit[j][47:0];
-          response[F_STREAM_HI:F_WRITE]     = lnk_tx_flit[j][F_STREAM_HI:F_WRITE];
+          response[F_WRITE:F_STREAM_LO]     = lnk_tx_flit[j][F_WRITE:F_STREAM_LO];
           response[F_PORT_HI:F_PORT_LO]     = 2'(port);
           response[F_TAG_HI:F_TAG_LO]       = lnk_tx_flit[j][F_TAG_HI:F_TAG_LO];
           response[F_DATA_LO+31:F_DATA_LO]  = {1'b1, 31'(response_next)};
@@ -514,9 +513,9 @@ module iotlb_tb;
         rx_held[j]++;
         if (rx_first_pulse[j] < 0) begin
           rx_first_pulse[j] = cycle;
-          if (cycle < core_release + CREDIT_WAIT) begin
-            fail($sformatf("cycle %0d: link %0d receive credit %0d cycles after rst_n rose, earlier than %0d",
-                           cycle, j, cycle - core_release, CREDIT_WAIT));
+          if (cycle < core_release + CREDIT_WAIT || cycle > core_release + CREDIT_WAIT + 5) begin
+            fail($sformatf("cycle %0d: link %0d first receive credit %0d cycles after rst_n rose, outside %0d to %0d",
+                           cycle, j, cycle - core_release, CREDIT_WAIT, CREDIT_WAIT + 5));
           end
         end
         if (rx_pulses[j] <= RX_DEPTH && rx_last_pulse[j] >= 0 && rx_last_pulse[j] != cycle - 1) begin
@@ -568,17 +567,23 @@ module iotlb_tb;
   longint csr_r_seen     = 0;
   bit     csr_w_issued   = 1'b0;
 
+  // A reset reaches the register file's flip-flops within three core edges
+  // or two control edges of its assertion.
+  function automatic bit port_held();
+    return (!rst_n && cycle >= core_assert + 3) || (!ctl_sampled && ctl_edges_in_reset >= 2);
+  endfunction
+
   task automatic sample_csr();
     if (!edge_ctl) return;
     if (csr_awvalid && csr_wvalid && csr_awready && csr_wready) begin
       csr_aw_accepts++;
-      if (!rst_n || !ctl_sampled) begin
+      if (port_held()) begin
         fail($sformatf("cycle %0d: AXI4-Lite write accepted while a reset holds the bridge", cycle));
       end
     end
     if (csr_arvalid && csr_arready) begin
       csr_ar_accepts++;
-      if (!rst_n || !ctl_sampled) begin
+      if (port_held()) begin
         fail($sformatf("cycle %0d: AXI4-Lite read accepted while a reset holds the bridge", cycle));
       end
     end
@@ -660,6 +665,7 @@ module iotlb_tb;
     end
     if (!ptw_rvalid && !memory_frozen) begin
       int ready_ids[$];
+      ready_ids.delete();
       for (int i = 0; i < WALK_SLOTS; i++) begin
         if (read_busy[i] && read_due[i] <= cycle) ready_ids.push_back(i);
       end
@@ -1141,8 +1147,8 @@ module iotlb_tb;
     limit = timeout;
     while (cycle < limit) begin
       @(posedge clk);
-      if (booted && model.outstanding() > 0 && cycle - last_progress > 30000) begin
-        $display("BENCH FAIL cycle %0d: no progress for 30000 cycles", cycle);
+      if (booted && model.outstanding() > 0 && cycle - last_progress > 20000) begin
+        $display("BENCH FAIL cycle %0d: no progress for 20000 cycles", cycle);
         model.report_outstanding(12);
         $finish;
       end

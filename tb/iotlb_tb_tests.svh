@@ -141,6 +141,7 @@
     logic [35:0] vpn;
 
     start(4);
+    service_on = 1;
 
     // Latency of a hit is 7 edges (interface, fabric ports)
     for (int p = 0; p < PORTS; p++) begin
@@ -358,6 +359,7 @@
     longint      reads;
 
     start(4);
+    service_on = 1;
 
     // Remap and invalidate while a walk holds the old leaf (R7)
     read_latency_lo = 120;
@@ -551,7 +553,7 @@
     void'(map_page(0, vpn, 1'b1, 1'b1));
     for (int i = 0; i < 75; i++) fab_queue[0].push_back(request(0, vpn, 1'b0, 1));
     wait_sent(0);
-    while (walk_reads == 0 || ptw_rvalid == 1'b0) @(posedge clk);
+    for (int waited = 0; waited < 1000 && !(ptw_rvalid && ptw_rready); waited++) @(posedge clk);
     for (int i = 0; i < 30; i++) begin
       flit_t flit;
       int    serial;
@@ -961,8 +963,17 @@
       wait_cycles(400);
       p = $urandom_range(3, 0);
       index = $urandom_range(pool_vpn[p].size() - 1, 0);
-      if (round % 3 == 1) link_starve[$urandom_range(3, 0)] = 1;
-      if (round % 3 == 2) for (int j = 0; j < LINKS; j++) link_starve[j] = 0;
+      if (round % 3 == 1) begin
+        fork
+          begin
+            int link;
+            link = $urandom_range(3, 0);
+            link_starve[link] = 1;
+            wait_cycles(250);
+            link_starve[link] = 0;
+          end
+        join_none
+      end
       if (model.walk(pool_stream[p][index], pool_vpn[p][index], frame, frame_read, frame_write)) begin
         model.map(pool_stream[p][index], pool_vpn[p][index], 1'b1, model.new_frame(), 1'b1, 1'b1, cycle);
         invalidate(round % 4 == 3 ? 3 : round % 4 == 2 ? 2 : 1, pool_stream[p][index], pool_vpn[p][index]);

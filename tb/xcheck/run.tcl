@@ -1,0 +1,36 @@
+#!/usr/bin/env tclsh
+# ============================================================================
+# run.tcl : four-state run of the control-output check
+# ============================================================================
+
+# Usage: run.tcl "SIMULATOR COMMAND" [CASE_FILE] FILES...
+# The simulator command comes from the make include, with its top and seed.
+# A case file holds plusargs on one line; the check passes only when the
+# last line printed is XCHECK PASS.
+if {[llength $argv] < 2} {
+  puts stderr "usage: run.tcl \"SIMULATOR COMMAND\" \[CASE_FILE\] FILES..."
+  exit 2
+}
+set command [lindex $argv 0]
+set files   [lrange $argv 1 end]
+
+set plusargs {}
+if {[string match *.args [lindex $files 0]]} {
+  set case_file [lindex $files 0]
+  set files     [lrange $files 1 end]
+  set handle    [open $case_file]
+  set plusargs  [string trim [read $handle]]
+  close $handle
+}
+
+set status [catch {exec {*}$command {*}$files {*}$plusargs 2>@1} output]
+puts $output
+
+set lines [split [string trim $output] "\n"]
+set last  [string trim [lindex $lines end]]
+if {$status == 0 && $last eq "XCHECK PASS"} {
+  puts "xcheck: pass"
+  exit 0
+}
+puts "xcheck: fail"
+exit 1
