@@ -519,13 +519,13 @@ top, own   24      14,400    about 9,000 in the receive buffers and
 =========  ======  ========  =======================================
 
 Chains 10s to 10s+9 run through slice s and chains 40 to 63 through the
-top's own flip-flops (interface page, section 13). Each additional tracker
-entry adds about 90 flip-flops, so 10 chains still hold a slice at
-MISS_ENTRIES = 24 (about 5,800). The chain count is checked against the first
-synthesis, with room for the ECO flip-flops, because the partition pins
-freeze with the netlist. The reset synchronisers have no scan version and
-stay off the chains. Chains are stitched by location after the first global
-placement.
+top's own flip-flops (interface page, section 13). Each tracker entry holds
+about 90 flip-flops. The chain count is checked against the first synthesis,
+with room for the ECO flip-flops, because the partition pins freeze with the
+netlist. A slice of more than 6,000 flip-flops takes 12 chains, and the
+interface page's chain numbering changes with it. The reset synchronisers
+have no scan version and stay off the chains. Chains are stitched by location
+after the first global placement.
 
 6 Memories and size
 ===================
