@@ -1,0 +1,286 @@
+# ============================================================================
+# floorplan.tcl : L outline, slices, walk cache, regions, pins and taps
+# ============================================================================
+
+set stage_input  ""
+set stage_timing 0
+source $::env(FLOW_SCRIPTS)/load.tcl
+
+proc snap {value grid} {
+  expr {round(round($value / $grid) * $grid * 1000) / 1000.0}
+}
+
+proc snap_up {value grid} {
+  expr {round(ceil($value / $grid - 1e-9) * $grid * 1000) / 1000.0}
+}
+
+proc dbu {value} {
+  expr {round($value * $::dbu)}
+}
+
+# ============================================================================
+# Sizes
+# ============================================================================
+# The die follows the slices' abstract: slices 5 um from the west, south and
+# north edges with 10 um channels, the strip east of them, then the notch.
+# Origins sit on 0.192 um, a multiple of the M4 to M7 pitches, so that the
+# slices' own tracks and pins fall on the top's tracks.
+set track_grid    0.192
+set edge_margin   5.0
+set slice_channel 10.0
+set channel_limit 12.0
+set strip_width   80.0
+set notch_width   80.0
+set notch_height  240.0
+set core_margin   1.08
+
+set slice_master [[ord::get_db] findMaster iotlb_slice]
+set slice_width  [expr {[$slice_master getWidth]  / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+set slice_pitch  [snap_up [expr {$slice_height + $slice_channel}] $track_grid]
+set channel      [expr {$slice_pitch - $slice_height}]
+if {$channel > $channel_limit} {
+  error "channel between slices is $channel um, above $channel_limit"
+}
+
+set slice_x     [snap $edge_margin $track_grid]
+set slice_y     [snap $edge_margin $track_grid]
+set slice_east  [expr {$slice_x + $slice_width}]
+set notch_x     [snap_up [expr {$slice_east + $strip_width}] $track_grid]
+set die_width   [expr {$notch_x + $notch_width}]
+set die_height  [snap_up [expr {$slice_y + 3 * $slice_pitch + $slice_height + $edge_margin}] $track_grid]
+set notch_y     [expr {$die_height - $notch_height}]
+puts [format "die %.3f x %.3f um, notch from %.3f %.3f, slices %.3f x %.3f um, channel %.3f um, strip %.3f um" \
+  $die_width $die_height $notch_x $notch_y $slice_width $slice_height $channel [expr {$notch_x - $slice_east}]]
+
+# ============================================================================
+# Outline
+# ============================================================================
+# The link layer's retry buffers own the northeast corner. The die and the
+# core are drawn as an L, so that no row exists there, and the corner also
+# gets a blockage on every layer so that neither routes nor straps enter it.
+set m $core_margin
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0  $die_width 0  $die_width $notch_y  $notch_x $notch_y \
+                   $notch_x $die_height  0 $die_height] \
+  -core_area [list $m $m  [expr {$die_width - $m}] $m \
+                   [expr {$die_width - $m}] [expr {$notch_y - $m}] \
+                   [expr {$notch_x - $m}] [expr {$notch_y - $m}] \
+                   [expr {$notch_x - $m}] [expr {$die_height - $m}] \
+                   $m [expr {$die_height - $m}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Pins on the notch's edges keep this gap to the blockage
+set notch_gap 0.1
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [dbu [expr {$notch_x + $notch_gap}]] [dbu [expr {$notch_y + $notch_gap}]] \
+    [dbu $die_width] [dbu $die_height]
+}
+
+# ============================================================================
+# Slices
+# ============================================================================
+# Slice K is the copy whose fabric pins reach the ports fabK_*
+set slices [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $slice_master} {
+    continue
+  }
+  set port_name [[lindex [[[$inst findITerm fab_req_valid] getNet] getBTerms] 0] getName]
+  if {![regexp {^fab([0-3])_req_valid$} $port_name -> index]} {
+    error "slice [$inst getName] has fab_req_valid on $port_name"
+  }
+  dict set slices $index $inst
+}
+if {[dict size $slices] != 4} {
+  error "found [dict size $slices] slices, not 4"
+}
+
+dict for {index inst} $slices {
+  set y [expr {$slice_y + $index * $slice_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $slice_x $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  puts [format "slice %d %-24s at %8.3f %8.3f" $index [$inst getName] $slice_x $y]
+}
+
+# ============================================================================
+# Walk cache
+# ============================================================================
+# Both macros stand in the south arm's east corner with their pins (left
+# edge in R0) facing the walker to the west.
+set cache_east_gap  5.0
+set cache_south_gap 10.0
+set cache_spacing   5.0
+
+set cache_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend cache_macros $inst
+  }
+}
+set cache_macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cache_macros]
+if {[llength $cache_macros] != 2} {
+  error "found [llength $cache_macros] walk cache macros, not 2"
+}
+
+set cache_master [[lindex $cache_macros 0] getMaster]
+set cache_width  [expr {[$cache_master getWidth]  / double($dbu)}]
+set cache_height [expr {[$cache_master getHeight] / double($dbu)}]
+set cache_x [snap [expr {$die_width - $cache_east_gap - $cache_width}] $track_grid]
+set y [snap $cache_south_gap $track_grid]
+foreach inst $cache_macros {
+  place_macro -macro_name [$inst getName] -location [list $cache_x $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  puts [format "walk cache %-24s at %8.3f %8.3f" [$inst getName] $cache_x $y]
+  set y [snap_up [expr {$y + $cache_height + $cache_spacing}] $track_grid]
+}
+
+# ============================================================================
+# Scan flip-flops
+# ============================================================================
+# Swapped ahead of the regions, since a rebuilt cell leaves its group
+source $::env(FLOW_SCRIPTS)/scan_swap.tcl
+
+# ============================================================================
+# Regions
+# ============================================================================
+# Registers are found by their module's name, which synthesis keeps as a
+# prefix of the flattened names. Gates lose the prefix, so a gate joins the
+# region when, on its nets of 16 pins or fewer, it meets members and no more
+# cells of other modules, slices or macros; gates without a name count for
+# neither side, and joining repeats until no gate joins. A region is a
+# fence: members stay inside and other cells outside.
+set region_fanout 16
+
+proc make_region {name patterns boxes} {
+  set members [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set members $inst 1
+        break
+      }
+    }
+  }
+  if {[dict size $members] == 0} {
+    error "region $name: no cell matches $patterns"
+  }
+  set named [dict size $members]
+
+  set joined 1
+  while {$joined > 0} {
+    set joined 0
+    foreach inst [$::block getInsts] {
+      if {[dict exists $members $inst] || [string first . [$inst getName]] >= 0
+          || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set inside 0
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
+            || [llength [$net getITerms]] > $::region_fanout} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
+            continue
+          }
+          if {[dict exists $members $neighbour]} {
+            incr inside
+          } elseif {[string first . [$neighbour getName]] >= 0 || [[$neighbour getMaster] isBlock]} {
+            incr outside
+          }
+        }
+      }
+      if {$inside > 0 && $inside >= $outside} {
+        dict set members $inst 1
+        incr joined
+      }
+    }
+  }
+
+  set region [odb::dbRegion_create $::block $name]
+  set box_area 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    set box_area [expr {$box_area + ($x2 - $x1) * ($y2 - $y1)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set cell_area 0.0
+  foreach inst [dict keys $members] {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+  }
+  puts [format "region %-10s %6d named and %6d joined cells, %8.1f um2 of cells in %8.1f um2 (%.0f%%)" \
+    $name $named [expr {[dict size $members] - $named}] $cell_area $box_area [expr {100.0 * $cell_area / $box_area}]]
+}
+
+# Crossbars at the notch's inner corner, level with the channel between
+# slices 1 and 2. The region reaches further south than north, because the
+# south arm has room and the strip is kept for the wires that pass it. The
+# walker, register file and fault queue take the rest of the south arm
+# without a region, drawn there by their pins and the walk cache.
+set crossbar_north 40.0
+set crossbar_south 80.0
+set channel_12  [expr {$slice_y + $slice_pitch + $slice_height + $channel / 2.0}]
+set crossbar_x1 [expr {$slice_east + 3.0}]
+set crossbar_y1 [expr {$channel_12 - $crossbar_south}]
+set crossbar_y2 [expr {$channel_12 + $crossbar_north}]
+set crossbar_box_strip [list $crossbar_x1 $crossbar_y1 [expr {$notch_x - $m}] $crossbar_y2]
+set crossbar_box_south [list [expr {$notch_x - $m}] $crossbar_y1 [expr {$die_width - $m}] [expr {$notch_y - $m}]]
+make_region crossbar {u_req_xbar.* u_rsp_xbar.*} [list $crossbar_box_strip $crossbar_box_south]
+
+# ============================================================================
+# Rows and blockages
+# ============================================================================
+# No top cell goes beside the slices: the west margin and the channels lead
+# nowhere, and cells there only add wires along them. Rows are cut back to
+# 2 um east of the slices, so that no tap lands there either.
+set column_end [dbu [expr {$slice_east + 2.0}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $column_end} {
+    continue
+  }
+  set name   [$row getName]
+  set site   [$row getSite]
+  set orient [$row getOrient]
+  set step   [$site getWidth]
+  set x      [expr {[$box xMin] + int(ceil(($column_end - [$box xMin]) / double($step))) * $step}]
+  set count  [expr {([$box xMax] - $x) / $step}]
+  set y      [$box yMin]
+  odb::dbRow_destroy $row
+  if {$count > 0} {
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $step
+  }
+}
+
+# Above the crossbars the strip is kept mostly for wires that pass it, with
+# room for repeaters only.
+set strip_density 20
+create_blockage -region [list $slice_east $crossbar_y2 $notch_x $die_height] -max_density $strip_density
+
+# ============================================================================
+# Taps and rows
+# ============================================================================
+set tap_cell TAPCELL_ASAP7_75t_L
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x 2.0 -halo_width_y 2.0
+
+# ============================================================================
+# Pins
+# ============================================================================
+source $::env(FLOW_SCRIPTS)/pins.tcl
+
+report_design_area
+write_db $::env(RESULTS_DIR)/1_floorplan.odb
+write_def $::env(RESULTS_DIR)/1_floorplan.def

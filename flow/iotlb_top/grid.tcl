@@ -1,0 +1,58 @@
+# ============================================================================
+# grid.tcl : supply grid from M1 rails to the M9 bump mesh
+# ============================================================================
+
+set stage_input  $::env(RESULTS_DIR)/1_floorplan.odb
+set stage_timing 0
+source $::env(FLOW_SCRIPTS)/load.tcl
+
+# ============================================================================
+# Nets
+# ============================================================================
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Top grid
+# ============================================================================
+# M8 and M9 carry each rail every 25 um, so that bumps at a 50 um pitch for
+# each rail land on every other M9 strap. M7 straps run over the slices and
+# land on their M6 supply pins; M5 and M6 stop at the slices' edges.
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 1.5
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 5.0
+
+# Vias above M5 keep the sign-off deck's cut spacing, which is wider than
+# the technology LEF's
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# Slices and walk cache
+# ============================================================================
+define_pdn_grid -name slice -macro -cells iotlb_slice -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(RESULTS_DIR)/2_grid.odb
+write_def $::env(RESULTS_DIR)/2_grid.def
