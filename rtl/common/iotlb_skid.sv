@@ -25,7 +25,6 @@ module iotlb_skid #(
   logic             spare_valid_next;
   logic [WIDTH-1:0] data_taken;
   logic [WIDTH-1:0] data_held;
-  logic [WIDTH-1:0] spare_held;
 
   assign load      = in_valid & in_ready;
   assign take      = out_valid & out_ready;
@@ -59,7 +58,9 @@ module iotlb_skid #(
 
   // Data
   // out_ready arrives late from the partition edge, so it is the last select
-  // of each register and reaches nothing else.
+  // of the output register and reaches no other data bit. The spare copies
+  // the input whenever it is empty; the copy counts only if the output
+  // register holds.
   always_comb begin
     if (spare_valid) begin
       data_taken = spare_data;
@@ -73,19 +74,16 @@ module iotlb_skid #(
     end else begin
       data_held = out_data;
     end
-    if (out_valid & ~spare_valid & load) begin
-      spare_held = in_data;
-    end else begin
-      spare_held = spare_data;
-    end
   end
 
   always_ff @(posedge clk) begin
     if (out_ready) begin
       out_data <= data_taken;
     end else begin
-      out_data   <= data_held;
-      spare_data <= spare_held;
+      out_data <= data_held;
+    end
+    if (~spare_valid & load) begin
+      spare_data <= in_data;
     end
   end
 

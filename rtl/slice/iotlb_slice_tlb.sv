@@ -16,6 +16,7 @@ module iotlb_slice_tlb
 
   // L2 register towards the L3 decision
   input  logic                l3_stall,
+  input  logic                l3_take,
   output logic                l2_valid,
   output logic [FLIT_W-1:0]   l2_flit,
   output logic                l2_hit,
@@ -81,7 +82,7 @@ module iotlb_slice_tlb
   sweep_state_t        sweep_state;
   logic [7:0]          sweep_set;
   logic                sweep_single;
-  logic                sweep_stream;
+  logic                sweep_by_stream;
   logic                sweep_for_command;
   logic                sweep_active;
   logic                sweep_port;
@@ -137,13 +138,16 @@ module iotlb_slice_tlb
   assign sweep_active   = sweep_for_command & (sweep_state != SWEEP_IDLE) & (sweep_state != SWEEP_DONE);
   assign port_free      = ~fill_slot & ~sweep_port & ~inv_start & ready;
 
-  assign r2_move     = l2_valid & ~l3_stall;
-  assign r1_move     = r1_valid & r1_fresh & (~l2_valid | r2_move);
+  // L1 follows the registered stall alone. L3's own take may come later in
+  // the cycle; if L3 takes its lookup while the stall holds L1, L2 is left
+  // empty for a cycle.
+  assign r2_move     = l3_take;
+  assign r1_move     = r1_valid & r1_fresh & (~l2_valid | ~l3_stall);
   assign new_read    = in_valid & (~r1_valid | r1_move) & port_free;
   assign reread      = r1_valid & ~r1_move & port_free;
   assign lookup_read = new_read | reread;
   assign in_take     = new_read;
-  assign lookup_set  = new_read ? in_flit[19:12] : r1_flit[19:12];
+  assign lookup_set  = (r1_valid & ~r1_move) ? r1_flit[19:12] : in_flit[19:12];
 
   always_comb begin
     way_enable     = 4'b0000;
@@ -199,7 +203,7 @@ module iotlb_slice_tlb
       tag_equal[w]    = way_data[w][E_TAG_LO +: TAG_W] == key_tag;
       tag_match[w]    = way_valid[w] & stream_equal[w] & tag_equal[w];
       permit[w]       = r1_flit[F_WRITE] ? way_data[w][E_WRITE] : way_data[w][E_READ];
-      sweep_hit[w]    = way_valid[w] & stream_equal[w] & (tag_equal[w] | sweep_stream);
+      sweep_hit[w]    = way_valid[w] & stream_equal[w] & (tag_equal[w] | sweep_by_stream);
     end
   end
 
@@ -230,42 +234,27 @@ module iotlb_slice_tlb
   end
 
   // ==========================================================================
-  // Lookups in the scope of a running invalidation
+  // Invalidation scope
   // ==========================================================================
-  // Such a lookup misses from the command's arrival until the sweep's last
-  // TLB write, whichever set it reads.
-  function automatic logic sweep_covers(input logic [STREAM_W-1:0] stream, input logic [VPN_W-1:0] vpn);
-    logic stream_hit;
-    logic page_hit;
-    stream_hit = stream == sweep_stream_key;
-    page_hit   = vpn == sweep_vpn;
-    case (sweep_op)
-      CMD_INV_PAGE:   sweep_covers = stream_hit & page_hit;
-      CMD_INV_STREAM: sweep_covers = stream_hit;
-      default:        sweep_covers = 1'b1;
+  function automatic logic covers(input logic [2:0] op, input logic [STREAM_W-1:0] scope_stream, input logic [VPN_W-1:0] scope_vpn,
+                                  input logic [STREAM_W-1:0] stream, input logic [VPN_W-1:0] vpn);
+    case (op)
+      CMD_INV_PAGE:   covers = (stream == scope_stream) & (vpn == scope_vpn);
+      CMD_INV_STREAM: covers = stream == scope_stream;
+      default:        covers = 1'b1;
     endcase
   endfunction
 
-  assign in_sweep_match = sweep_active & sweep_covers(in_flit[F_STREAM_HI:F_STREAM_LO], in_flit[F_ADDR_HI:12]);
-  assign r1_sweep_match = sweep_active & sweep_covers(r1_flit[F_STREAM_HI:F_STREAM_LO], r1_flit[F_ADDR_HI:12]);
+  // A lookup in the scope of a running invalidation misses from the command's
+  // arrival until the sweep's last TLB write, whichever set it reads.
+  assign in_sweep_match = sweep_active & covers(sweep_op, sweep_stream_key, sweep_vpn, in_flit[F_STREAM_HI:F_STREAM_LO], in_flit[F_ADDR_HI:12]);
+  assign r1_sweep_match = sweep_active & covers(sweep_op, sweep_stream_key, sweep_vpn, r1_flit[F_STREAM_HI:F_STREAM_LO], r1_flit[F_ADDR_HI:12]);
 
   // ==========================================================================
   // Fill and invalidation matches on lookups in flight
   // ==========================================================================
-  function automatic logic inv_covers(input logic [STREAM_W-1:0] stream, input logic [VPN_W-1:0] vpn);
-    logic stream_hit;
-    logic page_hit;
-    stream_hit = stream == inv_stream;
-    page_hit   = vpn == inv_vpn;
-    case (inv_op)
-      CMD_INV_PAGE:   inv_covers = stream_hit & page_hit;
-      CMD_INV_STREAM: inv_covers = stream_hit;
-      default:        inv_covers = 1'b1;
-    endcase
-  endfunction
-
-  assign r1_inv_match   = inv_start & inv_covers(r1_flit[F_STREAM_HI:F_STREAM_LO], r1_flit[F_ADDR_HI:12]);
-  assign r2_inv_match   = inv_start & inv_covers(l2_flit[F_STREAM_HI:F_STREAM_LO], l2_flit[F_ADDR_HI:12]);
+  assign r1_inv_match   = inv_start & covers(inv_op, inv_stream, inv_vpn, r1_flit[F_STREAM_HI:F_STREAM_LO], r1_flit[F_ADDR_HI:12]);
+  assign r2_inv_match   = inv_start & covers(inv_op, inv_stream, inv_vpn, l2_flit[F_STREAM_HI:F_STREAM_LO], l2_flit[F_ADDR_HI:12]);
   assign r1_fill_match  = fill_write & (r1_flit[F_STREAM_HI:F_STREAM_LO] == fill_stream) & (r1_flit[F_ADDR_HI:12] == fill_vpn);
   assign r2_fill_match  = fill_write & (l2_flit[F_STREAM_HI:F_STREAM_LO] == fill_stream) & (l2_flit[F_ADDR_HI:12] == fill_vpn);
   assign r1_fill_permit = r1_flit[F_WRITE] ? fill_write_perm : fill_read;
@@ -359,7 +348,7 @@ module iotlb_slice_tlb
       sweep_state       <= SWEEP_CLEAR;
       sweep_set         <= 8'd0;
       sweep_single      <= 1'b0;
-      sweep_stream      <= 1'b0;
+      sweep_by_stream   <= 1'b0;
       sweep_for_command <= 1'b0;
       sweep_match       <= 4'b0000;
       clear_turn        <= 1'b0;
@@ -376,7 +365,7 @@ module iotlb_slice_tlb
         SWEEP_IDLE: begin
           if (inv_start) begin
             sweep_for_command <= 1'b1;
-            sweep_stream      <= inv_op == CMD_INV_STREAM;
+            sweep_by_stream   <= inv_op == CMD_INV_STREAM;
             sweep_single      <= inv_op == CMD_INV_PAGE;
             if (inv_op == CMD_INV_PAGE) begin
               sweep_set   <= inv_vpn[7:0];
@@ -419,7 +408,7 @@ module iotlb_slice_tlb
         end
         default: begin
           ready             <= 1'b1;
-          inv_done          <= sweep_for_command;
+          inv_done          <= sweep_for_command | inv_start;
           sweep_for_command <= 1'b0;
           sweep_state       <= SWEEP_IDLE;
         end
