@@ -145,7 +145,7 @@ while the slice is stalled.
 A slice accepts one request a cycle and translates one hit a cycle. A hit
 that matches no live miss entry and meets no other flit for its link leaves on
 ``lnkJ_tx_valid`` so that the link layer samples it 7 edges after the edge
-that accepted it at the fabric port. Each slice holds up to 16 misses in
+that accepted it at the fabric port. Each slice holds up to 8 misses in
 flight (MISS_ENTRIES).
 
 The fabric may hold ``fabK_rsp_ready`` low for any time. Responses then wait
