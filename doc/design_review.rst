@@ -48,8 +48,9 @@ named as planned until the testbench lists its runs.
        slot. The macro gets a read and a write on one edge, or the entry is
        freed while the merge is in L4 and the flit is lost.
      - serious
-     - L4 write data is bypassed to the sequencer. An entry is freed only
-       with an empty list and no merge to it in L3 or L4 (2.3, 2.4).
+     - The sequencer never reads the macro that L4 writes on the same edge
+       and waits a cycle instead. An entry is freed only with an empty list
+       and no merge to it in L3 or L4 (2.3, 2.4).
      - pipeline model; directed run from its counterexample
    * - R4
      - ECO revision. A hit of a faulted stream to another page, held on the
@@ -150,7 +151,8 @@ named as planned until the testbench lists its runs.
      - minor
      - The first synthesis counts the top, and the planned size is corrected
        with nothing cut or padded (6).
-     - cell report of the first synthesis
+     - cell report of the first synthesis (preview: 48,883 cells and
+       12,490 flip-flops of the top's own)
 
 The review found no fault in the slice utilization (45.7% at the planned cell
 area), the pin count of a slice's east edge, the link pins on the notch's

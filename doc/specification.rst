@@ -50,8 +50,8 @@ clocks and resets      top    control clock gate, reset synchronisers      every
 =====================  =====  ===========================================  ==========================================
 
 A slice translates one hit a cycle and holds up to MISS_ENTRIES misses in
-flight. The plan's value of MISS_ENTRIES is 16, and the first synthesis may
-set it anywhere from 8 to 24 (section 6).
+flight. MISS_ENTRIES is 8, the value within the accepted 8 to 24 that brings
+the slice nearest its planned size (section 6).
 
 2 Slice
 =======
@@ -193,11 +193,12 @@ the macros. Each entry owns a linked list of its held flits in arrival order.
 
 Each macro has one port, so a write and a read in one cycle must use
 different macros. Free slots are kept in one free list and one free count for
-each macro. An L4 write takes a slot from the macro that the sequencer is not
-reading in that cycle. When that macro has no free slot, the write takes a
-slot in the other macro, and the sequencer's read waits one cycle. The
-sequencer never reads a slot on the edge on which it is written, so the L4
-write data is bypassed to the sequencer.
+each macro. The slot of a held flit is chosen in L3, a cycle before its L4
+write, from the macro that the sequencer will not read next, or from the
+other macro when that one has no free slot. The sequencer never reads the
+macro that L4 writes on the same edge. It waits one cycle instead, so a read
+never meets a write on one macro and never reads a slot on the edge on which
+it is written. No write data is bypassed to the sequencer.
 
 2.5 Sequencer
 -------------
@@ -205,8 +206,10 @@ write data is bypassed to the sequencer.
 The sequencer replays the held flits of an entry in list order once its walk
 returns or software resumes it. It reads one slot a cycle. When several
 entries are replaying they are served round-robin, a flit at a time. A
-replayed flit goes to L4 in the cycle after its read. Its handling is given
-in the following table.
+replayed flit goes to L4 in the cycle after its read. After the last flit of
+a list has been read, the next read of that entry waits one cycle, so that a
+slot linked in the meantime is found through the head. The handling of a
+replayed flit is given in the following table.
 
 ==================================  ============================================
 Flit                                Handling at replay
@@ -235,10 +238,12 @@ A faulted entry sends one fault record on ``fault_*``, holds it until
 ``fault_ready`` and then waits for software. The record's write bit is that of
 the flit at the head of the list. Software answers through ``ENTRY_CMD``,
 which the top passes to the slice as a resume or abort command. A resume
-walks the page again, and the entry replays as in section 2.5. An abort makes
-the sequencer read the whole list in order. Each untranslated flit, or every
-flit if the entry is stale, goes to the response egress as an error response,
-and each translated flit goes to L4. A command for an entry that is not
+walks the page again, and the entry replays as in section 2.5. An abort marks the
+tail of the list when the slice takes it, and the sequencer then reads the
+list in order up to the marked flit. Each untranslated flit, or every flit if
+the entry is stale, goes to the response egress as an error response, and
+each translated flit goes to L4. Flits merged after the abort was taken are
+not aborted. Once the marked flit has left, the entry walks again for them. A command for an entry that is not
 faulted is ignored.
 
 Each entry has a fault bit. It is set when the entry faults and cleared when
@@ -257,8 +262,9 @@ all). A slice then does the following before it reports ``cmd_done``:
 
 * marks every matching live tracker entry stale as the command arrives,
 * drops a fill of a matching page that has not yet written the TLB,
-* removes the matching TLB entries, with one or two lookup slots for a page,
-  and one or two for each of the 256 sets for a stream or all,
+* removes the matching TLB entries, reading, comparing and writing one set
+  for a page or each of the 256 sets for a stream, and writing every set on
+  every second cycle for all,
 * makes every matching lookup in L1 to L3 miss, from the command's arrival
   until its last TLB write,
 * waits until no flit translated before the command is at or ahead of its
@@ -266,10 +272,12 @@ all). A slice then does the following before it reports ``cmd_done``:
 
 A stale entry ignores the translated flags of its held flits. Its walk result
 is dropped, fills nothing, and the entry walks again before it replays. An
-entry that is replaying when it is marked stale stops after the flit that is
-already being read and walks again. Lookups continue during a stream or full
-invalidation, but every lookup in its scope misses until the sweep ends, so
-no flit takes an old translation after the command. Flits that left L3
+entry that is replaying when it is marked stale stops and walks again. The
+flit already being read is not sent. It stays at the head of the list and
+leaves after the new walk with the new translation. Lookups continue during a stream or full
+invalidation in the slots that the sweep leaves, but every lookup in its
+scope misses until the sweep's last write, so no flit takes an old
+translation after the command. Flits that left L3
 before the command already carry the old translation, so completion waits for
 them to leave. The top clears the busy flag only after every flit translated
 before the command has left its link port (section 3.4). A link without
@@ -280,8 +288,12 @@ credits therefore holds an invalidation open.
 
 Response flits from the top are registered at the slice's east edge and
 again at the west edge in a 2-entry skid buffer that drives ``fab_rsp_*``.
-Error responses of aborted requests join at the east register, and the two
-sources alternate when both wait. ``xb_rsp_ready`` comes from a flip-flop.
+Error responses of aborted requests join between the east register and the
+skid buffer, and the two sources alternate when both wait. While an entry
+aborts, the east register takes a response only when it is empty, so
+responses pass at half rate during the abort. ``xb_rsp_ready`` comes from a
+flip-flop, computed a cycle ahead from the next state of the east register
+and the skid buffer.
 
 2.9 Ordering
 ------------
@@ -511,16 +523,15 @@ high, and the control clock gate passes every edge. A chain holds at most 600
 flip-flops. The chains of each level are given in the following table.
 
 =========  ======  ========  =======================================
-Level      Chains  Capacity  Flip-flops planned
+Level      Chains  Capacity  Flip-flops (preview synthesis)
 =========  ======  ========  =======================================
-slice      10      6,000     about 5,100 at MISS_ENTRIES = 16
-top, own   24      14,400    about 9,000 in the receive buffers and
-                             crossbar registers, plus the rest
+slice      10      6,000     5,306 at MISS_ENTRIES = 8
+top, own   24      14,400    12,490
 =========  ======  ========  =======================================
 
 Chains 10s to 10s+9 run through slice s and chains 40 to 63 through the
 top's own flip-flops (interface page, section 13). Each tracker entry holds
-about 90 flip-flops. The chain count is checked against the first synthesis,
+about 105 flip-flops. The chain count is checked against the first synthesis,
 with room for the ECO flip-flops, because the partition pins freeze with the
 netlist. A slice of more than 6,000 flip-flops takes 12 chains, and the
 interface page's chain numbering changes with it. The reset synchronisers
@@ -542,22 +553,46 @@ held-flit buffer   fakeram7_64x256    33.25 x 46.8   2                  8
 walk cache way     fakeram_256x64     16.72 x 42.0              2       2
 =================  =================  =============  =========  ======  =====
 
-The planned size is 22,000 cells in each slice and 17,000 of the top's own,
-105,000 in all, and these figures are the plan's until the first synthesis
-counts them. MISS_ENTRIES is then set within 8 to 24 to come nearest the
-plan. The top's receive buffers and crossbar registers alone hold about 9,000
-flip-flops, so its own count may come out above 17,000. It is then reported
-and the planned size corrected, with nothing cut or added to meet it.
+The planned size was 22,000 cells in each slice and 17,000 of the top's own,
+105,000 in all, with MISS_ENTRIES to be set within 8 to 24 to bring the slice
+nearest its plan. The counts of the first syntheses are given in the
+following table. The trial synthesis ran on the slice RTL before its tracker
+and sequencer were committed, and the preview synthesis on the working RTL of
+both levels. The synthesis of the committed RTL replaces these counts.
 
-Areas at 0.165 um2 a cell are given in the following table. They are
-recomputed from the first synthesis.
+========  ========  ============  ======  ==========  ===============
+Run       Level     MISS_ENTRIES  Cells   Flip-flops  Cell area (um2)
+========  ========  ============  ======  ==========  ===============
+trial     slice     8             24,154
+trial     slice     16            28,063  5,948
+trial     slice     24            32,684
+preview   slice     8             23,105  5,306       3,222
+preview   slice     12            25,624  5,725       3,567
+preview   top, own                48,883  12,490      7,210
+========  ========  ============  ======  ==========  ===============
 
-=========  ======  ===============  ================  ==================
-Level      Cells   Cell area (um2)  Macro area (um2)  Core at 46% (um2)
-=========  ======  ===============  ================  ==================
-slice      22,000  3,630            5,921             20,760
-top, own   17,000  2,805            1,404             set by the outline
-=========  ======  ===============  ================  ==================
+Each tracker entry costs about 530 cells and 105 flip-flops, so MISS_ENTRIES
+= 8 comes nearest the plan and is the design's value. The slice is then about
+5% above its planned 22,000 cells. Miss throughput follows the depth, and
+with 8 entries a slice can keep at most 8 pages waiting for walks. The top's
+own count is nearly three times its planned 17,000. Its receive buffers,
+crossbar queues and link registers alone hold about 9,000 flip-flops, and the
+256-bit multiplexers of the crossbars add the logic. The planned size is
+corrected to about 146,000 cells (4 x 24,154 + 48,883), with nothing cut or
+added to meet it.
+
+The areas are given in the following table, the planned ones at 0.165 um2 a
+cell and the slice's synthesized one from the preview synthesis at
+MISS_ENTRIES = 8. The macro area is taken from the macros' outlines.
+
+=========  =======  ======  ===============  ================  ==================
+Level      Source   Cells   Cell area (um2)  Macro area (um2)  Core at 46% (um2)
+=========  =======  ======  ===============  ================  ==================
+slice      plan     22,000  3,630            5,921             20,760
+slice      preview  23,105  3,222            5,921             19,880
+top, own   plan     17,000  2,805            1,404             set by the outline
+top, own   preview  48,883  7,210            1,404             set by the outline
+=========  =======  ======  ===============  ================  ==================
 
 Utilization is standard-cell and macro area over core area, as the placer
 reports it. The project's own floorplan check measures it, because the
@@ -764,8 +799,8 @@ The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
 on M6. The top grid has M7 straps that land on the slices' M6 pins, and M8
 and M9 meshes fed at bumps on M9 at a 50 um pitch for each rail, about 60
 bumps a rail over the L. Each SRAM is taken at 3 mW, 78 mW for the 26. The
-logic is estimated at about 100 mW from the planned cell count, so the bridge
-draws about 180 mW, about 260 mA at 0.7 V. These figures are estimates until
+logic is estimated at about 140 mW for the 146,000 cells of the preview
+synthesis, so the bridge draws about 220 mW, about 310 mA at 0.7 V. These figures are estimates until
 the workload gives activity.
 
 The drops of the two levels add, so the specification's 3% static limit is
