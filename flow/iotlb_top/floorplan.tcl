@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : L outline, slices, walk cache, regions, pins and taps
+# floorplan.tcl : L outline, slices, walk cache, pins and taps
 # ============================================================================
 
 set stage_input  ""
@@ -139,105 +139,7 @@ foreach inst $cache_macros {
 # ============================================================================
 # Scan flip-flops
 # ============================================================================
-# Swapped ahead of the regions, since a rebuilt cell leaves its group
 source $::env(FLOW_SCRIPTS)/scan_swap.tcl
-
-# ============================================================================
-# Regions
-# ============================================================================
-# Registers are found by their module's name, which synthesis keeps as a
-# prefix of the flattened names. Gates lose the prefix, so a gate joins the
-# region when, on its nets of 16 pins or fewer, it meets members and no more
-# cells of other modules, slices or macros; gates without a name count for
-# neither side, and joining repeats until no gate joins. A region is a
-# fence: members stay inside and other cells outside.
-set region_fanout 16
-
-proc make_region {name patterns boxes} {
-  set members [dict create]
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        dict set members $inst 1
-        break
-      }
-    }
-  }
-  if {[dict size $members] == 0} {
-    error "region $name: no cell matches $patterns"
-  }
-  set named [dict size $members]
-
-  set joined 1
-  while {$joined > 0} {
-    set joined 0
-    foreach inst [$::block getInsts] {
-      if {[dict exists $members $inst] || [string first . [$inst getName]] >= 0
-          || [[$inst getMaster] getType] ne "CORE"} {
-        continue
-      }
-      set inside 0
-      set outside 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
-            || [llength [$net getITerms]] > $::region_fanout} {
-          continue
-        }
-        foreach other [$net getITerms] {
-          set neighbour [$other getInst]
-          if {$neighbour eq $inst} {
-            continue
-          }
-          if {[dict exists $members $neighbour]} {
-            incr inside
-          } elseif {[string first . [$neighbour getName]] >= 0 || [[$neighbour getMaster] isBlock]} {
-            incr outside
-          }
-        }
-      }
-      if {$inside > 0 && $inside >= $outside} {
-        dict set members $inst 1
-        incr joined
-      }
-    }
-  }
-
-  set region [odb::dbRegion_create $::block $name]
-  set box_area 0.0
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
-    set box_area [expr {$box_area + ($x2 - $x1) * ($y2 - $y1)}]
-  }
-  set group [odb::dbGroup_create $region $name]
-  set cell_area 0.0
-  foreach inst [dict keys $members] {
-    $group addInst $inst
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
-  }
-  puts [format "region %-10s %6d named and %6d joined cells, %8.1f um2 of cells in %8.1f um2 (%.0f%%)" \
-    $name $named [expr {[dict size $members] - $named}] $cell_area $box_area [expr {100.0 * $cell_area / $box_area}]]
-}
-
-# Crossbars at the notch's inner corner, level with the channel between
-# slices 1 and 2. The region reaches further south than north, because the
-# south arm has room and the strip is kept for the wires that pass it. The
-# walker, register file and fault queue take the rest of the south arm
-# without a region, drawn there by their pins and the walk cache.
-set crossbar_north 40.0
-set crossbar_south 80.0
-set channel_12  [expr {$slice_y + $slice_pitch + $slice_height + $channel / 2.0}]
-set crossbar_x1 [expr {$slice_east + 3.0}]
-set crossbar_y1 [expr {$channel_12 - $crossbar_south}]
-set crossbar_y2 [expr {$channel_12 + $crossbar_north}]
-set crossbar_box_strip [list $crossbar_x1 $crossbar_y1 [expr {$notch_x - $m}] $crossbar_y2]
-set crossbar_box_south [list [expr {$notch_x - $m}] $crossbar_y1 [expr {$die_width - $m}] [expr {$notch_y - $m}]]
-make_region crossbar {u_req_xbar.* u_rsp_xbar.*} [list $crossbar_box_strip $crossbar_box_south]
 
 # ============================================================================
 # Rows and blockages
@@ -264,10 +166,16 @@ foreach row [$block getRows] {
   }
 }
 
-# Above the crossbars the strip is kept mostly for wires that pass it, with
-# room for repeaters only.
+# The crossbars find the notch's inner corner, level with the channel
+# between slices 1 and 2, by their own pins and the slices' (a fence there
+# walled the south arm off from the strip and left the crossbars' gates
+# outside it). Above them the strip is kept mostly for the wires that pass
+# it, with room for repeaters only. The place stage reports where the
+# crossbars landed.
+set channel_12    [expr {$slice_y + $slice_pitch + $slice_height + $channel / 2.0}]
+set strip_reserve [expr {$channel_12 + 40.0}]
 set strip_density 20
-create_blockage -region [list $slice_east $crossbar_y2 $notch_x $die_height] -max_density $strip_density
+create_blockage -region [list $slice_east $strip_reserve $notch_x $die_height] -max_density $strip_density
 
 # ============================================================================
 # Taps and rows

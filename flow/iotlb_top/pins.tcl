@@ -102,7 +102,7 @@ if {$fabric_count != 4 * 516} {
 # ============================================================================
 # Links 2 and 3 take 100 um of the west inner edge, links 0 and 1 the south
 # inner edge, each link's transmit and receive bits together.
-set corner_gap 1.0
+set corner_gap 10.0
 set link_span  50.0
 foreach {link start} [list 2 [expr {$notch_y + $corner_gap}] 3 [expr {$notch_y + $corner_gap + $link_span}]] {
   spread_pins [ports_of [list lnk${link}_tx_* lnk${link}_rx_*]] {M4 M6} east $notch_x \

@@ -2,12 +2,14 @@
 # strip.tcl : routing demand of the strip beside slices 2 and 3
 # ============================================================================
 
-# The strip runs from the slices' east edge to the notch, and from the notch's
-# south edge to the die's north edge. Both are found from the layout.
-set strip_x1 0
+# The strip lies between slices 2 and 3 and the notch: from the slices' east
+# edge to the notch's west edge, and from the bottom of slice 2 to the top of
+# slice 3. Both are found from the layout. The crossbars' corner below it is
+# counted with the rest of the die.
+set slice_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "iotlb_slice"} {
-    set strip_x1 [expr {max($strip_x1, [[$inst getBBox] xMax])}]
+    lappend slice_boxes [$inst getBBox]
   }
 }
 set notch_box ""
@@ -16,12 +18,14 @@ foreach obstruction [$block getObstructions] {
     set notch_box [$obstruction getBBox]
   }
 }
-if {$strip_x1 == 0 || $notch_box eq ""} {
+if {[llength $slice_boxes] != 4 || $notch_box eq ""} {
   error "strip: slices or notch blockage not found"
 }
+set slice_boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $slice_boxes]
+set strip_x1 [[lindex $slice_boxes 2] xMax]
 set strip_x2 [$notch_box xMin]
-set strip_y1 [$notch_box yMin]
-set strip_y2 [[$block getDieArea] yMax]
+set strip_y1 [[lindex $slice_boxes 2] yMin]
+set strip_y2 [[lindex $slice_boxes 3] yMax]
 set strip_report [open $::env(REPORTS_DIR)/4_groute_strip.rpt w]
 puts $strip_report [format "strip %.1f to %.1f um east, %.1f to %.1f um north" \
   [expr {$strip_x1 / double($dbu)}] [expr {$strip_x2 / double($dbu)}] \
@@ -116,12 +120,13 @@ foreach net [$block getNets] {
 }
 
 puts $strip_report ""
-puts $strip_report [format "%-12s %-6s %8s %8s %8s" "height (um)" "layer" "wires" "tracks" "use (%)"]
+puts $strip_report [format "%-12s %-6s %8s %8s %8s" "y (um)" "layer" "wires" "tracks" "use (%)"]
 set cut_count [expr {int(($strip_y2 - $strip_y1) / ($cut_step * $dbu))}]
 set worst_use 0.0
 for {set cut 1} {$cut < $cut_count} {incr cut} {
   set all_wires 0
   set all_tracks 0
+  set cut_y [expr {$strip_y1 / double($dbu) + $cut * $cut_step}]
   foreach layer $vertical_layers {
     set pitch [track_pitch $layer]
     set tracks [expr {int(($strip_x2 - $strip_x1) / $pitch)}]
@@ -132,12 +137,12 @@ for {set cut 1} {$cut < $cut_count} {incr cut} {
     incr all_wires $wires
     incr all_tracks $tracks
     puts $strip_report [format "%-12.1f %-6s %8d %8d %8.1f" \
-      [expr {$cut * $cut_step}] $layer $wires $tracks [expr {100.0 * $wires / $tracks}]]
+      $cut_y $layer $wires $tracks [expr {100.0 * $wires / $tracks}]]
   }
   set use [expr {100.0 * $all_wires / $all_tracks}]
   set worst_use [expr {max($worst_use, $use)}]
   puts $strip_report [format "%-12.1f %-6s %8d %8d %8.1f" \
-    [expr {$cut * $cut_step}] "all" $all_wires $all_tracks $use]
+    $cut_y "all" $all_wires $all_tracks $use]
 }
 close $strip_report
 puts [format "strip: %d overflowing gcells (%d in the die), at most %.1f%% of vertical tracks used" \

@@ -11,7 +11,7 @@ FLOW_THREADS ?= 4
 FLOW_VTS     ?= LVT SLVT
 OPENROAD     ?= openroad
 
-TOP_FLOW  := flow/iotlb_top
+TOP_FLOW  ?= flow/iotlb_top
 TOP_BUILD := $(FLOW_ROOT)/iotlb_top
 
 # ============================================================================
