@@ -1,0 +1,104 @@
+# ============================================================================
+# faulted_stream_wait.patch : slice ECO, faulted-stream hits wait in L3
+# ============================================================================
+
+--- a/rtl/slice/iotlb_slice.sv
++++ b/rtl/slice/iotlb_slice.sv
+@@ -85,6 +85,8 @@
+   logic                        l2_hit;
+   logic [PPN_W-1:0]            l2_ppn;
+   logic [1:0]                  l2_way;
++  logic                        l2_next_valid;
++  logic [STREAM_W-1:0]         l2_next_stream;
+ 
+   logic                        fill_slot;
+   logic                        fill_write;
+@@ -205,6 +207,8 @@
+     .l2_hit          (l2_hit),
+     .l2_ppn          (l2_ppn),
+     .l2_way          (l2_way),
++    .l2_next_valid   (l2_next_valid),
++    .l2_next_stream  (l2_next_stream),
+     .fill_slot       (fill_slot),
+     .fill_write      (fill_write),
+     .fill_way        (fill_way),
+@@ -234,6 +238,8 @@
+     .l2_hit           (l2_hit),
+     .l2_ppn           (l2_ppn),
+     .l2_way           (l2_way),
++    .l2_next_valid    (l2_next_valid),
++    .l2_next_stream   (l2_next_stream),
+     .l3_stall         (l3_stall),
+     .l3_go            (l3_go),
+     .r3_issue         (r3_issue),
+--- a/rtl/slice/iotlb_slice_tlb.sv
++++ b/rtl/slice/iotlb_slice_tlb.sv
+@@ -22,6 +22,8 @@
+   output logic                l2_hit,
+   output logic [PPN_W-1:0]    l2_ppn,
+   output logic [1:0]          l2_way,
++  output logic                l2_next_valid,
++  output logic [STREAM_W-1:0] l2_next_stream,
+ 
+   // Fill from a walk result
+   input  logic                fill_slot,
+@@ -327,6 +329,10 @@
+ 
+   assign l2_hit = r2_hit & ~r2_force;
+ 
++  // Contents of L2 after this edge, for the faulted-stream wait in L3
++  assign l2_next_valid  = r1_move | (l2_valid & ~r2_move);
++  assign l2_next_stream = r1_move ? r1_flit[F_STREAM_HI:F_STREAM_LO] : l2_flit[F_STREAM_HI:F_STREAM_LO];
++
+   // ==========================================================================
+   // Replacement pointer
+   // ==========================================================================
+--- a/rtl/slice/iotlb_slice_tracker.sv
++++ b/rtl/slice/iotlb_slice_tracker.sv
+@@ -16,6 +16,8 @@
+   input  logic                          l2_hit,
+   input  logic [PPN_W-1:0]              l2_ppn,
+   input  logic [1:0]                    l2_way,
++  input  logic                          l2_next_valid,
++  input  logic [STREAM_W-1:0]           l2_next_stream,
+   output logic                          l3_stall,
+   output logic                          l3_go,
+ 
+@@ -162,6 +164,9 @@
+   logic                        inv_swept;
+ 
+   logic                        full;
++  logic                        faulted_lookup;
++  logic                        base_stall;
++  logic                        hit_waits;
+   logic                        fault_change;
+   logic [STREAM_W-1:0]         key_stream;
+   logic [VPN_W-1:0]            key_vpn;
+@@ -266,9 +271,25 @@
+   // ==========================================================================
+   // The stall comes only from registered flags. Full and low-slot flags lag
+   // by a cycle, so one entry and one slot stay in reserve.
+-  assign l3_stall  = full | slots_low | fault_change | c_inv | (r3_issue & ~r3_go);
+-  assign l3_go     = l2_valid & ~l3_stall;
++  assign base_stall = full | slots_low | fault_change | c_inv | (r3_issue & ~r3_go);
++  assign l3_stall   = base_stall | faulted_lookup;
++  assign l3_go      = l2_valid & ~base_stall & ~hit_waits;
+   assign issue     = ~any_match & l2_hit;
++
++  // A hit of a stream marked in the faulted-stream vector waits in L3 until
++  // the stream's faulted flits have left; merges and misses go on. The flag
++  // is taken from the vector's and L2's next values, so it equals the
++  // registered vector's bit for the lookup in L2. It alone holds L1 and the
++  // macros, because a merge is known too late for their enables.
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      faulted_lookup <= 1'b0;
++    end else begin
++      faulted_lookup <= l2_next_valid & faulted_next[l2_next_stream];
++    end
++  end
++
++  assign hit_waits = faulted_lookup & l2_hit & ~any_match;
+   assign new_entry = l3_go & ~any_match & ~l2_hit;
+   assign alloc     = l3_go & ~issue;
+ 
