@@ -118,18 +118,27 @@ module iotlb_core_regs
   // ==========================================================================
   // Event counters
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hit_count   <= '0;
-      miss_count  <= '0;
-      merge_count <= '0;
-    end else begin
-      for (int s = 0; s < PORTS; s++) begin
-        hit_count[s]   <= hit_count[s] + 32'(hit_event[s]);
-        miss_count[s]  <= miss_count[s] + 32'(miss_event[s]);
-        merge_count[s] <= merge_count[s] + 32'(merge_event[s]);
-      end
-    end
+  for (genvar s = 0; s < PORTS; s++) begin : g_count
+    iotlb_event_counter u_hit (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .event_pulse (hit_event[s]),
+      .count       (hit_count[s])
+    );
+
+    iotlb_event_counter u_miss (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .event_pulse (miss_event[s]),
+      .count       (miss_count[s])
+    );
+
+    iotlb_event_counter u_merge (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .event_pulse (merge_event[s]),
+      .count       (merge_count[s])
+    );
   end
 
   // ==========================================================================

@@ -106,12 +106,10 @@ module iotlb_req_xbar
     end
   end
 
+  // The flit register loads on every edge, because the link layer reads it
+  // only with tx_valid.
   always_ff @(posedge clk) begin
-    for (int j = 0; j < LINKS; j++) begin
-      if (send[j]) begin
-        tx_flit[j] <= selected[j];
-      end
-    end
+    tx_flit <= selected;
   end
 
   always_ff @(posedge clk) begin

@@ -120,7 +120,6 @@ module iotlb_walker
   logic [3:0]            issue_slot;
   logic                  issue_any;
   logic [WALK_SLOTS-1:0] issue_grant;
-  logic                  address_free;
 
   logic                  response_valid;
   logic [3:0]            response_id;
@@ -314,9 +313,10 @@ module iotlb_walker
     end
   end
 
-  assign issue_any    = (slot_issue != '0);
-  assign address_free = !ptw_arvalid | ptw_arready;
-  assign issue_go     = issue_any & address_free;
+  // A read is issued only into an empty address register, so that the late
+  // ptw_arready reaches one flip-flop and not the slot states.
+  assign issue_any = (slot_issue != '0);
+  assign issue_go  = issue_any & !ptw_arvalid;
 
   always_ff @(posedge clk) begin
     if (issue_go) begin
@@ -331,8 +331,10 @@ module iotlb_walker
       ptw_rready  <= 1'b0;
     end else begin
       ptw_rready <= 1'b1;
-      if (address_free) begin
-        ptw_arvalid <= issue_any;
+      if (issue_go) begin
+        ptw_arvalid <= 1'b1;
+      end else if (ptw_arready) begin
+        ptw_arvalid <= 1'b0;
       end
     end
   end
@@ -349,11 +351,9 @@ module iotlb_walker
   end
 
   always_ff @(posedge clk) begin
-    if (ptw_rvalid) begin
-      response_id   <= ptw_rid;
-      response_resp <= ptw_rresp;
-      response_data <= ptw_rdata;
-    end
+    response_id   <= ptw_rid;
+    response_resp <= ptw_rresp;
+    response_data <= ptw_rdata;
   end
 
   assign response_go        = response_valid & (slot_state[response_id] == READ);
