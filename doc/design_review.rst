@@ -51,7 +51,7 @@ named as planned until the testbench lists its runs.
      - The sequencer never reads the macro that L4 writes on the same edge
        and waits a cycle instead. An entry is freed only with an empty list
        and no merge to it in L3 or L4 (2.3, 2.4).
-     - pipeline model; directed run from its counterexample
+     - pipeline model (P4); directed run from its counterexample
    * - R4
      - ECO revision. A hit of a faulted stream to another page, held on the
        faulted entry's list, is failed by an abort or sent to the faulted
@@ -62,15 +62,16 @@ named as planned until the testbench lists its runs.
        changes. Fills, replays, fault records and aborts never wait for L3
        (2.6, 10).
      - fault run in the ECO revision (abort and resume with blocked hits of
-       another page, two faults of one stream); message model
+       another page, two faults of one stream); message model (M3)
    * - R5
      - A stall spans a walk's return. Lookups of the page that read the TLB
        before the fill reach L3 after the entry is freed, miss, and start a
        second walk of the page.
      - moderate
-     - A fill is compared with the lookups in L1 and L2, and checks for its
-       page in the set before choosing a victim (2.2).
-     - assertion of one walk per page in a slice; miss run
+     - A fill is compared with the lookups in L1, L2 and L3, and checks for
+       its page in the set before choosing a victim (2.2).
+     - assertion of one walk per page in a slice; miss run; pipeline model
+       (P1, P2)
    * - R6
      - The ``ctl_clk_en`` register takes a reset. The control clock then
        stops under the control reset, or under a core reset with a read
@@ -88,7 +89,7 @@ named as planned until the testbench lists its runs.
      - An invalidation marks matching entries and walk slots stale before it
        completes. A stale walk fills nothing and its entry walks again.
        Stream and full invalidations clear the walk cache (2.7, 3.1, 3.2).
-     - invalidation run with a remap during a walk; message model
+     - invalidation run with a remap during a walk; message model (M1)
    * - R8
      - A core reset alone with 16 reads and link flits in flight. A late read
        beat with ID 0 completes a new walk, and link credits are lost or
@@ -187,7 +188,7 @@ given in the following table.
      - A stale entry ignores the translated flags of its flits, matching
        lookups in L1 to L3 miss, and completion waits until the flits past
        L3 have left the link ports (2.7, 3.4).
-     - invalidation run; message model
+     - invalidation run; message model (M1, M2); pipeline model (P3)
    * - S2
      - A write merges behind a read miss to a read-only page and leaves with
        the read-only translation.
@@ -195,7 +196,7 @@ given in the following table.
      - The returned permissions are stored in the entry and every flit is
        checked at replay. A failure faults the entry with that flit at the
        head of its list (2.5).
-     - fault run
+     - fault run; message model scenario, no counterexample
    * - S3
      - Slice ECO. A hit waiting on a faulted stream passes the faulted request
        as soon as software resumes it, because the vector followed the
@@ -204,7 +205,8 @@ given in the following table.
      - Each entry has a fault bit, set by a fault and cleared when its held
        flits have left, and the vector is built from these bits. Merges do
        not wait (2.6, 10).
-     - fault run in the ECO revision, resume with a waiting hit
+     - fault run in the ECO revision, resume with a waiting hit; message
+       model (M3)
    * - S4
      - The two sides of a link leave reset in different cycles, and the
        initial credits returned by the earlier side are lost.
@@ -218,7 +220,7 @@ given in the following table.
      - serious
      - A free count is kept for each macro. The write goes to the macro being
        read and the sequencer's read waits one cycle (2.4).
-     - replay run that fills one macro; pipeline model
+     - replay run that fills one macro; pipeline model (P6)
    * - S6
      - ``ctl_clk`` rose one core cycle after the phase at the boundary, so
        the AXI4-Lite master and the register file disagreed on the control

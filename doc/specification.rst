@@ -89,8 +89,7 @@ theirs, in the following cases: the tracker or the buffer is nearly full
 L4 is full, for one cycle whenever the faulted-stream vector changes
 (section 2.6), and for the cycle in which an invalidation arrives, because it
 borrows the tracker's comparators (section 2.7). Each of these comes from a
-register, and the sequencer claims L4 a cycle ahead, when it reads the slot.
-While L3 holds, the lookup in L1 reads its set again
+register. While L3 holds, the lookup in L1 reads its set again
 on every cycle, because the macro's read data is valid only in the cycle after
 an enabled read.
 
@@ -125,11 +124,12 @@ advances with every fill. Fills and invalidations use the macros' single port
 and take one lookup slot each, ahead of the flit waiting in I0. They never
 wait for L3.
 
-A fill is compared with the lookups in L1 and L2 on stream and virtual page,
-and a matching lookup that missed becomes a hit with the fill's translation.
-Without this compare, a lookup that read the set before the fill would reach
-L3 after the entry has been freed, miss, and start a second walk for the same
-page.
+A fill is compared with the lookups in L1, L2 and L3 on stream and virtual
+page, and a matching lookup that missed becomes a hit with the fill's
+translation. Without this compare, a lookup that read the set before the
+fill, or that waits in L3 under a stall while the walk returns, would reach
+the tracker after the entry has been freed, miss, and start a second walk for
+the same page.
 
 2.3 Miss tracker
 ----------------
@@ -174,8 +174,11 @@ holds the request until ``walk_req_ready``. Entries waiting to request are
 served in entry order. When the walk returns, the entry stores the
 translation, the TLB is filled and the entry starts to replay. A walk that
 returns a fault puts the entry in the faulted state (section 2.6). An entry
-is freed only when its list of held flits is empty and no merge to it is in
-L3 or L4.
+is freed only when its list of held flits is empty, no merge to it is in L3,
+and its last flit has left the sequencer for L4. A replayed flit that loses
+L4 to L3 stays at the head of the list and is read again. Until the entry is
+freed, a lookup of its page merges behind it, so a later hit cannot pass the
+last replayed flit.
 
 The stall flags for a full tracker and a full buffer are registered a cycle
 ahead. L3 stalls while at most one entry or one buffer slot is free, so the
@@ -238,17 +241,18 @@ A faulted entry sends one fault record on ``fault_*``, holds it until
 ``fault_ready`` and then waits for software. The record's write bit is that of
 the flit at the head of the list. Software answers through ``ENTRY_CMD``,
 which the top passes to the slice as a resume or abort command. A resume
-walks the page again, and the entry replays as in section 2.5. An abort marks the
-tail of the list when the slice takes it, and the sequencer then reads the
-list in order up to the marked flit. Each untranslated flit, or every flit if
-the entry is stale, goes to the response egress as an error response, and
-each translated flit goes to L4. Flits merged after the abort was taken are
-not aborted. Once the marked flit has left, the entry walks again for them. A command for an entry that is not
-faulted is ignored.
+walks the page again, and the entry replays as in section 2.5. An abort marks
+the tail of the list when the slice takes it, and the sequencer then reads
+the list in order up to the marked flit. Each untranslated flit, or every
+flit if the entry is stale, goes to the response egress as an error response,
+and each translated flit goes to L4. Flits merged after the abort was taken
+are not aborted. Once the marked flit has left, the entry walks again for
+them. A command for an entry that is not faulted is ignored.
 
-Each entry has a fault bit. It is set when the entry faults and cleared when
-the last of the entry's held flits has left the slice, not when software
-resumes the entry. The faulted-stream vector holds one bit for each stream,
+Each entry has a fault bit. It is set when the entry faults, and it is not
+cleared when software resumes the entry. It is cleared when the entry's last
+held flit leaves its list, which frees the entry, or after an abort when the
+marked flit has left. The faulted-stream vector holds one bit for each stream,
 set while a live entry of that stream has its fault bit set. The vector is
 registered beside the L3 decision, feeds ``stat_faulted`` and is the only
 input that the slice ECO needs (section 10). L3 stalls for one cycle whenever
@@ -267,11 +271,12 @@ all). A slice then does the following before it reports ``cmd_done``:
   every second cycle for all,
 * makes every matching lookup in L1 to L3 miss, from the command's arrival
   until its last TLB write,
-* waits until no flit translated before the command is at or ahead of its
-  ``xb_req`` output register.
+* waits until no flit translated before the command is in the sequencer's
+  read register, in L4 or in the ``xb_req`` output register.
 
-A stale entry ignores the translated flags of its held flits. Its walk result
-is dropped, fills nothing, and the entry walks again before it replays. An
+A stale entry keeps its mark until it is freed, and ignores the translated
+flags of its held flits, at replay and at abort. Its walk result is dropped,
+fills nothing, and the entry walks again before it replays. An
 entry that is replaying when it is marked stale stops and walks again. The
 flit already being read is not sent. It stays at the head of the list and
 leaves after the new walk with the new translation. Lookups continue during a stream or full
@@ -851,8 +856,53 @@ the hash and the register file.
 11 Protocol models
 ==================
 
-The tracker, sequencer and invalidation rules are checked in two Murphi
-models before their RTL is written: one of the messages (walk, fault, resume,
-abort, replay and invalidation) and one of the L1 to L4 pipeline with its
-tables, fills, stall and bypass, cycle by cycle. What they found and what
-they left out is given here once they have run.
+The tracker, sequencer and invalidation rules were checked in two Murphi
+models before their RTL was written. One holds the messages between a slice,
+the walker and software, and the other the L1 to L4 pipeline cycle by cycle.
+Both check ownership, data, order and deadlock, and the first also the
+faulted-stream rule of the slice ECO. Their sizes, runs and what they leave
+out are given in *Miss-tracker protocol models*. Each counterexample, and
+the rule of this specification that it led to, is given in the following
+table.
+
+====  ===================================================  =========
+ID    Failing case found                                   Rule here
+====  ===================================================  =========
+M1    an entry marked stale while it replays sends its     2.7
+      remaining flits with the removed translation
+M2    an abort after an invalidation sends a merged hit    2.6, 2.7
+      with the removed translation, because its flag
+      still counts
+M3    without the ECO wait, a hit of a faulted stream      10
+      leaves while the stream's request is held
+P1    a lookup that read the TLB before the fill starts    2.2
+      a second walk of the page
+P2    a miss that waits in L3 through the fill starts a    2.2
+      second walk, so the fill compare covers L3 as well
+P3    without stale lookups, a hit in L2 leaves with the   2.7
+      removed translation after completion
+P4    L4 writes a slot while the sequencer reads it        2.4
+P5    an entry freed while its last flit waits for L4      2.3
+      lets a later hit of its page pass that flit
+P6    the macro chosen in L3 meets the sequencer's read    2.4
+      of the same macro in the next cycle
+====  ===================================================  =========
+
+The models also settled the following choices, which the plan left open. A
+merge is appended to the list in L3 and its flit written in L4. The stall
+flag is set when fewer than two entries or two buffer slots were free at the
+start of the previous cycle. At L4 a side that waits alone takes it, and the
+other side has the next turn. A write merged behind a read miss to a
+read-only page was reached as a scenario in the message model and faulted at
+replay, with no counterexample.
+
+Two differences between the design and the models remain unchecked. The
+pipeline model resolves the buffer conflict of P4 and P6 by stopping the
+sequencer's read for a cycle and bypassing the write data when the written
+slot is the one read. The design never reads the macro written on the same
+edge and has no bypass. A replayed flit that loses L4 stays in the design's
+list and is read again, where the model holds it in the read register and
+frees the entry only once it has left. Neither variant of the design was
+modelled. The models' tracker, buffer and request counts are far below the
+design's, so the reserve of one entry and one slot is checked only at their
+size.
