@@ -8,9 +8,11 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Supply straps and taps hide the cells at this scale
+# Cells are too small to draw at this scale, so their density is shown as a
+# heat map, with the supply straps and taps hidden
 save_image -width 900 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
+  -display_option {"Heat Maps/Placement Density" true} \
   $::env(PICTURE_PNG)

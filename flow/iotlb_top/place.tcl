@@ -40,23 +40,10 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # ============================================================================
-# Crossbar location
+# Module locations
 # ============================================================================
-# Where the crossbars' registers landed, against the notch's inner corner
-# and the channel between slices 1 and 2
-set crossbar_x {}
-set crossbar_y {}
-foreach inst [$block getInsts] {
-  if {[string match u_req_xbar.* [$inst getName]] || [string match u_rsp_xbar.* [$inst getName]]} {
-    set box [$inst getBBox]
-    lappend crossbar_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    lappend crossbar_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  }
-}
-if {[llength $crossbar_x] == 0} {
-  error "no crossbar register found (u_req_xbar.*, u_rsp_xbar.*)"
-}
-
+# Where each unit's registers landed (by their module's name), against the
+# notch's inner corner and the channel between slices 1 and 2
 set slice_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "iotlb_slice"} {
@@ -68,22 +55,43 @@ set channel_12 [expr {([[lindex $slice_boxes 1] yMax] + [[lindex $slice_boxes 2]
 foreach obstruction [$block getObstructions] {
   set notch_box [$obstruction getBBox]
 }
-set corner_x [expr {[$notch_box xMin] / double($dbu)}]
-set corner_y [expr {[$notch_box yMin] / double($dbu)}]
 
 proc percentile {values share} {
   set sorted [lsort -real $values]
   lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]
 }
-set crossbar_report [open $::env(REPORTS_DIR)/3_place_crossbar.rpt w]
-puts $crossbar_report [format "%d crossbar registers; notch corner at %.1f %.1f um, channel 1-2 at %.1f um" \
-  [llength $crossbar_x] $corner_x $corner_y $channel_12]
-puts $crossbar_report [format "%-12s %10s %10s %10s" "share" "x (um)" "y (um)" ""]
-foreach share {0.1 0.5 0.9} {
-  puts $crossbar_report [format "%-12s %10.1f %10.1f" "[expr {int($share * 100)}]th" \
-    [percentile $crossbar_x $share] [percentile $crossbar_y $share]]
+
+set location_report [open $::env(REPORTS_DIR)/3_place_modules.rpt w]
+puts $location_report [format "notch corner at %.1f %.1f um, channel between slices 1 and 2 at y %.1f um" \
+  [expr {[$notch_box xMin] / double($dbu)}] [expr {[$notch_box yMin] / double($dbu)}] $channel_12]
+puts $location_report [format "%-12s %8s   %-20s %-20s %-20s" "unit" "registers" \
+  "x 10/50/90% (um)" "y 10/50/90% (um)" ""]
+foreach {unit patterns} {
+  crossbars   {u_req_xbar.* u_rsp_xbar.*}
+  walker      {u_walker.*}
+  registers   {u_core_regs.* u_csr_port.*}
+  fault_queue {u_fault_queue.*}
+} {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        break
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "no register of $unit found ($patterns)"
+  }
+  puts $location_report [format "%-12s %8d   %6.1f %6.1f %6.1f   %6.1f %6.1f %6.1f" $unit [llength $xs] \
+    [percentile $xs 0.1] [percentile $xs 0.5] [percentile $xs 0.9] \
+    [percentile $ys 0.1] [percentile $ys 0.5] [percentile $ys 0.9]]
 }
-close $crossbar_report
+close $location_report
 
 source $::env(FLOW_SCRIPTS)/timing.tcl
 
