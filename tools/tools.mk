@@ -172,7 +172,7 @@ SIM_DIR := build/sim
 sim:
 	@mkdir -p $(SIM_DIR)
 	$(SIM) --top iotlb_tb --seed $(SEED) $(foreach dir,$(BENCH_INC),-I $(dir)) \
-	  $(TOP_RTL) $(MODELS_SV) $(BENCH_SV) +test=$(TEST) 2>&1 | tee $(SIM_DIR)/$(TEST)_$(SEED).log; \
-	  exit $${PIPESTATUS[0]}
+	  $(TOP_RTL) $(MODELS_SV) $(BENCH_SV) +test=$(TEST) > $(SIM_DIR)/$(TEST)_$(SEED).log 2>&1; \
+	  status=$$?; tail -20 $(SIM_DIR)/$(TEST)_$(SEED).log; exit $$status
 
 endif
