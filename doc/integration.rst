@@ -19,23 +19,31 @@ interface*, cited below as the specification and the interface page.
 2 Views
 =======
 
-The views delivered for each level and revision are given in the following
-table. They are built from a clean checkout by the root Makefile, and the
+The views delivered for each level and revision, and the make targets that
+build them from a clean checkout, are given in the following table. The
 tools that run each step are listed in the README of tools/.
 
-==============  =====================================  ==========================
-View            Content                                Corners
-==============  =====================================  ==========================
-GDS             merged layout, macros included         
-LEF             outline, pins, obstructions            
-Liberty         timing model of the level's ports      SS 0.63 V 100 C, FF
-netlist         routed Verilog netlist                 
-SPEF            extracted parasitics                   each timing corner
-SDC             constraints by mode (func, shift)      
-==============  =====================================  ==========================
+==============  =====================================  ================  ==============================
+View            Content                                Corners           Make target
+==============  =====================================  ================  ==============================
+GDS             merged layout, macros included                           none yet
+LEF             outline, pins, obstructions                              ``slice-lef`` (slice), none
+                                                                         yet for the top
+Liberty         timing model of the level's ports      slow, typical,    ``slice-views`` (slice), none
+                                                       fast              yet for the top
+netlist         synthesized Verilog netlist                              ``synth-slice``, ``synth-top``,
+                                                                         ``synth-eco-slice``,
+                                                                         ``synth-eco-top``
+netlist         routed Verilog netlist                                   none yet
+SPEF            extracted parasitics                   each timing       none yet
+                                                       corner
+SDC             constraints by mode (func, shift)                        kept in constraints/, not built
+==============  =====================================  ================  ==============================
 
-The macros' own views are the kit's and have one typical corner, so timing
-that passes through a macro is an estimate at the other corners.
+The flow builds the slice through placement and the top through global
+routing so far, so the routed views have no target yet. The macros' own
+views are the kit's and have one typical corner, so timing that passes
+through a macro is an estimate at the other corners.
 
 3 Outline and pins
 ==================

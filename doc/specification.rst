@@ -89,9 +89,9 @@ theirs, in the following cases: the tracker or the buffer is nearly full
 L4 is full, for one cycle whenever the faulted-stream vector changes
 (section 2.6), and for the cycle in which an invalidation arrives, because it
 borrows the tracker's comparators (section 2.7). Each of these comes from a
-register. While L3 holds, the lookup in L1 reads its set again
-on every cycle, because the macro's read data is valid only in the cycle after
-an enabled read.
+register. While L3 holds, the lookup in L1 reads its set again on every
+cycle, because the macro's read data is valid only in the cycle after an
+enabled read.
 
 2.2 TLB
 -------
