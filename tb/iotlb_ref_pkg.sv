@@ -135,6 +135,7 @@ package iotlb_ref_pkg;
     int           order_next[longint];
     int           order_last[longint];
     int           aborts[longint];
+    int           aborts_open[longint];
     flit_t        responses[int];
     int           response_port[int];
 
@@ -435,9 +436,18 @@ package iotlb_ref_pkg;
       return r.port;
     endfunction
 
-    function void aborted(int port, int stream, logic [35:0] vpn);
+    // An abort counts for the requests accepted before software saw the
+    // command taken; requests that arrive while it is open may join it.
+    function void abort_started(int port, int stream, logic [35:0] vpn);
       longint key;
       key = order_key(port, stream, vpn);
+      aborts_open[key] = aborts_open.exists(key) ? aborts_open[key] + 1 : 1;
+    endfunction
+
+    function void abort_done(int port, int stream, logic [35:0] vpn);
+      longint key;
+      key = order_key(port, stream, vpn);
+      aborts_open[key]--;
       aborts[key] = aborts.exists(key) ? aborts[key] + 1 : 1;
     endfunction
 
@@ -478,7 +488,8 @@ package iotlb_ref_pkg;
       if (r.port != port || flit !== expected) begin
         fail($sformatf("port %0d cycle %0d: error response for serial %0d differs from its request", port, now, serial));
       end
-      if (!aborts.exists(key) || aborts[key] <= r.aborts_seen) begin
+      if ((!aborts.exists(key) || aborts[key] <= r.aborts_seen) &&
+          (!aborts_open.exists(key) || aborts_open[key] == 0)) begin
         fail($sformatf("port %0d cycle %0d: error response for serial %0d, whose page was not aborted", port, now, serial));
       end
       pending.delete(serial);
@@ -493,6 +504,7 @@ package iotlb_ref_pkg;
       order_next.delete();
       order_last.delete();
       aborts.delete();
+      aborts_open.delete();
       for (int p = 0; p < PORTS; p++) begin
         accepted_count[p] = 0;
         egress_count[p]   = 0;

@@ -866,8 +866,9 @@ module iotlb_tb;
 
   // Abort: requests of the page may now come back as error responses
   task automatic abort_fault(fault_record_t record);
-    model.aborted(record.slice, record.stream, record.vpn);
+    model.abort_started(record.slice, record.stream, record.vpn);
     entry_command(record.slice, record.entry, 1'b1);
+    model.abort_done(record.slice, record.stream, record.vpn);
   endtask
 
   task automatic invalidate(int kind, int stream, logic [35:0] vpn);

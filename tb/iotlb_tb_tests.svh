@@ -196,6 +196,20 @@
       end
     end
 
+    // Tracker capacity: 16 misses in flight (interface, fabric ports)
+    memory_frozen = 1'b1;
+    for (int page = 0; page < 20; page++) begin
+      vpn = 36'h0_0170_0000 + 36'(page * 'h200);
+      void'(map_page(0, vpn, 1'b1, 1'b1));
+      send(0, 0, vpn, 1'b0, 1);
+    end
+    wait_cycles(200);
+    csr_read(REG_SLICE_STATUS, h);
+    $display("tracker capacity: slice 0 holds %0d misses", h[28:24]);
+    if (h[28:24] != 5'd16) fail($sformatf("cycle %0d: slice 0 holds %0d misses in flight, expected 16", cycle, h[28:24]));
+    memory_frozen = 1'b0;
+    drain(8000);
+
     // Full tracker: more pages than entries, all four ports at once
     read_latency_lo = 20;
     read_latency_hi = 120;
@@ -357,6 +371,11 @@
   task automatic test_invalidate();
     logic [35:0] vpn;
     longint      reads;
+    logic [31:0] h;
+    logic [31:0] m;
+    logic [31:0] g;
+    logic [31:0] status;
+    int          entries;
 
     start(4);
     service_on = 1;
@@ -386,6 +405,7 @@
     drain(4000);
     read_latency_lo = 300;
     read_latency_hi = 300;
+    snapshot_counts(1, h, m, g);
     send(1, 1, vpn, 1'b1, 1);
     send(1, 1, vpn, 1'b0, 6);
     wait_sent(1);
@@ -394,25 +414,43 @@
     invalidate(1, 1, vpn);
     send(1, 1, vpn, 1'b0, 2);
     drain(8000);
+    expect_counts(1, h, m, g, 0, 1, 8, "reads merged behind a write miss");
 
-    // A hit stalled behind a full tracker (case 1)
+    // A hit stalled behind a full tracker (case 1): measure how many
+    // entries the slice fills, then stop the hits in L1 to L3 right behind
+    // the miss that fills it
     read_latency_lo = 4;
     read_latency_hi = 10;
     vpn = 36'h0_0320_0000;
     void'(map_page(2, vpn, 1'b1, 1'b1));
-    send(2, 2, vpn, 1'b0, 1);
-    drain(4000);
     memory_frozen = 1'b1;
-    for (int page = 1; page <= 20; page++) begin
+    for (int page = 1; page <= 24; page++) begin
       void'(map_page(2, vpn + 36'(page * 'h200), 1'b1, 1'b1));
       send(2, 2, vpn + 36'(page * 'h200), 1'b0, 1);
     end
-    send(2, 2, vpn, 1'b0, 4);
     wait_cycles(200);
-    void'(map_page(2, vpn, 1'b1, 1'b1));
-    invalidate(1, 2, vpn);
+    csr_read(REG_SLICE_STATUS + 16'd8, status);
+    entries = int'(status[28:24]);
+    $display("full tracker: slice 2 holds %0d entries", entries);
     memory_frozen = 1'b0;
     drain(8000);
+    for (int extra = -1; extra <= 1; extra++) begin
+      vpn = 36'h0_0321_0000 + 36'((extra + 1) * 'h10000);
+      void'(map_page(2, vpn, 1'b1, 1'b1));
+      send(2, 2, vpn, 1'b0, 1);
+      drain(4000);
+      memory_frozen = 1'b1;
+      for (int page = 1; page <= entries + extra; page++) begin
+        void'(map_page(2, vpn + 36'(page * 'h200), 1'b1, 1'b1));
+        send(2, 2, vpn + 36'(page * 'h200), 1'b0, 1);
+      end
+      send(2, 2, vpn, 1'b0, 4);
+      wait_cycles(100);
+      void'(map_page(2, vpn, 1'b1, 1'b1));
+      invalidate(1, 2, vpn);
+      memory_frozen = 1'b0;
+      drain(8000);
+    end
 
     // Stream and full invalidations with walks in flight
     read_latency_lo = 20;
@@ -437,18 +475,22 @@
   // ==========================================================================
   // Link credits
   // ==========================================================================
-  // Fill one link while it drains nothing: it must get exactly its 15
+  // Fill one link while it drains nothing: it must take exactly its 15,
+  // twice, so that a credit lost on the way back is seen too
   task automatic credit_fill(int link);
     longint earlier;
-    link_starve[link] = 1;
-    earlier = link_flits[link];
-    for (int i = 0; i < 20; i++) fab_queue[link].push_back(request(link, 36'h0_0400_0000 + 36'(link), 1'b0, link));
-    wait_cycles(300);
-    if (link_flits[link] - earlier != LINK_DEPTH) begin
-      fail($sformatf("cycle %0d: link %0d took %0d flits on %0d credits", cycle, link, link_flits[link] - earlier, LINK_DEPTH));
+    for (int round = 0; round < 2; round++) begin
+      while (link_occupancy[link] > 0 || link_credit_due[link] > 0) @(posedge clk);
+      link_starve[link] = 1;
+      earlier = link_flits[link];
+      for (int i = 0; i < 20; i++) fab_queue[link].push_back(request(link, 36'h0_0400_0000 + 36'(link), 1'b0, link));
+      wait_cycles(300);
+      if (link_flits[link] - earlier != LINK_DEPTH) begin
+        fail($sformatf("cycle %0d: link %0d took %0d flits on %0d credits", cycle, link, link_flits[link] - earlier, LINK_DEPTH));
+      end
+      link_starve[link] = 0;
+      drain(4000);
     end
-    link_starve[link] = 0;
-    drain(4000);
   endtask
 
   task automatic test_credits();
@@ -723,6 +765,7 @@
   endtask
 
   task automatic test_crossing();
+    fault_record_t head;
     logic [31:0] value;
     int          count;
     logic [35:0] base;
@@ -741,6 +784,7 @@
       for (int offset = 0; offset < 12; offset++) begin
         base = 36'h0_0710_0000 + 36'((kind * 16 + offset) * 'h100);
         make_faults(3, base);
+        read_fault(head);
         fork
           csr_write(REG_FAULT_POP, 32'd1);
           begin
@@ -757,6 +801,7 @@
           if (count != 2 && count != 3) begin
             fail($sformatf("cycle %0d: control reset %0d cycles into a pop left %0d of 3 records", cycle, offset, count));
           end
+          if (count == 2) abort_fault(head);
         end
         csr_read(REG_ID, value);
         if (value != 32'h10B7_0001) fail($sformatf("cycle %0d: ID reads %h after a reset %0d cycles into a pop", cycle, value, offset));
