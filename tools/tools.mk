@@ -164,15 +164,19 @@ equiv-top: $(TOP_SYNTH_DIR)/equiv.pass
 # Simulation
 # ============================================================================
 # The testbench on the RTL, one run: make sim TEST=workload SEED=1
-TEST    ?= workload
-SEED    ?= 1
-SIM_DIR := build/sim
+# PLUSARGS adds more, such as +phase=1 or +eco.
+TEST          ?= workload
+SEED          ?= 1
+PLUSARGS      ?=
+SIM_PERIOD_NS ?= 0.888
+SIM_DIR       := build/sim
 
 .PHONY: sim
 sim:
 	@mkdir -p $(SIM_DIR)
 	$(SIM) --top iotlb_tb --seed $(SEED) $(foreach dir,$(BENCH_INC),-I $(dir)) \
-	  $(TOP_RTL) $(MODELS_SV) $(BENCH_SV) +test=$(TEST) > $(SIM_DIR)/$(TEST)_$(SEED).log 2>&1; \
+	  $(TOP_RTL) $(MODELS_SV) $(BENCH_SV) +test=$(TEST) +seed=$(SEED) +period_ns=$(SIM_PERIOD_NS) $(PLUSARGS) \
+	  > $(SIM_DIR)/$(TEST)_$(SEED).log 2>&1; \
 	  status=$$?; tail -20 $(SIM_DIR)/$(TEST)_$(SEED).log; exit $$status
 
 endif
