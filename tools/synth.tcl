@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Arguments are name=value words, then the RTL files:
-#   top out sdc lib_dir macro_libs threads parameters blackboxes mode
-set settings [dict create threads 4 parameters {} blackboxes {} macro_libs {} mode func]
+#   top out sdc lib_dir macro_libs threads parameters blackboxes mode like
+set settings [dict create threads 4 parameters {} blackboxes {} macro_libs {} mode func like {}]
 set rtl_files {}
 foreach word $argv {
   if {[regexp {^(\w+)=(.*)$} $word -> name value]} {
@@ -79,13 +79,20 @@ read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 # ============================================================================
 # Synthesis
 # ============================================================================
-synthesize -stages $out/stages
+# An ECO revision is built like its base (like=choices of the base), so
+# that the difference in cells is the patch and not a new draw of the rest.
+set build_options [list -stages $out/stages]
+if {[dict get $settings like] ne ""} {
+  lappend build_options -like [dict get $settings like]
+}
+synthesize {*}$build_options
 
 # ============================================================================
 # Results
 # ============================================================================
 write_netlist $out/synth.v
 write_register_record $out/registers.txt
+report_choices > $out/choices.txt
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_design_area > $out/area.txt

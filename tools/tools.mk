@@ -61,11 +61,12 @@ SLICE_PARAMETERS := $(if $(MISS_ENTRIES),MISS_ENTRIES=$(MISS_ENTRIES))
 SLICE_SYNTH_DIR  ?= $(SYNTH_ROOT)/iotlb_slice
 TOP_SYNTH_DIR    ?= $(SYNTH_ROOT)/iotlb_top
 
-# $(1): top, $(2): folder, $(3): SDC, $(4): macros, $(5): parameters, $(6): black boxes, $(7): RTL
+# $(1): top, $(2): folder, $(3): SDC, $(4): macros, $(5): parameters, $(6): black boxes, $(7): RTL,
+# $(8): choices of a base to build like
 define synth_run
 	@mkdir -p $(2)
 	$(SYNTH) $(SYNTH_SCRIPT) top=$(1) out=$(2) sdc=$(3) lib_dir=$(ASAP7_LIB_DIR) threads=$(TOOL_THREADS) \
-	  "macro_libs=$(4)" "parameters=$(5)" "blackboxes=$(6)" $(7) > $(2)/synth.log 2>&1 \
+	  "macro_libs=$(4)" "parameters=$(5)" "blackboxes=$(6)" "like=$(8)" $(7) > $(2)/synth.log 2>&1 \
 	  || { tail -20 $(2)/synth.log; exit 1; }
 	cp $(3) $(2)/synth.sdc
 	tools/synth_summary.sh $(2) | tee $(2)/summary.txt
@@ -91,7 +92,7 @@ synth-top: $(TOP_SYNTH_DIR)/synth.v
 # ECO revisions
 # ============================================================================
 # Each patch in eco/LEVEL/ is applied to a copy of rtl/ and synthesized once
-# with the base settings, to count what it adds.
+# like the base netlist, to count what it adds (eco_delta.txt).
 ECO_ROOT := $(SYNTH_ROOT)/eco
 
 # $(1): level
@@ -103,19 +104,28 @@ endef
 
 eco_rtl = $(patsubst rtl/%,$(ECO_ROOT)/$(1)/rtl/%,$(2))
 
+# $(1): base folder, $(2): ECO folder
+define eco_delta
+	paste -d '|' $(1)/summary.txt $(2)/summary.txt | awk -F'|' '$$1 ~ /cells|logic|flip-flops|area/ { \
+	  printf "%-24s %10s %10s %+10.1f\n", substr($$1, 1, 24), substr($$1, 25) + 0, substr($$2, 25) + 0, \
+	    substr($$2, 25) - substr($$1, 25) }' | tee $(2)/eco_delta.txt
+endef
+
 $(ECO_ROOT)/iotlb_slice/inputs.sha: tools-always
 	$(call content_stamp,$(SLICE_RTL) $(wildcard eco/iotlb_slice/*.patch) constraints/iotlb_slice.sdc $(SYNTH_SCRIPT),$(SLICE_PARAMETERS) $(TOOL_THREADS))
 
-$(ECO_ROOT)/iotlb_slice/synth.v: $(ECO_ROOT)/iotlb_slice/inputs.sha
+$(ECO_ROOT)/iotlb_slice/synth.v: $(ECO_ROOT)/iotlb_slice/inputs.sha $(SLICE_SYNTH_DIR)/synth.v
 	$(call eco_copy,iotlb_slice)
-	$(call synth_run,iotlb_slice,$(ECO_ROOT)/iotlb_slice,constraints/iotlb_slice.sdc,$(SLICE_MACROS),$(SLICE_PARAMETERS),,$(call eco_rtl,iotlb_slice,$(SLICE_RTL)))
+	$(call synth_run,iotlb_slice,$(ECO_ROOT)/iotlb_slice,constraints/iotlb_slice.sdc,$(SLICE_MACROS),$(SLICE_PARAMETERS),,$(call eco_rtl,iotlb_slice,$(SLICE_RTL)),$(SLICE_SYNTH_DIR)/choices.txt)
+	$(call eco_delta,$(SLICE_SYNTH_DIR),$(ECO_ROOT)/iotlb_slice)
 
 $(ECO_ROOT)/iotlb_top/inputs.sha: tools-always
 	$(call content_stamp,$(TOP_RTL) $(wildcard eco/iotlb_top/*.patch) constraints/iotlb_top.sdc $(SYNTH_SCRIPT),$(TOOL_THREADS))
 
-$(ECO_ROOT)/iotlb_top/synth.v: $(ECO_ROOT)/iotlb_top/inputs.sha
+$(ECO_ROOT)/iotlb_top/synth.v: $(ECO_ROOT)/iotlb_top/inputs.sha $(TOP_SYNTH_DIR)/synth.v
 	$(call eco_copy,iotlb_top)
-	$(call synth_run,iotlb_top,$(ECO_ROOT)/iotlb_top,constraints/iotlb_top.sdc,$(TOP_MACROS),,iotlb_slice,$(call eco_rtl,iotlb_top,$(TOP_RTL)))
+	$(call synth_run,iotlb_top,$(ECO_ROOT)/iotlb_top,constraints/iotlb_top.sdc,$(TOP_MACROS),,iotlb_slice,$(call eco_rtl,iotlb_top,$(TOP_RTL)),$(TOP_SYNTH_DIR)/choices.txt)
+	$(call eco_delta,$(TOP_SYNTH_DIR),$(ECO_ROOT)/iotlb_top)
 
 .PHONY: synth-eco-slice synth-eco-top
 synth-eco-slice: $(ECO_ROOT)/iotlb_slice/synth.v
