@@ -19,6 +19,7 @@ module iotlb_rr_arbiter #(
   logic [N-1:0]     above_last;
   logic [N-1:0]     masked;
   logic [N-1:0]     pick;
+  logic [N-1:0]     below;
 
   // Requesters after the last winner
   always_comb begin
@@ -27,9 +28,19 @@ module iotlb_rr_arbiter #(
     end
   end
 
-  assign masked      = request & above_last;
-  assign pick        = (masked != '0) ? masked : request;
-  assign grant       = pick & (~pick + 1'b1);
+  assign masked = request & above_last;
+  assign pick   = (masked != '0) ? masked : request;
+
+  // Lowest requester of the pick, each bit from its own OR of the bits below
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      below[i] = 1'b0;
+      for (int k = 0; k < i; k++) begin
+        below[i] = below[i] | pick[k];
+      end
+      grant[i] = pick[i] & !below[i];
+    end
+  end
 
   always_comb begin
     grant_index = '0;

@@ -163,10 +163,21 @@ module iotlb_walk_cache
     assign way_hit[w]   = way_valid[w] & (macro_read_data[w][4:1] == stage2_stream) & (macro_read_data[w][23:5] == stage2_tag);
   end
 
-  assign result_valid      = stage2_valid;
-  assign result_slot       = stage2_slot;
-  assign result_hit        = (way_hit != '0);
-  assign result_frame      = way_hit[0] ? macro_read_data[0][51:24] : macro_read_data[1][51:24];
-  assign result_ways_valid = stage2_forced_miss ? 2'b11 : way_valid;
+  // The compare is registered once more, because the macro output leaves too
+  // little of the cycle for the slot updates behind it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_slot       <= stage2_slot;
+    result_hit        <= (way_hit != '0);
+    result_frame      <= way_hit[0] ? macro_read_data[0][51:24] : macro_read_data[1][51:24];
+    result_ways_valid <= stage2_forced_miss ? 2'b11 : way_valid;
+  end
 
 endmodule

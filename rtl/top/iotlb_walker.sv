@@ -97,7 +97,9 @@ module iotlb_walker
   logic                  allocate;
   logic [3:0]            allocate_slot;
   logic                  allocate_stale;
+  logic [ENTRY_W-1:0]    new_entry;
   logic [STREAM_W-1:0]   new_stream;
+  logic [PORTS-1:0]      capture_match;
   logic [VPN_W-1:0]      new_vpn;
 
   logic                  lookup_any;
@@ -120,6 +122,7 @@ module iotlb_walker
   logic [3:0]            issue_slot;
   logic                  issue_any;
   logic [WALK_SLOTS-1:0] issue_grant;
+  logic [PA_W-1:5]       issue_address;
 
   logic                  response_valid;
   logic [3:0]            response_id;
@@ -137,7 +140,13 @@ module iotlb_walker
   logic                  response_fill;
 
   logic                  deliver_go;
-  logic [3:0]            deliver_slot;
+  logic [ENTRY_W-1:0]    deliver_entry;
+  logic                  deliver_fault;
+  logic [1:0]            deliver_cause;
+  logic [PPN_W-1:0]      deliver_ppn;
+  logic                  deliver_read;
+  logic                  deliver_write;
+  logic [1:0]            deliver_port;
   logic [WALK_SLOTS-1:0] deliver_grant;
 
   logic                  cache_clear;
@@ -216,10 +225,19 @@ module iotlb_walker
     end
   end
 
+  always_comb begin
+    new_entry  = '0;
+    new_stream = '0;
+    new_vpn    = '0;
+    for (int s = 0; s < PORTS; s++) begin
+      new_entry  = new_entry | (capture_entry[s] & {ENTRY_W{capture_grant[s]}});
+      new_stream = new_stream | (capture_stream[s] & {STREAM_W{capture_grant[s]}});
+      new_vpn    = new_vpn | (capture_vpn[s] & {VPN_W{capture_grant[s]}});
+    end
+  end
+
   assign capture_any = (capture_valid != '0);
   assign allocate    = capture_any & (slot_free != '0);
-  assign new_stream  = capture_stream[capture_index];
-  assign new_vpn     = capture_vpn[capture_index];
 
   // ==========================================================================
   // Invalidation match
@@ -236,13 +254,15 @@ module iotlb_walker
       endcase
       inv_match[i] = inv_match[i] & inv_valid & !slot_free[i];
     end
-    case (inv_op)
-      CMD_INV_PAGE   : allocate_stale = (new_stream == inv_stream) & (new_vpn == inv_vpn);
-      CMD_INV_STREAM : allocate_stale = (new_stream == inv_stream);
-      CMD_INV_ALL    : allocate_stale = 1'b1;
-      default        : allocate_stale = 1'b0;
-    endcase
-    allocate_stale = allocate_stale & inv_valid;
+    for (int s = 0; s < PORTS; s++) begin
+      case (inv_op)
+        CMD_INV_PAGE   : capture_match[s] = (capture_stream[s] == inv_stream) & (capture_vpn[s] == inv_vpn);
+        CMD_INV_STREAM : capture_match[s] = (capture_stream[s] == inv_stream);
+        CMD_INV_ALL    : capture_match[s] = 1'b1;
+        default        : capture_match[s] = 1'b0;
+      endcase
+    end
+    allocate_stale = inv_valid & ((capture_match & capture_grant) != '0);
   end
 
   assign cache_clear = inv_valid & ((inv_op == CMD_INV_STREAM) | (inv_op == CMD_INV_ALL));
@@ -318,9 +338,16 @@ module iotlb_walker
   assign issue_any = (slot_issue != '0);
   assign issue_go  = issue_any & !ptw_arvalid;
 
+  always_comb begin
+    issue_address = '0;
+    for (int i = 0; i < WALK_SLOTS; i++) begin
+      issue_address = issue_address | (slot_address[i][PA_W-1:5] & {(PA_W-5){issue_grant[i]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (issue_go) begin
-      ptw_araddr <= {slot_address[issue_slot][PA_W-1:5], 5'b00000};
+      ptw_araddr <= {issue_address, 5'b00000};
       ptw_arid   <= issue_slot;
     end
   end
@@ -389,26 +416,35 @@ module iotlb_walker
     .grant   (deliver_grant)
   );
 
+  assign deliver_go = (slot_done != '0);
+
+  // One-hot selection straight from the grant, without the encoded index
   always_comb begin
-    deliver_slot = '0;
+    deliver_entry = '0;
+    deliver_fault = 1'b0;
+    deliver_cause = '0;
+    deliver_ppn   = '0;
+    deliver_read  = 1'b0;
+    deliver_write = 1'b0;
+    deliver_port  = '0;
     for (int i = 0; i < WALK_SLOTS; i++) begin
-      if (deliver_grant[i]) begin
-        deliver_slot = deliver_slot | 4'(i);
-      end
+      deliver_entry = deliver_entry | (slot_entry[i] & {ENTRY_W{deliver_grant[i]}});
+      deliver_fault = deliver_fault | (slot_fault[i] & deliver_grant[i]);
+      deliver_cause = deliver_cause | (slot_cause[i] & {2{deliver_grant[i]}});
+      deliver_ppn   = deliver_ppn | (slot_address[i][PA_W-1:12] & {PPN_W{deliver_grant[i]}});
+      deliver_read  = deliver_read | (slot_read[i] & deliver_grant[i]);
+      deliver_write = deliver_write | (slot_write[i] & deliver_grant[i]);
+      deliver_port  = deliver_port | (slot_port[i] & {2{deliver_grant[i]}});
     end
   end
 
-  assign deliver_go = (slot_done != '0);
-
   always_ff @(posedge clk) begin
-    if (deliver_go) begin
-      rsp_entry <= slot_entry[deliver_slot];
-      rsp_fault <= slot_fault[deliver_slot];
-      rsp_cause <= slot_cause[deliver_slot];
-      rsp_ppn   <= slot_address[deliver_slot][PA_W-1:12];
-      rsp_read  <= slot_read[deliver_slot];
-      rsp_write <= slot_write[deliver_slot];
-    end
+    rsp_entry <= deliver_entry;
+    rsp_fault <= deliver_fault;
+    rsp_cause <= deliver_cause;
+    rsp_ppn   <= deliver_ppn;
+    rsp_read  <= deliver_read;
+    rsp_write <= deliver_write;
   end
 
   always_ff @(posedge clk) begin
@@ -416,7 +452,7 @@ module iotlb_walker
       rsp_valid <= '0;
     end else begin
       for (int s = 0; s < PORTS; s++) begin
-        rsp_valid[s] <= deliver_go & (slot_port[deliver_slot] == 2'(s));
+        rsp_valid[s] <= deliver_go & (deliver_port == 2'(s));
       end
     end
   end
@@ -471,7 +507,7 @@ module iotlb_walker
     always_ff @(posedge clk) begin
       if (allocate_here) begin
         slot_port[i]   <= capture_index;
-        slot_entry[i]  <= capture_entry[capture_index];
+        slot_entry[i]  <= new_entry;
         slot_stream[i] <= new_stream;
         slot_vpn[i]    <= new_vpn;
         slot_fault[i]  <= 1'b0;
