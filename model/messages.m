@@ -404,6 +404,9 @@ ruleset e : entry_t do
       leave(r, entry[e].version);
       pop_head(e);
     else
+      cover "write merged behind a read miss faults at replay"
+        request[r].write & table[entry[e].stream][entry[e].page].access[entry[e].version] = READ_ONLY
+        & !entry[e].stale;
       enter_fault(e);
     end;
 
@@ -431,6 +434,9 @@ ruleset e : entry_t do
     if entry[e].state != E_FAULT then
       error "resume for an entry that is not faulted";
     end;
+    cover "resume while a hit of the same stream waits in L3"
+      l3_valid & request[l3].stream = entry[e].stream & request[l3].page != entry[e].page
+      & tlb_hit(request[l3].stream, request[l3].page, request[l3].write);
     entry[e].state := E_WALK;
     entry[e].walk_needed := true;
     entry[e].record_sent := false;
@@ -515,6 +521,8 @@ ruleset s : stream_t; p : page_t do
     undefine tlb[s][p].version;
     for e : entry_t do
       if entry[e].state != E_FREE & entry[e].stream = s & entry[e].page = p then
+        cover "invalidation marks an entry holding translated flits"
+          exists i : request_t do i < entry[e].count & request[entry[e].list[i]].translated end;
         entry[e].stale := true;
         if slot[e].state != W_IDLE then
           slot[e].stale := true;
