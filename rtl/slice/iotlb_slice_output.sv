@@ -52,11 +52,14 @@ module iotlb_slice_output
   assign replay_go   = replay_valid & in_ready & (~lookup_valid | replay_turn);
   assign load        = lookup_go | replay_go;
 
+  // A side that takes L4 alone gives the next turn to the other side
   always_ff @(posedge clk) begin
     if (reset) begin
       turn <= 1'b0;
-    end else if (lookup_valid & replay_valid & in_ready) begin
-      turn <= ~turn;
+    end else if (lookup_go) begin
+      turn <= 1'b1;
+    end else if (replay_go) begin
+      turn <= 1'b0;
     end
   end
 
@@ -108,6 +111,13 @@ module iotlb_slice_output
   end
 
   assign draining = held_count != 3'd0;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  // L3 loses L4 to the sequencer for at most one cycle at a time
+  a_alternate: assert property (@(posedge clk) disable iff (reset)
+    (lookup_valid & in_ready & ~lookup_go) |=> ~(lookup_valid & in_ready & ~lookup_go));
   assign idle     = (count == 2'd0) & ~lookup_valid & ~replay_valid;
 
 endmodule
