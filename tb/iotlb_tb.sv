@@ -246,6 +246,8 @@ module iotlb_tb;
   int          read_latency_hi = 40;
   int          read_error_pct  = 0;
   bit          memory_frozen   = 1'b0;
+  logic [39:0] memory_release  = '0;
+  longint      walk_returns    = 0;
   longint      bus_errors_made = 0;
   longint      bus_faults_seen = 0;
 
@@ -334,6 +336,7 @@ module iotlb_tb;
   bit           read_busy  [WALK_SLOTS];
   longint       read_due   [WALK_SLOTS];
   logic [255:0] read_data  [WALK_SLOTS];
+  logic [39:0]  read_address[WALK_SLOTS];
   bit           read_error [WALK_SLOTS];
   bit           r_taken    = 1'b0;
   longint       walk_reads = 0;
@@ -353,6 +356,7 @@ module iotlb_tb;
     for (int i = 0; i < WALK_SLOTS; i++) begin
       read_busy[i]  = 1'b0;
       read_due[i]   = 0;
+      read_address[i] = '0;
       read_data[i]  = '0;
       read_error[i] = 1'b0;
     end
@@ -535,6 +539,7 @@ module iotlb_tb;
   task automatic sample_memory();
     if (ptw_rvalid && ptw_rready && rst_n) begin
       r_taken = 1'b1;
+      walk_returns++;
       last_progress = cycle;
     end
     if (ptw_arvalid && ptw_arready && rst_n) begin
@@ -552,6 +557,7 @@ module iotlb_tb;
       for (int w = 0; w < 4; w++) begin
         read_data[id][w*64+:64] = model.read_word({ptw_araddr[39:5], 5'd0} + 40'(w * 8));
       end
+      read_address[id] = {ptw_araddr[39:5], 5'd0};
       read_error[id] = bit'(chance(read_error_pct));
       read_due[id]   = cycle + longint'($urandom_range(read_latency_hi, read_latency_lo));
       read_busy[id]  = 1'b1;
@@ -663,11 +669,13 @@ module iotlb_tb;
       ptw_rvalid = 1'b0;
       r_taken    = 1'b0;
     end
-    if (!ptw_rvalid && !memory_frozen) begin
+    // A frozen memory answers only the read of the released address
+    if (!ptw_rvalid) begin
       int ready_ids[$];
       ready_ids.delete();
       for (int i = 0; i < WALK_SLOTS; i++) begin
-        if (read_busy[i] && read_due[i] <= cycle) ready_ids.push_back(i);
+        if (read_busy[i] && read_due[i] <= cycle &&
+            (!memory_frozen || read_address[i] == {memory_release[39:5], 5'd0})) ready_ids.push_back(i);
       end
       if (ready_ids.size() > 0) begin
         int id;

@@ -1031,36 +1031,226 @@
   // ==========================================================================
   // Directed cases from the design review and the protocol models
   // ==========================================================================
-  // A request arriving in each cycle around the end of a replay (R3)
-  task automatic test_cases();
-    logic [35:0] vpn;
-    logic [35:0] region;
-    longint      reads;
+  // Wait for the next walker read answer, which is the leaf read when the
+  // walk cache holds the upper levels
+  task automatic wait_walk_return();
+    longint seen;
+    seen = walk_returns;
+    for (int waited = 0; waited < 2000 && walk_returns == seen; waited++) @(posedge clk);
+  endtask
 
-    start(4);
-    read_latency_lo = 40;
-    read_latency_hi = 40;
-    for (int p = 0; p < PORTS; p++) begin
-      region = 36'h0_0a00_0000 + 36'(p * 'h1000);
-      void'(map_page(p, region, 1'b1, 1'b1));
-      send(p, p, region, 1'b0, 1);
-    end
+  // A page next to 'base', in the same 2 MB region, so the walk reads one level
+  function automatic logic [35:0] near(logic [35:0] base, int index);
+    return base + 36'(index);
+  endfunction
+
+  task automatic warm_region(int port, logic [35:0] base);
+    void'(map_page(port, base, 1'b1, 1'b1));
+    send(port, port, base, 1'b0, 1);
     drain(4000);
-    for (int gap = 0; gap < 24; gap++) begin
+  endtask
+
+  function automatic bit errored(int serial);
+    return !egress_cycle.exists(serial) && !model.pending.exists(serial);
+  endfunction
+
+  task automatic test_cases();
+    logic [35:0]   region;
+    logic [35:0]   vpn;
+    logic [35:0]   other;
+    logic [31:0]   misses0;
+    logic [31:0]   misses1;
+    logic [31:0]   status;
+    fault_record_t record;
+    int            serial;
+    bit            eco;
+    int            page;
+
+    eco = $test$plusargs("eco");
+    start(4);
+    service_on = 0;
+    read_latency_lo = 30;
+    read_latency_hi = 30;
+    page = 1;
+    for (int p = 0; p < PORTS; p++) warm_region(p, 36'h0_0a00_0000 + 36'(p * 'h1000));
+
+    // R3, P4, P5: requests of a page arriving in each cycle around the
+    // walk's return, its first replay read and its last
+    for (int gap = -4; gap < 12; gap++) begin
       for (int p = 0; p < PORTS; p++) begin
-        vpn = 36'h0_0a00_0000 + 36'(p * 'h1000 + gap + 1);
+        vpn = near(36'h0_0a00_0000 + 36'(p * 'h1000), page);
         void'(map_page(p, vpn, 1'b1, 1'b1));
         for (int i = 0; i < 1 + p; i++) fab_queue[p].push_back(request(p, vpn, bit'(i % 2)));
       end
-      reads = walk_reads;
-      while (walk_reads < reads + 4) @(posedge clk);
-      wait_cycles(40 + gap - 8);
+      wait_walk_return();
+      if (gap > 0) wait_cycles(gap + 1);
       for (int p = 0; p < PORTS; p++) begin
-        vpn = 36'h0_0a00_0000 + 36'(p * 'h1000 + gap + 1);
+        vpn = near(36'h0_0a00_0000 + 36'(p * 'h1000), page);
         fab_queue[p].push_back(request(p, vpn, 1'b1));
         fab_queue[p].push_back(request(p, vpn, 1'b0));
       end
       drain(4000);
+      page++;
+    end
+
+    // P1: a second lookup of a page accepted around its fill, behind a
+    // long replay of another page; one walk of the page
+    region = 36'h0_0a10_0000;
+    warm_region(0, region);
+    for (int offset = 0; offset < 8; offset++) begin
+      other = near(region, 2 * offset + 1);
+      vpn   = near(region, 2 * offset + 2);
+      void'(map_page(0, other, 1'b1, 1'b1));
+      void'(map_page(0, vpn, 1'b1, 1'b1));
+      read_counter(REG_MISS_COUNT, 0, misses0);
+      for (int i = 0; i < 24; i++) fab_queue[0].push_back(request(0, other, 1'b0));
+      wait_sent(0);
+      fab_queue[0].push_back(request(0, vpn, 1'b0));
+      wait_walk_return();
+      wait_walk_return();
+      wait_cycles(offset);
+      fab_queue[0].push_back(request(0, vpn, 1'b0));
+      drain(4000);
+      read_counter(REG_MISS_COUNT, 0, misses1);
+      if (misses1 - misses0 != 2) begin
+        fail($sformatf("cycle %0d: P1 offset %0d: %0d walks for two pages", cycle, offset, misses1 - misses0));
+      end
+    end
+
+    // P2: the tracker filled to its reserve, a lookup of Q stalled in L3
+    // while only Q's walk returns; one walk of Q
+    region = 36'h0_0a20_0000;
+    warm_region(1, region);
+    for (int extra = 0; extra < 3; extra++) begin
+      int count;
+      csr_read(REG_SLICE_STATUS + 16'd4, status);
+      count = 6 + extra;
+      read_counter(REG_MISS_COUNT, 1, misses0);
+      memory_frozen = 1'b1;
+      for (int i = 0; i < count; i++) begin
+        vpn = near(region, 16 * extra + i + 1);
+        void'(map_page(1, vpn, 1'b1, 1'b1));
+        send(1, 1, vpn, 1'b0, 1);
+      end
+      other = near(region, 16 * extra + 1);
+      send(1, 1, other, 1'b0, 3);
+      wait_cycles(60);
+      memory_release = model.leaf_address(1, other);
+      wait_cycles(100);
+      memory_frozen = 1'b0;
+      drain(4000);
+      read_counter(REG_MISS_COUNT, 1, misses1);
+      if (misses1 - misses0 != 32'(count)) begin
+        fail($sformatf("cycle %0d: P2: %0d walks for %0d pages", cycle, misses1 - misses0, count));
+      end
+    end
+
+    // P3: hits of a page in flight while it is remapped and invalidated
+    region = 36'h0_0a30_0000;
+    warm_region(2, region);
+    for (int round = 0; round < 4; round++) begin
+      vpn = near(region, round + 1);
+      void'(map_page(2, vpn, 1'b1, 1'b1));
+      send(2, 2, vpn, 1'b0, 1);
+      drain(4000);
+      send(2, 2, vpn, 1'b0, 40);
+      wait_cycles(4 + round);
+      void'(map_page(2, vpn, 1'b1, 1'b1));
+      invalidate(1, 2, vpn);
+      send(2, 2, vpn, 1'b1, 4);
+      drain(4000);
+    end
+
+    // P6: two flits of P replaying, a miss of Q and a merge of Q in each
+    // cycle around Q's fill
+    region = 36'h0_0a40_0000;
+    warm_region(3, region);
+    for (int offset = 0; offset < 8; offset++) begin
+      vpn   = near(region, 2 * offset + 1);
+      other = near(region, 2 * offset + 2);
+      void'(map_page(3, vpn, 1'b1, 1'b1));
+      void'(map_page(3, other, 1'b1, 1'b1));
+      read_latency_lo = 30;
+      read_latency_hi = 30;
+      send(3, 3, vpn, 1'b0, 2);
+      wait_cycles(10);
+      read_latency_lo = 20;
+      read_latency_hi = 20;
+      send(3, 3, other, 1'b1, 1);
+      wait_walk_return();
+      wait_walk_return();
+      wait_cycles(offset);
+      send(3, 3, other, 1'b0, 2);
+      drain(4000);
+    end
+
+    // M1: the page remapped and invalidated as its replay starts
+    region = 36'h0_0a50_0000;
+    warm_region(0, region);
+    for (int offset = 0; offset < 10; offset++) begin
+      vpn = near(region, offset + 1);
+      void'(map_page(0, vpn, 1'b1, 1'b0));
+      read_latency_lo = 40;
+      read_latency_hi = 40;
+      send(0, 0, vpn, 1'b0, 10);
+      wait_sent(0);
+      void'(map_page(0, vpn, 1'b1, 1'b1));
+      wait_walk_return();
+      wait_cycles(offset);
+      invalidate(1, 0, vpn);
+      send(0, 0, vpn, 1'b1, 3);
+      drain(4000);
+    end
+
+    // M2: a read merged with its translation behind a write that faults,
+    // the page remapped and invalidated, then aborted
+    region = 36'h0_0a60_0000;
+    warm_region(1, region);
+    for (int offset = 0; offset < 6; offset++) begin
+      vpn = near(region, offset + 1);
+      void'(map_page(1, vpn, 1'b1, 1'b0));
+      send(1, 1, vpn, 1'b1, 1);
+      wait_walk_return();
+      wait_cycles(offset);
+      fab_queue[1].push_back(request(1, vpn, 1'b0));
+      serial = serial_next - 1;
+      expect_record(record, 1, 1, vpn, int'(CAUSE_PERMISSION), 1'b1);
+      void'(map_page(1, vpn, 1'b1, 1'b0));
+      invalidate(1, 1, vpn);
+      abort_fault(record);
+      drain(4000);
+      if (!errored(serial)) begin
+        fail($sformatf("cycle %0d: M2 offset %0d: read held in an aborted stale entry was not failed", cycle, offset));
+      end
+    end
+
+    // M3: a hit of a faulted stream to a filled page, resumed and aborted
+    region = 36'h0_0a70_0000;
+    warm_region(2, region);
+    for (int variant = 0; variant < 2; variant++) begin
+      int serial_faulted;
+      vpn   = near(region, 2 * variant + 1);
+      other = near(region, 2 * variant + 2);
+      void'(map_page(2, other, 1'b1, 1'b1));
+      send(2, 2, other, 1'b0, 1);
+      drain(4000);
+      fab_queue[2].push_back(request(2, vpn, 1'b0));
+      serial_faulted = serial_next - 1;
+      wait_irq(4000);
+      fab_queue[2].push_back(request(2, other, 1'b0));
+      serial = serial_next - 1;
+      wait_cycles(40);
+      csr_read(REG_SLICE_STATUS + 16'd8, status);
+      if (!status[2]) fail($sformatf("cycle %0d: M3: SLICE_STATUS of slice 2 %h does not show stream 2 faulted", cycle, status));
+      read_fault(record);
+      csr_write(REG_FAULT_POP, 32'd1);
+      if (variant == 0) repair_and_resume(record);
+      else abort_fault(record);
+      drain(4000);
+      if (eco && egress_cycle.exists(serial) &&
+          (egress_cycle.exists(serial_faulted) ? egress_cycle[serial] < egress_cycle[serial_faulted] : 1'b0)) begin
+        fail($sformatf("cycle %0d: M3: a hit of faulted stream 2 left before the faulted request", cycle));
+      end
     end
     read_latency_lo = 4;
     read_latency_hi = 40;
