@@ -161,16 +161,16 @@ module iotlb_slice_buffer
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  a_one_access: assert property (@(posedge clk) disable iff (reset)
+  a_one_access: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     ~(read_valid & write_valid & (read_slot[6] == write_slot[6])));
 
-  a_alloc_free: assert property (@(posedge clk) disable iff (reset)
+  a_alloc_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     alloc |-> free[alloc_slot]);
 
-  a_release_held: assert property (@(posedge clk) disable iff (reset)
+  a_release_held: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     release_valid |-> ~free[release_slot]);
 
-  a_write_held: assert property (@(posedge clk) disable iff (reset)
+  a_write_held: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     write_valid |-> ~free[write_slot]);
 
 endmodule

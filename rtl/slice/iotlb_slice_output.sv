@@ -116,7 +116,7 @@ module iotlb_slice_output
   // Assertions
   // ==========================================================================
   // L3 loses L4 to the sequencer for at most one cycle at a time
-  a_alternate: assert property (@(posedge clk) disable iff (reset)
+  a_alternate: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (lookup_valid & in_ready & ~lookup_go) |=> ~(lookup_valid & in_ready & ~lookup_go));
   assign idle     = (count == 2'd0) & ~lookup_valid & ~replay_valid;
 

@@ -648,15 +648,15 @@ module iotlb_slice_tracker
   // One live entry per page, hence at most one walk of a page in this slice
   for (genvar a = 0; a < N; a++) begin : g_unique
     for (genvar b = a + 1; b < N; b++) begin : g_pair
-      a_one_walk: assert property (@(posedge clk) disable iff (reset)
+      a_one_walk: assert property (@(posedge clk) disable iff (reset !== 1'b0)
         ~(live[a] & live[b] & (stream[a] == stream[b]) & (entry_vpn[a] == entry_vpn[b])));
     end
   end
 
-  a_walk_expected: assert property (@(posedge clk) disable iff (reset)
+  a_walk_expected: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     w_valid |-> (|walk_here));
 
-  a_room: assert property (@(posedge clk) disable iff (reset)
+  a_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     new_entry |-> (|free_onehot));
 
   assign idle = ~(|live) & ~w_valid & ~c_valid & ~inv_wait & (walk_count == 2'd0) & ~fault_valid & ~r3_issue & ~r3_hold;
