@@ -177,6 +177,12 @@ set strip_reserve [expr {$channel_12 + 40.0}]
 set strip_density 20
 create_blockage -region [list $slice_east $strip_reserve $notch_x $die_height] -max_density $strip_density
 
+# The links' wires turn at the notch's inner corner, where the crossbars
+# pack tightest. Cells are thinned there to leave the wires room.
+set corner_density 20
+create_blockage -region [list [expr {$notch_x - 25.0}] [expr {$notch_y - 30.0}] \
+                              [expr {$notch_x + 25.0}] [expr {$notch_y - $m}]] -max_density $corner_density
+
 # ============================================================================
 # Taps and rows
 # ============================================================================

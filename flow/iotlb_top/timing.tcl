@@ -19,6 +19,40 @@ puts $summary [format "%-30s %10.1f" "worst setup slack (ps)"    $worst_setup]
 puts $summary [format "%-30s %10.1f" "total negative slack (ps)" $total_setup]
 puts $summary [format "%-30s %10d"   "failing setup endpoints"   $setup_ends]
 puts $summary [format "%-30s %10.1f" "worst hold slack (ps)"     $worst_hold]
+
+# Worst setup slack through each port group and slice pin group
+proc worst_through {objects} {
+  if {[llength $objects] == 0} {
+    error "timing: no port or pin in a group of the interface table"
+  }
+  set worst ""
+  foreach path_end [find_timing_paths -through $objects -path_delay max -group_path_count 1] {
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return "no path"
+  }
+  format "%.1f" $worst
+}
+
+puts $summary ""
+puts $summary [format "%-30s %10s" "setup slack through" "(ps)"]
+foreach {group objects} [list \
+  "fab* ports"                [get_ports fab*] \
+  "lnk* ports"                [get_ports lnk*] \
+  "ptw_* ports"               [get_ports ptw_*] \
+  "csr_* ports"               [get_ports csr_*] \
+  "slice xb_req_* pins"       [get_pins u_slice*/xb_req_*] \
+  "slice xb_rsp_* pins"       [get_pins u_slice*/xb_rsp_*] \
+  "slice walk_* pins"         [get_pins u_slice*/walk_*] \
+  "slice fault_* pins"        [get_pins u_slice*/fault_*] \
+  "slice cmd_* pins"          [get_pins u_slice*/cmd_*] \
+  "slice stat_*, ev_* pins"   [get_pins {u_slice*/stat_* u_slice*/ev_*}]] {
+  puts $summary [format "%-30s %10s" $group [worst_through $objects]]
+}
 close $summary
 
 report_design_area
