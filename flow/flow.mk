@@ -55,13 +55,15 @@ FLOW_NETLIST_iotlb_slice  ?= build/synth/iotlb_slice/synth.v
 FLOW_SDC_iotlb_slice      ?= constraints/iotlb_slice.sdc
 FLOW_MACROS_iotlb_slice   := fakeram_256x64 fakeram7_64x256
 FLOW_VIEWS_SDC_iotlb_slice ?= constraints/iotlb_slice_views.sdc
-FLOW_VIEWS_FROM_iotlb_slice ?= 5_place
+FLOW_VIEWS_FROM_iotlb_slice ?= 6_cts
 
 $(eval $(call flow_stage,$(SLICE),1_floorplan,floorplan,$(FLOW_NETLIST_iotlb_slice)))
 $(eval $(call flow_stage,$(SLICE),2_pdn,pdn,$(SLICE_BUILD)/1_floorplan.odb))
 $(eval $(call flow_stage,$(SLICE),3_scan,scan,$(SLICE_BUILD)/2_pdn.odb flow/common/scan.tcl))
 $(eval $(call flow_stage,$(SLICE),4_gpl,gpl,$(SLICE_BUILD)/3_scan.odb flow/common/scan.tcl))
 $(eval $(call flow_stage,$(SLICE),5_place,place,$(SLICE_BUILD)/4_gpl.odb flow/common/report.tcl))
+$(eval $(call flow_stage,$(SLICE),6_cts,cts,$(SLICE_BUILD)/5_place.odb flow/common/report.tcl))
+$(eval $(call flow_stage,$(SLICE),7_route,route,$(SLICE_BUILD)/6_cts.odb flow/common/report.tcl))
 $(eval $(call flow_stage,$(SLICE),abstract,abstract,$(SLICE_BUILD)/2_pdn.odb flow/common/abstract.tcl,$(SLICE).lef))
 
 # Timing views, one corner a session, from the stage named by FLOW_VIEWS_FROM
@@ -70,12 +72,14 @@ $(eval $(call flow_stage,$(SLICE),views_slow,views,$(SLICE_VIEWS_INPUTS),$(SLICE
 $(eval $(call flow_stage,$(SLICE),views_typ,views,$(SLICE_VIEWS_INPUTS),$(SLICE)_typ.lib))
 $(eval $(call flow_stage,$(SLICE),views_fast,views,$(SLICE_VIEWS_INPUTS),$(SLICE)_fast.lib))
 
-.PHONY: slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-lef slice-views slice-image
+.PHONY: slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-cts slice-route slice-lef slice-views slice-image
 slice-floorplan: $(SLICE_BUILD)/1_floorplan.odb
 slice-pdn:       $(SLICE_BUILD)/2_pdn.odb
 slice-scan:      $(SLICE_BUILD)/3_scan.odb
 slice-gpl:       $(SLICE_BUILD)/4_gpl.odb
 slice-place:     $(SLICE_BUILD)/5_place.odb
+slice-cts:       $(SLICE_BUILD)/6_cts.odb
+slice-route:     $(SLICE_BUILD)/7_route.odb
 slice-lef:       $(SLICE_BUILD)/$(SLICE).lef
 slice-views:     $(SLICE_BUILD)/$(SLICE)_slow.lib $(SLICE_BUILD)/$(SLICE)_typ.lib $(SLICE_BUILD)/$(SLICE)_fast.lib
 

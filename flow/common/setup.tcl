@@ -48,8 +48,19 @@ proc corner_libraries {corner} {
   return $libs
 }
 
-foreach lib [corner_libraries $flow_corner] {
-  read_liberty $lib
+# Stages after the clock tree time the slow and fast corners together, so
+# that hold is repaired where it is tightest.
+if {[info exists ::env(FLOW_CORNERS)]} {
+  define_corners {*}$::env(FLOW_CORNERS)
+  foreach corner $::env(FLOW_CORNERS) {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [corner_libraries $flow_corner] {
+    read_liberty $lib
+  }
 }
 
 # Weak and unscannable cells stay out of repair

@@ -97,3 +97,18 @@ set scan_no_end         {*sync*stage*}
 set place_density       0.60
 # Worst setup slack at placement, in ps (SS, ideal clocks, derates in)
 set setup_slack_target  -44
+
+# ============================================================================
+# Clock tree and hold
+# ============================================================================
+set cts_root_buffer     BUFx12f_ASAP7_75t_L
+set cts_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# ps, kept at both corners for the wires that routing adds
+set hold_margin         10
+set clocked_stages      {6_cts 7_route}
+
+# ============================================================================
+# Routing
+# ============================================================================
+set route_adjustment    0.25
+set fill_masters        {FILLERxp5_ASAP7_75t FILLER_ASAP7_75t DECAPx1_ASAP7_75t DECAPx2_ASAP7_75t DECAPx4_ASAP7_75t DECAPx6_ASAP7_75t DECAPx10_ASAP7_75t}

@@ -9,7 +9,17 @@ set ::env(FLOW_CORNER) $corner
 set ::env(FLOW_SDC) $::env(FLOW_VIEWS_SDC)
 
 source $::env(FLOW_DIR)/common/setup.tcl
+
+# Behind the tree the port budgets count from its mean arrival
+set tree_built [expr {[lsearch -exact $clocked_stages $::env(FLOW_VIEWS_FROM)] >= 0}]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
 load_stage $::env(FLOW_VIEWS_FROM)
+if {$tree_built} {
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+}
 
 estimate_parasitics -placement
 set name [dict get {SS slow TT typ FF fast} $corner]
