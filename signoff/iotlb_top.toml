@@ -20,6 +20,11 @@ model = ["models/fakeram_256x64.sv"]
 name  = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
+[[macro]]
+name = "iotlb_slice"
+lef  = "build/flow/iotlb_slice/iotlb_slice.lef"
+lib  = { slow = "build/flow/iotlb_slice/iotlb_slice_slow.lib", typical = "build/flow/iotlb_slice/iotlb_slice_typ.lib", fast = "build/flow/iotlb_slice/iotlb_slice_fast.lib" }
+
 # Modes
 [[mode]]
 name = "func"
