@@ -362,6 +362,7 @@ module iotlb_slice
     .slot_translated  (slot_translated),
     .slot_write       (slot_write),
     .read_data        (read_data),
+    .pause            (inv_start),
     .write_valid      (r3_hold),
     .write_slot       (r3_slot),
     .write_link       (r3_link),

@@ -28,6 +28,7 @@ module iotlb_slice_sequencer
   input  logic [127:0]                       slot_translated,
   input  logic [127:0]                       slot_write,
   input  logic [FLIT_W-1:0]                  read_data,
+  input  logic                               pause,
   input  logic                               write_valid,
   input  logic [6:0]                         write_slot,
   input  logic                               write_link,
@@ -70,7 +71,6 @@ module iotlb_slice_sequencer
   logic [6:0]          s1_next;
   logic                s1_last;
   logic                base_link_pending;
-  logic                s1_active;
 
   logic                mine;
   logic                popping;
@@ -94,10 +94,12 @@ module iotlb_slice_sequencer
   // ==========================================================================
   // S1: read data at L4 or at the response merge
   // ==========================================================================
-  // A flit that loses its turn is not popped; it is read again.
-  assign s1_active    = s1_valid & (entry_replay[s1_entry] | entry_abort[s1_entry]);
-  assign replay_valid = s1_active & ~s1_error;
-  assign error_valid  = s1_active & s1_error;
+  // A flit that loses its turn is not popped; it is read again. An entry
+  // leaves the replaying and aborting states only through this stage, by a
+  // fault found before the read, or by an invalidation; reads pause in the
+  // cycle an invalidation arrives, so a flit read is always still wanted.
+  assign replay_valid = s1_valid & ~s1_error;
+  assign error_valid  = s1_valid & s1_error;
   assign pop_valid    = (replay_valid & replay_go) | (error_valid & error_go);
   assign pop_entry    = ENTRY_W'(s1_entry);
   assign pop_slot     = s1_slot;
@@ -129,7 +131,7 @@ module iotlb_slice_sequencer
   // sequencer off a slot on the edge that writes it.
   assign conflict          = write_valid & (write_slot[6] == base[6]);
   assign base_link_pending = write_valid & write_link & (write_prev == base);
-  assign go       = current_valid & active & more & ~conflict;
+  assign go                = current_valid & active & more & ~conflict & ~pause;
 
   assign check_fails = go & entry_replay[current] & ~keep & ~permitted;
   assign read_valid  = go & ~check_fails;
@@ -194,6 +196,12 @@ module iotlb_slice_sequencer
       s1_last  <= base == entry_tail[current];
     end
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  a_read_wanted: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    s1_valid |-> (entry_replay[s1_entry] | entry_abort[s1_entry]));
 
   assign candidate = (entry_replay | entry_abort) & entry_nonempty;
   assign idle      = ~current_valid & ~s1_valid & ~perm_fault_valid;
