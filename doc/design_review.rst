@@ -152,8 +152,8 @@ named as planned until the testbench lists its runs.
      - minor
      - The first synthesis counts the top, and the planned size is corrected
        with nothing cut or padded (6).
-     - cell report of the first synthesis (preview: 48,883 cells and
-       12,490 flip-flops of the top's own)
+     - first synthesis: 49,469 cells and 12,502 flip-flops of the top's
+       own, planned size corrected to about 140,400 cells
 
 The review found no fault in the slice utilization (45.7% at the planned cell
 area), the pin count of a slice's east edge, the link pins on the notch's

@@ -277,9 +277,10 @@ all). A slice then does the following before it reports ``cmd_done``:
 A stale entry keeps its mark until it is freed, and ignores the translated
 flags of its held flits, at replay and at abort. Its walk result is dropped,
 fills nothing, and the entry walks again before it replays. An
-entry that is replaying when it is marked stale stops and walks again. The
-flit already being read is not sent. It stays at the head of the list and
-leaves after the new walk with the new translation. Lookups continue during a stream or full
+entry that is replaying when it is marked stale stops after the flit that is
+already in the sequencer's read register, which is sent and counted in the
+drain, and walks again. The sequencer reads nothing in the cycle in which an
+invalidation arrives. Lookups continue during a stream or full
 invalidation in the slots that the sweep leaves, but every lookup in its
 scope misses until the sweep's last write, so no flit takes an old
 translation after the command. Flits that left L3
@@ -528,10 +529,10 @@ high, and the control clock gate passes every edge. A chain holds at most 600
 flip-flops. The chains of each level are given in the following table.
 
 =========  ======  ========  =======================================
-Level      Chains  Capacity  Flip-flops (preview synthesis)
+Level      Chains  Capacity  Flip-flops (first synthesis)
 =========  ======  ========  =======================================
-slice      10      6,000     5,306 at MISS_ENTRIES = 8
-top, own   24      14,400    12,490
+slice      10      6,000     5,120 at MISS_ENTRIES = 8
+top, own   24      14,400    12,502
 =========  ======  ========  =======================================
 
 Chains 10s to 10s+9 run through slice s and chains 40 to 63 through the
@@ -560,44 +561,40 @@ walk cache way     fakeram_256x64     16.72 x 42.0              2       2
 
 The planned size was 22,000 cells in each slice and 17,000 of the top's own,
 105,000 in all, with MISS_ENTRIES to be set within 8 to 24 to bring the slice
-nearest its plan. The counts of the first syntheses are given in the
-following table. The trial synthesis ran on the slice RTL before its tracker
-and sequencer were committed, and the preview synthesis on the working RTL of
-both levels. The synthesis of the committed RTL replaces these counts.
+nearest its plan. The first synthesis of the committed RTL gives the counts
+in the following table. Its netlists are proved equivalent to the RTL.
 
-========  ========  ============  ======  ==========  ===============
-Run       Level     MISS_ENTRIES  Cells   Flip-flops  Cell area (um2)
-========  ========  ============  ======  ==========  ===============
-trial     slice     8             24,154
-trial     slice     16            28,063  5,948
-trial     slice     24            32,684
-preview   slice     8             23,105  5,306       3,222
-preview   slice     12            25,624  5,725       3,567
-preview   top, own                48,883  12,490      7,210
-========  ========  ============  ======  ==========  ===============
+========  ============  ======  ==========  ===============  ============
+Level     MISS_ENTRIES  Cells   Flip-flops  Cell area (um2)  SLVT share
+========  ============  ======  ==========  ===============  ============
+slice     8             22,740  5,120       3,182            4.4%
+slice     16            27,816  5,954       3,851            6.3%
+slice     24            32,977  6,788       4,530            9.5%
+top, own                49,469  12,502      7,277            4.1%
+========  ============  ======  ==========  ===============  ============
 
-Each tracker entry costs about 530 cells and 105 flip-flops, so MISS_ENTRIES
-= 8 comes nearest the plan and is the design's value. The slice is then about
-5% above its planned 22,000 cells. Miss throughput follows the depth, and
-with 8 entries a slice can keep at most 8 pages waiting for walks. The top's
-own count is nearly three times its planned 17,000. Its receive buffers,
+Each tracker entry costs about 630 cells and 105 flip-flops, so MISS_ENTRIES
+= 8 comes nearest the plan and is the design's value. The slice is then 3%
+above its planned 22,000 cells. Miss throughput follows the depth, and with 8
+entries a slice can keep at most 8 pages waiting for walks. The top's own
+count is nearly three times its planned 17,000. Its receive buffers,
 crossbar queues and link registers alone hold about 9,000 flip-flops, and the
 256-bit multiplexers of the crossbars add the logic. The planned size is
-corrected to about 146,000 cells (4 x 24,154 + 48,883), with nothing cut or
+corrected to about 140,400 cells (4 x 22,740 + 49,469), with nothing cut or
 added to meet it.
 
 The areas are given in the following table, the planned ones at 0.165 um2 a
-cell and the slice's synthesized one from the preview synthesis at
-MISS_ENTRIES = 8. The macro area is taken from the macros' outlines.
+cell and the synthesized ones from the first synthesis at MISS_ENTRIES = 8.
+The macro area is taken from the macros' outlines.
 
-=========  =======  ======  ===============  ================  ==================
-Level      Source   Cells   Cell area (um2)  Macro area (um2)  Core at 46% (um2)
-=========  =======  ======  ===============  ================  ==================
-slice      plan     22,000  3,630            5,921             20,760
-slice      preview  23,105  3,222            5,921             19,880
-top, own   plan     17,000  2,805            1,404             set by the outline
-top, own   preview  48,883  7,210            1,404             set by the outline
-=========  =======  ======  ===============  ================  ==================
+=========  ===========  ======  ===============  ================  ==================
+Level      Source       Cells   Cell area (um2)  Macro area (um2)  Core at 46% (um2)
+=========  ===========  ======  ===============  ================  ==================
+slice      plan         22,000  3,630            5,921             20,760
+slice      synthesis    22,740  3,182            5,921             19,790
+top, own   plan         17,000  2,805            1,404             set by the outline
+top, own   synthesis    49,469  7,277            1,404             set by the outline
+=========  ===========  ======  ===============  ================  ==================
 
 Utilization is standard-cell and macro area over core area, as the placer
 reports it. The project's own floorplan check measures it, because the
@@ -651,9 +648,9 @@ The slice is 190 x 110 um. Its core at 46% utilization needs 20,760 um2
 (section 6), and 190 x 110 um gives 20,900 um2, which is 45.7% at the
 planned cell area. The height is set by the column of two buffer macros,
 2 x 46.8 um plus halos, and the width by the area. The floorplan derives the
-outline from the synthesized cell area in the same way, so these sizes, and
-the die height that follows from them, are the plan's until the first
-synthesis.
+outline from the synthesized cell area in the same way. At the first
+synthesis's area the core needs 19,790 um2, about 104 um of height at the
+same width, and the die height follows the slice outline.
 
 The four TLB macros stand in two columns of two, with their pins facing a
 central compare channel about 20 um wide (left column MY, right column R0).
@@ -804,8 +801,8 @@ The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
 on M6. The top grid has M7 straps that land on the slices' M6 pins, and M8
 and M9 meshes fed at bumps on M9 at a 50 um pitch for each rail, about 60
 bumps a rail over the L. Each SRAM is taken at 3 mW, 78 mW for the 26. The
-logic is estimated at about 140 mW for the 146,000 cells of the preview
-synthesis, so the bridge draws about 220 mW, about 310 mA at 0.7 V. These figures are estimates until
+logic is estimated at about 135 mW for the 140,400 cells of the first
+synthesis, so the bridge draws about 210 mW, about 300 mA at 0.7 V. These figures are estimates until
 the workload gives activity.
 
 The drops of the two levels add, so the specification's 3% static limit is
@@ -835,7 +832,10 @@ RTL freeze, to confirm that the base leaves them room.
 In the slice ECO, a hit of a stream whose bit is set in the faulted-stream
 vector (section 2.6) waits in L3, stalling the slice, until the bit clears.
 The patch adds the stream compare to the hit-issue term and must stay under
-100 gates and two flip-flops. Lookups that merge behind a live entry do not
+100 gates and two flip-flops. Synthesized alone, its logic is 23 gates and
+one flip-flop. A full synthesis of the patched slice differs from the base by
+290 cells and one flip-flop, because synthesis restructures the logic around
+the change, and that netlist is not the ECO. Lookups that merge behind a live entry do not
 wait. Holding such a hit on the faulted entry's list would be wrong, because
 an abort would fail it and a resume would give it the faulted page's
 translation. The vector's bit stays set until the faulted flits have left, so
