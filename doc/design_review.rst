@@ -132,7 +132,8 @@ named as planned until the testbench lists its runs.
      - moderate
      - 10 chains a slice, checked against the first synthesis with room for
        the ECO flip-flops (5).
-     - floorplan and scan check in CI; scan shift simulation
+     - floorplan and scan check in CI (passed on run iotlb_slice_place_1,
+       10 chains of 512); scan shift simulation
    * - R13
      - Seven registers lie on the hit path, so one stage is spare, not two.
      - moderate
@@ -145,7 +146,8 @@ named as planned until the testbench lists its runs.
      - moderate
      - The stall comes from flags registered a cycle ahead, with one entry
        and one slot in reserve (2.3).
-     - placed slice timing, with the stall path reported
+     - placed slice timing (run iotlb_slice_place_1: worst setup +48.7 ps
+       with ideal clocks); the stall path is not yet reported on its own
    * - R15
      - The top's receive buffers and crossbar registers alone hold about
        9,000 flip-flops, against 17,000 cells planned for the top.

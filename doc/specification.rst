@@ -648,9 +648,10 @@ The slice is 190 x 110 um. Its core at 46% utilization needs 20,760 um2
 (section 6), and 190 x 110 um gives 20,900 um2, which is 45.7% at the
 planned cell area. The height is set by the column of two buffer macros,
 2 x 46.8 um plus halos, and the width by the area. The floorplan derives the
-outline from the synthesized cell area in the same way. At the first
-synthesis's area the core needs 19,790 um2, about 104 um of height at the
-same width, and the die height follows the slice outline.
+outline from the synthesized cell area in the same way. The first placed slice
+(run iotlb_slice_place_1) has a core of 184.9 x 106.9 um inside a die of
+187.1 x 109.1 um, at 46.05% starting utilization and 49.5% after placement.
+The top's die height follows the slice outline.
 
 The four TLB macros stand in two columns of two, with their pins facing a
 central compare channel about 20 um wide (left column MY, right column R0).
@@ -730,6 +731,14 @@ slices 2 and 3 to the south arm          fits         about 400 um, and unbuffer
                                                       the kit's layer RC is about 150 ps, well
                                                       inside the top's 600 ps share (section 8.4)
 =======================================  ===========  =========================================
+
+The first placed slice (run iotlb_slice_place_1, ideal clocks, estimated
+wires) meets setup with +48.7 ps at its worst path, from ``xb_req_ready``
+into the output skid's data registers. The TLB read through the four-way
+compare keeps +187 ps, ``walk_req_ready`` into the walk port +53 ps and the
+tracker state into the sequencer +52 ps. These figures are estimates, because
+the macros' views have one corner. The top's paths have not been timed with
+the slice's views yet.
 
 No ready signal crosses a partition edge combinationally. Stalls are taken
 through skid buffers, and every slice port is registered in the slice.
