@@ -26,22 +26,20 @@ module iotlb_req_queue
   output logic              marked
 );
 
-  logic [FLIT_W-1:0] incoming_flit;
-  logic [1:0]        incoming_link;
+  logic [FLIT_W-1:0]       incoming_flit;
+  logic [1:0]              incoming_link;
 
-  logic              head_mark;
-  logic              tail_valid;
-  logic [FLIT_W-1:0] tail_flit;
-  logic [1:0]        tail_link;
-  logic              tail_mark;
+  logic [1:0][FLIT_W-1:0]  entry_flit;
+  logic [1:0][1:0]         entry_link;
+  logic [1:0]              entry_valid;
+  logic [1:0]              entry_mark;
+  logic                    write_pointer;
+  logic                    read_pointer;
 
-  logic push;
-  logic head_free;
-  logic take_tail;
-  logic push_head;
-  logic push_tail;
-  logic head_valid_next;
-  logic tail_valid_next;
+  logic                    push;
+  logic [1:0]              push_entry;
+  logic [1:0]              pop_entry;
+  logic [1:0]              valid_next;
 
   // ==========================================================================
   // Hash and header fields
@@ -58,27 +56,21 @@ module iotlb_req_queue
   end
 
   // ==========================================================================
-  // Two entries, head first
+  // Two entries with pointers
   // ==========================================================================
-  assign push            = in_valid & in_ready;
-  assign head_free       = pop | !head_valid;
-  assign take_tail       = head_free & tail_valid;
-  assign push_head       = head_free & !tail_valid & push;
-  assign push_tail       = push & !push_head;
-  assign head_valid_next = head_free ? (tail_valid | push) : 1'b1;
-  assign tail_valid_next = (tail_valid & !take_tail) | push_tail;
+  // The entries are written by pointer, so that the late grant from the
+  // crossbar moves only the read pointer and never the 256-bit registers.
+  assign push       = in_valid & in_ready;
+  assign push_entry = {push & write_pointer, push & !write_pointer};
+  assign pop_entry  = {pop & read_pointer, pop & !read_pointer};
+  assign valid_next = (entry_valid & ~pop_entry) | push_entry;
 
   always_ff @(posedge clk) begin
-    if (take_tail) begin
-      head_flit <= tail_flit;
-      head_link <= tail_link;
-    end else if (push_head) begin
-      head_flit <= incoming_flit;
-      head_link <= incoming_link;
-    end
-    if (push_tail) begin
-      tail_flit <= incoming_flit;
-      tail_link <= incoming_link;
+    for (int k = 0; k < 2; k++) begin
+      if (push_entry[k]) begin
+        entry_flit[k] <= incoming_flit;
+        entry_link[k] <= incoming_link;
+      end
     end
   end
 
@@ -86,42 +78,47 @@ module iotlb_req_queue
   // the command stays busy until every marked flit has left its link port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      tail_valid <= 1'b0;
-      head_mark  <= 1'b0;
-      tail_mark  <= 1'b0;
-      in_ready   <= 1'b0;
+      entry_valid   <= '0;
+      entry_mark    <= '0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      in_ready      <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
-      tail_valid <= tail_valid_next;
-      in_ready   <= !(head_valid_next & tail_valid_next);
-      if (take_tail) begin
-        head_mark <= tail_mark | drain_mark;
-      end else if (push_head) begin
-        head_mark <= 1'b0;
-      end else if (!head_free) begin
-        head_mark <= head_mark | drain_mark;
-      end else begin
-        head_mark <= 1'b0;
+      entry_valid <= valid_next;
+      in_ready    <= (valid_next != 2'b11);
+      for (int k = 0; k < 2; k++) begin
+        if (push_entry[k] || !valid_next[k]) begin
+          entry_mark[k] <= 1'b0;
+        end else begin
+          entry_mark[k] <= entry_mark[k] | drain_mark;
+        end
       end
-      if (push_tail) begin
-        tail_mark <= 1'b0;
-      end else if (tail_valid_next) begin
-        tail_mark <= tail_mark | drain_mark;
-      end else begin
-        tail_mark <= 1'b0;
+      if (push) begin
+        write_pointer <= !write_pointer;
+      end
+      if (pop) begin
+        read_pointer <= !read_pointer;
       end
     end
   end
 
-  assign head_marked = head_mark | drain_mark;
-  assign occupied    = head_valid | tail_valid;
-  assign marked      = (head_valid & head_mark) | (tail_valid & tail_mark);
+  // ==========================================================================
+  // Head
+  // ==========================================================================
+  assign head_valid  = entry_valid[read_pointer];
+  assign head_flit   = entry_flit[read_pointer];
+  assign head_link   = entry_link[read_pointer];
+  assign head_marked = entry_mark[read_pointer] | drain_mark;
+  assign occupied    = (entry_valid != '0);
+  assign marked      = ((entry_valid & entry_mark) != '0);
 
   // ==========================================================================
   // Checks
   // ==========================================================================
   a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-    !(push & tail_valid & !take_tail));
+    !(push & entry_valid[write_pointer]));
+
+  a_pop_valid : assert property (@(posedge clk) disable iff (!rst_n)
+    pop |-> head_valid);
 
 endmodule

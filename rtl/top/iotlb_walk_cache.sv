@@ -16,6 +16,8 @@ module iotlb_walk_cache
 
   output logic                result_valid,
   output logic [3:0]          result_slot,
+  output logic [STREAM_W-1:0] result_stream,
+  output logic [8:0]          result_top_index,
   output logic                result_hit,
   output logic [PPN_W-1:0]    result_frame,
   output logic [1:0]          result_ways_valid,
@@ -56,6 +58,8 @@ module iotlb_walk_cache
   logic                stage2_forced_miss;
   logic [STREAM_W-1:0] stage2_stream;
   logic [TAG_W-1:0]    stage2_tag;
+  logic [8:0]          stage1_top_index;
+  logic [8:0]          stage2_top_index;
 
   logic [1:0]          way_valid;
   logic [1:0]          way_hit;
@@ -151,6 +155,8 @@ module iotlb_walk_cache
     stage1_forced_miss <= sweeping | clear;
     stage1_stream      <= lookup_stream;
     stage1_tag         <= lookup_key[35:17];
+    stage1_top_index   <= lookup_key[35:27];
+    stage2_top_index   <= stage1_top_index;
     stage2_slot        <= stage1_slot;
     stage2_forced_miss <= stage1_forced_miss;
     stage2_stream      <= stage1_stream;
@@ -175,6 +181,8 @@ module iotlb_walk_cache
 
   always_ff @(posedge clk) begin
     result_slot       <= stage2_slot;
+    result_stream     <= stage2_stream;
+    result_top_index  <= stage2_top_index;
     result_hit        <= (way_hit != '0);
     result_frame      <= way_hit[0] ? macro_read_data[0][51:24] : macro_read_data[1][51:24];
     result_ways_valid <= stage2_forced_miss ? 2'b11 : way_valid;

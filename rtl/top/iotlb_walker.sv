@@ -132,6 +132,9 @@ module iotlb_walker
   logic [1:0]            response_level;
   logic [1:0]            response_lane;
   logic [VPN_W-1:0]      response_vpn;
+  logic                  entry_valid;
+  logic [3:0]            entry_id;
+  logic                  entry_bus_error;
   logic [63:0]           response_entry;
   logic                  response_bus_error;
   logic                  response_absent;
@@ -292,21 +295,21 @@ module iotlb_walker
     .lookup_ready      (lookup_ready),
     .result_valid      (result_valid),
     .result_slot       (result_slot),
+    .result_stream     (result_stream),
+    .result_top_index  (result_top_index),
     .result_hit        (result_hit),
     .result_frame      (result_frame),
     .result_ways_valid (result_ways_valid),
     .fill_valid        (response_fill),
-    .fill_stream       (slot_stream[response_id]),
+    .fill_stream       (slot_stream[entry_id]),
     .fill_key          (response_vpn[VPN_W-1:9]),
     .fill_frame        (response_entry[PTE_FRAME_HI:PTE_FRAME_LO]),
-    .fill_ways_valid   (slot_ways_valid[response_id]),
+    .fill_ways_valid   (slot_ways_valid[entry_id]),
     .clear             (cache_clear),
     .sweeping          (sweeping)
   );
 
   // A disabled stream faults here, before any read.
-  assign result_stream     = slot_stream[result_slot];
-  assign result_top_index  = slot_vpn[result_slot][35:27];
   assign result_leaf_index = slot_vpn[result_slot][8:0];
   assign result_enabled    = stream_enable[result_stream];
   assign result_base       = stream_base[result_stream];
@@ -383,12 +386,28 @@ module iotlb_walker
     response_data <= ptw_rdata;
   end
 
-  assign response_go        = response_valid & (slot_state[response_id] == READ);
-  assign response_level     = slot_level[response_id];
-  assign response_lane      = slot_address[response_id][4:3];
-  assign response_vpn       = slot_vpn[response_id];
-  assign response_entry     = response_data[64*response_lane +: 64];
-  assign response_bus_error = (response_resp != 2'b00);
+  // The entry is picked out of the beat and registered before the slot
+  // takes it, because the lane comes from the slot that the ID selects.
+  assign response_lane = slot_address[response_id][4:3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+    end else begin
+      entry_valid <= response_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_id        <= response_id;
+    entry_bus_error <= (response_resp != 2'b00);
+    response_entry  <= response_data[64*response_lane +: 64];
+  end
+
+  assign response_go        = entry_valid & (slot_state[entry_id] == READ);
+  assign response_level     = slot_level[entry_id];
+  assign response_vpn       = slot_vpn[entry_id];
+  assign response_bus_error = entry_bus_error;
   assign response_absent    = !response_entry[PTE_PRESENT];
   assign response_last      = response_bus_error | response_absent | (response_level == LEVEL_LEAF);
 
@@ -401,7 +420,7 @@ module iotlb_walker
   end
 
   // A walk marked stale, or matched by this cycle's command, fills nothing.
-  assign response_fill = response_go & !response_last & (response_level == LEVEL_DIR) & !slot_stale[response_id] & !inv_match[response_id];
+  assign response_fill = response_go & !response_last & (response_level == LEVEL_DIR) & !slot_stale[entry_id] & !inv_match[entry_id];
 
   // ==========================================================================
   // Results to the slices, one a cycle
@@ -472,7 +491,7 @@ module iotlb_walker
     assign lookup_here   = lookup_go & (lookup_slot == 4'(i));
     assign result_here   = result_valid & (result_slot == 4'(i));
     assign issue_here    = issue_go & issue_grant[i];
-    assign response_here = response_go & (response_id == 4'(i));
+    assign response_here = response_go & (entry_id == 4'(i));
     assign deliver_here  = deliver_go & deliver_grant[i];
 
     always_ff @(posedge clk) begin
