@@ -644,7 +644,7 @@ reaches the crossbar in one register-to-register hop of under 250 um.
 7.2 Slice
 ---------
 
-The slice is 190 x 110 um. Its core at 46% utilization needs 20,760 um2
+The plan's slice is 190 x 110 um. Its core at 46% utilization needs 20,760 um2
 (section 6), and 190 x 110 um gives 20,900 um2, which is 45.7% at the
 planned cell area. The height is set by the column of two buffer macros,
 2 x 46.8 um plus halos, and the width by the area. The floorplan derives the
@@ -662,8 +662,9 @@ comes from a flip-flop.
 
 The west edge carries 516 fabric signals and the east edge about 750 (the
 crossbar buses, walk, fault, command, status, event and scan signals). The
-horizontal pin layers M4 and M6 give about 36 tracks a micrometre, or about
-4,000 tracks on a 110 um edge, so both edges use under a fifth of them.
+signal pins are on M4, about 21 tracks a micrometre, or about 2,300 tracks on
+a 110 um edge, so the east edge uses about a third of them. The supply pins
+are the M6 straps.
 
 7.3 Strip width
 ---------------
