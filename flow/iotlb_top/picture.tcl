@@ -10,7 +10,7 @@ read_def $::env(PICTURE_DEF)
 
 # Cells are too small to draw at this scale, so their density is shown as a
 # heat map, with the supply straps and taps hidden
-save_image -width 900 \
+save_image -width 640 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \
