@@ -24,7 +24,7 @@ module iotlb_rx_buffer
   logic [RX_DEPTH-1:0][FLIT_W-1:0] entry;
   logic [1:0]                      write_pointer;
   logic [1:0]                      read_pointer;
-  logic [2:0]                      count;
+  logic [RX_DEPTH-1:0]             entry_valid;
 
   // ==========================================================================
   // Storage, written straight from the port
@@ -41,7 +41,7 @@ module iotlb_rx_buffer
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      count         <= '0;
+      entry_valid   <= '0;
       rx_credit     <= 1'b0;
     end else begin
       if (rx_valid) begin
@@ -50,7 +50,13 @@ module iotlb_rx_buffer
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count     <= count + 3'(rx_valid) - 3'(pop);
+      for (int i = 0; i < RX_DEPTH; i++) begin
+        if (rx_valid && (write_pointer == 2'(i))) begin
+          entry_valid[i] <= 1'b1;
+        end else if (pop && (read_pointer == 2'(i))) begin
+          entry_valid[i] <= 1'b0;
+        end
+      end
       rx_credit <= pop | initial_credit;
     end
   end
@@ -58,15 +64,15 @@ module iotlb_rx_buffer
   // ==========================================================================
   // Head
   // ==========================================================================
-  assign head_valid = (count != '0);
+  assign head_valid = entry_valid[read_pointer];
   assign head_flit  = entry[read_pointer];
   assign head_port  = head_flit[F_PORT_HI:F_PORT_LO];
-  assign idle       = (count == '0);
+  assign idle       = (entry_valid == '0);
 
   // ==========================================================================
   // Checks
   // ==========================================================================
   a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-    !(rx_valid & (count == 3'(RX_DEPTH))));
+    !(rx_valid & entry_valid[write_pointer]));
 
 endmodule

@@ -120,7 +120,9 @@ module iotlb_walker
 
   logic                  issue_go;
   logic [3:0]            issue_slot;
-  logic                  issue_any;
+  logic [WALK_SLOTS-1:0] issue_request;
+  logic [WALK_SLOTS-1:0] issue_chosen;
+  logic                  issue_advance;
   logic [WALK_SLOTS-1:0] issue_grant;
   logic [PA_W-1:5]       issue_address;
 
@@ -129,14 +131,17 @@ module iotlb_walker
   logic [1:0]            response_resp;
   logic [FLIT_W-1:0]     response_data;
   logic                  response_go;
-  logic [1:0]            response_level;
   logic [1:0]            response_lane;
-  logic [VPN_W-1:0]      response_vpn;
   logic                  entry_valid;
-  logic [3:0]            entry_id;
+  logic [WALK_SLOTS-1:0] entry_select;
   logic                  entry_bus_error;
+  logic [1:0]            entry_level;
+  logic [8:0]            entry_index;
+  logic [STREAM_W-1:0]   entry_stream;
+  logic [VPN_W-1:9]      entry_key;
+  logic [1:0]            entry_ways;
+  logic                  entry_stale;
   logic [63:0]           response_entry;
-  logic                  response_bus_error;
   logic                  response_absent;
   logic                  response_last;
   logic [8:0]            response_index;
@@ -151,6 +156,8 @@ module iotlb_walker
   logic                  deliver_write;
   logic [1:0]            deliver_port;
   logic [WALK_SLOTS-1:0] deliver_grant;
+  logic [WALK_SLOTS-1:0] deliver_request;
+  logic [WALK_SLOTS-1:0] deliver_chosen;
 
   logic                  cache_clear;
 
@@ -301,10 +308,10 @@ module iotlb_walker
     .result_frame      (result_frame),
     .result_ways_valid (result_ways_valid),
     .fill_valid        (response_fill),
-    .fill_stream       (slot_stream[entry_id]),
-    .fill_key          (response_vpn[VPN_W-1:9]),
+    .fill_stream       (entry_stream),
+    .fill_key          (entry_key),
     .fill_frame        (response_entry[PTE_FRAME_HI:PTE_FRAME_LO]),
-    .fill_ways_valid   (slot_ways_valid[entry_id]),
+    .fill_ways_valid   (entry_ways),
     .clear             (cache_clear),
     .sweeping          (sweeping)
   );
@@ -317,34 +324,37 @@ module iotlb_walker
   // ==========================================================================
   // Read address channel
   // ==========================================================================
+  // A slot is chosen a cycle ahead and moves into the address register when
+  // that register is empty, so that ptw_arready reaches one flip-flop and the
+  // arbiter reaches only the choice.
+  assign issue_request = slot_issue & ~issue_chosen;
+  assign issue_go      = (issue_chosen != '0) & !ptw_arvalid;
+  assign issue_advance = (issue_chosen == '0) | issue_go;
+
   iotlb_rr_arbiter #(
     .WIDTH (4)
   ) u_issue_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (slot_issue),
-    .advance (issue_go),
+    .request (issue_request),
+    .advance (issue_advance),
     .grant   (issue_grant)
   );
 
-  always_comb begin
-    issue_slot = '0;
-    for (int i = 0; i < WALK_SLOTS; i++) begin
-      if (issue_grant[i]) begin
-        issue_slot = issue_slot | 4'(i);
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_chosen <= '0;
+    end else if (issue_advance) begin
+      issue_chosen <= issue_grant;
     end
   end
 
-  // A read is issued only into an empty address register, so that the late
-  // ptw_arready reaches one flip-flop and not the slot states.
-  assign issue_any = (slot_issue != '0);
-  assign issue_go  = issue_any & !ptw_arvalid;
-
   always_comb begin
+    issue_slot    = '0;
     issue_address = '0;
     for (int i = 0; i < WALK_SLOTS; i++) begin
-      issue_address = issue_address | (slot_address[i][PA_W-1:5] & {(PA_W-5){issue_grant[i]}});
+      issue_slot    = issue_slot | (4'(i) & {4{issue_chosen[i]}});
+      issue_address = issue_address | (slot_address[i][PA_W-1:5] & {(PA_W-5){issue_chosen[i]}});
     end
   end
 
@@ -386,9 +396,18 @@ module iotlb_walker
     response_data <= ptw_rdata;
   end
 
-  // The entry is picked out of the beat and registered before the slot
-  // takes it, because the lane comes from the slot that the ID selects.
+  // The entry is picked out of the beat and registered, with what the slot
+  // holds for it, before the slot takes it. The slot waits in READ meanwhile,
+  // so nothing registered here can change under it.
   assign response_lane = slot_address[response_id][4:3];
+
+  always_comb begin
+    case (slot_level[response_id])
+      2'd3    : response_index = slot_vpn[response_id][26:18];
+      2'd2    : response_index = slot_vpn[response_id][17:9];
+      default : response_index = slot_vpn[response_id][8:0];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -399,45 +418,53 @@ module iotlb_walker
   end
 
   always_ff @(posedge clk) begin
-    entry_id        <= response_id;
+    for (int i = 0; i < WALK_SLOTS; i++) begin
+      entry_select[i] <= (response_id == 4'(i));
+    end
     entry_bus_error <= (response_resp != 2'b00);
+    entry_level     <= slot_level[response_id];
+    entry_index     <= response_index;
+    entry_stream    <= slot_stream[response_id];
+    entry_key       <= slot_vpn[response_id][VPN_W-1:9];
+    entry_ways      <= slot_ways_valid[response_id];
     response_entry  <= response_data[64*response_lane +: 64];
   end
 
-  assign response_go        = entry_valid & (slot_state[entry_id] == READ);
-  assign response_level     = slot_level[entry_id];
-  assign response_vpn       = slot_vpn[entry_id];
-  assign response_bus_error = entry_bus_error;
-  assign response_absent    = !response_entry[PTE_PRESENT];
-  assign response_last      = response_bus_error | response_absent | (response_level == LEVEL_LEAF);
-
-  always_comb begin
-    case (response_level)
-      2'd3    : response_index = response_vpn[26:18];
-      2'd2    : response_index = response_vpn[17:9];
-      default : response_index = response_vpn[8:0];
-    endcase
-  end
+  assign response_go     = entry_valid;
+  assign response_absent = !response_entry[PTE_PRESENT];
+  assign response_last   = entry_bus_error | response_absent | (entry_level == LEVEL_LEAF);
+  assign entry_stale     = ((slot_stale | inv_match) & entry_select) != '0;
 
   // A walk marked stale, or matched by this cycle's command, fills nothing.
-  assign response_fill = response_go & !response_last & (response_level == LEVEL_DIR) & !slot_stale[entry_id] & !inv_match[entry_id];
+  assign response_fill = response_go & !response_last & (entry_level == LEVEL_DIR) & !entry_stale;
 
   // ==========================================================================
   // Results to the slices, one a cycle
   // ==========================================================================
+  // The choice is registered and the result read out a cycle later, with the
+  // chosen slot kept out of the next choice.
+  assign deliver_request = slot_done & ~deliver_chosen;
+  assign deliver_go      = (deliver_request != '0);
+
   iotlb_rr_arbiter #(
     .WIDTH (4)
   ) u_deliver_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (slot_done),
+    .request (deliver_request),
     .advance (deliver_go),
     .grant   (deliver_grant)
   );
 
-  assign deliver_go = (slot_done != '0);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deliver_chosen <= '0;
+    end else begin
+      deliver_chosen <= deliver_grant;
+    end
+  end
 
-  // One-hot selection straight from the grant, without the encoded index
+  // One-hot selection by the registered choice
   always_comb begin
     deliver_entry = '0;
     deliver_fault = 1'b0;
@@ -447,13 +474,13 @@ module iotlb_walker
     deliver_write = 1'b0;
     deliver_port  = '0;
     for (int i = 0; i < WALK_SLOTS; i++) begin
-      deliver_entry = deliver_entry | (slot_entry[i] & {ENTRY_W{deliver_grant[i]}});
-      deliver_fault = deliver_fault | (slot_fault[i] & deliver_grant[i]);
-      deliver_cause = deliver_cause | (slot_cause[i] & {2{deliver_grant[i]}});
-      deliver_ppn   = deliver_ppn | (slot_address[i][PA_W-1:12] & {PPN_W{deliver_grant[i]}});
-      deliver_read  = deliver_read | (slot_read[i] & deliver_grant[i]);
-      deliver_write = deliver_write | (slot_write[i] & deliver_grant[i]);
-      deliver_port  = deliver_port | (slot_port[i] & {2{deliver_grant[i]}});
+      deliver_entry = deliver_entry | (slot_entry[i] & {ENTRY_W{deliver_chosen[i]}});
+      deliver_fault = deliver_fault | (slot_fault[i] & deliver_chosen[i]);
+      deliver_cause = deliver_cause | (slot_cause[i] & {2{deliver_chosen[i]}});
+      deliver_ppn   = deliver_ppn | (slot_address[i][PA_W-1:12] & {PPN_W{deliver_chosen[i]}});
+      deliver_read  = deliver_read | (slot_read[i] & deliver_chosen[i]);
+      deliver_write = deliver_write | (slot_write[i] & deliver_chosen[i]);
+      deliver_port  = deliver_port | (slot_port[i] & {2{deliver_chosen[i]}});
     end
   end
 
@@ -471,7 +498,7 @@ module iotlb_walker
       rsp_valid <= '0;
     end else begin
       for (int s = 0; s < PORTS; s++) begin
-        rsp_valid[s] <= deliver_go & (deliver_port == 2'(s));
+        rsp_valid[s] <= (deliver_chosen != '0) & (deliver_port == 2'(s));
       end
     end
   end
@@ -490,9 +517,9 @@ module iotlb_walker
     assign allocate_here = allocate & (allocate_slot == 4'(i));
     assign lookup_here   = lookup_go & (lookup_slot == 4'(i));
     assign result_here   = result_valid & (result_slot == 4'(i));
-    assign issue_here    = issue_go & issue_grant[i];
-    assign response_here = response_go & (entry_id == 4'(i));
-    assign deliver_here  = deliver_go & deliver_grant[i];
+    assign issue_here    = issue_go & issue_chosen[i];
+    assign response_here = response_go & entry_select[i];
+    assign deliver_here  = deliver_chosen[i];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -549,14 +576,14 @@ module iotlb_walker
       end
       if (response_here) begin
         slot_level[i] <= slot_level[i] - 1'b1;
-        if (response_bus_error) begin
+        if (entry_bus_error) begin
           slot_fault[i] <= 1'b1;
           slot_cause[i] <= CAUSE_BUS_ERROR;
         end else if (response_absent) begin
           slot_fault[i] <= 1'b1;
           slot_cause[i] <= CAUSE_NOT_PRESENT;
         end else begin
-          slot_address[i] <= {response_entry[PTE_FRAME_HI:PTE_FRAME_LO], response_index};
+          slot_address[i] <= {response_entry[PTE_FRAME_HI:PTE_FRAME_LO], entry_index};
           slot_read[i]    <= response_entry[PTE_READ];
           slot_write[i]   <= response_entry[PTE_WRITE];
         end
