@@ -75,6 +75,7 @@ overflowing gcells, strip          0                none (R11)
 overflowing gcells, die            37 (45 tracks)
 largest overflow of a gcell edge   1 track
 wire length (global routes)        1,219,491 um
+scan enable tree                   357 buffers      at most 66 pins a net
 =================================  ===============  ==================
 
 The 37 overflowing gcells lie at the notch's inner corner (29) and at slice
@@ -175,9 +176,11 @@ down the strip into the fault queue's records in the south arm (+20.7 ps).
 7 Not checked
 =============
 
-The clock tree, hold repair, detailed routing, extraction, IR drop, DRC and
-the ``shift`` mode were not run, and ``signoff run --early`` was not run on
-this layout. Setup slack rests on estimated wires, ideal clocks and the
+``signoff run signoff/iotlb_top.toml --early`` on ``3_place.def`` gave
+SIGNOFF PARTIAL with lock, placement (taps, all 56,432 cells on a row),
+exceptions, constrained and sdc passing. The clock tree, hold repair,
+detailed routing, extraction, IR drop, DRC and the ``shift`` mode were not
+run. Setup slack rests on estimated wires, ideal clocks and the
 slice's placed-stage views. The scan chains were traced once by a throwaway
 query (24 chains, 12,498 flip-flops, each scan output behind its buffer);
 no committed check traces them.
