@@ -13,8 +13,9 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone, on ordinary operation, on limits, errors and mode changes, and on
 the budgets. Each finding is given in the following table with its failing
 case, its severity, the fix and the section of *Sunrose IOTLB bridge:
-specification* that holds it, and the test or run that covers it. Tests are
-named as planned until the testbench lists its runs.
+specification* that holds it, and the test or run that covers it. Runs of
+the testbench are named by their ``+test`` argument, and figures from them
+were measured on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -34,15 +35,15 @@ named as planned until the testbench lists its runs.
      - Stated as the crossbar's behaviour. The rate figure hashes each slice
        to its own link, the latency limit applies to an uncontended hit, and
        the uniform-hash rate is reported as well (3.4, 8.3).
-     - workload run (``hit_rate_per_100`` and the uniform-hash rate); credit
-       run with one link starved
+     - ``+test=workload`` (``hit_rate_per_100`` 99 and the uniform-hash rate
+       65 on the RTL); ``+test=credits`` with one link starved
    * - R2
      - A 150-cycle walk collects 75 held flits of one page. Their replay then
        takes L4 on every cycle, and a hit to another page waits about 81
        cycles.
      - serious
      - The sequencer and L3 alternate at L4 when both wait (2.5).
-     - replay run, checking the wait of each hit; pipeline model
+     - ``+test=replay``, checking the wait of each hit; pipeline model
    * - R3
      - A flit merges in L3 in the cycle in which the sequencer moves to its
        slot. The macro gets a read and a write on one edge, or the entry is
@@ -51,7 +52,7 @@ named as planned until the testbench lists its runs.
      - The sequencer never reads the macro that L4 writes on the same edge
        and waits a cycle instead. An entry is freed only with an empty list
        and no merge to it in L3 or L4 (2.3, 2.4).
-     - pipeline model (P4); directed run from its counterexample
+     - ``+test=cases`` (P4, P5); pipeline model (P4)
    * - R4
      - ECO revision. A hit of a faulted stream to another page, held on the
        faulted entry's list, is failed by an abort or sent to the faulted
@@ -61,8 +62,8 @@ named as planned until the testbench lists its runs.
        registered faulted-stream vector and stalls L3 for one cycle when it
        changes. Fills, replays, fault records and aborts never wait for L3
        (2.6, 10).
-     - fault run in the ECO revision (abort and resume with blocked hits of
-       another page, two faults of one stream); message model (M3)
+     - ``+test=faults +eco`` and ``+test=cases +eco`` on the ECO revision;
+       message model (M3)
    * - R5
      - A stall spans a walk's return. Lookups of the page that read the TLB
        before the fill reach L3 after the entry is freed, miss, and start a
@@ -70,8 +71,8 @@ named as planned until the testbench lists its runs.
      - moderate
      - A fill is compared with the lookups in L1, L2 and L3, and checks for
        its page in the set before choosing a victim (2.2).
-     - assertion of one walk per page in a slice; miss run; pipeline model
-       (P1, P2)
+     - ``+test=misses`` (no page walked twice); ``+test=cases`` (P1, P2);
+       pipeline model (P1, P2)
    * - R6
      - The ``ctl_clk_en`` register takes a reset. The control clock then
        stops under the control reset, or under a core reset with a read
@@ -79,8 +80,8 @@ named as planned until the testbench lists its runs.
      - serious
      - The register has no reset and the phase keeps toggling through both
        resets (4.1).
-     - reset run: each reset alone in mid-traffic, with an AXI4-Lite access
-       in the first cycle after it
+     - ``+test=resets``, ``+test=resets +phase=1`` and ``+test=crossing``,
+       each reset alone in traffic with an AXI4-Lite access after it
    * - R7
      - A walk reads the old leaf of a page, software remaps the page and
        invalidates, and the walk then fills the old translation, which later
@@ -89,7 +90,7 @@ named as planned until the testbench lists its runs.
      - An invalidation marks matching entries and walk slots stale before it
        completes. A stale walk fills nothing and its entry walks again.
        Stream and full invalidations clear the walk cache (2.7, 3.1, 3.2).
-     - invalidation run with a remap during a walk; message model (M1)
+     - ``+test=invalidate`` (remap during a walk); message model (M1)
    * - R8
      - A core reset alone with 16 reads and link flits in flight. A late read
        beat with ID 0 completes a new walk, and link credits are lost or
@@ -98,8 +99,8 @@ named as planned until the testbench lists its runs.
      - The fabric partners, the link layer and the AXI4 interconnect are
        reset with ``rst_n``. Transmitters start with no credits and
        receivers return their depth (4.4).
-     - reset run in mid-traffic with the partners reset together, credit
-       counts checked afterwards
+     - ``+test=resets`` and ``+test=credits`` (core reset in traffic with
+       the partners, both credit directions counted afterwards)
    * - R9
      - ECO revision. The link-disable register is set to 0011, changed while
        a write waits for its link, or cleared by a control reset. Flits go
@@ -109,8 +110,9 @@ named as planned until the testbench lists its runs.
      - The register is in the core domain and is changed only while the
        bridge is idle. A value that disables both links of a pair is refused
        with an error flag (10).
-     - register run in the ECO revision: every value, both links of a pair,
-       a write while busy
+     - ``+test=registers`` checks the base only (``LINK_DISABLE`` reads 0);
+       the ECO runs of each value, a refused pair and a write while busy
+       are not written yet
    * - R10
      - A control strobe spans two core edges and pops two fault records. Core
        events are seen only on alternate control edges. ``csr_irq`` launched
@@ -119,27 +121,28 @@ named as planned until the testbench lists its runs.
      - Control strobes are taken on the edge that the phase marks, core
        events are counted in the core domain, and every ``csr_*`` output
        comes from a ``ctl_clk`` register (4.2).
-     - crossing run popping the queue record by record; counters checked
-       against the testbench's counts; sign-off timing of ``csr_*``
+     - ``+test=crossing`` (records popped one by one), counters checked at
+       the end of every run; sign-off timing of ``csr_*``
    * - R11
      - The strip beside slices 2 and 3 carries 2,432 wires, but at 50 um it
        has about 1,600 usable tracks.
      - serious
      - The strip is 80 um wide and the die about 355 x 480 um (7.1, 7.3).
-     - top global route: overflow and congestion map of the strip
+     - top global route (run iotlb_top_groute_1: no overflowing gcell in
+       the strip, 71% of the vertical tracks at its busiest)
    * - R12
      - A slice holds about 5,100 flip-flops, more than 8 chains of 600 take.
      - moderate
      - 10 chains a slice, checked against the first synthesis with room for
        the ECO flip-flops (5).
-     - floorplan and scan check in CI (passed on run iotlb_slice_place_1,
-       10 chains of 512); scan shift simulation
+     - floorplan and scan check (passed on run iotlb_slice_place_1, 10
+       chains of 512); scan shift simulation
    * - R13
      - Seven registers lie on the hit path, so one stage is spare, not two.
      - moderate
      - Latency is counted from acceptance to the link layer's sampling edge,
        7 cycles (8.3).
-     - workload figure ``hit_latency_cycles`` against the goal of 8
+     - ``+test=workload`` (``hit_latency_cycles`` 7 on the RTL, goal 8)
    * - R14
      - A stall taken from the same-cycle tracker compare reaches the TLB
        macro enables in about 800 ps once hold padding is in.
@@ -190,7 +193,8 @@ given in the following table.
      - A stale entry ignores the translated flags of its flits, matching
        lookups in L1 to L3 miss, and completion waits until the flits past
        L3 have left the link ports (2.7, 3.4).
-     - invalidation run; message model (M1, M2); pipeline model (P3)
+     - ``+test=invalidate``; ``+test=cases`` (M1, M2, P3); message model
+       (M1, M2); pipeline model (P3)
    * - S2
      - A write merges behind a read miss to a read-only page and leaves with
        the read-only translation.
@@ -198,7 +202,7 @@ given in the following table.
      - The returned permissions are stored in the entry and every flit is
        checked at replay. A failure faults the entry with that flit at the
        head of its list (2.5).
-     - fault run; message model scenario, no counterexample
+     - ``+test=faults``; message model scenario, no counterexample
    * - S3
      - Slice ECO. A hit waiting on a faulted stream passes the faulted request
        as soon as software resumes it, because the vector followed the
@@ -207,7 +211,7 @@ given in the following table.
      - Each entry has a fault bit, set by a fault and cleared when its held
        flits have left, and the vector is built from these bits. Merges do
        not wait (2.6, 10).
-     - fault run in the ECO revision, resume with a waiting hit; message
+     - ``+test=faults`` (base vector) and ``+test=faults +eco``; message
        model (M3)
    * - S4
      - The two sides of a link leave reset in different cycles, and the
@@ -215,14 +219,15 @@ given in the following table.
      - serious
      - Both sides have a maximum reset-release latency, and each receiver
        waits before its first credit (4.4).
-     - credit and reset runs with the link layer released late
+     - ``+test=credits`` (link layers released 0 to 8 cycles apart, each
+       link filled to exactly 15 twice)
    * - S5
      - One buffer macro is full while the sequencer reads the other, and the
        L4 write has no legal slot.
      - serious
      - A free count is kept for each macro. The write goes to the macro being
        read and the sequencer's read waits one cycle (2.4).
-     - replay run that fills one macro; pipeline model (P6)
+     - ``+test=replay`` and ``+test=cases`` (P6); pipeline model (P6)
    * - S6
      - ``ctl_clk`` rose one core cycle after the phase at the boundary, so
        the AXI4-Lite master and the register file disagreed on the control
@@ -230,4 +235,5 @@ given in the following table.
      - moderate
      - ``ctl_clk`` rises on the ``clk`` edge after the edge that samples
        ``ctl_clk_en`` high, and the master uses that edge (4.1).
-     - crossing run at both starting phases
+     - every run (master on control edges); ``+test=crossing`` and
+       ``+test=resets +phase=1``

@@ -542,7 +542,10 @@ with room for the ECO flip-flops, because the partition pins freeze with the
 netlist. A slice of more than 6,000 flip-flops takes 12 chains, and the
 interface page's chain numbering changes with it. The reset synchronisers
 have no scan version and stay off the chains. Chains are stitched by location
-after the first global placement.
+after the first global placement. In the first top run (run
+iotlb_top_groute_1) the top's 12,498 scan flip-flops form 22 chains of 536
+and one of 527 on ``clk``, and the control-domain flip-flops one chain of 179
+on ``ctl_clk``.
 
 6 Memories and size
 ===================
@@ -606,35 +609,36 @@ sign-off figure counts the bounding box.
 7.1 Outline
 -----------
 
-The die is an L of 355 x 480 um with its northeast corner, 80 x 240 um,
-taken by the link layer's retry buffers. Its area is 355 x 480 less 80 x 240,
-151,200 um2. The regions are given in the following table, with the origin at
-the southwest corner of the die.
+The die is an L whose northeast corner, 80 x 240 um, is taken by the link
+layer's retry buffers. The outline follows from the slices. The die height is
+two 5 um margins, four slices and three 10 um channels, and the width is the
+5 um west margin, a slice, the 80 um strip and the 80 um notch. With the
+plan's 190 x 110 um slice this gives 355 x 480 um and an L of 151,200 um2.
+The floorplan computes the outline from the slice's abstract, and with the
+first placed slice (187.056 x 109.080 um) it is 352.064 x 476.928 um, an L of
+148,709 um2 (run iotlb_top_groute_1). The regions of that outline are given
+in the following table, with the origin at the southwest corner of the die.
 
-===================  ===========  ===========  =========================================
-Region               x (um)       y (um)       Contents
-===================  ===========  ===========  =========================================
-slice s              5 to 195     5 + 120s to  one slice, slice 0 at the south
-                                  115 + 120s
-channels             5 to 195     115 to 125,  top channels between the slices,
-                                  235 to 245,  10 um wide
-                                  355 to 365
-strip                195 to 275   240 to 480   buses of slices 2 and 3 and links 2
-                                               and 3
-crossbars            205 to 275   205 to 275   input queues, arbiters, receive
-                                               buffers, link registers, across the
-                                               strip and the south arm
-south arm            195 to 355   0 to 240     walker, walk cache, fault queue,
-                                               register file, clock and reset
-notch                275 to 355   240 to 480   link layer, outside the bridge
-===================  ===========  ===========  =========================================
+===================  =================  ===================  =====================================
+Region               x (um)             y (um)               Contents
+===================  =================  ===================  =====================================
+slice s              4.992 to 192.048   4.992 + 119.232s,    one slice, slice 0 at the south
+                                        109.080 high
+channels             4.992 to 192.048   between the slices,  10.152 um wide
+strip                192.048 to         236.928 to 476.928   buses of slices 2 and 3 and links 2
+                     272.064                                 and 3
+crossbars            about 205 to 272   about 205 to 275     input queues, arbiters, receive
+                                                             buffers, link registers, across
+                                                             the strip and the south arm
+south arm            192.048 to         0 to 236.928         walker, walk cache, fault queue,
+                     352.064                                 register file, clock and reset
+notch                272.064 to         236.928 to 476.928   link layer, outside the bridge
+                     352.064
+===================  =================  ===================  =====================================
 
-The outline follows from the slices. The die height is two 5 um margins,
-four slices of 110 um and three channels of 10 um, 480 um. The width is the
-5 um west margin, a 190 um slice, the 80 um strip and the 80 um notch, 355 um.
 The channels carry only the clock and reset feeds of the slices and the top
 grid's strap ties, because top signals cross the slices on M7. They are kept
-at 10 um, under the specification's 12 um limit.
+near 10 um, under the specification's 12 um limit.
 
 The crossbars sit at the notch's inner corner, level with the channel between
 slices 1 and 2. From the middle of any slice's east edge the nearest crossbar
@@ -651,7 +655,6 @@ planned cell area. The height is set by the column of two buffer macros,
 outline from the synthesized cell area in the same way. The first placed slice
 (run iotlb_slice_place_1) has a core of 184.9 x 106.9 um inside a die of
 187.1 x 109.1 um, at 46.05% starting utilization and 49.5% after placement.
-The top's die height follows the slice outline.
 
 The four TLB macros stand in two columns of two, with their pins facing a
 central compare channel about 20 um wide (left column MY, right column R0).
@@ -674,7 +677,12 @@ about 1,400 signals of slices 2 and 3 (crossbar, walk, fault, command and
 status buses) and the 1,032 signals of links 2 and 3, whose pins face the
 strip, 2,432 wires in all. The vertical layers M3, M5 and M7 have pitches of
 36, 48 and 64 nm, about 64 tracks a micrometre together. Half of them are
-taken as usable, so the wires need 76 um, and the strip is 80 um wide.
+taken as usable, so the wires need 76 um, and the strip is 80 um wide. The
+first global route of the top (run iotlb_top_groute_1) leaves no gcell of the
+strip overflowing. Just above the crossbars, where their own nets add to the
+buses, the routes use 71% of the vertical tracks, and from 40 um above the
+bottom of slice 2 the crossings fall to the estimate of about 2,400 and
+below.
 
 7.4 Pins
 --------
@@ -738,8 +746,11 @@ wires) meets setup with +48.7 ps at its worst path, from ``xb_req_ready``
 into the output skid's data registers. The TLB read through the four-way
 compare keeps +187 ps, ``walk_req_ready`` into the walk port +53 ps and the
 tracker state into the sequencer +52 ps. These figures are estimates, because
-the macros' views have one corner. The top's paths have not been timed with
-the slice's views yet.
+the macros' views have one corner. At the top's first global
+route (run iotlb_top_groute_1, ideal clocks, slices timed by their placed
+view) every interface meets. The least slack is on the slices' ``fault_*``
+pins (+20.7 ps) and ``xb_rsp_*`` pins (+29.9 ps), and the walk buses of
+slices 2 and 3 to the south arm keep +156.5 ps. These too are estimates.
 
 No ready signal crosses a partition edge combinationally. Stalls are taken
 through skid buffers, and every slice port is registered in the slice.
@@ -753,13 +764,15 @@ the crossbar's input queue on edge 5 and in the link output register on edge
 edge that accepts the flit at the fabric port to the edge on which the link
 layer samples it, for a hit that matches no live entry and meets no other
 flit for its link. The design gives 7 cycles against the specification's
-limit of 8, which leaves one stage for wire pipelining.
+limit of 8, which leaves one stage for wire pipelining. The workload run on
+the RTL (``+test=workload``, seed 1) measures 7.
 
 The throughput figure ``hit_rate_per_100`` is the lowest, over the four
 slices, of hits translated per 100 cycles in the workload's all-hit phase,
 with each slice's addresses hashed to its own link and credits returned at
-full rate. Its goal is at least 99. The workload also reports the rate under
-a uniform hash, about 65 (section 3.4).
+full rate. Its goal is at least 99, and the workload run on the RTL measures 99. The
+workload also reports the rate under a uniform hash, which it measures at 65
+(section 3.4).
 
 8.4 Port budgets
 ----------------
