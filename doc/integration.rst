@@ -48,18 +48,19 @@ through a macro is an estimate at the other corners.
 3 Outline and pins
 ==================
 
-The block is an L of 355 x 480 um. Its northeast corner, 80 x 240 um, is left
-for the link layer's retry buffers. The pin sides are given in the following
-table.
+The block is an L whose northeast corner, 80 x 240 um, is left for the link
+layer's retry buffers. Its outline is derived from the slice's, and with the
+first placed slice it is 352.064 x 476.928 um (run iotlb_top_groute_1). The
+pin sides and layers are given in the following table.
 
-===========================================  ============================================
-Pins                                         Edge
-===========================================  ============================================
-``fabK_*``                                   west edge, level with slice K (slice 0 south)
-``lnk2_*``, ``lnk3_*``                       notch's west inner edge, next to the corner
-``lnk0_*``, ``lnk1_*``                       notch's south inner edge
-``ptw_*``, ``csr_*``, clock, resets, scan    south edge
-===========================================  ============================================
+===========================================  ==============================================  ==========
+Pins                                         Edge                                            Layers
+===========================================  ==============================================  ==========
+``fabK_*``                                   west edge, level with slice K (slice 0 south)   M4
+``lnk2_*``, ``lnk3_*``                       notch's west inner edge, next to the corner     M4, M6
+``lnk0_*``, ``lnk1_*``                       notch's south inner edge                        M5, M7
+``ptw_*``, ``csr_*``, clock, resets, scan    south edge                                      M5, M7
+===========================================  ==============================================  ==========
 
 Signals use M1 to M7. M8 and M9 carry the bridge's power mesh, fed at bumps
 on M9 at a 50 um pitch for each rail.
@@ -103,7 +104,10 @@ What each reset does alone is given in section 4.3 of the specification.
 The bridge has 64 scan chains, shifted on ``clk`` at 200 MHz with
 ``scan_en`` high. Chains 10s to 10s+9 run through slice s and chains 40 to 63
 through the top's own flip-flops. Each chain holds at most 600 flip-flops and
-may invert between them. The reset synchronisers are not on any chain.
+may invert between them. One of the top's chains holds the control-domain
+flip-flops and is clocked by ``ctl_clk``, which the bridge passes from
+``clk`` while ``scan_en`` is high. The reset synchronisers are not on any
+chain.
 
 7 Port budgets
 ==============
