@@ -14,48 +14,44 @@ module iotlb_rr_arbiter #(
 
   localparam int N = 1 << WIDTH;
 
-  logic [WIDTH-1:0] last;
-  logic [WIDTH-1:0] grant_index;
-  logic [N-1:0]     above_last;
-  logic [N-1:0]     masked;
-  logic [N-1:0]     pick;
-  logic [N-1:0]     below;
+  logic [N-1:0] last;
+  logic [N-1:0] above_last;
+  logic [N-1:0] masked;
+  logic [N-1:0] pick;
+  logic [N-1:0] below;
+  logic [N-1:0] last_scan;
+  logic [N-1:0] pick_scan;
 
-  // Requesters after the last winner
+  // Prefix ORs in log steps: bit i of a scan is the OR of bits 0 to i
   always_comb begin
-    for (int i = 0; i < N; i++) begin
-      above_last[i] = (i > int'(last));
+    last_scan = last;
+    for (int step = 1; step < N; step = step * 2) begin
+      last_scan = last_scan | (last_scan << step);
     end
   end
+
+  // Requesters after the last winner
+  assign above_last = last_scan << 1;
 
   assign masked = request & above_last;
   assign pick   = (masked != '0) ? masked : request;
 
-  // Lowest requester of the pick, each bit from its own OR of the bits below
   always_comb begin
-    for (int i = 0; i < N; i++) begin
-      below[i] = 1'b0;
-      for (int k = 0; k < i; k++) begin
-        below[i] = below[i] | pick[k];
-      end
-      grant[i] = pick[i] & !below[i];
+    pick_scan = pick;
+    for (int step = 1; step < N; step = step * 2) begin
+      pick_scan = pick_scan | (pick_scan << step);
     end
   end
 
-  always_comb begin
-    grant_index = '0;
-    for (int i = 0; i < N; i++) begin
-      if (grant[i]) begin
-        grant_index = grant_index | WIDTH'(i);
-      end
-    end
-  end
+  // Lowest requester of the pick
+  assign below = pick_scan << 1;
+  assign grant = pick & ~below;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last <= WIDTH'(N - 1);
+      last <= N'(1) << (N - 1);
     end else if (advance && (request != '0)) begin
-      last <= grant_index;
+      last <= grant;
     end
   end
 

@@ -65,6 +65,9 @@ module iotlb_walker
   logic [PORTS-1:0][VPN_W-1:0]    capture_vpn;
   logic [PORTS-1:0]               capture_take;
   logic [PORTS-1:0]               capture_grant;
+  logic [PORTS-1:0]               capture_request;
+  logic [PORTS-1:0]               capture_chosen;
+  logic                           capture_advance;
   logic [1:0]                     capture_index;
   logic                           capture_any;
 
@@ -95,7 +98,8 @@ module iotlb_walker
   // Events of this cycle
   // ==========================================================================
   logic                  allocate;
-  logic [3:0]            allocate_slot;
+  logic [WALK_SLOTS-1:0] allocate_pick;
+  logic [WALK_SLOTS-1:0] free_scan;
   logic                  allocate_stale;
   logic [ENTRY_W-1:0]    new_entry;
   logic [STREAM_W-1:0]   new_stream;
@@ -105,6 +109,10 @@ module iotlb_walker
   logic                  lookup_any;
   logic                  lookup_go;
   logic [3:0]            lookup_slot;
+  logic [WALK_SLOTS-1:0] lookup_pick;
+  logic [WALK_SLOTS-1:0] lookup_scan;
+  logic [STREAM_W-1:0]   lookup_stream;
+  logic [VPN_W-1:9]      lookup_key;
   logic                  lookup_ready;
 
   logic                  result_valid;
@@ -185,7 +193,7 @@ module iotlb_walker
         if (capture_take[s]) begin
           capture_valid[s] <= 1'b1;
           req_ready[s]     <= 1'b0;
-        end else if (allocate && capture_grant[s]) begin
+        end else if (allocate && capture_chosen[s]) begin
           capture_valid[s] <= 1'b0;
           req_ready[s]     <= 1'b1;
         end else begin
@@ -207,47 +215,61 @@ module iotlb_walker
     end
   end
 
+  // The slice is chosen a cycle ahead, so that the arbiter reaches only the
+  // choice and the slot registers see a registered one-hot select.
+  assign capture_request = capture_valid & ~capture_chosen;
+  assign capture_advance = (capture_chosen == '0) | allocate;
+
   iotlb_rr_arbiter #(
     .WIDTH (2)
   ) u_capture_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (capture_valid),
-    .advance (allocate),
+    .request (capture_request),
+    .advance (capture_advance),
     .grant   (capture_grant)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_chosen <= '0;
+    end else if (capture_advance) begin
+      capture_chosen <= capture_grant;
+    end
+  end
 
   always_comb begin
     capture_index = '0;
     for (int s = 0; s < PORTS; s++) begin
-      if (capture_grant[s]) begin
+      if (capture_chosen[s]) begin
         capture_index = capture_index | 2'(s);
       end
     end
   end
 
+  // Lowest free slot, one-hot, from a prefix OR in log steps
   always_comb begin
-    allocate_slot = '0;
-    for (int i = WALK_SLOTS - 1; i >= 0; i--) begin
-      if (slot_free[i]) begin
-        allocate_slot = 4'(i);
-      end
+    free_scan = slot_free;
+    for (int step = 1; step < WALK_SLOTS; step = step * 2) begin
+      free_scan = free_scan | (free_scan << step);
     end
   end
+
+  assign allocate_pick = slot_free & ~(free_scan << 1);
 
   always_comb begin
     new_entry  = '0;
     new_stream = '0;
     new_vpn    = '0;
     for (int s = 0; s < PORTS; s++) begin
-      new_entry  = new_entry | (capture_entry[s] & {ENTRY_W{capture_grant[s]}});
-      new_stream = new_stream | (capture_stream[s] & {STREAM_W{capture_grant[s]}});
-      new_vpn    = new_vpn | (capture_vpn[s] & {VPN_W{capture_grant[s]}});
+      new_entry  = new_entry | (capture_entry[s] & {ENTRY_W{capture_chosen[s]}});
+      new_stream = new_stream | (capture_stream[s] & {STREAM_W{capture_chosen[s]}});
+      new_vpn    = new_vpn | (capture_vpn[s] & {VPN_W{capture_chosen[s]}});
     end
   end
 
   assign capture_any = (capture_valid != '0);
-  assign allocate    = capture_any & (slot_free != '0);
+  assign allocate    = (capture_chosen != '0) & (slot_free != '0);
 
   // ==========================================================================
   // Invalidation match
@@ -272,7 +294,7 @@ module iotlb_walker
         default        : capture_match[s] = 1'b0;
       endcase
     end
-    allocate_stale = inv_valid & ((capture_match & capture_grant) != '0);
+    allocate_stale = inv_valid & ((capture_match & capture_chosen) != '0);
   end
 
   assign cache_clear = inv_valid & ((inv_op == CMD_INV_STREAM) | (inv_op == CMD_INV_ALL));
@@ -280,12 +302,24 @@ module iotlb_walker
   // ==========================================================================
   // Walk cache
   // ==========================================================================
+  // Lowest slot waiting for the cache, one-hot
   always_comb begin
-    lookup_slot = '0;
-    for (int i = WALK_SLOTS - 1; i >= 0; i--) begin
-      if (slot_lookup[i]) begin
-        lookup_slot = 4'(i);
-      end
+    lookup_scan = slot_lookup;
+    for (int step = 1; step < WALK_SLOTS; step = step * 2) begin
+      lookup_scan = lookup_scan | (lookup_scan << step);
+    end
+  end
+
+  assign lookup_pick = slot_lookup & ~(lookup_scan << 1);
+
+  always_comb begin
+    lookup_slot   = '0;
+    lookup_stream = '0;
+    lookup_key    = '0;
+    for (int i = 0; i < WALK_SLOTS; i++) begin
+      lookup_slot   = lookup_slot | (4'(i) & {4{lookup_pick[i]}});
+      lookup_stream = lookup_stream | (slot_stream[i] & {STREAM_W{lookup_pick[i]}});
+      lookup_key    = lookup_key | (slot_vpn[i][VPN_W-1:9] & {(VPN_W-9){lookup_pick[i]}});
     end
   end
 
@@ -297,8 +331,8 @@ module iotlb_walker
     .rst_n             (rst_n),
     .lookup_valid      (lookup_any),
     .lookup_slot       (lookup_slot),
-    .lookup_stream     (slot_stream[lookup_slot]),
-    .lookup_key        (slot_vpn[lookup_slot][VPN_W-1:9]),
+    .lookup_stream     (lookup_stream),
+    .lookup_key        (lookup_key),
     .lookup_ready      (lookup_ready),
     .result_valid      (result_valid),
     .result_slot       (result_slot),
@@ -514,8 +548,8 @@ module iotlb_walker
     logic response_here;
     logic deliver_here;
 
-    assign allocate_here = allocate & (allocate_slot == 4'(i));
-    assign lookup_here   = lookup_go & (lookup_slot == 4'(i));
+    assign allocate_here = allocate & allocate_pick[i];
+    assign lookup_here   = lookup_go & lookup_pick[i];
     assign result_here   = result_valid & (result_slot == 4'(i));
     assign issue_here    = issue_go & issue_chosen[i];
     assign response_here = response_go & entry_select[i];
