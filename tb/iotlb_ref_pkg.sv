@@ -139,6 +139,9 @@ package iotlb_ref_pkg;
     flit_t        responses[int];
     int           response_port[int];
 
+    // Applied LINK_DISABLE value (ECO revision of the top)
+    logic [3:0]   link_disable;
+
     longint       accepted_count[PORTS];
     longint       egress_count[PORTS];
     longint       error_count[PORTS];
@@ -149,6 +152,7 @@ package iotlb_ref_pkg;
       next_frame   = 28'h0010_000;
       failures     = 0;
       mapping_late = 1'b0;
+      link_disable = 4'd0;
       for (int s = 0; s < STREAMS; s++) begin
         stream_enable[s]       = 1'b0;
         stream_was_disabled[s] = 1'b0;
@@ -369,6 +373,14 @@ package iotlb_ref_pkg;
       return seen;
     endfunction
 
+    // A disabled link's share goes to its pair (0 with 1, 2 with 3)
+    function int link_for(logic [39:0] pa);
+      int link;
+      link = link_of(pa);
+      if (link_disable[link]) link = link ^ 1;
+      return link;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Requests
     // ------------------------------------------------------------------------
@@ -417,9 +429,9 @@ package iotlb_ref_pkg;
         fail($sformatf("link %0d cycle %0d: serial %0d fields changed, got %h expected %h",
                        link, now, serial, flit[63:0], expected[63:0]));
       end
-      if (link_of(pa) != link) begin
-        fail($sformatf("link %0d cycle %0d: serial %0d PA %h hashes to link %0d",
-                       link, now, serial, pa, link_of(pa)));
+      if (link_for(pa) != link) begin
+        fail($sformatf("link %0d cycle %0d: serial %0d PA %h belongs on link %0d",
+                       link, now, serial, pa, link_for(pa)));
       end
       why = translation_fault(r, pa[39:12], now);
       if (why != "") begin
@@ -514,6 +526,7 @@ package iotlb_ref_pkg;
       for (int s = 0; s < STREAMS; s++) begin
         stream_enable[s] = 1'b0;
       end
+      link_disable = 4'd0;
     endfunction
 
     function int outstanding();

@@ -880,7 +880,7 @@
     end
 
     // The link-disable register reads 0 in the base revision
-    if (!$test$plusargs("eco")) begin
+    if (!$test$plusargs("eco_top")) begin
       csr_write(REG_LINK_DISABLE, 32'h0000_0005);
       csr_read(REG_LINK_DISABLE, value);
       if (value != 32'd0) fail($sformatf("cycle %0d: LINK_DISABLE reads %h in the base revision", cycle, value));
@@ -954,6 +954,9 @@
     read_latency_lo = 4;
     read_latency_hi = 40;
 
+    // ECO revision of the top: every disable value, refused pairs, resets
+    if ($test$plusargs("eco_top")) link_disable_run();
+
     // Link choice by the hash for every link from every port
     for (int p = 0; p < PORTS; p++) begin
       for (int j = 0; j < LINKS; j++) begin
@@ -961,6 +964,43 @@
         if (latency != 7) fail($sformatf("cycle %0d: port %0d to link %0d took %0d cycles alone", cycle, p, j, latency));
       end
     end
+  endtask
+
+  task automatic link_disable_run();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [3:0]  applied;
+    logic [35:0] vpn;
+    applied = 4'd0;
+    vpn = 36'h0_0820_0000;
+    void'(map_page(0, vpn, 1'b1, 1'b1));
+    for (int setting = 0; setting < 16; setting++) begin
+      bit refused;
+      refused = setting[1:0] == 2'b11 || setting[3:2] == 2'b11;
+      csr_write(REG_LINK_DISABLE, 32'(setting));
+      if (!refused) applied = 4'(setting);
+      model.link_disable = applied;
+      csr_read(REG_LINK_DISABLE, value);
+      csr_read(REG_STATUS, status);
+      if (value[3:0] != applied || status[4] != refused) begin
+        fail($sformatf("cycle %0d: LINK_DISABLE %b written, reads %b with STATUS[4] %0d, expected %b and %0d",
+                       cycle, 4'(setting), value[3:0], status[4], applied, refused));
+      end
+      for (int j = 0; j < LINKS; j++) fab_queue[0].push_back(request(0, vpn, bit'(j % 2), j));
+      drain(4000);
+    end
+
+    // Kept through a control reset, cleared by a core reset
+    csr_write(REG_LINK_DISABLE, 32'h5);
+    model.link_disable = 4'h5;
+    pulse_resets(1'b0, 1'b1, 8);
+    csr_read(REG_LINK_DISABLE, value);
+    if (value[3:0] != 4'h5) fail($sformatf("cycle %0d: LINK_DISABLE reads %h after a control reset", cycle, value));
+    pulse_resets(1'b1, 1'b0, 8);
+    csr_read(REG_LINK_DISABLE, value);
+    if (value[3:0] != 4'h0) fail($sformatf("cycle %0d: LINK_DISABLE reads %h after a core reset", cycle, value));
+    for (int s = 0; s < STREAMS; s++) program_stream(s, 1'b1);
+    wait_ready();
   endtask
 
   // ==========================================================================
