@@ -276,18 +276,19 @@ all). A slice then does the following before it reports ``cmd_done``:
 
 A stale entry keeps its mark until it is freed, and ignores the translated
 flags of its held flits, at replay and at abort. Its walk result is dropped,
-fills nothing, and the entry walks again before it replays. An
-entry that is replaying when it is marked stale stops after the flit that is
-already in the sequencer's read register, which is sent and counted in the
-drain, and walks again. The sequencer reads nothing in the cycle in which an
-invalidation arrives. Lookups continue during a stream or full
-invalidation in the slots that the sweep leaves, but every lookup in its
-scope misses until the sweep's last write, so no flit takes an old
-translation after the command. Flits that left L3
-before the command already carry the old translation, so completion waits for
-them to leave. The top clears the busy flag only after every flit translated
-before the command has left its link port (section 3.4). A link without
-credits therefore holds an invalidation open.
+fills nothing, and the entry walks again before it replays. An entry that is
+replaying when it is marked stale stops after the flit that is already in
+the sequencer's read register, which is sent and counted in the drain, and
+walks again. The sequencer reads nothing in the cycle in which an
+invalidation arrives.
+
+Lookups continue during a stream or full invalidation in the slots that the
+sweep leaves, but every lookup in its scope misses until the sweep's last
+write, so no flit takes an old translation after the command. Flits that
+left L3 before the command already carry the old translation, so completion
+waits for them to leave. The top clears the busy flag only after every flit
+translated before the command has left its link port (section 3.4). A link
+without credits therefore holds an invalidation open.
 
 2.8 Response egress
 -------------------
