@@ -17,6 +17,9 @@ scan_stitch $block $scan_chains $scan_chain_limit $scan_no_end scan_chains.rpt
 set buffers [scan_enable_tree $block $scan_enable_port $scan_enable_fanout $scan_enable_buffer]
 puts "scan: $buffers buffers in the scan enable tree"
 
+# Every port meets a buffer of its own before any logic
+buffer_ports -inputs -outputs
+
 # ============================================================================
 # Timing-driven placement
 # ============================================================================
