@@ -184,7 +184,7 @@ create_blockage -region [list [expr {$notch_x - 25.0}] [expr {$notch_y - 30.0}] 
                               [expr {$notch_x + 25.0}] [expr {$notch_y - $m}]] -max_density $corner_density
 
 # ============================================================================
-# Taps and rows
+# Taps
 # ============================================================================
 set tap_cell TAPCELL_ASAP7_75t_L
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

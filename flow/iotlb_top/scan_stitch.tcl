@@ -71,29 +71,28 @@ proc port_net {name} {
   return $net
 }
 
+# A driver left with no other load (the tie or buffer that held the output)
+# is removed.
 proc free_output {name} {
   set bterm [$::block findBTerm $name]
   set net [port_net $name]
-  set drivers 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      $iterm disconnect
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        set used 0
-        foreach other [$inst getITerms] {
-          if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
-            set used 1
-          }
-        }
-        if {!$used} {
-          odb::dbInst_destroy $inst
-        }
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    $iterm disconnect
+    set used 0
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        set used 1
       }
-      incr drivers
+    }
+    if {!$used} {
+      odb::dbInst_destroy $inst
     }
   }
-  if {$drivers > 0 || [llength [$net getBTerms]] > 1} {
+  if {[llength [$net getITerms]] > 0 || [llength [$net getBTerms]] > 1} {
     $bterm disconnect
     set net [odb::dbNet_create $::block "${name}_chain"]
     $bterm connect $net
