@@ -18,7 +18,7 @@ LDLIBS      = -lpthread
 # Each passing run must end with no error inside the time limit and reach
 # every cover point. Each failing run turns one rule off and must find its
 # counterexample.
-PASS_RUNS = messages messages_base pipeline
+PASS_RUNS = messages messages_base pipeline pipeline_design
 FAIL_RUNS = messages_no_STALE_REWALK messages_no_STALE_FLAGS messages_no_ECO_WAIT \
             pipeline_no_FILL_COMPARE pipeline_no_FILL_COMPARE_L3 \
             pipeline_no_STALE_LOOKUPS pipeline_no_STALE_REWALK \
@@ -51,6 +51,11 @@ $(BUILD)/messages_base.m: messages.m
 	grep -Eq '^  ECO +: false;' $@
 	grep -Eq '^  ECO_WAIT +: false;' $@
 
+$(BUILD)/pipeline_design.m: pipeline.m
+	@mkdir -p $(BUILD)
+	sed -E 's/^(  DESIGN_SEQUENCER +): false;/\1: true;/' $< > $@
+	grep -Eq '^  DESIGN_SEQUENCER +: true;' $@
+
 # A variant turns exactly one switch off, and the build stops if the switch
 # is not found.
 $(BUILD)/messages_no_%.m: messages.m
@@ -77,7 +82,9 @@ $(BUILD)/%.checker: $(BUILD)/%.c
 # ============================================================================
 $(BUILD)/%.pass: $(BUILD)/%.checker
 	@rm -f $@
+	start=$$(date +%s); \
 	timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
+	  echo "wall $$(( $$(date +%s) - start )) s"; \
 	  grep -E '^\s+[0-9]+ states,' $(BUILD)/$*.log; \
 	  grep 'cover "' $(BUILD)/$*.log; \
 	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $(BUILD)/$*.log; then \

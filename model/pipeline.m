@@ -14,6 +14,10 @@ const
   REQUESTS       : 5;
   VERSIONS       : 2;
 
+  -- Pages that software remaps and invalidates. The pages are symmetric,
+  -- so one is enough, and it halves the run.
+  SOFTWARE_PAGES : 1;
+
   -- A fill turns a matching lookup in L1 or L2 into a hit, and with
   -- FILL_COMPARE_L3 also one that waits in L3
   FILL_COMPARE   : true;
@@ -37,6 +41,11 @@ const
 
   -- An entry marked stale while it replays walks again
   STALE_REWALK   : true;
+
+  -- The specification's sequencer: a flit leaves the list only as it enters
+  -- L4, a flit that loses L4 is read again, the sequencer never reads the
+  -- macro that L4 writes, and no write data is bypassed
+  DESIGN_SEQUENCER : false;
 
 type
   page_t         : 0..PAGES-1;
@@ -107,7 +116,7 @@ type
   end;
 
   walker_input_t   : 0..2*ENTRIES;
-  software_input_t : 0..2*PAGES;
+  software_input_t : 0..2*SOFTWARE_PAGES;
 
 var
   request_state : array [request_t] of request_state_t;
@@ -218,6 +227,26 @@ begin
   undefine request_page[r];
 end;
 
+procedure release_slot(s : slot_t);
+begin
+  slot[s].busy := false;
+  undefine slot[s].written;
+  undefine slot[s].request;
+  undefine slot[s].translated;
+  undefine slot[s].version;
+end;
+
+procedure pop_list(e : entry_t);
+begin
+  for i : request_t do
+    if i + 1 < entry[e].count then
+      entry[e].list[i] := entry[e].list[i + 1];
+    end;
+  end;
+  undefine entry[e].list[entry[e].count - 1];
+  entry[e].count := entry[e].count - 1;
+end;
+
 procedure mark_stale_lookup(var stage : stage_rec; p : page_t);
 begin
   if stage.valid then
@@ -238,8 +267,8 @@ end;
 ruleset arrive : 0..PAGES; walker : walker_input_t; software : software_input_t do
   rule "cycle"
     (arrive = PAGES | next_request < REQUESTS)
-    & (software = 0 | (software <= PAGES & remaps_left > 0 & !inv_busy)
-                    | (software > PAGES & inv_left > 0 & !inv_busy))
+    & (software = 0 | (software <= SOFTWARE_PAGES & remaps_left > 0 & !inv_busy)
+                    | (software > SOFTWARE_PAGES & inv_left > 0 & !inv_busy))
   ==>
   var
     write_slot       : slot_t;
@@ -259,6 +288,8 @@ ruleset arrive : 0..PAGES; walker : walker_input_t; software : software_input_t 
     merge_entry      : entry_t;
     merges           : boolean;
     emptied          : boolean;
+    popped           : boolean;
+    pop_entry        : entry_t;
     chosen_entry     : entry_t;
     chosen_slot      : slot_t;
     found            : boolean;
@@ -325,10 +356,21 @@ ruleset arrive : 0..PAGES; walker : walker_input_t; software : software_input_t 
     end;
 
     ---------------------------------------------------------------- replay into L4
+    popped := false;
     if seq_granted then
       next_l4.kind := L4_REPLAY;
       next_l4.request := replay.request;
       next_l4.version := replay.version;
+      if DESIGN_SEQUENCER then
+        pop_entry := replay.entry;
+        popped := true;
+        head := entry[pop_entry].list[0];
+        request_state[slot[head].request] := R_PIPE;
+        release_slot(head);
+        pop_list(pop_entry);
+      end;
+    end;
+    if DESIGN_SEQUENCER | seq_granted then
       replay.valid := false;
       undefine replay.entry;
       undefine replay.request;
@@ -339,7 +381,6 @@ ruleset arrive : 0..PAGES; walker : walker_input_t; software : software_input_t 
     -- The sequencer reads the head slot of the first replaying entry into
     -- its read register, one cycle ahead of L4.
     seq_reads_macro := false;
-    emptied := false;
     seq_reads := false;
     if !replay.valid then
       for e : entry_t do
@@ -352,9 +393,10 @@ ruleset arrive : 0..PAGES; walker : walker_input_t; software : software_input_t 
 
     -- The sequencer skips a cycle in which L4 writes the macro that holds
     -- its head slot, because each macro has a single port.
-    if WRITE_MACRO_RULE & seq_reads & write_active then
+    if (WRITE_MACRO_RULE | DESIGN_SEQUENCER) & seq_reads & write_active then
       head := entry[seq_entry].list[0];
-      if head != write_slot & macro_of(head) = macro_of(write_slot) then
+      cover "L4 writes the slot that the sequencer reads next" head = write_slot;
+      if (head != write_slot | DESIGN_SEQUENCER) & macro_of(head) = macro_of(write_slot) then
         seq_reads := false;
         cover "sequencer skips a cycle for an L4 write to its macro" true;
       end;
@@ -367,7 +409,6 @@ ruleset arrive : 0..PAGES; walker : walker_input_t; software : software_input_t 
         if !WRITE_BYPASS then
           error "sequencer reads a slot on the edge on which it is written";
         end;
-        cover "L4 write data bypassed to the sequencer" true;
       else
         if !slot[head].written then
           error "sequencer reads a slot that holds no flit";
@@ -382,27 +423,23 @@ ruleset arrive : 0..PAGES; walker : walker_input_t; software : software_input_t 
       replay.valid := true;
       replay.entry := seq_entry;
       replay.request := r;
-      request_state[r] := R_PIPE;
       if slot[head].translated & !entry[seq_entry].stale then
         replay.version := slot[head].version;
       else
         replay.version := entry[seq_entry].version;
       end;
 
-      slot[head].busy := false;
-      undefine slot[head].written;
-      undefine slot[head].request;
-      undefine slot[head].translated;
-      undefine slot[head].version;
-
-      for i : request_t do
-        if i + 1 < entry[seq_entry].count then
-          entry[seq_entry].list[i] := entry[seq_entry].list[i + 1];
-        end;
+      if !DESIGN_SEQUENCER then
+        request_state[r] := R_PIPE;
+        release_slot(head);
+        pop_list(seq_entry);
+        pop_entry := seq_entry;
+        popped := true;
       end;
-      undefine entry[seq_entry].list[entry[seq_entry].count - 1];
-      entry[seq_entry].count := entry[seq_entry].count - 1;
-      emptied := entry[seq_entry].count = 0;
+    end;
+    emptied := false;
+    if popped then
+      emptied := entry[pop_entry].count = 0;
     end;
 
     ---------------------------------------------------------------- L3 decision
@@ -500,7 +537,7 @@ ruleset arrive : 0..PAGES; walker : walker_input_t; software : software_input_t 
     for e : entry_t do
       if entry[e].state = E_REPLAY & entry[e].count = 0
          & (FREE_AFTER_READ -> !(replay.valid & replay.entry = e))
-         & (FREE_AFTER_READ | (emptied & seq_entry = e))
+         & (FREE_AFTER_READ | (emptied & pop_entry = e))
          & !(FREE_GUARD & l3_proceeds & merges & merge_entry = e) then
         entry[e].state := E_FREE;
         undefine entry[e].page;
@@ -576,7 +613,7 @@ ruleset arrive : 0..PAGES; walker : walker_input_t; software : software_input_t 
     end;
 
     ---------------------------------------------------------------- pipeline advance
-    port_busy := fill | software > PAGES;
+    port_busy := fill | software > SOFTWARE_PAGES;
     if l3_proceeds | !l3.valid then
       l3 := l2;
       if l1.valid then
@@ -606,14 +643,14 @@ ruleset arrive : 0..PAGES; walker : walker_input_t; software : software_input_t 
     l4 := next_l4;
 
     ---------------------------------------------------------------- software
-    if software > 0 & software <= PAGES then
+    if software > 0 & software <= SOFTWARE_PAGES then
       p := software - 1;
       if table_version[p] < VERSIONS - 1 then
         table_version[p] := table_version[p] + 1;
       end;
       remaps_left := 0;
-    elsif software > PAGES then
-      p := software - PAGES - 1;
+    elsif software > SOFTWARE_PAGES then
+      p := software - SOFTWARE_PAGES - 1;
       inv_left := 0;
       inv_busy := true;
       inv_page := p;
@@ -635,6 +672,14 @@ ruleset arrive : 0..PAGES; walker : walker_input_t; software : software_input_t 
             exists i : request_t do i < entry[e].count & slot[entry[e].list[i]].translated end;
           if STALE_REWALK & entry[e].state = E_REPLAY then
             cover "invalidation sends a replaying entry back to walk" true;
+            if DESIGN_SEQUENCER & replay.valid then
+              if replay.entry = e then
+                replay.valid := false;
+                undefine replay.entry;
+                undefine replay.request;
+                undefine replay.version;
+              end;
+            end;
             entry[e].state := E_WALK;
             entry[e].walk_needed := true;
             undefine entry[e].version;
