@@ -169,8 +169,6 @@ module iotlb_xcheck;
   // edges have carried the reset to every flip-flop.
   initial begin
     void'($value$plusargs("reset_cycles=%d", reset_cycles));
-    repeat (2) @(posedge clk);
-    #0.2;
     if (reset_cycles > 0) begin
       rst_n     = 1'b0;
       ctl_rst_n = 1'b0;
