@@ -108,7 +108,7 @@ var
   inv_version  : version_t;
 
 -- ============================================================================
--- Helpers
+-- Functions and procedures
 -- ============================================================================
 function allows(a : access_t; write : boolean) : boolean;
 begin

@@ -147,7 +147,7 @@ var
   inv_version   : version_t;
 
 -- ============================================================================
--- Helpers
+-- Functions and procedures
 -- ============================================================================
 function macro_of(s : slot_t) : macro_t;
 begin
