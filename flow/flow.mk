@@ -55,7 +55,7 @@ FLOW_NETLIST_iotlb_slice  ?= build/synth/iotlb_slice/synth.v
 FLOW_SDC_iotlb_slice      ?= constraints/iotlb_slice.sdc
 FLOW_MACROS_iotlb_slice   := fakeram_256x64 fakeram7_64x256
 FLOW_VIEWS_SDC_iotlb_slice ?= constraints/iotlb_slice_views.sdc
-FLOW_VIEWS_FROM_iotlb_slice ?= 6_cts
+FLOW_VIEWS_FROM_iotlb_slice ?= 7_route
 
 $(eval $(call flow_stage,$(SLICE),1_floorplan,floorplan,$(FLOW_NETLIST_iotlb_slice)))
 $(eval $(call flow_stage,$(SLICE),2_pdn,pdn,$(SLICE_BUILD)/1_floorplan.odb))

@@ -50,5 +50,7 @@ write_def [file join $flow_build final.def]
 
 # Extraction drops the router's patches, so it comes after the save
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [file join $flow_build 7_route.spef]
+read_spef [file join $flow_build 7_route.spef]
 report_placed route
 flow_hook route

@@ -106,6 +106,7 @@ set cts_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # ps, kept at both corners for the wires that routing adds
 set hold_margin         10
 set clocked_stages      {6_cts 7_route}
+set routed_stage        7_route
 
 # ============================================================================
 # Routing

@@ -21,7 +21,14 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-estimate_parasitics -placement
+if {$::env(FLOW_VIEWS_FROM) eq $routed_stage} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file join $flow_build ${routed_stage}_$corner.spef]
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 set name [dict get {SS slow TT typ FF fast} $corner]
 write_timing_model -library_name ${flow_block}_$name \
   [file join $flow_build ${flow_block}_$name.lib]
