@@ -138,8 +138,8 @@ for an aborted request is the request flit as received at the fabric port with
 
 A fabric port transfers a flit on every edge at which valid and ready are both
 high. The sender keeps valid and the flit steady until the transfer.
-``fabK_req_ready`` comes from a flip-flop. It is low from the assertion of
-``rst_n`` until the TLB is cleared after the reset (section 11.1), and also
+``fabK_req_ready`` comes from a flip-flop. It is low from the second ``clk``
+edge after the assertion of ``rst_n`` until the TLB is cleared after the reset (section 11.1), and also
 while the slice is stalled.
 
 A slice accepts one request a cycle and translates one hit a cycle. A hit
@@ -303,7 +303,9 @@ The counters are 32 bits, wrap, and are kept in the core domain. Every
 accepted request is counted exactly once, as a hit, a miss or a merge, when it
 leaves the L3 stage of its slice. The stream registers and ``LINK_DISABLE``
 are kept in the core domain. ``INV_VPN_LO`` and ``INV_VPN_HI`` are kept in the
-control domain.
+control domain. The bridge idle flag (``STATUS[0]``) is set while every
+slice is idle, the walker holds no walk, request or result, both crossbars are
+empty and no command is busy. It is registered, so it follows one cycle late.
 
 7.3 Fault causes
 ----------------
@@ -371,10 +373,16 @@ Software writes ``INV_VPN_LO`` and ``INV_VPN_HI`` for a page invalidation,
 then ``INV_CMD``, and polls ``INV_CMD`` until busy reads 0. An invalidation
 removes the matching TLB entries in every slice and marks every matching miss
 entry and walk slot stale. A stale walk fills neither the TLB nor the walk
-cache, and its entry walks again before it replays. A stale entry ignores the
-translations that its held requests already carry. Lookups that match and
-are still in L1 to L3 are made to miss. Stream and full invalidations also
-clear the walk cache. Busy clears only after every request translated before
+cache, and its entry walks again before it replays. A stale walk still
+returns its result to the slice, which takes it and walks again. An entry
+marked stale while it replays sends the request already read and then walks
+again before it goes on. The stale mark stays until the entry is freed, and a
+stale entry ignores the translations that its held requests already carry.
+Lookups that match and are still in L1 to L3 are made to miss. Stream and full invalidations also
+clear the whole walk cache, for every stream, and a walk that looks it up
+during the 256 cycles of the clear misses. A write to ``INV_CMD`` while an
+invalidation is busy, or with operation 0, is ignored and sets no busy. So is a
+write to ``ENTRY_CMD`` while an entry command is busy. Busy clears only after every request translated before
 the command has left its link port, so it stays set while a link that holds
 such a request receives no credits. A request accepted after busy clears
 never uses a translation that the invalidation removed. A request accepted
@@ -399,7 +407,7 @@ four slices with flits for one link                 round-robin, one flit a cycl
 responses from several links for one port           round-robin among the links
 walk requests of several slices                     round-robin into free walk slots
 replay and hits of other pages at the output stage  alternate when both wait
-fill and a lookup of its page in L1 or L2           the lookup hits with the fill's translation
+fill and a lookup of its page in L1 to L3           the lookup hits with the fill's translation
 two walk cache fills of one key                     either, with equal contents
 request accepted during an invalidation             old or new translation
 stream register write under traffic of the stream   walks that start after the write's response
@@ -423,9 +431,13 @@ trackers, the held buffers, the walker and walk cache, the crossbars and their
 queues, the link credit counters, the fault queue, the counters, the stream
 registers and ``LINK_DISABLE``. The control domain keeps its state. While the
 core domain is in reset, and until the TLB and walk cache are cleared (256
-cycles after its release), ``fabK_req_ready`` is low. From the assertion until
-the release, ``fabK_rsp_valid``, ``lnkJ_tx_valid``, ``lnkJ_rx_credit`` and
-``ptw_arvalid`` are low, and the AXI4-Lite port accepts nothing. An AXI4-Lite
+cycles after its release), ``fabK_req_ready`` is low. From the first ``clk`` edge
+after the assertion until the release, ``fabK_rsp_valid``, ``lnkJ_tx_valid``,
+``lnkJ_rx_credit`` and ``ptw_arvalid`` are low. Every flip-flop but the
+synchronisers takes a synchronous reset, so no output can change before that
+edge, and ``fabK_req_ready`` drops one edge later because the slice registers
+its reset. The AXI4-Lite port accepts nothing after the first control edge
+that follows the assertion. An AXI4-Lite
 transaction already accepted when ``rst_n`` asserts is answered. A read of a
 core-domain register then returns its reset value, and a write to one has no
 effect. A command already passed to the core domain is dropped, and its busy
@@ -535,7 +547,8 @@ The top sends a slice at most one command at a time and waits for
 ``cmd_done`` before the next. Resume and abort complete when the slice has
 taken them. An invalidation completes when the slice has removed the matching
 TLB entries, marked its matching miss entries stale, and holds no request
-translated before the command at or ahead of its ``xb_req`` output register.
+translated before the command in its sequencer's read register or at or ahead
+of its ``xb_req`` output register.
 The top then waits until every request translated before the command has
 left its link ports before it clears busy.
 
