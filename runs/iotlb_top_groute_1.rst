@@ -118,9 +118,9 @@ The crossings 20 um above the bottom of slice 2 include the crossbars' own
 nets, whose registers reach y = 271 um. From 40 um up the count falls to the
 plan's estimate of about 2,400 and below. The picture
 ``doc/images/iotlb_top_route_demand.png`` shows route length over track
-length in 5 um bins, the strip outlined in white. It counts every guide, so
-it reads higher than the router's own capacity and serves only to compare
-areas.
+length in 5 um bins, the strip outlined in white (that picture now comes
+from run ``iotlb_top_groute_2``). It counts every guide, so it reads higher
+than the router's own capacity and serves only to compare areas.
 
 5 Decisions
 ===========
