@@ -54,5 +54,45 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# ============================================================================
+# Bumps
+# ============================================================================
+# Each rail gets a bump every 50 um along every other one of its M9 straps,
+# which stand 50 um apart. The list is written in the form of sign-off's
+# power sources, for the IR drop check.
+set bump_pitch [expr {round(50.0 * $dbu)}]
+set sources [open $::env(REPORTS_DIR)/2_grid_bumps.toml w]
+foreach net_name {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set straps [lsort -integer -index 0 $straps]
+  set points {}
+  set last_x ""
+  foreach strap $straps {
+    lassign $strap x y1 y2
+    if {$last_x ne "" && $x - $last_x < $bump_pitch && $x != $last_x} {
+      continue
+    }
+    set last_x $x
+    for {set y [expr {$bump_pitch / 2}]} {$y < $y2} {incr y $bump_pitch} {
+      if {$y > $y1} {
+        lappend points [format {["M9", %.3f, %.3f]} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+    }
+  }
+  if {[llength $points] == 0} {
+    error "no bump site on the M9 straps of $net_name"
+  }
+  puts $sources "sources.$net_name = \[[join $points {, }]\]"
+  puts "grid: [llength $points] bumps on $net_name"
+}
+close $sources
+
 write_db $::env(RESULTS_DIR)/2_grid.odb
 write_def $::env(RESULTS_DIR)/2_grid.def
