@@ -349,8 +349,8 @@ the level 1 entry. A walk that misses fills the cache after its level 2 read,
 unless it is stale, into the first invalid way or else the way named by a
 victim bit that toggles with every fill. Two walks of one key can fill both
 ways with equal contents, and a lookup then takes either. Invalidations by
-stream and of everything clear the whole cache, one set a cycle, while new
-walks wait.
+stream and of everything clear the whole cache, for every stream, one set a
+cycle, and a walk that looks it up during those 256 cycles misses.
 
 3.3 Link hash
 -------------
@@ -475,12 +475,12 @@ Reset          Minimum length                       Release
                                                     is sampled high
 =============  ===================================  =======================================
 
-The synchroniser's output falls as soon as ``rst_n`` is asserted. The top's
-reset register, the slices' input register and the synchronous resets
-themselves then take one edge each, so three core edges reach every
-flip-flop. The release takes the same path plus the synchroniser's second
-stage, which gives the 4 cycles above. The 8-cycle minimum covers the
-assertion path with room for one more register stage in the reset tree at
+The synchroniser's output falls as soon as ``rst_n`` is asserted. The
+top's flip-flops take their synchronous reset on the next ``clk`` edge, and
+the slices, which register the reset, one edge later, so two core edges
+reach every flip-flop. The release passes the synchroniser's two stages and
+the slices' register, within the 4 cycles above. The 8-cycle minimum covers
+the assertion with room for more register stages in the reset tree at
 layout. The control domain has no second register stage and needs two
 ``ctl_clk`` edges, and its 4-cycle minimum gives the same room.
 
@@ -488,12 +488,13 @@ A core reset alone clears every request in flight, the TLB, the trackers and
 held buffers, the walker and walk cache, the crossbars and their queues, the
 credit counters, the fault queue, the counters, the stream registers and
 ``LINK_DISABLE``. A command in flight in the core domain is dropped, and its
-busy flag reads 0 after the reset. The control domain keeps its state. While
-the core domain is in reset, and until the TLB and walk cache have been
-cleared (256 cycles after the release), ``fabK_req_ready`` is low. Until the
-release, ``fabK_rsp_valid``, ``lnkJ_tx_valid``, ``lnkJ_rx_credit``,
-``ptw_arvalid`` and ``ptw_rready`` are low and the AXI4-Lite port accepts
-nothing. An AXI4-Lite transaction accepted before the core reset asserted is
+busy flag reads 0 after the reset. The control domain keeps its state. From the first
+``clk`` edge after the assertion until the release, ``fabK_rsp_valid``,
+``lnkJ_tx_valid``, ``lnkJ_rx_credit``, ``ptw_arvalid`` and ``ptw_rready``
+are low. ``fabK_req_ready`` is low from the second edge, because the slice
+registers its reset, until the TLB and walk cache have been cleared, 256
+cycles after the release. The AXI4-Lite port accepts nothing after the first
+control edge that follows the assertion (interface page, section 11.1). An AXI4-Lite transaction accepted before the core reset asserted is
 answered, a read of a core-domain register with its reset value and a write
 to one without effect.
 
@@ -920,13 +921,28 @@ other side has the next turn. A write merged behind a read miss to a
 read-only page was reached as a scenario in the message model and faulted at
 replay, with no counterexample.
 
-Two differences between the design and the models remain unchecked. The
-pipeline model resolves the buffer conflict of P4 and P6 by stopping the
-sequencer's read for a cycle and bypassing the write data when the written
-slot is the one read. The design never reads the macro written on the same
-edge and has no bypass. A replayed flit that loses L4 stays in the design's
-list and is read again, where the model holds it in the read register and
-frees the entry only once it has left. Neither variant of the design was
-modelled. The models' tracker, buffer and request counts are far below the
-design's, so the reserve of one entry and one slot is checked only at their
-size.
+The runs of ``make -C model`` (run model-1) reached the states given in the
+following table with no error, and every run with one rule turned off found
+its counterexample.
+
+================  ==========  ========  ========
+Run               States      Time (s)  Result
+================  ==========  ========  ========
+messages (ECO)    11,159,912  86        no error
+messages, base    11,159,912  86        no error
+pipeline          347,776     70        no error
+pipeline, design  356,029     72        no error
+================  ==========  ========  ========
+
+The pipeline model was also run with this specification's sequencer
+(``pipeline, design``). A flit leaves its list only as it enters L4 and is
+read again when it loses L4, and the sequencer never reads the macro that L4
+writes in the same cycle, so neither the bypass of P4 nor the release rule of
+P5 is needed. That run models the stale replay as it was before the design
+took rule D1 as written (section 2.7), and leaves out the one-cycle wait
+after the last read of a list, which concerns list pointers that the model
+does not hold. Neither model holds the write's choice of macro against the
+sequencer's next read (section 2.4), so a bound on the sequencer's wait
+behind writes is not checked. The models' tracker, buffer and request counts
+are far below the design's, so the reserve of one entry and one slot is
+checked only at their size.
