@@ -427,6 +427,7 @@ module iotlb_tb;
       if (lnk_tx_valid  != '0) fail($sformatf("cycle %0d: link transmit valid during core reset", cycle));
       if (lnk_rx_credit != '0) fail($sformatf("cycle %0d: link receive credit during core reset", cycle));
       if (ptw_arvalid)         fail($sformatf("cycle %0d: walker read during core reset", cycle));
+      if (ptw_rready)          fail($sformatf("cycle %0d: walker rready during core reset", cycle));
     end
     if (judge && (!rst_n ? cycle >= core_assert + 3 : cycle < core_release + CLEAR_CYCLES)) begin
       if (fab_req_ready != '0) fail($sformatf("cycle %0d: fabric request ready %b within reset or TLB clearing", cycle, fab_req_ready));

@@ -698,6 +698,7 @@
     while (csr_lock) @(posedge clk);
     csr_read(REG_ID, value);
     if (value != 32'h10B7_0001) fail($sformatf("cycle %0d: ID reads %h after a control reset", cycle, value));
+    if (!csr_irq) fail($sformatf("cycle %0d: csr_irq low after a control reset with records queued", cycle));
     csr_read(REG_INV_VPN_LO, value);
     if (value != 32'd0) fail($sformatf("cycle %0d: INV_VPN_LO %h kept through a control reset", cycle, value));
     csr_read(REG_STREAM_LO + 16'd8, value);
@@ -722,6 +723,29 @@
     wait_ready();
     traffic_on();
     wait_cycles(600);
+
+    // An invalidation held open by a starved link is dropped by a core
+    // reset, and its busy bit then reads 0
+    service_on = 0;
+    generators(1'b0);
+    drain(8000);
+    while (link_occupancy[1] > 0 || link_credit_due[1] > 0) @(posedge clk);
+    link_starve[1] = 1;
+    for (int i = 0; i < 20; i++) fab_queue[1].push_back(request(1, pool_vpn[1][0], 1'b0, 1));
+    wait_cycles(100);
+    model.invalidation_started(3, 0, '0, cycle);
+    csr_write(REG_INV_CMD, 32'h0000_0003);
+    wait_cycles(100);
+    csr_read(REG_INV_CMD, value);
+    if (!value[31]) fail($sformatf("cycle %0d: invalidation not busy while a link without credits holds a flit", cycle));
+    pulse_resets(1'b1, 1'b0, 8);
+    link_starve[1] = 0;
+    csr_read(REG_INV_CMD, value);
+    if (value[31]) fail($sformatf("cycle %0d: INV_CMD busy after a core reset", cycle));
+    for (int s = 0; s < 4; s++) program_stream(s, 1'b1);
+    wait_ready();
+    traffic_on();
+    wait_cycles(400);
 
     // Core reset with a register read held open across it
     service_on = 0;
