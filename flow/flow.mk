@@ -7,6 +7,7 @@
 PNR           ?=
 PNR_HOOK      ?=
 OPENROAD      ?= openroad
+PYTHON_EXE    ?= python3
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS  ?= 4
 FLOW_VTS      ?= LVT SLVT
@@ -24,15 +25,19 @@ flow-check-tools:
 # ============================================================================
 # A stage runs again when the content of its inputs changes: its stamp holds
 # a hash of every input file and setting, and is rewritten only on a change.
+#   $(1) stamp  $(2) input files  $(3) settings
+define flow_stamp
+$(1): $(2) FORCE | flow-check-tools
+	@mkdir -p $$(@D)/logs
+	@{ cat $$(filter-out FORCE flow-check-tools,$$^); echo "$(3)"; } | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
 #   $(1) block  $(2) stage name  $(3) script  $(4) input files
 #   $(5) output file, by default the stage's database
 define flow_stage
-$(FLOW_ROOT)/$(1)/$(2).stamp: $(4) $$(FLOW_SDC_$(1)) flow/$(1)/$(3).tcl flow/$(1)/settings.tcl $(FLOW_COMMON) FORCE | flow-check-tools
-	@mkdir -p $$(@D)/logs
-	@{ cat $$(filter-out FORCE flow-check-tools,$$^); \
-	   echo "$$(PNR) $(FLOW_VTS) $$(FLOW_MACROS_$(1)) $$(FLOW_SDC_$(1)) $$(FLOW_CELL_AREA) $$(FLOW_VIEWS_FROM_$(1))"; } \
-	  | sha1sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+$(call flow_stamp,$(FLOW_ROOT)/$(1)/$(2).stamp,$(4) $$(FLOW_SDC_$(1)) flow/$(1)/$(3).tcl flow/$(1)/settings.tcl $(FLOW_COMMON),\
+  $$(PNR) $(FLOW_VTS) $$(FLOW_MACROS_$(1)) $$(FLOW_SDC_$(1)) $$(FLOW_CELL_AREA) $$(FLOW_VIEWS_FROM_$(1)))
 
 $(FLOW_ROOT)/$(1)/$(if $(5),$(5),$(2).odb): $(FLOW_ROOT)/$(1)/$(2).stamp
 	@echo "flow: $(1) $(2)"
@@ -72,7 +77,14 @@ $(eval $(call flow_stage,$(SLICE),views_slow,views,$(SLICE_VIEWS_INPUTS),$(SLICE
 $(eval $(call flow_stage,$(SLICE),views_typ,views,$(SLICE_VIEWS_INPUTS),$(SLICE)_typ.lib))
 $(eval $(call flow_stage,$(SLICE),views_fast,views,$(SLICE_VIEWS_INPUTS),$(SLICE)_fast.lib))
 
-.PHONY: slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-cts slice-route slice-lef slice-views slice-image
+# GDS of the routed slice, with the kit's cell layouts
+$(eval $(call flow_stamp,$(SLICE_BUILD)/gds.stamp,$(SLICE_BUILD)/7_route.odb flow/common/gds.py,$(FLOW_VTS)))
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/gds.stamp
+	FLOW_VTS="$(FLOW_VTS)" FLOW_MACROS="$(FLOW_MACROS_iotlb_slice)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PYTHON_EXE) flow/common/gds.py $(SLICE_BUILD)/final.def $@ > $(SLICE_BUILD)/logs/gds.log 2>&1 \
+	  || { cat $(SLICE_BUILD)/logs/gds.log; exit 1; }
+
+.PHONY: slice-floorplan slice-pdn slice-scan slice-gpl slice-place slice-cts slice-route slice-gds slice-lef slice-views slice-image
 slice-floorplan: $(SLICE_BUILD)/1_floorplan.odb
 slice-pdn:       $(SLICE_BUILD)/2_pdn.odb
 slice-scan:      $(SLICE_BUILD)/3_scan.odb
@@ -80,6 +92,7 @@ slice-gpl:       $(SLICE_BUILD)/4_gpl.odb
 slice-place:     $(SLICE_BUILD)/5_place.odb
 slice-cts:       $(SLICE_BUILD)/6_cts.odb
 slice-route:     $(SLICE_BUILD)/7_route.odb
+slice-gds:       $(SLICE_BUILD)/final.gds
 slice-lef:       $(SLICE_BUILD)/$(SLICE).lef
 slice-views:     $(SLICE_BUILD)/$(SLICE)_slow.lib $(SLICE_BUILD)/$(SLICE)_typ.lib $(SLICE_BUILD)/$(SLICE)_fast.lib
 
