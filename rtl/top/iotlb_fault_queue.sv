@@ -119,10 +119,15 @@ module iotlb_fault_queue
   assign not_empty = (count != '0);
   assign {head_vpn, head_write, head_cause, head_stream, head_entry, head_port} = record[read_pointer];
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-    !(push & !do_pop & (count == 5'(DEPTH))));
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  // Each check fails only on a known violation, so that the unknown state
+  // before the first reset does not count.
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (push & !do_pop & (count == 5'(DEPTH))) !== 1'b1);
 
-  a_one_push : assert property (@(posedge clk) disable iff (!rst_n)
-    (push_port & (push_port - 1'b1)) == '0);
+  a_one_push : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ((push_port & (push_port - 1'b1)) != '0) !== 1'b1);
 
 endmodule

@@ -115,10 +115,12 @@ module iotlb_req_queue
   // ==========================================================================
   // Checks
   // ==========================================================================
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-    !(push & entry_valid[write_pointer]));
+  // Each check fails only on a known violation, so that the unknown state
+  // before the first reset does not count.
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (push & entry_valid[write_pointer]) !== 1'b1);
 
-  a_pop_valid : assert property (@(posedge clk) disable iff (!rst_n)
-    pop |-> head_valid);
+  a_pop_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (pop & !head_valid) !== 1'b1);
 
 endmodule

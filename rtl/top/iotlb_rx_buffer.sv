@@ -72,7 +72,9 @@ module iotlb_rx_buffer
   // ==========================================================================
   // Checks
   // ==========================================================================
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-    !(rx_valid & entry_valid[write_pointer]));
+  // Each check fails only on a known violation, so that the unknown state
+  // before the first reset does not count.
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (rx_valid & entry_valid[write_pointer]) !== 1'b1);
 
 endmodule

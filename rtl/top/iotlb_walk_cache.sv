@@ -16,7 +16,7 @@ module iotlb_walk_cache
 
   output logic                result_valid,
   output logic [3:0]          result_slot,
-  output logic [STREAM_W-1:0] result_stream,
+  output logic [STREAM_W-1:0] compare_stream,
   output logic [8:0]          result_top_index,
   output logic                result_hit,
   output logic [PPN_W-1:0]    result_frame,
@@ -169,6 +169,9 @@ module iotlb_walk_cache
     assign way_hit[w]   = way_valid[w] & (macro_read_data[w][4:1] == stage2_stream) & (macro_read_data[w][23:5] == stage2_tag);
   end
 
+  // The stream in the compare stage, for the stream registers' lookup beside it
+  assign compare_stream = stage2_stream;
+
   // The compare is registered once more, because the macro output leaves too
   // little of the cycle for the slot updates behind it.
   always_ff @(posedge clk) begin
@@ -181,7 +184,6 @@ module iotlb_walk_cache
 
   always_ff @(posedge clk) begin
     result_slot       <= stage2_slot;
-    result_stream     <= stage2_stream;
     result_top_index  <= stage2_top_index;
     result_hit        <= (way_hit != '0);
     result_frame      <= way_hit[0] ? macro_read_data[0][51:24] : macro_read_data[1][51:24];

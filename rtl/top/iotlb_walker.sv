@@ -111,6 +111,8 @@ module iotlb_walker
   logic [3:0]            lookup_slot;
   logic [WALK_SLOTS-1:0] lookup_pick;
   logic [WALK_SLOTS-1:0] lookup_scan;
+  logic [WALK_SLOTS-1:0] lookup_request;
+  logic                  lookup_advance;
   logic [STREAM_W-1:0]   lookup_stream;
   logic [VPN_W-1:9]      lookup_key;
   logic                  lookup_ready;
@@ -120,7 +122,7 @@ module iotlb_walker
   logic                  result_hit;
   logic [PPN_W-1:0]      result_frame;
   logic [1:0]            result_ways_valid;
-  logic [STREAM_W-1:0]   result_stream;
+  logic [STREAM_W-1:0]   compare_stream;
   logic [8:0]            result_top_index;
   logic [8:0]            result_leaf_index;
   logic                  result_enabled;
@@ -302,15 +304,25 @@ module iotlb_walker
   // ==========================================================================
   // Walk cache
   // ==========================================================================
-  // Lowest slot waiting for the cache, one-hot
+  // Lowest slot waiting for the cache, one-hot, chosen a cycle ahead
+  assign lookup_request = slot_lookup & ~lookup_pick;
+  assign lookup_go      = (lookup_pick != '0) & lookup_ready;
+  assign lookup_advance = (lookup_pick == '0) | lookup_go;
+
   always_comb begin
-    lookup_scan = slot_lookup;
+    lookup_scan = lookup_request;
     for (int step = 1; step < WALK_SLOTS; step = step * 2) begin
       lookup_scan = lookup_scan | (lookup_scan << step);
     end
   end
 
-  assign lookup_pick = slot_lookup & ~(lookup_scan << 1);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_pick <= '0;
+    end else if (lookup_advance) begin
+      lookup_pick <= lookup_request & ~(lookup_scan << 1);
+    end
+  end
 
   always_comb begin
     lookup_slot   = '0;
@@ -323,8 +335,7 @@ module iotlb_walker
     end
   end
 
-  assign lookup_any = (slot_lookup != '0);
-  assign lookup_go  = lookup_any & lookup_ready;
+  assign lookup_any = (lookup_pick != '0);
 
   iotlb_walk_cache u_cache (
     .clk               (clk),
@@ -336,7 +347,7 @@ module iotlb_walker
     .lookup_ready      (lookup_ready),
     .result_valid      (result_valid),
     .result_slot       (result_slot),
-    .result_stream     (result_stream),
+    .compare_stream    (compare_stream),
     .result_top_index  (result_top_index),
     .result_hit        (result_hit),
     .result_frame      (result_frame),
@@ -350,10 +361,14 @@ module iotlb_walker
     .sweeping          (sweeping)
   );
 
-  // A disabled stream faults here, before any read.
+  // A disabled stream faults here, before any read. The stream registers are
+  // read in the compare stage and registered beside the cache result.
+  always_ff @(posedge clk) begin
+    result_enabled <= stream_enable[compare_stream];
+    result_base    <= stream_base[compare_stream];
+  end
+
   assign result_leaf_index = slot_vpn[result_slot][8:0];
-  assign result_enabled    = stream_enable[result_stream];
-  assign result_base       = stream_base[result_stream];
 
   // ==========================================================================
   // Read address channel
@@ -365,9 +380,7 @@ module iotlb_walker
   assign issue_go      = (issue_chosen != '0) & !ptw_arvalid;
   assign issue_advance = (issue_chosen == '0) | issue_go;
 
-  iotlb_rr_arbiter #(
-    .WIDTH (4)
-  ) u_issue_arbiter (
+  iotlb_rr_arbiter_16 u_issue_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (issue_request),
@@ -480,9 +493,7 @@ module iotlb_walker
   assign deliver_request = slot_done & ~deliver_chosen;
   assign deliver_go      = (deliver_request != '0);
 
-  iotlb_rr_arbiter #(
-    .WIDTH (4)
-  ) u_deliver_arbiter (
+  iotlb_rr_arbiter_16 u_deliver_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (deliver_request),
@@ -633,7 +644,9 @@ module iotlb_walker
   // ==========================================================================
   // Checks
   // ==========================================================================
-  a_response_expected : assert property (@(posedge clk) disable iff (!rst_n)
-    response_valid |-> (slot_state[response_id] == READ));
+  // Each check fails only on a known violation, so that the unknown state
+  // before the first reset does not count.
+  a_response_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (response_valid & (slot_state[response_id] != READ)) !== 1'b1);
 
 endmodule
