@@ -128,8 +128,8 @@ were measured on the RTL.
        has about 1,600 usable tracks.
      - serious
      - The strip is 80 um wide and the die about 355 x 480 um (7.1, 7.3).
-     - top global route (run iotlb_top_groute_1: no overflowing gcell in
-       the strip, 71% of the vertical tracks at its busiest)
+     - top global route (runs iotlb_top_groute_1 and iotlb_top_groute_2: no
+       overflowing gcell in the strip, at most 71% of its vertical tracks)
    * - R12
      - A slice holds about 5,100 flip-flops, more than 8 chains of 600 take.
      - moderate
@@ -149,8 +149,8 @@ were measured on the RTL.
      - moderate
      - The stall comes from flags registered a cycle ahead, with one entry
        and one slot in reserve (2.3).
-     - placed slice timing (run iotlb_slice_place_1: worst setup +48.7 ps
-       with ideal clocks); the stall path is not yet reported on its own
+     - routed slice timing (run iotlb_slice_route_1: sign-off slack passes,
+       +5.8 ps setup); the stall path is not reported on its own
    * - R15
      - The top's receive buffers and crossbar registers alone hold about
        9,000 flip-flops, against 17,000 cells planned for the top.

@@ -680,9 +680,10 @@ status buses) and the 1,032 signals of links 2 and 3, whose pins face the
 strip, 2,432 wires in all. The vertical layers M3, M5 and M7 have pitches of
 36, 48 and 64 nm, about 64 tracks a micrometre together. Half of them are
 taken as usable, so the wires need 76 um, and the strip is 80 um wide. The
-first global route of the top (run iotlb_top_groute_1) leaves no gcell of the
-strip overflowing. Just above the crossbars, where their own nets add to the
-buses, the routes use 71% of the vertical tracks, and from 40 um above the
+first two global routes of the top (runs iotlb_top_groute_1 and
+iotlb_top_groute_2) leave no gcell of the strip overflowing. Just above the
+crossbars, where their own nets add to the buses, the routes use 66% to 71%
+of the vertical tracks, and from 40 um above the
 bottom of slice 2 the crossings fall to the estimate of about 2,400 and
 below.
 
@@ -747,12 +748,17 @@ The first placed slice (run iotlb_slice_place_1, ideal clocks, estimated
 wires) meets setup with +48.7 ps at its worst path, from ``xb_req_ready``
 into the output skid's data registers. The TLB read through the four-way
 compare keeps +187 ps, ``walk_req_ready`` into the walk port +53 ps and the
-tracker state into the sequencer +52 ps. These figures are estimates, because
-the macros' views have one corner. At the top's first global
-route (run iotlb_top_groute_1, ideal clocks, slices timed by their placed
-view) every interface meets. The least slack is on the slices' ``fault_*``
-pins (+20.7 ps) and ``xb_rsp_*`` pins (+29.9 ps), and the walk buses of
-slices 2 and 3 to the south arm keep +156.5 ps. These too are estimates.
+tracker state into the sequencer +52 ps. After the clock tree and routing
+(run iotlb_slice_route_1) sign-off timing of the slice passes at +5.8 ps of
+setup and +9.0 ps of hold slack. Its worst path runs from ``xb_rsp_valid``
+into the east response register, which the tree clocks 30 ps before the
+mean arrival that the port budget counts from. At the top's second global
+route (run iotlb_top_groute_2, ideal clocks, slices timed by their placed
+view) every interface meets, with +54.0 ps at the worst path. The least
+slack through the slice pins is on ``fault_*`` (+62.2 ps) and ``xb_rsp_*``
+(+86.6 ps), and the walk buses of slices 2 and 3 to the south arm keep
++116.5 ps. All these figures are estimates, because the macros' views have
+one corner.
 
 No ready signal crosses a partition edge combinationally. Stalls are taken
 through skid buffers, and every slice port is registered in the slice.
@@ -941,8 +947,7 @@ writes in the same cycle, so neither the bypass of P4 nor the release rule of
 P5 is needed. That run models the stale replay as it was before the design
 took rule D1 as written (section 2.7), and leaves out the one-cycle wait
 after the last read of a list, which concerns list pointers that the model
-does not hold. Neither model holds the write's choice of macro against the
-sequencer's next read (section 2.4), so a bound on the sequencer's wait
-behind writes is not checked. The models' tracker, buffer and request counts
+does not hold. Neither model bounds how long the sequencer can wait behind
+writes to the macro of its next read (section 2.4). The models' tracker, buffer and request counts
 are far below the design's, so the reserve of one entry and one slot is
 checked only at their size.
