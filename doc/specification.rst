@@ -586,7 +586,9 @@ count is nearly three times its planned 17,000. Its receive buffers,
 crossbar queues and link registers alone hold about 9,000 flip-flops, and the
 256-bit multiplexers of the crossbars add the logic. The planned size is
 corrected to about 140,400 cells (4 x 22,740 + 49,469), with nothing cut or
-added to meet it.
+added to meet it. The top's count has since grown with its RTL to 50,137 in
+the netlist of run iotlb_top_groute_2, which leaves about 900 cells below the
+sign-off size bar of 1.5 times its locked 34,000.
 
 The areas are given in the following table, the planned ones at 0.165 um2 a
 cell and the synthesized ones from the first synthesis at MISS_ENTRIES = 8.
@@ -830,7 +832,7 @@ library.
 
 The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
 on M6. The top grid has M7 straps that land on the slices' M6 pins, and M8
-and M9 meshes fed at bumps on M9 at a 50 um pitch for each rail, about 60
+and M9 meshes fed at bumps on M9 at a 50 um pitch for each rail, about 65
 bumps a rail over the L. Each SRAM is taken at 3 mW, 78 mW for the 26. The
 logic is estimated at about 135 mW for the 140,400 cells of the first
 synthesis, so the bridge draws about 210 mW, about 300 mA at 0.7 V. These figures are estimates until
