@@ -127,8 +127,8 @@ Ports                               Budget (ps)  Mode
 ==================================  ===========  =====
 
 ``rst_n`` and ``ctl_rst_n`` are asynchronous and go only to their
-synchronisers, which they must reach within 888 ps. The budgets of the slice partition are derived from these in
-section 8.4 of the specification.
+synchronisers, which they must reach within 888 ps. The budgets of the slice
+partition are derived from these in section 8.4 of the specification.
 
 8 Power and IR drop
 ===================
@@ -137,8 +137,8 @@ The static drop limit of 3% is shared between the levels, because their drops
 add. The top takes 2.2% from the bumps to the slices' M6 supply pins and each
 slice 0.8% within its own grid, 15.4 mV and 5.6 mV at 0.7 V. Each SRAM is
 taken at 3 mW. The bridge draws about 210 mW, an estimate until the workload
-gives its activity. The chip's grid must deliver the supply at the bumps with
-the drop counted outside the bridge.
+gives its activity. The 3% covers the drop from the bridge's bumps to its
+cells, and the chip's supply up to the bumps is budgeted apart from it.
 
 9 ECO revisions
 ===============
@@ -148,8 +148,9 @@ power grid of the base, so the LEF views do not change. The netlist, GDS,
 SPEF and Liberty views do.
 
 The slice revision makes a hit of a stream with an outstanding fault wait
-behind the faulted request instead of passing it. It stalls the fabric port
-only while a stream of that port has a fault outstanding. Register
+behind the faulted request instead of passing it. While such a hit waits,
+the whole fabric port stalls, every stream included, so a fault that software
+leaves unanswered stops its port at the next hit of the faulted stream.
 ``SLICE_STATUS`` reads as in the base.
 
 The top revision implements ``LINK_DISABLE`` (interface page, section 15).
