@@ -161,16 +161,30 @@ module iotlb_slice_buffer
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  a_one_access: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Checks start once reset has acted, so that a random power-up state is
+  // not judged. The flag feeds only the assertions.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_one_access: assert property (@(posedge clk) disable iff (~checks_armed | (reset !== 1'b0))
     ~(read_valid & write_valid & (read_slot[6] == write_slot[6])));
 
-  a_alloc_free: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_alloc_free: assert property (@(posedge clk) disable iff (~checks_armed | (reset !== 1'b0))
     alloc |-> free[alloc_slot]);
 
-  a_release_held: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_release_held: assert property (@(posedge clk) disable iff (~checks_armed | (reset !== 1'b0))
     release_valid |-> ~free[release_slot]);
 
-  a_write_held: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_write_held: assert property (@(posedge clk) disable iff (~checks_armed | (reset !== 1'b0))
     write_valid |-> ~free[write_slot]);
 
 endmodule

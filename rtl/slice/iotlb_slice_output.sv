@@ -115,8 +115,22 @@ module iotlb_slice_output
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  // Checks start once reset has acted, so that a random power-up state is
+  // not judged. The flag feeds only the assertions.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // L3 loses L4 to the sequencer for at most one cycle at a time
-  a_alternate: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_alternate: assert property (@(posedge clk) disable iff (~checks_armed | (reset !== 1'b0))
     (lookup_valid & in_ready & ~lookup_go) |=> ~(lookup_valid & in_ready & ~lookup_go));
   assign idle     = (count == 2'd0) & ~lookup_valid & ~replay_valid;
 

@@ -200,7 +200,21 @@ module iotlb_slice_sequencer
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  a_read_wanted: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Checks start once reset has acted, so that a random power-up state is
+  // not judged. The flag feeds only the assertions.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_read_wanted: assert property (@(posedge clk) disable iff (~checks_armed | (reset !== 1'b0))
     s1_valid |-> (entry_replay[s1_entry] | entry_abort[s1_entry]));
 
   assign candidate = (entry_replay | entry_abort) & entry_nonempty;

@@ -645,18 +645,32 @@ module iotlb_slice_tracker
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  // Checks start once reset has acted, so that a random power-up state is
+  // not judged. The flag feeds only the assertions.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // One live entry per page, hence at most one walk of a page in this slice
   for (genvar a = 0; a < N; a++) begin : g_unique
     for (genvar b = a + 1; b < N; b++) begin : g_pair
-      a_one_walk: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      a_one_walk: assert property (@(posedge clk) disable iff (~checks_armed | (reset !== 1'b0))
         ~(live[a] & live[b] & (stream[a] == stream[b]) & (entry_vpn[a] == entry_vpn[b])));
     end
   end
 
-  a_walk_expected: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_walk_expected: assert property (@(posedge clk) disable iff (~checks_armed | (reset !== 1'b0))
     w_valid |-> (|walk_here));
 
-  a_room: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_room: assert property (@(posedge clk) disable iff (~checks_armed | (reset !== 1'b0))
     new_entry |-> (|free_onehot));
 
   assign idle = ~(|live) & ~w_valid & ~c_valid & ~inv_wait & (walk_count == 2'd0) & ~fault_valid & ~r3_issue & ~r3_hold;
