@@ -170,6 +170,27 @@ $(TOP_SYNTH_DIR)/equiv.pass: $(TOP_SYNTH_DIR)/synth.v tools/equiv_iotlb_top.yaml
 equiv-slice: $(SLICE_SYNTH_DIR)/equiv.pass
 equiv-top: $(TOP_SYNTH_DIR)/equiv.pass
 
+# The slice's placed netlist, with its scan chains, against the RTL
+SLICE_GPL_NETLIST ?= build/flow/iotlb_slice/4_gpl.v
+SLICE_GPL_DIR     ?= $(SYNTH_ROOT)/iotlb_slice_gpl
+
+$(SLICE_GPL_DIR)/equiv.pass: $(SLICE_GPL_NETLIST) $(SLICE_SYNTH_DIR)/synth.v tools/equiv_iotlb_slice_gpl.yaml tools/strip_outputs.tcl
+	rm -rf $(SLICE_GPL_DIR)/equiv $@ && mkdir -p $(SLICE_GPL_DIR)/equiv/in
+	$(SYNTH) ref --top iotlb_slice $(foreach lib,$(call synth_libs,$(SLICE_MACROS)),--lib $(lib)) \
+	  $(foreach p,$(SLICE_PARAMETERS),-G $(p)) --remove-port scan_out \
+	  -o $(SLICE_GPL_DIR)/equiv/in/ref.v --findings $(SLICE_GPL_DIR)/equiv/findings.txt $(SLICE_RTL) \
+	  > $(SLICE_GPL_DIR)/equiv/ref.log 2>&1 || { tail -20 $(SLICE_GPL_DIR)/equiv/ref.log; exit 1; }
+	tclsh tools/strip_outputs.tcl $(SLICE_GPL_NETLIST) $(SLICE_GPL_DIR)/equiv/in/net.v scan_out
+	cp -r $(SLICE_SYNTH_DIR)/stages $(SLICE_GPL_DIR)/equiv/in/stages
+	sed -e 's|@TOP@|iotlb_slice|g' -e 's|@LIBS@|$(call yaml_list,$(call synth_libs,$(SLICE_MACROS)))|' \
+	  -e 's|@THREADS@|$(TOOL_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' tools/equiv_iotlb_slice_gpl.yaml > $(SLICE_GPL_DIR)/equiv/job.yaml
+	cd $$(realpath $(SLICE_GPL_DIR)/equiv) && $(EQUIV) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; echo "equivalence of the placed slice: exit $$status" | tee result.txt; test $$status -eq 0
+	touch $@
+
+.PHONY: equiv-slice-gpl
+equiv-slice-gpl: $(SLICE_GPL_DIR)/equiv.pass
+
 # ============================================================================
 # Simulation
 # ============================================================================
@@ -188,5 +209,22 @@ sim:
 	  $(TOP_RTL) $(MODELS_SV) $(BENCH_SV) +test=$(TEST) +seed=$(SEED) +period_ns=$(SIM_PERIOD_NS) $(PLUSARGS) \
 	  > $(SIM_DIR)/$(TEST)_$(SEED).log 2>&1; \
 	  status=$$?; tail -20 $(SIM_DIR)/$(TEST)_$(SEED).log; exit $$status
+
+# Four-state check that no control output is unknown after reset, and the
+# same check on a case without reset, which must fail.
+XCHECK_DIR := build/xcheck
+XCHECK_RUN  = tclsh $(CURDIR)/tb/xcheck/run.tcl "$(SIM) --top iotlb_xcheck --seed 1"
+XCHECK_SRC  = $(addprefix $(CURDIR)/,$(TOP_RTL) $(MODELS_SV)) $(CURDIR)/tb/xcheck/iotlb_xcheck.sv
+
+.PHONY: xcheck xcheck-case
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	cd $(XCHECK_DIR) && $(XCHECK_RUN) $(XCHECK_SRC)
+
+xcheck-case:
+	@mkdir -p $(XCHECK_DIR)
+	cd $(XCHECK_DIR) && if $(XCHECK_RUN) $(CURDIR)/tests/cases/xcheck_no_reset.args $(XCHECK_SRC); then \
+	  echo "xcheck-case: the check passed a design run without reset"; exit 1; \
+	else echo "xcheck-case: the check failed, as it must"; fi
 
 endif
