@@ -1041,12 +1041,18 @@
     read_error_pct  = 2;
     ar_ready_pct    = $urandom_range(100, 40);
     for (int p = 0; p < PORTS; p++) begin
-      for (int page = 0; page < 24; page++) begin
+      for (int page = 0; page < 40; page++) begin
         int          stream;
         logic [35:0] vpn;
         int          kind;
         stream = $urandom_range(7, 0);
-        vpn    = 36'h0_0900_0000 + 36'($urandom_range(63, 0) * 3 + $urandom_range(1, 0) * 'h40000);
+        // Pages spread over a few regions, or crowded into one TLB set
+        // (256 pages apart) or one walk cache set (2^17 pages apart)
+        case ($urandom_range(3, 0))
+          0:       vpn = 36'h0_0900_0000 + 36'($urandom_range(7, 0) * 'h100);
+          1:       vpn = 36'h0_0900_0000 + 36'($urandom_range(5, 0) * 'h20000 + 'h5);
+          default: vpn = 36'h0_0900_0000 + 36'($urandom_range(63, 0) * 3 + $urandom_range(1, 0) * 'h40000);
+        endcase
         kind   = $urandom_range(9, 0);
         pool_stream[p].push_back(stream);
         pool_vpn[p].push_back(vpn);
