@@ -7,6 +7,7 @@ module iotlb_fault_queue
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   input  logic [PORTS-1:0]               fault_valid,
   input  logic [PORTS-1:0][ENTRY_W-1:0]  fault_entry,
@@ -91,10 +92,23 @@ module iotlb_fault_queue
   // ==========================================================================
   // Storage
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    if (push) begin
-      record[write_pointer] <= push_record;
+  // Each record loads on its own gated clock, in place of hold multiplexers.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_record
+    logic                record_clk;
+    logic [RECORD_W-1:0] stored;
+
+    iotlb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && (write_pointer == 4'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      stored <= push_record;
     end
+
+    assign record[k] = stored;
   end
 
   always_ff @(posedge clk) begin

@@ -9,6 +9,7 @@ module iotlb_req_queue
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              in_valid,
   input  logic [FLIT_W-1:0] in_flit,
@@ -65,13 +66,26 @@ module iotlb_req_queue
   assign pop_entry  = {pop & read_pointer, pop & !read_pointer};
   assign valid_next = (entry_valid & ~pop_entry) | push_entry;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (push_entry[k]) begin
-        entry_flit[k] <= incoming_flit;
-        entry_link[k] <= incoming_link;
-      end
+  // Each entry loads on its own gated clock, in place of hold multiplexers.
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    logic              entry_clk;
+    logic [FLIT_W-1:0] stored_flit;
+    logic [1:0]        stored_link;
+
+    iotlb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push_entry[k]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_flit <= incoming_flit;
+      stored_link <= incoming_link;
     end
+
+    assign entry_flit[k] = stored_flit;
+    assign entry_link[k] = stored_link;
   end
 
   // Entries present when a slice finishes an invalidation are marked, and

@@ -7,6 +7,7 @@ module iotlb_req_xbar
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   input  logic [PORTS-1:0]               in_valid,
   input  logic [PORTS-1:0][FLIT_W-1:0]   in_flit,
@@ -47,6 +48,7 @@ module iotlb_req_xbar
     ) u_queue (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .in_valid    (in_valid[s]),
       .in_flit     (in_flit[s]),
       .in_ready    (in_ready[s]),

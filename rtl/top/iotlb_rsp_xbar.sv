@@ -7,6 +7,7 @@ module iotlb_rsp_xbar
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic [LINKS-1:0]             rx_valid,
   input  logic [LINKS-1:0][FLIT_W-1:0] rx_flit,
@@ -56,6 +57,7 @@ module iotlb_rsp_xbar
     iotlb_rx_buffer u_buffer (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .rx_valid       (rx_valid[j]),
       .rx_flit        (rx_flit[j]),
       .rx_credit      (rx_credit[j]),
@@ -112,12 +114,23 @@ module iotlb_rsp_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < PORTS; s++) begin
-      if (grant[s] != '0) begin
-        out_flit[s] <= selected[s];
-      end
+  // The flit registers load on gated clocks, in place of hold multiplexers.
+  for (genvar s = 0; s < PORTS; s++) begin : g_out
+    logic              out_clk;
+    logic [FLIT_W-1:0] stored;
+
+    iotlb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (grant[s] != '0),
+      .scan_en   (scan_en),
+      .gated_clk (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      stored <= selected[s];
     end
+
+    assign out_flit[s] = stored;
   end
 
   always_ff @(posedge clk) begin

@@ -7,6 +7,7 @@ module iotlb_rx_buffer
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              rx_valid,
   input  logic [FLIT_W-1:0] rx_flit,
@@ -29,12 +30,24 @@ module iotlb_rx_buffer
   // ==========================================================================
   // Storage, written straight from the port
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < RX_DEPTH; i++) begin
-      if (rx_valid && (write_pointer == 2'(i))) begin
-        entry[i] <= rx_flit;
-      end
+  // Each entry is written on its own gated clock, which takes the place of a
+  // hold multiplexer on each of its 256 bits.
+  for (genvar i = 0; i < RX_DEPTH; i++) begin : g_entry
+    logic              entry_clk;
+    logic [FLIT_W-1:0] stored;
+
+    iotlb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rx_valid && (write_pointer == 2'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= rx_flit;
     end
+
+    assign entry[i] = stored;
   end
 
   always_ff @(posedge clk) begin

@@ -499,6 +499,7 @@ module iotlb_top
   iotlb_req_xbar u_req_xbar (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .in_valid      (xb_req_valid),
     .in_flit       (xb_req_flit),
     .in_ready      (xb_req_ready),
@@ -516,6 +517,7 @@ module iotlb_top
   iotlb_rsp_xbar u_rsp_xbar (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .rx_valid  (rx_valid),
     .rx_flit   (rx_flit),
     .rx_credit (rx_credit),
@@ -572,6 +574,7 @@ module iotlb_top
   iotlb_fault_queue u_fault_queue (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .fault_valid  (fault_valid),
     .fault_entry  (fault_entry),
     .fault_stream (fault_stream),
