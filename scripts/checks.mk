@@ -1,0 +1,76 @@
+# ============================================================================
+# checks.mk : the project's own sign-off scripts
+# ============================================================================
+
+-include tools/scan_sim.mk
+
+OPENROAD     ?= openroad
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECK_ROOT   := build/checks
+CHECK_THREADS ?= 4
+
+# Run record: stage file, its SHA-1 and the commit it was made from
+check_record = echo "run: $(1) sha1 $$(sha1sum < $(1) | cut -c1-8) commit $$(git rev-parse --short HEAD)"
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+# Chains are traced on the latest stage that has them, and the netlist is
+# written from the same DEF, so the simulated chains are the layout's.
+SCAN_SLICE_DEF ?= $(firstword $(wildcard build/flow/iotlb_slice/final.def) \
+                    $(lastword $(sort $(wildcard build/flow/iotlb_slice/[4-9]_*.def))))
+SCAN_TOP_DEF   ?= $(firstword $(wildcard build/flow/iotlb_top/final.def) \
+                    $(lastword $(sort $(wildcard build/flow/iotlb_top/[3-9]_*.def))))
+SCAN_MODELS    := $(CURDIR)/models/fakeram_256x64.sv $(CURDIR)/models/fakeram7_64x256.sv
+SCAN_CELLS     := $(CHECK_ROOT)/cells/asap7_L.v $(CHECK_ROOT)/cells/asap7_SL.v
+SCAN_BENCH     := $(CURDIR)/scripts/scan_shift_tb.sv
+
+# The kit ships RVT models only; the copies carry the LVT and SLVT names.
+$(CHECK_ROOT)/cells/asap7_%.v:
+	@mkdir -p $(@D)
+	cat $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v \
+	  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@.tmp && mv $@.tmp $@
+
+# $(1): folder, $(2): DEF, $(3): first chain, $(4): chains, $(5): LEFs, $(6): block chain table
+define scan_trace
+	@mkdir -p $(1)
+	@test -f "$(2)" || { echo "scan: no stage DEF '$(2)'"; exit 1; }
+	@$(call check_record,$(2)) | tee $(1)/run.txt
+	CHECK_OUT=$(1) CHECK_DEF=$(2) CHECK_FIRST_CHAIN=$(3) CHECK_CHAINS=$(4) CHECK_LEFS="$(5)" \
+	  CHECK_BLOCK_CHAINS=$(6) CHECK_THREADS=$(CHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -exit scripts/scan_chains.tcl > $(1)/trace.log 2>&1 \
+	  || { grep -E "^(FAIL|Error|\[ERROR)" $(1)/trace.log; exit 1; }
+endef
+
+# $(1): folder, $(2): bench top, $(3): netlists, $(4): chain table, $(5): log
+define scan_run
+	cd $(1) && $(call SCAN_SIM,$(2)) $(addprefix $(CURDIR)/,$(SCAN_CELLS)) $(SCAN_MODELS) $(3) $(SCAN_BENCH) \
+	  +chains=$(4) > $(5) 2>&1; status=$$?; grep -E "^chain|^SCAN|rror" $(5) | head -80; \
+	  test $$status -eq 0 && grep -q "^SCAN PASS" $(5) && ! grep -q "^SCAN FAIL" $(5)
+endef
+
+SLICE_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+TOP_LEFS   := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(CURDIR)/build/flow/iotlb_slice/iotlb_slice.lef
+
+.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-bad
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice: $(SCAN_CELLS)
+	$(call scan_trace,$(CHECK_ROOT)/scan_slice,$(SCAN_SLICE_DEF),0,10,$(SLICE_LEFS),)
+	$(call scan_run,$(CHECK_ROOT)/scan_slice,scan_shift_slice,netlist.v,chains.txt,shift.log)
+
+# Every top chain, the slices' 40 included, with the slice netlist in place
+# of its abstract.
+scan-shift-top: scan-shift-slice
+	$(call scan_trace,$(CHECK_ROOT)/scan_top,$(SCAN_TOP_DEF),0,64,$(TOP_LEFS),$(CURDIR)/$(CHECK_ROOT)/scan_slice/chains.txt)
+	$(call scan_run,$(CHECK_ROOT)/scan_top,scan_shift_top,../scan_slice/netlist.v netlist.v,chains.txt,shift.log)
+
+# Must fail: a chain table one flip-flop short on chain 4 and inverting on
+# chain 7, against the slice's real chains.
+scan-shift-bad: scan-shift-slice
+	@if $(call scan_run,$(CHECK_ROOT)/scan_slice,scan_shift_slice,netlist.v,$(CURDIR)/tests/cases/scripts_scan_bad_chains.txt,shift_bad.log); then \
+	  echo "scan-shift-bad: the check passed a wrong chain table"; exit 1; \
+	elif grep -q "^SCAN FAIL" $(CHECK_ROOT)/scan_slice/shift_bad.log; then \
+	  echo "scan-shift-bad: the check failed, as it must"; \
+	else echo "scan-shift-bad: the run ended before its comparison"; exit 1; fi
