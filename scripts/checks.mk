@@ -45,9 +45,9 @@ endef
 
 # $(1): folder, $(2): bench top, $(3): netlists, $(4): chain table, $(5): log
 define scan_run
-	cd $(1) && $(call SCAN_SIM,$(2)) $(addprefix $(CURDIR)/,$(SCAN_CELLS)) $(SCAN_MODELS) $(3) $(SCAN_BENCH) \
+	(cd $(1) && $(call SCAN_SIM,$(2)) $(addprefix $(CURDIR)/,$(SCAN_CELLS)) $(SCAN_MODELS) $(3) $(SCAN_BENCH) \
 	  +chains=$(4) > $(5) 2>&1; status=$$?; grep -E "^chain|^SCAN|rror" $(5) | head -80; \
-	  test $$status -eq 0 && grep -q "^SCAN PASS" $(5) && ! grep -q "^SCAN FAIL" $(5)
+	  test $$status -eq 0 && grep -q "^SCAN PASS" $(5) && ! grep -q "^SCAN FAIL" $(5))
 endef
 
 SLICE_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
