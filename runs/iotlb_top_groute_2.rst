@@ -90,7 +90,8 @@ The strip shows no overflow. Route crossings on the vertical layers, from
 
 The pictures ``doc/images/iotlb_top_placed.png`` (cell density) and
 ``doc/images/iotlb_top_route_demand.png`` (route length over track length in
-5 um bins, the strip outlined) were made by this run.
+5 um bins, the strip outlined) were made by this run and have since been
+replaced by those of ``iotlb_top_groute_3``.
 
 4 Worst path
 ============

@@ -169,11 +169,12 @@ foreach row [$block getRows] {
 # The crossbars find the notch's inner corner, level with the channel
 # between slices 1 and 2, by their own pins and the slices' (a fence there
 # walled the south arm off from the strip and left the crossbars' gates
-# outside it). Above them the strip is kept mostly for the wires that pass
-# it, with room for repeaters only. The place stage reports where the
-# crossbars landed.
+# outside it). From 10 um above that channel the strip is kept mostly for
+# the wires that pass it, with room for repeaters only, because cells there
+# crowded the wires along the slices' pins. The place stage reports where
+# the crossbars landed.
 set channel_12    [expr {$slice_y + $slice_pitch + $slice_height + $channel / 2.0}]
-set strip_reserve [expr {$channel_12 + 40.0}]
+set strip_reserve [expr {$channel_12 + 10.0}]
 set strip_density 20
 create_blockage -region [list $slice_east $strip_reserve $notch_x $die_height] -max_density $strip_density
 
