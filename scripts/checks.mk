@@ -74,3 +74,31 @@ scan-shift-bad: scan-shift-slice
 	elif grep -q "^SCAN FAIL" $(CHECK_ROOT)/scan_slice/shift_bad.log; then \
 	  echo "scan-shift-bad: the check failed, as it must"; \
 	else echo "scan-shift-bad: the run ended before its comparison"; exit 1; fi
+
+# ============================================================================
+# Targets: SLVT share, channels and strip
+# ============================================================================
+TARGETS_SLICE_DEF ?= $(SCAN_SLICE_DEF)
+TARGETS_TOP_DEF   ?= $(SCAN_TOP_DEF)
+
+# $(1): level, $(2): DEF, $(3): LEFs, $(4): log
+targets_run = mkdir -p $(CHECK_ROOT)/targets && \
+  { test -f "$(2)" || { echo "targets: no DEF '$(2)'"; false; }; } && \
+  $(call check_record,$(2)) && \
+  { CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(3)" CHECK_THREADS=$(CHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+    $(OPENROAD) -no_init -exit scripts/targets.tcl > $(4) 2>&1; status=$$?; \
+    grep -E "^(PASS|FAIL|targets)|ERROR" $(4); test $$status -eq 0 && grep -q "^targets $(1): PASS" $(4); }
+
+.PHONY: targets targets-bad
+targets:
+	@$(call targets_run,slice,$(TARGETS_SLICE_DEF),$(SLICE_LEFS),$(CHECK_ROOT)/targets/slice.log)
+	@$(call targets_run,top,$(TARGETS_TOP_DEF),$(TOP_LEFS),$(CHECK_ROOT)/targets/top.log)
+
+# Must fail: an outline with 15 um channels, a 60 um strip and half its
+# cells SLVT.
+targets-bad:
+	@if $(call targets_run,top,tests/cases/scripts_targets_bad.def,$(TOP_LEFS),$(CHECK_ROOT)/targets/bad.log); then \
+	  echo "targets-bad: the check passed a bad outline"; exit 1; \
+	elif [ "$$(grep -c '^FAIL' $(CHECK_ROOT)/targets/bad.log)" -eq 3 ]; then \
+	  echo "targets-bad: every target failed, as it must"; \
+	else echo "targets-bad: the run did not judge all three targets"; exit 1; fi
