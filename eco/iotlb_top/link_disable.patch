@@ -98,7 +98,7 @@
  endmodule
 --- a/rtl/top/iotlb_req_queue.sv
 +++ b/rtl/top/iotlb_req_queue.sv
-@@ -15,6 +15,7 @@
+@@ -16,6 +16,7 @@
    output logic              in_ready,
  
    input  logic              drain_mark,
@@ -106,7 +106,7 @@
  
    output logic              head_valid,
    output logic [FLIT_W-1:0] head_flit,
-@@ -45,8 +46,9 @@
+@@ -46,8 +47,9 @@
    // Hash and header fields
    // ==========================================================================
    iotlb_link_hash u_hash (
@@ -120,7 +120,7 @@
    always_comb begin
 --- a/rtl/top/iotlb_req_xbar.sv
 +++ b/rtl/top/iotlb_req_xbar.sv
-@@ -12,6 +12,7 @@
+@@ -13,6 +13,7 @@
    input  logic [PORTS-1:0][FLIT_W-1:0]   in_flit,
    output logic [PORTS-1:0]               in_ready,
    input  logic [PORTS-1:0]               drain_mark,
@@ -128,7 +128,7 @@
  
    output logic [LINKS-1:0]               tx_valid,
    output logic [LINKS-1:0][FLIT_W-1:0]   tx_flit,
-@@ -51,6 +52,7 @@
+@@ -53,6 +54,7 @@
        .in_flit     (in_flit[s]),
        .in_ready    (in_ready[s]),
        .drain_mark  (drain_mark[s]),
@@ -146,7 +146,7 @@
    logic [STREAMS-1:0]                 stream_enable;
    logic [STREAMS-1:0][PPN_W-1:0]      stream_base;
    logic                               walker_inv;
-@@ -503,6 +504,7 @@
+@@ -504,6 +505,7 @@
      .in_flit       (xb_req_flit),
      .in_ready      (xb_req_ready),
      .drain_mark    (drain_mark),
@@ -154,7 +154,7 @@
      .tx_valid      (tx_valid),
      .tx_flit       (tx_flit),
      .tx_credit     (tx_credit),
-@@ -618,6 +620,7 @@
+@@ -621,6 +623,7 @@
      .drain_mark      (drain_mark),
      .drain_pending   (drain_pending),
      .sweeping        (sweeping),
