@@ -158,7 +158,7 @@ were measured on the RTL.
      - The first synthesis counts the top, and the planned size is corrected
        with nothing cut or padded (6).
      - first synthesis: 49,469 cells and 12,502 flip-flops of the top's
-       own, planned size corrected to about 140,400 cells
+       own, planned size corrected to about 127,300 cells
 
 The review found no fault in the slice utilization (45.7% at the planned cell
 area), the pin count of a slice's east edge, the link pins on the notch's

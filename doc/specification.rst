@@ -442,6 +442,13 @@ control clock, or run it at the core rate. ``ctl_clk_en`` keeps toggling
 through both resets. While ``scan_en`` is high the gate passes every ``clk``
 edge.
 
+The top also gates the clocks of its wide held registers, one kit clock gate
+for each entry: 16 receive buffer entries, 8 request queue entries, the 4
+response registers towards the slices and the 16 fault records, 44 gates in
+all. They define no new clock, and the tree is built behind each of them.
+Their scan enable is ``scan_en``, so every gate passes ``clk`` in the shift
+mode.
+
 4.2 Paths between the clocks
 ----------------------------
 
@@ -581,14 +588,18 @@ top, own                49,469  12,502      7,277            4.1%
 Each tracker entry costs about 630 cells and 105 flip-flops, so MISS_ENTRIES
 = 8 comes nearest the plan and is the design's value. The slice is then 3%
 above its planned 22,000 cells. Miss throughput follows the depth, and with 8
-entries a slice can keep at most 8 pages waiting for walks. The top's own
-count is nearly three times its planned 17,000. Its receive buffers,
-crossbar queues and link registers alone hold about 9,000 flip-flops, and the
-256-bit multiplexers of the crossbars add the logic. The planned size is
-corrected to about 140,400 cells (4 x 22,740 + 49,469), with nothing cut or
-added to meet it. The top's count has since grown with its RTL to 50,137 in
-the netlist of run iotlb_top_groute_2, which leaves about 900 cells below the
-sign-off size bar of 1.5 times its locked 34,000.
+entries a slice can keep at most 8 pages waiting for walks. In the first
+synthesis the top's own count is nearly three times its planned 17,000. Its
+receive buffers, crossbar queues and link registers alone hold about 9,000
+flip-flops, and each held register had a hold multiplexer on every bit. The
+count grew with the RTL to 50,137 in the netlist of run iotlb_top_groute_2,
+about 900 cells below the sign-off size bar of 1.5 times its locked 34,000.
+With clock gates on those registers (section 4.1) a synthesis of the top at
+RTL 1ee6c55 counts 35,591 cells. The slice at RTL 1b76bcf counts 22,928.
+The planned size is therefore corrected to about 127,300 cells
+(4 x 22,928 + 35,591), with nothing cut or added to meet it. These later
+counts come from synthesis runs of their RTL's owners and are replaced by
+those of the committed RTL at its freeze.
 
 The areas are given in the following table, the planned ones at 0.165 um2 a
 cell and the synthesized ones from the first synthesis at MISS_ENTRIES = 8.
@@ -834,8 +845,8 @@ The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
 on M6. The top grid has M7 straps that land on the slices' M6 pins, and M8
 and M9 meshes fed at bumps on M9 at a 50 um pitch for each rail, about 65
 bumps a rail over the L. Each SRAM is taken at 3 mW, 78 mW for the 26. The
-logic is estimated at about 135 mW for the 140,400 cells of the first
-synthesis, so the bridge draws about 210 mW, about 300 mA at 0.7 V. These figures are estimates until
+logic is estimated at about 120 mW for the 127,300 cells of section 6, so
+the bridge draws about 200 mW, about 290 mA at 0.7 V. These figures are estimates until
 the workload gives activity.
 
 The drops of the two levels add, so the specification's 3% static limit is
