@@ -10,7 +10,8 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# Overflow is reported and judged below, so the router is let finish with it
+# Overflow is reported below, the strip's apart, so the router is let finish
+# with it
 global_route -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/4_groute_congestion.rpt
 
