@@ -256,6 +256,23 @@ package iotlb_ref_pkg;
       h.list.push_back(t);
     endfunction
 
+    // Point a stream at a new table that maps each of its known pages to a
+    // new frame with the page's last permissions
+    function void switch_table(int stream, longint now);
+      logic [35:0] pages[$];
+      bit          reads[$];
+      bit          writes[$];
+      foreach (history[key]) begin
+        if (int'(key[39:36]) == stream && history[key].list.size() > 0) begin
+          pages.push_back(key[35:0]);
+          reads.push_back(history[key].list[$].read);
+          writes.push_back(history[key].list[$].write);
+        end
+      end
+      stream_base[stream] = {new_frame(), 12'd0};
+      foreach (pages[i]) map(stream, pages[i], 1'b1, new_frame(), reads[i], writes[i], now);
+    endfunction
+
     // Walk as the hardware does; 0 not present, 1 done
     function bit walk(int stream, logic [35:0] vpn, output logic [27:0] ppn,
                       output bit read, output bit write);

@@ -258,6 +258,7 @@ module iotlb_tb;
   // Counters of what was seen
   longint      last_progress   = 0;
   longint      link_flits     [LINKS];
+  longint      link_port_flits[LINKS][PORTS];
   longint      port_accepts   [PORTS];
   longint      last_accept_cycle [PORTS];
   int          last_accept_serial[PORTS];
@@ -280,6 +281,7 @@ module iotlb_tb;
       rsp_latency[p]        = 6;
       rx_rate[p]            = 100;
       link_flits[p]         = 0;
+      for (int q = 0; q < PORTS; q++) link_port_flits[p][q] = 0;
       port_accepts[p]       = 0;
       last_accept_cycle[p]  = 0;
       last_accept_serial[p] = 0;
@@ -489,6 +491,7 @@ module iotlb_tb;
         end
         egress_cycle[flit_serial(lnk_tx_flit[j])] = cycle;
         port = model.link_egress(j, lnk_tx_flit[j], cycle);
+        if (port >= 0) link_port_flits[j][port]++;
         last_progress = cycle;
         if (port >= 0) begin
           for (int w = 0; w < FLIT_W / 32; w++) begin

@@ -468,6 +468,20 @@
     end
     generators(1'b0);
     drain(8000);
+
+    // Stream 3 moved to a new table under its own traffic, then the stream
+    // invalidated; walks after that use the new table
+    clear_pools();
+    add_pool(3, 3, 36'h0_0340_0000, 12, 1'b1, 1'b1);
+    gen_on[3] = 1;
+    wait_cycles(300);
+    model.switch_table(3, cycle);
+    csr_write(REG_STREAM_LO + 16'd24, {model.stream_base[3][31:12], 11'd0, 1'b1});
+    csr_write(REG_STREAM_HI + 16'd24, {24'd0, model.stream_base[3][39:32]});
+    invalidate(2, 3, '0);
+    wait_cycles(300);
+    generators(1'b0);
+    drain(8000);
     read_latency_lo = 4;
     read_latency_hi = 40;
   endtask
@@ -495,6 +509,8 @@
 
   task automatic test_credits();
     longint earlier[LINKS];
+    longint shares[PORTS];
+    longint earlier_link;
 
     for (int j = 0; j < LINKS; j++) link_extra[j] = 2 * j + (j == 3 ? 2 : 0);
     start(4);
@@ -524,6 +540,26 @@
              link_flits[2] - earlier[2], link_flits[3] - earlier[3]);
     link_starve[2] = 0;
     wait_cycles(300);
+
+    // Four slices on one link: round-robin, one flit a cycle
+    generators(1'b0);
+    drain(8000);
+    for (int p = 0; p < PORTS; p++) gen_link[p] = 0;
+    generators(1'b1);
+    wait_cycles(200);
+    for (int p = 0; p < PORTS; p++) shares[p] = link_port_flits[0][p];
+    earlier_link = link_flits[0];
+    wait_cycles(400);
+    $display("one link for four slices: %0d flits in 400 cycles, shares %0d %0d %0d %0d", link_flits[0] - earlier_link,
+             link_port_flits[0][0] - shares[0], link_port_flits[0][1] - shares[1],
+             link_port_flits[0][2] - shares[2], link_port_flits[0][3] - shares[3]);
+    if (link_flits[0] - earlier_link < 396) fail($sformatf("cycle %0d: link 0 carried %0d flits in 400 cycles from four slices", cycle, link_flits[0] - earlier_link));
+    for (int p = 0; p < PORTS; p++) begin
+      longint share;
+      share = link_port_flits[0][p] - shares[p];
+      if (share < 98 || share > 102) fail($sformatf("cycle %0d: slice %0d got %0d of 400 turns on link 0", cycle, p, share));
+    end
+    for (int p = 0; p < PORTS; p++) gen_link[p] = -1;
 
     // Responses held by a stopped fabric port stop that link's receive credits
     rsp_ready_pct[1] = 0;
