@@ -9,8 +9,9 @@ JOBS   ?= 4
 # Tool commands and the flow's stages
 -include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
-.PHONY: ci function early floorplan-check model signoff clean-signoff
+.PHONY: ci function mutants ci-flow ci-early ci-bad-inputs model
 
 # ============================================================================
 # Function: lock, design and bench of both levels
@@ -28,7 +29,26 @@ function:
 model:
 	$(MAKE) -C model
 
+# Mutants of both levels, drawn over the RTL and caught by the bench
+mutants:
+	@set -e; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(JOBS) --only mutants --out build/signoff/$$level.mutants; \
+	done
+
+# ============================================================================
+# Slice flow through global placement, its proof and the early checks
+# ============================================================================
+ci-flow: synth-slice slice-gpl floorplan-check equiv-slice-gpl
+
+ci-early: ci-flow synth-top slice-lef
+	signoff run signoff/iotlb_slice.toml -j $(JOBS) --early build/flow/iotlb_slice/4_gpl.def --out build/signoff/iotlb_slice.early
+	signoff run signoff/iotlb_top.toml -j $(JOBS) --early build/synth/iotlb_top/synth.v --out build/signoff/iotlb_top.early
+
+# Each of the project's own checks fails on its bad input
+ci-bad-inputs:
+	$(MAKE) floorplan-check-bad
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
-ci: function
+ci: function mutants ci-flow ci-early ci-bad-inputs
