@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Chains 40 to 63 belong to the top. Each chain holds flip-flops of one
-# clock net and edge only, so that no chain needs a lockup latch.
+# clock root and edge only. Gated branches of one root share chains, since
+# the tree builder balances them and the gates pass the clock in shift.
 set chain_first 40
 set chain_count 24
 set chain_limit 600
@@ -13,14 +14,40 @@ set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 # ============================================================================
 # Scan flip-flops by clock
 # ============================================================================
+# A clock net is followed back through clock gates and buffers to its port
+proc clock_root {net} {
+  for {set hops 0} {$hops < 64} {incr hops} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set input "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set input [$inst findITerm CLK]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set input [$inst findITerm A]
+      }
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [$net getName]
+    }
+    set net [$input getNet]
+  }
+  return [$net getName]
+}
+
 set groups [dict create]
 set total 0
 foreach inst [$block getInsts] {
   if {![regexp {^SDF([HL])x} [[$inst getMaster] getName] -> edge]} {
     continue
   }
-  set clock_net [[$inst findITerm CLK] getNet]
-  set key "[$clock_net getName] $edge"
+  set key "[clock_root [[$inst findITerm CLK] getNet]] $edge"
   dict lappend groups $key $inst
   incr total
 }
