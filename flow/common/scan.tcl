@@ -81,7 +81,7 @@ proc scan_swap {block scan_enable report_name} {
       [$inst findITerm Q] disconnect
       set inst [scan_replace $block $inst [scan_master SDFHx4_ASAP7_75t_$tag]]
       set name [$inst getName]
-      set invert [odb::dbInst_create $block $inverter "${name}_scan_d"]
+      set invert [odb::dbInst_create $block $inverter "${name}_scan_invert"]
       set inner [odb::dbNet_create $block "${name}_scan_d"]
       [$invert findITerm A] connect $d_net
       [$invert findITerm Y] connect $inner
@@ -259,8 +259,9 @@ proc scan_enable_tree {block port fanout buffer_name} {
     set next {}
     set index 0
     foreach group [scan_groups $entries $fanout] {
+      # Cells and nets take different names, as a netlist needs
       set name "scan_enable_${level}_$index"
-      set inst [odb::dbInst_create $block $buffer $name]
+      set inst [odb::dbInst_create $block $buffer "${name}_buffer"]
       set net  [odb::dbNet_create $block $name]
       set x 0
       set y 0
@@ -291,7 +292,7 @@ proc scan_enable_tree {block port fanout buffer_name} {
     }
   }
   foreach name $names {
-    set_dont_touch [get_cells $name]
+    set_dont_touch [get_cells ${name}_buffer]
     set_dont_touch [get_nets $name]
   }
   return $made
