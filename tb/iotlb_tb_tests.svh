@@ -238,6 +238,7 @@
     int            serial_faulted;
     int            serial_hit;
     int            latency;
+    longint        errors_before;
 
     eco = $test$plusargs("eco");
     start(4);
@@ -290,6 +291,18 @@
       drain(4000);
     end
     if (model.error_count[2] < 1) fail($sformatf("cycle %0d: the write on a read-only page was not failed", cycle));
+
+    // Resume then abort of one entry: the abort finds it no longer faulted
+    // and is ignored, so no request fails
+    vpn = 36'h0_0200_0030;
+    send(2, 2, vpn, 1'b0, 3);
+    expect_record(record, 2, 2, vpn, int'(CAUSE_NOT_PRESENT), 1'b0);
+    void'(map_page(2, vpn, 1'b1, 1'b1));
+    errors_before = model.error_count[2];
+    entry_command(record.slice, record.entry, 1'b0);
+    entry_command(record.slice, record.entry, 1'b1);
+    drain(4000);
+    if (model.error_count[2] != errors_before) fail($sformatf("cycle %0d: an abort after a resume failed requests", cycle));
 
     // Disabled stream, enabled and resumed
     vpn = 36'h0_0200_0020;
@@ -774,6 +787,8 @@
     wait_cycles(100);
     csr_read(REG_INV_CMD, value);
     if (!value[31]) fail($sformatf("cycle %0d: invalidation not busy while a link without credits holds a flit", cycle));
+    csr_read(REG_STATUS, value);
+    if (!value[2]) fail($sformatf("cycle %0d: STATUS %h does not show the invalidation busy", cycle, value));
     pulse_resets(1'b1, 1'b0, 8);
     link_starve[1] = 0;
     csr_read(REG_INV_CMD, value);
