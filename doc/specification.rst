@@ -182,7 +182,9 @@ last replayed flit.
 
 The stall flags for a full tracker and a full buffer are registered a cycle
 ahead. L3 stalls while at most one entry or one buffer slot is free, so the
-one lookup that passes L3 before the stall takes effect always finds room. A
+one lookup that passes L3 before the stall takes effect always finds room.
+With 8 entries, L3 therefore stalls once 7 entries are live, and an eighth is
+allocated only by a miss that reaches L3 in the cycle after the seventh. A
 stall taken from the same-cycle compare does not reach the macro enables in
 time.
 
