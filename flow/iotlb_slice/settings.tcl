@@ -64,7 +64,9 @@ set pins_east {
 set supply_layer        M6
 set rail_width          0.018
 set strap_m5_width      0.120
-set strap_m5_pitch      10.8
+# The thin M1 and M2 rails carry most of the drop, so the M5 straps that
+# pick them up stand at half the M6 pitch.
+set strap_m5_pitch      5.4
 set strap_m6_width      0.288
 set strap_m6_pitch      10.8
 set macro_strap_pitch   5.4
