@@ -102,3 +102,100 @@ targets-bad:
 	elif [ "$$(grep -c '^FAIL' $(CHECK_ROOT)/targets/bad.log)" -eq 3 ]; then \
 	  echo "targets-bad: every target failed, as it must"; \
 	else echo "targets-bad: the run did not judge all three targets"; exit 1; fi
+
+# ============================================================================
+# Flat timing across the hierarchy
+# ============================================================================
+# Routed stages bring their extracted SPEF. Until the top is routed its wires
+# are estimated from placement, and the report says so.
+FLAT_ROOT          := $(CHECK_ROOT)/flat
+FLAT_SLICE_DEF     ?= $(SCAN_SLICE_DEF)
+FLAT_SLICE_SPEF_SS ?= build/flow/iotlb_slice/7_route_SS.spef
+FLAT_SLICE_SPEF_FF ?= build/flow/iotlb_slice/7_route_FF.spef
+FLAT_TOP_DEF       ?= $(SCAN_TOP_DEF)
+FLAT_TOP_SPEF_SS   ?= $(lastword $(sort $(wildcard build/flow/iotlb_top/*_SS.spef)))
+FLAT_TOP_SPEF_FF   ?= $(lastword $(sort $(wildcard build/flow/iotlb_top/*_FF.spef)))
+FLAT_MODES         := func shift
+
+flat_estimate   := $(if $(FLAT_TOP_SPEF_SS),0,1)
+flat_top_ss     := $(if $(FLAT_TOP_SPEF_SS),$(FLAT_TOP_SPEF_SS),$(FLAT_ROOT)/top/estimated.spef)
+flat_top_ff     := $(if $(FLAT_TOP_SPEF_FF),$(FLAT_TOP_SPEF_FF),$(FLAT_ROOT)/top/estimated.spef)
+flat_propagated := $(if $(filter %_cts.def %_route.def %/final.def,$(FLAT_TOP_DEF)),1,0)
+flat_lib_dir    := $(PLATFORM_DIR)/lib/NLDM
+
+# Run-time library copies. The clock gate's falling arcs lose their 'when',
+# which otherwise hides the rising arc and gives ctl_clk no latency in shift.
+$(FLAT_ROOT)/libs/asap7sc7p5t_SEQ_%.lib:
+	@mkdir -p $(@D)
+	awk '/timing_type : combinational_fall;/ { print; if ((getline line) > 0 && line !~ /^[ \t]*when :/) print line; next } \
+	  { print }' $(flat_lib_dir)/asap7sc7p5t_SEQ_$*_nldm_220123.lib > $@.tmp && mv $@.tmp $@
+
+# The macros have one typical view, which both corners take.
+flat_libs = $(sort $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,\
+  $(flat_lib_dir)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz)))) \
+  $(foreach vt,LVT SLVT,$(FLAT_ROOT)/libs/asap7sc7p5t_SEQ_$(vt)_$(1).lib) \
+  $(flat_lib_dir)/fakeram_256x64.lib $(flat_lib_dir)/fakeram7_64x256.lib
+FLAT_LIBS_SS := $(call flat_libs,SS)
+FLAT_LIBS_FF := $(call flat_libs,FF)
+
+# $(1): level folder, $(2): DEF, $(3): LEFs, $(4): estimate
+define flat_export
+	@mkdir -p $(FLAT_ROOT)/$(1)
+	@test -f "$(2)" || { echo "flat: no DEF '$(2)'"; exit 1; }
+	@$(call check_record,$(2)) | tee $(FLAT_ROOT)/$(1)/run.txt
+	CHECK_OUT=$(FLAT_ROOT)/$(1) CHECK_DEF=$(2) CHECK_LEFS="$(3)" CHECK_ESTIMATE=$(4) CHECK_LIBS="$(FLAT_LIBS_SS)" \
+	  CHECK_THREADS=$(CHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -exit scripts/flat_export.tcl > $(FLAT_ROOT)/$(1)/export.log 2>&1 \
+	  || { grep -E "ERROR|Error" $(FLAT_ROOT)/$(1)/export.log; exit 1; }
+endef
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing: $(filter $(FLAT_ROOT)/%,$(FLAT_LIBS_SS) $(FLAT_LIBS_FF))
+	$(call flat_export,slice,$(FLAT_SLICE_DEF),$(SLICE_LEFS),0)
+	$(call flat_export,top,$(FLAT_TOP_DEF),$(TOP_LEFS),$(flat_estimate))
+	@for spef in $(FLAT_SLICE_SPEF_SS) $(FLAT_SLICE_SPEF_FF) $(flat_top_ss) $(flat_top_ff); do \
+	  test -f $$spef || { echo "flat: no parasitics '$$spef'"; exit 1; }; \
+	  $(call check_record,$$spef); done
+	@set -e; for mode in $(FLAT_MODES); do for corner in slow fast; do \
+	  case $$corner in slow) libs="$(FLAT_LIBS_SS)"; slice=$(FLAT_SLICE_SPEF_SS); top=$(flat_top_ss);; \
+	    *) libs="$(FLAT_LIBS_FF)"; slice=$(FLAT_SLICE_SPEF_FF); top=$(flat_top_ff);; esac; \
+	  echo "flat: $$mode $$corner"; \
+	  MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(FLAT_ROOT) CHECK_PROPAGATED=$(flat_propagated) \
+	  CHECK_PARASITICS=$(if $(filter 1,$(flat_estimate)),estimated,extracted) CHECK_LIBS="$$libs" \
+	  CHECK_SLICE_NETLIST=$(FLAT_ROOT)/slice/netlist.v CHECK_TOP_NETLIST=$(FLAT_ROOT)/top/netlist.v \
+	  CHECK_SDC=constraints/iotlb_top.sdc CHECK_SLICE_SPEF=$$slice CHECK_TOP_SPEF=$$top \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
+	    > $(FLAT_ROOT)/$${mode}_$$corner.log 2>&1 || { grep -E "^Error" $(FLAT_ROOT)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	tclsh scripts/flat_summary.tcl $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,$(FLAT_ROOT)/flat_$(mode)_$(corner).rpt))
+
+# Must fail: a report whose fast-corner hold section is missing.
+flat-timing-bad:
+	@if tclsh scripts/flat_summary.tcl tests/cases/scripts_flat_missing.rpt > $(FLAT_ROOT)/bad.log 2>&1; then \
+	  cat $(FLAT_ROOT)/bad.log; echo "flat-timing-bad: the summary passed a report with a missing section"; exit 1; \
+	elif grep -q "hold fast func: section missing" $(FLAT_ROOT)/bad.log; then \
+	  cat $(FLAT_ROOT)/bad.log; echo "flat-timing-bad: the summary failed, as it must"; \
+	else cat $(FLAT_ROOT)/bad.log; echo "flat-timing-bad: the summary failed for another reason"; exit 1; fi
+
+# ============================================================================
+# IR drop of both levels together
+# ============================================================================
+IR_TOP_REPORT   ?= build/signoff/iotlb_top/report.json
+IR_SLICE_REPORT ?= build/signoff/iotlb_slice/report.json
+
+.PHONY: ir-split ir-split-bad
+ir-split:
+	tclsh scripts/ir_split.tcl $(IR_TOP_REPORT) $(IR_SLICE_REPORT)
+
+# Must fail: 2.6% at the top and 0.7% in the slice.
+ir-split-bad:
+	@if tclsh scripts/ir_split.tcl tests/cases/scripts_ir_over/top.json tests/cases/scripts_ir_over/slice.json; then \
+	  echo "ir-split-bad: the check passed 3.3%"; exit 1; \
+	else echo "ir-split-bad: the check failed, as it must"; fi
+
+# ============================================================================
+# All of the project's own checks
+# ============================================================================
+.PHONY: checks checks-bad
+checks: scan-shift targets flat-timing ir-split xcheck
+checks-bad: scan-shift-bad targets-bad flat-timing-bad ir-split-bad xcheck-case

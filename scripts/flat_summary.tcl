@@ -1,0 +1,61 @@
+#!/usr/bin/env tclsh
+# ============================================================================
+# flat_summary.tcl : worst setup and hold of the flat reports
+# ============================================================================
+
+# Every report (one mode and corner) must have its parasitics section and a
+# section for setup and hold with a slack line; the least slack of the path
+# groups counts. A missing section, an empty one or "No paths found" fails.
+set failures 0
+set rows {}
+foreach report $argv {
+  if {![file readable $report]} {
+    puts "FAIL $report: no report"
+    incr failures
+    continue
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  if {![regexp {mode (\w+), corner (\w+), parasitics (\w+), top clocks (\w+)} $text -> mode corner parasitics clocks]} {
+    puts "FAIL $report: no header line"
+    incr failures
+    continue
+  }
+  if {![regexp {=== parasitics[^\n]*\n(?:[^\n]*\n)*?Found (\d+) unannotated drivers} $text -> unannotated]} {
+    puts "FAIL $report: no parasitics section"
+    incr failures
+    continue
+  }
+  puts "note: $mode $corner: $unannotated drivers without parasitics, $parasitics top wires, $clocks top clocks"
+  foreach check {setup hold} {
+    set title "=== $check $corner $mode"
+    set start [string first $title $text]
+    if {$start < 0} {
+      puts "FAIL $check $corner $mode: section missing in $report"
+      incr failures
+      continue
+    }
+    set section [string range $text [expr {$start + [string length $title]}] end]
+    set next [string first "\n===" $section]
+    if {$next >= 0} { set section [string range $section 0 $next] }
+    set slacks [regexp -all -inline {(-?[0-9]+\.?[0-9]*)\s+slack \((?:MET|VIOLATED)\)} $section]
+    if {[llength $slacks] == 0} {
+      puts "FAIL $check $corner $mode: no slack in its section"
+      incr failures
+      continue
+    }
+    set slack [tcl::mathfunc::min {*}[lmap {- value} $slacks {set value}]]
+    set ok [expr {$slack >= 0.0}]
+    if {!$ok} { incr failures }
+    lappend rows [format "%s %-6s %-5s %-6s %10.1f ps  %s" [expr {$ok ? "PASS" : "FAIL"}] $mode $corner $check \
+      $slack $parasitics]
+  }
+}
+foreach row $rows { puts $row }
+if {[llength $argv] == 0} {
+  puts "FAIL no report given"
+  incr failures
+}
+puts "flat timing: [expr {$failures == 0 ? "PASS" : "FAIL"}]"
+exit [expr {$failures == 0 ? 0 : 1}]

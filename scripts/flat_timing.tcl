@@ -1,0 +1,69 @@
+# ============================================================================
+# flat_timing.tcl : both levels timed flat, one mode and corner
+# ============================================================================
+
+# One corner a session: with several corners defined, parasitics read with
+# -path did not reach the slices' nets.
+set mode    $::env(MODE)
+set corner  $::env(CHECK_CORNER)
+set report  [file join $::env(CHECK_OUT) flat_${mode}_$corner.rpt]
+
+# The first library sets the units that the constraints use.
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+
+# ============================================================================
+# Netlists: the slice netlist stands in for the top's abstract
+# ============================================================================
+read_verilog $::env(CHECK_SLICE_NETLIST)
+read_verilog $::env(CHECK_TOP_NETLIST)
+link_design iotlb_top
+
+set slices [get_cells u_slice*]
+if {[llength $slices] != 4} {
+  error "flat_timing: [llength $slices] slice instances, 4 expected"
+}
+foreach slice $slices {
+  if {[get_property $slice ref_name] ne "iotlb_slice" || ![get_property $slice is_hierarchical]} {
+    error "flat_timing: [get_full_name $slice] is not linked to the slice netlist"
+  }
+}
+
+read_sdc $::env(CHECK_SDC)
+
+# ============================================================================
+# Parasitics of each slice copy and of the top
+# ============================================================================
+foreach slice $slices {
+  read_spef -path [get_full_name $slice] $::env(CHECK_SLICE_SPEF)
+}
+read_spef $::env(CHECK_TOP_SPEF)
+
+# The slices are routed and their trees count from their clock pins. The
+# top's own tree exists only from its clock-tree stage on, and until then
+# the top's clocks stay ideal up to those pins.
+if {$::env(CHECK_PROPAGATED) eq "1"} {
+  set_propagated_clock [all_clocks]
+} else {
+  set_propagated_clock [get_pins u_slice*/clk]
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+set handle [open $report w]
+puts $handle "flat timing, mode $mode, corner $corner, parasitics $::env(CHECK_PARASITICS),\
+  top clocks [expr {$::env(CHECK_PROPAGATED) eq "1" ? "propagated" : "ideal"}]"
+puts $handle "\n=== parasitics $corner $mode"
+close $handle
+report_parasitic_annotation >> $report
+
+foreach {check delay} {setup max hold min} {
+  set handle [open $report a]
+  puts $handle "\n=== $check $corner $mode"
+  close $handle
+  report_checks -path_delay $delay -group_path_count 1 -format full_clock_expanded -fields {cap slew} \
+    -digits 1 >> $report
+}
+puts "flat_timing: wrote $report"
