@@ -1034,6 +1034,7 @@
 
     // Link choice by the hash for every link from every port
     for (int p = 0; p < PORTS; p++) begin
+      lone_latency(p, request(p, 36'h0_0800_0000 + 36'(p * 'h10), 1'b0), latency);
       for (int j = 0; j < LINKS; j++) begin
         lone_latency(p, request(p, 36'h0_0800_0000 + 36'(p * 'h10), bit'(j % 2), j), latency);
         if (latency != 7) fail($sformatf("cycle %0d: port %0d to link %0d took %0d cycles alone", cycle, p, j, latency));
