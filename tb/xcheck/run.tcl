@@ -5,8 +5,9 @@
 
 # Usage: run.tcl "SIMULATOR COMMAND" [CASE_FILE] FILES...
 # The simulator command comes from the make include, with its top and seed.
-# A case file holds plusargs on one line; the check passes only when the
-# last line printed is XCHECK PASS.
+# A case file holds plusargs on one line. The check passes only when the
+# simulator exits 0 and the bench's last verdict line is XCHECK PASS; the
+# simulator's own messages after it are not read.
 if {[llength $argv] < 2} {
   puts stderr "usage: run.tcl \"SIMULATOR COMMAND\" \[CASE_FILE\] FILES..."
   exit 2
@@ -26,8 +27,12 @@ if {[string match *.args [lindex $files 0]]} {
 set status [catch {exec {*}$command {*}$files {*}$plusargs 2>@1} output]
 puts $output
 
-set lines [split [string trim $output] "\n"]
-set last  [string trim [lindex $lines end]]
+set last ""
+foreach line [split $output "\n"] {
+  if {[string match "XCHECK *" $line]} {
+    set last [string trim $line]
+  }
+}
 if {$status == 0 && $last eq "XCHECK PASS"} {
   puts "xcheck: pass"
   exit 0
