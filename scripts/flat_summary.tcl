@@ -28,7 +28,7 @@ foreach report $argv {
     continue
   }
   puts "note: $mode $corner: $unannotated drivers without parasitics, $parasitics top wires, $clocks top clocks"
-  foreach check {setup hold} {
+  foreach check {setup hold "boundary setup" "boundary hold"} {
     set title "=== $check $corner $mode"
     set start [string first $title $text]
     if {$start < 0} {
@@ -46,9 +46,11 @@ foreach report $argv {
       continue
     }
     set slack [tcl::mathfunc::min {*}[lmap {- value} $slacks {set value}]]
-    set ok [expr {$slack >= 0.0}]
+    # The boundary paths are a subset of all paths and are shown, not judged.
+    set ok [expr {$slack >= 0.0 || [string match boundary* $check]}]
     if {!$ok} { incr failures }
-    lappend rows [format "%s %-6s %-5s %-6s %10.1f ps  %s" [expr {$ok ? "PASS" : "FAIL"}] $mode $corner $check \
+    set verdict [expr {[string match boundary* $check] ? "    " : ($ok ? "PASS" : "FAIL")}]
+    lappend rows [format "%s %-6s %-5s %-15s %10.1f ps  %s" $verdict $mode $corner $check \
       $slack $parasitics]
   }
 }

@@ -67,3 +67,14 @@ foreach {check delay} {setup max hold min} {
     -digits 1 >> $report
 }
 puts "flat_timing: wrote $report"
+
+# Paths that cross a slice boundary, in either direction
+set boundary [get_pins {u_slice*/fab_* u_slice*/xb_* u_slice*/walk_* u_slice*/fault_* u_slice*/cmd_*
+  u_slice*/stat_* u_slice*/ev_*}]
+foreach {check delay} {setup max hold min} {
+  set handle [open $report a]
+  puts $handle "\n=== boundary $check $corner $mode"
+  close $handle
+  report_checks -path_delay $delay -through $boundary -format full_clock_expanded -fields {cap slew} \
+    -digits 1 >> $report
+}

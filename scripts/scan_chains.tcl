@@ -90,6 +90,7 @@ if {[info exists ::env(CHECK_BLOCK_CHAINS)] && $::env(CHECK_BLOCK_CHAINS) ne ""}
 }
 
 set table [open [file join $out_dir chains.txt] w]
+set own_flops 0
 set errors 0
 for {set chain $first} {$chain < $first + $count} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -99,6 +100,7 @@ for {set chain $first} {$chain < $first + $count} {incr chain} {
     continue
   }
   set net [$port getNet]
+  set block_flops_seen 0
   set flops 0
   set inversions 0
   set steps 0
@@ -107,7 +109,7 @@ for {set chain $first} {$chain < $first + $count} {incr chain} {
     incr steps
     set next [destinations $net 0]
     if {[llength $next] != 1} {
-      puts "FAIL chain $chain: [llength $next] scan loads after $flops flops: [lmap d $next {list [lindex $d 0] [expr {[lindex $d 0] eq "port" ? [lindex $d 1] : [[lindex $d 1] getName]}] [lindex $d 2]}]"
+      puts "FAIL chain $chain: [llength $next] scan loads after $flops flops"
       break
     }
     lassign [lindex $next 0] kind item path_inversions
@@ -125,6 +127,7 @@ for {set chain $first} {$chain < $first + $count} {incr chain} {
       }
       lassign [dict get $block_chains $index] block_flops block_parity
       incr flops $block_flops
+      incr block_flops_seen $block_flops
       incr inversions $block_parity
       set net [[$inst findITerm "scan_out\[$index\]"] getNet]
       continue
@@ -138,12 +141,24 @@ for {set chain $first} {$chain < $first + $count} {incr chain} {
     incr errors
     continue
   }
+  incr own_flops [expr {$flops - $block_flops_seen}]
   puts $table "$chain $flops [expr {$inversions % 2}]"
   puts [format "chain %2d  %4d flops  %3d inversions" $chain $flops $inversions]
 }
 close $table
 
+# Every scan flip-flop of this level must be on a traced chain
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[stage_of [$inst getMaster]] eq "flop"} { incr scan_flops }
+}
+if {$errors == 0 && $own_flops != $scan_flops} {
+  puts "FAIL $scan_flops scan flip-flops, $own_flops of them on the traced chains"
+  incr errors
+}
+puts "scan flip-flops on chains: $own_flops of $scan_flops"
+
 if {$errors > 0} {
-  puts "scan_chains: $errors chains not traced"
+  puts "scan_chains: $errors failures"
   exit 1
 }
