@@ -136,8 +136,8 @@ partition are derived from these in section 8.4 of the specification.
 The static drop limit of 3% is shared between the levels, because their drops
 add. The top takes 2.2% from the bumps to the slices' M6 supply pins and each
 slice 0.8% within its own grid, 15.4 mV and 5.6 mV at 0.7 V. Each SRAM is
-taken at 3 mW. The bridge draws about 200 mW, an estimate until the workload
-gives its activity. The 3% covers the drop from the bridge's bumps to its
+taken at 3 mW. Each slice draws about 53 mW with the workload's activity,
+and the top's own power has not been measured yet. The 3% covers the drop from the bridge's bumps to its
 cells, and the chip's supply up to the bumps is budgeted apart from it.
 
 9 ECO revisions

@@ -846,10 +846,13 @@ library.
 The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
 on M6. The top grid has M7 straps that land on the slices' M6 pins, and M8
 and M9 meshes fed at bumps on M9 at a 50 um pitch for each rail, about 65
-bumps a rail over the L. Each SRAM is taken at 3 mW, 78 mW for the 26. The
-logic is estimated at about 120 mW for the 127,300 cells of section 6, so
-the bridge draws about 200 mW, about 290 mA at 0.7 V. These figures are estimates until
-the workload gives activity.
+bumps a rail over the L. Each SRAM is taken at 3 mW.
+
+The routed slice draws 53.3 mW with the workload's activity, of which the
+macros take 37.0 mW, the clock 3.6 mW and leakage 0.8 mW (run
+iotlb_slice_ir_1). The four slices therefore draw about 213 mW, about 305 mA
+at 0.7 V. The top's own power has not been measured yet. These figures rest
+on the macros' typical views and are estimates.
 
 The drops of the two levels add, so the specification's 3% static limit is
 shared as given in the following table, at the 0.7 V typical supply at which
@@ -863,7 +866,12 @@ slice, its M6 pins to the cells        0.8%   5.6 mV
 =====================================  =====  =======
 
 The slice's check feeds its grid at its M6 pins, and the top's check measures
-the drop at those pins.
+the drop at those pins. With M5 straps of each net every 10.8 um the slice's
+first check failed at 1.69% on VSS, because the 0.018 um rails ran up to
+5.4 um to a strap beside the macros, where hold buffers crowd. The slice's M5
+straps are now 5.4 um apart for each net, and its worst drop is 5.07 mV
+(0.72%, run iotlb_slice_ir_1). The M6 straps, which are the slice's supply
+pins, keep their 10.8 um pitch. The top's drop has not been checked yet.
 
 10 ECO provisions
 =================
