@@ -166,7 +166,10 @@ south inner edge, the macro output through the four-way compare (about 630
 ps of 861), the tracker loop (about 500 ps), the slice-to-crossbar hop (about
 600 ps) or the static IR drop (about 180 mW, under 1% against the 3% limit).
 These are estimates, resting on the single-corner SRAM views and the planned
-cell counts.
+cell counts. The review's drop figure was for the whole bridge against 3%. The
+slice's own share of 0.8% was first missed (1.69% with M5 straps every
+10.8 um) and then met at 0.72% with straps every 5.4 um (run
+iotlb_slice_ir_1).
 
 2 Review of the changes
 =======================
