@@ -128,7 +128,8 @@ um), with the median 39 um below it, against 26 um in run 2::
     fault_queue       819    199.5  214.8  229.3    104.4  116.2  127.8
 
 The pictures ``doc/images/iotlb_top_placed.png`` and
-``doc/images/iotlb_top_route_demand.png`` were made by this run.
+``doc/images/iotlb_top_route_demand.png`` were made by this run and have
+since been replaced by those of ``iotlb_top_groute_4``.
 
 5 Not checked
 =============

@@ -43,7 +43,10 @@ if {$channel > $channel_limit} {
   error "channel between slices is $channel um, above $channel_limit"
 }
 
-set slice_x     [snap $edge_margin $track_grid]
+# The west margin is rounded up: rounded down to 4.992 um, the slices' east
+# edge fell 0.04 um into a column of global routing cells that lay almost
+# wholly over the slices, and the router charged the pins' wires to it.
+set slice_x     [snap_up $edge_margin $track_grid]
 set slice_y     [snap $edge_margin $track_grid]
 set slice_east  [expr {$slice_x + $slice_width}]
 set notch_x     [snap_up [expr {$slice_east + $strip_width}] $track_grid]
