@@ -22,12 +22,14 @@ foreach report $argv {
     incr failures
     continue
   }
-  if {![regexp {=== parasitics[^\n]*\n(?:[^\n]*\n)*?Found (\d+) unannotated drivers} $text -> unannotated]} {
+  if {![regexp {=== parasitics[^\n]*\nFound (\d+) unannotated drivers\.\nFound (\d+) partially unannotated drivers} \
+        $text -> unannotated partial]} {
     puts "FAIL $report: no parasitics section"
     incr failures
     continue
   }
-  puts "note: $mode $corner: $unannotated drivers without parasitics, $parasitics top wires, $clocks top clocks"
+  puts "note: $mode $corner: $unannotated drivers without parasitics, $partial with partial ones,\
+    $parasitics top wires, $clocks top clocks"
   foreach check {setup hold "boundary setup" "boundary hold"} {
     set title "=== $check $corner $mode"
     set start [string first $title $text]
