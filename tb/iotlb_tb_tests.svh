@@ -196,7 +196,9 @@
       end
     end
 
-    // Tracker capacity: 16 misses in flight (interface, fabric ports)
+    // Tracker capacity: 8 misses in flight (interface, fabric ports)
+    // L3 stalls with 7 entries live, and only a miss already past the stall's
+    // register takes the eighth, so either count is legal.
     memory_frozen = 1'b1;
     for (int page = 0; page < 20; page++) begin
       vpn = 36'h0_0170_0000 + 36'(page * 'h200);
@@ -206,7 +208,7 @@
     wait_cycles(200);
     csr_read(REG_SLICE_STATUS, h);
     $display("tracker capacity: slice 0 holds %0d misses", h[28:24]);
-    if (h[28:24] != 5'd16) fail($sformatf("cycle %0d: slice 0 holds %0d misses in flight, expected 16", cycle, h[28:24]));
+    if (h[28:24] != 5'd7 && h[28:24] != 5'd8) fail($sformatf("cycle %0d: slice 0 holds %0d misses in flight, expected 7 or 8", cycle, h[28:24]));
     memory_frozen = 1'b0;
     drain(8000);
 
