@@ -498,11 +498,11 @@ held buffers, the walker and walk cache, the crossbars and their queues, the
 credit counters, the fault queue, the counters, the stream registers and
 ``LINK_DISABLE``. A command in flight in the core domain is dropped, and its
 busy flag reads 0 after the reset. The control domain keeps its state. From the first
-``clk`` edge after the assertion until the release, ``fabK_rsp_valid``,
-``lnkJ_tx_valid``, ``lnkJ_rx_credit``, ``ptw_arvalid`` and ``ptw_rready``
-are low. ``fabK_req_ready`` is low from the second edge, because the slice
-registers its reset, until the TLB and walk cache have been cleared, 256
-cycles after the release. The AXI4-Lite port accepts nothing after the first
+``clk`` edge after the assertion until the release, ``lnkJ_tx_valid``,
+``lnkJ_rx_credit``, ``ptw_arvalid`` and ``ptw_rready`` are low. The slices
+register their reset, so ``fabK_rsp_valid`` is low from the second edge until
+the release, and ``fabK_req_ready`` from the second edge until the TLB and
+walk cache have been cleared, 256 cycles after the release. The AXI4-Lite port accepts nothing after the first
 control edge that follows the assertion (interface page, section 11.1). An AXI4-Lite transaction accepted before the core reset asserted is
 answered, a read of a core-domain register with its reset value and a write
 to one without effect.
