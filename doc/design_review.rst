@@ -128,8 +128,9 @@ were measured on the RTL.
        has about 1,600 usable tracks.
      - serious
      - The strip is 80 um wide and the die about 355 x 480 um (7.1, 7.3).
-     - top global route (runs iotlb_top_groute_1 and iotlb_top_groute_2: no
-       overflowing gcell in the strip, at most 71% of its vertical tracks)
+     - top global route (runs iotlb_top_groute_1 to _3: no overflowing gcell
+       in the strip, at most 71% of its vertical tracks; run
+       iotlb_top_groute_4: one gcell over by one track, open)
    * - R12
      - A slice holds about 5,100 flip-flops, more than 8 chains of 600 take.
      - moderate

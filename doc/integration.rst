@@ -50,7 +50,7 @@ through a macro is an estimate at the other corners.
 
 The block is an L whose northeast corner, 80 x 240 um, is left for the link
 layer's retry buffers. Its outline is derived from the slice's, and with the
-first placed slice it is 352.064 x 476.928 um (run iotlb_top_groute_1). The
+first placed slice it is 352.256 x 476.928 um (run iotlb_top_groute_4). The
 pin sides and layers are given in the following table.
 
 ===========================================  ==============================================  ==========

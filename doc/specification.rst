@@ -632,25 +632,27 @@ two 5 um margins, four slices and three 10 um channels, and the width is the
 5 um west margin, a slice, the 80 um strip and the 80 um notch. With the
 plan's 190 x 110 um slice this gives 355 x 480 um and an L of 151,200 um2.
 The floorplan computes the outline from the slice's abstract, and with the
-first placed slice (187.056 x 109.080 um) it is 352.064 x 476.928 um, an L of
-148,709 um2 (run iotlb_top_groute_1). The regions of that outline are given
+first placed slice (187.056 x 109.080 um) it is 352.256 x 476.928 um, an L of
+148,801 um2 (run iotlb_top_groute_4). The west margin is rounded up to the
+routing grid, 5.184 um, so that the column of gcells beside the slices' east
+pins lies mostly outside the slices. The regions of that outline are given
 in the following table, with the origin at the southwest corner of the die.
 
 ===================  =================  ===================  =====================================
 Region               x (um)             y (um)               Contents
 ===================  =================  ===================  =====================================
-slice s              4.992 to 192.048   4.992 + 119.232s,    one slice, slice 0 at the south
+slice s              5.184 to 192.240   4.992 + 119.232s,    one slice, slice 0 at the south
                                         109.080 high
-channels             4.992 to 192.048   between the slices,  10.152 um wide
-strip                192.048 to         236.928 to 476.928   buses of slices 2 and 3 and links 2
-                     272.064                                 and 3
+channels             5.184 to 192.240   between the slices,  10.152 um wide
+strip                192.240 to         236.928 to 476.928   buses of slices 2 and 3 and links 2
+                     272.256                                 and 3
 crossbars            about 205 to 272   about 205 to 275     input queues, arbiters, receive
                                                              buffers, link registers, across
                                                              the strip and the south arm
-south arm            192.048 to         0 to 236.928         walker, walk cache, fault queue,
-                     352.064                                 register file, clock and reset
-notch                272.064 to         236.928 to 476.928   link layer, outside the bridge
-                     352.064
+south arm            192.240 to         0 to 236.928         walker, walk cache, fault queue,
+                     352.256                                 register file, clock and reset
+notch                272.256 to         236.928 to 476.928   link layer, outside the bridge
+                     352.256
 ===================  =================  ===================  =====================================
 
 The channels carry only the clock and reset feeds of the slices and the top
@@ -695,12 +697,13 @@ status buses) and the 1,032 signals of links 2 and 3, whose pins face the
 strip, 2,432 wires in all. The vertical layers M3, M5 and M7 have pitches of
 36, 48 and 64 nm, about 64 tracks a micrometre together. Half of them are
 taken as usable, so the wires need 76 um, and the strip is 80 um wide. The
-first two global routes of the top (runs iotlb_top_groute_1 and
-iotlb_top_groute_2) leave no gcell of the strip overflowing. Just above the
-crossbars, where their own nets add to the buses, the routes use 66% to 71%
-of the vertical tracks, and from 40 um above the
-bottom of slice 2 the crossings fall to the estimate of about 2,400 and
-below.
+first three global routes of the top (runs iotlb_top_groute_1 to _3) leave
+no gcell of the strip overflowing. Just above the crossbars, where their own
+nets add to the buses, the routes use 54% to 71% of the vertical tracks, and
+from 40 um above the bottom of slice 2 the crossings fall to the estimate of
+about 2,400 and below. On the gated-clock netlist (run iotlb_top_groute_4)
+one gcell of the strip beside slice 2's pins, which an M7 supply strap
+crosses, is over by one track, and this stays open.
 
 7.4 Pins
 --------
@@ -767,12 +770,11 @@ tracker state into the sequencer +52 ps. After the clock tree and routing
 (run iotlb_slice_route_1) sign-off timing of the slice passes at +5.8 ps of
 setup and +9.0 ps of hold slack. Its worst path runs from ``xb_rsp_valid``
 into the east response register, which the tree clocks 30 ps before the
-mean arrival that the port budget counts from. At the top's second global
-route (run iotlb_top_groute_2, ideal clocks, slices timed by their placed
-view) every interface meets, with +54.0 ps at the worst path. The least
-slack through the slice pins is on ``fault_*`` (+62.2 ps) and ``xb_rsp_*``
-(+86.6 ps), and the walk buses of slices 2 and 3 to the south arm keep
-+116.5 ps. All these figures are estimates, because the macros' views have
+mean arrival that the port budget counts from. At the top's global route on
+the gated-clock netlist (run iotlb_top_groute_4, ideal clocks, slices timed
+by their placed view) every interface meets, with +51.4 ps at the worst
+path. The least slack through the slice pins is on ``fault_*`` (+59.5 ps),
+and the walk buses of slices 2 and 3 to the south arm keep +98.4 ps. All these figures are estimates, because the macros' views have
 one corner.
 
 No ready signal crosses a partition edge combinationally. Stalls are taken
