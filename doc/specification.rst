@@ -199,8 +199,12 @@ the macros. Each entry owns a linked list of its held flits in arrival order.
 Each macro has one port, so a write and a read in one cycle must use
 different macros. Free slots are kept in one free list and one free count for
 each macro. The slot of a held flit is chosen in L3, a cycle before its L4
-write, from the macro that the sequencer will not read next, or from the
-other macro when that one has no free slot. The sequencer never reads the
+write, when the sequencer's read in that cycle is not yet known. It comes
+from the macro that the sequencer did not read last, or, once the sequencer
+has given way to a write, from the macro other than the one it waits for.
+When the chosen macro has no free slot the other one is taken. A read
+therefore waits at most two cycles behind writes while the other macro has
+room. The sequencer never reads the
 macro that L4 writes on the same edge. It waits one cycle instead, so a read
 never meets a write on one macro and never reads a slot on the edge on which
 it is written. No write data is bypassed to the sequencer.
@@ -973,6 +977,7 @@ P5 is needed. That run models the stale replay as it was before the design
 took rule D1 as written (section 2.7), and leaves out the one-cycle wait
 after the last read of a list, which concerns list pointers that the model
 does not hold. Neither model bounds how long the sequencer can wait behind
-writes to the macro of its next read (section 2.4). The models' tracker, buffer and request counts
+writes to the macro of its next read. The two-cycle bound of section 2.4
+rests on reasoning about the choice of macro. The models' tracker, buffer and request counts
 are far below the design's, so the reserve of one entry and one slot is
 checked only at their size.
