@@ -135,6 +135,8 @@ module iotlb_slice
   logic [N-1:0]                entry_perm_write;
 
   logic                        read_valid;
+  logic                        gave_way;
+  logic                        gave_way_macro;
   logic [6:0]                  read_slot;
   logic                        pop_valid;
   logic [ENTRY_W-1:0]          pop_entry;
@@ -318,6 +320,8 @@ module iotlb_slice
   iotlb_slice_buffer u_buffer (
     .clk              (clk),
     .reset            (reset),
+    .gave_way         (gave_way),
+    .gave_way_macro   (gave_way_macro),
     .alloc_slot       (alloc_slot),
     .alloc            (alloc),
     .slots_low        (slots_low),
@@ -369,6 +373,8 @@ module iotlb_slice
     .write_prev       (r3_prev),
     .read_valid       (read_valid),
     .read_slot        (read_slot),
+    .gave_way         (gave_way),
+    .gave_way_macro   (gave_way_macro),
     .pop_valid        (pop_valid),
     .pop_entry        (pop_entry),
     .pop_slot         (pop_slot),

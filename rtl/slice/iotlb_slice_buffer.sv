@@ -9,6 +9,8 @@ module iotlb_slice_buffer
   input  logic                  reset,
 
   // Slot for the next L3 decision
+  input  logic                  gave_way,
+  input  logic                  gave_way_macro,
   output logic [6:0]            alloc_slot,
   input  logic                  alloc,
   output logic                  slots_low,
@@ -46,6 +48,7 @@ module iotlb_slice_buffer
   logic [1:0][7:0][2:0] group_first;
   logic [1:0][2:0]    first_group;
   logic               chosen;
+  logic               avoid;
   logic [1:0]         macro_enable;
   logic [1:0]         macro_write;
   logic [1:0][5:0]    macro_address;
@@ -77,13 +80,20 @@ module iotlb_slice_buffer
     end
   end
 
-  // Write the macro that the sequencer read last, since it rarely reads the
-  // same macro twice in a row; the sequencer gives way if it does.
+  // The write lands a cycle after the choice, so the sequencer's read then is
+  // not known. The macro it read last is avoided; after the sequencer has
+  // given way to a write, the macro it waits for is avoided instead, which
+  // bounds its wait to two cycles while the other macro has room.
   always_comb begin
-    if (free_count[~read_macro] == 7'd0) begin
-      chosen = read_macro;
+    if (gave_way) begin
+      avoid = gave_way_macro;
     end else begin
-      chosen = ~read_macro;
+      avoid = read_macro;
+    end
+    if (free_count[~avoid] == 7'd0) begin
+      chosen = avoid;
+    end else begin
+      chosen = ~avoid;
     end
   end
 

@@ -35,6 +35,8 @@ module iotlb_slice_sequencer
   input  logic [6:0]                         write_prev,
   output logic                               read_valid,
   output logic [6:0]                         read_slot,
+  output logic                               gave_way,
+  output logic                               gave_way_macro,
 
   // Events for the tracker
   output logic                               pop_valid,
@@ -167,6 +169,7 @@ module iotlb_slice_sequencer
       current          <= '0;
       s1_valid         <= 1'b0;
       perm_fault_valid <= 1'b0;
+      gave_way         <= 1'b0;
     end else begin
       if (~current_valid | read_valid | leave) begin
         current_valid <= pick_valid;
@@ -176,7 +179,14 @@ module iotlb_slice_sequencer
       end
       s1_valid         <= read_valid;
       perm_fault_valid <= check_fails;
+      gave_way         <= current_valid & active & more & conflict & ~pause;
     end
+  end
+
+  // The buffer writes the other macro after the sequencer has given way, so
+  // that a stream of held flits cannot keep the replay waiting.
+  always_ff @(posedge clk) begin
+    gave_way_macro <= base[6];
   end
 
   // The fault takes effect a cycle later. The entry keeps the failing flit at
