@@ -13,7 +13,7 @@
  
    logic                        fill_slot;
    logic                        fill_write;
-@@ -205,6 +207,8 @@
+@@ -207,6 +209,8 @@
      .l2_hit          (l2_hit),
      .l2_ppn          (l2_ppn),
      .l2_way          (l2_way),
@@ -22,7 +22,7 @@
      .fill_slot       (fill_slot),
      .fill_write      (fill_write),
      .fill_way        (fill_way),
-@@ -234,6 +238,8 @@
+@@ -236,6 +240,8 @@
      .l2_hit           (l2_hit),
      .l2_ppn           (l2_ppn),
      .l2_way           (l2_way),
