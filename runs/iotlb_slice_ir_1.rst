@@ -53,7 +53,38 @@ wire length              315,119 um      313,800 um
 Of the 53.3 mW, the macros take 37.0 mW, the clock 3.6 mW and leakage
 0.8 mW. The routed slacks are the flow's own, on extracted wires.
 
-4 Not checked
+4 Sign-off on this layout
+========================
+
+The same ``final.def`` and ``final.gds`` (flow commit df6da2d) were then run
+through the other layout, timing and logic groups, with the results given
+in the following table.
+
+============  ======  ====================================================
+Check         Result  Note
+============  ======  ====================================================
+slack         pass    setup +5.7 ps, hold +8.8 ps, both modes and corners
+electrical    pass    13 of 13
+clocks        pass    10 of 10
+placement     pass    4 of 4
+macros        pass    11 of 11
+grid          pass    7 of 7
+routing       pass    6 of 6, 313,800 um of wire
+drc           pass    on 42 of 209 windows; markers of rules that stock
+                      blocks break are not judged
+lvs           pass    macros taken as their LEF pins
+equiv         pass    with ``scan_en`` at 0; scan outputs not compared
+rtl           pass    with ``scan_en`` at 0
+structure     pass
+crossings     pass
+corners       pass
+parasitics    pass
+gatesim       fail    every test stops at time 0 in the top walker's
+                      assertion ``a_response_expected``, on the
+                      synthesized netlist as on this one
+============  ======  ====================================================
+
+5 Not checked
 =============
 
 The drop is static and fed at ideal M6 pins, so the top's share (2.2%)
