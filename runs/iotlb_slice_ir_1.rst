@@ -54,7 +54,7 @@ Of the 53.3 mW, the macros take 37.0 mW, the clock 3.6 mW and leakage
 0.8 mW. The routed slacks are the flow's own, on extracted wires.
 
 4 Sign-off on this layout
-========================
+=========================
 
 The same ``final.def`` and ``final.gds`` (flow commit df6da2d) were then run
 through the other layout, timing and logic groups, with the results given
