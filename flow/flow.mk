@@ -118,18 +118,24 @@ floorplan-check: $(SLICE_BUILD)/4_gpl.odb
 	  > $(SLICE_BUILD)/logs/check_placed.log 2>&1 || { grep -E "^(FAIL|Error)" $(SLICE_BUILD)/logs/check_placed.log; exit 1; }
 	@grep -h -E "^(PASS|FAIL)" $(SLICE_BUILD)/logs/check_floorplan.log $(SLICE_BUILD)/logs/check_placed.log
 
-# The bad case must fail, and for its two planted faults.
-FLOORPLAN_BAD_LOG := $(FLOW_ROOT)/floorplan_bad.log
+# Each bad case must fail, and for the faults planted in it.
+#   $(1) stage  $(2) DEF  $(3) items that must fail
+define floorplan_bad
+	@if CHECK_STAGE=$(1) CHECK_DEF=$(2) $(FLOORPLAN_CHECK) > $(FLOW_ROOT)/floorplan_bad_$(1).log 2>&1; then \
+	  echo "floorplan check passed $(2)"; exit 1; \
+	fi
+	@for item in $(3); do \
+	  grep -q "^FAIL $$item " $(FLOW_ROOT)/floorplan_bad_$(1).log \
+	    || { echo "floorplan check did not fail $$item on $(2)"; cat $(FLOW_ROOT)/floorplan_bad_$(1).log; exit 1; }; \
+	done
+	@grep "^FAIL" $(FLOW_ROOT)/floorplan_bad_$(1).log
+	@echo "floorplan check failed $(2) on $(3), as it must"
+endef
+
 floorplan-check-bad:
 	@mkdir -p $(FLOW_ROOT)
-	@if CHECK_STAGE=floorplan CHECK_DEF=tests/cases/floorplan_bad/floorplan.def $(FLOORPLAN_CHECK) \
-	    > $(FLOORPLAN_BAD_LOG) 2>&1; then \
-	  echo "floorplan check passed the bad case"; exit 1; \
-	fi
-	@grep -q "^FAIL tlb_orientation" $(FLOORPLAN_BAD_LOG) && grep -q "^FAIL pin_sides" $(FLOORPLAN_BAD_LOG) \
-	  || { echo "floorplan check failed the bad case for another reason"; cat $(FLOORPLAN_BAD_LOG); exit 1; }
-	@grep "^FAIL" $(FLOORPLAN_BAD_LOG)
-	@echo "floorplan check failed the bad case, as it must"
+	$(call floorplan_bad,floorplan,tests/cases/floorplan_bad/floorplan.def,tlb_orientation pin_sides)
+	$(call floorplan_bad,placed,tests/cases/floorplan_bad/placed.def,scan_chains scan_enable supply_layers)
 
 # ============================================================================
 # Other blocks

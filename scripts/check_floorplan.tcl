@@ -251,6 +251,12 @@ foreach range [list $signal_layers $clock_layers] {
 result $layers_ok routing_layers "signal $signal_layers, clock $clock_layers, within $layer_min-$layer_max"
 
 set supply_errors {}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+    lappend supply_errors "$name missing"
+  }
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} { continue }
   set pins 0
