@@ -25,7 +25,7 @@ SCAN_MODELS    := $(CURDIR)/models/fakeram_256x64.sv $(CURDIR)/models/fakeram7_6
 SCAN_CELLS     := $(CHECK_ROOT)/cells/asap7_L.v $(CHECK_ROOT)/cells/asap7_SL.v
 SCAN_BENCH     := $(CURDIR)/scripts/scan_shift_tb.sv
 
-# The kit ships RVT models only; the copies carry the LVT and SLVT names.
+# The kit ships RVT models only, so the copies take the LVT and SLVT names.
 $(CHECK_ROOT)/cells/asap7_%.v:
 	@mkdir -p $(@D)
 	cat $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v \
