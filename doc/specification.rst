@@ -778,7 +778,11 @@ mean arrival that the port budget counts from. At the top's global route on
 the gated-clock netlist (run iotlb_top_groute_4, ideal clocks, slices timed
 by their placed view) every interface meets, with +51.4 ps at the worst
 path. The least slack through the slice pins is on ``fault_*`` (+59.5 ps),
-and the walk buses of slices 2 and 3 to the south arm keep +98.4 ps. All these figures are estimates, because the macros' views have
+and the walk buses of slices 2 and 3 to the south arm keep +98.4 ps. The
+project's flat timing of the top with each slice's netlist and parasitics
+gives +78.1 ps of setup in the ``func`` mode at the slow corner, with the
+top's wires estimated and its clocks ideal, and -7.8 ps of hold at the top's
+own inputs before its clock tree. All these figures are estimates, because the macros' views have
 one corner.
 
 No ready signal crosses a partition edge combinationally. Stalls are taken
