@@ -9,7 +9,7 @@
             "plusargs": ["+test=workload", "+test=misses", "+test=faults", "+test=invalidate", "+test=credits", "+test=replay", "+test=resets", "+test=resets +phase=1", "+test=crossing", "+test=registers", "+test=random +seed=1", "+test=cases"]},
   "spec": "doc/specification.rst",
   "model": "tb/iotlb_ref_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "macros": ["fakeram_256x64", "fakeram7_64x256", "iotlb_slice"],
   "platform": "asap7",
   "flow": {"config": "flow/flow.mk", "sdc": ["constraints/iotlb_top.sdc"]},
   "goal": {"figure": "bench_hit_rate_per_100", "claimed": null},

@@ -352,7 +352,9 @@ again and replays as above. Abort turns every held request of the entry
 that has no valid translation into an error response on its fabric port, in
 arrival order, and sends on the others. In a stale entry (section 9) no held
 request counts as translated, so an abort of a stale entry turns every held
-request into an error response. A command for an entry that is not
+request into an error response. An abort covers the requests held when the slice takes it. A
+request that merges behind the entry after that is walked again, and the
+entry's fault bit clears when the last aborted request has left. A command for an entry that is not
 faulted is ignored. ``ENTRY_CMD`` reads busy until the slice has taken the
 command, and software waits for that before the next command.
 
@@ -432,11 +434,11 @@ queues, the link credit counters, the fault queue, the counters, the stream
 registers and ``LINK_DISABLE``. The control domain keeps its state. While the
 core domain is in reset, and until the TLB and walk cache are cleared (256
 cycles after its release), ``fabK_req_ready`` is low. From the first ``clk`` edge
-after the assertion until the release, ``fabK_rsp_valid``, ``lnkJ_tx_valid``,
+after the assertion until the release, ``lnkJ_tx_valid``,
 ``lnkJ_rx_credit`` and ``ptw_arvalid`` are low. Every flip-flop but the
 synchronisers takes a synchronous reset, so no output can change before that
-edge, and ``fabK_req_ready`` drops one edge later because the slice registers
-its reset. The AXI4-Lite port accepts nothing after the first control edge
+edge. ``fabK_req_ready`` and ``fabK_rsp_valid`` drop one edge later, because
+the slice registers its reset. The AXI4-Lite port accepts nothing after the first control edge
 that follows the assertion. An AXI4-Lite
 transaction already accepted when ``rst_n`` asserts is answered. A read of a
 core-domain register then returns its reset value, and a write to one has no

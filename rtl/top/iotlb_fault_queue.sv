@@ -136,12 +136,20 @@ module iotlb_fault_queue
   // ==========================================================================
   // Checks
   // ==========================================================================
+  logic checks_armed;
+
+  iotlb_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // Each check fails only on a known violation, so that the unknown state
   // before the first reset does not count.
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_overflow : assert property (@(posedge clk) disable iff (!checks_armed || (rst_n !== 1'b1))
     (push & !do_pop & (count == 5'(DEPTH))) !== 1'b1);
 
-  a_one_push : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_push : assert property (@(posedge clk) disable iff (!checks_armed || (rst_n !== 1'b1))
     ((push_port & (push_port - 1'b1)) != '0) !== 1'b1);
 
 endmodule

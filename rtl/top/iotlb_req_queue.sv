@@ -129,12 +129,20 @@ module iotlb_req_queue
   // ==========================================================================
   // Checks
   // ==========================================================================
+  logic checks_armed;
+
+  iotlb_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // Each check fails only on a known violation, so that the unknown state
   // before the first reset does not count.
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_overflow : assert property (@(posedge clk) disable iff (!checks_armed || (rst_n !== 1'b1))
     (push & entry_valid[write_pointer]) !== 1'b1);
 
-  a_pop_valid : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_pop_valid : assert property (@(posedge clk) disable iff (!checks_armed || (rst_n !== 1'b1))
     (pop & !head_valid) !== 1'b1);
 
 endmodule

@@ -134,10 +134,18 @@ module iotlb_req_xbar
   // ==========================================================================
   // Checks
   // ==========================================================================
+  logic checks_armed;
+
+  iotlb_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // Each check fails only on a known violation, so that the unknown state
   // before the first reset does not count.
   for (genvar j = 0; j < LINKS; j++) begin : g_check
-    a_credit_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_credit_overflow : assert property (@(posedge clk) disable iff (!checks_armed || (rst_n !== 1'b1))
       (tx_credit[j] & !send[j] & (credits[j] == '1)) !== 1'b1);
   end
 

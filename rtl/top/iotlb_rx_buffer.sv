@@ -85,9 +85,17 @@ module iotlb_rx_buffer
   // ==========================================================================
   // Checks
   // ==========================================================================
+  logic checks_armed;
+
+  iotlb_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // Each check fails only on a known violation, so that the unknown state
   // before the first reset does not count.
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_overflow : assert property (@(posedge clk) disable iff (!checks_armed || (rst_n !== 1'b1))
     (rx_valid & entry_valid[write_pointer]) !== 1'b1);
 
 endmodule

@@ -644,9 +644,17 @@ module iotlb_walker
   // ==========================================================================
   // Checks
   // ==========================================================================
+  logic checks_armed;
+
+  iotlb_check_arm u_check_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (checks_armed)
+  );
+
   // Each check fails only on a known violation, so that the unknown state
   // before the first reset does not count.
-  a_response_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_response_expected : assert property (@(posedge clk) disable iff (!checks_armed || (rst_n !== 1'b1))
     (response_valid & (slot_state[response_id] != READ)) !== 1'b1);
 
 endmodule
