@@ -46,7 +46,7 @@ ci-early: ci-flow synth-top slice-lef
 
 # Each of the project's own checks fails on its bad input
 ci-bad-inputs:
-	$(MAKE) floorplan-check-bad
+	$(MAKE) floorplan-check-bad checks-bad
 
 # ============================================================================
 # Continuous integration
