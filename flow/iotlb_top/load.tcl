@@ -17,16 +17,38 @@ if {$stage_input eq ""} {
 # ============================================================================
 # Timing views
 # ============================================================================
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+# Stages from the clock tree on time the slow and fast corners together, so
+# that hold is repaired at the fast one. The walk cache has a single view.
+if {![info exists stage_corners]} {
+  set stage_corners {}
 }
-
-# Without the slice's view, paths into and out of the slices are untimed
-if {[file exists $::env(SLICE_LIB)]} {
-  read_liberty $::env(SLICE_LIB)
-  puts "slice timing view: $::env(SLICE_LIB)"
+if {[llength $stage_corners] > 0} {
+  define_corners {*}$stage_corners
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+  foreach {corner lib} [list slow $::env(SLICE_LIB) fast $::env(SLICE_FAST_LIB)] {
+    if {![file exists $lib]} {
+      error "no slice timing view at $lib for the $corner corner"
+    }
+    read_liberty -corner $corner $lib
+    puts "slice timing view, $corner: $lib"
+  }
 } else {
-  puts "WARNING: no slice timing view at $::env(SLICE_LIB); slice paths are untimed"
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+
+  # Without the slice's view, paths into and out of the slices are untimed
+  if {[file exists $::env(SLICE_LIB)]} {
+    read_liberty $::env(SLICE_LIB)
+    puts "slice timing view: $::env(SLICE_LIB)"
+  } else {
+    puts "WARNING: no slice timing view at $::env(SLICE_LIB); slice paths are untimed"
+  }
 }
 
 # ============================================================================
@@ -50,3 +72,25 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
+
+# Nets from a west edge port straight to a slice pin cross the west margin,
+# which has no row, so repairs leave them as they are. A buffer on one would
+# pull its wire out through a channel between slices and back.
+if {$stage_timing} {
+  set kept_nets 0
+  set margin_edge [[[$block findInst u_slice0] getBBox] xMin]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] placed x y
+    set iterms [$net getITerms]
+    if {$placed && $x <= $margin_edge && [llength $iterms] == 1
+        && [[[[lindex $iterms 0] getInst] getMaster] getName] eq "iotlb_slice"} {
+      $net setDoNotTouch 1
+      incr kept_nets
+    }
+  }
+  puts "load: $kept_nets nets between ports and slice pins kept as they are"
+}

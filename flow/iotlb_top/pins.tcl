@@ -102,15 +102,19 @@ if {$fabric_count != 4 * 516} {
 # ============================================================================
 # Links 2 and 3 take 100 um of the west inner edge, links 0 and 1 the south
 # inner edge, each link's transmit and receive bits together.
-set corner_gap 10.0
-set link_span  50.0
+# The router takes the notch, outside the die, as an obstruction, and a pin
+# that touches its edge shorts to it and breaks the end-of-line spacing. The
+# link pins therefore stand back from the inner edges.
+set corner_gap  10.0
+set link_span   50.0
+set notch_inset 0.1
 foreach {link start} [list 2 [expr {$notch_y + $corner_gap}] 3 [expr {$notch_y + $corner_gap + $link_span}]] {
-  spread_pins [ports_of [list lnk${link}_tx_* lnk${link}_rx_*]] {M4 M6} east $notch_x \
+  spread_pins [ports_of [list lnk${link}_tx_* lnk${link}_rx_*]] {M4 M6} east [expr {$notch_x - $notch_inset}] \
     $start [expr {$start + $link_span}]
 }
 set south_span [expr {($notch_width - 2 * $corner_gap) / 2.0}]
 foreach {link start} [list 0 [expr {$notch_x + $corner_gap}] 1 [expr {$notch_x + $corner_gap + $south_span}]] {
-  spread_pins [ports_of [list lnk${link}_tx_* lnk${link}_rx_*]] {M5 M7} north $notch_y \
+  spread_pins [ports_of [list lnk${link}_tx_* lnk${link}_rx_*]] {M5 M7} north [expr {$notch_y - $notch_inset}] \
     $start [expr {$start + $south_span}]
 }
 

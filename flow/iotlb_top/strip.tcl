@@ -26,7 +26,7 @@ set strip_x1 [[lindex $slice_boxes 2] xMax]
 set strip_x2 [$notch_box xMin]
 set strip_y1 [[lindex $slice_boxes 2] yMin]
 set strip_y2 [[lindex $slice_boxes 3] yMax]
-set strip_report [open $::env(REPORTS_DIR)/4_groute_strip.rpt w]
+set strip_report [open $::env(REPORTS_DIR)/${stage_name}_strip.rpt w]
 puts $strip_report [format "strip %.1f to %.1f um east, %.1f to %.1f um north" \
   [expr {$strip_x1 / double($dbu)}] [expr {$strip_x2 / double($dbu)}] \
   [expr {$strip_y1 / double($dbu)}] [expr {$strip_y2 / double($dbu)}]]
@@ -37,7 +37,7 @@ puts $strip_report [format "strip %.1f to %.1f um east, %.1f to %.1f um north" \
 # Every gcell that the router left over capacity is a marker in its report
 set markers 0
 set strip_markers 0
-set congestion_file $::env(REPORTS_DIR)/4_groute_congestion.rpt
+set congestion_file $::env(REPORTS_DIR)/${stage_name}_congestion.rpt
 if {[file exists $congestion_file]} {
   set channel [open $congestion_file]
   while {[gets $channel line] >= 0} {
@@ -159,7 +159,7 @@ foreach layer {M2 M3 M4 M5 M6 M7} {
     set capacity_h [expr {$capacity_h + $tracks * $bin}]
   }
 }
-set map [open $::env(REPORTS_DIR)/4_groute_map.csv w]
+set map [open $::env(REPORTS_DIR)/${stage_name}_map.csv w]
 puts $map "row,column,horizontal_use,vertical_use"
 set die [$block getDieArea]
 for {set row 0} {$row * $bin < [$die yMax]} {incr row} {

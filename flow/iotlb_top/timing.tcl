@@ -20,6 +20,29 @@ puts $summary [format "%-30s %10.1f" "total negative slack (ps)" $total_setup]
 puts $summary [format "%-30s %10d"   "failing setup endpoints"   $setup_ends]
 puts $summary [format "%-30s %10.1f" "worst hold slack (ps)"     $worst_hold]
 
+# Each corner apart, where several are loaded
+proc worst_at {corner delay} {
+  set worst ""
+  foreach path_end [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] {
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "timing: no $delay path at the $corner corner"
+  }
+  return $worst
+}
+
+if {[info exists stage_corners]} {
+  foreach corner $stage_corners {
+    puts $summary [format "%-30s %10.1f" "worst setup slack, $corner" [worst_at $corner max]]
+    puts $summary [format "%-30s %10.1f" "worst hold slack, $corner"  [worst_at $corner min]]
+    report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 >> $timing_report
+  }
+}
+
 # Worst setup slack through each port group and slice pin group
 proc worst_through {objects} {
   if {[llength $objects] == 0} {

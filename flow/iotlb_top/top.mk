@@ -8,6 +8,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_ROOT    ?= build/flow
 FLOW_THREADS ?= 4
+TOP_THREADS  ?= 6
 FLOW_VTS     ?= LVT SLVT
 OPENROAD     ?= openroad
 
@@ -24,6 +25,9 @@ TOP_SDC       ?= constraints/iotlb_top.sdc
 TOP_MODE      ?= func
 TOP_SLICE_LEF ?= $(FLOW_ROOT)/iotlb_slice/iotlb_slice.lef
 TOP_SLICE_LIB ?= $(FLOW_ROOT)/iotlb_slice/iotlb_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= $(FLOW_ROOT)/iotlb_slice/iotlb_slice_fast.lib
+TOP_SLICE_GDS ?= $(FLOW_ROOT)/iotlb_slice/final.gds
+PYTHON_EXE    ?= python3
 
 TOP_SC_LEFS  := $(foreach vt,$(patsubst %VT,%,$(FLOW_VTS)),$(TOP_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TOP_LIBS     := $(foreach vt,$(FLOW_VTS), \
@@ -32,6 +36,12 @@ TOP_LIBS     := $(foreach vt,$(FLOW_VTS), \
                   $(TOP_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
                   $(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                   $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+TOP_FAST_LIBS := $(foreach vt,$(FLOW_VTS), \
+                  $(TOP_LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+                  $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+                  $(TOP_LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+                  $(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+                  $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
 TOP_MACRO_LEFS := $(TOP_LEF_DIR)/fakeram_256x64.lef $(TOP_SLICE_LEF)
 TOP_MACRO_LIBS := $(TOP_LIB_DIR)/fakeram_256x64.lib
 
@@ -40,8 +50,8 @@ TOP_MACRO_LIBS := $(TOP_LIB_DIR)/fakeram_256x64.lib
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=iotlb_top \
   TECH_LEF=$(TOP_LEF_DIR)/asap7_tech_1x_201209.lef SC_LEFS="$(TOP_SC_LEFS)" \
   MACRO_LEFS="$(TOP_MACRO_LEFS)" LIB_FILES="$(TOP_LIBS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
-  SLICE_LIB=$(TOP_SLICE_LIB) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) MODE=$(TOP_MODE) \
-  NUM_CORES=$(FLOW_THREADS) RESULTS_DIR=$(TOP_BUILD) REPORTS_DIR=$(TOP_BUILD)/reports \
+  FAST_LIB_FILES="$(TOP_FAST_LIBS)" SLICE_LIB=$(TOP_SLICE_LIB) SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) MODE=$(TOP_MODE) \
+  NUM_CORES=$(TOP_THREADS) RESULTS_DIR=$(TOP_BUILD) REPORTS_DIR=$(TOP_BUILD)/reports \
   FLOW_SCRIPTS=$(TOP_FLOW)
 
 # ============================================================================
@@ -56,11 +66,18 @@ TOP_INPUTS_3_place     := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)
 TOP_INPUTS_4_groute    := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/strip.tcl \
                           $(TOP_FLOW)/timing.tcl $(TOP_SDC) $(wildcard $(TOP_SLICE_LIB)) \
                           $(TOP_BUILD)/3_place.odb
+TOP_INPUTS_5_cts       := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/timing.tcl $(TOP_SDC) \
+                          $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_BUILD)/3_place.odb
+TOP_INPUTS_6_route     := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/route.tcl $(TOP_FLOW)/strip.tcl \
+                          $(TOP_FLOW)/timing.tcl $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) \
+                          $(TOP_BUILD)/5_cts.odb
+TOP_INPUTS_gds         := $(TOP_FLOW)/gds.py $(TOP_BUILD)/6_route.odb $(TOP_SLICE_GDS)
 
 # A stage's stamp holds the checksums of its inputs and settings, and is
 # rewritten only when they change. The database follows the stamp's date,
 # so a touched but unchanged input redoes nothing.
-TOP_SETTINGS = $(FLOW_VTS) $(TOP_LIBS) $(TOP_MACRO_LIBS) $(TOP_SLICE_LIB) $(TOP_MODE) $(FLOW_THREADS)
+TOP_SETTINGS = $(FLOW_VTS) $(TOP_LIBS) $(TOP_FAST_LIBS) $(TOP_MACRO_LIBS) $(TOP_SLICE_LIB) \
+  $(TOP_SLICE_FAST_LIB) $(TOP_MODE) $(TOP_THREADS)
 
 $(TOP_BUILD)/%.stamp: FORCE
 	@mkdir -p $(@D)/reports
@@ -79,6 +96,19 @@ $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.stamp
 $(TOP_BUILD)/2_grid.stamp:   $(TOP_BUILD)/1_floorplan.odb
 $(TOP_BUILD)/3_place.stamp:  $(TOP_BUILD)/2_grid.odb
 $(TOP_BUILD)/4_groute.stamp: $(TOP_BUILD)/3_place.odb
+$(TOP_BUILD)/5_cts.stamp:    $(TOP_BUILD)/3_place.odb
+$(TOP_BUILD)/6_route.stamp:  $(TOP_BUILD)/5_cts.odb
+$(TOP_BUILD)/gds.stamp:      $(TOP_BUILD)/6_route.odb
+
+# ============================================================================
+# GDS
+# ============================================================================
+# The routed top with the kit's cells and the slice's own GDS; the walk cache
+# has no layout and keeps its LEF view
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
+	@echo "top: gds"
+	@$(TOP_ENV) FLOW_VTS="$(FLOW_VTS)" SLICE_GDS=$(TOP_SLICE_GDS) $(PYTHON_EXE) $(TOP_FLOW)/gds.py $(TOP_BUILD)/final.def $@ \
+	  > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
 
 # ============================================================================
 # Pictures
@@ -89,6 +119,12 @@ $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb $(TOP_FLOW)/picture.tcl
 	  $(OPENROAD) -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/$*.png.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/$*.png.log; exit 1; }
 
+# The routed layout, wires drawn
+$(TOP_BUILD)/6_route_wires.png: $(TOP_BUILD)/6_route.odb $(TOP_FLOW)/picture.tcl
+	$(TOP_ENV) PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/6_route_wires.png.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/6_route_wires.png.log; exit 1; }
+
 # Route demand of the die, with the strip outlined
 $(TOP_BUILD)/4_groute_congestion.png: $(TOP_BUILD)/4_groute.odb $(TOP_FLOW)/congestion_map.py
 	python3 $(TOP_FLOW)/congestion_map.py $(TOP_BUILD)/reports/4_groute_map.csv \
@@ -97,7 +133,7 @@ $(TOP_BUILD)/4_groute_congestion.png: $(TOP_BUILD)/4_groute.odb $(TOP_FLOW)/cong
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: top-floorplan top-grid top-place top-groute top-pictures top-script FORCE
+.PHONY: top-floorplan top-grid top-place top-groute top-cts top-route top-gds top-pictures top-route-picture top-script FORCE
 .PRECIOUS: $(TOP_BUILD)/%.stamp $(TOP_BUILD)/%.odb
 FORCE:
 
@@ -105,7 +141,11 @@ top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-grid:      $(TOP_BUILD)/2_grid.odb
 top-place:     $(TOP_BUILD)/3_place.odb
 top-groute:    $(TOP_BUILD)/4_groute.odb
+top-cts:       $(TOP_BUILD)/5_cts.odb
+top-route:     $(TOP_BUILD)/6_route.odb
+top-gds:       $(TOP_BUILD)/final.gds
 top-pictures:  $(TOP_BUILD)/3_place.png $(TOP_BUILD)/4_groute_congestion.png
+top-route-picture: $(TOP_BUILD)/6_route_wires.png
 
 # A script of one's own in the stages' settings: make top-script SCRIPT=FILE
 top-script:

@@ -1,0 +1,101 @@
+# ============================================================================
+# route.tcl : global and detailed route, fill, final DEF and parasitics
+# ============================================================================
+
+set stage_name    6_route
+set stage_input   $::env(RESULTS_DIR)/5_cts.odb
+set stage_timing  1
+set stage_corners {slow fast}
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/load.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+
+# The slices' obstructions close M1 to M6, so top wires cross them on M7
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ============================================================================
+# Global route and repair
+# ============================================================================
+# Hold was repaired with a 10 ps margin after the tree. On global routes only
+# misses are repaired: at a margin of 0 the repair still padded ends that
+# met, with 4,000 to 5,600 buffers for a handful of fabric ends that no
+# buffer can reach. Just under 0 it pads none, and may leave a miss of 1 ps.
+set hold_margin -1
+global_route -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/6_route_congestion_first.rpt
+
+# Slew and load were repaired after the tree. Here repair_design would add
+# some 3,000 buffers on nets over the slices against crosstalk, which no
+# limit asks for, and they overflow the slices' east edges.
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Routes again over the repaired cells, and the strip's count is taken from
+# this one
+global_route -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/6_route_congestion.rpt
+source $::env(FLOW_SCRIPTS)/strip.tcl
+
+# A few gcells over by a track or two are left to the detailed router, which
+# has the quarter of each layer that the adjustment holds back. More, or a
+# gcell further over, stop the stage before detailed routing.
+set overflow_limit 50
+set worst_overflow 0
+set channel [open $congestion_file]
+while {[gets $channel line] >= 0} {
+  if {[regexp {congestion:([0-9]+)} $line -> over]} {
+    set worst_overflow [expr {max($worst_overflow, $over)}]
+  }
+}
+close $channel
+if {$markers > $overflow_limit || $worst_overflow > 2} {
+  error "route: $markers overflowing gcells after global route ($strip_markers in the strip), up to $worst_overflow tracks"
+}
+puts "route: $markers overflowing gcells ($strip_markers in the strip), up to $worst_overflow tracks, go to detailed routing"
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+detailed_route -output_drc $::env(REPORTS_DIR)/6_route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer M7
+
+# ============================================================================
+# Fill
+# ============================================================================
+set fillers {}
+foreach vt {L SL} {
+  foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${master}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Save
+# ============================================================================
+write_db $::env(RESULTS_DIR)/6_route.odb
+write_def $::env(RESULTS_DIR)/6_route.def
+write_def $::env(RESULTS_DIR)/final.def
+
+# ============================================================================
+# Parasitics and routed timing
+# ============================================================================
+# ASAP7 has one set of extraction rules, so both corners get the same wires.
+# Extraction drops the router's patches, which is why it follows the save.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner $stage_corners {
+  write_spef $::env(RESULTS_DIR)/6_route_$corner.spef
+}
+foreach corner $stage_corners {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_route_$corner.spef
+}
+report_clock_skew > $::env(REPORTS_DIR)/6_route_skew.rpt
+source $::env(FLOW_SCRIPTS)/timing.tcl
