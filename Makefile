@@ -11,7 +11,7 @@ JOBS   ?= 4
 -include flow/flow.mk
 -include scripts/checks.mk
 
-.PHONY: ci function mutants ci-flow ci-early ci-bad-inputs model
+.PHONY: ci function mutants ci-flow ci-early ci-bad-inputs model signoff build-all
 
 # ============================================================================
 # Function: lock, design and bench of both levels
@@ -47,6 +47,19 @@ ci-early: ci-flow synth-top slice-lef
 # Each of the project's own checks fails on its bad input
 ci-bad-inputs:
 	$(MAKE) floorplan-check-bad checks-bad
+
+# ============================================================================
+# Whole sign-off, outside CI: every level to GDS, the command, own checks
+# ============================================================================
+build-all: synth-slice slice-route slice-gds slice-lef slice-views synth-top top-gds
+
+# Every part runs, so that one report shows all misses; make fails at the end.
+signoff: build-all
+	@status=0; \
+	signoff run signoff/iotlb_slice.toml -j $(JOBS) || status=1; \
+	signoff run signoff/iotlb_top.toml -j $(JOBS) || status=1; \
+	$(MAKE) -k checks checks-bad || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration
