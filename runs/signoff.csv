@@ -1,0 +1,16 @@
+name,figure,value
+iotlb_slice,bench_hit_latency_cycles,7
+iotlb_slice,bench_hit_rate_per_100,99
+iotlb_slice,bench_hit_rate_uniform_per_100,62
+iotlb_slice,cell_area_um2,4008.07
+iotlb_slice,core_area_um2,19769.1
+iotlb_slice,die_area_um2,20404.1
+iotlb_slice,excepted_endpoints,0
+iotlb_slice,exceptions,1
+iotlb_slice,hold_slack_ns,0.007126
+iotlb_slice,period_ns,0.888
+iotlb_slice,power_mw,53.2184
+iotlb_slice,setup_slack_ns,0.016822
+iotlb_slice,synth_cells,22935
+iotlb_slice,timed_endpoints,23416
+iotlb_slice,wire_length_um,315579
