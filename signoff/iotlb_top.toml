@@ -23,6 +23,7 @@ model = ["models/fakeram7_64x256.sv"]
 [[macro]]
 name = "iotlb_slice"
 lef  = "build/flow/iotlb_slice/iotlb_slice.lef"
+gds  = "build/flow/iotlb_slice/final.gds"
 lib  = { slow = "build/flow/iotlb_slice/iotlb_slice_slow.lib", typical = "build/flow/iotlb_slice/iotlb_slice_typ.lib", fast = "build/flow/iotlb_slice/iotlb_slice_fast.lib" }
 
 # Supply bumps on M9 at a 50 um pitch for each rail, as written by the
