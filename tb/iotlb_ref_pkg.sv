@@ -273,6 +273,36 @@ package iotlb_ref_pkg;
       foreach (pages[i]) map(stream, pages[i], 1'b1, new_frame(), reads[i], writes[i], now);
     endfunction
 
+    // Point the level 2 entry of a page's 2 MB region at a new table, and map
+    // the region's known pages there to new frames with their last
+    // permissions
+    function void move_region(int stream, logic [35:0] vpn, longint now);
+      logic [39:0] table_base;
+      logic [39:0] entry;
+      logic [63:0] word;
+      logic [35:0] pages[$];
+      bit          reads[$];
+      bit          writes[$];
+      table_base = stream_base[stream];
+      for (int level = 4; level >= 3; level--) begin
+        word = read_word(table_base + 40'(vpn[(level-1)*9+:9]) * 8);
+        table_base = {word[PTE_FRAME_HI:PTE_FRAME_LO], 12'd0};
+      end
+      entry = table_base + 40'(vpn[17:9]) * 8;
+      word  = '0;
+      word[PTE_FRAME_HI:PTE_FRAME_LO] = new_frame();
+      word[PTE_PRESENT] = 1'b1;
+      write_word(entry, word);
+      foreach (history[key]) begin
+        if (int'(key[39:36]) == stream && key[35:9] == vpn[35:9] && history[key].list.size() > 0) begin
+          pages.push_back(key[35:0]);
+          reads.push_back(history[key].list[$].read);
+          writes.push_back(history[key].list[$].write);
+        end
+      end
+      foreach (pages[i]) map(stream, pages[i], 1'b1, new_frame(), reads[i], writes[i], now);
+    endfunction
+
     // Walk as the hardware does; 0 not present, 1 done
     function bit walk(int stream, logic [35:0] vpn, output logic [27:0] ppn,
                       output bit read, output bit write);

@@ -1103,6 +1103,18 @@ module iotlb_tb;
     if (!csr_irq) fail($sformatf("cycle %0d: no fault interrupt after %0d control cycles", cycle, limit));
   endtask
 
+  // csr_irq falls a little after a pop, so poll the head until it is valid
+  task automatic wait_record(output fault_record_t record);
+    int polls;
+    polls = 0;
+    do begin
+      wait_irq(4000);
+      read_fault(record);
+      polls++;
+    end while (!record.valid && polls < 200);
+    if (!record.valid) fail($sformatf("cycle %0d: no valid fault record after %0d reads", cycle, polls));
+  endtask
+
   task automatic expect_record(output fault_record_t record, input int slice, input int stream,
                                input logic [35:0] vpn, input int cause, input bit write);
     wait_irq(4000);

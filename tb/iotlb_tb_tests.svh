@@ -212,6 +212,36 @@
     memory_frozen = 1'b0;
     drain(8000);
 
+    // Sixteen walks at once: five misses on each port, each page in its own
+    // 2 MB region, so every walk reads four levels
+    begin
+      longint reads;
+      int     open_reads;
+      reads = walk_reads;
+      memory_release = '0;
+      memory_frozen  = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int page = 0; page < 5; page++) begin
+          vpn = 36'h0_0190_0000 + 36'(p * 'h10000 + page * 'h201);
+          void'(map_page(p, vpn, 1'b1, 1'b1));
+          send(p, p, vpn, 1'b0, 1);
+        end
+      end
+      wait_cycles(300);
+      open_reads = 0;
+      for (int i = 0; i < WALK_SLOTS; i++) open_reads += int'(read_busy[i]);
+      if (open_reads != WALK_SLOTS) fail($sformatf("cycle %0d: %0d walks open with 20 misses waiting", cycle, open_reads));
+      memory_frozen = 1'b0;
+      drain(8000);
+      if (walk_reads - reads != 80) fail($sformatf("cycle %0d: %0d walker reads for 20 walks of four levels", cycle, walk_reads - reads));
+      for (int p = 0; p < PORTS; p++) begin
+        snapshot_counts(p, h, m, g);
+        for (int page = 0; page < 5; page++) send(p, p, 36'h0_0190_0000 + 36'(p * 'h10000 + page * 'h201), 1'b1, 1);
+        drain(4000);
+        expect_counts(p, h, m, g, 5, 0, 0, "pages of sixteen walks at once");
+      end
+    end
+
     // Full tracker: more pages than entries, all four ports at once
     read_latency_lo = 20;
     read_latency_hi = 120;
@@ -261,6 +291,28 @@
     drain(4000);
     csr_read(REG_SLICE_STATUS, value);
     if (value[15:0] != 16'd0) fail($sformatf("cycle %0d: SLICE_STATUS %h still shows a faulted stream", cycle, value));
+
+    // Aborted with its error responses held at the port, and merged behind
+    // by new requests: once the aborted requests have left, the stream is
+    // no longer faulted while the entry walks again
+    vpn = 36'h0_0200_0003;
+    rsp_ready_pct[0] = 0;
+    send(0, 0, vpn, 1'b0, 6);
+    expect_record(record, 0, 0, vpn, int'(CAUSE_NOT_PRESENT), 1'b0);
+    void'(map_page(0, vpn, 1'b1, 1'b1));
+    read_latency_lo = 400;
+    read_latency_hi = 400;
+    abort_fault(record);
+    send(0, 0, vpn, 1'b0, 3);
+    wait_sent(0);
+    wait_cycles(20);
+    rsp_ready_pct[0] = 100;
+    wait_cycles(100);
+    csr_read(REG_SLICE_STATUS, value);
+    if (value[0]) fail($sformatf("cycle %0d: SLICE_STATUS %h shows stream 0 faulted after its aborted requests left", cycle, value));
+    drain(4000);
+    read_latency_lo = 40;
+    read_latency_hi = 60;
 
     // Not present, then aborted: every held request comes back as an error
     vpn = 36'h0_0200_0002;
@@ -354,6 +406,36 @@
     if (value[0] || csr_irq) fail($sformatf("cycle %0d: fault queue not empty after 20 removals", cycle));
     foreach (records[i]) begin
       if (i % 3 == 0) abort_fault(records[i]);
+      else repair_and_resume(records[i]);
+    end
+    drain(8000);
+
+    // The queue filled by slices 1 to 3, then seven faults of slice 0 that
+    // must wait in their entries until records are popped
+    records.delete();
+    for (int p = 1; p < PORTS; p++) begin
+      for (int i = 0; i < (p == 1 ? 6 : 5); i++) send(p, p, 36'h0_0240_0000 + 36'(p * 'h100 + i * 'h10), 1'b0, 1);
+    end
+    wait_cycles(1500);
+    for (int i = 0; i < 7; i++) send(0, 0, 36'h0_0250_0000 + 36'(i * 'h10), bit'(i % 2), 1);
+    wait_cycles(1500);
+    for (int n = 0; n < 23; n++) begin
+      wait_record(record);
+      if (!record.valid) break;
+      check_fault(record);
+      foreach (records[i]) begin
+        if (records[i].slice == record.slice && records[i].entry == record.entry) begin
+          fail($sformatf("cycle %0d: fault of slice %0d entry %0d reported twice", cycle, record.slice, record.entry));
+        end
+      end
+      records.push_back(record);
+      csr_write(REG_FAULT_POP, 32'd1);
+    end
+    wait_cycles(40);
+    csr_read(REG_FAULT_INFO, value);
+    if (value[0] || csr_irq) fail($sformatf("cycle %0d: fault queue not empty after 23 removals", cycle));
+    foreach (records[i]) begin
+      if (i % 2 == 0) abort_fault(records[i]);
       else repair_and_resume(records[i]);
     end
     drain(8000);
@@ -497,8 +579,121 @@
     wait_cycles(300);
     generators(1'b0);
     drain(8000);
+    invalidate_scopes();
+    invalidate_marked();
     read_latency_lo = 4;
     read_latency_hi = 40;
+  endtask
+
+  // Scope of each kind of invalidation, seen in the TLB and the walk cache
+  task automatic invalidate_scopes();
+    logic [35:0] vpn;
+    logic [35:0] other;
+    longint      reads;
+    logic [31:0] h;
+    logic [31:0] m;
+    logic [31:0] g;
+
+    read_latency_lo = 4;
+    read_latency_hi = 10;
+
+    // Invalidate all, whatever stream the command names
+    vpn   = 36'h0_0350_0000;
+    other = 36'h0_0350_0040;
+    void'(map_page(1, vpn, 1'b1, 1'b1));
+    void'(map_page(2, other, 1'b1, 1'b1));
+    send(0, 1, vpn, 1'b0, 1);
+    send(0, 2, other, 1'b0, 1);
+    drain(4000);
+    void'(map_page(1, vpn, 1'b1, 1'b1));
+    invalidate(3, 2, '0);
+    send(0, 1, vpn, 1'b1, 2);
+    drain(4000);
+
+    // A stream invalidation leaves other streams' entries
+    snapshot_counts(0, h, m, g);
+    invalidate(2, 2, '0);
+    send(0, 1, vpn, 1'b0, 1);
+    drain(4000);
+    send(0, 2, other, 1'b0, 1);
+    drain(4000);
+    expect_counts(0, h, m, g, 1, 1, 0, "stream 1 and 2 after invalidating stream 2");
+
+    // A page invalidation keeps the walk cache, so the next page of a
+    // walked region reads its leaf alone
+    wait_cycles(300);
+    vpn = 36'h0_0360_0000;
+    for (int i = 0; i < 3; i++) void'(map_page(1, vpn + 36'(i), 1'b1, 1'b1));
+    send(0, 1, vpn, 1'b0, 1);
+    drain(4000);
+    void'(map_page(1, vpn, 1'b1, 1'b1));
+    invalidate(1, 1, vpn);
+    reads = walk_reads;
+    send(0, 1, vpn + 36'd1, 1'b0, 1);
+    drain(4000);
+    if (walk_reads - reads != 1) begin
+      fail($sformatf("cycle %0d: %0d walker reads for a page of a cached region after a page invalidation", cycle, walk_reads - reads));
+    end
+    send(0, 1, vpn, 1'b1, 1);
+    drain(4000);
+
+    // Upper-level entry changed, then the stream invalidated: the region
+    // is walked afresh
+    vpn = 36'h0_0370_0000;
+    void'(map_page(2, vpn, 1'b1, 1'b1));
+    void'(map_page(2, vpn + 36'd1, 1'b1, 1'b1));
+    send(0, 2, vpn, 1'b0, 1);
+    drain(4000);
+    model.move_region(2, vpn, cycle);
+    invalidate(2, 2, '0);
+    reads = walk_reads;
+    send(0, 2, vpn + 36'd1, 1'b0, 1);
+    drain(4000);
+    if (walk_reads - reads != 4) begin
+      fail($sformatf("cycle %0d: %0d walker reads for a region whose level 2 entry changed", cycle, walk_reads - reads));
+    end
+    send(0, 2, vpn, 1'b1, 1);
+    drain(4000);
+  endtask
+
+  // A flit held in either entry of slice 1's crossbar queue keeps an
+  // invalidation busy while its link gets no credits
+  task automatic invalidate_marked();
+    logic [35:0] vpn;
+    logic [35:0] target;
+    logic [31:0] value;
+
+    vpn    = 36'h0_0380_0000;
+    target = 36'h0_0380_0100;
+    void'(map_page(1, vpn, 1'b1, 1'b1));
+    send(1, 1, vpn, 1'b0, 1);
+    drain(4000);
+    for (int round = 0; round < 2; round++) begin
+      while (link_occupancy[1] > 0 || link_credit_due[1] > 0) @(posedge clk);
+      link_starve[1] = 1;
+      for (int i = 0; i <= LINK_DEPTH; i++) fab_queue[1].push_back(request(1, vpn, 1'b0, 1));
+      wait_cycles(100);
+      csr_write(REG_INV_VPN_LO, target[31:0]);
+      csr_write(REG_INV_VPN_HI, {28'd0, target[35:32]});
+      model.invalidation_started(1, 1, target, cycle);
+      csr_write(REG_INV_CMD, 32'h0000_0011);
+      for (int poll = 0; poll < 6; poll++) begin
+        csr_read(REG_INV_CMD, value);
+        if (!value[31]) begin
+          fail($sformatf("cycle %0d: invalidation done while link 1 without credits holds a flit from before it (round %0d)", cycle, round));
+          break;
+        end
+        wait_cycles(20);
+      end
+      link_starve[1] = 0;
+      wait_command(REG_INV_CMD);
+      model.invalidation_done(1, 1, target, cycle);
+      drain(4000);
+
+      // One more flit moves the next held flit to the queue's other entry
+      send(1, 1, vpn, 1'b0, 1);
+      drain(4000);
+    end
   endtask
 
   // ==========================================================================
@@ -689,6 +884,30 @@
     wait_cycles(400);
     repair_and_resume(record);
     drain(8000);
+
+    // Three faulted pages of slice 0 offer more flits than the 128 slots,
+    // so the port stalls until software resumes them
+    begin
+      fault_record_t held[$];
+      longint        accepted_before;
+      accepted_before = port_accepts[0];
+      for (int page = 0; page < 3; page++) begin
+        for (int i = 0; i < 50; i++) fab_queue[0].push_back(request(0, 36'h0_0520_0000 + 36'(page * 'h10), bit'(i % 3 == 0)));
+      end
+      for (int n = 0; n < 3; n++) begin
+        wait_record(record);
+        check_fault(record);
+        csr_write(REG_FAULT_POP, 32'd1);
+        held.push_back(record);
+      end
+      wait_cycles(400);
+      $display("full buffer: port 0 took %0d of 150 flits", port_accepts[0] - accepted_before);
+      if (port_accepts[0] - accepted_before >= 150) begin
+        fail($sformatf("cycle %0d: slice 0 took 150 flits of three faulted pages into 128 slots", cycle));
+      end
+      foreach (held[i]) repair_and_resume(held[i]);
+      drain(8000);
+    end
   endtask
 
   // ==========================================================================
@@ -1013,6 +1232,37 @@
       drain(4000);
       expect_counts(p, h, m, g, 4, 1, 3, "counted sequence");
     end
+
+    // Four pages of one set fill its four ways, and all hit twice more
+    read_latency_lo = 4;
+    read_latency_hi = 40;
+    for (int p = 0; p < PORTS; p++) begin
+      vpn = 36'h0_0830_0040 + 36'(p * 'h1000);
+      snapshot_counts(p, h, m, g);
+      for (int way = 0; way < 4; way++) begin
+        void'(map_page(p, vpn + 36'(way * 'h100), 1'b1, 1'b1));
+        send(p, p, vpn + 36'(way * 'h100), 1'b0, 1);
+        drain(4000);
+      end
+      for (int round = 0; round < 2; round++) begin
+        for (int way = 0; way < 4; way++) begin
+          send(p, p, vpn + 36'((round == 0 ? way : 3 - way) * 'h100), bit'(way % 2), 1);
+          drain(4000);
+        end
+      end
+      expect_counts(p, h, m, g, 8, 4, 0, "four ways of one set");
+    end
+
+    // Responses held in the egress of slice 0 keep it from idle
+    rsp_ready_pct[0] = 0;
+    send(0, 0, 36'h0_0800_0000, 1'b0, 4);
+    wait_cycles(150);
+    csr_read(REG_STATUS, value);
+    if (value[0] || value[8]) fail($sformatf("cycle %0d: STATUS reads %h with responses held for port 0", cycle, value));
+    csr_read(REG_SLICE_STATUS, value);
+    if (value[16]) fail($sformatf("cycle %0d: SLICE_STATUS 0 reads %h with responses held for port 0", cycle, value));
+    rsp_ready_pct[0] = 100;
+    drain(4000);
 
     // Entries in use and the busy slice seen in the status registers
     read_latency_lo = 400;
