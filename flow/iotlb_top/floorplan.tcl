@@ -147,10 +147,14 @@ source $::env(FLOW_SCRIPTS)/scan_swap.tcl
 # ============================================================================
 # Rows and blockages
 # ============================================================================
-# No top cell goes beside the slices: the west margin and the channels lead
-# nowhere, and cells there only add wires along them. Rows are cut back to
-# 2 um east of the slices, so that no tap lands there either.
-set column_end [dbu [expr {$slice_east + 2.0}]]
+# No top cell goes beside the slices or in the channels between them, which
+# lead nowhere, and cells there only add wires along them. Rows are cut back
+# to 2 um east of the slices, so that no tap lands there either. The west
+# margin keeps a column of rows, 2 um clear of the slices, for the fabric
+# ports' own buffers and hold cells, which have no other place near their
+# pins. Placement keeps every other cell out of it.
+set column_end  [dbu [expr {$slice_east + 2.0}]]
+set margin_end  [dbu [expr {$slice_x - 2.0}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box xMin] >= $column_end} {
@@ -163,11 +167,16 @@ foreach row [$block getRows] {
   set x      [expr {[$box xMin] + int(ceil(($column_end - [$box xMin]) / double($step))) * $step}]
   set count  [expr {([$box xMax] - $x) / $step}]
   set y      [$box yMin]
+  set margin_count [expr {($margin_end - [$box xMin]) / $step}]
   odb::dbRow_destroy $row
   if {$count > 0} {
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $step
   }
+  if {$margin_count > 0} {
+    odb::dbRow_create $block ${name}_margin $site [$box xMin] $y $orient HORIZONTAL $margin_count $step
+  }
 }
+odb::dbBlockage_create $block 0 0 $margin_end [dbu $die_height]
 
 # The crossbars find the notch's inner corner, level with the channel
 # between slices 1 and 2, by their own pins and the slices' (a fence there

@@ -72,25 +72,3 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
-
-# Nets from a west edge port straight to a slice pin cross the west margin,
-# which has no row, so repairs leave them as they are. A buffer on one would
-# pull its wire out through a channel between slices and back.
-if {$stage_timing} {
-  set kept_nets 0
-  set margin_edge [[[$block findInst u_slice0] getBBox] xMin]
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    lassign [$bterm getFirstPinLocation] placed x y
-    set iterms [$net getITerms]
-    if {$placed && $x <= $margin_edge && [llength $iterms] == 1
-        && [[[[lindex $iterms 0] getInst] getMaster] getName] eq "iotlb_slice"} {
-      $net setDoNotTouch 1
-      incr kept_nets
-    }
-  }
-  puts "load: $kept_nets nets between ports and slice pins kept as they are"
-}

@@ -35,43 +35,12 @@ foreach blockage [$block getBlockages] {
 # ============================================================================
 # Port buffers
 # ============================================================================
-# Every port that switches gets a buffer of its own, except those wired
-# straight to a slice pin (the fabric ports, and scan and reset pins that the
-# slices take), which face the slice across the 5 um west margin with no row
-# in it. The slice's own port buffer serves those.
-set slice_ports {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "iotlb_slice"} {
-      lappend slice_ports [$bterm getName]
-      break
-    }
-  }
-}
-
-set standing [dict create]
-foreach inst [$block getInsts] {
-  dict set standing [$inst getName] 1
-}
+# Every port that switches gets a buffer of its own. Those of the fabric
+# ports land in the rows of the west margin. The buffers are kept as they
+# are, since hold repair would otherwise turn them into the weak hold cells
+# and leave the slices' pins with slow edges.
 buffer_ports -inputs -outputs
-
-set slice_port_buffers {}
-foreach name $slice_ports {
-  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
-    set inst_name [[$iterm getInst] getName]
-    if {![dict exists $standing $inst_name]} {
-      lappend slice_port_buffers [get_cells $inst_name]
-    }
-  }
-}
-if {[llength $slice_port_buffers] > 0} {
-  remove_buffers $slice_port_buffers
-}
-puts "place: [llength $slice_ports] ports wired to slice pins, [llength $slice_port_buffers] of their buffers taken out"
+set_dont_touch [get_cells {input* output*}]
 
 estimate_parasitics -placement
 repair_design

@@ -18,11 +18,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # ============================================================================
 # Global route and repair
 # ============================================================================
-# Hold was repaired with a 10 ps margin after the tree. On global routes only
-# misses are repaired: at a margin of 0 the repair still padded ends that
-# met, with 4,000 to 5,600 buffers for a handful of fabric ends that no
-# buffer can reach. Just under 0 it pads none, and may leave a miss of 1 ps.
-set hold_margin -1
+# Hold was repaired with a 10 ps margin after the tree. On global routes the
+# repair aims at 5 ps, which keeps the ends that moved most on the routed
+# wires (the receive buffers behind the link ports) clear of a miss once
+# routed. It costs about 4,400 buffers.
+set hold_margin 5
 global_route -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/6_route_congestion_first.rpt
 
@@ -42,10 +42,12 @@ global_route -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/6_route_congestion.rpt
 source $::env(FLOW_SCRIPTS)/strip.tcl
 
-# A few gcells over by a track or two are left to the detailed router, which
-# has the quarter of each layer that the adjustment holds back. More, or a
-# gcell further over, stop the stage before detailed routing.
-set overflow_limit 50
+# A few gcells over by some tracks are left to the detailed router, which
+# has the quarter of each layer that the adjustment holds back, and whose
+# violations judge them. Detailed routing takes under a minute here, so the
+# stage stops only at an overflow that it could not clear.
+set overflow_limit 100
+set track_limit    5
 set worst_overflow 0
 set channel [open $congestion_file]
 while {[gets $channel line] >= 0} {
@@ -54,7 +56,7 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
-if {$markers > $overflow_limit || $worst_overflow > 2} {
+if {$markers > $overflow_limit || $worst_overflow > $track_limit} {
   error "route: $markers overflowing gcells after global route ($strip_markers in the strip), up to $worst_overflow tracks"
 }
 puts "route: $markers overflowing gcells ($strip_markers in the strip), up to $worst_overflow tracks, go to detailed routing"
