@@ -234,6 +234,19 @@
       memory_frozen = 1'b0;
       drain(8000);
       if (walk_reads - reads != 80) fail($sformatf("cycle %0d: %0d walker reads for 20 walks of four levels", cycle, walk_reads - reads));
+
+      // Every one of the sixteen slots filled the walk cache, so a next
+      // page of each region reads its leaf alone
+      reads = walk_reads;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int page = 0; page < 5; page++) begin
+          vpn = 36'h0_0190_0001 + 36'(p * 'h10000 + page * 'h201);
+          void'(map_page(p, vpn, 1'b1, 1'b1));
+          send(p, p, vpn, 1'b0, 1);
+        end
+      end
+      drain(8000);
+      if (walk_reads - reads != 20) fail($sformatf("cycle %0d: %0d walker reads for 20 pages of walked regions", cycle, walk_reads - reads));
       for (int p = 0; p < PORTS; p++) begin
         snapshot_counts(p, h, m, g);
         for (int page = 0; page < 5; page++) send(p, p, 36'h0_0190_0000 + 36'(p * 'h10000 + page * 'h201), 1'b1, 1);
@@ -302,6 +315,7 @@
     void'(map_page(0, vpn, 1'b1, 1'b1));
     read_latency_lo = 400;
     read_latency_hi = 400;
+    errors_before = model.error_count[0];
     abort_fault(record);
     send(0, 0, vpn, 1'b0, 3);
     wait_sent(0);
@@ -311,6 +325,9 @@
     csr_read(REG_SLICE_STATUS, value);
     if (value[0]) fail($sformatf("cycle %0d: SLICE_STATUS %h shows stream 0 faulted after its aborted requests left", cycle, value));
     drain(4000);
+    if (model.error_count[0] - errors_before != 6) begin
+      fail($sformatf("cycle %0d: %0d error responses for 6 requests held at an abort", cycle, model.error_count[0] - errors_before));
+    end
     read_latency_lo = 40;
     read_latency_hi = 60;
 
@@ -379,6 +396,36 @@
     csr_write(REG_FAULT_POP, 32'd1);
     repair_and_resume(record);
     drain(4000);
+
+    // Bus errors in all sixteen walk slots at once, each record with its
+    // cause
+    records.delete();
+    memory_release = '0;
+    memory_frozen  = 1'b1;
+    read_error_pct = 100;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 5; i++) begin
+        vpn = 36'h0_0260_0000 + 36'(p * 'h1000 + i * 'h201);
+        void'(map_page(p, vpn, 1'b1, 1'b1));
+        send(p, p, vpn, 1'b0, 1);
+      end
+    end
+    wait_cycles(300);
+    memory_frozen = 1'b0;
+    for (int n = 0; n < 20; n++) begin
+      wait_record(record);
+      if (!record.valid) break;
+      check_fault(record);
+      if (record.cause != int'(CAUSE_BUS_ERROR)) begin
+        fail($sformatf("cycle %0d: bus error of slice %0d VPN %h reported as cause %0d", cycle, record.slice, record.vpn, record.cause));
+      end
+      records.push_back(record);
+      csr_write(REG_FAULT_POP, 32'd1);
+    end
+    read_error_pct = 0;
+    foreach (records[i]) repair_and_resume(records[i]);
+    records.delete();
+    drain(8000);
 
     // More faults than the queue holds, popped record by record
     for (int p = 0; p < PORTS; p++) begin
