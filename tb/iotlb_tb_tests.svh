@@ -427,6 +427,33 @@
     records.delete();
     drain(8000);
 
+    // Thirteen walks held open, then walks of a disabled stream in the
+    // slots left, each recorded as disabled
+    memory_frozen = 1'b1;
+    for (int p = 1; p < PORTS; p++) begin
+      for (int i = 0; i < (p == 1 ? 5 : 4); i++) begin
+        vpn = 36'h0_0270_0000 + 36'(p * 'h1000 + i * 'h201);
+        void'(map_page(p, vpn, 1'b1, 1'b1));
+        send(p, p, vpn, 1'b0, 1);
+      end
+    end
+    wait_cycles(200);
+    for (int i = 0; i < 6; i++) send(0, 6, 36'h0_0280_0000 + 36'(i * 'h10), 1'b0, 1);
+    for (int n = 0; n < 6; n++) begin
+      wait_record(record);
+      if (!record.valid) break;
+      check_fault(record);
+      if (record.cause != int'(CAUSE_DISABLED)) begin
+        fail($sformatf("cycle %0d: walk of disabled stream 6 VPN %h reported as cause %0d", cycle, record.vpn, record.cause));
+      end
+      records.push_back(record);
+      csr_write(REG_FAULT_POP, 32'd1);
+    end
+    memory_frozen = 1'b0;
+    foreach (records[i]) abort_fault(records[i]);
+    records.delete();
+    drain(8000);
+
     // More faults than the queue holds, popped record by record
     for (int p = 0; p < PORTS; p++) begin
       for (int i = 0; i < 5; i++) send(p, p, 36'h0_0220_0000 + 36'(p * 'h100 + i * 'h10), bit'(i % 2), 1);
