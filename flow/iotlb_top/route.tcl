@@ -32,6 +32,44 @@ global_route -allow_congestion \
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold cells with slow edges
+# The hold cells are weak, and one that drives a walk cache input alone
+# left its edge over the cells' 320 ps limit. Each hold cell whose edge
+# comes within a tenth of the limit becomes a plain buffer, and hold is
+# repaired again ahead of it, where the load is small.
+proc slow_hold_cells {limit} {
+  set report $::env(REPORTS_DIR)/6_route_hold_slew.rpt
+  set_max_transition $limit [current_design]
+  report_check_types -max_slew -violators > $report
+  set cells {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(hold\S*)/Y\s} $line -> name]} {
+      lappend cells $name
+    }
+  }
+  close $channel
+  return [lsort -unique $cells]
+}
+
+set slew_limit 320
+for {set round 0} {$round < 3} {incr round} {
+  set cells [slow_hold_cells [expr {0.9 * $slew_limit}]]
+  puts "route: [llength $cells] hold cells with slow edges"
+  if {[llength $cells] == 0} {
+    break
+  }
+  foreach name $cells {
+    set inst [$block findInst $name]
+    regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt
+    $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt]
+  }
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $hold_margin
+}
+set_max_transition $slew_limit [current_design]
+
 detailed_placement
 check_placement -verbose
 global_connect
