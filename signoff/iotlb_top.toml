@@ -223,6 +223,62 @@ name      = "*"
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 5
 
+# Structure: ports that the interface fixes
+[[allow]]
+what   = "constant_output"
+names  = ["csr_bresp", "csr_rresp", "ptw_arburst", "ptw_arlen", "ptw_arsize"]
+reason = "every walker read is one INCR beat of 32 bytes and every AXI4-Lite response is OKAY, as the interface page states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]", "csr_wstrb", "ptw_rlast"]
+reason = "registers are whole words, byte strobes are ignored by the interface, and every walker read is a single beat"
+
+# Page table entry bits 11:3 and 63:40 of each of the four entries in a beat,
+# which the entry format leaves unused
+[[allow]]
+what   = "unread_input"
+names  = [
+  "ptw_rdata[3]", "ptw_rdata[4]", "ptw_rdata[5]", "ptw_rdata[6]", "ptw_rdata[7]", "ptw_rdata[8]",
+  "ptw_rdata[9]", "ptw_rdata[10]", "ptw_rdata[11]", "ptw_rdata[40]", "ptw_rdata[41]", "ptw_rdata[42]",
+  "ptw_rdata[43]", "ptw_rdata[44]", "ptw_rdata[45]", "ptw_rdata[46]", "ptw_rdata[47]", "ptw_rdata[48]",
+  "ptw_rdata[49]", "ptw_rdata[50]", "ptw_rdata[51]", "ptw_rdata[52]", "ptw_rdata[53]", "ptw_rdata[54]",
+  "ptw_rdata[55]", "ptw_rdata[56]", "ptw_rdata[57]", "ptw_rdata[58]", "ptw_rdata[59]", "ptw_rdata[60]",
+  "ptw_rdata[61]", "ptw_rdata[62]", "ptw_rdata[63]", "ptw_rdata[67]", "ptw_rdata[68]", "ptw_rdata[69]",
+  "ptw_rdata[70]", "ptw_rdata[71]", "ptw_rdata[72]", "ptw_rdata[73]", "ptw_rdata[74]", "ptw_rdata[75]",
+  "ptw_rdata[104]", "ptw_rdata[105]", "ptw_rdata[106]", "ptw_rdata[107]", "ptw_rdata[108]", "ptw_rdata[109]",
+  "ptw_rdata[110]", "ptw_rdata[111]", "ptw_rdata[112]", "ptw_rdata[113]", "ptw_rdata[114]", "ptw_rdata[115]",
+  "ptw_rdata[116]", "ptw_rdata[117]", "ptw_rdata[118]", "ptw_rdata[119]", "ptw_rdata[120]", "ptw_rdata[121]",
+  "ptw_rdata[122]", "ptw_rdata[123]", "ptw_rdata[124]", "ptw_rdata[125]", "ptw_rdata[126]", "ptw_rdata[127]",
+  "ptw_rdata[131]", "ptw_rdata[132]", "ptw_rdata[133]", "ptw_rdata[134]", "ptw_rdata[135]", "ptw_rdata[136]",
+  "ptw_rdata[137]", "ptw_rdata[138]", "ptw_rdata[139]", "ptw_rdata[168]", "ptw_rdata[169]", "ptw_rdata[170]",
+  "ptw_rdata[171]", "ptw_rdata[172]", "ptw_rdata[173]", "ptw_rdata[174]", "ptw_rdata[175]", "ptw_rdata[176]",
+  "ptw_rdata[177]", "ptw_rdata[178]", "ptw_rdata[179]", "ptw_rdata[180]", "ptw_rdata[181]", "ptw_rdata[182]",
+  "ptw_rdata[183]", "ptw_rdata[184]", "ptw_rdata[185]", "ptw_rdata[186]", "ptw_rdata[187]", "ptw_rdata[188]",
+  "ptw_rdata[189]", "ptw_rdata[190]", "ptw_rdata[191]", "ptw_rdata[195]", "ptw_rdata[196]", "ptw_rdata[197]",
+  "ptw_rdata[198]", "ptw_rdata[199]", "ptw_rdata[200]", "ptw_rdata[201]", "ptw_rdata[202]", "ptw_rdata[203]",
+  "ptw_rdata[232]", "ptw_rdata[233]", "ptw_rdata[234]", "ptw_rdata[235]", "ptw_rdata[236]", "ptw_rdata[237]",
+  "ptw_rdata[238]", "ptw_rdata[239]", "ptw_rdata[240]", "ptw_rdata[241]", "ptw_rdata[242]", "ptw_rdata[243]",
+  "ptw_rdata[244]", "ptw_rdata[245]", "ptw_rdata[246]", "ptw_rdata[247]", "ptw_rdata[248]", "ptw_rdata[249]",
+  "ptw_rdata[250]", "ptw_rdata[251]", "ptw_rdata[252]", "ptw_rdata[253]", "ptw_rdata[254]", "ptw_rdata[255]",
+]
+reason = "the page table entry format reads only present, read, write and the frame"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage"]
+modes  = ["func"]
+reason = "the core reset is asserted asynchronously and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ctl_rst_n"]
+to     = ["u_ctl_reset.stage"]
+modes  = ["func"]
+reason = "the control reset is asserted asynchronously and released through its synchroniser on the control clock"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
