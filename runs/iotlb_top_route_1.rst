@@ -147,9 +147,9 @@ each layout are given in the following table.
 =============  ========================  ========================  ========================
 Check          First layout              Second layout             Third layout
 =============  ========================  ========================  ========================
-slack          FAIL (40 of 42)           PASS (42 of 42)           SLACK_3
-electrical     FAIL (12 of 13)           FAIL (11 of 13)           ELEC_3
-clocks         stopped after 15 min      stopped after 18 min      not run       
+slack          FAIL (40 of 42)           PASS (42 of 42)           PASS (42 of 42)
+electrical     FAIL (12 of 13)           FAIL (11 of 13)           PASS (13 of 13)
+clocks         stopped after 15 min      stopped after 18 min      see section 6
 placement      not run                   not run                   PASS (4 of 4)
 macros         not run                   not run                   PASS (11 of 11)
 grid           not run                   not run                   PASS (7 of 7)
@@ -164,9 +164,16 @@ The first layout failed on the fabric ports, as section 3 explains::
     fail hold/func/FF: -0.003398 ns (at least 0), fab2_req_flit[189] to
         u_slice2/fab_req_flit[189]; 6 of 28193 endpoints miss
 
-The second layout met setup and hold in both modes at both corners. Its
-worst slacks were +27.7 ps of setup (func, slow) and +8.7 ps of hold (func,
-fast). The layout subset on the third layout reported::
+The second layout met setup and hold in both modes at both corners, with
++27.7 ps of setup (func, slow) and +8.7 ps of hold (func, fast) at worst,
+and failed only on the two slow hold cells. The third passed both checks
+(``--only slack,electrical``, the clocks check left out)::
+
+    PASS  electrical   13 of 13 items passed, 308 s
+    PASS  slack        42 of 42 items passed, 309 s
+    figures: period_ns=0.888 setup_slack_ns=0.028987 hold_slack_ns=0.009004
+
+The layout subset on the third layout reported::
 
     PASS  placement    4 of 4 items passed, 36 s
     PASS  grid         7 of 7 items passed, 84 s
@@ -180,7 +187,9 @@ fast). The layout subset on the third layout reported::
 
 The clocks check did not finish. On the first and second layouts it was
 stopped after 15 and 18 minutes of its own, still working through the port paths, so
-that the layout subset could run. It is not run on the third layout. Its
+that the layout subset could run. On the third layout it was started on
+its own (``--only clocks --out build/flow/iotlb_top/signoff_clocks``) and
+had not finished when this record was written. Its
 rule that registers on port paths lie within 5% of the period of the mean
 arrival is therefore unchecked. The builder's skew at the registers is
 16 ps, and the timer's spread over both corners and edges is 103 ps.
