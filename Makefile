@@ -14,9 +14,9 @@ JOBS   ?= 4
 .PHONY: ci function mutants ci-flow ci-early ci-bad-inputs model signoff build-all
 
 # ============================================================================
-# Function: lock, design and bench of both levels
+# Function: lock, design, bench and coverage of both levels
 # ============================================================================
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage
 
 function:
 	@set -e; for level in $(LEVELS); do \
