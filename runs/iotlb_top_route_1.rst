@@ -189,7 +189,7 @@ The clocks check did not finish. On the first and second layouts it was
 stopped after 15 and 18 minutes of its own, still working through the port paths, so
 that the layout subset could run. On the third layout it was started on
 its own (``--only clocks --out build/flow/iotlb_top/signoff_clocks``) and
-had not finished when this record was written. Its
+was stopped unfinished after 20 minutes. Its
 rule that registers on port paths lie within 5% of the period of the mean
 arrival is therefore unchecked. The builder's skew at the registers is
 16 ps, and the timer's spread over both corners and edges is 103 ps.
