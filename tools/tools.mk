@@ -18,6 +18,9 @@ EQUIV := eqcheck
 
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib
 
+# Options of the router's own, sourced by the flow's stages that use them
+PNR_OPTIONS := tools/router_options.tcl
+
 # ============================================================================
 # Sources
 # ============================================================================
