@@ -50,9 +50,10 @@ foreach inst [$block getInsts] {
 # registers well inside sign-off's 5% of the period around the mean arrival.
 set_wire_rc -clock -layer M5
 set tree_skew 25
+source $::env(ROUTER_OPTIONS)
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew $tree_skew
+  {*}[tree_skew_options $tree_skew]
 
 # ============================================================================
 # Walk cache clock pins back on the tree
