@@ -102,6 +102,12 @@ slice-image: $(SLICE_BUILD)/5_place.odb
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/common/image.tcl \
 	  > $(SLICE_BUILD)/logs/image.log 2>&1
 
+# Netlist of the placed stage, with its scan chains, for the equivalence proof
+$(SLICE_BUILD)/4_gpl.v: $(SLICE_BUILD)/4_gpl.odb flow/common/netlist.tcl
+	NETLIST_DEF=$(SLICE_BUILD)/4_gpl.def NETLIST_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VTS="$(FLOW_VTS)" \
+	  FLOW_MACROS="$(FLOW_MACROS_iotlb_slice)" $(OPENROAD) -no_init -exit flow/common/netlist.tcl \
+	  > $(SLICE_BUILD)/logs/4_gpl_netlist.log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/4_gpl_netlist.log; exit 1; }
+
 # ============================================================================
 # Floorplan and scan check
 # ============================================================================
