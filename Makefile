@@ -38,7 +38,7 @@ mutants:
 # ============================================================================
 # Slice flow through global placement, its proof and the early checks
 # ============================================================================
-ci-flow: synth-slice slice-gpl floorplan-check equiv-slice-gpl
+ci-flow: synth-slice slice-gpl slice-gate floorplan-check equiv-slice-gpl
 
 ci-early: ci-flow synth-top slice-lef
 	signoff run signoff/iotlb_slice.toml -j $(JOBS) --early build/flow/iotlb_slice/4_gpl.def --out build/signoff/iotlb_slice.early
@@ -46,7 +46,7 @@ ci-early: ci-flow synth-top slice-lef
 
 # Each of the project's own checks fails on its bad input
 ci-bad-inputs:
-	$(MAKE) floorplan-check-bad checks-bad
+	$(MAKE) slice-gate-bad floorplan-check-bad checks-bad
 
 # ============================================================================
 # Whole sign-off, outside CI: every level to GDS, the command, own checks

@@ -109,6 +109,35 @@ $(SLICE_BUILD)/4_gpl.v: $(SLICE_BUILD)/4_gpl.odb flow/common/netlist.tcl
 	  > $(SLICE_BUILD)/logs/4_gpl_netlist.log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/4_gpl_netlist.log; exit 1; }
 
 # ============================================================================
+# Placed gate
+# ============================================================================
+# The placed slice must have every endpoint constrained, no constraint that
+# matches nothing, legal macros and every supply pin on a supply net. The
+# timer only warns on an empty match, so those warnings fail the gate here.
+GATE_RUN = FLOW_BLOCK=$(SLICE) FLOW_BUILD=$(SLICE_BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_THREADS=$(FLOW_THREADS) FLOW_VTS="$(FLOW_VTS)" FLOW_MACROS="$(FLOW_MACROS_iotlb_slice)" \
+  FLOW_SDC="$(FLOW_SDC_iotlb_slice)" $(PNR) -exit flow/iotlb_slice/gate.tcl
+GATE_EMPTY_MATCH := STA-0363|STA-0473|not found|does nothing|matches nothing
+
+.PHONY: slice-gate slice-gate-bad
+slice-gate: $(SLICE_BUILD)/4_gpl.odb flow/iotlb_slice/gate.tcl | flow-check-tools
+	@$(GATE_RUN) > $(SLICE_BUILD)/logs/gate.log 2>&1 || { grep -E "GATE|Error" $(SLICE_BUILD)/logs/gate.log; exit 1; }
+	@if grep -E "$(GATE_EMPTY_MATCH)" $(SLICE_BUILD)/logs/gate.log; then echo "GATE FAIL constraints that match nothing"; exit 1; fi
+	@grep "^GATE PASS" $(SLICE_BUILD)/logs/gate.log
+
+# Each planted fault must fail the gate, for its own reason.
+slice-gate-bad: $(SLICE_BUILD)/4_gpl.odb | flow-check-tools
+	@GATE_EXTRA_SDC=tests/cases/gate_bad_constraints.sdc $(GATE_RUN) > $(SLICE_BUILD)/logs/gate_bad_sdc.log 2>&1; \
+	  grep -q "GATE FAIL unconstrained" $(SLICE_BUILD)/logs/gate_bad_sdc.log && grep -qE "$(GATE_EMPTY_MATCH)" $(SLICE_BUILD)/logs/gate_bad_sdc.log \
+	  || { echo "gate passed the planted constraint faults"; exit 1; }
+	@for fault in macro supply; do \
+	  if GATE_FAULT=$$fault $(GATE_RUN) > $(SLICE_BUILD)/logs/gate_bad_$$fault.log 2>&1; then \
+	    echo "gate passed the planted $$fault fault"; exit 1; fi; \
+	  grep "^GATE FAIL" $(SLICE_BUILD)/logs/gate_bad_$$fault.log; \
+	done
+	@echo "gate failed each planted fault, as it must"
+
+# ============================================================================
 # Floorplan and scan check
 # ============================================================================
 # The floorplan's own DEF gives the starting utilization; the placed DEF
