@@ -171,6 +171,7 @@ flat-timing: $(filter $(FLAT_ROOT)/%,$(FLAT_LIBS_SS) $(FLAT_LIBS_FF))
 
 # Must fail: a report whose fast-corner hold section is missing.
 flat-timing-bad:
+	@mkdir -p $(FLAT_ROOT)
 	@if tclsh scripts/flat_summary.tcl tests/cases/scripts_flat_missing.rpt > $(FLAT_ROOT)/bad.log 2>&1; then \
 	  cat $(FLAT_ROOT)/bad.log; echo "flat-timing-bad: the summary passed a report with a missing section"; exit 1; \
 	elif grep -q "hold fast func: section missing" $(FLAT_ROOT)/bad.log; then \
