@@ -39,7 +39,7 @@ on their single-corner views and are estimates.
 | static IR drop, each SRAM at 3 mW | slice 0.8%, top 2.2% | 0.61% | not measured: the check stops on the locked macro power of a memory that sits inside the slices | same |
 | synthesized cells | 22,000 a slice, 17,000 top (planned) | 22,935 | 35,591 | first synthesis of the committed RTL |
 | scan chains | at most 600 flip-flops | 10 of 512 | 24 of at most 533 | scan shift check |
-| DRC and LVS | no error beyond a stock block's | pass | @TOP_DECKS@ | same |
+| DRC and LVS | no error beyond a stock block's | pass | LVS pass; DRC not judged (still running when the session ended) | same |
 | power on the workload | estimate | 53.2 mW | not measured, as above | same |
 
 
@@ -74,7 +74,10 @@ Open:
   mutants check, which ran on a bench then being extended; the same check
   passes on the committed bench in CI, but no single whole run at the slice
   has yet given SIGNOFF PASS.
-- The top's whole sign-off run: @TOP_VERDICT@
+- The top's whole sign-off run: every check that ended passed but clocks (clock slew
+  137.9 ps at 12 pins near the walk cache, limit 60 ps), power and ir (the
+  command stops on the locked macro power of a memory inside the slices);
+  DRC and mutants had not ended (`iotlb_top_signoff_1`).
 - The top's clock check had not finished in 20 minutes in the subset runs of
   `iotlb_top_route_1`; its verdict comes only from the whole run.
 - The design review's R11: the top's global route leaves one gcell of the
