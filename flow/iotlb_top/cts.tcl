@@ -58,12 +58,27 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 # ============================================================================
 # Walk cache clock pins back on the tree
 # ============================================================================
+# Each macro clock pin (25 fF) gets a buffer of its own, a sibling of the leaf
+# buffer that drives the nearest register: same master, same input net, so
+# the macro is clocked at the registers' level of the tree without loading
+# their leaf. Joined to the leaf itself, two macros took its slew to 138 ps
+# against sign-off's 60 ps at the typical corner.
 proc distance {inst iterm} {
   lassign [$iterm getAvgXY] found x y
   set box [$inst getBBox]
   expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: net [$net getName] has no driver"
+}
+
+set cache_index 0
 dict for {name registers} $cache_pins {
   set inst [$block findInst $name]
   set iterm [$inst findITerm clk]
@@ -77,9 +92,38 @@ dict for {name registers} $cache_pins {
     }
   }
   set leaf [[$nearest findITerm CLK] getNet]
-  $iterm connect $leaf
-  puts [format "cts: %s clock pin on %s, beside %s (%.1f um)" $name [$leaf getName] \
+  set leaf_buffer [[net_driver $leaf] getInst]
+  set parent ""
+  foreach input [$leaf_buffer getITerms] {
+    if {[$input isInputSignal]} {
+      set parent [$input getNet]
+    }
+  }
+  if {$parent eq "" || $parent eq "NULL"} {
+    error "cts: leaf buffer [$leaf_buffer getName] of [$leaf getName] has no input net"
+  }
+  set master [$leaf_buffer getMaster]
+  set buffer [odb::dbInst_create $block $master "clkbuf_cache_$cache_index"]
+  set net [odb::dbNet_create $block "clknet_cache_$cache_index"]
+  $net setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $parent
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+  $iterm connect $net
+  # Beside the register, between it and the macro's pin; legalized below
+  lassign [$iterm getAvgXY] found px py
+  set rx [[$nearest getBBox] xMin]
+  set ry [[$nearest getBBox] yMin]
+  $buffer setLocation [expr {($rx + int($px)) / 2}] [expr {($ry + int($py)) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clock pin on %s (%s from %s, sibling of %s), beside %s (%.1f um)" \
+    $name [$net getName] [$master getName] [$parent getName] [$leaf_buffer getName] \
     [$nearest getName] [expr {$best / double($dbu)}]]
+  incr cache_index
 }
 
 # ============================================================================
