@@ -54,10 +54,13 @@ ci-bad-inputs:
 build-all: synth-slice slice-route slice-gds slice-lef slice-views synth-top top-gds
 
 # Every part runs, so that one report shows all misses; make fails at the end.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves it.
+SIGNOFF_FLAGS ?=
+
 signoff: build-all
 	@status=0; \
-	signoff run signoff/iotlb_slice.toml -j $(JOBS) || status=1; \
-	signoff run signoff/iotlb_top.toml -j $(JOBS) || status=1; \
+	signoff run signoff/iotlb_slice.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/iotlb_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks checks-bad || status=1; \
 	exit $$status
 
