@@ -10,6 +10,8 @@ JOBS   ?= 4
 -include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/top_power.mk
+-include flow/handoff.mk
 
 .PHONY: ci function mutants ci-flow ci-early ci-bad-inputs model signoff build-all
 
