@@ -16,6 +16,12 @@ foreach key {block lef netlist libs spefs sdc def} {
     exit 1
   }
 }
+foreach key {libs spefs} {
+  if {[llength $option($key)] == 0} {
+    puts "FAIL arguments: $key names no file"
+    exit 1
+  }
+}
 set block $option(block)
 set failures 0
 
