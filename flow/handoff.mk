@@ -33,8 +33,11 @@ $(TOP_BUILD)/iotlb_top_%.lib: $(TOP_BUILD)/views_%.sha
 	  SLICE_LIB=$(call TOP_VIEW_SLICE,$*) SDC_FILE=constraints/iotlb_top_views.sdc \
 	  $(PNR) -exit $(TOP_FLOW)/views.tcl > $(TOP_BUILD)/views_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(TOP_BUILD)/views_$*.log; exit 1; }
-	@test -s $@ && test -s $(TOP_BUILD)/iotlb_top.$(call TOP_VIEW_CORNER,$*).spef
+	@test -s $@ && test -s $(TOP_BUILD)/iotlb_top.$(call TOP_VIEW_CORNER,$*).spef || { rm -f $@; exit 1; }
 
+# The parasitics are named BLOCK.CORNER.spef here, because the flat timing
+# check takes any *_SS.spef in this folder for the top's, and the hand-off
+# gives them their usual names.
 $(TOP_BUILD)/iotlb_top.SS.spef: $(TOP_BUILD)/iotlb_top_slow.lib
 $(TOP_BUILD)/iotlb_top.TT.spef: $(TOP_BUILD)/iotlb_top_typ.lib
 $(TOP_BUILD)/iotlb_top.FF.spef: $(TOP_BUILD)/iotlb_top_fast.lib
@@ -50,7 +53,7 @@ $(TOP_BUILD)/iotlb_top.lef: $(TOP_BUILD)/abstract.sha
 	@rm -f $@ $(TOP_BUILD)/iotlb_top.v $(TOP_BUILD)/iotlb_top.sdc
 	@$(TOP_VIEW_ENV) $(PNR) -exit $(TOP_FLOW)/abstract.tcl > $(TOP_BUILD)/abstract.log 2>&1 \
 	  || { rm -f $@; tail -20 $(TOP_BUILD)/abstract.log; exit 1; }
-	@test -s $@ && test -s $(TOP_BUILD)/iotlb_top.v && test -s $(TOP_BUILD)/iotlb_top.sdc
+	@test -s $@ && test -s $(TOP_BUILD)/iotlb_top.v && test -s $(TOP_BUILD)/iotlb_top.sdc || { rm -f $@; exit 1; }
 
 $(TOP_BUILD)/iotlb_top.v $(TOP_BUILD)/iotlb_top.sdc: $(TOP_BUILD)/iotlb_top.lef
 
@@ -74,7 +77,7 @@ $(SLICE_BUILD)/iotlb_slice.v: $(SLICE_BUILD)/final.def flow/common/netlist.tcl
 	@NETLIST_DEF=$< NETLIST_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VTS="$(FLOW_VTS)" \
 	  FLOW_MACROS="$(FLOW_MACROS_iotlb_slice)" $(OPENROAD) -no_init -threads $(HANDOFF_THREADS) -exit flow/common/netlist.tcl \
 	  > $(SLICE_BUILD)/logs/handoff_netlist.log 2>&1 || { rm -f $@; tail -20 $(SLICE_BUILD)/logs/handoff_netlist.log; exit 1; }
-	@test -s $@
+	@test -s $@ || { rm -f $@; exit 1; }
 
 $(SLICE_BUILD)/handoff_sdc.sha: FORCE
 	$(call content_stamp,$(SLICE_VIEW_DB) $(FLOW_SDC_iotlb_slice) $(TOP_FLOW)/slice_sdc.tcl flow/iotlb_slice/settings.tcl $(FLOW_COMMON),$(PNR) $(FLOW_VTS))
@@ -86,7 +89,7 @@ $(SLICE_BUILD)/iotlb_slice.sdc: $(SLICE_BUILD)/handoff_sdc.sha
 	  FLOW_THREADS=$(HANDOFF_THREADS) FLOW_VTS="$(FLOW_VTS)" FLOW_MACROS="$(FLOW_MACROS_iotlb_slice)" \
 	  FLOW_SDC="$(FLOW_SDC_iotlb_slice)" SDC_OUT=$@ $(PNR) -exit $(TOP_FLOW)/slice_sdc.tcl \
 	  > $(SLICE_BUILD)/logs/handoff_sdc.log 2>&1 || { rm -f $@; tail -20 $(SLICE_BUILD)/logs/handoff_sdc.log; exit 1; }
-	@test -s $@
+	@test -s $@ || { rm -f $@; exit 1; }
 
 # ============================================================================
 # Hand-off
