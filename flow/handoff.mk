@@ -146,6 +146,7 @@ handoff: $(HANDOFF_LAYOUTS) top-views $(SLICE_BUILD)/iotlb_slice.v $(SLICE_BUILD
 HANDOFF_CHECK = tclsh $(TOP_FLOW)/check_views.tcl block=$(1) lef=$(2)/$(1).lef netlist=$(3) \
   "libs=$(foreach name,slow typ fast,$(2)/$(1)_$(name).lib)" "spefs=$(foreach corner,SS TT FF,$(2)/$(1)_$(corner).spef)" \
   sdc=$(2)/$(1).sdc def=$(4)
+HANDOFF_GDS_CHECK = $(PYTHON_EXE) $(TOP_FLOW)/check_gds.py $(1) $(2) $(HANDOFF_ROOT)/$(1)/$(1).lef
 
 .PHONY: handoff-check handoff-check-bad
 handoff-check:
@@ -153,12 +154,20 @@ handoff-check:
 	@cd $(HANDOFF_ROOT) && grep -v '^commit ' MANIFEST.txt | sha256sum --check --strict --quiet \
 	  && echo "PASS manifest: $$(grep -c '^[0-9a-f]' MANIFEST.txt) files"
 	@$(call HANDOFF_CHECK,iotlb_slice,$(HANDOFF_ROOT)/iotlb_slice,$(HANDOFF_ROOT)/iotlb_slice/iotlb_slice.v,$(SLICE_BUILD)/final.def)
+	@$(call HANDOFF_GDS_CHECK,iotlb_slice,$(HANDOFF_ROOT)/iotlb_slice/iotlb_slice.gds)
 	@$(call HANDOFF_CHECK,iotlb_top,$(HANDOFF_ROOT)/iotlb_top,$(HANDOFF_ROOT)/iotlb_top/iotlb_top.v,$(TOP_BUILD)/final.def)
+	@$(call HANDOFF_GDS_CHECK,iotlb_top,$(HANDOFF_ROOT)/iotlb_top/iotlb_top.gds)
 
-# The top's netlist with one port renamed and one turned must fail on both.
+# The top's netlist with one port renamed and one turned must fail on both,
+# and the slice's GDS must fail as the top's.
 HANDOFF_BAD := tests/cases/handoff_bad
 handoff-check-bad:
 	@mkdir -p build/handoff_check
+	@if $(call HANDOFF_GDS_CHECK,iotlb_top,$(HANDOFF_ROOT)/iotlb_slice/iotlb_slice.gds) > build/handoff_check/bad_gds.log 2>&1; then \
+	  echo "handoff-check-bad: the check passed the slice's GDS as the top's"; exit 1; fi
+	@grep -q "top cells \['iotlb_slice'\], not iotlb_top alone" build/handoff_check/bad_gds.log \
+	  || { cat build/handoff_check/bad_gds.log; echo "handoff-check-bad: the GDS check did not name the wrong top cell"; exit 1; }
+	@cat build/handoff_check/bad_gds.log
 	@if $(call HANDOFF_CHECK,iotlb_top,$(HANDOFF_ROOT)/iotlb_top,$(HANDOFF_BAD)/iotlb_top.v,$(TOP_BUILD)/final.def) \
 	  > build/handoff_check/bad.log 2>&1; then \
 	  echo "handoff-check-bad: the check passed a netlist with a renamed and a turned port"; exit 1; fi
