@@ -111,8 +111,10 @@ HANDOFF_FILES_iotlb_top := \
   $(foreach corner,SS TT FF,$(TOP_BUILD)/iotlb_top.$(corner).spef:iotlb_top_$(corner).spef) \
   $(TOP_BUILD)/iotlb_top.sdc:iotlb_top.sdc
 
-# The layouts' own targets come first, and the views that read them after.
-HANDOFF_LAYOUTS := $(if $(filter 1,$(HANDOFF_REBUILD)),slice-route slice-gds slice-lef slice-views top-gds .WAIT)
+# The slice and the top's netlist come first, the top's layout next, and the
+# views that read both last. The top's stages take their netlist without a
+# rule of their own, so synth-top is named here.
+HANDOFF_LAYOUTS := $(if $(filter 1,$(HANDOFF_REBUILD)),slice-gds slice-lef slice-views synth-top .WAIT top-gds .WAIT)
 
 .PHONY: handoff
 handoff: $(HANDOFF_LAYOUTS) top-views $(SLICE_BUILD)/iotlb_slice.v $(SLICE_BUILD)/iotlb_slice.sdc
