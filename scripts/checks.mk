@@ -113,8 +113,8 @@ FLAT_SLICE_DEF     ?= $(SCAN_SLICE_DEF)
 FLAT_SLICE_SPEF_SS ?= build/flow/iotlb_slice/7_route_SS.spef
 FLAT_SLICE_SPEF_FF ?= build/flow/iotlb_slice/7_route_FF.spef
 FLAT_TOP_DEF       ?= $(SCAN_TOP_DEF)
-FLAT_TOP_SPEF_SS   ?= $(lastword $(sort $(wildcard build/flow/iotlb_top/*_SS.spef)))
-FLAT_TOP_SPEF_FF   ?= $(lastword $(sort $(wildcard build/flow/iotlb_top/*_FF.spef)))
+FLAT_TOP_SPEF_SS   ?= $(wildcard build/flow/iotlb_top/6_route_slow.spef)
+FLAT_TOP_SPEF_FF   ?= $(wildcard build/flow/iotlb_top/6_route_fast.spef)
 FLAT_MODES         := func shift
 
 flat_estimate   := $(if $(FLAT_TOP_SPEF_SS),0,1)

@@ -30,8 +30,6 @@ foreach slice $slices {
   }
 }
 
-read_sdc $::env(CHECK_SDC)
-
 # ============================================================================
 # Parasitics of each slice copy and of the top
 # ============================================================================
@@ -40,9 +38,20 @@ foreach slice $slices {
 }
 read_spef $::env(CHECK_TOP_SPEF)
 
+# ============================================================================
+# Constraints
+# ============================================================================
 # The slices are routed and their trees count from their clock pins. The
 # top's own tree exists only from its clock-tree stage on, and until then
-# the top's clocks stay ideal up to those pins.
+# the top's clocks stay ideal up to those pins. Once it is built, the port
+# budgets count from the registers' mean arrival, as in the flow and at
+# sign-off, so the constraints are read after the parasitics with the tree
+# marked built; read before, every budget counted from an ideal edge and
+# ports missed by the tree's whole latency.
+if {$::env(CHECK_PROPAGATED) eq "1"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(CHECK_SDC)
 if {$::env(CHECK_PROPAGATED) eq "1"} {
   set_propagated_clock [all_clocks]
 } else {
