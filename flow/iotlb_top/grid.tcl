@@ -17,9 +17,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 # Top grid
 # ============================================================================
-# M8 and M9 carry each rail every 25 um, so that bumps at a 50 um pitch for
-# each rail land on every other M9 strap. M7 straps run over the slices and
-# land on their M6 supply pins; M5 and M6 stop at the slices' edges.
+# M8 and M9 carry each rail every 12.5 um, so that bumps at a 50 um pitch
+# for each rail land on every fourth M9 strap. At 25 um the mesh alone left
+# the slices' pins 2.5% below the supply at the slices' measured power. M7
+# straps run over the slices and land on their M6 supply pins; M5 and M6 stop
+# at the slices' edges.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -27,8 +29,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 4.65  -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 4.65  -pitch 12.5 -offset 5.0
 
 # Vias above M5 keep the sign-off deck's cut spacing, which is wider than
 # the technology LEF's
@@ -46,9 +48,14 @@ define_pdn_grid -name slice -macro -cells iotlb_slice -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
+# The walk cache is 16.7 um wide, so the top's M5 straps cross it once a
+# rail. Its own M5 straps every 2.16 um take its M4 rails up to M6, and stay
+# 3 um clear of its pin edge on the west.
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 5.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
@@ -57,10 +64,14 @@ check_power_grid -net VSS
 # ============================================================================
 # Bumps
 # ============================================================================
-# Each rail gets a bump every 50 um along every other one of its M9 straps,
-# which stand 50 um apart. The list is written in the form of sign-off's
+# Each rail gets a bump every 50 um along every fourth one of its M9 straps,
+# so the bumps of a rail stand 50 um apart both ways. The list is written in the form of sign-off's
 # power sources, for the IR drop check.
 set bump_pitch [expr {round(50.0 * $dbu)}]
+
+# A bump's pad is 16 um across and touches its strap along that length, so
+# each bump feeds the strap at seven points 2.5 um apart rather than one.
+set pad_steps [lmap step {-7.5 -5.0 -2.5 0.0 2.5 5.0 7.5} {expr {round($step * $dbu)}}]
 set sources [open $::env(REPORTS_DIR)/2_grid_bumps.toml w]
 foreach net_name {VDD VSS} {
   set straps {}
@@ -81,8 +92,11 @@ foreach net_name {VDD VSS} {
     }
     set last_x $x
     for {set y [expr {$bump_pitch / 2}]} {$y < $y2} {incr y $bump_pitch} {
-      if {$y > $y1} {
-        lappend points [format {["M9", %.3f, %.3f]} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      foreach step $pad_steps {
+        set point [expr {$y + $step}]
+        if {$point > $y1 && $point < $y2} {
+          lappend points [format {["M9", %.3f, %.3f]} [expr {$x / double($dbu)}] [expr {$point / double($dbu)}]]
+        }
       }
     }
   }
