@@ -26,143 +26,888 @@ lef  = "build/flow/iotlb_slice/iotlb_slice.lef"
 gds  = "build/flow/iotlb_slice/final.gds"
 lib  = { slow = "build/flow/iotlb_slice/iotlb_slice_slow.lib", typical = "build/flow/iotlb_slice/iotlb_slice_typ.lib", fast = "build/flow/iotlb_slice/iotlb_slice_fast.lib" }
 
-# Supply bumps on M9 at a 50 um pitch for each rail, as written by the
-# top's grid stage (flow/iotlb_top/grid.tcl, reports/2_grid_bumps.toml);
-# they move with the outline and are copied here from that report.
+# Supply bumps on M9 at a 50 um pitch for each rail, each fed at seven points
+# along its strap under the 16 um pad, as written by the top's grid stage
+# (flow/iotlb_top/grid.tcl, reports/2_grid_bumps.toml); they move with the
+# outline and the grid and are copied here from that report.
 [power]
 sources.VDD = [
-  ["M9",   18.580,   25.000],
-  ["M9",   18.580,   75.000],
-  ["M9",   18.580,  125.000],
-  ["M9",   18.580,  175.000],
-  ["M9",   18.580,  225.000],
-  ["M9",   18.580,  275.000],
-  ["M9",   18.580,  325.000],
-  ["M9",   18.580,  375.000],
-  ["M9",   18.580,  425.000],
-  ["M9",   18.580,  475.000],
-  ["M9",   68.580,   25.000],
-  ["M9",   68.580,   75.000],
-  ["M9",   68.580,  125.000],
-  ["M9",   68.580,  175.000],
-  ["M9",   68.580,  225.000],
-  ["M9",   68.580,  275.000],
-  ["M9",   68.580,  325.000],
-  ["M9",   68.580,  375.000],
-  ["M9",   68.580,  425.000],
-  ["M9",   68.580,  475.000],
-  ["M9",  118.580,   25.000],
-  ["M9",  118.580,   75.000],
-  ["M9",  118.580,  125.000],
-  ["M9",  118.580,  175.000],
-  ["M9",  118.580,  225.000],
-  ["M9",  118.580,  275.000],
-  ["M9",  118.580,  325.000],
-  ["M9",  118.580,  375.000],
-  ["M9",  118.580,  425.000],
-  ["M9",  118.580,  475.000],
-  ["M9",  168.580,   25.000],
-  ["M9",  168.580,   75.000],
-  ["M9",  168.580,  125.000],
-  ["M9",  168.580,  175.000],
-  ["M9",  168.580,  225.000],
-  ["M9",  168.580,  275.000],
-  ["M9",  168.580,  325.000],
-  ["M9",  168.580,  375.000],
-  ["M9",  168.580,  425.000],
-  ["M9",  168.580,  475.000],
-  ["M9",  218.580,   25.000],
-  ["M9",  218.580,   75.000],
-  ["M9",  218.580,  125.000],
-  ["M9",  218.580,  175.000],
-  ["M9",  218.580,  225.000],
-  ["M9",  218.580,  275.000],
-  ["M9",  218.580,  325.000],
-  ["M9",  218.580,  375.000],
-  ["M9",  218.580,  425.000],
-  ["M9",  218.580,  475.000],
-  ["M9",  268.580,   25.000],
-  ["M9",  268.580,   75.000],
-  ["M9",  268.580,  125.000],
-  ["M9",  268.580,  175.000],
-  ["M9",  268.580,  225.000],
-  ["M9",  268.580,  275.000],
-  ["M9",  268.580,  325.000],
-  ["M9",  268.580,  375.000],
-  ["M9",  268.580,  425.000],
-  ["M9",  268.580,  475.000],
-  ["M9",  318.580,   25.000],
-  ["M9",  318.580,   75.000],
-  ["M9",  318.580,  125.000],
-  ["M9",  318.580,  175.000],
-  ["M9",  318.580,  225.000],
+  ["M9",   12.330,    17.500],
+  ["M9",   12.330,    20.000],
+  ["M9",   12.330,    22.500],
+  ["M9",   12.330,    25.000],
+  ["M9",   12.330,    27.500],
+  ["M9",   12.330,    30.000],
+  ["M9",   12.330,    32.500],
+  ["M9",   12.330,    67.500],
+  ["M9",   12.330,    70.000],
+  ["M9",   12.330,    72.500],
+  ["M9",   12.330,    75.000],
+  ["M9",   12.330,    77.500],
+  ["M9",   12.330,    80.000],
+  ["M9",   12.330,    82.500],
+  ["M9",   12.330,   117.500],
+  ["M9",   12.330,   120.000],
+  ["M9",   12.330,   122.500],
+  ["M9",   12.330,   125.000],
+  ["M9",   12.330,   127.500],
+  ["M9",   12.330,   130.000],
+  ["M9",   12.330,   132.500],
+  ["M9",   12.330,   167.500],
+  ["M9",   12.330,   170.000],
+  ["M9",   12.330,   172.500],
+  ["M9",   12.330,   175.000],
+  ["M9",   12.330,   177.500],
+  ["M9",   12.330,   180.000],
+  ["M9",   12.330,   182.500],
+  ["M9",   12.330,   217.500],
+  ["M9",   12.330,   220.000],
+  ["M9",   12.330,   222.500],
+  ["M9",   12.330,   225.000],
+  ["M9",   12.330,   227.500],
+  ["M9",   12.330,   230.000],
+  ["M9",   12.330,   232.500],
+  ["M9",   12.330,   267.500],
+  ["M9",   12.330,   270.000],
+  ["M9",   12.330,   272.500],
+  ["M9",   12.330,   275.000],
+  ["M9",   12.330,   277.500],
+  ["M9",   12.330,   280.000],
+  ["M9",   12.330,   282.500],
+  ["M9",   12.330,   317.500],
+  ["M9",   12.330,   320.000],
+  ["M9",   12.330,   322.500],
+  ["M9",   12.330,   325.000],
+  ["M9",   12.330,   327.500],
+  ["M9",   12.330,   330.000],
+  ["M9",   12.330,   332.500],
+  ["M9",   12.330,   367.500],
+  ["M9",   12.330,   370.000],
+  ["M9",   12.330,   372.500],
+  ["M9",   12.330,   375.000],
+  ["M9",   12.330,   377.500],
+  ["M9",   12.330,   380.000],
+  ["M9",   12.330,   382.500],
+  ["M9",   12.330,   417.500],
+  ["M9",   12.330,   420.000],
+  ["M9",   12.330,   422.500],
+  ["M9",   12.330,   425.000],
+  ["M9",   12.330,   427.500],
+  ["M9",   12.330,   430.000],
+  ["M9",   12.330,   432.500],
+  ["M9",   12.330,   467.500],
+  ["M9",   12.330,   470.000],
+  ["M9",   12.330,   472.500],
+  ["M9",   12.330,   475.000],
+  ["M9",   62.330,    17.500],
+  ["M9",   62.330,    20.000],
+  ["M9",   62.330,    22.500],
+  ["M9",   62.330,    25.000],
+  ["M9",   62.330,    27.500],
+  ["M9",   62.330,    30.000],
+  ["M9",   62.330,    32.500],
+  ["M9",   62.330,    67.500],
+  ["M9",   62.330,    70.000],
+  ["M9",   62.330,    72.500],
+  ["M9",   62.330,    75.000],
+  ["M9",   62.330,    77.500],
+  ["M9",   62.330,    80.000],
+  ["M9",   62.330,    82.500],
+  ["M9",   62.330,   117.500],
+  ["M9",   62.330,   120.000],
+  ["M9",   62.330,   122.500],
+  ["M9",   62.330,   125.000],
+  ["M9",   62.330,   127.500],
+  ["M9",   62.330,   130.000],
+  ["M9",   62.330,   132.500],
+  ["M9",   62.330,   167.500],
+  ["M9",   62.330,   170.000],
+  ["M9",   62.330,   172.500],
+  ["M9",   62.330,   175.000],
+  ["M9",   62.330,   177.500],
+  ["M9",   62.330,   180.000],
+  ["M9",   62.330,   182.500],
+  ["M9",   62.330,   217.500],
+  ["M9",   62.330,   220.000],
+  ["M9",   62.330,   222.500],
+  ["M9",   62.330,   225.000],
+  ["M9",   62.330,   227.500],
+  ["M9",   62.330,   230.000],
+  ["M9",   62.330,   232.500],
+  ["M9",   62.330,   267.500],
+  ["M9",   62.330,   270.000],
+  ["M9",   62.330,   272.500],
+  ["M9",   62.330,   275.000],
+  ["M9",   62.330,   277.500],
+  ["M9",   62.330,   280.000],
+  ["M9",   62.330,   282.500],
+  ["M9",   62.330,   317.500],
+  ["M9",   62.330,   320.000],
+  ["M9",   62.330,   322.500],
+  ["M9",   62.330,   325.000],
+  ["M9",   62.330,   327.500],
+  ["M9",   62.330,   330.000],
+  ["M9",   62.330,   332.500],
+  ["M9",   62.330,   367.500],
+  ["M9",   62.330,   370.000],
+  ["M9",   62.330,   372.500],
+  ["M9",   62.330,   375.000],
+  ["M9",   62.330,   377.500],
+  ["M9",   62.330,   380.000],
+  ["M9",   62.330,   382.500],
+  ["M9",   62.330,   417.500],
+  ["M9",   62.330,   420.000],
+  ["M9",   62.330,   422.500],
+  ["M9",   62.330,   425.000],
+  ["M9",   62.330,   427.500],
+  ["M9",   62.330,   430.000],
+  ["M9",   62.330,   432.500],
+  ["M9",   62.330,   467.500],
+  ["M9",   62.330,   470.000],
+  ["M9",   62.330,   472.500],
+  ["M9",   62.330,   475.000],
+  ["M9",  112.330,    17.500],
+  ["M9",  112.330,    20.000],
+  ["M9",  112.330,    22.500],
+  ["M9",  112.330,    25.000],
+  ["M9",  112.330,    27.500],
+  ["M9",  112.330,    30.000],
+  ["M9",  112.330,    32.500],
+  ["M9",  112.330,    67.500],
+  ["M9",  112.330,    70.000],
+  ["M9",  112.330,    72.500],
+  ["M9",  112.330,    75.000],
+  ["M9",  112.330,    77.500],
+  ["M9",  112.330,    80.000],
+  ["M9",  112.330,    82.500],
+  ["M9",  112.330,   117.500],
+  ["M9",  112.330,   120.000],
+  ["M9",  112.330,   122.500],
+  ["M9",  112.330,   125.000],
+  ["M9",  112.330,   127.500],
+  ["M9",  112.330,   130.000],
+  ["M9",  112.330,   132.500],
+  ["M9",  112.330,   167.500],
+  ["M9",  112.330,   170.000],
+  ["M9",  112.330,   172.500],
+  ["M9",  112.330,   175.000],
+  ["M9",  112.330,   177.500],
+  ["M9",  112.330,   180.000],
+  ["M9",  112.330,   182.500],
+  ["M9",  112.330,   217.500],
+  ["M9",  112.330,   220.000],
+  ["M9",  112.330,   222.500],
+  ["M9",  112.330,   225.000],
+  ["M9",  112.330,   227.500],
+  ["M9",  112.330,   230.000],
+  ["M9",  112.330,   232.500],
+  ["M9",  112.330,   267.500],
+  ["M9",  112.330,   270.000],
+  ["M9",  112.330,   272.500],
+  ["M9",  112.330,   275.000],
+  ["M9",  112.330,   277.500],
+  ["M9",  112.330,   280.000],
+  ["M9",  112.330,   282.500],
+  ["M9",  112.330,   317.500],
+  ["M9",  112.330,   320.000],
+  ["M9",  112.330,   322.500],
+  ["M9",  112.330,   325.000],
+  ["M9",  112.330,   327.500],
+  ["M9",  112.330,   330.000],
+  ["M9",  112.330,   332.500],
+  ["M9",  112.330,   367.500],
+  ["M9",  112.330,   370.000],
+  ["M9",  112.330,   372.500],
+  ["M9",  112.330,   375.000],
+  ["M9",  112.330,   377.500],
+  ["M9",  112.330,   380.000],
+  ["M9",  112.330,   382.500],
+  ["M9",  112.330,   417.500],
+  ["M9",  112.330,   420.000],
+  ["M9",  112.330,   422.500],
+  ["M9",  112.330,   425.000],
+  ["M9",  112.330,   427.500],
+  ["M9",  112.330,   430.000],
+  ["M9",  112.330,   432.500],
+  ["M9",  112.330,   467.500],
+  ["M9",  112.330,   470.000],
+  ["M9",  112.330,   472.500],
+  ["M9",  112.330,   475.000],
+  ["M9",  162.330,    17.500],
+  ["M9",  162.330,    20.000],
+  ["M9",  162.330,    22.500],
+  ["M9",  162.330,    25.000],
+  ["M9",  162.330,    27.500],
+  ["M9",  162.330,    30.000],
+  ["M9",  162.330,    32.500],
+  ["M9",  162.330,    67.500],
+  ["M9",  162.330,    70.000],
+  ["M9",  162.330,    72.500],
+  ["M9",  162.330,    75.000],
+  ["M9",  162.330,    77.500],
+  ["M9",  162.330,    80.000],
+  ["M9",  162.330,    82.500],
+  ["M9",  162.330,   117.500],
+  ["M9",  162.330,   120.000],
+  ["M9",  162.330,   122.500],
+  ["M9",  162.330,   125.000],
+  ["M9",  162.330,   127.500],
+  ["M9",  162.330,   130.000],
+  ["M9",  162.330,   132.500],
+  ["M9",  162.330,   167.500],
+  ["M9",  162.330,   170.000],
+  ["M9",  162.330,   172.500],
+  ["M9",  162.330,   175.000],
+  ["M9",  162.330,   177.500],
+  ["M9",  162.330,   180.000],
+  ["M9",  162.330,   182.500],
+  ["M9",  162.330,   217.500],
+  ["M9",  162.330,   220.000],
+  ["M9",  162.330,   222.500],
+  ["M9",  162.330,   225.000],
+  ["M9",  162.330,   227.500],
+  ["M9",  162.330,   230.000],
+  ["M9",  162.330,   232.500],
+  ["M9",  162.330,   267.500],
+  ["M9",  162.330,   270.000],
+  ["M9",  162.330,   272.500],
+  ["M9",  162.330,   275.000],
+  ["M9",  162.330,   277.500],
+  ["M9",  162.330,   280.000],
+  ["M9",  162.330,   282.500],
+  ["M9",  162.330,   317.500],
+  ["M9",  162.330,   320.000],
+  ["M9",  162.330,   322.500],
+  ["M9",  162.330,   325.000],
+  ["M9",  162.330,   327.500],
+  ["M9",  162.330,   330.000],
+  ["M9",  162.330,   332.500],
+  ["M9",  162.330,   367.500],
+  ["M9",  162.330,   370.000],
+  ["M9",  162.330,   372.500],
+  ["M9",  162.330,   375.000],
+  ["M9",  162.330,   377.500],
+  ["M9",  162.330,   380.000],
+  ["M9",  162.330,   382.500],
+  ["M9",  162.330,   417.500],
+  ["M9",  162.330,   420.000],
+  ["M9",  162.330,   422.500],
+  ["M9",  162.330,   425.000],
+  ["M9",  162.330,   427.500],
+  ["M9",  162.330,   430.000],
+  ["M9",  162.330,   432.500],
+  ["M9",  162.330,   467.500],
+  ["M9",  162.330,   470.000],
+  ["M9",  162.330,   472.500],
+  ["M9",  162.330,   475.000],
+  ["M9",  212.330,    17.500],
+  ["M9",  212.330,    20.000],
+  ["M9",  212.330,    22.500],
+  ["M9",  212.330,    25.000],
+  ["M9",  212.330,    27.500],
+  ["M9",  212.330,    30.000],
+  ["M9",  212.330,    32.500],
+  ["M9",  212.330,    67.500],
+  ["M9",  212.330,    70.000],
+  ["M9",  212.330,    72.500],
+  ["M9",  212.330,    75.000],
+  ["M9",  212.330,    77.500],
+  ["M9",  212.330,    80.000],
+  ["M9",  212.330,    82.500],
+  ["M9",  212.330,   117.500],
+  ["M9",  212.330,   120.000],
+  ["M9",  212.330,   122.500],
+  ["M9",  212.330,   125.000],
+  ["M9",  212.330,   127.500],
+  ["M9",  212.330,   130.000],
+  ["M9",  212.330,   132.500],
+  ["M9",  212.330,   167.500],
+  ["M9",  212.330,   170.000],
+  ["M9",  212.330,   172.500],
+  ["M9",  212.330,   175.000],
+  ["M9",  212.330,   177.500],
+  ["M9",  212.330,   180.000],
+  ["M9",  212.330,   182.500],
+  ["M9",  212.330,   217.500],
+  ["M9",  212.330,   220.000],
+  ["M9",  212.330,   222.500],
+  ["M9",  212.330,   225.000],
+  ["M9",  212.330,   227.500],
+  ["M9",  212.330,   230.000],
+  ["M9",  212.330,   232.500],
+  ["M9",  212.330,   267.500],
+  ["M9",  212.330,   270.000],
+  ["M9",  212.330,   272.500],
+  ["M9",  212.330,   275.000],
+  ["M9",  212.330,   277.500],
+  ["M9",  212.330,   280.000],
+  ["M9",  212.330,   282.500],
+  ["M9",  212.330,   317.500],
+  ["M9",  212.330,   320.000],
+  ["M9",  212.330,   322.500],
+  ["M9",  212.330,   325.000],
+  ["M9",  212.330,   327.500],
+  ["M9",  212.330,   330.000],
+  ["M9",  212.330,   332.500],
+  ["M9",  212.330,   367.500],
+  ["M9",  212.330,   370.000],
+  ["M9",  212.330,   372.500],
+  ["M9",  212.330,   375.000],
+  ["M9",  212.330,   377.500],
+  ["M9",  212.330,   380.000],
+  ["M9",  212.330,   382.500],
+  ["M9",  212.330,   417.500],
+  ["M9",  212.330,   420.000],
+  ["M9",  212.330,   422.500],
+  ["M9",  212.330,   425.000],
+  ["M9",  212.330,   427.500],
+  ["M9",  212.330,   430.000],
+  ["M9",  212.330,   432.500],
+  ["M9",  212.330,   467.500],
+  ["M9",  212.330,   470.000],
+  ["M9",  212.330,   472.500],
+  ["M9",  212.330,   475.000],
+  ["M9",  262.330,    17.500],
+  ["M9",  262.330,    20.000],
+  ["M9",  262.330,    22.500],
+  ["M9",  262.330,    25.000],
+  ["M9",  262.330,    27.500],
+  ["M9",  262.330,    30.000],
+  ["M9",  262.330,    32.500],
+  ["M9",  262.330,    67.500],
+  ["M9",  262.330,    70.000],
+  ["M9",  262.330,    72.500],
+  ["M9",  262.330,    75.000],
+  ["M9",  262.330,    77.500],
+  ["M9",  262.330,    80.000],
+  ["M9",  262.330,    82.500],
+  ["M9",  262.330,   117.500],
+  ["M9",  262.330,   120.000],
+  ["M9",  262.330,   122.500],
+  ["M9",  262.330,   125.000],
+  ["M9",  262.330,   127.500],
+  ["M9",  262.330,   130.000],
+  ["M9",  262.330,   132.500],
+  ["M9",  262.330,   167.500],
+  ["M9",  262.330,   170.000],
+  ["M9",  262.330,   172.500],
+  ["M9",  262.330,   175.000],
+  ["M9",  262.330,   177.500],
+  ["M9",  262.330,   180.000],
+  ["M9",  262.330,   182.500],
+  ["M9",  262.330,   217.500],
+  ["M9",  262.330,   220.000],
+  ["M9",  262.330,   222.500],
+  ["M9",  262.330,   225.000],
+  ["M9",  262.330,   227.500],
+  ["M9",  262.330,   230.000],
+  ["M9",  262.330,   232.500],
+  ["M9",  262.330,   267.500],
+  ["M9",  262.330,   270.000],
+  ["M9",  262.330,   272.500],
+  ["M9",  262.330,   275.000],
+  ["M9",  262.330,   277.500],
+  ["M9",  262.330,   280.000],
+  ["M9",  262.330,   282.500],
+  ["M9",  262.330,   317.500],
+  ["M9",  262.330,   320.000],
+  ["M9",  262.330,   322.500],
+  ["M9",  262.330,   325.000],
+  ["M9",  262.330,   327.500],
+  ["M9",  262.330,   330.000],
+  ["M9",  262.330,   332.500],
+  ["M9",  262.330,   367.500],
+  ["M9",  262.330,   370.000],
+  ["M9",  262.330,   372.500],
+  ["M9",  262.330,   375.000],
+  ["M9",  262.330,   377.500],
+  ["M9",  262.330,   380.000],
+  ["M9",  262.330,   382.500],
+  ["M9",  262.330,   417.500],
+  ["M9",  262.330,   420.000],
+  ["M9",  262.330,   422.500],
+  ["M9",  262.330,   425.000],
+  ["M9",  262.330,   427.500],
+  ["M9",  262.330,   430.000],
+  ["M9",  262.330,   432.500],
+  ["M9",  262.330,   467.500],
+  ["M9",  262.330,   470.000],
+  ["M9",  262.330,   472.500],
+  ["M9",  262.330,   475.000],
+  ["M9",  312.330,    17.500],
+  ["M9",  312.330,    20.000],
+  ["M9",  312.330,    22.500],
+  ["M9",  312.330,    25.000],
+  ["M9",  312.330,    27.500],
+  ["M9",  312.330,    30.000],
+  ["M9",  312.330,    32.500],
+  ["M9",  312.330,    67.500],
+  ["M9",  312.330,    70.000],
+  ["M9",  312.330,    72.500],
+  ["M9",  312.330,    75.000],
+  ["M9",  312.330,    77.500],
+  ["M9",  312.330,    80.000],
+  ["M9",  312.330,    82.500],
+  ["M9",  312.330,   117.500],
+  ["M9",  312.330,   120.000],
+  ["M9",  312.330,   122.500],
+  ["M9",  312.330,   125.000],
+  ["M9",  312.330,   127.500],
+  ["M9",  312.330,   130.000],
+  ["M9",  312.330,   132.500],
+  ["M9",  312.330,   167.500],
+  ["M9",  312.330,   170.000],
+  ["M9",  312.330,   172.500],
+  ["M9",  312.330,   175.000],
+  ["M9",  312.330,   177.500],
+  ["M9",  312.330,   180.000],
+  ["M9",  312.330,   182.500],
+  ["M9",  312.330,   217.500],
+  ["M9",  312.330,   220.000],
+  ["M9",  312.330,   222.500],
+  ["M9",  312.330,   225.000],
+  ["M9",  312.330,   227.500],
+  ["M9",  312.330,   230.000],
+  ["M9",  312.330,   232.500]
 ]
 sources.VSS = [
-  ["M9",    6.080,   25.000],
-  ["M9",    6.080,   75.000],
-  ["M9",    6.080,  125.000],
-  ["M9",    6.080,  175.000],
-  ["M9",    6.080,  225.000],
-  ["M9",    6.080,  275.000],
-  ["M9",    6.080,  325.000],
-  ["M9",    6.080,  375.000],
-  ["M9",    6.080,  425.000],
-  ["M9",    6.080,  475.000],
-  ["M9",   56.080,   25.000],
-  ["M9",   56.080,   75.000],
-  ["M9",   56.080,  125.000],
-  ["M9",   56.080,  175.000],
-  ["M9",   56.080,  225.000],
-  ["M9",   56.080,  275.000],
-  ["M9",   56.080,  325.000],
-  ["M9",   56.080,  375.000],
-  ["M9",   56.080,  425.000],
-  ["M9",   56.080,  475.000],
-  ["M9",  106.080,   25.000],
-  ["M9",  106.080,   75.000],
-  ["M9",  106.080,  125.000],
-  ["M9",  106.080,  175.000],
-  ["M9",  106.080,  225.000],
-  ["M9",  106.080,  275.000],
-  ["M9",  106.080,  325.000],
-  ["M9",  106.080,  375.000],
-  ["M9",  106.080,  425.000],
-  ["M9",  106.080,  475.000],
-  ["M9",  156.080,   25.000],
-  ["M9",  156.080,   75.000],
-  ["M9",  156.080,  125.000],
-  ["M9",  156.080,  175.000],
-  ["M9",  156.080,  225.000],
-  ["M9",  156.080,  275.000],
-  ["M9",  156.080,  325.000],
-  ["M9",  156.080,  375.000],
-  ["M9",  156.080,  425.000],
-  ["M9",  156.080,  475.000],
-  ["M9",  206.080,   25.000],
-  ["M9",  206.080,   75.000],
-  ["M9",  206.080,  125.000],
-  ["M9",  206.080,  175.000],
-  ["M9",  206.080,  225.000],
-  ["M9",  206.080,  275.000],
-  ["M9",  206.080,  325.000],
-  ["M9",  206.080,  375.000],
-  ["M9",  206.080,  425.000],
-  ["M9",  206.080,  475.000],
-  ["M9",  256.080,   25.000],
-  ["M9",  256.080,   75.000],
-  ["M9",  256.080,  125.000],
-  ["M9",  256.080,  175.000],
-  ["M9",  256.080,  225.000],
-  ["M9",  256.080,  275.000],
-  ["M9",  256.080,  325.000],
-  ["M9",  256.080,  375.000],
-  ["M9",  256.080,  425.000],
-  ["M9",  256.080,  475.000],
-  ["M9",  306.080,   25.000],
-  ["M9",  306.080,   75.000],
-  ["M9",  306.080,  125.000],
-  ["M9",  306.080,  175.000],
-  ["M9",  306.080,  225.000],
+  ["M9",    6.080,    17.500],
+  ["M9",    6.080,    20.000],
+  ["M9",    6.080,    22.500],
+  ["M9",    6.080,    25.000],
+  ["M9",    6.080,    27.500],
+  ["M9",    6.080,    30.000],
+  ["M9",    6.080,    32.500],
+  ["M9",    6.080,    67.500],
+  ["M9",    6.080,    70.000],
+  ["M9",    6.080,    72.500],
+  ["M9",    6.080,    75.000],
+  ["M9",    6.080,    77.500],
+  ["M9",    6.080,    80.000],
+  ["M9",    6.080,    82.500],
+  ["M9",    6.080,   117.500],
+  ["M9",    6.080,   120.000],
+  ["M9",    6.080,   122.500],
+  ["M9",    6.080,   125.000],
+  ["M9",    6.080,   127.500],
+  ["M9",    6.080,   130.000],
+  ["M9",    6.080,   132.500],
+  ["M9",    6.080,   167.500],
+  ["M9",    6.080,   170.000],
+  ["M9",    6.080,   172.500],
+  ["M9",    6.080,   175.000],
+  ["M9",    6.080,   177.500],
+  ["M9",    6.080,   180.000],
+  ["M9",    6.080,   182.500],
+  ["M9",    6.080,   217.500],
+  ["M9",    6.080,   220.000],
+  ["M9",    6.080,   222.500],
+  ["M9",    6.080,   225.000],
+  ["M9",    6.080,   227.500],
+  ["M9",    6.080,   230.000],
+  ["M9",    6.080,   232.500],
+  ["M9",    6.080,   267.500],
+  ["M9",    6.080,   270.000],
+  ["M9",    6.080,   272.500],
+  ["M9",    6.080,   275.000],
+  ["M9",    6.080,   277.500],
+  ["M9",    6.080,   280.000],
+  ["M9",    6.080,   282.500],
+  ["M9",    6.080,   317.500],
+  ["M9",    6.080,   320.000],
+  ["M9",    6.080,   322.500],
+  ["M9",    6.080,   325.000],
+  ["M9",    6.080,   327.500],
+  ["M9",    6.080,   330.000],
+  ["M9",    6.080,   332.500],
+  ["M9",    6.080,   367.500],
+  ["M9",    6.080,   370.000],
+  ["M9",    6.080,   372.500],
+  ["M9",    6.080,   375.000],
+  ["M9",    6.080,   377.500],
+  ["M9",    6.080,   380.000],
+  ["M9",    6.080,   382.500],
+  ["M9",    6.080,   417.500],
+  ["M9",    6.080,   420.000],
+  ["M9",    6.080,   422.500],
+  ["M9",    6.080,   425.000],
+  ["M9",    6.080,   427.500],
+  ["M9",    6.080,   430.000],
+  ["M9",    6.080,   432.500],
+  ["M9",    6.080,   467.500],
+  ["M9",    6.080,   470.000],
+  ["M9",    6.080,   472.500],
+  ["M9",    6.080,   475.000],
+  ["M9",   56.080,    17.500],
+  ["M9",   56.080,    20.000],
+  ["M9",   56.080,    22.500],
+  ["M9",   56.080,    25.000],
+  ["M9",   56.080,    27.500],
+  ["M9",   56.080,    30.000],
+  ["M9",   56.080,    32.500],
+  ["M9",   56.080,    67.500],
+  ["M9",   56.080,    70.000],
+  ["M9",   56.080,    72.500],
+  ["M9",   56.080,    75.000],
+  ["M9",   56.080,    77.500],
+  ["M9",   56.080,    80.000],
+  ["M9",   56.080,    82.500],
+  ["M9",   56.080,   117.500],
+  ["M9",   56.080,   120.000],
+  ["M9",   56.080,   122.500],
+  ["M9",   56.080,   125.000],
+  ["M9",   56.080,   127.500],
+  ["M9",   56.080,   130.000],
+  ["M9",   56.080,   132.500],
+  ["M9",   56.080,   167.500],
+  ["M9",   56.080,   170.000],
+  ["M9",   56.080,   172.500],
+  ["M9",   56.080,   175.000],
+  ["M9",   56.080,   177.500],
+  ["M9",   56.080,   180.000],
+  ["M9",   56.080,   182.500],
+  ["M9",   56.080,   217.500],
+  ["M9",   56.080,   220.000],
+  ["M9",   56.080,   222.500],
+  ["M9",   56.080,   225.000],
+  ["M9",   56.080,   227.500],
+  ["M9",   56.080,   230.000],
+  ["M9",   56.080,   232.500],
+  ["M9",   56.080,   267.500],
+  ["M9",   56.080,   270.000],
+  ["M9",   56.080,   272.500],
+  ["M9",   56.080,   275.000],
+  ["M9",   56.080,   277.500],
+  ["M9",   56.080,   280.000],
+  ["M9",   56.080,   282.500],
+  ["M9",   56.080,   317.500],
+  ["M9",   56.080,   320.000],
+  ["M9",   56.080,   322.500],
+  ["M9",   56.080,   325.000],
+  ["M9",   56.080,   327.500],
+  ["M9",   56.080,   330.000],
+  ["M9",   56.080,   332.500],
+  ["M9",   56.080,   367.500],
+  ["M9",   56.080,   370.000],
+  ["M9",   56.080,   372.500],
+  ["M9",   56.080,   375.000],
+  ["M9",   56.080,   377.500],
+  ["M9",   56.080,   380.000],
+  ["M9",   56.080,   382.500],
+  ["M9",   56.080,   417.500],
+  ["M9",   56.080,   420.000],
+  ["M9",   56.080,   422.500],
+  ["M9",   56.080,   425.000],
+  ["M9",   56.080,   427.500],
+  ["M9",   56.080,   430.000],
+  ["M9",   56.080,   432.500],
+  ["M9",   56.080,   467.500],
+  ["M9",   56.080,   470.000],
+  ["M9",   56.080,   472.500],
+  ["M9",   56.080,   475.000],
+  ["M9",  106.080,    17.500],
+  ["M9",  106.080,    20.000],
+  ["M9",  106.080,    22.500],
+  ["M9",  106.080,    25.000],
+  ["M9",  106.080,    27.500],
+  ["M9",  106.080,    30.000],
+  ["M9",  106.080,    32.500],
+  ["M9",  106.080,    67.500],
+  ["M9",  106.080,    70.000],
+  ["M9",  106.080,    72.500],
+  ["M9",  106.080,    75.000],
+  ["M9",  106.080,    77.500],
+  ["M9",  106.080,    80.000],
+  ["M9",  106.080,    82.500],
+  ["M9",  106.080,   117.500],
+  ["M9",  106.080,   120.000],
+  ["M9",  106.080,   122.500],
+  ["M9",  106.080,   125.000],
+  ["M9",  106.080,   127.500],
+  ["M9",  106.080,   130.000],
+  ["M9",  106.080,   132.500],
+  ["M9",  106.080,   167.500],
+  ["M9",  106.080,   170.000],
+  ["M9",  106.080,   172.500],
+  ["M9",  106.080,   175.000],
+  ["M9",  106.080,   177.500],
+  ["M9",  106.080,   180.000],
+  ["M9",  106.080,   182.500],
+  ["M9",  106.080,   217.500],
+  ["M9",  106.080,   220.000],
+  ["M9",  106.080,   222.500],
+  ["M9",  106.080,   225.000],
+  ["M9",  106.080,   227.500],
+  ["M9",  106.080,   230.000],
+  ["M9",  106.080,   232.500],
+  ["M9",  106.080,   267.500],
+  ["M9",  106.080,   270.000],
+  ["M9",  106.080,   272.500],
+  ["M9",  106.080,   275.000],
+  ["M9",  106.080,   277.500],
+  ["M9",  106.080,   280.000],
+  ["M9",  106.080,   282.500],
+  ["M9",  106.080,   317.500],
+  ["M9",  106.080,   320.000],
+  ["M9",  106.080,   322.500],
+  ["M9",  106.080,   325.000],
+  ["M9",  106.080,   327.500],
+  ["M9",  106.080,   330.000],
+  ["M9",  106.080,   332.500],
+  ["M9",  106.080,   367.500],
+  ["M9",  106.080,   370.000],
+  ["M9",  106.080,   372.500],
+  ["M9",  106.080,   375.000],
+  ["M9",  106.080,   377.500],
+  ["M9",  106.080,   380.000],
+  ["M9",  106.080,   382.500],
+  ["M9",  106.080,   417.500],
+  ["M9",  106.080,   420.000],
+  ["M9",  106.080,   422.500],
+  ["M9",  106.080,   425.000],
+  ["M9",  106.080,   427.500],
+  ["M9",  106.080,   430.000],
+  ["M9",  106.080,   432.500],
+  ["M9",  106.080,   467.500],
+  ["M9",  106.080,   470.000],
+  ["M9",  106.080,   472.500],
+  ["M9",  106.080,   475.000],
+  ["M9",  156.080,    17.500],
+  ["M9",  156.080,    20.000],
+  ["M9",  156.080,    22.500],
+  ["M9",  156.080,    25.000],
+  ["M9",  156.080,    27.500],
+  ["M9",  156.080,    30.000],
+  ["M9",  156.080,    32.500],
+  ["M9",  156.080,    67.500],
+  ["M9",  156.080,    70.000],
+  ["M9",  156.080,    72.500],
+  ["M9",  156.080,    75.000],
+  ["M9",  156.080,    77.500],
+  ["M9",  156.080,    80.000],
+  ["M9",  156.080,    82.500],
+  ["M9",  156.080,   117.500],
+  ["M9",  156.080,   120.000],
+  ["M9",  156.080,   122.500],
+  ["M9",  156.080,   125.000],
+  ["M9",  156.080,   127.500],
+  ["M9",  156.080,   130.000],
+  ["M9",  156.080,   132.500],
+  ["M9",  156.080,   167.500],
+  ["M9",  156.080,   170.000],
+  ["M9",  156.080,   172.500],
+  ["M9",  156.080,   175.000],
+  ["M9",  156.080,   177.500],
+  ["M9",  156.080,   180.000],
+  ["M9",  156.080,   182.500],
+  ["M9",  156.080,   217.500],
+  ["M9",  156.080,   220.000],
+  ["M9",  156.080,   222.500],
+  ["M9",  156.080,   225.000],
+  ["M9",  156.080,   227.500],
+  ["M9",  156.080,   230.000],
+  ["M9",  156.080,   232.500],
+  ["M9",  156.080,   267.500],
+  ["M9",  156.080,   270.000],
+  ["M9",  156.080,   272.500],
+  ["M9",  156.080,   275.000],
+  ["M9",  156.080,   277.500],
+  ["M9",  156.080,   280.000],
+  ["M9",  156.080,   282.500],
+  ["M9",  156.080,   317.500],
+  ["M9",  156.080,   320.000],
+  ["M9",  156.080,   322.500],
+  ["M9",  156.080,   325.000],
+  ["M9",  156.080,   327.500],
+  ["M9",  156.080,   330.000],
+  ["M9",  156.080,   332.500],
+  ["M9",  156.080,   367.500],
+  ["M9",  156.080,   370.000],
+  ["M9",  156.080,   372.500],
+  ["M9",  156.080,   375.000],
+  ["M9",  156.080,   377.500],
+  ["M9",  156.080,   380.000],
+  ["M9",  156.080,   382.500],
+  ["M9",  156.080,   417.500],
+  ["M9",  156.080,   420.000],
+  ["M9",  156.080,   422.500],
+  ["M9",  156.080,   425.000],
+  ["M9",  156.080,   427.500],
+  ["M9",  156.080,   430.000],
+  ["M9",  156.080,   432.500],
+  ["M9",  156.080,   467.500],
+  ["M9",  156.080,   470.000],
+  ["M9",  156.080,   472.500],
+  ["M9",  156.080,   475.000],
+  ["M9",  206.080,    17.500],
+  ["M9",  206.080,    20.000],
+  ["M9",  206.080,    22.500],
+  ["M9",  206.080,    25.000],
+  ["M9",  206.080,    27.500],
+  ["M9",  206.080,    30.000],
+  ["M9",  206.080,    32.500],
+  ["M9",  206.080,    67.500],
+  ["M9",  206.080,    70.000],
+  ["M9",  206.080,    72.500],
+  ["M9",  206.080,    75.000],
+  ["M9",  206.080,    77.500],
+  ["M9",  206.080,    80.000],
+  ["M9",  206.080,    82.500],
+  ["M9",  206.080,   117.500],
+  ["M9",  206.080,   120.000],
+  ["M9",  206.080,   122.500],
+  ["M9",  206.080,   125.000],
+  ["M9",  206.080,   127.500],
+  ["M9",  206.080,   130.000],
+  ["M9",  206.080,   132.500],
+  ["M9",  206.080,   167.500],
+  ["M9",  206.080,   170.000],
+  ["M9",  206.080,   172.500],
+  ["M9",  206.080,   175.000],
+  ["M9",  206.080,   177.500],
+  ["M9",  206.080,   180.000],
+  ["M9",  206.080,   182.500],
+  ["M9",  206.080,   217.500],
+  ["M9",  206.080,   220.000],
+  ["M9",  206.080,   222.500],
+  ["M9",  206.080,   225.000],
+  ["M9",  206.080,   227.500],
+  ["M9",  206.080,   230.000],
+  ["M9",  206.080,   232.500],
+  ["M9",  206.080,   267.500],
+  ["M9",  206.080,   270.000],
+  ["M9",  206.080,   272.500],
+  ["M9",  206.080,   275.000],
+  ["M9",  206.080,   277.500],
+  ["M9",  206.080,   280.000],
+  ["M9",  206.080,   282.500],
+  ["M9",  206.080,   317.500],
+  ["M9",  206.080,   320.000],
+  ["M9",  206.080,   322.500],
+  ["M9",  206.080,   325.000],
+  ["M9",  206.080,   327.500],
+  ["M9",  206.080,   330.000],
+  ["M9",  206.080,   332.500],
+  ["M9",  206.080,   367.500],
+  ["M9",  206.080,   370.000],
+  ["M9",  206.080,   372.500],
+  ["M9",  206.080,   375.000],
+  ["M9",  206.080,   377.500],
+  ["M9",  206.080,   380.000],
+  ["M9",  206.080,   382.500],
+  ["M9",  206.080,   417.500],
+  ["M9",  206.080,   420.000],
+  ["M9",  206.080,   422.500],
+  ["M9",  206.080,   425.000],
+  ["M9",  206.080,   427.500],
+  ["M9",  206.080,   430.000],
+  ["M9",  206.080,   432.500],
+  ["M9",  206.080,   467.500],
+  ["M9",  206.080,   470.000],
+  ["M9",  206.080,   472.500],
+  ["M9",  206.080,   475.000],
+  ["M9",  256.080,    17.500],
+  ["M9",  256.080,    20.000],
+  ["M9",  256.080,    22.500],
+  ["M9",  256.080,    25.000],
+  ["M9",  256.080,    27.500],
+  ["M9",  256.080,    30.000],
+  ["M9",  256.080,    32.500],
+  ["M9",  256.080,    67.500],
+  ["M9",  256.080,    70.000],
+  ["M9",  256.080,    72.500],
+  ["M9",  256.080,    75.000],
+  ["M9",  256.080,    77.500],
+  ["M9",  256.080,    80.000],
+  ["M9",  256.080,    82.500],
+  ["M9",  256.080,   117.500],
+  ["M9",  256.080,   120.000],
+  ["M9",  256.080,   122.500],
+  ["M9",  256.080,   125.000],
+  ["M9",  256.080,   127.500],
+  ["M9",  256.080,   130.000],
+  ["M9",  256.080,   132.500],
+  ["M9",  256.080,   167.500],
+  ["M9",  256.080,   170.000],
+  ["M9",  256.080,   172.500],
+  ["M9",  256.080,   175.000],
+  ["M9",  256.080,   177.500],
+  ["M9",  256.080,   180.000],
+  ["M9",  256.080,   182.500],
+  ["M9",  256.080,   217.500],
+  ["M9",  256.080,   220.000],
+  ["M9",  256.080,   222.500],
+  ["M9",  256.080,   225.000],
+  ["M9",  256.080,   227.500],
+  ["M9",  256.080,   230.000],
+  ["M9",  256.080,   232.500],
+  ["M9",  256.080,   267.500],
+  ["M9",  256.080,   270.000],
+  ["M9",  256.080,   272.500],
+  ["M9",  256.080,   275.000],
+  ["M9",  256.080,   277.500],
+  ["M9",  256.080,   280.000],
+  ["M9",  256.080,   282.500],
+  ["M9",  256.080,   317.500],
+  ["M9",  256.080,   320.000],
+  ["M9",  256.080,   322.500],
+  ["M9",  256.080,   325.000],
+  ["M9",  256.080,   327.500],
+  ["M9",  256.080,   330.000],
+  ["M9",  256.080,   332.500],
+  ["M9",  256.080,   367.500],
+  ["M9",  256.080,   370.000],
+  ["M9",  256.080,   372.500],
+  ["M9",  256.080,   375.000],
+  ["M9",  256.080,   377.500],
+  ["M9",  256.080,   380.000],
+  ["M9",  256.080,   382.500],
+  ["M9",  256.080,   417.500],
+  ["M9",  256.080,   420.000],
+  ["M9",  256.080,   422.500],
+  ["M9",  256.080,   425.000],
+  ["M9",  256.080,   427.500],
+  ["M9",  256.080,   430.000],
+  ["M9",  256.080,   432.500],
+  ["M9",  256.080,   467.500],
+  ["M9",  256.080,   470.000],
+  ["M9",  256.080,   472.500],
+  ["M9",  256.080,   475.000],
+  ["M9",  306.080,    17.500],
+  ["M9",  306.080,    20.000],
+  ["M9",  306.080,    22.500],
+  ["M9",  306.080,    25.000],
+  ["M9",  306.080,    27.500],
+  ["M9",  306.080,    30.000],
+  ["M9",  306.080,    32.500],
+  ["M9",  306.080,    67.500],
+  ["M9",  306.080,    70.000],
+  ["M9",  306.080,    72.500],
+  ["M9",  306.080,    75.000],
+  ["M9",  306.080,    77.500],
+  ["M9",  306.080,    80.000],
+  ["M9",  306.080,    82.500],
+  ["M9",  306.080,   117.500],
+  ["M9",  306.080,   120.000],
+  ["M9",  306.080,   122.500],
+  ["M9",  306.080,   125.000],
+  ["M9",  306.080,   127.500],
+  ["M9",  306.080,   130.000],
+  ["M9",  306.080,   132.500],
+  ["M9",  306.080,   167.500],
+  ["M9",  306.080,   170.000],
+  ["M9",  306.080,   172.500],
+  ["M9",  306.080,   175.000],
+  ["M9",  306.080,   177.500],
+  ["M9",  306.080,   180.000],
+  ["M9",  306.080,   182.500],
+  ["M9",  306.080,   217.500],
+  ["M9",  306.080,   220.000],
+  ["M9",  306.080,   222.500],
+  ["M9",  306.080,   225.000],
+  ["M9",  306.080,   227.500],
+  ["M9",  306.080,   230.000],
+  ["M9",  306.080,   232.500]
 ]
 
 # Modes
