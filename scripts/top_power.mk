@@ -40,10 +40,17 @@ top_power_run = mkdir -p $(1) && \
 top-power:
 	@$(call top_power_run,$(TOP_POWER_ROOT),signoff/iotlb_top.toml,1)
 
-# Must fail: a source list cut to one bump a rail at the south-west corner,
-# a list with a malformed point, and slices drawing ten times their power.
-top-power-bad:
-	@if $(call top_power_run,$(TOP_POWER_ROOT)/one_bump,tests/cases/scripts_top_power_one_bump.toml,1); then \
+# The first point of each rail's list, at the south-west corner, is cut out
+# of the real list, so that it stays on the grid when the bumps move.
+$(TOP_POWER_ROOT)/one_bump.toml: signoff/iotlb_top.toml
+	@mkdir -p $(@D)
+	awk '/^\[power\]/ { keep = 1; print; next } /^\[/ { keep = 0 } \
+	  keep && /^sources\./ { print; getline; print; print "]" }' $< > $@.tmp && mv $@.tmp $@
+
+# Must fail: one bump a rail, a list with a malformed point, and slices
+# drawing ten times their power.
+top-power-bad: $(TOP_POWER_ROOT)/one_bump.toml
+	@if $(call top_power_run,$(TOP_POWER_ROOT)/one_bump,$(TOP_POWER_ROOT)/one_bump.toml,1); then \
 	  echo "top-power-bad: the check passed one bump a rail"; exit 1; \
 	elif [ "$$(grep -cE '^FAIL (VDD|VSS) worst drop' $(TOP_POWER_ROOT)/one_bump/check.log)" -ne 2 ]; then \
 	  echo "top-power-bad: one bump a rail failed for another reason"; exit 1; fi
