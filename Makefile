@@ -63,7 +63,7 @@ signoff: build-all
 	@status=0; \
 	signoff run signoff/iotlb_slice.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/iotlb_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks checks-bad || status=1; \
+	$(MAKE) -k checks checks-bad top-power-bad || status=1; \
 	exit $$status
 
 # ============================================================================
