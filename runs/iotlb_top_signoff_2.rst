@@ -15,11 +15,11 @@ RTL to GDS (synthesis, the slice's stages, abstract and views, the top's
 stages and GDS) in about 10 minutes, ran the whole sign-off of the slice
 (``iotlb_slice_signoff_2``) and of the top, then the project's own checks
 and their bad inputs. The whole target took 101 minutes. While the slice
-was being judged, the checkout was brought forward to commit ff9e12d, which
-adds the hand-off targets and the top's power check and changes the
-pending list (the removed clock slew row) and the flat timing check, none of
-them an input of the layout, so that the top's run and the own checks read
-those. The layout is that of ``iotlb_top_route_2``: its final DEF has the
+was being judged, the checkout was brought forward to commit c0765d2, which
+removes the clock slew row from the pending list, and while the top was
+being judged to ff9e12d, which adds the hand-off targets and mends the flat
+timing check. Neither is an input of the layout; the top's run read the
+first and the own checks the second. The layout is that of ``iotlb_top_route_2``: its final DEF has the
 SHA-1 of the working build's (5eec0c7d), so the stages repeat exactly.
 
 2 Verdict
