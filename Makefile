@@ -59,12 +59,17 @@ build-all: synth-slice slice-route slice-gds slice-lef slice-views synth-top top
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves it.
 SIGNOFF_FLAGS ?=
 
+# The sub-make stands on a line of its own, since make -n runs every line
+# that names it: a dry run would otherwise start both sign-off runs.
+SIGNOFF_STATUS := build/signoff/make_signoff.status
+
 signoff: build-all
-	@status=0; \
+	@mkdir -p $(dir $(SIGNOFF_STATUS)); status=0; \
 	signoff run signoff/iotlb_slice.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/iotlb_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks checks-bad top-power-bad || status=1; \
-	exit $$status
+	echo $$status > $(SIGNOFF_STATUS)
+	$(MAKE) -k checks checks-bad top-power-bad || echo 1 > $(SIGNOFF_STATUS)
+	@exit $$(cat $(SIGNOFF_STATUS))
 
 # ============================================================================
 # Continuous integration
