@@ -14,19 +14,23 @@ record of its own beside this page. Slack is at the slow corner with the
 specification's uncertainty and derates. A dash marks a figure that the
 stage does not produce.
 
-=====================  =====  ===================  =========  ========  =========  ============  ===  ========================
-Run                    Level  Stage reached        WNS (ps)   TNS (ps)  Hold (ps)  Overflow      DRC  Area (um2)
-=====================  =====  ===================  =========  ========  =========  ============  ===  ========================
-iotlb_slice_place_1    slice  placed, ideal clock  +48.7      0         -10.8 (1)  \-            \-   3,846 cells, 19,769 core
-iotlb_slice_route_1    slice  routed, sign-off     +5.8 (2)   0         +9.0 (2)   \-            0    10,036 design
-iotlb_slice_signoff_1  slice  whole sign-off       +16.8 (2)  0         +7.1 (2)   \-            0    4,008 cells, 19,769 core
-iotlb_top_route_1      top    routed, GDS          +29.0 (4)  0         +9.0 (4)   36, strip 1   0    9,442 top cells
-iotlb_top_route_2      top    routed, GDS          +27.4 (4)  0         +7.7 (4)   49, strip 13  0    9,512 top cells
-iotlb_top_groute_1     top    global route         +50.6 (3)  0         -7.8 (1)   37, strip 0   \-   8,851 top cells
-iotlb_top_groute_2     top    global route         +62.2 (3)  0         -8.0 (1)   28, strip 0   \-   8,810 top cells
-iotlb_top_groute_3     top    global route         +54.1 (3)  0         -8.0 (1)   11, strip 0   \-   8,819 top cells
-iotlb_top_groute_4     top    global route         +89.3 (3)  0         -7.8 (1)   15, strip 1   \-   7,755 top cells
-=====================  =====  ===================  =========  ========  =========  ============  ===  ========================
+=====================  =====  ====================  =========  ========  =========  ============  ===  ========================
+Run                    Level  Stage reached         WNS (ps)   TNS (ps)  Hold (ps)  Overflow      DRC  Area (um2)
+=====================  =====  ====================  =========  ========  =========  ============  ===  ========================
+iotlb_slice_place_1    slice  placed, ideal clock   +48.7      0         -10.8 (1)  \-            \-   3,846 cells, 19,769 core
+iotlb_slice_route_1    slice  routed, sign-off      +5.8 (2)   0         +9.0 (2)   \-            0    10,036 design
+iotlb_slice_signoff_1  slice  whole sign-off        +16.8 (2)  0         +7.1 (2)   \-            0    4,008 cells, 19,769 core
+iotlb_slice_signoff_2  slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    4,008 cells, 19,769 core
+iotlb_top_route_1      top    routed, GDS           +29.0 (4)  0         +9.0 (4)   36, strip 1   0    9,442 top cells
+iotlb_top_signoff_1    top    whole sign-off, FAIL  +29.0 (4)  0         +9.0 (4)   36, strip 1   \-   9,442 top cells
+iotlb_top_route_2      top    routed, GDS           +27.4 (4)  0         +7.7 (4)   49, strip 13  0    9,512 top cells
+iotlb_top_signoff_2    top    whole sign-off, OPEN  +27.4 (4)  0         +7.7 (4)   49, strip 13  0    9,512 top cells
+iotlb_top_signoff_3    top    whole sign-off, OPEN  +27.7 (4)  0         +7.9 (4)   49, strip 13  0    9,512 top cells
+iotlb_top_groute_1     top    global route          +50.6 (3)  0         -7.8 (1)   37, strip 0   \-   8,851 top cells
+iotlb_top_groute_2     top    global route          +62.2 (3)  0         -8.0 (1)   28, strip 0   \-   8,810 top cells
+iotlb_top_groute_3     top    global route          +54.1 (3)  0         -8.0 (1)   11, strip 0   \-   8,819 top cells
+iotlb_top_groute_4     top    global route          +89.3 (3)  0         -7.8 (1)   15, strip 1   \-   7,755 top cells
+=====================  =====  ====================  =========  ========  =========  ============  ===  ========================
 
 (1) Before the clock tree and hold repair.
 
