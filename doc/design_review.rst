@@ -130,7 +130,9 @@ were measured on the RTL.
      - The strip is 80 um wide and the die about 355 x 480 um (7.1, 7.3).
      - top global route (runs iotlb_top_groute_1 to _3: no overflowing gcell
        in the strip, at most 71% of its vertical tracks; run
-       iotlb_top_groute_4: one gcell over by one track, open)
+       iotlb_top_groute_4: one gcell over by one track; run
+       iotlb_top_route_2, the final layout: 13 gcells over by up to 3
+       tracks at global route, none after detailed routing; open)
    * - R12
      - A slice holds about 5,100 flip-flops, more than 8 chains of 600 take.
      - moderate
