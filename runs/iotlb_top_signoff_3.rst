@@ -96,7 +96,45 @@ target, which started a second slice run in the same build folder, and
 that run empties its folder first. It was stopped, and the slice's whole run
 was repeated before the second top run.
 
-SECOND_RUN_VERDICT
+The second whole run, 37 minutes with twelve jobs, is the deciding one::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  grid         7 of 7 items passed, 78 s
+    PASS  slack        42 of 42 items passed, 324 s
+    PASS  lvs          7 of 7 items passed, 406 s
+    PASS  equiv        6 of 6 items passed, 968 s
+    OPEN  power        0 of 1 items passed, 1102 s
+            error run: power.macro_mw: fakeram7_64x256 must be a macro of
+            the layout, with a power above zero [open: tool: ...]
+    OPEN  ir           0 of 1 items passed, 1102 s
+    PASS  coverage     3 of 3 items passed, 1197 s
+    PASS  gatesim      24 of 24 items passed, 1210 s
+    PASS  routing      6 of 6 items passed, 1265 s
+    PASS  mutants      2 of 2 items passed, 2005 s
+    PASS  drc          3 of 3 items passed, 2088 s
+    PASS  clocks       16 of 16 items passed, 2201 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN iotlb_top (not signed off): 28 passed; open: power, ir;
+        not applicable: frozen, antenna, rebuilt, faults
+
+Its main figures are given in the following table.
+
+==============================  ===============  ==================
+Figure                          Value            Limit
+==============================  ===============  ==================
+setup slack, SS (func)          +27.7 ps         not negative
+hold slack, FF (func)           +7.9 ps          not negative
+clock skew at registers         25.3 ps
+port skew                       15.1 ps
+clock slew at registers (TT)    23.2 ps          60 ps
+clock latency                   370 ps
+mutants caught                  90%              limit of the command
+control mutants caught          80%              limit of the command
+DRC markers                     0 beyond the stock block's
+placed top cells                62,048
+cells of both levels            127,235
+==============================  ===============  ==================
 
 5 Not met and not checked
 =========================
