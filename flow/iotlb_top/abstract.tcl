@@ -16,7 +16,7 @@ set design $::env(DESIGN_NAME)
 # Constraints
 # ============================================================================
 # Written by the timer, so that the port budgets against the mean clock
-# arrival stand as plain numbers and need no helper to read.
+# arrival stand as plain numbers and need no other script to read.
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$design.sdc
 
 # ============================================================================
