@@ -35,9 +35,9 @@ $(TOP_BUILD)/iotlb_top_%.lib: $(TOP_BUILD)/views_%.sha
 	  || { rm -f $@; tail -20 $(TOP_BUILD)/views_$*.log; exit 1; }
 	@test -s $@ && test -s $(TOP_BUILD)/iotlb_top.$(call TOP_VIEW_CORNER,$*).spef || { rm -f $@; exit 1; }
 
-# The parasitics are named BLOCK.CORNER.spef here, because the flat timing
-# check takes any *_SS.spef in this folder for the top's, and the hand-off
-# gives them their usual names.
+# The parasitics are named BLOCK.CORNER.spef here, apart from the route
+# stage's own 6_route_*.spef that the flat timing check reads, and the
+# hand-off gives them their usual names.
 $(TOP_BUILD)/iotlb_top.SS.spef: $(TOP_BUILD)/iotlb_top_slow.lib
 $(TOP_BUILD)/iotlb_top.TT.spef: $(TOP_BUILD)/iotlb_top_typ.lib
 $(TOP_BUILD)/iotlb_top.FF.spef: $(TOP_BUILD)/iotlb_top_fast.lib

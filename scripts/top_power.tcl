@@ -8,6 +8,10 @@ set out $::env(CHECK_OUT)
 file mkdir $out
 set failures 0
 
+# A report left by an earlier run must not stand for this one, since the IR
+# split reads it.
+file delete -force $out/top_ir.json
+
 proc fail {message} {
   global failures
   puts "FAIL $message"
@@ -68,13 +72,12 @@ foreach line [split [read_text $::env(CHECK_RUNS)] "\n"] {
 if {![string is double -strict $slice_mw] || $slice_mw <= 0} {
   stop "no slice power_mw in $::env(CHECK_RUNS)"
 }
-set slice_mw [expr {$slice_mw * $slice_scale}]
-
 foreach {label value} [list activity $activity "slice scale" $slice_scale] {
   if {![string is double -strict $value] || $value <= 0} {
     stop "$label '$value' is not a positive number"
   }
 }
+set slice_mw [expr {$slice_mw * $slice_scale}]
 
 # ============================================================================
 # Supply sources
