@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at the 46% starting utilization (187.056 x 109.080 um)
+[[goal]]
+figure = "die_area_um2"
+max = 20420

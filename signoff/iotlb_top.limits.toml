@@ -11,14 +11,13 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeram7_64x256 = 3.0
+macro_mw.fakeram_256x64 = 3.0     # the walk cache; the slices' memories count in each slice's own power
 
 # Clocks: the divided control clock first, since the first matching entry binds
 [[timing.clock]]
 name = "ctl_clk"
 modes = ["func"]
-period_ns = 1.777
+period_ns = 1.776                # two core periods
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
@@ -66,3 +65,9 @@ min = 99
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# Outline: the L of the floorplan at the slices' 46% starting utilization
+# (bounding box 352.256 x 476.928 um)
+[[goal]]
+figure = "die_area_um2"
+max = 168100
