@@ -94,18 +94,40 @@ synth-top: $(TOP_SYNTH_DIR)/synth.v
 # ============================================================================
 # ECO revisions
 # ============================================================================
-# Each patch in eco/LEVEL/ is applied to a copy of rtl/ and synthesized once
-# like the base netlist, to count what it adds (eco_delta.txt).
+# The patches are applied to copies of rtl/ and each copy is synthesized like
+# the base netlist, to count what it adds (eco_delta.txt). The top's copy takes
+# the slice patches as well, so that its testbench simulates ECO slices, while
+# its synthesis keeps the slice as a black box.
 ECO_ROOT := $(SYNTH_ROOT)/eco
 
-# $(1): level
+ECO_SLICE_PATCHES := $(sort $(wildcard eco/iotlb_slice/*.patch))
+ECO_TOP_PATCHES   := $(ECO_SLICE_PATCHES) $(sort $(wildcard eco/iotlb_top/*.patch))
+ECO_RTL_FILES     := $(sort $(wildcard rtl/*/*.sv))
+
+# $(1): level, $(2): patches
 define eco_copy
-	rm -rf $(ECO_ROOT)/$(1)/rtl && mkdir -p $(ECO_ROOT)/$(1) && cp -r rtl $(ECO_ROOT)/$(1)/rtl
-	set -e; for patch in $(sort $(wildcard eco/$(1)/*.patch)); do \
-	  patch -d $(ECO_ROOT)/$(1) -p1 --no-backup-if-mismatch < $$patch; done
+	rm -rf $(ECO_ROOT)/$(1)/rtl $(ECO_ROOT)/$(1)/rtl.done && mkdir -p $(ECO_ROOT)/$(1) && cp -r rtl $(ECO_ROOT)/$(1)/rtl
+	set -e; for patch in $(2); do \
+	  patch -d $(ECO_ROOT)/$(1) -p1 --fuzz=0 --quiet --no-backup-if-mismatch < $$patch; done
+	touch $(ECO_ROOT)/$(1)/rtl.done
 endef
 
 eco_rtl = $(patsubst rtl/%,$(ECO_ROOT)/$(1)/rtl/%,$(2))
+
+$(ECO_ROOT)/iotlb_slice/rtl.sha: tools-always
+	$(call content_stamp,$(ECO_RTL_FILES) $(ECO_SLICE_PATCHES),)
+
+$(ECO_ROOT)/iotlb_slice/rtl.done: $(ECO_ROOT)/iotlb_slice/rtl.sha
+	$(call eco_copy,iotlb_slice,$(ECO_SLICE_PATCHES))
+
+$(ECO_ROOT)/iotlb_top/rtl.sha: tools-always
+	$(call content_stamp,$(ECO_RTL_FILES) $(ECO_TOP_PATCHES),)
+
+$(ECO_ROOT)/iotlb_top/rtl.done: $(ECO_ROOT)/iotlb_top/rtl.sha
+	$(call eco_copy,iotlb_top,$(ECO_TOP_PATCHES))
+
+.PHONY: eco-rtl
+eco-rtl: $(ECO_ROOT)/iotlb_slice/rtl.done $(ECO_ROOT)/iotlb_top/rtl.done
 
 # $(1): base folder, $(2): ECO folder
 define eco_delta
@@ -115,18 +137,16 @@ define eco_delta
 endef
 
 $(ECO_ROOT)/iotlb_slice/inputs.sha: tools-always
-	$(call content_stamp,$(SLICE_RTL) $(wildcard eco/iotlb_slice/*.patch) constraints/iotlb_slice.sdc $(SYNTH_SCRIPT),$(SLICE_PARAMETERS) $(TOOL_THREADS))
+	$(call content_stamp,$(SLICE_RTL) $(ECO_SLICE_PATCHES) constraints/iotlb_slice.sdc $(SYNTH_SCRIPT),$(SLICE_PARAMETERS) $(TOOL_THREADS))
 
-$(ECO_ROOT)/iotlb_slice/synth.v: $(ECO_ROOT)/iotlb_slice/inputs.sha $(SLICE_SYNTH_DIR)/synth.v
-	$(call eco_copy,iotlb_slice)
+$(ECO_ROOT)/iotlb_slice/synth.v: $(ECO_ROOT)/iotlb_slice/inputs.sha $(ECO_ROOT)/iotlb_slice/rtl.done $(SLICE_SYNTH_DIR)/synth.v
 	$(call synth_run,iotlb_slice,$(ECO_ROOT)/iotlb_slice,constraints/iotlb_slice.sdc,$(SLICE_MACROS),$(SLICE_PARAMETERS),,$(call eco_rtl,iotlb_slice,$(SLICE_RTL)),$(SLICE_SYNTH_DIR)/choices.txt)
 	$(call eco_delta,$(SLICE_SYNTH_DIR),$(ECO_ROOT)/iotlb_slice)
 
 $(ECO_ROOT)/iotlb_top/inputs.sha: tools-always
-	$(call content_stamp,$(TOP_RTL) $(wildcard eco/iotlb_top/*.patch) constraints/iotlb_top.sdc $(SYNTH_SCRIPT),$(TOOL_THREADS))
+	$(call content_stamp,$(TOP_RTL) $(ECO_TOP_PATCHES) constraints/iotlb_top.sdc $(SYNTH_SCRIPT),$(TOOL_THREADS))
 
-$(ECO_ROOT)/iotlb_top/synth.v: $(ECO_ROOT)/iotlb_top/inputs.sha $(TOP_SYNTH_DIR)/synth.v
-	$(call eco_copy,iotlb_top)
+$(ECO_ROOT)/iotlb_top/synth.v: $(ECO_ROOT)/iotlb_top/inputs.sha $(ECO_ROOT)/iotlb_top/rtl.done $(TOP_SYNTH_DIR)/synth.v
 	$(call synth_run,iotlb_top,$(ECO_ROOT)/iotlb_top,constraints/iotlb_top.sdc,$(TOP_MACROS),,iotlb_slice,$(call eco_rtl,iotlb_top,$(TOP_RTL)),$(TOP_SYNTH_DIR)/choices.txt)
 	$(call eco_delta,$(TOP_SYNTH_DIR),$(ECO_ROOT)/iotlb_top)
 
