@@ -11,6 +11,7 @@ JOBS   ?= 4
 -include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/top_power.mk
+-include scripts/eco_checks.mk
 -include flow/handoff.mk
 
 .PHONY: ci function mutants ci-flow ci-early ci-bad-inputs model signoff build-all
