@@ -74,7 +74,7 @@
    logic                        fault_change;
    logic [STREAM_W-1:0]         key_stream;
    logic [VPN_W-1:0]            key_vpn;
-@@ -266,9 +271,25 @@
+@@ -266,9 +271,26 @@
    // ==========================================================================
    // The stall comes only from registered flags. Full and low-slot flags lag
    // by a cycle, so one entry and one slot stay in reserve.
@@ -85,11 +85,12 @@
 +  assign l3_go      = l2_valid & ~base_stall & ~hit_waits;
    assign issue     = ~any_match & l2_hit;
 +
-+  // A hit of a stream marked in the faulted-stream vector waits in L3 until
-+  // the stream's faulted flits have left; merges and misses go on. The flag
-+  // is taken from the vector's and L2's next values, so it equals the
-+  // registered vector's bit for the lookup in L2. It alone holds L1 and the
-+  // macros, because a merge is known too late for their enables.
++  // A hit of a faulted stream waits in L3 until the stream's faulted flits
++  // have left, whatever entry it matches, because a merge behind another
++  // entry of the stream would leave with that entry's replay. Misses go on.
++  // The flag is taken from the vector's and L2's next values, so it equals
++  // the registered vector's bit for the lookup in L2, and the wait comes from
++  // flip-flops alone. The flag holds L1 and the macros even for a miss.
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      faulted_lookup <= 1'b0;
@@ -98,7 +99,7 @@
 +    end
 +  end
 +
-+  assign hit_waits = faulted_lookup & l2_hit & ~any_match;
++  assign hit_waits = faulted_lookup & l2_hit;
    assign new_entry = l3_go & ~any_match & ~l2_hit;
    assign alloc     = l3_go & ~issue;
  
