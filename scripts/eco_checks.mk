@@ -83,7 +83,6 @@ ECO_TOP_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(CURDIR)/$(ECO_SLICE_LEF
 eco-scan-shift: eco-scan-shift-slice eco-scan-shift-top
 
 eco-scan-shift-slice eco-scan-shift-top: CHECK_THREADS = $(ECO_THREADS)
-eco-scan-shift-slice eco-scan-shift-top: TOOL_THREADS = $(ECO_THREADS)
 
 eco-scan-shift-slice: $(SCAN_CELLS)
 	$(call scan_trace,$(ECO_CHECK_ROOT)/scan_slice,$(ECO_SLICE_DEF),0,10,$(SLICE_LEFS),)
