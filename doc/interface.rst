@@ -271,33 +271,34 @@ port accepts nothing while either reset holds the logic behind it
 The registers are listed in the following table. ``s`` is a slice from 0 to
 3 and ``i`` a stream from 0 to 15. Fields not named read as 0.
 
-=================  ========  ======  ===========================================================
-Register           Address   Access  Fields
-=================  ========  ======  ===========================================================
-``ID``             0x0000    RO      0x10B70001
-``STATUS``         0x0004    RO      [0] bridge idle, [1] fault queue not empty,
-                                     [2] invalidation busy, [3] entry command busy,
-                                     [4] link-disable value refused (ECO revision),
-                                     [11:8] slice idle, one bit a slice
-``LINK_DISABLE``   0x000C    RW      [3:0] one bit a link (ECO revision; reads 0 in the base)
-``INV_CMD``        0x0010    RW      write: [1:0] operation (1 page, 2 stream, 3 all), [7:4]
-                                     stream; read: [31] busy
-``INV_VPN_LO``     0x0014    RW      virtual page bits 31:0
-``INV_VPN_HI``     0x0018    RW      [3:0] virtual page bits 35:32
-``FAULT_INFO``     0x0020    RO      head record: [0] valid, [2:1] slice, [7:3] entry,
-                                     [11:8] stream, [13:12] cause, [14] write
-``FAULT_VPN_LO``   0x0024    RO      head record: virtual page bits 31:0
-``FAULT_VPN_HI``   0x0028    RO      head record: [3:0] virtual page bits 35:32
-``FAULT_POP``      0x002C    WO      any write removes the head record
-``ENTRY_CMD``      0x0030    RW      write: [1:0] slice, [6:2] entry, [8] 0 resume or 1 abort;
-                                     read: [31] busy
-``HIT_COUNT``      0x0040+4s RO      lookups of slice s issued as hits
-``MISS_COUNT``     0x0050+4s RO      lookups of slice s that allocated a miss entry
-``MERGE_COUNT``    0x0060+4s RO      lookups of slice s merged behind a live miss entry
-``SLICE_STATUS``   0x0070+4s RO      [15:0] faulted streams, [16] idle, [28:24] miss entries in use
-``STREAM_LO``      0x0100+8i RW      [0] enable, [31:12] table base bits 31:12
-``STREAM_HI``      0x0104+8i RW      [7:0] table base bits 39:32
-=================  ========  ======  ===========================================================
+=================  =========  ======  ===========================================================
+Register           Address    Access  Fields
+=================  =========  ======  ===========================================================
+``ID``             0x0000     RO      0x10B70001
+``STATUS``         0x0004     RO      [0] bridge idle, [1] fault queue not empty,
+                                      [2] invalidation busy, [3] entry command busy,
+                                      [4] link-disable value refused (ECO revision),
+                                      [5] links drained (ECO revision),
+                                      [11:8] slice idle, one bit a slice
+``LINK_DISABLE``   0x000C     RW      [3:0] one bit a link (ECO revision; reads 0 in the base)
+``INV_CMD``        0x0010     RW      write: [1:0] operation (1 page, 2 stream, 3 all), [7:4]
+                                      stream; read: [31] busy
+``INV_VPN_LO``     0x0014     RW      virtual page bits 31:0
+``INV_VPN_HI``     0x0018     RW      [3:0] virtual page bits 35:32
+``FAULT_INFO``     0x0020     RO      head record: [0] valid, [2:1] slice, [7:3] entry,
+                                      [11:8] stream, [13:12] cause, [14] write
+``FAULT_VPN_LO``   0x0024     RO      head record: virtual page bits 31:0
+``FAULT_VPN_HI``   0x0028     RO      head record: [3:0] virtual page bits 35:32
+``FAULT_POP``      0x002C     WO      any write removes the head record
+``ENTRY_CMD``      0x0030     RW      write: [1:0] slice, [6:2] entry, [8] 0 resume or 1 abort;
+                                      read: [31] busy
+``HIT_COUNT``      0x0040+4s  RO      lookups of slice s issued as hits
+``MISS_COUNT``     0x0050+4s  RO      lookups of slice s that allocated a miss entry
+``MERGE_COUNT``    0x0060+4s  RO      lookups of slice s merged behind a live miss entry
+``SLICE_STATUS``   0x0070+4s  RO      [15:0] faulted streams, [16] idle, [28:24] miss entries in use
+``STREAM_LO``      0x0100+8i  RW      [0] enable, [31:12] table base bits 31:12
+``STREAM_HI``      0x0104+8i  RW      [7:0] table base bits 39:32
+=================  =========  ======  ===========================================================
 
 The counters are 32 bits, wrap, and are kept in the core domain. Every
 accepted request is counted exactly once, as a hit, a miss or a merge, when it
@@ -306,6 +307,10 @@ are kept in the core domain. ``INV_VPN_LO`` and ``INV_VPN_HI`` are kept in the
 control domain. The bridge idle flag (``STATUS[0]``) is set while every
 slice is idle, the walker holds no walk, request or result, both crossbars are
 empty and no command is busy. It is registered, so it follows one cycle late.
+In the ECO revision the links-drained flag (``STATUS[5]``) is set while every
+link's transmit credit counter equals its highest value since the core reset,
+so that no link layer holds a request of the bridge. It is registered in the
+same way.
 
 7.3 Fault causes
 ----------------
@@ -418,6 +423,12 @@ resume and abort of one entry                       in the order written; the se
                                                     if the first left the entry not faulted
 responses in one link's receive buffer behind a     wait, whatever their port, until the
 response for a port that holds its ready low        response ahead of them is taken
+ECO: a hit of a stream faulted in its slice, and    the hit leaves after the faulted request has
+the stream's faulted request                        left or been answered as an error
+ECO: a miss of a faulted stream, and the stream's   order is free
+faulted request
+ECO: requests to one address before and after a     arrival order when the change keeps the rule
+``LINK_DISABLE`` change                             of section 15, otherwise free
 ==================================================  =================================================
 
 11 Resets
@@ -430,8 +441,9 @@ response for a port that holds its ready low        response ahead of them is ta
 through a synchroniser, and must be held low for at least 8 ``clk`` cycles.
 A core reset alone clears every request in flight, the TLB, the miss
 trackers, the held buffers, the walker and walk cache, the crossbars and their
-queues, the link credit counters, the fault queue, the counters, the stream
-registers and ``LINK_DISABLE``. The control domain keeps its state. While the
+queues, the link credit counters, the fault queue, the counters and the stream
+registers. In the ECO revision ``LINK_DISABLE`` and ``STATUS[4]`` are kept
+(section 15). The control domain keeps its state. While the
 core domain is in reset, and until the TLB and walk cache are cleared (256
 cycles after its release), ``fabK_req_ready`` is low. From the first ``clk`` edge
 after the assertion until the release, ``lnkJ_tx_valid``,
@@ -557,14 +569,54 @@ left its link ports before it clears busy.
 15 ECO revisions
 ================
 
-The ECO revision of the slice makes a hit of a faulted stream (section 8.3)
-wait in L3, stalling the slice, until the stream is no longer faulted in that
-slice. Lookups that merge behind a live entry do not wait.
+15.1 Slice: faulted-stream wait
+-------------------------------
+
+In the ECO revision of the slice, a lookup that hits in the TLB (section 8.1)
+and whose stream is faulted in that slice (section 8.3) waits in the L3
+stage, stalling the slice, until the stream is no longer faulted there. It
+waits whatever live miss entry it matches, including an entry of the same
+page. Because the fault bit clears only when the faulted entry's held requests
+have left, the hit leaves after them, whether software resumes or aborts the
+entry. A waiting hit that an invalidation covers becomes a miss and goes on.
+
+Misses never wait. A miss of a faulted stream merges or allocates an entry as
+in the base, is walked, and may leave before the stream's faulted request,
+because only hits are held behind a fault. A hit that merges behind such a
+miss's entry is itself a hit and waits.
+
+15.2 Top: link disable
+----------------------
 
 The ECO revision of the top implements ``LINK_DISABLE``. A request whose hash
-selects a disabled link goes to its pair link (0 with 1, 2 with 3). A value
-that disables both links of a pair is not applied and sets ``STATUS[4]``
-until a value that is applied is written. Software changes the register only
-while the bridge idle flag is set, because a change under traffic would let a
-later request to one address pass an earlier one on the other link. The
-register is kept in the core domain and cleared by a core reset only.
+selects a disabled link goes to its pair link (0 with 1, 2 with 3). The
+register's value when the request enters the crossbar decides its link. A
+value that disables both links of a pair is not applied and sets
+``STATUS[4]`` until a value that is applied is written.
+
+Software changes the register only while ``STATUS[0]`` (bridge idle) and
+``STATUS[5]`` (links drained) are both set, and keeps the fabric from sending
+until the write has been answered. A request already sent to a link can wait
+in the link layer after the bridge is idle, and a later request to the same
+address on the pair link could then arrive first. The bridge does not check
+the rule. A value written against it is applied, and requests to one address
+are then unordered across the change.
+
+``STATUS[5]`` compares each transmit credit counter with its highest value
+since the core reset. Each link layer must therefore return its whole
+receive depth in credits within 256 cycles of the release of the core reset,
+before the first request can be sent (section 11.1). A link that stops
+returning credits keeps ``STATUS[5]`` clear. To disable such a link, software
+stops the fabric's traffic, takes a core reset, which also resets the link
+layers, waits until both flags are set and then writes the register.
+
+``LINK_DISABLE`` and ``STATUS[4]`` are kept in the core domain. They are
+cleared only on a ``clk`` edge at which both ``rst_n`` and ``ctl_rst_n`` are
+asserted, as at power-up. A core reset alone keeps them, so that a disabled
+link stays disabled through a recovery reset and requests for it go to its
+pair from the first one accepted. A control reset alone keeps them too. A
+write taken while the core reset is asserted has no effect. The register
+reads back its applied value.
+
+The base revision reads ``LINK_DISABLE`` and ``STATUS[5:4]`` as 0 and ignores
+writes to ``LINK_DISABLE``.

@@ -499,9 +499,10 @@ layout. The control domain has no second register stage and needs two
 
 A core reset alone clears every request in flight, the TLB, the trackers and
 held buffers, the walker and walk cache, the crossbars and their queues, the
-credit counters, the fault queue, the counters, the stream registers and
-``LINK_DISABLE``. A command in flight in the core domain is dropped, and its
-busy flag reads 0 after the reset. The control domain keeps its state. From the first
+credit counters, the fault queue, the counters and the stream registers. In
+the ECO revision it keeps ``LINK_DISABLE`` (section 10.2). A command in
+flight in the core domain is dropped, and its busy flag reads 0 after the
+reset. The control domain keeps its state. From the first
 ``clk`` edge after the assertion until the release, ``lnkJ_tx_valid``,
 ``lnkJ_rx_credit``, ``ptw_arvalid`` and ``ptw_rready`` are low. The slices
 register their reset, so ``fabK_rsp_valid`` is low from the second edge until
@@ -890,32 +891,102 @@ Two functional ECOs follow the netlist freeze, as scripts on the routed
 database. Both revisions ship. Macros, partition pins, the clock tree and the
 power grid stay frozen. Each ECO may add cells and move up to 200 existing
 ones, and new flip-flops take existing clock leaf nets and existing scan
-chains. Both ECOs are written as RTL patches and synthesized once before the
-RTL freeze, to confirm that the base leaves them room.
+chains. Both ECOs are written as RTL patches. They were synthesized before
+the RTL freeze, to confirm that the base leaves them room, and revised after
+the review of the ECO revisions (*Sunrose IOTLB bridge: design review*,
+section 3).
 
-In the slice ECO, a hit of a stream whose bit is set in the faulted-stream
-vector (section 2.6) waits in L3, stalling the slice, until the bit clears.
-The patch adds the stream compare to the hit-issue term and must stay under
-100 gates and two flip-flops. Synthesized alone, its logic is 23 gates and
-one flip-flop. A full synthesis of the patched slice differs from the base by
-290 cells and one flip-flop, because synthesis restructures the logic around
-the change, and that netlist is not the ECO. Lookups that merge behind a live entry do not
-wait. Holding such a hit on the faulted entry's list would be wrong, because
-an abort would fail it and a resume would give it the faulted page's
-translation. The vector's bit stays set until the faulted flits have left, so
-a hit that waited cannot pass the faulted request after software resumes it.
-Fills, replays, fault records and aborts never wait for L3, so a stalled L3
-cannot hold up the fault that it waits for. The base provides the vector, the
-one-cycle stall when it changes, and free rows beside L3.
+10.1 Slice: faulted-stream wait
+-------------------------------
 
-In the top ECO, a four-bit link-disable register folds a disabled link's
-share of the hash onto its pair link (0 with 1, 2 with 3). The register is in
-the core domain and is cleared by a core reset only. Software changes it only
-while the idle flag is set, because a change under traffic would let a later
-request to one address pass an earlier one on the other link. A value that
-disables both links of a pair is not applied and sets an error flag. The base
-reserves the register's address, reads it as 0, and leaves free rows beside
-the hash and the register file.
+In the slice ECO, a lookup that hits in the TLB and whose stream's bit is set
+in the faulted-stream vector (section 2.6) waits in L3, stalling the slice,
+until the bit clears. It waits whatever live entry it matches. A hit merged
+behind another entry of its stream would leave with that entry's replay
+while the faulted request is still held. A hit held on the faulted entry's
+list would be failed by an abort, or sent with the faulted page's translation
+by a resume. The vector's bit stays set until the faulted flits have left,
+so a hit that waited cannot pass the faulted request after software resumes
+it. Fills, replays, fault records and aborts never wait for L3, so a stalled
+L3 cannot hold up the fault that it waits for.
+
+Misses do not wait. A miss of a faulted stream merges or allocates as in the
+base, walks, and can leave before the stream's faulted request, because the
+requirement orders hits only. A waiting hit that an invalidation covers
+becomes a miss (section 2.7) and goes on.
+
+The wait is taken from flip-flops alone. One new flip-flop holds the
+vector's bit for the lookup that will be in L2, computed from the vector's
+and L2's next values, and the wait is that bit with the registered L2 hit
+flag. The L3 decision enables about 300 flip-flops of the L3 result register,
+the 256-bit flit included, and the tracker compare stays off that enable.
+The flip-flop also holds L1 and the macros while the lookup in L2 belongs to
+a faulted stream, so a miss of such a stream leaves a one-cycle bubble behind
+it.
+
+The patch must stay under 100 gates and two flip-flops. The base provides the
+vector, the one-cycle stall when it changes, and free rows beside L3. A
+synthesis of the patched slice (``make synth-eco-slice``) counts the figures
+in the following table against the base netlist. Synthesis restructures the
+logic around any change, so its cell difference is not the size of the ECO.
+The gates that the ECO adds are counted by the ECO edit on the routed
+database.
+
+===============  ========  ========  ========
+Figure           Base      ECO       Change
+===============  ========  ========  ========
+standard cells   22,935    23,109    +174
+flip-flops       5,122     5,123     +1
+cell area (um2)  3,182.6   3,206.9   +24.3
+===============  ========  ========  ========
+
+10.2 Top: link disable
+----------------------
+
+In the top ECO, the four-bit ``LINK_DISABLE`` register folds a disabled
+link's share of the hash onto its pair link (0 with 1, 2 with 3). The fold is
+applied where the hash is registered in the crossbar's input queue (section
+3.3), so each flit takes the value that the register holds when the flit
+enters the queue. A value that disables both links of a pair is not applied
+and sets an error flag.
+
+Software changes the register only while the bridge idle flag and the
+links-drained flag are both set, because a change under traffic would let a
+later request to one address pass an earlier one on the other link. The idle
+flag shows that the bridge holds no request. A request that has been sent can
+still wait in the link layer, for example while a failing link retries, so
+the idle flag alone does not show that the link to be disabled has drained.
+The links-drained flag is set while every link's transmit credit counter
+equals its highest value since the core reset. No flit is sent before the TLB
+clear ends, 256 cycles after the release, and the link layer returns its
+whole depth before then, so that mark is the link layer's depth. A counter
+back at its mark means that the link layer has freed every slot that a flit
+of the bridge took. The two flags are not checked in hardware. A value
+written against the rule is applied, and requests to one address are then
+unordered across the change.
+
+A link that fails while it holds flits never returns their credits, and the
+links-drained flag stays clear. Software then stops the fabric's traffic and
+takes a core reset, which also resets the link layers and drops those flits.
+After the TLB clear both flags set and the register can be written.
+
+The register and its error flag are cleared only on a ``clk`` edge at which
+both resets are asserted, as at power-up. A core reset alone keeps them, so
+that after a recovery reset a disabled link stays disabled and its traffic
+folds onto the pair link from the first request. If the core reset cleared
+the register, the idle flag would stay low through the TLB clear, the fabric
+would then send, and requests for the failed link would wait at their queue
+heads without credits, so the idle flag would never set again. A control
+reset alone keeps them too, as it keeps every core-domain register. A write
+taken while the core reset is asserted has no effect.
+
+The ECO adds 22 flip-flops to the top's own logic: the register (4), its
+error flag (1), the credit high-water marks (16) and the registered
+links-drained flag (1). They take existing clock leaf nets and scan chains,
+and no pin changes. A synthesis of the patched top (``make synth-eco-top``)
+counts 35,651 cells against the base's 35,591 and 12,805 flip-flops against
+12,783, with 8.1 um2 more cell area. The base reserves the register's address,
+reads it as 0, and leaves free rows beside the hash and the register file.
 
 11 Protocol models
 ==================
@@ -985,3 +1056,11 @@ writes to the macro of its next read. The two-cycle bound of section 2.4
 rests on reasoning about the choice of macro. The models' tracker, buffer and request counts
 are far below the design's, so the reserve of one entry and one slot is
 checked only at their size.
+
+The message model checks the slice ECO's rule only where L3 issues a hit,
+and lets every lookup that matches a live entry merge. A hit that merged
+behind another entry of its stream and left with that entry's replay was
+therefore never judged, which is the case that the review of the ECO
+revisions found (*Sunrose IOTLB bridge: design review*, E1). The model has
+not been run with the revised rule of section 10.1, in which such a hit
+waits.
