@@ -3,7 +3,7 @@
 # ============================================================================
 
 set stage_name    abstract
-set stage_input   $::env(RESULTS_DIR)/6_route.odb
+set stage_input   $::env(VIEW_DB)
 set stage_timing  1
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
@@ -11,13 +11,19 @@ source [file join [file dirname $::env(FLOW_SCRIPTS)] common abstract.tcl]
 set_propagated_clock [all_clocks]
 
 set design $::env(DESIGN_NAME)
+set mode   [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 
 # ============================================================================
 # Constraints
 # ============================================================================
 # Written by the timer, so that the port budgets against the mean clock
 # arrival stand as plain numbers and need no other script to read.
-write_sdc -no_timestamp $::env(RESULTS_DIR)/$design.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/${design}_$mode.sdc
+
+# The shift session writes its constraints alone
+if {[info exists ::env(SDC_ONLY)] && $::env(SDC_ONLY) eq "1"} {
+  exit
+}
 
 # ============================================================================
 # Netlist

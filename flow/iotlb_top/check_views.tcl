@@ -2,7 +2,8 @@
 # check_views.tcl : hand-off views of one block against each other
 # ============================================================================
 
-# Arguments are name=value pairs: block, lef, netlist, libs, spefs, sdc, def.
+# Arguments are name=value pairs: block, lef, netlist, libs (mode:name:path),
+# spefs, sdcs (mode:path), def, and base_lef for an ECO revision.
 foreach argument $argv {
   if {![regexp {^(\w+)=(.*)$} $argument -> key value]} {
     puts "FAIL arguments: $argument is not name=value"
@@ -10,13 +11,13 @@ foreach argument $argv {
   }
   set option($key) $value
 }
-foreach key {block lef netlist libs spefs sdc def} {
+foreach key {block lef netlist libs spefs sdcs def} {
   if {![info exists option($key)]} {
     puts "FAIL arguments: no $key"
     exit 1
   }
 }
-foreach key {libs spefs} {
+foreach key {libs spefs sdcs} {
   if {[llength $option($key)] == 0} {
     puts "FAIL arguments: $key names no file"
     exit 1
@@ -51,29 +52,38 @@ proc open_view {path} {
 # ============================================================================
 # LEF
 # ============================================================================
-set channel [open_view $option(lef)]
-set macro ""
-set pin ""
-set size {}
-array set lef_direction {}
-array set lef_use {}
-while {[gets $channel line] >= 0} {
-  if {[regexp {^MACRO\s+(\S+)} $line -> name]} {
-    set macro $name
-  } elseif {[regexp {^\s+SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
-    set size [list $width $height]
-  } elseif {[regexp {^  PIN\s+(\S+)} $line -> name]} {
-    set pin $name
-    set lef_use($pin) SIGNAL
-  } elseif {$pin ne "" && [regexp {^\s+DIRECTION\s+(\w+)} $line -> direction]} {
-    set lef_direction($pin) [string tolower $direction]
-  } elseif {$pin ne "" && [regexp {^\s+USE\s+(\w+)} $line -> use]} {
-    set lef_use($pin) $use
-  } elseif {[regexp {^  END\s+(\S+)} $line -> name] && $name eq $pin} {
-    set pin ""
+# Macro name, size, and each pin's direction, use and shapes
+proc read_lef {path} {
+  upvar 1 macro macro size size lef_direction lef_direction lef_use lef_use lef_shapes lef_shapes
+  set channel [open_view $path]
+  set macro ""
+  set pin ""
+  set size {}
+  array set lef_direction {}
+  array set lef_use {}
+  array set lef_shapes {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^MACRO\s+(\S+)} $line -> name]} {
+      set macro $name
+    } elseif {[regexp {^\s+SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+      set size [list $width $height]
+    } elseif {[regexp {^  PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+      set lef_use($pin) SIGNAL
+      set lef_shapes($pin) {}
+    } elseif {$pin ne "" && [regexp {^\s+(LAYER\s+\S+|RECT\s+.*\S)\s*;} $line -> shape]} {
+      lappend lef_shapes($pin) [regsub -all {\s+} $shape " "]
+    } elseif {$pin ne "" && [regexp {^\s+DIRECTION\s+(\w+)} $line -> direction]} {
+      set lef_direction($pin) [string tolower $direction]
+    } elseif {$pin ne "" && [regexp {^\s+USE\s+(\w+)} $line -> use]} {
+      set lef_use($pin) $use
+    } elseif {[regexp {^  END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    }
   }
+  close $channel
 }
-close $channel
+read_lef $option(lef)
 
 set problems {}
 if {$macro ne $block} {
@@ -100,6 +110,38 @@ foreach supply {{VDD POWER} {VSS GROUND}} {
   }
 }
 result "lef $option(lef)" $problems "macro $block, SIZE $size, [llength $signals] signal pins, supplies [lsort $supplies]"
+
+# ============================================================================
+# Pins against the base revision
+# ============================================================================
+# The ECOs keep the outline and the partition pins, so an ECO abstract must
+# hold the base's size and every pin with the same direction and shapes.
+proc base_abstract {path} {
+  read_lef $path
+  return [list $size [array get lef_direction] [array get lef_shapes]]
+}
+if {[info exists option(base_lef)]} {
+  lassign [base_abstract $option(base_lef)] base_size base_directions base_shapes
+  array set base_direction $base_directions
+  array set base_shape $base_shapes
+  set problems {}
+  if {$base_size ne $size} {
+    lappend problems "SIZE $size, base $base_size"
+  }
+  foreach pin [lsort [array names base_shape]] {
+    if {![info exists lef_shapes($pin)]} {
+      lappend problems "base pin $pin is missing"
+    } elseif {$lef_shapes($pin) ne $base_shape($pin) || $lef_direction($pin) ne $base_direction($pin)} {
+      lappend problems "pin $pin differs from the base"
+    }
+  }
+  foreach pin [lsort [array names lef_shapes]] {
+    if {![info exists base_shape($pin)]} {
+      lappend problems "pin $pin is not in the base"
+    }
+  }
+  result "pins against $option(base_lef)" $problems "[array size base_shape] pins with the base's directions and shapes"
+}
 
 # ============================================================================
 # Die of the routed layout
@@ -193,30 +235,46 @@ result "netlist $option(netlist)" $problems "[array size netlist_direction] port
 # ============================================================================
 # Liberty views
 # ============================================================================
-foreach path $option(libs) {
+# Each corner is known by its nominal supply, and the two modes' views of a
+# corner must differ, or one mode was written twice.
+set corner_voltage {slow 0.63 typ 0.70 fast 0.77}
+array set lib_text {}
+foreach entry $option(libs) {
+  if {![regexp {^(func|shift):(slow|typ|fast):(.+)$} $entry -> mode name path]} {
+    puts "FAIL arguments: Liberty entry '$entry' is not mode:name:path"
+    exit 1
+  }
   set channel [open_view $path]
+  set text [read $channel]
+  close $channel
+  set lib_text($mode,$name) $text
   set cell ""
   set pin ""
   set pg_pins {}
+  set voltage ""
   array unset lib_direction
   array set lib_direction {}
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
-      set cell $name
-    } elseif {[regexp {^\s*pg_pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
-      lappend pg_pins $name
-    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
-      set pin $name
+  foreach line [split $text \n] {
+    if {[regexp {^\s*nom_voltage\s*:\s*([0-9.]+)} $line -> value]} {
+      set voltage $value
+    } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> value]} {
+      set cell $value
+    } elseif {[regexp {^\s*pg_pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> value]} {
+      lappend pg_pins $value
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> value]} {
+      set pin $value
     } elseif {$pin ne "" && [regexp {^\s*direction\s*:\s*(\w+)} $line -> direction]} {
       set lib_direction($pin) $direction
       set pin ""
     }
   }
-  close $channel
 
   set problems [compare_pins Liberty lib_direction]
   if {$cell ne $block} {
     set problems [linsert $problems 0 "cell is '$cell', not $block"]
+  }
+  if {$voltage eq "" || abs($voltage - [dict get $corner_voltage $name]) > 0.001} {
+    lappend problems "nom_voltage $voltage in a $name view"
   }
   foreach supply {VDD VSS} {
     if {$supply ni $pg_pins} {
@@ -226,8 +284,18 @@ foreach path $option(libs) {
   if {[array size lib_direction] == 0} {
     lappend problems "no pins read"
   }
-  result "liberty $path" $problems "[array size lib_direction] pins equal to the LEF pins"
+  result "liberty $mode $name $path" $problems "[array size lib_direction] pins equal to the LEF pins, nom_voltage $voltage"
 }
+foreach name {slow typ fast} {
+  set problems {}
+  if {![info exists lib_text(func,$name)] || ![info exists lib_text(shift,$name)]} {
+    lappend problems "no func or no shift view of $name"
+  } elseif {$lib_text(func,$name) eq $lib_text(shift,$name)} {
+    lappend problems "func and shift views of $name are the same"
+  }
+  result "liberty modes $name" $problems "func and shift views differ"
+}
+array unset lib_text
 
 # ============================================================================
 # Parasitics
@@ -252,29 +320,47 @@ foreach path $option(spefs) {
 # ============================================================================
 # Constraints
 # ============================================================================
-# Every port that the constraints name is a port of the netlist.
-set channel [open_view $option(sdc)]
-set text [read $channel]
-close $channel
-set named {}
-foreach {match list} [regexp -all -inline {get_ports\s+\{([^\}]*)\}} $text] {
-  foreach port $list {
+# Every port that the constraints name is a port of the netlist, and each
+# mode has its own clock period and scan_en value.
+set mode_setting {func {888 0} shift {5000 1}}
+foreach entry $option(sdcs) {
+  if {![regexp {^(func|shift):(.+)$} $entry -> mode path]} {
+    puts "FAIL arguments: constraints entry '$entry' is not mode:path"
+    exit 1
+  }
+  set channel [open_view $path]
+  set text [read $channel]
+  close $channel
+  set named {}
+  foreach {match list} [regexp -all -inline {get_ports\s+\{([^\}]*)\}} $text] {
+    foreach port $list {
+      dict set named $port 1
+    }
+  }
+  foreach {match port} [regexp -all -inline {get_ports\s+([^\s\{\[\]]+)\]} $text] {
     dict set named $port 1
   }
-}
-foreach {match port} [regexp -all -inline {get_ports\s+([^\s\{\[\]]+)\]} $text] {
-  dict set named $port 1
-}
-set problems {}
-foreach port [dict keys $named] {
-  if {![info exists netlist_direction($port)]} {
-    lappend problems "port $port of the constraints is not in the netlist"
+  set problems {}
+  foreach port [dict keys $named] {
+    if {![info exists netlist_direction($port)]} {
+      lappend problems "port $port of the constraints is not in the netlist"
+    }
   }
+  if {[dict size $named] == 0} {
+    lappend problems "no ports named"
+  }
+
+  lassign [dict get $mode_setting $mode] period scan_enable
+  set found_period [lindex [regexp -inline {create_clock -name clk -period ([0-9.]+) \[get_ports \{?clk\}?\]} $text] 1]
+  set found_case [lindex [regexp -inline {set_case_analysis (\d) \[get_ports \{?scan_en\}?\]} $text] 1]
+  if {$found_period eq "" || $found_period != $period} {
+    lappend problems "clk period [expr {$found_period eq "" ? "not found" : [format %g $found_period]}] in mode $mode, not $period"
+  }
+  if {$found_case ne $scan_enable} {
+    lappend problems "scan_en held at [expr {$found_case eq "" ? "no value" : $found_case}] in mode $mode, not $scan_enable"
+  }
+  result "sdc $mode $path" $problems "[dict size $named] ports named, all in the netlist; clk $period ps, scan_en $scan_enable"
 }
-if {[dict size $named] == 0} {
-  lappend problems "no ports named"
-}
-result "sdc $option(sdc)" $problems "[dict size $named] ports named, all in the netlist"
 
 if {$failures > 0} {
   puts "HANDOFF CHECK FAIL $block: $failures items"
