@@ -8,8 +8,8 @@
    logic                        l2_hit;
    logic [PPN_W-1:0]            l2_ppn;
    logic [1:0]                  l2_way;
-+  logic                        l2_next_valid;
-+  logic [STREAM_W-1:0]         l2_next_stream;
++  logic                        l1_move;
++  logic [STREAM_W-1:0]         l1_stream;
  
    logic                        fill_slot;
    logic                        fill_write;
@@ -17,8 +17,8 @@
      .l2_hit          (l2_hit),
      .l2_ppn          (l2_ppn),
      .l2_way          (l2_way),
-+    .l2_next_valid   (l2_next_valid),
-+    .l2_next_stream  (l2_next_stream),
++    .l1_move         (l1_move),
++    .l1_stream       (l1_stream),
      .fill_slot       (fill_slot),
      .fill_write      (fill_write),
      .fill_way        (fill_way),
@@ -26,8 +26,8 @@
      .l2_hit           (l2_hit),
      .l2_ppn           (l2_ppn),
      .l2_way           (l2_way),
-+    .l2_next_valid    (l2_next_valid),
-+    .l2_next_stream   (l2_next_stream),
++    .l1_move          (l1_move),
++    .l1_stream        (l1_stream),
      .l3_stall         (l3_stall),
      .l3_go            (l3_go),
      .r3_issue         (r3_issue),
@@ -37,8 +37,8 @@
    output logic                l2_hit,
    output logic [PPN_W-1:0]    l2_ppn,
    output logic [1:0]          l2_way,
-+  output logic                l2_next_valid,
-+  output logic [STREAM_W-1:0] l2_next_stream,
++  output logic                l1_move,
++  output logic [STREAM_W-1:0] l1_stream,
  
    // Fill from a walk result
    input  logic                fill_slot,
@@ -46,9 +46,9 @@
  
    assign l2_hit = r2_hit & ~r2_force;
  
-+  // Contents of L2 after this edge, for the faulted-stream wait in L3
-+  assign l2_next_valid  = r1_move | (l2_valid & ~r2_move);
-+  assign l2_next_stream = r1_move ? r1_flit[F_STREAM_HI:F_STREAM_LO] : l2_flit[F_STREAM_HI:F_STREAM_LO];
++  // Lookup moving into L2, for the faulted-stream wait in L3
++  assign l1_move   = r1_move;
++  assign l1_stream = r1_flit[F_STREAM_HI:F_STREAM_LO];
 +
    // ==========================================================================
    // Replacement pointer
@@ -59,8 +59,8 @@
    input  logic                          l2_hit,
    input  logic [PPN_W-1:0]              l2_ppn,
    input  logic [1:0]                    l2_way,
-+  input  logic                          l2_next_valid,
-+  input  logic [STREAM_W-1:0]           l2_next_stream,
++  input  logic                          l1_move,
++  input  logic [STREAM_W-1:0]           l1_stream,
    output logic                          l3_stall,
    output logic                          l3_go,
  
@@ -74,7 +74,7 @@
    logic                        fault_change;
    logic [STREAM_W-1:0]         key_stream;
    logic [VPN_W-1:0]            key_vpn;
-@@ -266,9 +271,26 @@
+@@ -266,9 +271,28 @@
    // ==========================================================================
    // The stall comes only from registered flags. Full and low-slot flags lag
    // by a cycle, so one entry and one slot stay in reserve.
@@ -88,14 +88,16 @@
 +  // A hit of a faulted stream waits in L3 until the stream's faulted flits
 +  // have left, whatever entry it matches, because a merge behind another
 +  // entry of the stream would leave with that entry's replay. Misses go on.
-+  // The flag is taken from the vector's and L2's next values, so it equals
-+  // the registered vector's bit for the lookup in L2, and the wait comes from
-+  // flip-flops alone. The flag holds L1 and the macros even for a miss.
++  // The flag is the vector's next bit for the lookup that L2 will hold, so
++  // the wait comes from flip-flops alone. It is built from L1 and L2 apart,
++  // not from L2's next flit, so that synthesis keeps L2's registers as in
++  // the base. The flag holds L1 and the macros even for a miss.
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      faulted_lookup <= 1'b0;
 +    end else begin
-+      faulted_lookup <= l2_next_valid & faulted_next[l2_next_stream];
++      faulted_lookup <= l1_move ? faulted_next[l1_stream]
++                                : (l2_valid & ~l3_go & faulted_next[l2_flit[F_STREAM_HI:F_STREAM_LO]]);
 +    end
 +  end
 +
