@@ -925,19 +925,21 @@ a faulted stream, so a miss of such a stream leaves a one-cycle bubble behind
 it.
 
 The patch must stay under 100 gates and two flip-flops. The base provides the
-vector, the one-cycle stall when it changes, and free rows beside L3. A
-synthesis of the patched slice (``make synth-eco-slice``) counts the figures
-in the following table against the base netlist. Synthesis restructures the
-logic around any change, so its cell difference is not the size of the ECO.
-The gates that the ECO adds are counted by the ECO edit on the routed
-database.
+vector, the one-cycle stall when it changes, and free rows beside L3. The
+flag is computed from the L1 and L2 lookups apart rather than from L2's next
+contents, because synthesis otherwise folds the enable of the 256 L2 flit
+registers into their data inputs and renames them. A synthesis of the
+patched slice (``make synth-eco-slice``) counts the figures in the following
+table against the base netlist, with every base register under its base
+name. The gates that the ECO adds on the routed database are counted by the
+ECO edit itself.
 
 ===============  ========  ========  ========
 Figure           Base      ECO       Change
 ===============  ========  ========  ========
-standard cells   22,935    23,109    +174
+standard cells   22,935    22,959    +24
 flip-flops       5,122     5,123     +1
-cell area (um2)  3,182.6   3,206.9   +24.3
+cell area (um2)  3,182.6   3,187.4   +4.8
 ===============  ========  ========  ========
 
 10.2 Top: link disable
