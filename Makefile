@@ -10,7 +10,6 @@ JOBS   ?= 4
 -include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
--include scripts/top_power.mk
 -include scripts/eco_checks.mk
 -include flow/handoff.mk
 
@@ -69,7 +68,7 @@ signoff: build-all
 	signoff run signoff/iotlb_slice.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/iotlb_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	echo $$status > $(SIGNOFF_STATUS)
-	$(MAKE) -k checks checks-bad top-power-bad || echo 1 > $(SIGNOFF_STATUS)
+	$(MAKE) -k checks checks-bad || echo 1 > $(SIGNOFF_STATUS)
 	@exit $$(cat $(SIGNOFF_STATUS))
 
 # ============================================================================

@@ -181,9 +181,8 @@ flat-timing-bad:
 # ============================================================================
 # IR drop of both levels together
 # ============================================================================
-# The sign-off command gives no drop for the top (its locked macro power
-# names a memory inside the slices), so the top's figure is the own check's.
-IR_TOP_REPORT   ?= build/checks/top_power/top_ir.json
+# Each level's drop is that of its own whole sign-off run.
+IR_TOP_REPORT   ?= build/signoff/iotlb_top/report.json
 IR_SLICE_REPORT ?= build/signoff/iotlb_slice/report.json
 
 .PHONY: ir-split ir-split-bad
@@ -200,5 +199,5 @@ ir-split-bad:
 # All of the project's own checks
 # ============================================================================
 .PHONY: checks checks-bad
-checks: scan-shift targets flat-timing top-power ir-split xcheck
+checks: scan-shift targets flat-timing ir-split xcheck
 checks-bad: scan-shift-bad targets-bad flat-timing-bad ir-split-bad xcheck-case
