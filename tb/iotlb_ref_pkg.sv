@@ -139,8 +139,17 @@ package iotlb_ref_pkg;
     flit_t        responses[int];
     int           response_port[int];
 
-    // Applied LINK_DISABLE value (ECO revision of the top)
+    // Applied LINK_DISABLE value (ECO revision of the top), which a core
+    // reset alone keeps there. Requests made before serial link_change_serial
+    // may also take the value before the last change.
     logic [3:0]   link_disable;
+    logic [3:0]   link_disable_before;
+    int           link_change_serial;
+    bit           link_disable_kept;
+
+    // Requests that must leave after others, by serial (ECO revision of
+    // the slice)
+    int           behind[int][$];
 
     longint       accepted_count[PORTS];
     longint       egress_count[PORTS];
@@ -153,6 +162,9 @@ package iotlb_ref_pkg;
       failures     = 0;
       mapping_late = 1'b0;
       link_disable = 4'd0;
+      link_disable_before = 4'd0;
+      link_change_serial  = 0;
+      link_disable_kept   = 1'b0;
       for (int s = 0; s < STREAMS; s++) begin
         stream_enable[s]       = 1'b0;
         stream_was_disabled[s] = 1'b0;
@@ -420,11 +432,30 @@ package iotlb_ref_pkg;
       return seen;
     endfunction
 
+    // 'later' may leave its link or return as an error only after 'earlier'
+    // has done either
+    function void hold_behind(int later, int earlier);
+      behind[later].push_back(earlier);
+    endfunction
+
+    function void check_behind(int serial, string where, longint now);
+      int earlier[$];
+      if (!behind.exists(serial)) return;
+      earlier = behind[serial];
+      behind.delete(serial);
+      foreach (earlier[i]) begin
+        if (pending.exists(earlier[i])) begin
+          fail($sformatf("%s cycle %0d: serial %0d left before serial %0d, which it must wait for",
+                         where, now, serial, earlier[i]));
+        end
+      end
+    endfunction
+
     // A disabled link's share goes to its pair (0 with 1, 2 with 3)
-    function int link_for(logic [39:0] pa);
+    function int link_for(logic [39:0] pa, logic [3:0] setting);
       int link;
       link = link_of(pa);
-      if (link_disable[link]) link = link ^ 1;
+      if (setting[link]) link = link ^ 1;
       return link;
     endfunction
 
@@ -467,6 +498,7 @@ package iotlb_ref_pkg;
       end
       r = pending[serial];
       pending.delete(serial);
+      check_behind(serial, $sformatf("link %0d", link), now);
       pa = flit[39:0];
       expected = r.flit;
       expected[47:0] = {8'd0, pa[39:12], r.flit[11:0]};
@@ -476,9 +508,10 @@ package iotlb_ref_pkg;
         fail($sformatf("link %0d cycle %0d: serial %0d fields changed, got %h expected %h",
                        link, now, serial, flit[63:0], expected[63:0]));
       end
-      if (link_for(pa) != link) begin
+      if (link_for(pa, link_disable) != link &&
+          !(serial < link_change_serial && link_for(pa, link_disable_before) == link)) begin
         fail($sformatf("link %0d cycle %0d: serial %0d PA %h belongs on link %0d",
-                       link, now, serial, pa, link_for(pa)));
+                       link, now, serial, pa, link_for(pa, link_disable)));
       end
       why = translation_fault(r, pa[39:12], now);
       if (why != "") begin
@@ -552,6 +585,7 @@ package iotlb_ref_pkg;
         fail($sformatf("port %0d cycle %0d: error response for serial %0d, whose page was not aborted", port, now, serial));
       end
       pending.delete(serial);
+      check_behind(serial, $sformatf("port %0d error response", port), now);
       error_count[port]++;
     endfunction
 
@@ -564,6 +598,7 @@ package iotlb_ref_pkg;
       order_last.delete();
       aborts.delete();
       aborts_open.delete();
+      behind.delete();
       for (int p = 0; p < PORTS; p++) begin
         accepted_count[p] = 0;
         egress_count[p]   = 0;
@@ -573,7 +608,8 @@ package iotlb_ref_pkg;
       for (int s = 0; s < STREAMS; s++) begin
         stream_enable[s] = 1'b0;
       end
-      link_disable = 4'd0;
+      if (!link_disable_kept) link_disable = 4'd0;
+      link_change_serial = 0;
     endfunction
 
     function int outstanding();

@@ -41,6 +41,12 @@ module iotlb_tb;
   int       start_phase = 0;
   longint   timeout     = 150000;
 
+  // Revision under test: base, eco_slice (ECO slices in the base top) or
+  // eco (both ECOs). Without +revision the runs are those of the base alone.
+  string    revision    = "";
+  bit       eco_slice   = 1'b0;
+  bit       eco_top     = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
@@ -1129,6 +1135,7 @@ module iotlb_tb;
   endtask
 
   `include "iotlb_tb_tests.svh"
+  `include "iotlb_tb_eco_tests.svh"
 
   // ==========================================================================
   // Run selection and watchdog
@@ -1139,9 +1146,18 @@ module iotlb_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("phase=%d", start_phase));
     void'($value$plusargs("timeout=%d", timeout));
+    void'($value$plusargs("revision=%s", revision));
+    eco_slice = revision == "eco" || revision == "eco_slice";
+    eco_top   = revision == "eco";
+    model.link_disable_kept = eco_top;
     void'($urandom(seed));
     if (start_phase != 0) ctl_clk_en = 1'b1;
     $display("test %s seed %0d phase %0d period %0.3f ns", test_name, seed, start_phase, period_ns);
+    if (revision != "") $display("revision %s", revision);
+    if (revision != "" && revision != "base" && revision != "eco_slice" && revision != "eco") begin
+      $display("BENCH FAIL unknown revision %s", revision);
+      $finish;
+    end
     fork
       fault_service();
     join_none
@@ -1162,6 +1178,7 @@ module iotlb_tb;
         $finish;
       end
     endcase
+    if (revision != "") eco_tests(test_name);
     finish_run();
   end
 
