@@ -1502,6 +1502,165 @@
     return !egress_cycle.exists(serial) && !model.pending.exists(serial);
   endfunction
 
+  // Slice 0 with 'count' entries faulted on unmapped pages of stream 1 and
+  // left waiting, so that the next miss takes entry 'count'
+  task automatic hold_entries(int count, logic [35:0] base, ref fault_record_t held[$]);
+    fault_record_t record;
+    for (int i = 0; i < count; i++) send(0, 1, base + 36'(i * 'h20), 1'b0, 1);
+    for (int i = 0; i < count; i++) begin
+      wait_record(record);
+      check_fault(record);
+      held.push_back(record);
+      csr_write(REG_FAULT_POP, 32'd1);
+    end
+  endtask
+
+  // Wait until only the requests of the held entries are left
+  task automatic drain_to(int left, int limit);
+    longint start;
+    start = cycle;
+    while ((model.outstanding() > left || fab_req_valid[0] || fab_queue[0].size() > 0) && cycle - start < limit) begin
+      @(posedge clk);
+    end
+    if (model.outstanding() > left) begin
+      fail($sformatf("cycle %0d: %0d requests or responses outstanding after %0d cycles, %0d held expected",
+                     cycle, model.outstanding(), limit, left));
+      model.report_outstanding(12);
+    end
+  endtask
+
+  task automatic release_entries(ref fault_record_t held[$]);
+    foreach (held[i]) abort_fault(held[i]);
+    held.delete();
+    drain(4000);
+  endtask
+
+  // Slice 0: a write to a read-only page in each cycle around the fill of
+  // the page's read miss
+  task automatic write_around_fill();
+    logic [35:0]   region;
+    logic [35:0]   vpn;
+    fault_record_t record;
+    int            serial;
+
+    region = 36'h0_0a80_0000;
+    warm_region(0, region);
+    for (int offset = 0; offset < 10; offset++) begin
+      vpn = near(region, offset + 1);
+      void'(map_page(0, vpn, 1'b1, 1'b0));
+      send(0, 0, vpn, 1'b0, 1);
+      wait_walk_return();
+      wait_cycles(offset);
+      fab_queue[0].push_back(request(0, vpn, 1'b1));
+      serial = serial_next - 1;
+      expect_record(record, 0, 0, vpn, int'(CAUSE_PERMISSION), 1'b1);
+      abort_fault(record);
+      drain(4000);
+      if (!errored(serial)) begin
+        fail($sformatf("cycle %0d: write to a read-only page %0d cycles after the fill was not failed", cycle, offset));
+      end
+    end
+  endtask
+
+  // Slice 0, each of entries 0 to 5: a walk made stale by a page
+  // invalidation, then an abort with later merges
+  task automatic entry_sweep();
+    logic [35:0]   region;
+    logic [35:0]   vpn;
+    logic [31:0]   value;
+    fault_record_t held[$];
+    fault_record_t record;
+    longint        reads_before;
+    longint        errors_before;
+
+    region = 36'h0_0a90_0000;
+    warm_region(0, region);
+    for (int entry = 0; entry < 6; entry++) begin
+
+      // Leaf read answered as not present, page mapped and invalidated
+      // before the answer arrives: the entry walks again
+      hold_entries(entry, 36'h0_0b00_0000 + 36'(entry * 'h1000), held);
+      vpn = near(region, 2 * entry + 1);
+      read_latency_lo = 300;
+      read_latency_hi = 300;
+      reads_before = walk_reads;
+      send(0, 0, vpn, 1'b0, 2);
+      for (int waited = 0; waited < 2000 && walk_reads == reads_before; waited++) @(posedge clk);
+      void'(map_page(0, vpn, 1'b1, 1'b1));
+      invalidate(1, 0, vpn);
+      read_latency_lo = 30;
+      read_latency_hi = 30;
+      wait_cycles(400);
+      csr_read(REG_FAULT_INFO, value);
+      if (value[0]) begin
+        fail($sformatf("cycle %0d: entry %0d: a walk made stale by an invalidation gave a fault record", cycle, entry));
+        read_fault(record);
+        csr_write(REG_FAULT_POP, 32'd1);
+        repair_and_resume(record);
+      end
+      drain_to(held.size(), 4000);
+
+      // Six requests aborted with their error responses held at the port,
+      // three merged after the abort
+      vpn = near(region, 2 * entry + 2);
+      rsp_ready_pct[0] = 0;
+      send(0, 0, vpn, 1'b0, 6);
+      expect_record(record, 0, 0, vpn, int'(CAUSE_NOT_PRESENT), 1'b0);
+      if (record.entry != entry) begin
+        fail($sformatf("cycle %0d: set-up: the fault took entry %0d, expected %0d", cycle, record.entry, entry));
+      end
+      void'(map_page(0, vpn, 1'b1, 1'b1));
+      read_latency_lo = 400;
+      read_latency_hi = 400;
+      errors_before = model.error_count[0];
+      abort_fault(record);
+      send(0, 0, vpn, 1'b0, 3);
+      wait_sent(0);
+      wait_cycles(20);
+      rsp_ready_pct[0] = 100;
+      drain_to(held.size(), 4000);
+      if (model.error_count[0] - errors_before != 6) begin
+        fail($sformatf("cycle %0d: entry %0d: %0d error responses for 6 requests held at an abort", cycle, entry,
+                       model.error_count[0] - errors_before));
+      end
+      read_latency_lo = 30;
+      read_latency_hi = 30;
+      release_entries(held);
+    end
+  endtask
+
+  // Slice 0: a miss held in L2 while the tracker is full keeps the way that
+  // its own set gives, so it never evicts the other page of the set
+  task automatic held_miss_way();
+    logic [35:0]   first;
+    logic [35:0]   second;
+    logic [31:0]   hits0;
+    logic [31:0]   misses0;
+    logic [31:0]   merges0;
+    fault_record_t held[$];
+
+    invalidate(3, 0, '0);
+    first  = 36'h0_0ac0_00e7;
+    second = 36'h0_0ac0_01e7;
+    void'(map_page(0, first, 1'b1, 1'b1));
+    void'(map_page(0, second, 1'b1, 1'b1));
+    send(0, 0, first, 1'b0, 1);
+    drain(4000);
+    hold_entries(7, 36'h0_0b10_0000, held);
+    send(0, 0, second, 1'b0, 1);
+    wait_cycles(100);
+    abort_fault(held[0]);
+    void'(held.pop_front());
+    drain_to(held.size(), 4000);
+    snapshot_counts(0, hits0, misses0, merges0);
+    send(0, 0, first, 1'b0, 1);
+    drain_to(held.size(), 4000);
+    send(0, 0, second, 1'b0, 1);
+    drain_to(held.size(), 4000);
+    expect_counts(0, hits0, misses0, merges0, 2, 0, 0, "two pages of one set after a miss held at a full tracker");
+    release_entries(held);
+  endtask
+
   task automatic test_cases();
     logic [35:0]   region;
     logic [35:0]   vpn;
@@ -1700,6 +1859,11 @@
         fail($sformatf("cycle %0d: M3: a hit of faulted stream 2 left before the faulted request", cycle));
       end
     end
+    // Slice 0 cases for the entry-indexed and fill-race logic
+    write_around_fill();
+    entry_sweep();
+    held_miss_way();
+
     read_latency_lo = 4;
     read_latency_hi = 40;
   endtask
