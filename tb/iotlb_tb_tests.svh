@@ -856,6 +856,54 @@
   // ==========================================================================
   // Long replay against hits of other pages, and a full buffer macro
   // ==========================================================================
+  // Egress span of 'count' flits from serial 'first': the first and last
+  // link cycle, and the longest gap between consecutive flits
+  task automatic egress_span(int first, int count, output longint start, output longint stop, output int gap);
+    longint cycles[$];
+    start = 0;
+    stop  = 0;
+    gap   = 0;
+    for (int i = 0; i < count; i++) begin
+      if (egress_cycle.exists(first + i)) cycles.push_back(egress_cycle[first + i]);
+    end
+    if (cycles.size() != count) begin
+      fail($sformatf("cycle %0d: %0d of %0d flits from serial %0d left on a link", cycle, cycles.size(), count, first));
+      return;
+    end
+    cycles.sort();
+    start = cycles[0];
+    stop  = cycles[count - 1];
+    for (int i = 1; i < count; i++) begin
+      if (int'(cycles[i] - cycles[i - 1]) > gap) gap = int'(cycles[i] - cycles[i - 1]);
+    end
+  endtask
+
+  // Replay rate of a batch held on one walk, in flits per 100 cycles from
+  // its first flit on a link to its last. The flits are spread over the
+  // four links so that no link limits the rate. With 'follow' set the port
+  // keeps sending the page during the replay.
+  task automatic replay_rate(logic [35:0] vpn, int count, bit follow, output int rate);
+    int     first;
+    longint start;
+    longint stop;
+    int     gap;
+    void'(map_page(0, vpn, 1'b1, 1'b1));
+    read_latency_lo = 200;
+    read_latency_hi = 200;
+    first = serial_next;
+    for (int i = 0; i < count; i++) fab_queue[0].push_back(request(0, vpn, 1'b0, i % LINKS));
+    wait_sent(0);
+    if (follow) begin
+      wait_walk_return();
+      for (int i = 0; i < count; i++) fab_queue[0].push_back(request(0, vpn, 1'b0, i % LINKS));
+    end
+    drain(8000);
+    read_latency_lo = 4;
+    read_latency_hi = 40;
+    egress_span(first, count, start, stop, gap);
+    rate = stop > start ? int'((100 * (count - 1)) / (stop - start)) : 0;
+  endtask
+
   task automatic test_replay();
     logic [35:0]   vpn;
     logic [35:0]   other;
@@ -980,6 +1028,51 @@
         fail($sformatf("cycle %0d: slice 0 took 150 flits of three faulted pages into 128 slots", cycle));
       end
       foreach (held[i]) repair_and_resume(held[i]);
+      drain(8000);
+    end
+
+    // L4 rate of a replay: one slot read a cycle, and no write data bypass
+    // to the sequencer, against one flit a cycle with the bypass
+    begin
+      int rate_alone;
+      int rate_follow;
+      replay_rate(36'h0_0530_0000, 60, 1'b0, rate_alone);
+      replay_rate(36'h0_0530_0001, 60, 1'b1, rate_follow);
+      $display("FIGURE replay_flits_per_100 %0d", rate_alone);
+      $display("FIGURE replay_flits_per_100_followed %0d", rate_follow);
+      if (rate_alone < 50) fail($sformatf("cycle %0d: a held batch replayed at %0d flits per 100 cycles", cycle, rate_alone));
+    end
+
+    // Two entries replaying, the lower one faulting on a write: the other
+    // entry's flits keep leaving at least every second cycle
+    begin
+      logic [35:0] page_faulting;
+      logic [35:0] page_other;
+      int          first;
+      longint      start;
+      longint      stop;
+      int          gap;
+      page_faulting = 36'h0_0540_0000;
+      page_other    = 36'h0_0540_0100;
+      void'(map_page(0, page_faulting, 1'b1, 1'b0));
+      void'(map_page(0, page_other, 1'b1, 1'b1));
+      read_latency_lo = 200;
+      read_latency_hi = 200;
+      fab_queue[0].push_back(request(0, page_faulting, 1'b0, 0));
+      first = serial_next;
+      for (int i = 0; i < 40; i++) fab_queue[0].push_back(request(0, page_other, 1'b0, 1 + i % 3));
+      for (int i = 0; i < 6; i++) fab_queue[0].push_back(request(0, page_faulting, i == 3, 0));
+      wait_sent(0);
+      wait_record(record);
+      check_fault(record);
+      csr_write(REG_FAULT_POP, 32'd1);
+      read_latency_lo = 4;
+      read_latency_hi = 40;
+      wait_cycles(200);
+      egress_span(first, 40, start, stop, gap);
+      $display("two replays: the other page's 40 flits left over %0d cycles, longest gap %0d", stop - start, gap);
+      if (gap > 2) fail($sformatf("cycle %0d: a replaying entry waited %0d cycles while another faulted", cycle, gap));
+      repair_and_resume(record);
       drain(8000);
     end
   endtask
