@@ -2,7 +2,7 @@
 # handoff.mk : hand-off views of both levels and both revisions
 # ============================================================================
 
-HANDOFF_ROOT      ?= build/handoff_rev
+HANDOFF_ROOT      ?= build/handoff_rev/views
 HANDOFF_THREADS   ?= 4
 HANDOFF_REVISIONS ?= base eco
 HANDOFF_MODES     := func shift
@@ -386,3 +386,55 @@ handoff-bad-case: $(TOP_BUILD)/iotlb_top.v
 	  awk '/^ *wire /{exit} !/generated-by/{print}' $< \
 	  | sed -e 's/\bcsr_irq\b/csr_irq_n/' -e 's/^ input scan_en;/ output scan_en;/'; \
 	  echo "endmodule"; } > $(HANDOFF_BAD)/iotlb_top.v
+
+# ============================================================================
+# Clock insertion delay
+# ============================================================================
+# Both levels of one revision's hand-off timed flat in the func mode at the
+# slow and fast corners: the clock's insertion delay from the clk port to
+# the registers of the top and of each slice copy, and the control clock's
+# phase. The figures name the hand-off's commit and databases.
+CLOCK_ROOT     ?= build/handoff_rev/clock
+CLOCK_REVISION ?= base
+CLOCK_VIEWS     = $(HANDOFF_ROOT)/$(CLOCK_REVISION)
+
+# $(1) slow or fast
+clock_inputs = $(CLOCK_VIEWS)/iotlb_slice/iotlb_slice.v $(CLOCK_VIEWS)/iotlb_top/iotlb_top.v \
+  $(CLOCK_VIEWS)/iotlb_slice/iotlb_slice_$(call handoff_corner,$(1)).spef \
+  $(CLOCK_VIEWS)/iotlb_top/iotlb_top_$(call handoff_corner,$(1)).spef
+
+.PHONY: clock-insertion clock-insertion-bad
+clock-insertion: $(filter $(FLAT_ROOT)/%,$(FLAT_LIBS_SS) $(FLAT_LIBS_FF))
+	@test -n "$(PNR)" || { echo "clock-insertion: PNR (the router's command) is not set by tools/tools.mk"; exit 1; }
+	@mkdir -p $(CLOCK_ROOT)/$(CLOCK_REVISION)
+	@rm -f $(CLOCK_ROOT)/$(CLOCK_REVISION)/clock_func_*.rpt
+	@grep -q "^# hand-off of the bridge from commit" $(HANDOFF_ROOT)/MANIFEST.txt 2>/dev/null \
+	  || { echo "clock-insertion: no hand-off manifest in $(HANDOFF_ROOT)"; exit 1; }
+	@for file in $(call clock_inputs,slow) $(call clock_inputs,fast); do \
+	  test -s $$file || { echo "clock-insertion: no $$file"; exit 1; }; done
+	@set -e; for corner in slow fast; do \
+	  case $$corner in slow) libs="$(FLAT_LIBS_SS)"; set -- $(call clock_inputs,slow);; \
+	    *) libs="$(FLAT_LIBS_FF)"; set -- $(call clock_inputs,fast);; esac; \
+	  databases=$$(grep '^# database $(CLOCK_REVISION) ' $(HANDOFF_ROOT)/MANIFEST.txt | cut -d' ' -f4,6 | paste -sd' '); \
+	  run="$(CLOCK_REVISION) $$(head -1 $(HANDOFF_ROOT)/MANIFEST.txt | cut -c3-), databases $$databases"; \
+	  echo "clock-insertion: $(CLOCK_REVISION) $$corner"; \
+	  MODE=func CHECK_CORNER=$$corner CHECK_OUT=$(CLOCK_ROOT)/$(CLOCK_REVISION) CHECK_PROPAGATED=1 \
+	  CHECK_PARASITICS=extracted CHECK_LIBS="$$libs" CHECK_SLICE_NETLIST=$$1 CHECK_TOP_NETLIST=$$2 \
+	  CHECK_SLICE_SPEF=$$3 CHECK_TOP_SPEF=$$4 CHECK_SDC=constraints/iotlb_top.sdc CHECK_RUN="$$run" \
+	  $(PNR) -exit scripts/clock_insertion.tcl > $(CLOCK_ROOT)/$(CLOCK_REVISION)/clock_$$corner.log 2>&1 \
+	    || { grep -E "^Error|rror:" $(CLOCK_ROOT)/$(CLOCK_REVISION)/clock_$$corner.log; exit 1; }; \
+	done
+	tclsh scripts/clock_insertion.tcl $(foreach corner,slow fast,$(CLOCK_ROOT)/$(CLOCK_REVISION)/clock_func_$(corner).rpt)
+
+# Must fail: a report with slice 2's row missing and a line it cannot read,
+# and a report that does not exist.
+clock-insertion-bad:
+	@mkdir -p $(CLOCK_ROOT)
+	@if tclsh scripts/clock_insertion.tcl tests/cases/clock_insertion_bad.rpt $(CLOCK_ROOT)/missing.rpt \
+	  > $(CLOCK_ROOT)/bad.log 2>&1; then \
+	  cat $(CLOCK_ROOT)/bad.log; echo "clock-insertion-bad: the check passed a report with a row missing"; exit 1; fi
+	@cat $(CLOCK_ROOT)/bad.log
+	@grep -q "no row 'clk slice2'" $(CLOCK_ROOT)/bad.log && grep -q "unparsed line" $(CLOCK_ROOT)/bad.log \
+	  && grep -q "missing.rpt: no report" $(CLOCK_ROOT)/bad.log \
+	  || { echo "clock-insertion-bad: the check failed for another reason"; exit 1; }
+	@echo "clock-insertion-bad: the check failed, as it must"
