@@ -4,7 +4,7 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.888, "target_ns": 0.888}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "iotlb_tb", "files": ["build/synth/eco/iotlb_top/rtl/top/*.sv", "tb/*.sv"], "inc": ["tb"], "data": [], "seconds": 40,
+  "bench": {"top": "iotlb_tb", "files": ["rtl/top/*.sv", "tb/*.sv"], "inc": ["tb"], "data": [], "seconds": 40,
             "instance": "dut.u_slice0",
             "plusargs": ["+test=workload", "+test=misses", "+test=faults", "+test=invalidate", "+test=credits", "+test=replay", "+test=resets", "+test=resets +phase=1", "+test=crossing", "+test=registers", "+test=random +seed=1", "+test=cases"]},
   "spec": "doc/specification.rst",
