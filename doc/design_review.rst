@@ -243,3 +243,104 @@ given in the following table.
        ``ctl_clk_en`` high, and the master uses that edge (4.1).
      - every run (master on control edges); ``+test=crossing`` and
        ``+test=resets +phase=1``
+
+3 Review of the ECO revisions
+=============================
+
+The ECO provisions of *Sunrose IOTLB bridge: specification*, the interface
+page and the two ECO patches, as they stood after the RTL freeze, were
+reviewed by reading, on limits, errors and mode changes. Nothing was run for
+the review. Each case was then judged against the specification and, where
+it held, fixed at its cause in the patch. The cases are given in the
+following table with their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome and fix (specification section)
+     - Covered by
+   * - E1
+     - Slice ECO. Entry E of stream S faults on page P1. A miss of S to page
+       P2 allocates entry E2, which walks. A hit H of S to P2 matches E2, so
+       it does not wait and merges behind E2. E2's walk returns and H leaves
+       while E's faulted request is still held.
+     - serious
+     - A fault. Every hit of a faulted stream now waits in L3, whatever live
+       entry it matches, the faulted entry itself included. Misses do not
+       wait, merge or allocate as in the base, and may leave before the
+       faulted request, because the requirement orders hits only (10.1).
+     - test pending
+   * - E2
+     - Top ECO. R1 to address A goes to link 1, which returns no credit
+       because it is retrying. The queues empty and the idle flag sets.
+       Software disables link 1, and R2 to A folds onto link 0 and may reach
+       the far die first.
+     - serious
+     - A fault. ``STATUS[5]`` is set while every link's transmit credit
+       counter is back at its highest value since the core reset, and
+       software writes ``LINK_DISABLE`` only while ``STATUS[0]`` and
+       ``STATUS[5]`` are both set. A link that never returns its credits is
+       disabled after a core reset (10.2).
+     - test pending
+   * - E3
+     - Top ECO. Link 1 is down and disabled. A recovery core reset clears
+       the register, the idle flag stays low through the TLB clear, the
+       fabric then sends, requests for link 1 wait without credits and the
+       idle flag never sets again.
+     - serious
+     - A fault. ``LINK_DISABLE`` and its error flag are cleared only on an
+       edge at which both resets are asserted, so a core reset alone keeps
+       a failed link disabled (4.3, 10.2).
+     - test pending
+   * - E4
+     - Slice ECO timing. ``l3_go`` depends on the tracker compare through
+       the wait term and enables about 300 flip-flops of the L3 result
+       register, the 256-bit flit included.
+     - risk
+     - Read in synthesis. The synthesized netlists' timer, ideal clocks at
+       the slow corner, gives the worst path into the L3 flit register
+       +111.5 ps in the base and +57.8 ps with the patch as reviewed, where
+       it runs from the L2 lookup through the compare into enable nets of
+       167 and 268 loads. It did not bind there, and the
+       netlist's own list of its ten worst paths holds only port paths. The
+       fix of E1 takes the wait from flip-flops alone, so the enable no
+       longer follows the compare and the path has +256.3 ps in the revised
+       netlist (``make synth-eco-slice``). The enables were therefore not
+       split (10.1).
+     - slice ECO layout, run iotlb_slice_eco_1, path into the L3 result
+       register at the slow corner
+
+The review found no fault in the new flip-flop's value against the registered
+faulted-stream vector, resume, a second fault during replay, abort with later
+merges, invalidation of a waiting hit, a full tracker or buffer, the reset of
+the new flip-flop, the pair fold, the refused values and the read-back of the
+register. The message model had not found E1, because it judges the slice
+ECO's rule only where L3 issues a hit.
+
+4 Changes after the reviews
+===========================
+
+The changes to the reviewed design that were made later are given in the
+following table, with their reason and cost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 30 31
+
+   * - ID
+     - Change (specification section)
+     - Reason
+     - Cost and cover
+   * - C1
+     - The plan's bypass of the L4 write data to the sequencer (R3) is
+       replaced by a one-cycle wait. The sequencer never reads the macro
+       that L4 writes on the same edge and waits a cycle instead (2.4).
+     - A read and a write of one slot on one edge no longer need a data
+       path from L4 around the macro, and the pipeline model showed that
+       neither the bypass nor the release rule of R3 is then needed.
+     - Cost not yet measured. ``+test=cases`` (P4) and ``+test=replay``
+       cover the wait.
