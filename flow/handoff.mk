@@ -31,10 +31,10 @@ HANDOFF_LAYOUTS_base    := slice-gds slice-lef slice-views synth-top .WAIT top-g
 
 # The ECO layouts come from their own stages on the routed base databases.
 HANDOFF_SLICE_DIR_eco   ?= $(FLOW_ROOT)/iotlb_slice_eco
-HANDOFF_SLICE_DB_eco    ?= eco.odb
-HANDOFF_SLICE_SPEF_eco  ?= eco_%.spef
+HANDOFF_SLICE_DB_eco    ?= 7_route.odb
+HANDOFF_SLICE_SPEF_eco  ?= 7_route_%.spef
 HANDOFF_TOP_DIR_eco     ?= $(FLOW_ROOT)/iotlb_top_eco
-HANDOFF_TOP_DB_eco      ?= eco.odb
+HANDOFF_TOP_DB_eco      ?= 6_route.odb
 HANDOFF_LAYOUTS_eco     := slice-eco .WAIT top-eco .WAIT
 
 # ============================================================================
