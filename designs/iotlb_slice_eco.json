@@ -6,7 +6,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "iotlb_tb", "files": ["rtl/top/*.sv", "tb/*.sv"], "inc": ["tb"], "data": [], "seconds": 40,
             "instance": "dut.u_slice0",
-            "plusargs": ["+test=workload", "+test=misses", "+test=faults", "+test=invalidate", "+test=credits", "+test=replay", "+test=resets", "+test=resets +phase=1", "+test=crossing", "+test=registers", "+test=random +seed=1", "+test=cases"]},
+            "plusargs": ["+test=workload +revision=eco", "+test=misses +revision=eco", "+test=faults +revision=eco", "+test=invalidate +revision=eco", "+test=credits +revision=eco", "+test=replay +revision=eco", "+test=resets +revision=eco", "+test=resets +phase=1 +revision=eco", "+test=crossing +revision=eco", "+test=registers +revision=eco", "+test=random +seed=1 +revision=eco", "+test=cases +revision=eco"]},
   "spec": "doc/specification.rst",
   "model": "tb/iotlb_ref_pkg.sv",
   "macros": ["fakeram_256x64", "fakeram7_64x256"],

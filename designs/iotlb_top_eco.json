@@ -6,7 +6,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ctl_rst_n", "active": "low", "sync": false}],
   "bench": {"top": "iotlb_tb", "files": ["tb/*.sv"], "inc": ["tb"], "data": [], "seconds": 40,
-            "plusargs": ["+test=workload", "+test=misses", "+test=faults", "+test=invalidate", "+test=credits", "+test=replay", "+test=resets", "+test=resets +phase=1", "+test=crossing", "+test=registers", "+test=random +seed=1", "+test=cases"]},
+            "plusargs": ["+test=workload +revision=eco", "+test=misses +revision=eco", "+test=faults +revision=eco", "+test=invalidate +revision=eco", "+test=credits +revision=eco", "+test=replay +revision=eco", "+test=resets +revision=eco", "+test=resets +phase=1 +revision=eco", "+test=crossing +revision=eco", "+test=registers +revision=eco", "+test=random +seed=1 +revision=eco", "+test=cases +revision=eco"]},
   "spec": "doc/specification.rst",
   "model": "tb/iotlb_ref_pkg.sv",
   "macros": ["fakeram_256x64", "fakeram7_64x256", "iotlb_slice"],
