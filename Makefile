@@ -12,6 +12,7 @@ JOBS   ?= 4
 -include scripts/checks.mk
 -include scripts/eco_checks.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 .PHONY: ci function mutants ci-flow ci-early ci-bad-inputs model signoff build-all
 
