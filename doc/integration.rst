@@ -11,103 +11,234 @@ Sunrose IOTLB bridge: integration
 
 The bridge is delivered as one hard block, ``iotlb_top``, which contains
 four copies of the hard partition ``iotlb_slice``. The I/O die carries two
-bridges. Each level is delivered in a base and an ECO revision, signed off
-against the same targets. The design is given in *Sunrose IOTLB bridge:
-specification* and the ports and registers in *Sunrose IOTLB bridge:
+bridges. Both levels are delivered in two revisions, ``base`` and ``eco``,
+signed off against the same targets. The design is given in *Sunrose IOTLB
+bridge: specification* and the ports and registers in *Sunrose IOTLB bridge:
 interface*, cited below as the specification and the interface page.
+
+Every figure below names the run that gave it. Figures of the base come from
+its current routed layouts. The top's layout will be rebuilt once more for a
+clock tree and hold change, and the figures that depend on it are then
+measured again by the same runs. Figures that no run has given yet are
+listed in section 10. Timing and power through the SRAM macros rest on their
+single-corner views and are estimates.
 
 2 Views
 =======
 
-The views delivered for each level and revision, and the make targets that
-build them from a clean checkout, are given in the following table. The
-tools that run each step are listed in the README of tools/.
+``make handoff`` writes the views of both revisions and both levels into
+``build/handoff_rev/views/REVISION/LEVEL/``, from the routed layouts, and
+``make handoff-check`` checks them. The files of each level are listed in
+the following table.
 
-==============  =====================================  ================  ==============================
-View            Content                                Corners           Make target
-==============  =====================================  ================  ==============================
-GDS             merged layout, macros included                           none yet
-LEF             outline, pins, obstructions                              ``slice-lef`` (slice), none
-                                                                         yet for the top
-Liberty         timing model of the level's ports      slow, typical,    ``slice-views`` (slice), none
-                                                       fast              yet for the top
-netlist         synthesized Verilog netlist                              ``synth-slice``, ``synth-top``,
-                                                                         ``synth-eco-slice``,
-                                                                         ``synth-eco-top``
-netlist         routed Verilog netlist                                   none yet
-SPEF            extracted parasitics                   each timing       none yet
-                                                       corner
-SDC             constraints by mode (func, shift)                        kept in constraints/, not built
-==============  =====================================  ================  ==============================
+==============================  ===========================================  ===========
+File                            Content                                      Per
+==============================  ===========================================  ===========
+``LEVEL.gds``                   routed layout with the kit's cells; the top
+                                holds the slices' layouts
+``LEVEL.lef``                   abstract: outline, pins, supplies,
+                                obstructions
+``LEVEL_MODE_NAME.lib``         timing view without driving cells, written   mode and
+                                in a session of its own corner               corner
+``LEVEL.v``                     routed netlist without taps, decaps and
+                                fill
+``LEVEL_CORNER.spef``           extracted parasitics                         corner
+``LEVEL_MODE.sdc``              constraints as the timer holds them, port    mode
+                                budgets counted from the mean clock arrival
+==============================  ===========================================  ===========
 
-The flow builds the slice through placement and the top through global
-routing so far, so the routed views have no target yet. The macros' own
-views are the kit's and have one typical corner, so timing that passes
-through a macro is an estimate at the other corners.
+MODE is ``func`` or ``shift``, NAME is ``slow``, ``typ`` or ``fast`` and
+CORNER the matching ``SS``, ``TT`` or ``FF``. ``MANIFEST.txt`` gives each
+file's SHA-256, revision, level, view, mode and corner, the file it was
+copied from and the SHA-1 of the routed database that it came from, with the
+commit of the checkout. The top's Liberty views of each mode are timed with
+the slice's views of the same revision, mode and corner.
+
+The check compares, for each revision and level, the LEF's pins with the
+netlist's ports and every Liberty view's pins, the LEF's size with the
+routed die and the GDS's single top cell and size with the LEF. It reads
+each SPEF's design name, each SDC's ports, clock period and ``scan_en``
+value against its mode, and each Liberty view's nominal supply against its
+corner, and requires the two modes' views of a corner to differ. The ECO
+abstracts must hold the base's outline and every pin with the same direction
+and shapes. Every file is checked against the manifest, and the manifest
+against the list of views. ``make handoff-check-bad`` plants one fault of
+each kind, and the check fails on each.
 
 3 Outline and pins
 ==================
 
-The block is an L whose northeast corner, 80 x 240 um, is left for the link
-layer's retry buffers. Its outline is derived from the slice's, and with the
-first placed slice it is 352.256 x 476.928 um (run iotlb_top_groute_4). The
-pin sides and layers are given in the following table.
+The block is an L of 352.256 x 476.928 um whose northeast corner, 80 x 240
+um, is left for the link layer's retry buffers. Each slice is 187.056 x
+109.080 um. The pins of the top's abstract are given in the following table,
+with coordinates along their edge from the die's southwest corner.
 
-===========================================  ==============================================  ==========
-Pins                                         Edge                                            Layers
-===========================================  ==============================================  ==========
-``fabK_*``                                   west edge, level with slice K (slice 0 south)   M4
-``lnk2_*``, ``lnk3_*``                       notch's west inner edge, next to the corner     M4, M6
-``lnk0_*``, ``lnk1_*``                       notch's south inner edge                        M5, M7
-``ptw_*``, ``csr_*``, clock, resets, scan    south edge                                      M5, M7
-===========================================  ==============================================  ==========
+===========================================  ======================================  ======  ========
+Pins                                         Edge                                    Layers  Span (um)
+===========================================  ======================================  ======  ========
+``fab0_*``                                   west                                    M4      10 to 109
+``fab1_*``                                   west                                    M4      129 to 228
+``fab2_*``                                   west                                    M4      249 to 347
+``fab3_*``                                   west                                    M4      368 to 467
+``lnk0_*``                                   notch's south inner edge (y 236.928)    M5, M7  282 to 312
+``lnk1_*``                                   notch's south inner edge                M5, M7  312 to 342
+``lnk2_*``                                   notch's west inner edge (x 272.256)     M4, M6  247 to 297
+``lnk3_*``                                   notch's west inner edge                 M4, M6  297 to 347
+``scan_*``                                   south                                   M5, M7  195 to 225
+``csr_*``                                    south                                   M5, M7  225 to 252
+``clk``, ``rst_n``, ``ctl_rst_n``,           south                                   M5, M7  252 to 253
+``ctl_clk_en``
+``ptw_*``                                    south                                   M5, M7  253 to 328
+===========================================  ======================================  ======  ========
 
-Signals use M1 to M7. M8 and M9 carry the bridge's power mesh, fed at bumps
-on M9 at a 50 um pitch for each rail.
+Signals use M1 to M7 and the slices M1 to M6. M8 and M9 carry only the
+supply mesh. The spans were read from the base hand-off's abstract, and the
+ECO keeps every pin.
 
 4 Clocks
 ========
 
-``clk`` runs at 888 ps. The clock controller drives ``ctl_clk_en`` from a
-``clk`` flip-flop, high on every second cycle and low on the others, and
-keeps it toggling through both resets. The bridge makes ``ctl_clk`` from
-``clk``, and ``ctl_clk`` rises on the ``clk`` edge after each edge that
-samples ``ctl_clk_en`` high. The AXI4-Lite master must be clocked on those same
-edges, which it finds as ``ctl_clk_en`` delayed by one ``clk`` cycle. In the
-shift mode the bridge ignores ``ctl_clk_en`` and shifts every flip-flop on
-``clk`` at 200 MHz.
+4.1 Clocks and modes
+--------------------
+
+The clocks of each mode are given in the following table.
+
+===========  ===========  ======  ==================================================
+Clock        Period (ps)  Mode    Source
+===========  ===========  ======  ==================================================
+``clk``      888          func    port ``clk``
+``ctl_clk``  1,776        func    ``clk`` through the bridge's control clock gate
+``clk``      5,000        shift   port ``clk``; the gate passes every edge
+===========  ===========  ======  ==================================================
+
+The clock controller drives ``ctl_clk_en`` from a ``clk`` flip-flop, high on
+every second cycle, and keeps it toggling through both resets. ``ctl_clk``
+rises on the ``clk`` edge after each edge that samples ``ctl_clk_en`` high, so
+its rising edges are ``clk`` edges. The AXI4-Lite master must be clocked on
+those edges, which it finds as ``ctl_clk_en`` delayed by one ``clk`` cycle.
+The ``csr_*`` budgets count from the mean arrival of ``ctl_clk`` at the
+bridge's registers, whose offset from ``clk`` is given in section 4.3.
+
+4.2 Insertion delay
+-------------------
+
+The clock's insertion delay from the ``clk`` port to the clock pins of the
+registers of both levels is given in the following table. It was measured
+with both levels' routed netlists and parasitics timed flat in the ``func``
+mode (``make clock-insertion`` on the base hand-off of commit eebb876, top
+database 1bb7b60f, slice database bf1b1993). Each pin's delay is the mean of
+its early and late arrival with the 5% derates, and the skew is the spread of
+those delays within the group.
+
+=================  =====  ======  ======  ========  =========  ========  ==========
+Registers          Clock  Sinks   Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+=================  =====  ======  ======  ========  =========  ========  ==========
+top                clk    12,604  SS      351.7     368.5      396.0     44.3
+slice 0            clk    5,128   SS      330.1     362.2      369.1     39.0
+slice 1            clk    5,128   SS      328.0     360.1      367.0     39.0
+slice 2            clk    5,128   SS      314.3     346.5      353.3     39.0
+slice 3            clk    5,128   SS      324.2     356.3      363.1     39.0
+both levels        clk    33,116  SS      314.3     360.9      396.0     81.6
+top                clk    12,604  FF      216.6     226.4      242.7     26.1
+slice 0            clk    5,128   FF      207.5     230.1      236.5     29.0
+slice 1            clk    5,128   FF      203.2     225.8      232.2     29.0
+slice 2            clk    5,128   FF      196.2     218.8      225.2     29.0
+slice 3            clk    5,128   FF      205.9     228.5      234.9     29.0
+both levels        clk    33,116  FF      196.2     226.0      242.7     46.5
+=================  =====  ======  ======  ========  =========  ========  ==========
+
+Each slice's own tree spreads its registers by 39.0 ps at SS and 29.0 ps
+at FF, the same in every copy, since the copies share one layout. The
+slices' registers are reached 12.2 ps earlier than the top's on average at
+SS and 0.6 ps earlier at FF, and slice 2's registers earliest. The
+top's sign-off run ``iotlb_top_signoff_3`` gives a mean arrival of 369.6 ps at
+the top's registers at SS, within 1.1 ps of this figure.
+
+4.3 Control clock phase
+-----------------------
+
+The phase of ``ctl_clk`` against ``clk``, from the same run, is given in the
+following table. It is the mean delay at the 181 ``ctl_clk`` registers less
+the mean delay at the top's ``clk`` registers.
+
+======  ================  ==========================  ==========
+Corner  ``ctl_clk`` mean  ``ctl_clk`` min to max      Phase
+======  ================  ==========================  ==========
+SS      361.2 ps          360.0 to 362.7 ps           -7.3 ps
+FF      223.7 ps          222.9 to 224.7 ps           -2.7 ps
+======  ================  ==========================  ==========
+
+The control domain is therefore clocked a few picoseconds ahead of the core
+domain, and the paths between them are timed at one core period with that
+offset included.
 
 5 Resets and link partners
 ==========================
 
-The reset rules that the chip must keep are the following:
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Each is
+asserted asynchronously and may be asserted alone, at any time, and the two
+may be released in either order. The fabric partners, the link layer and the
+walker's AXI4 interconnect are reset with ``rst_n``, and the AXI4-Lite master
+with ``ctl_rst_n``. Both resets must reach the bridge's synchronisers within
+888 ps. The lengths and release latencies that the chip must keep are given
+in the following table, counted from the ``clk`` edge that samples the reset
+high. They are the specification's (sections 4.3 and 4.4).
 
-* ``rst_n`` is held low for at least 8 ``clk`` cycles, and ``ctl_rst_n`` for
-  at least 4 ``ctl_clk`` cycles (8 ``clk`` cycles). Either may be asserted
-  alone, at any time.
-* The fabric partners, the link layer and the walker's AXI4 interconnect are
-  reset with ``rst_n``. The AXI4-Lite master is reset with ``ctl_rst_n``.
-* The link layer leaves reset within 8 cycles after ``rst_n`` is sampled
-  high and returns its first credit no earlier than 16 cycles after it. Its
-  receive buffer holds at most 15 flits, the reach of the bridge's credit
-  counter.
-* The bridge returns 4 credits on each link, on consecutive edges starting
-  16 to 20 cycles after ``rst_n`` is sampled high.
-* ``fabK_req_ready`` stays low for 256 cycles after the core reset ends,
-  while the bridge clears its TLBs and walk cache.
+=========================================  ==========================================
+Event                                      Time
+=========================================  ==========================================
+``rst_n`` low                              at least 8 ``clk`` cycles
+``ctl_rst_n`` low                          at least 4 ``ctl_clk`` cycles (8 ``clk``)
+core logic out of reset                    at most 4 cycles after ``rst_n``
+control logic out of reset                 at most 2 ``ctl_clk`` edges after
+                                           ``ctl_rst_n``
+link layer out of reset                    within 8 cycles after ``rst_n``
+link layer's first credit to the bridge    no earlier than 16 cycles after ``rst_n``
+bridge's 4 credits on each link            on consecutive edges, starting 16 to 20
+                                           cycles after ``rst_n``
+``fabK_req_ready`` high                    256 cycles after the core logic leaves
+                                           reset, once the TLBs and walk cache are
+                                           cleared
+=========================================  ==========================================
 
-What each reset does alone is given in section 4.3 of the specification.
+The link layer's receive buffer may hold at most 15 flits, the reach of the
+bridge's credit counter. What each reset does alone is given in section 4.3 of
+the specification.
 
 6 Scan
 ======
 
-The bridge has 64 scan chains, shifted on ``clk`` at 200 MHz with
-``scan_en`` high. Chains 10s to 10s+9 run through slice s and chains 40 to 63
-through the top's own flip-flops. Each chain holds at most 600 flip-flops and
-may invert between them. One of the top's chains holds the control-domain
-flip-flops and is clocked by ``ctl_clk``, which the bridge passes from
-``clk`` while ``scan_en`` is high. The reset synchronisers are not on any
-chain.
+The bridge has 64 scan chains, shifted on ``clk`` at 200 MHz with ``scan_en``
+high. Chains 10s to 10s+9 run through slice s and chains 40 to 63 through the
+top's own flip-flops. The kit's scan flip-flop drives only its inverted
+output, so a chain of an odd length inverts. The control clock gate passes ``clk`` while ``scan_en`` is high.
+The reset synchronisers are on no chain. The chain lengths of the base
+layouts are given in the following table, traced by the scan check's chain
+script on the routed DEFs (top DEF 76d926c2, slice DEF 8086145a).
+
+=========  =================  ============================  ================
+Chains     Level              Flip-flops per chain          Flip-flops
+=========  =================  ============================  ================
+10s to     slice s            8 chains of 512, 2 of 513     5,122 per slice
+10s+9
+40 to 62   top                533                           12,259
+63         top                520                           520
+=========  =================  ============================  ================
+
+Every chain holds at most 600 flip-flops. The ECO adds one flip-flop to one
+chain of each slice and 22 to the top's chains (section 9), which keep their
+numbers. Their lengths after the ECO are open (section 10).
+
+The timing of the shift mode is given in the following table, from the
+sign-off runs of each level with the tester's 2,000 ps on ``scan_in`` and
+``scan_out`` at the top.
+
+=====  =======================  ====================  ======================
+Level  Setup, SS (5,000 ps)     Hold, FF              Run
+=====  =======================  ====================  ======================
+top    +770.3 ps                +7.9 ps               ``iotlb_top_signoff_3``
+slice  +2,184.0 ps              +7.1 ps               ``iotlb_slice_signoff_2``
+=====  =======================  ====================  ======================
 
 7 Port budgets
 ==============
@@ -126,34 +257,133 @@ Ports                               Budget (ps)  Mode
 ``scan_in``, ``scan_out``           2,000        shift
 ==================================  ===========  =====
 
-``rst_n`` and ``ctl_rst_n`` are asynchronous and go only to their
-synchronisers, which they must reach within 888 ps. The budgets of the slice
-partition are derived from these in section 8.4 of the specification.
+The budgets of the slice partition are derived from these in section 8.4 of
+the specification.
 
 8 Power and IR drop
 ===================
 
-The static drop limit of 3% is shared between the levels, because their drops
-add. The top takes 2.2% from the bumps to the slices' M6 supply pins and each
-slice 0.8% within its own grid, 15.4 mV and 5.6 mV at 0.7 V. Each SRAM is
-taken at 3 mW. Each slice draws about 53 mW with the workload's activity,
-and the top's own power has not been measured yet. The 3% covers the drop from the bridge's bumps to its
-cells, and the chip's supply up to the bumps is budgeted apart from it.
+The slice's grid has M1 and M2 rails and M5 and M6 straps, with its supply
+pins on M6. The top's grid adds M7 straps that land on the slices' M6 pins
+and M8 and M9 meshes. The bridge is fed at 65 bumps for each rail on M9, at a
+50 um pitch for each rail with a 16 um pad. The bump list is written by the
+top's grid stage.
+
+The static drop limit of 3% is shared between the levels, because their
+drops add. The power and drop of each level are given in the following
+table, at the 0.7 V typical supply.
+
+==========================  =============================  =========  ====================================
+Figure                      Value                          Limit      Run
+==========================  =============================  =========  ====================================
+slice power                 53.2 mW, workload activity                ``iotlb_slice_signoff_2``
+slice drop, M6 pins to      0.61% (4.30 mV)                0.8%       ``iotlb_slice_signoff_2``
+cells
+bridge power                263.1 mW, slices at 53.2 mW,              ``make top-power`` on the layout of
+                            top vectorless at 0.2                     ``iotlb_top_signoff_3``
+                            toggles a cycle
+top drop, bumps to slice    2.11% VDD, 1.77% VSS           2.2%       same
+pins
+both levels                 2.72%                          3%         ``make ir-split``, same layouts
+==========================  =============================  =========  ====================================
+
+The bridge draws about 376 mA from each rail, about 5.8 mA a bump. The top's
+drop rests on the activity assumed. At 0.5 toggles a cycle it would be 4.67%
+on VDD, at the rows of link port buffers between the last M6 strap and the
+notch. The chip's supply up to the bumps is budgeted apart from the 3%. The
+sign-off command does not judge the top's power and drop, because a locked
+macro power names a memory inside the slices, so the project's own check
+stands in for it.
 
 9 ECO revisions
 ===============
 
-Both ECO revisions keep the macros, the partition pins, the clock tree and the
-power grid of the base, so the LEF views do not change. The netlist, GDS,
-SPEF and Liberty views do.
+9.1 Slice: faulted-stream wait
+------------------------------
 
-The slice revision makes a hit of a stream with an outstanding fault wait
-behind the faulted request instead of passing it. While such a hit waits,
-the whole fabric port stalls, every stream included, so a fault that software
-leaves unanswered stops its port at the next hit of the faulted stream.
-``SLICE_STATUS`` reads as in the base.
+In the slice's ECO revision a lookup that hits in the TLB and whose stream is
+faulted in that slice waits in L3, stalling the slice, until the stream is no
+longer faulted there. While it waits, the whole fabric port stalls, every
+stream included, so a fault that software leaves unanswered stops its port
+at the next hit of the faulted stream. Misses do not wait. The rule is given
+in section 15.1 of the interface page.
 
-The top revision implements ``LINK_DISABLE`` (interface page, section 15).
-Software writes it only while ``STATUS`` reads the bridge idle, and a value
-that disables both links of a pair is refused and sets ``STATUS[4]``. In the
-base the register reads 0 and ignores writes.
+9.2 Top: link disable
+---------------------
+
+The top's ECO revision implements ``LINK_DISABLE`` (interface page, section
+15.2). A request whose hash selects a disabled link goes to its pair link, 0
+with 1 and 2 with 3. A value that disables both links of a pair is not
+applied and sets ``STATUS[4]``. Software writes the register only while
+``STATUS[0]`` (bridge idle) and ``STATUS[5]`` (links drained) are both set,
+and keeps the fabric from sending until the write is answered. The bridge
+does not enforce the rule. The rules that concern the chip are the
+following:
+
+* Each link layer must return its whole receive depth in credits within 256
+  cycles of the release of the core reset, because ``STATUS[5]`` compares
+  each credit counter with its highest value since that reset.
+* ``LINK_DISABLE`` and ``STATUS[4]`` are cleared only on a ``clk`` edge at
+  which both resets are asserted. The power-up reset must therefore assert
+  ``rst_n`` and ``ctl_rst_n`` together, with ``clk`` running. A core reset
+  alone keeps the register, so a disabled link stays disabled through a
+  recovery reset.
+* A link that stops returning credits keeps ``STATUS[5]`` clear. To disable
+  it, software stops the fabric's traffic, takes a core reset, which also
+  resets the link layers, waits for both flags and then writes the register.
+
+With a link disabled its pair carries both links' shares at one flit a
+cycle. With each slice's traffic hashed to its own link, as in the
+throughput figure, the two slices of the folded pair then share one link and
+take about 50 hits per 100 cycles each, while the other two keep 99. Under a
+uniform hash half of all requests go to the one remaining link of the pair,
+so no port can exceed 50 requests per 100 cycles. These are bounds derived
+from the link rate. No run has measured them (section 10).
+
+9.3 Differences between the revisions
+-------------------------------------
+
+The revisions differ as given in the following table. Macros, partition
+pins, the clock tree and the supply grid are those of the base, so the LEF
+views are equal, and ``make handoff-check`` holds every ECO pin to the base's.
+
+=============================  ===========================  ===============================
+Item                           Base                         ECO
+=============================  ===========================  ===============================
+hit of a faulted stream        passes the held requests     waits in L3 behind the fault
+``LINK_DISABLE``               reads 0, ignores writes      folds a disabled link onto its
+                                                            pair
+``STATUS[5:4]``                read 0                       refused value, links drained
+flip-flops per slice           5,122                        5,123
+top's own flip-flops           12,783                       12,805
+power-up reset                 no rule                      both resets together
+link layer's credits           first no earlier than 16     whole depth within 256 cycles
+                               cycles after the release     of the release
+views that change                                           GDS, netlist, SPEF, Liberty,
+                                                            SDC
+=============================  ===========================  ===============================
+
+The flip-flop counts are those of the synthesis of each revision
+(``make synth-eco-slice synth-eco-top``, specification section 10).
+
+10 Open entries
+===============
+
+The figures that no run has given yet are listed in the following table,
+with the run that will give them.
+
+=============================================  ===============================================
+Figure                                         Run that gives it
+=============================================  ===============================================
+ECO insertion delay, skew and control clock    ``make clock-insertion CLOCK_REVISION=eco`` on
+phase                                          the ECO hand-off
+base figures of sections 4.2 and 4.3 after     ``make clock-insertion`` on the rebuilt base
+the top's rebuild                              hand-off
+ECO chain lengths                              the ECO stages' chain report and the scan
+                                               check on the ECO layouts
+ECO timing in both modes                       the ECO sign-off runs of slice and top
+ECO power and drop                             the ECO slice's sign-off run and
+                                               ``make top-power`` on the ECO top
+throughput with a link disabled                a workload run of the ECO revision with one
+                                               link disabled, not yet in the testbench
+=============================================  ===============================================
