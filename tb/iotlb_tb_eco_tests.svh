@@ -525,6 +525,29 @@
     set_link_disable(4'h0, "written under traffic, cleared");
   endtask
 
+  // Hits translated per 100 cycles with link 1 disabled, each port's pages
+  // hashed to its own link, so ports 0 and 1 share link 0
+  task automatic eco_disabled_rate();
+    longint earlier[PORTS];
+    longint counted[PORTS];
+    eco_quiet();
+    set_link_disable(4'h2, "rate");
+    for (int p = 0; p < PORTS; p++) begin
+      add_pool(p, p, eco_vpn(p) + 36'h100, 48, 1'b1, 1'b1);
+      gen_link[p] = p;
+    end
+    generators(1'b1);
+    wait_cycles(1500);
+    for (int p = 0; p < PORTS; p++) earlier[p] = port_accepts[p];
+    wait_cycles(1000);
+    for (int p = 0; p < PORTS; p++) counted[p] = (port_accepts[p] - earlier[p]) * 100 / 1000;
+    $display("link 1 disabled: hits per 100 cycles %0d %0d %0d %0d", counted[0], counted[1], counted[2], counted[3]);
+    $display("FIGURE hit_rate_link_disabled_per_100 %0d", lowest(counted));
+    for (int p = 0; p < PORTS; p++) gen_link[p] = -1;
+    eco_quiet();
+    set_link_disable(4'h0, "rate, cleared");
+  endtask
+
   // ==========================================================================
   // Selection by run
   // ==========================================================================
@@ -549,6 +572,7 @@
           eco_link_fold();
           eco_drain_before_disable();
           eco_write_under_traffic();
+          eco_disabled_rate();
         end
       end
       default: ;
