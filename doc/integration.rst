@@ -51,15 +51,24 @@ MODE is ``func`` or ``shift``, NAME is ``slow``, ``typ`` or ``fast`` and
 CORNER the matching ``SS``, ``TT`` or ``FF``. ``MANIFEST.txt`` gives each
 file's SHA-256, revision, level, view, mode and corner, the file it was
 copied from and the SHA-1 of the routed database that it came from, with the
-commit of the checkout. The top's Liberty views of each mode are timed with
-the slice's views of the same revision, mode and corner.
+commit of the checkout. A view older than its routed database stops the
+hand-off. The top's Liberty views of each mode are timed with the slice's
+views of the same revision, mode and corner.
+
+The timer keeps the checks of both inputs of the scan flip-flops whatever
+value ``scan_en`` holds, so the slice's Liberty views of the two modes are
+equal but for rounding. The top's views differ, because ``ctl_clk`` follows
+``clk`` in the shift mode. Each mode's SDC carries that mode's clock period
+and ``scan_en`` value.
 
 The check compares, for each revision and level, the LEF's pins with the
 netlist's ports and every Liberty view's pins, the LEF's size with the
 routed die and the GDS's single top cell and size with the LEF. It reads
 each SPEF's design name, each SDC's ports, clock period and ``scan_en``
 value against its mode, and each Liberty view's nominal supply against its
-corner, and requires the two modes' views of a corner to differ. The ECO
+corner, and requires the two modes' views of a corner to differ, which
+catches one view written twice but not, for the slice, a view written in
+the wrong mode. The ECO
 abstracts must hold the base's outline and every pin with the same direction
 and shapes. Every file is checked against the manifest, and the manifest
 against the list of views. ``make handoff-check-bad`` plants one fault of
