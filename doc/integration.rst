@@ -188,8 +188,8 @@ offset included.
 asserted asynchronously and may be asserted alone, at any time, and the two
 may be released in either order. The fabric partners, the link layer and the
 walker's AXI4 interconnect are reset with ``rst_n``, and the AXI4-Lite master
-with ``ctl_rst_n``. Both resets must reach the bridge's synchronisers within
-888 ps. The lengths and release latencies that the chip must keep are given
+with ``ctl_rst_n``. Inside the bridge each reset reaches its synchroniser
+within 888 ps. The lengths and release latencies that the chip must keep are given
 in the following table, counted from the ``clk`` edge that samples the reset
 high. They are the specification's (sections 4.3 and 4.4).
 
