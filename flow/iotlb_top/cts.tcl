@@ -146,9 +146,10 @@ set_propagated_clock [all_clocks]
 # with fewer cells than plain buffers do.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-# Ends padded here lose a few picoseconds on the global routes, and the
-# route stage, which has only plain buffers, then pads thousands of them a
-# second time. A 14 ps margin here leaves it some 1,400 fewer to add.
+# On the global routes the route stage pads again every end that is not
+# well clear of its own margin, with plain buffers (5,713 ends after a 10 ps
+# margin here, most of them at 10 to 20 ps). Padding to 14 ps here, with
+# the hold cells, leaves it some 1,400 fewer buffers to add.
 set hold_margin 14
 estimate_parasitics -placement
 repair_design
