@@ -1043,8 +1043,9 @@
       if (rate_alone < 50) fail($sformatf("cycle %0d: a held batch replayed at %0d flits per 100 cycles", cycle, rate_alone));
     end
 
-    // Two entries replaying, the lower one faulting on a write: the other
-    // entry's flits keep leaving at least every second cycle
+    // Two entries of different streams replaying, the lower one faulting on
+    // a write: the other entry's flits keep leaving at least every second
+    // cycle
     begin
       logic [35:0] page_faulting;
       logic [35:0] page_other;
@@ -1055,12 +1056,12 @@
       page_faulting = 36'h0_0540_0000;
       page_other    = 36'h0_0540_0100;
       void'(map_page(0, page_faulting, 1'b1, 1'b0));
-      void'(map_page(0, page_other, 1'b1, 1'b1));
+      void'(map_page(2, page_other, 1'b1, 1'b1));
       read_latency_lo = 200;
       read_latency_hi = 200;
       fab_queue[0].push_back(request(0, page_faulting, 1'b0, 0));
       first = serial_next;
-      for (int i = 0; i < 40; i++) fab_queue[0].push_back(request(0, page_other, 1'b0, 1 + i % 3));
+      for (int i = 0; i < 40; i++) fab_queue[0].push_back(request(2, page_other, 1'b0, 1 + i % 3));
       for (int i = 0; i < 6; i++) fab_queue[0].push_back(request(0, page_faulting, i == 3, 0));
       wait_sent(0);
       wait_record(record);
@@ -1072,6 +1073,43 @@
       egress_span(first, 40, start, stop, gap);
       $display("two replays: the other page's 40 flits left over %0d cycles, longest gap %0d", stop - start, gap);
       if (gap > 2) fail($sformatf("cycle %0d: a replaying entry waited %0d cycles while another faulted", cycle, gap));
+      repair_and_resume(record);
+      drain(8000);
+    end
+
+    // 64 flits of a faulted page held, another page replaying while hits
+    // arrive on every cycle: the replay keeps every second turn at L4
+    begin
+      logic [35:0] page_faulted;
+      logic [35:0] page_replay;
+      logic [35:0] page_hit;
+      int          first;
+      longint      start;
+      longint      stop;
+      int          gap;
+      page_faulted = 36'h0_0550_0000;
+      page_replay  = 36'h0_0550_0201;
+      page_hit     = 36'h0_0550_0200;
+      void'(map_page(0, page_replay, 1'b1, 1'b1));
+      void'(map_page(0, page_hit, 1'b1, 1'b1));
+      lone_latency(0, request(0, page_hit, 1'b0, 0), latency);
+      for (int i = 0; i < 64; i++) fab_queue[0].push_back(request(1, page_faulted, 1'b0, i % LINKS));
+      wait_record(record);
+      check_fault(record);
+      csr_write(REG_FAULT_POP, 32'd1);
+      read_latency_lo = 200;
+      read_latency_hi = 200;
+      first = serial_next;
+      for (int i = 0; i < 30; i++) fab_queue[0].push_back(request(0, page_replay, 1'b0, 1 + i % 3));
+      wait_sent(0);
+      wait_walk_return();
+      for (int i = 0; i < 60; i++) fab_queue[0].push_back(request(0, page_hit, 1'b0, 0));
+      for (int waited = 0; waited < 2000 && !egress_cycle.exists(first + 29); waited++) @(posedge clk);
+      read_latency_lo = 4;
+      read_latency_hi = 40;
+      egress_span(first, 30, start, stop, gap);
+      $display("replay against hits: 30 flits left over %0d cycles, longest gap %0d", stop - start, gap);
+      if (gap > 2) fail($sformatf("cycle %0d: a replay against hits waited %0d cycles for L4", cycle, gap));
       repair_and_resume(record);
       drain(8000);
     end
