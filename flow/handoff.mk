@@ -15,6 +15,12 @@ HANDOFF_REBUILD ?= 1
 
 handoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typ,$(1)),TT,FF))
 
+# A layout file that a view reads. With the rebuild it is the layout's own
+# target, so that the view waits for its stage under any number of jobs.
+# Without it the file is named by its full path, which no stage rule
+# matches, so that no view reruns the layout.
+handoff_layout = $(if $(filter 1,$(HANDOFF_REBUILD)),$(1),$(abspath $(1)))
+
 # ============================================================================
 # Layouts of each revision
 # ============================================================================
@@ -52,13 +58,13 @@ HANDOFF_SLICE_ENV_$(1) = FLOW_BLOCK=$$(SLICE) FLOW_BUILD=$$(HANDOFF_SLICE_WORK_$
   PLATFORM_DIR=$$(PLATFORM_DIR) FLOW_THREADS=$$(HANDOFF_THREADS) FLOW_VTS="$$(FLOW_VTS)" \
   FLOW_MACROS="$$(FLOW_MACROS_iotlb_slice)" FLOW_SDC="$$(FLOW_SDC_iotlb_slice)"
 
-# Layout files are named by their full paths, which no stage rule matches,
-# so that no view reruns the layout.
-$$(HANDOFF_SLICE_WORK_$(1))/7_route.odb: $$(abspath $$(HANDOFF_SLICE_DIR_$(1))/$$(HANDOFF_SLICE_DB_$(1)))
+$$(HANDOFF_SLICE_WORK_$(1))/7_route.odb: $$(call handoff_layout,$$(HANDOFF_SLICE_DIR_$(1))/$$(HANDOFF_SLICE_DB_$(1)))
 	@mkdir -p $$(@D)/logs
 	ln -sfn ../$$(HANDOFF_SLICE_DB_$(1)) $$@
 
-$$(HANDOFF_SLICE_WORK_$(1))/iotlb_slice.v: $$(abspath $$(HANDOFF_SLICE_DIR_$(1))/final.def) flow/common/netlist.tcl
+# The DEF is written with the routed database, which orders the two.
+$$(HANDOFF_SLICE_WORK_$(1))/iotlb_slice.v: $$(abspath $$(HANDOFF_SLICE_DIR_$(1))/final.def) flow/common/netlist.tcl \
+  $$(HANDOFF_SLICE_WORK_$(1))/7_route.odb
 	@mkdir -p $$(@D)/logs
 	@echo "handoff: $(1) slice netlist"
 	@NETLIST_DEF=$$< NETLIST_OUT=$$@ PLATFORM_DIR=$$(PLATFORM_DIR) FLOW_VTS="$$(FLOW_VTS)" \
@@ -106,10 +112,9 @@ endef
 # ============================================================================
 # Top views of one revision
 # ============================================================================
-# The views read the routed database as it is, named by its full path, which
-# no stage rule matches, so that no view reruns the layout. Every view lies
-# beside the layout. The top's Liberty views of each mode are timed with the
-# slice's views of the same revision, mode and corner.
+# The views read the routed database, which the stamps hash. Every view
+# lies beside the layout. The top's Liberty views of each mode are timed with
+# the slice's views of the same revision, mode and corner.
 #   $(1) revision
 define handoff_top
 HANDOFF_TOP_VIEW_DB_$(1) := $$(abspath $$(HANDOFF_TOP_DIR_$(1))/$$(HANDOFF_TOP_DB_$(1)))
@@ -118,7 +123,8 @@ HANDOFF_TOP_ENV_$(1) = $$(TOP_ENV) NUM_CORES=$$(HANDOFF_THREADS) FLOW_SCRIPTS=$$
 
 # Abstract, netlist and func constraints from one session at the slow corner,
 # and the shift constraints from a second
-$$(HANDOFF_TOP_DIR_$(1))/abstract_%.sha: FORCE
+$$(HANDOFF_TOP_DIR_$(1))/abstract_%.sha: $$(call handoff_layout,$$(HANDOFF_TOP_DIR_$(1))/$$(HANDOFF_TOP_DB_$(1))) \
+  $$(call handoff_layout,$$(HANDOFF_SLICE_DIR_$(1))/iotlb_slice_slow.lib) FORCE
 	$$(call content_stamp,$$(HANDOFF_TOP_VIEW_DB_$(1)) $$(TOP_FLOW)/abstract.tcl $$(TOP_FLOW)/load.tcl \
 	  flow/common/abstract.tcl constraints/iotlb_top.sdc $$(TOP_LIBS) $$(TOP_MACRO_LIBS) \
 	  $$(HANDOFF_SLICE_DIR_$(1))/iotlb_slice_slow.lib,$$(PNR) $$*)
@@ -156,7 +162,8 @@ handoff_slice_lib = $(if $(filter shift,$(2)),$(HANDOFF_SLICE_WORK_$(1))/iotlb_s
 handoff_cell_libs = $(if $(filter slow,$(1)),$(TOP_LIBS),$(if $(filter typ,$(1)),$(subst _SS_,_TT_,$(TOP_LIBS)),$(TOP_FAST_LIBS)))
 
 define handoff_top_view
-$$(HANDOFF_TOP_DIR_$(1))/views_$(2)_$(3).sha: $(if $(filter shift,$(2)),$(call handoff_slice_lib,$(1),$(2),$(3))) FORCE
+$$(HANDOFF_TOP_DIR_$(1))/views_$(2)_$(3).sha: $$(call handoff_layout,$$(HANDOFF_TOP_DIR_$(1))/$$(HANDOFF_TOP_DB_$(1))) \
+  $(if $(filter shift,$(2)),$(call handoff_slice_lib,$(1),$(2),$(3)),$(call handoff_layout,$(call handoff_slice_lib,$(1),$(2),$(3)))) FORCE
 	$$(call content_stamp,$$(HANDOFF_TOP_VIEW_DB_$(1)) $$(TOP_FLOW)/views.tcl $$(TOP_FLOW)/load.tcl \
 	  constraints/iotlb_top_views.sdc constraints/iotlb_top.sdc $(call handoff_cell_libs,$(3)) $$(TOP_MACRO_LIBS) \
 	  $(call handoff_slice_lib,$(1),$(2),$(3)),$$(PNR) $(2))
