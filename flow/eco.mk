@@ -2,6 +2,7 @@
 # eco.mk : ECO layouts of slice and top from the routed bases
 # ============================================================================
 
+ECO_THREADS      ?= $(FLOW_THREADS)
 ECO_PATCH_SCRIPT := flow/common/eco_patch.py
 ECO_EDIT_SCRIPTS := flow/common/eco_edit.tcl flow/common/eco_figures.tcl
 ECO_LEF_DIR      := $(PLATFORM_DIR)/lef
@@ -10,16 +11,19 @@ ECO_CELL_LEFS    := $(foreach vt,$(patsubst %VT,%,$(FLOW_VTS)),$(ECO_LEF_DIR)/as
 ECO_CELL_LIBS     = $(sort $(filter-out %250407.lib.gz,$(wildcard $(foreach vt,$(FLOW_VTS),$(foreach group,AO INVBUF OA SIMPLE,\
                     $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))))
 
-# $(1): base netlist, $(2): ECO netlist, $(3): routed base DEF, $(4): folder,
-# $(5): macro masters, $(6): macro LEFs
+# The patch is matched against the routed base's own netlist, because the
+# router renames, rebuffers and restructures the synthesized logic.
+# $(1): routed base database, $(2): ECO netlist, $(3): folder, $(4): macro
+# masters, $(5): macro LEFs
 define eco_patch_run
-	@mkdir -p $(4)/logs
-	$(PYTHON_EXE) flow/common/eco_instances.py $(3) $(4)/base_instances.txt
-	$(PYTHON_EXE) $(ECO_PATCH_SCRIPT) --base $(1) --eco $(2) --available $(4)/base_instances.txt \
-	  $(foreach lef,$(ECO_CELL_LEFS) $(6),--lef $(lef)) $(foreach lib,$(ECO_CELL_LIBS),--lib $(lib)) \
-	  $(foreach macro,$(5),--macro $(macro)) --tcl $(4)/eco_patch.tcl --summary $(4)/eco_patch.txt \
-	  > $(4)/logs/eco_patch.log 2>&1 || { cat $(4)/logs/eco_patch.log; exit 1; }
-	@cat $(4)/logs/eco_patch.log
+	@mkdir -p $(3)/logs
+	ECO_DB=$(1) NETLIST_OUT=$(3)/base_routed.v $(PNR) -exit flow/common/eco_netlist.tcl \
+	  > $(3)/logs/base_netlist.log 2>&1 || { tail -20 $(3)/logs/base_netlist.log; exit 1; }
+	$(PYTHON_EXE) $(ECO_PATCH_SCRIPT) --base $(3)/base_routed.v --eco $(2) \
+	  $(foreach lef,$(ECO_CELL_LEFS) $(5),--lef $(lef)) $(foreach lib,$(ECO_CELL_LIBS),--lib $(lib)) \
+	  $(foreach macro,$(4),--macro $(macro)) --tcl $(3)/eco_patch.tcl --summary $(3)/eco_patch.txt \
+	  > $(3)/logs/eco_patch.log 2>&1 || { cat $(3)/logs/eco_patch.log; exit 1; }
+	@cat $(3)/logs/eco_patch.log
 endef
 
 # ============================================================================
@@ -30,10 +34,10 @@ SLICE_ECO_SYNTH := $(ECO_ROOT)/iotlb_slice/synth.v
 SLICE_ECO_BASE  := $(SLICE_BUILD)/7_route.odb $(SLICE_BUILD)/7_route_SS.spef $(SLICE_BUILD)/7_route_FF.spef
 SLICE_ECO_MACRO_LEFS := $(foreach macro,$(FLOW_MACROS_iotlb_slice),$(ECO_LEF_DIR)/$(macro).lef)
 
-$(eval $(call flow_stamp,$(SLICE_ECO)/patch.stamp,$(SLICE_SYNTH_DIR)/synth.v $(SLICE_ECO_SYNTH) \
-  $(SLICE_BUILD)/final.def flow/common/eco_instances.py $(ECO_PATCH_SCRIPT),$(FLOW_VTS)))
+$(eval $(call flow_stamp,$(SLICE_ECO)/patch.stamp,$(SLICE_BUILD)/7_route.odb $(SLICE_ECO_SYNTH) \
+  flow/common/eco_netlist.tcl $(ECO_PATCH_SCRIPT),$(FLOW_VTS)))
 $(SLICE_ECO)/eco_patch.tcl: $(SLICE_ECO)/patch.stamp
-	$(call eco_patch_run,$(SLICE_SYNTH_DIR)/synth.v,$(SLICE_ECO_SYNTH),$(SLICE_BUILD)/final.def,$(SLICE_ECO),\
+	$(call eco_patch_run,$(SLICE_BUILD)/7_route.odb,$(SLICE_ECO_SYNTH),$(SLICE_ECO),\
 	  $(FLOW_MACROS_iotlb_slice),$(SLICE_ECO_MACRO_LEFS))
 
 # Patch, place, route and fill on the routed base, then its figures
@@ -93,3 +97,55 @@ slice-eco-views: $(SLICE_ECO)/iotlb_slice_slow.lib $(SLICE_ECO)/iotlb_slice_typ.
 slice-eco-lef:   $(SLICE_ECO)/iotlb_slice.lef
 slice-eco-gds:   $(SLICE_ECO)/final.gds
 slice-eco: slice-eco-gds slice-eco-lef slice-eco-views $(SLICE_ECO)/iotlb_slice.v
+
+# ============================================================================
+# Top
+# ============================================================================
+# The top's database carries the slice's abstract, which the slice ECO
+# leaves as it was; its timing views and GDS come from the ECO slice.
+TOP_ECO          := $(FLOW_ROOT)/iotlb_top_eco
+TOP_ECO_SYNTH    := $(ECO_ROOT)/iotlb_top/synth.v
+TOP_ECO_BASE     := $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route_slow.spef $(TOP_BUILD)/6_route_fast.spef
+TOP_ECO_SLICE    := $(SLICE_ECO)/iotlb_slice.lef $(SLICE_ECO)/iotlb_slice_slow.lib $(SLICE_ECO)/iotlb_slice_fast.lib
+TOP_ECO_MACRO_LEFS := $(TOP_LEF_DIR)/fakeram_256x64.lef $(SLICE_ECO)/iotlb_slice.lef
+
+$(eval $(call flow_stamp,$(TOP_ECO)/patch.stamp,$(TOP_BUILD)/6_route.odb $(TOP_ECO_SYNTH) \
+  $(SLICE_ECO)/iotlb_slice.lef flow/common/eco_netlist.tcl $(ECO_PATCH_SCRIPT),$(FLOW_VTS)))
+$(TOP_ECO)/eco_patch.tcl: $(TOP_ECO)/patch.stamp
+	$(call eco_patch_run,$(TOP_BUILD)/6_route.odb,$(TOP_ECO_SYNTH),$(TOP_ECO),\
+	  fakeram_256x64 iotlb_slice,$(TOP_ECO_MACRO_LEFS))
+
+TOP_ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=iotlb_top \
+  TECH_LEF=$(TOP_LEF_DIR)/asap7_tech_1x_201209.lef SC_LEFS="$(TOP_SC_LEFS)" \
+  MACRO_LEFS="$(TOP_ECO_MACRO_LEFS)" LIB_FILES="$(TOP_LIBS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+  FAST_LIB_FILES="$(TOP_FAST_LIBS)" SLICE_LIB=$(SLICE_ECO)/iotlb_slice_slow.lib \
+  SLICE_FAST_LIB=$(SLICE_ECO)/iotlb_slice_fast.lib NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) MODE=$(TOP_MODE) \
+  NUM_CORES=$(ECO_THREADS) RESULTS_DIR=$(TOP_ECO) REPORTS_DIR=$(TOP_ECO)/reports \
+  FLOW_SCRIPTS=$(TOP_FLOW) ROUTER_OPTIONS=$(PNR_OPTIONS)
+
+TOP_ECO_INPUTS := $(TOP_ECO_BASE) $(TOP_ECO_SLICE) $(TOP_ECO)/eco_patch.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/load.tcl \
+  $(TOP_FLOW)/timing.tcl $(TOP_SDC) $(ECO_EDIT_SCRIPTS)
+$(eval $(call flow_stamp,$(TOP_ECO)/eco.stamp,$(TOP_ECO_INPUTS),$$(PNR) $(TOP_SETTINGS)))
+$(TOP_ECO)/6_route.odb: $(TOP_ECO)/eco.stamp
+	@echo "top: eco"
+	@mkdir -p $(TOP_ECO)/reports $(TOP_ECO)/logs
+	@rm -f $@
+	@$(TOP_ECO_ENV) ECO_BASE_DB=$(TOP_BUILD)/6_route.odb ECO_BASE_BUILD=$(TOP_BUILD) ECO_PATCH=$(TOP_ECO)/eco_patch.tcl \
+	  ECO_SCRIPTS=flow/common $(PNR) -exit $(TOP_FLOW)/eco.tcl > $(TOP_ECO)/logs/eco.log 2>&1 \
+	  || { tail -30 $(TOP_ECO)/logs/eco.log; exit 1; }
+	@test -f $@
+	@cat $(TOP_ECO)/reports/eco_figures.rpt
+
+$(TOP_ECO)/final.gds: $(TOP_ECO)/6_route.odb $(TOP_FLOW)/gds.py $(SLICE_ECO)/final.gds
+	@echo "top: eco gds"
+	@$(TOP_ECO_ENV) FLOW_VTS="$(FLOW_VTS)" SLICE_GDS=$(SLICE_ECO)/final.gds $(PYTHON_EXE) $(TOP_FLOW)/gds.py \
+	  $(TOP_ECO)/final.def $@ > $(TOP_ECO)/logs/gds.log 2>&1 || { tail -20 $(TOP_ECO)/logs/gds.log; exit 1; }
+
+# The routed netlist, abstract and constraints of the ECO top are the
+# hand-off views' own (flow/handoff.mk).
+
+.PHONY: top-eco-patch top-eco-route top-eco-gds top-eco
+top-eco-patch: $(TOP_ECO)/eco_patch.tcl
+top-eco-route: $(TOP_ECO)/6_route.odb
+top-eco-gds:   $(TOP_ECO)/final.gds
+top-eco: top-eco-gds $(TOP_ECO)/iotlb_top.v

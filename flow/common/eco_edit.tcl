@@ -9,6 +9,8 @@ set ::eco_new_nets [dict create]
 set ::eco_cell_of  [dict create]
 set ::eco_flop_insts {}
 set ::eco_flop_hooks {}
+set ::eco_swapped_pins 0
+set ::eco_unverified_pins {}
 
 # A new flip-flop takes the scan flip-flop that the base swapped its kind for
 proc eco_scan_master {name} {
@@ -248,7 +250,7 @@ proc eco_apply {scan_master_of} {
 
   # Loads that take the new functions
   foreach entry $::eco_sinks {
-    lassign $entry cell pin ref
+    lassign $entry cell pin ref old
     set net [eco_ref_net $ref]
     if {$cell eq ""} {
       set bterm [$block findBTerm $pin]
@@ -268,12 +270,83 @@ proc eco_apply {scan_master_of} {
     if {$inst eq "NULL"} {
       error "eco: load $cell is not in the database"
     }
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-      error "eco: load $cell has no pin $pin"
-    }
+    set iterm [eco_swapped_pin $inst $pin $old]
     eco_move [eco_load_iterm $iterm] $net
   }
+}
+
+# Whether a pin's net comes from a given driver, through buffers and
+# inverters, with as many inverters mod 2 as in the base
+proc eco_pin_source {iterm source} {
+  set net [$iterm getNet]
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [eco_driver $net]
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      return [expr {[lindex $source 0] eq "port" && [llength $bterms] > 0 &&
+        [[lindex $bterms 0] getName] eq [lindex $source 1] && $inverted == [lindex $source 2]}]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      return [expr {[lindex $source 0] eq "pin" && [string map {\\ {}} [$inst getName]] eq [lindex $source 1] &&
+        [[$driver getMTerm] getName] eq [lindex $source 2] && $inverted == [lindex $source 3]}]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# The router swaps like pins of a gate for timing, so a load pin is found by
+# the driver that its base net had. Where that driver was rebuilt, the pin
+# is the one left when its like pins are found by theirs.
+proc eco_swapped_pin {inst pin likes} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: load [$inst getName] has no pin $pin"
+  }
+  set candidates {}
+  foreach other [$inst getITerms] {
+    if {[$other isInputSignal] && [lsearch -exact -index 0 $likes [[$other getMTerm] getName]] >= 0} {
+      lappend candidates $other
+    }
+  }
+  set source [lindex [lsearch -inline -exact -index 0 $likes $pin] 1]
+  foreach other $candidates {
+    if {[eco_pin_source $other $source]} {
+      if {$other ne $iterm} {
+        incr ::eco_swapped_pins
+      }
+      return $other
+    }
+  }
+  set left $candidates
+  foreach like $likes {
+    lassign $like other_pin other_source
+    if {$other_pin eq $pin} {
+      continue
+    }
+    foreach other $left {
+      if {[eco_pin_source $other $other_source]} {
+        set left [lsearch -all -inline -exact -not $left $other]
+        break
+      }
+    }
+  }
+  if {[llength $left] == 1} {
+    if {[lindex $left 0] ne $iterm} {
+      incr ::eco_swapped_pins
+    }
+    return [lindex $left 0]
+  }
+  if {[llength $candidates] <= 1} {
+    lappend ::eco_unverified_pins "[$inst getName]/$pin"
+    return $iterm
+  }
+  error "eco: no pin of [$inst getName] carries the base net of $pin"
 }
 
 # ============================================================================
@@ -498,10 +571,10 @@ proc eco_scan_reach {net {port ""}} {
     if {![$iterm isInputSignal]} {
       continue
     }
-    if {[[$iterm getMTerm] getName] eq "SI"} {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" || ([[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]])} {
       return [list $first $iterm]
     }
-    set inst [$iterm getInst]
     if {$depth >= 10 || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       continue
     }
@@ -523,10 +596,54 @@ proc eco_scan_successor {inst} {
   return [eco_scan_reach [[$inst findITerm QN] getNet]]
 }
 
+# Root of a clock net, through the tree's buffers and inverters: a port or
+# the output pin of a clock gate
+proc eco_clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [list port [[lindex $bterms 0] getName]]
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return [list pin [$inst getName] [[$driver getMTerm] getName]]
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+  }
+  return {}
+}
+
+# Clock roots compare by their words, without the names' escapes
+proc eco_clock_key {root} {
+  return [join [lmap word $root {string map {\\ {}} $word}] " "]
+}
+
+# The clock root that the patch gives a new flip-flop
+proc eco_flop_clock {name} {
+  foreach entry $::eco_connections {
+    lassign $entry cell pin ref
+    if {$cell eq $name && $pin eq "CLK"} {
+      return $ref
+    }
+  }
+  error "eco: no clock for $name in the patch"
+}
+
 # Each new flip-flop takes the clock leaf and scan enable net of the
-# nearest scan flip-flop, and follows it in its chain.
+# nearest scan flip-flop on the same clock root, and follows it in its
+# chain.
 proc eco_hook_flops {report} {
   set flops [eco_scan_flops]
+  set roots [dict create]
   set channel [open $report w]
   puts $channel [format "%-44s %-36s %-28s %s" "new flip-flop" "scan predecessor" "clock net" "scan enable net"]
   foreach inst $::eco_flop_insts {
@@ -537,8 +654,16 @@ proc eco_hook_flops {report} {
       lappend ranked [list [expr {abs($fx - $x) + abs($fy - $y)}] $flop]
     }
     set chosen ""
+    set root [eco_flop_clock [$inst getName]]
     foreach entry [lsort -integer -index 0 $ranked] {
       set flop [lindex $entry 1]
+      set clock_net [[$flop findITerm CLK] getNet]
+      if {![dict exists $roots [$clock_net getName]]} {
+        dict set roots [$clock_net getName] [eco_clock_root $clock_net]
+      }
+      if {[eco_clock_key [dict get $roots [$clock_net getName]]] ne [eco_clock_key $root]} {
+        continue
+      }
       set successor [eco_scan_successor $flop]
       if {[llength $successor] == 2 && ![string match *sync*stage* [$flop getName]]} {
         set chosen $flop
@@ -598,12 +723,23 @@ proc eco_trace_chains {report ports_in ports_out} {
       if {[llength $reach] == 0} {
         break
       }
-      set flop [[lindex $reach 1] getInst]
+      set stage [lindex $reach 1]
+      set flop [$stage getInst]
+      # A chain that passes a hardened block goes on from the block's
+      # scan output of the same index.
+      if {[[$flop getMaster] isBlock]} {
+        set pin [[$stage getMTerm] getName]
+        lappend order "[$flop getName]/$pin"
+        set net [[$flop findITerm [string map {scan_in scan_out} $pin]] getNet]
+        continue
+      }
       lappend order [$flop getName]
       set net [[$flop findITerm QN] getNet]
     }
     set ends [expr {[llength [eco_scan_reach $net $out_port]] == 0 && [eco_reaches_port $net $out_port]}]
-    puts $channel "chain $in_port -> $out_port: [llength $order] flip-flops, [expr {$ends ? {reaches} : {does not reach}}] $out_port"
+    set blocks [llength [lsearch -all $order */scan_in*]]
+    puts $channel "chain $in_port -> $out_port: [expr {[llength $order] - $blocks}] flip-flops and $blocks block chains,\
+      [expr {$ends ? {reaches} : {does not reach}}] $out_port"
     foreach name $order {
       puts $channel "  $name"
     }

@@ -143,6 +143,8 @@ proc eco_figures {path swept moved rerouted} {
   puts $channel [format "%-40s %10d" "cells moved (place differs from base)" $placed_apart]
   puts $channel [format "%-40s %10d" "cells moved by legalization" $moved]
   puts $channel [format "%-40s %10d" "nets rerouted" $rerouted]
+  puts $channel [format "%-40s %10d" "load pins found swapped by the router" $::eco_swapped_pins]
+  puts $channel [format "%-40s %10d" "load pins taken by name alone" [llength $::eco_unverified_pins]]
   puts $channel [format "%-40s %10d" "antenna repair rounds" $::eco_antenna_repairs]
   puts $channel [format "%-40s %10d" "nets with antenna violations" $::eco_antenna_nets]
   puts $channel [format "%-40s %10d" "router violations" $violations]
@@ -156,6 +158,11 @@ proc eco_figures {path swept moved rerouted} {
   if {[info exists ::eco_new_setup]} {
     puts $channel [format "%-40s %10.1f" "worst setup slack through new cells (ps)" $::eco_new_setup]
     puts $channel [format "%-40s %10.1f" "worst hold slack through new cells (ps)" $::eco_new_hold]
+  }
+  puts $channel ""
+  puts $channel "Load pins taken by name alone, their base driver rebuilt by the router:"
+  foreach name $::eco_unverified_pins {
+    puts $channel "  $name"
   }
   puts $channel ""
   puts $channel "Cells whose place differs from the base:"

@@ -57,6 +57,7 @@ class Netlist:
         self.driver = {}         # net -> (cell, pin) or ("", port)
         self.loads = defaultdict(list)
         self.widths = {}
+        self.aliases = set()
         self.parse(path, directions)
 
     def expand(self, text):
@@ -107,10 +108,19 @@ class Netlist:
                             if kind == "input":
                                 self.driver[bit] = ("", bit)
                 continue
+            match = re.match(r"^assign\s+(.+?)\s*=\s*(.+)$", statement, re.S)
+            if match:
+                # An alias of two nets reads as a buffer
+                name = "assign_%d" % len(self.cells)
+                self.aliases.add(name)
+                self.cells[name] = "BUFx2_ASAP7_75t_L"
+                source, target = self.expand(match.group(2))[0], self.expand(match.group(1))[0]
+                self.pins[name] = {"A": source, "Y": target}
+                self.driver[target] = (name, "Y")
+                self.loads[source].append((name, "A"))
+                continue
             match = re.match(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
-            if not match or match.group(1) in ("module", "endmodule", "assign"):
-                if statement.startswith("assign"):
-                    raise SystemExit("eco_patch: assign statements are not handled: %s" % statement[:80])
+            if not match or match.group(1) in ("module", "endmodule"):
                 continue
             master, name, body = match.group(1), match.group(2).lstrip("\\").strip(), match.group(3)
             self.cells[name] = master
@@ -396,7 +406,9 @@ def pair_pins(base, cell, base_ids, eco, eco_cell, eco_ids):
 
 def build_patch(base, eco, macros, available=None):
     def present(cell):
-        return available is None or cell == "" or cell in available
+        if cell == "":
+            return True
+        return cell not in base.aliases and (available is None or cell in available)
 
     hasher = Hasher()
     base_ids = match_keys(hasher.ids(base, macros), signatures(base, macros))
@@ -465,11 +477,13 @@ def build_patch(base, eco, macros, available=None):
     while ready:
         cell = ready.pop()
         outputs = output_pins(base, cell)
-        net = base.pins[cell][outputs[0]]
-        loads = base.loads[net]
-        wanted = [wants[net].get(load) for load in loads]
-        targets = {eco_ids[w] for w in wanted if w is not None}
-        if targets:
+        for output in outputs:
+            net = base.pins[cell][output]
+            loads = base.loads[net]
+            wanted = [wants[net].get(load) for load in loads]
+            targets = {eco_ids[w] for w in wanted if w is not None}
+            if not targets:
+                continue
             target = min(w for w in wanted if w is not None)
             eco_net = through_buffers(eco, target)
             eco_cell = eco.driver.get(eco_net, ("", ""))[0]
@@ -491,7 +505,7 @@ def build_patch(base, eco, macros, available=None):
                     if base_ids[inner] != eco_ids[eco_inner]:
                         wants[inner][(cell, pin)] = eco_inner
             elif present(cell) and None not in wanted and len(targets) == 1:
-                redrive.append((cell, outputs[0], target))
+                redrive.append((cell, output, target))
             else:
                 for load, want in zip(loads, wanted):
                     if want is not None:
@@ -590,7 +604,32 @@ def build_patch(base, eco, macros, available=None):
         flops.append((name, eco.cells[name]))
         for pin, net in sorted(eco.pins[name].items()):
             connections.append((name, pin, net_ref(net)))
-    walked_loads = [((cell, pin), net_ref(want)) for (cell, pin), want in reconnect]
+    def source(cell, pin):
+        """First driver of a load pin's base net that is neither a buffer
+        nor an inverter, with the count of inverters on the way, mod 2."""
+        if cell == "":
+            return ("port", pin, "0")
+        net = base.pins[cell][pin]
+        inverted = 0
+        while True:
+            driver, driver_pin = base.driver.get(net, ("", net))
+            if driver == "":
+                return ("port", driver_pin, str(inverted))
+            kind = family(base.cells[driver])
+            if kind not in ("BUF", "INV", "HB1", "HB2", "HB3", "HB4"):
+                return ("pin", driver, driver_pin, str(inverted))
+            inverted ^= kind == "INV"
+            net = base.pins[driver]["A"]
+
+    def like_sources(cell, pin):
+        """Base drivers of the pin and of its like pins, by pin."""
+        if cell == "" or cell not in base.cells:
+            return [(pin, source(cell, pin))]
+        group = re.sub(r"[0-9]+$", "", pin)
+        return [(other, source(cell, other)) for other in input_pins(base, cell)
+                if re.sub(r"[0-9]+$", "", other) == group]
+
+    walked_loads = [((cell, pin), net_ref(want), like_sources(cell, pin)) for (cell, pin), want in reconnect]
     redrive_refs = [((cell, pin), net_ref(target)) for cell, pin, target in redrive]
     for base_ref, name in sorted(inverters.items(), key=lambda item: item[1]):
         cells.append((name, INVERTER))
@@ -632,8 +671,9 @@ def write_tcl(patch, path, base_path, eco_path):
         for cell, pin, ref in patch["connections"]:
             out.write("  {%s %s %s}\n" % (tcl_quote(cell), tcl_quote(pin), ref_text(ref)))
         out.write("}\n\nset eco_sinks {\n")
-        for (cell, pin), ref in patch["sinks"]:
-            out.write("  {%s %s %s}\n" % (tcl_quote(cell), tcl_quote(pin), ref_text(ref)))
+        for (cell, pin), ref, old in patch["sinks"]:
+            likes = " ".join("{%s %s}" % (tcl_quote(p), ref_text(r)) for p, r in old)
+            out.write("  {%s %s %s {%s}}\n" % (tcl_quote(cell), tcl_quote(pin), ref_text(ref), likes))
         out.write("}\n\nset eco_redrive {\n")
         for (cell, pin), ref in patch["redrive"]:
             out.write("  {%s %s %s}\n" % (tcl_quote(cell), tcl_quote(pin), ref_text(ref)))
@@ -643,8 +683,8 @@ def write_tcl(patch, path, base_path, eco_path):
 def write_summary(patch, path, base, eco):
     new_nets = {ref[1] for _, _, ref in patch["connections"] if ref[0] == "new"}
     lines = [
-        "%-36s %8d" % ("base cells (synthesis)", len(base.cells)),
-        "%-36s %8d" % ("ECO cells (synthesis)", len(eco.cells)),
+        "%-36s %8d" % ("base cells", len(base.cells)),
+        "%-36s %8d" % ("ECO cells", len(eco.cells)),
         "%-36s %8d" % ("gates added", len(patch["cells"])),
         "%-36s %8d" % ("flip-flops added", len(patch["flops"])),
         "%-36s %8d" % ("registers removed", len(patch["removed_registers"])),
@@ -671,7 +711,7 @@ def write_summary(patch, path, base, eco):
         lines.append("  %s" % name)
     lines.append("")
     lines.append("Pins reconnected:")
-    for (cell, pin), ref in patch["sinks"]:
+    for (cell, pin), ref, _ in patch["sinks"]:
         lines.append("  %s %s <- %s" % (cell or "port", pin, " ".join(ref)))
     lines.append("")
     lines.append("Nets driven anew (by their base driver):")

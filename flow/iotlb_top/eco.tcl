@@ -1,0 +1,86 @@
+# ============================================================================
+# eco.tcl : top functional ECO on the routed database
+# ============================================================================
+
+set stage_name    eco
+set stage_input   $::env(ECO_BASE_DB)
+set stage_timing  1
+set stage_corners {slow fast}
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(ECO_SCRIPTS)/eco_edit.tcl
+source $::env(ECO_SCRIPTS)/eco_figures.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+proc report_file {name} {
+  return [file join $::env(REPORTS_DIR) $name]
+}
+
+# ============================================================================
+# Base parasitics
+# ============================================================================
+foreach corner $stage_corners {
+  read_spef -corner $corner [file join $::env(ECO_BASE_BUILD) 6_route_$corner.spef]
+}
+eco_snapshot base
+eco_timing base
+
+# ============================================================================
+# Patch
+# ============================================================================
+remove_fillers
+global_route -start_incremental
+
+source $::env(ECO_PATCH)
+eco_apply eco_scan_master
+set swept [eco_sweep]
+eco_seed_places
+eco_hook_flops [report_file eco_scan.rpt]
+set moved [eco_legalize $::eco_created]
+
+# Repair of the new paths, with the base's hold margin on global routes
+set repaired [eco_repair 5]
+lappend ::eco_created {*}$repaired
+incr moved [eco_legalize $repaired]
+check_placement -verbose
+
+# ============================================================================
+# Incremental route
+# ============================================================================
+set rerouted [eco_destroy_wires]
+global_route -end_incremental -allow_congestion -congestion_report_file [report_file eco_congestion.rpt]
+detailed_route -output_drc [report_file eco_route_drc.rpt] -bottom_routing_layer M2 -top_routing_layer M7
+eco_antenna_rounds M2 M7
+
+set fillers {}
+foreach vt {L SL} {
+  foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${master}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Save, routed timing and figures
+# ============================================================================
+write_db $::env(RESULTS_DIR)/6_route.odb
+write_def $::env(RESULTS_DIR)/6_route.def
+write_def $::env(RESULTS_DIR)/final.def
+
+# Extraction drops the router's patches, so it comes after the save
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner $stage_corners {
+  write_spef $::env(RESULTS_DIR)/6_route_$corner.spef
+}
+foreach corner $stage_corners {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_route_$corner.spef
+}
+source $::env(FLOW_SCRIPTS)/timing.tcl
+eco_timing eco
+eco_trace_chains [report_file eco_scan.rpt] [eco_bus_bits scan_in] [eco_bus_bits scan_out]
+eco_path_report [report_file eco_paths.rpt]
+eco_figures [report_file eco_figures.rpt] $swept $moved $rerouted
