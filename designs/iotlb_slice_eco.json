@@ -4,7 +4,7 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.888, "target_ns": 0.888}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "iotlb_tb", "files": ["rtl/top/*.sv", "tb/*.sv"], "inc": ["tb"], "data": [], "seconds": 40,
+  "bench": {"top": "iotlb_tb", "files": ["build/synth/eco/iotlb_top/rtl/top/*.sv", "tb/*.sv"], "inc": ["tb"], "data": [], "seconds": 40,
             "instance": "dut.u_slice0",
             "plusargs": ["+test=workload +revision=eco", "+test=misses +revision=eco", "+test=faults +revision=eco", "+test=invalidate +revision=eco", "+test=credits +revision=eco", "+test=replay +revision=eco", "+test=resets +revision=eco", "+test=resets +phase=1 +revision=eco", "+test=crossing +revision=eco", "+test=registers +revision=eco", "+test=random +seed=1 +revision=eco", "+test=cases +revision=eco"]},
   "spec": "doc/specification.rst",
