@@ -55,12 +55,13 @@ global routes, setup at the slow corner and hold at the fast one.
 
 Freeing the hold cells at the route stage gave more buffers, not fewer,
 because the route stage still gives one cell to every end near its margin,
-and its weak cells left hold at +2.4 ps on the global routes. The higher
-tree margin took 1,400 to 1,700 buffers off the route stage for 700 to
-1,500 more at the tree stage. Repair on global routes at the tree stage
+and hold on the global routes fell to +2.4 ps. The higher tree margin took
+1,436 to 1,729 buffers off the route stage for 670 to 1,543 more at the
+tree stage. Repair on global routes at the tree stage
 added 12,237 buffers and still ended 40 ps short of hold there.
 
-The tree stage at 14 and at 15 ps was routed, with no router violation::
+The tree stage at 14 and at 15 ps was routed, with no router violation.
+The lines below are those of the 14 ps layout::
 
     route: 45 overflowing gcells (0 in the strip), up to 4 tracks, go to detailed routing
     PASS  electrical   13 of 13 items passed, 401 s
@@ -81,7 +82,9 @@ overflowing gcells, die             49               46               45
 router violations after routing     0                0                0
 ==================================  ===============  ===============  ===============
 
-The tree stage at 14 ps was kept (flow commit 29f49ba). It clears the
+The tree stage at 14 ps was kept (flow commit 29f49ba). The stage scripts
+as committed, exported from the repository into a folder of their own,
+rebuilt the same routed DEF from the floorplan. It clears the
 strip at global route, saves 766 buffers and 53 um2, and gains 2.6 ps of
 sign-off setup with the same hold.
 

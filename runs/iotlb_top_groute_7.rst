@@ -64,8 +64,10 @@ overflowing gcells, die             49               37
 router violations after routing     0                0
 ==================================  ===============  ===============
 
-The second pass was what kept the routed hold slack at +9 ps, so a single
-pass costs 6.6 ps of sign-off hold. This change was not kept.
+Without the second pass the router's hold slack fell from +9.2 to +2.5 ps
+and sign-off's from +7.9 to +1.3 ps, so the padding that the second pass
+adds near the margin is what keeps hold clear once routed. This change was
+not kept.
 
 3 Not met and not checked
 =========================
