@@ -62,8 +62,8 @@ were measured on the RTL.
        registered faulted-stream vector and stalls L3 for one cycle when it
        changes. Fills, replays, fault records and aborts never wait for L3
        (2.6, 10).
-     - ``+test=faults +eco`` and ``+test=cases +eco`` on the ECO revision;
-       message model (M3)
+     - ``eco_wait_resume``, ``eco_wait_abort`` and ``eco_wait_second_fault``
+       in ``+test=faults +revision=eco``; message model (M3)
    * - R5
      - A stall spans a walk's return. Lookups of the page that read the TLB
        before the fill reach L3 after the entry is freed, miss, and start a
@@ -108,11 +108,12 @@ were measured on the RTL.
        to a failed link.
      - serious
      - The register is in the core domain and is changed only while the
-       bridge is idle. A value that disables both links of a pair is refused
-       with an error flag (10).
-     - ``+test=registers`` checks the base only (``LINK_DISABLE`` reads 0);
-       the ECO runs of each value, a refused pair and a write while busy
-       are not written yet
+       bridge is idle and every link has its credits back (E2). A value that
+       disables both links of a pair is refused with an error flag (10.2).
+     - ``eco_link_fold`` and ``eco_write_under_traffic`` in
+       ``+test=registers +revision=eco``, ``eco_reset_while_disabled`` in
+       ``+test=resets +revision=eco``; ``+test=registers`` on the base
+       (``LINK_DISABLE`` reads 0)
    * - R10
      - A control strobe spans two core edges and pops two fault records. Core
        events are seen only on alternate control edges. ``csr_irq`` launched
@@ -217,8 +218,8 @@ given in the following table.
      - Each entry has a fault bit, set by a fault and cleared when its held
        flits have left, and the vector is built from these bits. Merges do
        not wait (2.6, 10).
-     - ``+test=faults`` (base vector) and ``+test=faults +eco``; message
-       model (M3)
+     - ``+test=faults`` (base vector) and ``+test=faults +revision=eco``;
+       message model (M3)
    * - S4
      - The two sides of a link leave reset in different cycles, and the
        initial credits returned by the earlier side are lost.
@@ -273,7 +274,9 @@ following table with their outcome.
        entry it matches, the faulted entry itself included. Misses do not
        wait, merge or allocate as in the base, and may leave before the
        faulted request, because the requirement orders hits only (10.1).
-     - test pending
+     - ``eco_merge_behind_walk`` in ``+test=cases +revision=eco``, which
+       passes on the revised patches (simulator, seed 1, testbench of
+       8b9f0e5); the same test on the base counts the three hits as merges
    * - E2
      - Top ECO. R1 to address A goes to link 1, which returns no credit
        because it is retrying. The queues empty and the idle flag sets.
@@ -285,7 +288,11 @@ following table with their outcome.
        software writes ``LINK_DISABLE`` only while ``STATUS[0]`` and
        ``STATUS[5]`` are both set. A link that never returns its credits is
        disabled after a core reset (10.2).
-     - test pending
+     - ``eco_drain_before_disable`` in ``+test=registers +revision=eco``.
+       That run still fails on the revised patches (simulator, seed 1,
+       testbench of 8b9f0e5) at the base's own register checks, which
+       expect ``LINK_DISABLE`` to read 0 and the hash unfolded, so the
+       test's outcome is not yet established
    * - E3
      - Top ECO. Link 1 is down and disabled. A recovery core reset clears
        the register, the idle flag stays low through the TLB clear, the
@@ -295,7 +302,9 @@ following table with their outcome.
      - A fault. ``LINK_DISABLE`` and its error flag are cleared only on an
        edge at which both resets are asserted, so a core reset alone keeps
        a failed link disabled (4.3, 10.2).
-     - test pending
+     - ``eco_reset_while_disabled`` in ``+test=resets +revision=eco``,
+       which passes on the revised patches (simulator, seed 1, testbench of
+       8b9f0e5)
    * - E4
      - Slice ECO timing. ``l3_go`` depends on the tracker compare through
        the wait term and enables about 300 flip-flops of the L3 result
@@ -342,5 +351,8 @@ following table, with their reason and cost.
      - A read and a write of one slot on one edge no longer need a data
        path from L4 around the macro, and the pipeline model showed that
        neither the bypass nor the release rule of R3 is then needed.
-     - Cost not yet measured. ``+test=cases`` (P4) and ``+test=replay``
-       cover the wait.
+     - No replay rate is lost. A batch of 60 flits held on one walk leaves
+       at 100 flits per 100 cycles, alone and with its page still arriving,
+       as with the bypass (``+test=replay``, seed 1, figures
+       ``replay_flits_per_100`` and ``replay_flits_per_100_followed``).
+       ``+test=cases`` (P4) checks the wait itself.

@@ -240,6 +240,15 @@ another page waits at most one cycle and a long replay cannot starve the
 port. A page that keeps receiving requests while it replays keeps its
 backlog, because order within the page is kept.
 
+The one-cycle wait of section 2.4, which replaced the plan's bypass of the L4
+write data, costs no replay rate. A batch of 60 flits held on one walk leaves
+at 100 flits per 100 cycles once the walk returns, alone and with the port
+sending the same page on every cycle, as the bypass would (``+test=replay``,
+seed 1, figures ``replay_flits_per_100`` and
+``replay_flits_per_100_followed``, simulator on the RTL). Held flits are
+written to the macro that the sequencer did not read last (section 2.4), so
+its reads seldom meet a write.
+
 2.6 Faults, resume and abort
 ----------------------------
 
