@@ -16,12 +16,13 @@ signed off against the same targets. The design is given in *Sunrose IOTLB
 bridge: specification* and the ports and registers in *Sunrose IOTLB bridge:
 interface*, cited below as the specification and the interface page.
 
-Every figure below names the run that gave it. Figures of the base come from
-its current routed layouts. The top's layout will be rebuilt once more for a
-clock tree and hold change, and the figures that depend on it are then
-measured again by the same runs. Figures that no run has given yet are
-listed in section 10. Timing and power through the SRAM macros rest on their
-single-corner views and are estimates.
+Every figure below names the run that gave it. The base top's layout was
+rebuilt for a clock tree and hold change (routed database 51fcd500). The
+clock, pin and scan figures are measured on that layout, while the sign-off,
+power and drop figures come from the runs of the layout before it, named in
+each table. Figures that no run has given yet are listed in section 10.
+Timing and power through the SRAM macros rest on their single-corner views
+and are estimates.
 
 2 Views
 =======
@@ -134,34 +135,33 @@ bridge's registers, whose offset from ``clk`` is given in section 4.3.
 The clock's insertion delay from the ``clk`` port to the clock pins of the
 registers of both levels is given in the following table. It was measured
 with both levels' routed netlists and parasitics timed flat in the ``func``
-mode (``make clock-insertion`` on the base hand-off of commit eebb876, top
-database 1bb7b60f, slice database bf1b1993). Each pin's delay is the mean of
+mode (``make clock-insertion`` on the base hand-off of commit 559b13d, top
+database 51fcd500, slice database bf1b1993). Each pin's delay is the mean of
 its early and late arrival with the 5% derates, and the skew is the spread of
 those delays within the group.
 
 =================  =====  ======  ======  ========  =========  ========  ==========
 Registers          Clock  Sinks   Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 =================  =====  ======  ======  ========  =========  ========  ==========
-top                clk    12,604  SS      351.7     368.5      396.0     44.3
-slice 0            clk    5,128   SS      330.1     362.2      369.1     39.0
-slice 1            clk    5,128   SS      328.0     360.1      367.0     39.0
-slice 2            clk    5,128   SS      314.3     346.5      353.3     39.0
-slice 3            clk    5,128   SS      324.2     356.3      363.1     39.0
-both levels        clk    33,116  SS      314.3     360.9      396.0     81.6
-top                clk    12,604  FF      216.6     226.4      242.7     26.1
-slice 0            clk    5,128   FF      207.5     230.1      236.5     29.0
-slice 1            clk    5,128   FF      203.2     225.8      232.2     29.0
-slice 2            clk    5,128   FF      196.2     218.8      225.2     29.0
-slice 3            clk    5,128   FF      205.9     228.5      234.9     29.0
-both levels        clk    33,116  FF      196.2     226.0      242.7     46.5
+top                clk    12,604  SS      367.8     376.1      392.9     25.2
+slice 0            clk    5,128   SS      331.7     363.8      370.6     39.0
+slice 1            clk    5,128   SS      329.4     361.6      368.4     39.0
+slice 2            clk    5,128   SS      342.6     374.8      381.6     39.0
+slice 3            clk    5,128   SS      339.2     371.3      378.1     39.0
+both levels        clk    33,116  SS      329.4     371.0      392.9     63.5
+top                clk    12,604  FF      219.1     227.0      241.4     22.3
+slice 0            clk    5,128   FF      204.5     227.1      233.5     29.0
+slice 1            clk    5,128   FF      200.5     223.0      229.5     29.0
+slice 2            clk    5,128   FF      207.9     230.5      236.9     29.0
+slice 3            clk    5,128   FF      212.5     235.1      241.6     29.0
+both levels        clk    33,116  FF      200.5     228.2      241.6     41.1
 =================  =====  ======  ======  ========  =========  ========  ==========
 
 Each slice's own tree spreads its registers by 39.0 ps at SS and 29.0 ps
-at FF, the same in every copy, since the copies share one layout. The
-slices' registers are reached 12.2 ps earlier than the top's on average at
-SS and 0.6 ps earlier at FF, and slice 2's registers earliest. The
-top's sign-off run ``iotlb_top_signoff_3`` gives a mean arrival of 369.6 ps at
-the top's registers at SS, within 1.1 ps of this figure.
+at FF, the same in every copy, since the copies share one layout. On
+average the slices' registers are reached 8.2 ps before the top's at SS and
+1.9 ps after them at FF. Slices 2 and 3, beside the strip, are reached
+about 10 ps later than slices 0 and 1 at SS.
 
 4.3 Control clock phase
 -----------------------
@@ -173,12 +173,12 @@ the mean delay at the top's ``clk`` registers.
 ======  ================  ==========================  ==========
 Corner  ``ctl_clk`` mean  ``ctl_clk`` min to max      Phase
 ======  ================  ==========================  ==========
-SS      361.2 ps          360.0 to 362.7 ps           -7.3 ps
-FF      223.7 ps          222.9 to 224.7 ps           -2.7 ps
+SS      372.9 ps          369.6 to 374.9 ps           -3.1 ps
+FF      229.3 ps          226.6 to 231.2 ps           +2.3 ps
 ======  ================  ==========================  ==========
 
-The control domain is therefore clocked a few picoseconds ahead of the core
-domain, and the paths between them are timed at one core period with that
+The two domains are therefore clocked within a few picoseconds of each
+other, and the paths between them are timed at one core period with that
 offset included.
 
 5 Resets and link partners
@@ -223,7 +223,7 @@ top's own flip-flops. The kit's scan flip-flop drives only its inverted
 output, so a chain of an odd length inverts. The control clock gate passes ``clk`` while ``scan_en`` is high.
 The reset synchronisers are on no chain. The chain lengths of the base
 layouts are given in the following table, traced by the scan check's chain
-script on the routed DEFs (top DEF 76d926c2, slice DEF 8086145a).
+script on the routed DEFs (top DEF 1415dec9, slice DEF 8086145a).
 
 =========  =================  ============================  ================
 Chains     Level              Flip-flops per chain          Flip-flops
@@ -240,7 +240,8 @@ numbers. Their lengths after the ECO are open (section 10).
 
 The timing of the shift mode is given in the following table, from the
 sign-off runs of each level with the tester's 2,000 ps on ``scan_in`` and
-``scan_out`` at the top.
+``scan_out`` at the top. The top's run judged the layout before the
+rebuild.
 
 =====  =======================  ====================  ======================
 Level  Setup, SS (5,000 ps)     Hold, FF              Run
@@ -280,7 +281,8 @@ top's grid stage.
 
 The static drop limit of 3% is shared between the levels, because their
 drops add. The power and drop of each level are given in the following
-table, at the 0.7 V typical supply.
+table, at the 0.7 V typical supply. The top's figures were measured on the
+layout before the rebuild, whose grid is the same.
 
 ==========================  =============================  =========  ====================================
 Figure                      Value                          Limit      Run
@@ -386,8 +388,8 @@ Figure                                         Run that gives it
 =============================================  ===============================================
 ECO insertion delay, skew and control clock    ``make clock-insertion CLOCK_REVISION=eco`` on
 phase                                          the ECO hand-off
-base figures of sections 4.2 and 4.3 after     ``make clock-insertion`` on the rebuilt base
-the top's rebuild                              hand-off
+base top's shift slack, power and drop on the  the top's next whole sign-off run and
+rebuilt layout                                 ``make top-power``
 ECO chain lengths                              the ECO stages' chain report and the scan
                                                check on the ECO layouts
 ECO timing in both modes                       the ECO sign-off runs of slice and top
