@@ -797,10 +797,19 @@ proc eco_repair {hold_margin} {
   }
   set held_insts {}
   set held_nets {}
+  set locked {}
   foreach inst [$block getInsts] {
-    if {![dict exists $created [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {[dict exists $created [$inst getName]]} {
+      continue
+    }
+    if {![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held_insts $inst
+    }
+    # Repair also moves cells to shorten wires: base cells stay put
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   foreach net [$block getNets] {
@@ -826,8 +835,28 @@ proc eco_repair {hold_margin} {
   repair_timing -setup -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin
 
+  # Where a new path still misses setup, the base cells may be sized too,
+  # and those that grow are placed again with the new ones.
+  set ::eco_resized {}
+  if {[sta::worst_slack -max] < 0} {
+    foreach inst $held_insts {
+      $inst setDoNotTouch 0
+    }
+    repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    foreach inst $held_insts {
+      set name [$inst getName]
+      if {[dict exists $::eco_snapshot_base $name] &&
+          [lindex [dict get $::eco_snapshot_base $name] 0] ne [[$inst getMaster] getName]} {
+        lappend ::eco_resized $inst
+      }
+    }
+  }
+
   foreach inst $held_insts {
     $inst setDoNotTouch 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   foreach net $held_nets {
     $net setDoNotTouch 0

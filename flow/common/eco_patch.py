@@ -248,7 +248,7 @@ class Hasher:
 
 DIRECTIONS = {}
 FUNCTIONS = {}
-WIDTH = 1024
+WIDTH = 32768
 INVERTER = "INVx1_ASAP7_75t_L"
 MASK = (1 << WIDTH) - 1
 
@@ -281,9 +281,53 @@ def read_functions(paths):
                     FUNCTIONS[(cell, pin)] = compile(text, cell, "eval")
 
 
-def source_value(key):
+BLOCK = 64
+BUS_FILLS = {}
+
+
+def block_mask(modes):
+    mask = 0
+    for block in range(WIDTH // BLOCK):
+        if block % 6 in modes:
+            mask |= ((1 << BLOCK) - 1) << (BLOCK * block)
+    return mask
+
+
+UNIFORM_BLOCKS = None
+FILL_BLOCKS = None
+FLIP_BLOCKS = None
+
+
+def bus_fill(bus):
+    """One value for every bit of a bus in each block of patterns."""
     import random
-    return random.Random(repr(key)).getrandbits(WIDTH)
+    if bus not in BUS_FILLS:
+        choice = random.Random(bus).getrandbits(WIDTH // BLOCK)
+        fill = 0
+        for block in range(WIDTH // BLOCK):
+            if choice >> block & 1:
+                fill |= ((1 << BLOCK) - 1) << (BLOCK * block)
+        BUS_FILLS[bus] = fill
+    return BUS_FILLS[bus]
+
+
+def source_value(key):
+    """Stimulus of one source. Uniform bits alone almost never make two
+    buses equal, so that logic behind a compare would look constant; in most
+    blocks of patterns every bit of a bus takes the bus's own value, with a
+    few bits flipped in some."""
+    import random
+    global UNIFORM_BLOCKS, FILL_BLOCKS, FLIP_BLOCKS
+    if UNIFORM_BLOCKS is None:
+        UNIFORM_BLOCKS = block_mask({0, 1, 2})
+        FILL_BLOCKS = block_mask({3, 4})
+        FLIP_BLOCKS = block_mask({5})
+    bus = re.sub(r"\[\d+\]", "", repr(key))
+    generator = random.Random(repr(key))
+    uniform = generator.getrandbits(WIDTH)
+    flips = generator.getrandbits(WIDTH) & generator.getrandbits(WIDTH) & generator.getrandbits(WIDTH)
+    fill = bus_fill(bus)
+    return (uniform & UNIFORM_BLOCKS) | (fill & FILL_BLOCKS) | ((fill ^ flips) & FLIP_BLOCKS)
 
 
 def signatures(netlist, macros):
@@ -328,14 +372,46 @@ def signatures(netlist, macros):
     return memo
 
 
-def match_keys(structure, values):
-    """Signature of a net where it is rich enough to trust, else its structure."""
+def supports(netlist, macros):
+    """Sources that each net depends on. Two functions that differ only
+    under a rare condition look alike in simulation, but a new dependence
+    (on a new flip-flop, say) still tells them apart."""
+    memo = {}
+    shared = {}
+
+    def support(net):
+        if net in memo:
+            return memo[net]
+        memo[net] = frozenset()
+        cell, pin = netlist.driver.get(net, (None, None))
+        if cell is None:
+            result = frozenset([("undriven", net)])
+        elif cell == "":
+            result = frozenset([("port", pin)])
+        elif is_register(netlist.cells[cell]):
+            result = frozenset([("register", register_key(cell))])
+        elif netlist.cells[cell] in macros:
+            result = frozenset([("macro", cell, pin)])
+        else:
+            result = frozenset().union(*[support(netlist.pins[cell][p]) for p in input_pins(netlist, cell)])
+        result = shared.setdefault(result, result)
+        memo[net] = result
+        return result
+
+    for net in list(netlist.driver) + list(netlist.loads):
+        support(net)
+    return memo
+
+
+def match_keys(structure, values, sources):
+    """Signature and support of a net where the signature is rich enough to
+    trust, else its structure."""
     keys = {}
     for net, ident in structure.items():
         signature = values.get(net)
         ones = bin(signature).count("1") if signature is not None else 0
         if 16 <= ones <= WIDTH - 16:
-            keys[net] = ("function", signature)
+            keys[net] = ("function", signature, sources.get(net))
         else:
             keys[net] = ("structure", ident)
     return keys
@@ -411,20 +487,21 @@ def build_patch(base, eco, macros, available=None):
         return cell not in base.aliases and (available is None or cell in available)
 
     hasher = Hasher()
-    base_ids = match_keys(hasher.ids(base, macros), signatures(base, macros))
-    eco_ids = match_keys(hasher.ids(eco, macros), signatures(eco, macros))
+    base_ids = match_keys(hasher.ids(base, macros), signatures(base, macros), supports(base, macros))
+    eco_ids = match_keys(hasher.ids(eco, macros), signatures(eco, macros), supports(eco, macros))
 
-    # A base net for each function; drivers that are not buffers first
-    base_net_of = {}
+    # The base nets of each function; drivers that are not buffers first
+    base_nets_of = defaultdict(list)
     for net, ident in base_ids.items():
         if net not in base.driver:
             continue
         cell = base.driver[net][0]
         if not present(cell):
             continue
-        buffered = cell != "" and BUFFER.match(base.cells[cell])
-        if ident not in base_net_of or (not buffered and base_net_of[ident][1]):
-            base_net_of[ident] = (net, buffered)
+        buffered = bool(cell != "" and BUFFER.match(base.cells[cell]))
+        base_nets_of[ident].append((buffered, net))
+    for nets in base_nets_of.values():
+        nets.sort()
 
     base_sinks = sinks(base, macros)
     eco_sinks = sinks(eco, macros)
@@ -528,14 +605,21 @@ def build_patch(base, eco, macros, available=None):
     new_gates = {}
     visiting = set()
 
+    # A base net that the patch drives anew, or whose gate it keeps on a
+    # changed path, no longer has its base function to lend.
+    altered = {base.pins[cell][pin] for cell in walked for pin in output_pins(base, cell)}
+    altered |= {base.pins[cell][pin] for cell, pin, _ in redrive}
+
+    def lender(ident):
+        for _, base_net in base_nets_of.get(ident, []):
+            if base_net not in altered:
+                cell, pin = base.driver[base_net]
+                return ("port", pin) if cell == "" else ("pin", cell, pin)
+        return None
+
     def reference(net):
         """A base driver for a net whose function the base has, else None."""
-        ident = eco_ids.get(net)
-        if ident in base_net_of:
-            base_net = base_net_of[ident][0]
-            cell, pin = base.driver[base_net]
-            return ("port", pin) if cell == "" else ("pin", cell, pin)
-        return None
+        return lender(eco_ids.get(net))
 
     inverted = {}
 
@@ -543,12 +627,7 @@ def build_patch(base, eco, macros, available=None):
         ident = eco_ids.get(net)
         if ident is None or ident[0] != "function":
             return None
-        other = ("function", ident[1] ^ MASK)
-        if other in base_net_of:
-            base_net = base_net_of[other][0]
-            cell, pin = base.driver[base_net]
-            return ("port", pin) if cell == "" else ("pin", cell, pin)
-        return None
+        return lender(("function", ident[1] ^ MASK, ident[2]))
 
     def copy_cone(net):
         if net in visiting or reference(net) is not None:

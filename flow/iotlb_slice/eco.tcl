@@ -39,7 +39,7 @@ set moved [eco_legalize $::eco_created]
 # Repair of the new paths
 set repaired [eco_repair $hold_margin]
 lappend ::eco_created {*}$repaired
-incr moved [eco_legalize $repaired]
+incr moved [eco_legalize [concat $repaired $::eco_resized]]
 check_placement
 
 # ============================================================================

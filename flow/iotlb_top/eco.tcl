@@ -43,7 +43,7 @@ set moved [eco_legalize $::eco_created]
 # Repair of the new paths, with the base's hold margin on global routes
 set repaired [eco_repair 5]
 lappend ::eco_created {*}$repaired
-incr moved [eco_legalize $repaired]
+incr moved [eco_legalize [concat $repaired $::eco_resized]]
 check_placement -verbose
 
 # ============================================================================
