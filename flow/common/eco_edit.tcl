@@ -92,12 +92,18 @@ proc eco_ref_net {ref} {
   if {$kind eq "new"} {
     return [eco_new_net [lindex $ref 1]]
   }
+  # An input port reaches logic only through its port buffer
   if {$kind eq "port"} {
     set bterm [$block findBTerm [lindex $ref 1]]
     if {$bterm eq "NULL"} {
       error "eco: no port [lindex $ref 1]"
     }
-    return [$bterm getNet]
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return [[eco_output_iterm [[lindex $loads 0] getInst]] getNet]
+    }
+    return $net
   }
   set inst [$block findInst [lindex $ref 1]]
   if {$inst eq "NULL"} {
@@ -380,7 +386,8 @@ proc eco_sweep {} {
       continue
     }
     set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} {
+    # Port buffers are held by the flow: one left without loads stays
+    if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
       continue
     }
     set outputs 0
@@ -789,7 +796,7 @@ proc eco_destroy_wires {} {
 # Every base cell, and every net of base cells alone, is held while the
 # repairs run, so that they size only the patch's own cells and buffer only
 # nets that reach them.
-proc eco_repair {hold_margin} {
+proc eco_repair {hold_margin setup_margin} {
   set block [eco_block]
   set created [dict create]
   foreach inst $::eco_created {
@@ -832,17 +839,19 @@ proc eco_repair {hold_margin} {
 
   estimate_parasitics -placement
   repair_design
-  repair_timing -setup -skip_last_gasp
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $hold_margin
 
-  # Where a new path still misses setup, the base cells may be sized too,
+  # Estimated wires read faster than the routed ones, so the new paths are
+  # repaired to a margin. Where one still misses it, base cells may be sized too,
   # and those that grow are placed again with the new ones.
   set ::eco_resized {}
-  if {[sta::worst_slack -max] < 0} {
+  if {[sta::worst_slack -max] < $setup_margin} {
     foreach inst $held_insts {
       $inst setDoNotTouch 0
     }
-    repair_timing -setup -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+      -skip_buffer_removal
     foreach inst $held_insts {
       set name [$inst getName]
       if {[dict exists $::eco_snapshot_base $name] &&

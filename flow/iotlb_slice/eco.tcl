@@ -36,8 +36,9 @@ eco_seed_places
 eco_hook_flops [report_file eco_scan.rpt]
 set moved [eco_legalize $::eco_created]
 
-# Repair of the new paths
-set repaired [eco_repair $hold_margin]
+# Repair of the new paths, in ps: estimated wires read about 20 ps faster
+# than the routed ones on the new paths
+set repaired [eco_repair $hold_margin 20]
 lappend ::eco_created {*}$repaired
 incr moved [eco_legalize [concat $repaired $::eco_resized]]
 check_placement

@@ -40,8 +40,9 @@ eco_seed_places
 eco_hook_flops [report_file eco_scan.rpt]
 set moved [eco_legalize $::eco_created]
 
-# Repair of the new paths, with the base's hold margin on global routes
-set repaired [eco_repair 5]
+# Repair of the new paths, in ps: the base's hold margin on global routes,
+# and a setup margin for the wires that routing adds
+set repaired [eco_repair 5 20]
 lappend ::eco_created {*}$repaired
 incr moved [eco_legalize [concat $repaired $::eco_resized]]
 check_placement -verbose
