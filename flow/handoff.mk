@@ -234,9 +234,12 @@ top-views: $(call handoff_made,base)
 
 # The manifest gives each file's checksum, revision, level, view, mode,
 # corner, its source and the routed database that it came from, by its
-# SHA-1, with the commit of the checkout. A view older than its database
-# stops the hand-off, since it was made from an earlier layout. The LEF is
-# exempt, because the slice's abstract comes from its grid stage.
+# SHA-1, with the commit of the checkout. A view older than its database,
+# or a top view older than its revision's slice database, stops the
+# hand-off, since it was made from an earlier layout: the top's GDS holds the
+# slice's layout, and its timing views the slice's. The LEF is exempt,
+# because the slice's abstract comes from its grid stage and the pins are
+# frozen.
 HANDOFF_ENTRIES = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,iotlb_slice iotlb_top,\
   $(foreach entry,$(call handoff_files_$(level),$(revision)),$(revision):$(level):$(entry))))
 HANDOFF_DATABASES = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,iotlb_slice iotlb_top,\
@@ -260,11 +263,12 @@ handoff: $(foreach revision,$(HANDOFF_REVISIONS),handoff-views-$(revision))
 	  if [ ! -s "$$source" ]; then \
 	    echo "handoff: $$source is missing or empty, no hand-off written"; rm -rf $(HANDOFF_ROOT).new; exit 1; \
 	  fi; \
-	  path=$$(grep "^# database $$revision $$level " $(HANDOFF_ROOT).new/MANIFEST.txt | cut -d' ' -f5); \
-	  if [ "$$view" != lef ] && [ "$$source" -ot "$$path" ]; then \
-	    echo "handoff: $$source is older than its database $$path, no hand-off written"; \
-	    rm -rf $(HANDOFF_ROOT).new; exit 1; \
-	  fi; \
+	  for path in $$(grep "^# database $$revision \($$level\|iotlb_slice\) " $(HANDOFF_ROOT).new/MANIFEST.txt | cut -d' ' -f5); do \
+	    if [ "$$view" != lef ] && [ "$$source" -ot "$$path" ]; then \
+	      echo "handoff: $$source is older than the database $$path, no hand-off written"; \
+	      rm -rf $(HANDOFF_ROOT).new; exit 1; \
+	    fi; \
+	  done; \
 	  mkdir -p $(HANDOFF_ROOT).new/$$revision/$$level; \
 	  cp "$$source" $(HANDOFF_ROOT).new/$$revision/$$level/$$name; \
 	  database=$$(grep "^# database $$revision $$level " $(HANDOFF_ROOT).new/MANIFEST.txt | cut -d' ' -f6); \
