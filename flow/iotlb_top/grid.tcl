@@ -17,9 +17,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 # Top grid
 # ============================================================================
-# M8 and M9 carry each rail every 12.5 um, so that bumps at a 50 um pitch
-# for each rail land on every fourth M9 strap. At 25 um the mesh alone left
-# the slices' pins 2.5% below the supply at the slices' measured power. M7
+# M8 and M9 carry each rail every 6.25 um at the deck's largest width of
+# 2 um, so that bumps at a 50 um pitch for each rail land on every eighth M9
+# strap. With 1.6 um every 12.5 um, sign-off's drop was 2.6% at the walk
+# cache and 2.2% at the slices' pins, mostly in the M8 and M9 mesh. M7
 # straps run over the slices and land on their M6 supply pins; M5 and M6 stop
 # at the slices' edges.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
@@ -29,8 +30,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 4.65  -pitch 12.5 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 4.65  -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.125 -pitch 6.25 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 1.125 -pitch 6.25 -offset 5.0
 
 # Vias above M5 keep the sign-off deck's cut spacing, which is wider than
 # the technology LEF's
@@ -49,13 +50,16 @@ define_pdn_grid -name slice -macro -cells iotlb_slice -voltage_domains CORE \
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
 # The walk cache is 16.7 um wide, so the top's M5 straps cross it once a
-# rail. Its own M5 straps every 2.16 um take its M4 rails up to M6, and stay
-# 3 um clear of its pin edge on the west.
+# rail. Its own M5 straps every 1.08 um take its M4 rails up to its own M6
+# straps every 2.16 um, which the M7 straps feed. They stay 3 um clear of
+# its pin edge on the west.
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 5.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12  -spacing 0.42  -pitch 1.08 -offset 5.0
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 check_power_grid -net VDD
@@ -64,10 +68,13 @@ check_power_grid -net VSS
 # ============================================================================
 # Bumps
 # ============================================================================
-# Each rail gets a bump every 50 um along every fourth one of its M9 straps,
-# so the bumps of a rail stand 50 um apart both ways. The list is written in the form of sign-off's
-# power sources, for the IR drop check.
+# Each rail gets a bump every 50 um along every eighth one of its M9
+# straps, so the bumps of a rail stand 50 um apart both ways. The VSS
+# columns are set 25 um east of the VDD columns, so that the two rails' 16 um
+# pads alternate along each row and never overlap. The list is written in
+# the form of sign-off's power sources, for the IR drop check.
 set bump_pitch [expr {round(50.0 * $dbu)}]
+set bump_start [dict create VDD {0.0 25.0} VSS {25.0 25.0}]
 
 # A bump's pad is 16 um across and touches its strap along that length, so
 # each bump feeds the strap at seven points 2.5 um apart rather than one.
@@ -83,15 +90,16 @@ foreach net_name {VDD VSS} {
     }
   }
   set straps [lsort -integer -index 0 $straps]
+  lassign [lmap value [dict get $bump_start $net_name] {expr {round($value * $dbu)}}] x_start y_start
   set points {}
   set last_x ""
   foreach strap $straps {
     lassign $strap x y1 y2
-    if {$last_x ne "" && $x - $last_x < $bump_pitch && $x != $last_x} {
+    if {$x < $x_start || ($last_x ne "" && $x - $last_x < $bump_pitch && $x != $last_x)} {
       continue
     }
     set last_x $x
-    for {set y [expr {$bump_pitch / 2}]} {$y < $y2} {incr y $bump_pitch} {
+    for {set y $y_start} {$y < $y2} {incr y $bump_pitch} {
       foreach step $pad_steps {
         set point [expr {$y + $step}]
         if {$point > $y1 && $point < $y2} {
