@@ -14,7 +14,7 @@ JOBS   ?= 4
 -include flow/handoff.mk
 -include flow/eco.mk
 
-.PHONY: ci function mutants ci-flow ci-early ci-bad-inputs model signoff build-all
+.PHONY: ci function mutants ci-flow ci-early ci-bad-inputs model signoff build-all build-eco
 
 # ============================================================================
 # Function: lock, design, bench and coverage of both levels
@@ -52,25 +52,44 @@ ci-bad-inputs:
 	$(MAKE) slice-gate-bad floorplan-check-bad checks-bad
 
 # ============================================================================
-# Whole sign-off, outside CI: every level to GDS, the command, own checks
+# Whole sign-off, outside CI: both revisions to GDS, the command, own checks
 # ============================================================================
 build-all: synth-slice slice-route slice-gds slice-lef slice-views synth-top top-gds
+
+# The ECO revision: patched RTL copies, then the ECO stages on the routed base
+build-eco: build-all eco-rtl slice-eco top-eco
 
 # Every part runs, so that one report shows all misses; make fails at the end.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves it.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 12
 
 # The sub-make stands on a line of its own, since make -n runs every line
-# that names it: a dry run would otherwise start both sign-off runs.
+# that names it: a dry run would otherwise start the sign-off runs.
 SIGNOFF_STATUS := build/signoff/make_signoff.status
 
-signoff: build-all
-	@mkdir -p $(dir $(SIGNOFF_STATUS)); status=0; \
-	signoff run signoff/iotlb_slice.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/iotlb_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	echo $$status > $(SIGNOFF_STATUS)
-	$(MAKE) -k checks checks-bad || echo 1 > $(SIGNOFF_STATUS)
+# The two slices run side by side at half the cores each. The tops run one
+# after the other, each at all of them, and the ECO top last, because its
+# levels check reads the ECO slice's run.
+signoff: build-all build-eco
+	@mkdir -p $(dir $(SIGNOFF_STATUS)); echo 0 > $(SIGNOFF_STATUS); \
+	half=$$(( $(SIGNOFF_JOBS) / 2 )); \
+	{ signoff run signoff/iotlb_slice.toml -j $$half $(SIGNOFF_FLAGS) > build/signoff/iotlb_slice.log 2>&1 \
+	    || echo 1 > $(SIGNOFF_STATUS); } & \
+	{ sleep 60; signoff run signoff/iotlb_slice_eco.toml -j $$half $(SIGNOFF_FLAGS) > build/signoff/iotlb_slice_eco.log 2>&1 \
+	    || echo 1 > $(SIGNOFF_STATUS); } & \
+	wait; tail -n 3 build/signoff/iotlb_slice.log build/signoff/iotlb_slice_eco.log; \
+	for level in iotlb_top iotlb_top_eco; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/$$level.log 2>&1 \
+	    || echo 1 > $(SIGNOFF_STATUS); tail -n 3 build/signoff/$$level.log; \
+	done
+	$(MAKE) -k checks checks-bad eco-checks || echo 1 > $(SIGNOFF_STATUS)
 	@exit $$(cat $(SIGNOFF_STATUS))
+
+# Own checks of the ECO revision: grid, macros, moves and new flip-flops
+# against the base, scan shift, the drop of both levels, and the bad inputs
+.PHONY: eco-checks
+eco-checks: eco-check eco-scan-shift ir-split-eco eco-check-bad
 
 # ============================================================================
 # Continuous integration

@@ -189,6 +189,11 @@ IR_SLICE_REPORT ?= build/signoff/iotlb_slice/report.json
 ir-split:
 	tclsh scripts/ir_split.tcl $(IR_TOP_REPORT) $(IR_SLICE_REPORT)
 
+# The ECO revision's sum, from its two whole runs
+.PHONY: ir-split-eco
+ir-split-eco:
+	tclsh scripts/ir_split.tcl build/signoff/iotlb_top_eco/report.json build/signoff/iotlb_slice_eco/report.json
+
 # Must fail: 2.6% at the top and 0.7% in the slice.
 ir-split-bad:
 	@if tclsh scripts/ir_split.tcl tests/cases/scripts_ir_over/top.json tests/cases/scripts_ir_over/slice.json; then \
