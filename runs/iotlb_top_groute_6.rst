@@ -96,6 +96,10 @@ as much as on the fix: at 15 and 16 ps it is 5 and 1, and the strip's hold
 buffers did not fall (1,243 against 1,206). Three gcells one track over
 remain at y = 242.8 um, 0.1 um south of the strip's edge in its southwest
 corner, and the notch's inner corner is now up to 4 tracks over against 3.
-The sign-off checks other than slack and electrical (clocks, DRC, LVS and
-the rest) were not run on these layouts. The tree itself is unchanged, so
-clock slew and skew were not expected to move, but that was not checked.
+The 14 ps layout also passed ``signoff run --only clocks -j 4`` (16 of 16
+items, 2,477 s), with clock slew 23.3 ps at TT against 23.2 ps, clock skew
+30.8 ps against 25.3 ps and port skew 16.3 ps against 15.1 ps in
+``iotlb_top_signoff_3``. The tree is built alike, so the skew moved with the
+routes around it. DRC, LVS, the routing, power and drop checks and the rest
+of the sign-off were not run on these layouts, nor anything on the 15 ps
+layout beyond slack and electrical.
