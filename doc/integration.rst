@@ -19,8 +19,10 @@ interface*, cited below as the specification and the interface page.
 Every figure below names the run that gave it. The base top's layout was
 rebuilt for a clock tree and hold change (routed database 51fcd500). The
 clock, pin and scan figures are measured on that layout, while the sign-off,
-power and drop figures come from the runs of the layout before it, named in
-each table. Figures that no run has given yet are listed in section 10.
+power and drop figures come from the runs of the layouts before it, named in
+each table. The top is built once more with the committed supply grid
+(``iotlb_top_route_3``), and every figure of the top is then taken again by
+the same runs. Figures that no run has given yet are listed in section 10.
 Timing and power through the SRAM macros rest on their single-corner views
 and are estimates.
 
@@ -274,37 +276,37 @@ the specification.
 ===================
 
 The slice's grid has M1 and M2 rails and M5 and M6 straps, with its supply
-pins on M6. The top's grid adds M7 straps that land on the slices' M6 pins
-and M8 and M9 meshes. The bridge is fed at 65 bumps for each rail on M9, at a
-50 um pitch for each rail with a 16 um pad. The bump list is written by the
-top's grid stage.
+pins on M6. The top's grid adds M7 straps that land on the slices' M6 pins,
+its own straps over the walk cache, and M8 and M9 meshes of 2 um straps. The
+bridge is fed at bumps on M9, at a 50 um pitch for each rail with a 16 um
+pad, and the VSS bumps stand 25 um east of the VDD bumps so that the pads
+alternate. The bump list is written by the top's grid stage.
 
 The static drop limit of 3% is shared between the levels, because their
 drops add. The power and drop of each level are given in the following
-table, at the 0.7 V typical supply. The top's figures were measured on the
-layout before the rebuild, whose grid is the same.
+table, at the 0.7 V typical supply, with the workload's activity.
 
 ==========================  =============================  =========  ====================================
 Figure                      Value                          Limit      Run
 ==========================  =============================  =========  ====================================
-slice power                 53.2 mW, workload activity                ``iotlb_slice_signoff_2``
+slice power                 53.2 mW                                   ``iotlb_slice_signoff_2``
 slice drop, M6 pins to      0.61% (4.30 mV)                0.8%       ``iotlb_slice_signoff_2``
 cells
-bridge power                263.1 mW, slices at 53.2 mW,              ``make top-power`` on the layout of
-                            top vectorless at 0.2                     ``iotlb_top_signoff_3``
-                            toggles a cycle
-top drop, bumps to slice    2.11% VDD, 1.77% VSS           2.2%       same
-pins
-both levels                 2.72%                          3%         ``make ir-split``, same layouts
+bridge power                258.6 mW, each slice at                   ``iotlb_top_ir_1``
+                            53.2 mW
+top drop, bumps to slice    1.83% VDD, 1.91% VSS           2.2%       ``iotlb_top_ir_1``, committed grid
+pins                                                                  on the routed signals of
+                                                                      ``iotlb_top_signoff_3``
 ==========================  =============================  =========  ====================================
 
-The bridge draws about 376 mA from each rail, about 5.8 mA a bump. The top's
-drop rests on the activity assumed. At 0.5 toggles a cycle it would be 4.67%
-on VDD, at the rows of link port buffers between the last M6 strap and the
-notch. The chip's supply up to the bumps is budgeted apart from the 3%. The
-sign-off command does not judge the top's power and drop, because a locked
-macro power names a memory inside the slices, so the project's own check
-stands in for it.
+The bridge draws about 370 mA from each rail. The top's worst spots are the
+link input buffers by the notch on VDD and slice 0's pins on VSS. The drop
+rests on the workload's activity, the walk cache's single view at 3 mW a
+macro and one power figure for each slice, so it is an estimate. The top's
+layout built with this grid from the floorplan on (``iotlb_top_route_3``)
+is judged by its own whole sign-off run, which gives the final figures
+(section 10). The chip's supply up to the bumps is budgeted apart from the
+3%.
 
 9 ECO revisions
 ===============
@@ -388,13 +390,13 @@ Figure                                         Run that gives it
 =============================================  ===============================================
 ECO insertion delay, skew and control clock    ``make clock-insertion CLOCK_REVISION=eco`` on
 phase                                          the ECO hand-off
-base top's shift slack, power and drop on the  the top's next whole sign-off run and
-rebuilt layout                                 ``make top-power``
+base top's shift slack, power and drop on the  the whole sign-off run of
+layout with the committed grid                 ``iotlb_top_route_3``
 ECO chain lengths                              the ECO stages' chain report and the scan
                                                check on the ECO layouts
 ECO timing in both modes                       the ECO sign-off runs of slice and top
-ECO power and drop                             the ECO slice's sign-off run and
-                                               ``make top-power`` on the ECO top
+ECO power and drop                             the ECO sign-off runs of slice and top, and
+                                               ``make ir-split-eco``
 throughput with a link disabled                a workload run of the ECO revision with one
                                                link disabled, not yet in the testbench
 =============================================  ===============================================
