@@ -12,7 +12,9 @@ ECO_CELL_LIBS     = $(sort $(filter-out %250407.lib.gz,$(wildcard $(foreach vt,$
                     $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))))
 
 # The patch is matched against the routed base's own netlist, because the
-# router renames, rebuffers and restructures the synthesized logic.
+# router renames, rebuffers and restructures the synthesized logic. The scan
+# outputs are tied low in the RTL and driven by the chains in the layout, so
+# the patch leaves them.
 # $(1): routed base database, $(2): ECO netlist, $(3): folder, $(4): macro
 # masters, $(5): macro LEFs
 define eco_patch_run
@@ -21,7 +23,7 @@ define eco_patch_run
 	  > $(3)/logs/base_netlist.log 2>&1 || { tail -20 $(3)/logs/base_netlist.log; exit 1; }
 	$(PYTHON_EXE) $(ECO_PATCH_SCRIPT) --base $(3)/base_routed.v --eco $(2) \
 	  $(foreach lef,$(ECO_CELL_LEFS) $(5),--lef $(lef)) $(foreach lib,$(ECO_CELL_LIBS),--lib $(lib)) \
-	  $(foreach macro,$(4),--macro $(macro)) --tcl $(3)/eco_patch.tcl --summary $(3)/eco_patch.txt \
+	  $(foreach macro,$(4),--macro $(macro)) --keep-port 'scan_out*' --tcl $(3)/eco_patch.tcl --summary $(3)/eco_patch.txt \
 	  > $(3)/logs/eco_patch.log 2>&1 || { cat $(3)/logs/eco_patch.log; exit 1; }
 	@cat $(3)/logs/eco_patch.log
 endef

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -480,7 +481,7 @@ def pair_pins(base, cell, base_ids, eco, eco_cell, eco_ids):
     return pairs
 
 
-def build_patch(base, eco, macros, available=None):
+def build_patch(base, eco, macros, available=None, kept_ports=()):
     def present(cell):
         if cell == "":
             return True
@@ -513,6 +514,8 @@ def build_patch(base, eco, macros, available=None):
 
     changed = []
     for key, net in sorted(eco_sinks.items()):
+        if key[0] == "" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in kept_ports):
+            continue
         if key[0] in new_keys:
             changed.append(key)
         elif key not in base_sinks:
@@ -809,6 +812,8 @@ def main():
     parser.add_argument("--macro", action="append", default=[])
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--available", help="instances of the routed base, one a line")
+    parser.add_argument("--keep-port", action="append", default=[],
+                        help="output ports that the layout drives on its own (scan outputs)")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--max-gates", type=int, default=0)
@@ -826,7 +831,7 @@ def main():
     if args.available:
         with open(args.available) as names:
             available = {line.strip() for line in names if line.strip()}
-    patch = build_patch(base, eco, macros, available)
+    patch = build_patch(base, eco, macros, available, args.keep_port)
     write_tcl(patch, args.tcl, args.base, args.eco)
     write_summary(patch, args.summary, base, eco)
     if args.max_gates and len(patch["cells"]) >= args.max_gates:
