@@ -145,12 +145,7 @@ set_propagated_clock [all_clocks]
 # (HB*xp67), which the platform's pattern bars with the weak cells, give it
 # with fewer cells than plain buffers do.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-
-# On the global routes the route stage pads again every end that is not
-# well clear of its own margin, with plain buffers (5,713 ends after a 10 ps
-# margin here, most of them at 10 to 20 ps). Padding to 14 ps here, with
-# the hold cells, leaves it some 1,400 fewer buffers to add.
-set hold_margin 14
+set hold_margin 10
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
