@@ -82,16 +82,34 @@ overflowing gcells, die             49               46               45
 router violations after routing     0                0                0
 ==================================  ===============  ===============  ===============
 
-The tree stage at 14 ps was kept (flow commit 29f49ba). The stage scripts
-as committed, exported from the repository into a folder of their own,
-rebuilt the same routed DEF from the floorplan. It clears the
-strip at global route, saves 766 buffers and 53 um2, and gains 2.6 ps of
-sign-off setup with the same hold.
+The tree stage at 14 ps was first kept (flow commit 29f49ba). The stage
+scripts as committed, exported from the repository into a folder of their
+own, rebuilt the same routed DEF from the floorplan. On that grid it clears
+the strip at global route, saves 766 buffers and 53 um2, and gains 2.6 ps
+of sign-off setup with the same hold.
+
+The top's grid then changed (commit a9f5c47), and both margins were
+rebuilt from the floorplan on the new grid, through detailed routing, as
+given in the following table (router's figures).
+
+===================================  ===========  ===========
+Figure, grid of a9f5c47              10 ps        14 ps
+===================================  ===========  ===========
+hold buffers                         13,405       12,672
+overflowing gcells, strip            9            21
+overflowing gcells, die              44           72
+setup slack, router (extracted)      +22.3 ps     +28.4 ps
+hold slack, router (extracted, FF)   +7.6 ps      +7.7 ps
+===================================  ===========  ===========
+
+On the new grid the 14 ps margin leaves the strip worse, so the margin went
+back to 10 ps (commit a41d501) and no change of this run is kept.
 
 3 Not met and not checked
 =========================
 
-At 14 ps the strip has no overflowing gcell, but the figure rests on noise
+R11 stays open: on the current grid the flow leaves 9 gcells of the strip
+over. At 14 ps on the earlier grid the strip has no overflowing gcell, but the figure rests on noise
 as much as on the fix: at 15 and 16 ps it is 5 and 1, and the strip's hold
 buffers did not fall (1,243 against 1,206). Three gcells one track over
 remain at y = 242.8 um, 0.1 um south of the strip's edge in its southwest
