@@ -31,8 +31,8 @@ iotlb_top_groute_2     top    global route          +62.2 (3)  0         -8.0 (1
 iotlb_top_groute_3     top    global route          +54.1 (3)  0         -8.0 (1)   11, strip 0   \-   8,819 top cells
 iotlb_top_groute_4     top    global route          +89.3 (3)  0         -7.8 (1)   15, strip 1   \-   7,755 top cells
 iotlb_top_groute_5     top    global route, trials  +38.1 (5)  0         +5.0 (5)   50, strip 7   \-   9,299 top cells
-iotlb_top_groute_6     top    routed, slack check   +30.3 (4)  0         +7.9 (4)   45, strip 0   0    9,459 top cells
-iotlb_top_groute_7     top    routed, slack check   +29.9 (4)  0         +1.3 (4)   37, strip 0   0    9,371 top cells
+iotlb_top_groute_6     top    routed (6)            +30.3 (4)  0         +7.9 (4)   45, strip 0   0    9,459 top cells
+iotlb_top_groute_7     top    routed (6)            +29.9 (4)  0         +1.3 (4)   37, strip 0   0    9,371 top cells
 =====================  =====  ====================  =========  ========  =========  ============  ===  ========================
 
 (1) Before the clock tree and hold repair.
@@ -52,3 +52,7 @@ with no violation.
 (5) Slack of the route stage on the global routes, setup at the slow corner
 and hold at the fast one, for the SLVT tree; the run is a set of trials,
 none of them routed.
+
+(6) Routed and given sign-off's slack check only, on the grid before commit
+a9f5c47. On the grid of that commit the kept flow leaves 9 gcells of the
+strip over and 44 in the die.
