@@ -68,12 +68,15 @@ SIGNOFF_JOBS  ?= 12
 # that names it: a dry run would otherwise start the sign-off runs.
 SIGNOFF_STATUS := build/signoff/make_signoff.status
 
-# The two slices run side by side at half the cores each. The tops run one
-# after the other, each at all of them, and the ECO top last, because its
-# levels check reads the ECO slice's run.
-signoff: build-all build-eco
-	@mkdir -p $(dir $(SIGNOFF_STATUS)); echo 0 > $(SIGNOFF_STATUS); \
-	half=$$(( $(SIGNOFF_JOBS) / 2 )); \
+# The ECO revision is built after the base, and a failure there fails make
+# at the end without stopping the base's runs. The two slices run side by
+# side at half the cores each. The tops run one after the other, each at all
+# of them, and the ECO top last, because its levels check reads the ECO
+# slice's run.
+signoff: build-all
+	@mkdir -p $(dir $(SIGNOFF_STATUS)); echo 0 > $(SIGNOFF_STATUS)
+	$(MAKE) build-eco || echo 1 > $(SIGNOFF_STATUS)
+	@half=$$(( $(SIGNOFF_JOBS) / 2 )); \
 	{ signoff run signoff/iotlb_slice.toml -j $$half $(SIGNOFF_FLAGS) > build/signoff/iotlb_slice.log 2>&1 \
 	    || echo 1 > $(SIGNOFF_STATUS); } & \
 	{ sleep 60; signoff run signoff/iotlb_slice_eco.toml -j $$half $(SIGNOFF_FLAGS) > build/signoff/iotlb_slice_eco.log 2>&1 \
