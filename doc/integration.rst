@@ -183,6 +183,29 @@ The two domains are therefore clocked within a few picoseconds of each
 other, and the paths between them are timed at one core period with that
 offset included.
 
+4.4 ECO revision
+----------------
+
+The ECO revision keeps the clock tree, and its new flip-flops take existing
+leaf nets. Its figures from the same run on the ECO hand-off (commit
+a41d501, top database 70682e46, slice database 94b03622) are given in the
+following table.
+
+=================  ===========  ===============  ===============
+Figure             Corner       Base             ECO
+=================  ===========  ===============  ===============
+registers          both         33,116           33,142
+mean insertion     SS           371.0 ps         371.4 ps
+skew, both levels  SS           63.5 ps          63.6 ps
+mean insertion     FF           228.2 ps         228.4 ps
+skew, both levels  FF           41.1 ps          41.2 ps
+phase ``ctl_clk``  SS           -3.1 ps          -3.0 ps
+phase ``ctl_clk``  FF           +2.3 ps          +2.4 ps
+=================  ===========  ===============  ===============
+
+The ECO top was built on the base top of database 51fcd500, so these
+figures are taken again once both are rebuilt with the committed grid.
+
 5 Resets and link partners
 ==========================
 
@@ -236,9 +259,21 @@ Chains     Level              Flip-flops per chain          Flip-flops
 63         top                520                           520
 =========  =================  ============================  ================
 
-Every chain holds at most 600 flip-flops. The ECO adds one flip-flop to one
-chain of each slice and 22 to the top's chains (section 9), which keep their
-numbers. Their lengths after the ECO are open (section 10).
+Every chain holds at most 600 flip-flops. The ECO adds one flip-flop to
+chain 3 of each slice, which then holds 513, and 22 to the top's chains,
+which keep their numbers. The chains that change are given in the following
+table, traced by the same script on the ECO layouts (top DEF 6fb2e909,
+slice DEF e3dc9ca6).
+
+=====================  ====  ===
+Chain                  Base  ECO
+=====================  ====  ===
+10s+3                  512   513
+45                     533   534
+46                     533   537
+47                     533   534
+50                     533   549
+=====================  ====  ===
 
 The timing of the shift mode is given in the following table, from the
 sign-off runs of each level with the tester's 2,000 ps on ``scan_in`` and
@@ -347,11 +382,13 @@ following:
 
 With a link disabled its pair carries both links' shares at one flit a
 cycle. With each slice's traffic hashed to its own link, as in the
-throughput figure, the two slices of the folded pair then share one link and
-take about 50 hits per 100 cycles each, while the other two keep 99. Under a
-uniform hash half of all requests go to the one remaining link of the pair,
-so no port can exceed 50 requests per 100 cycles. These are bounds derived
-from the link rate. No run has measured them (section 10).
+throughput figure, the two slices of the folded pair then share one link.
+The testbench's registers run of the ECO top on the RTL measures it with
+link 1 disabled: ports 0 and 1 translate 50 hits per 100 cycles each and
+ports 2 and 3 keep 100 (``hit_rate_link_disabled_per_100``, 50 at the
+lowest port). Under a uniform hash half of all requests go to the one
+remaining link of the pair, so no port can exceed 50 requests per 100
+cycles, a bound from the link rate that no run has measured.
 
 9.3 Differences between the revisions
 -------------------------------------
@@ -388,15 +425,14 @@ with the run that will give them.
 =============================================  ===============================================
 Figure                                         Run that gives it
 =============================================  ===============================================
-ECO insertion delay, skew and control clock    ``make clock-insertion CLOCK_REVISION=eco`` on
-phase                                          the ECO hand-off
+insertion delay, skew and control clock        ``make clock-insertion`` of each revision on
+phase of both revisions with the committed     the rebuilt hand-off
+grid
 base top's shift slack, power and drop on the  the whole sign-off run of
 layout with the committed grid                 ``iotlb_top_route_3``
-ECO chain lengths                              the ECO stages' chain report and the scan
-                                               check on the ECO layouts
 ECO timing in both modes                       the ECO sign-off runs of slice and top
 ECO power and drop                             the ECO sign-off runs of slice and top, and
                                                ``make ir-split-eco``
-throughput with a link disabled                a workload run of the ECO revision with one
-                                               link disabled, not yet in the testbench
+throughput with a link disabled under a        a workload run of the ECO revision with one
+uniform hash                                   link disabled, not yet in the testbench
 =============================================  ===============================================
