@@ -120,10 +120,14 @@ now reads a port through its buffer.
 The patch adds 861 gates, not under 100. Setup keeps 6.0 ps, against
 16.8 ps in the base. The ECO's whole sign-off run, its frozen and placement
 items, DRC, LVS, antennas in the GDS and the scan shift of the new chain
-were not run here. The ECO's own check (grid, macros, moved cells, new
-flip-flops on clock leaves and chains) was not run by this stage. The
-stage's own scan trace follows buffers and inverters only. The ECO slice's
+were not run here. The stage's own scan trace follows buffers and inverters only. The ECO slice's
 views lengthen the setup constraint at ``fab_req_valid`` by about 57 ps,
 because the patched ingress enable passes two more gates after it. The slice
 meets its own port budget, but the top does not, which
 ``iotlb_top_eco_1`` records.
+
+The ECO's own check (``scripts/eco_check.py slice``, run by hand on the
+base and ECO DEFs, output in ``build/eco_try/eco_check``) passes: 41,297
+grid shapes and 6 macros unchanged, 0 of 31,239 existing cells moved, the
+new flip-flop on ``clknet_leaf_98_clk`` (32 sinks in the base) at position
+144 of chain 3.

@@ -103,4 +103,10 @@ than after it, or a faster slice ingress enable, would be needed, which is a
 change of the patches. The ECO's whole sign-off run, its frozen and levels
 items, DRC, LVS, antennas in the GDS, flat timing across the levels and the
 scan shift were not run here. The stage's scan trace passes the slices' chains
-only as block pins. The ECO's own check was not run by this stage.
+only as block pins.
+
+The ECO's own check (``scripts/eco_check.py top``, run by hand with the
+slice's figures, output in ``build/eco_try/eco_check``) passes: 113,846
+grid shapes and 6 macros unchanged, 0 of 70,544 existing cells moved, 22
+new flip-flops on clock leaves and all 12,801 scan flip-flops of the level
+on its 64 chains.
