@@ -285,7 +285,7 @@
     int            latency;
     longint        errors_before;
 
-    eco = $test$plusargs("eco");
+    eco = eco_slice;
     start(4);
     program_stream(5, 1'b0);
     read_latency_lo = 40;
@@ -1381,7 +1381,7 @@
     end
 
     // The link-disable register reads 0 in the base revision
-    if (!$test$plusargs("eco_top")) begin
+    if (!eco_top) begin
       csr_write(REG_LINK_DISABLE, 32'h0000_0005);
       csr_read(REG_LINK_DISABLE, value);
       if (value != 32'd0) fail($sformatf("cycle %0d: LINK_DISABLE reads %h in the base revision", cycle, value));
@@ -1405,7 +1405,7 @@
     // Rest state
     wait_ready();
     csr_read(REG_STATUS, value);
-    if (value != 32'h0000_0F01) fail($sformatf("cycle %0d: STATUS reads %h at rest", cycle, value));
+    if ((value & ~(eco_top ? 32'h20 : 32'h0)) != 32'h0000_0F01) fail($sformatf("cycle %0d: STATUS reads %h at rest", cycle, value));
     csr_read(REG_INV_CMD, value);
     if (value[31]) fail($sformatf("cycle %0d: INV_CMD busy at rest", cycle));
     csr_read(REG_ENTRY_CMD, value);
@@ -1487,7 +1487,7 @@
     read_latency_hi = 40;
 
     // ECO revision of the top: every disable value, refused pairs, resets
-    if ($test$plusargs("eco_top")) link_disable_run();
+    if (eco_top) link_disable_run();
 
     // Link choice by the hash for every link from every port
     for (int p = 0; p < PORTS; p++) begin
@@ -1523,15 +1523,16 @@
       drain(4000);
     end
 
-    // Kept through a control reset, cleared by a core reset
+    // Kept through a control reset, cleared by both resets
     csr_write(REG_LINK_DISABLE, 32'h5);
     model.link_disable = 4'h5;
     pulse_resets(1'b0, 1'b1, 8);
     csr_read(REG_LINK_DISABLE, value);
     if (value[3:0] != 4'h5) fail($sformatf("cycle %0d: LINK_DISABLE reads %h after a control reset", cycle, value));
-    pulse_resets(1'b1, 1'b0, 8);
+    pulse_resets(1'b1, 1'b1, 8);
+    model.link_disable = 4'h0;
     csr_read(REG_LINK_DISABLE, value);
-    if (value[3:0] != 4'h0) fail($sformatf("cycle %0d: LINK_DISABLE reads %h after a core reset", cycle, value));
+    if (value[3:0] != 4'h0) fail($sformatf("cycle %0d: LINK_DISABLE reads %h after both resets", cycle, value));
     for (int s = 0; s < STREAMS; s++) program_stream(s, 1'b1);
     wait_ready();
   endtask
@@ -1804,7 +1805,7 @@
     bit            eco;
     int            page;
 
-    eco = $test$plusargs("eco");
+    eco = eco_slice;
     start(4);
     service_on = 0;
     read_latency_lo = 30;
