@@ -14,7 +14,7 @@ JOBS   ?= 4
 -include flow/handoff.mk
 -include flow/eco.mk
 
-.PHONY: ci function mutants ci-flow ci-early ci-bad-inputs model signoff build-all build-eco
+.PHONY: ci function function-eco mutants ci-flow ci-early ci-bad-inputs model signoff build-all build-eco
 
 # ============================================================================
 # Function: lock, design, bench and coverage of both levels
@@ -24,6 +24,12 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage
 function:
 	@set -e; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/$$level.function; \
+	done
+
+# The same checks on the ECO revision, from the patched RTL copies
+function-eco: eco-rtl
+	@set -e; for level in $(LEVELS); do \
+	  signoff run signoff/$${level}_eco.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/$${level}_eco.function; \
 	done
 
 # ============================================================================
@@ -97,4 +103,4 @@ eco-checks: eco-check eco-scan-shift ir-split-eco eco-check-bad
 # ============================================================================
 # Continuous integration
 # ============================================================================
-ci: function mutants ci-flow ci-early ci-bad-inputs
+ci: function function-eco mutants ci-flow ci-early ci-bad-inputs
