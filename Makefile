@@ -75,10 +75,9 @@ SIGNOFF_JOBS  ?= 12
 SIGNOFF_STATUS := build/signoff/make_signoff.status
 
 # The ECO revision is built after the base, and a failure there fails make
-# at the end without stopping the base's runs. The two slices run side by
-# side at half the cores each. The tops run one after the other, each at all
-# of them, and the ECO top last, because its levels check reads the ECO
-# slice's run.
+# at the end without stopping the base's runs. Each revision's slice runs
+# first, since its top's levels check reads the slice's run. The two
+# revisions run side by side at half the cores each.
 signoff: build-all
 	@mkdir -p $(dir $(SIGNOFF_STATUS)); echo 0 > $(SIGNOFF_STATUS)
 	$(MAKE) build-eco || echo 1 > $(SIGNOFF_STATUS)
@@ -88,10 +87,11 @@ signoff: build-all
 	{ sleep 60; signoff run signoff/iotlb_slice_eco.toml -j $$half $(SIGNOFF_FLAGS) > build/signoff/iotlb_slice_eco.log 2>&1 \
 	    || echo 1 > $(SIGNOFF_STATUS); } & \
 	wait; tail -n 3 build/signoff/iotlb_slice.log build/signoff/iotlb_slice_eco.log; \
-	for level in iotlb_top iotlb_top_eco; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff/$$level.log 2>&1 \
-	    || echo 1 > $(SIGNOFF_STATUS); tail -n 3 build/signoff/$$level.log; \
-	done
+	{ signoff run signoff/iotlb_top.toml -j $$half $(SIGNOFF_FLAGS) > build/signoff/iotlb_top.log 2>&1 \
+	    || echo 1 > $(SIGNOFF_STATUS); } & \
+	{ sleep 60; signoff run signoff/iotlb_top_eco.toml -j $$half $(SIGNOFF_FLAGS) > build/signoff/iotlb_top_eco.log 2>&1 \
+	    || echo 1 > $(SIGNOFF_STATUS); } & \
+	wait; tail -n 3 build/signoff/iotlb_top.log build/signoff/iotlb_top_eco.log
 	$(MAKE) -k checks checks-bad eco-checks || echo 1 > $(SIGNOFF_STATUS)
 	@exit $$(cat $(SIGNOFF_STATUS))
 
