@@ -132,8 +132,11 @@ were measured on the RTL.
      - top global route (runs iotlb_top_groute_1 to _3: no overflowing gcell
        in the strip, at most 71% of its vertical tracks; run
        iotlb_top_groute_4: one gcell over by one track; run
-       iotlb_top_route_2, the final layout: 13 gcells over by up to 3
-       tracks at global route, none after detailed routing; open)
+       iotlb_top_route_2: 13 gcells over by up to 3 tracks; thirteen tree
+       and hold repair trials in runs iotlb_top_groute_5 to _7; run
+       iotlb_top_route_3, the final layout: 9 gcells over by one track at
+       global route, none after detailed routing; open, the largest cause
+       being hold buffers on scan hops between clock gate branches)
    * - R12
      - A slice holds about 5,100 flip-flops, more than 8 chains of 600 take.
      - moderate
