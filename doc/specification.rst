@@ -614,7 +614,7 @@ With clock gates on those registers (section 4.1) a synthesis of the top at
 RTL 1ee6c55 counts 35,591 cells. The slice at RTL 1b76bcf counts 22,928.
 The planned size is therefore corrected to about 127,300 cells
 (4 x 22,928 + 35,591), with nothing cut or added to meet it. These later
-counts come from synthesis runs of their RTL's owners and are replaced by
+counts come from synthesis runs during the RTL work and are replaced by
 those of the committed RTL at its freeze.
 
 The areas are given in the following table, the planned ones at 0.165 um2 a

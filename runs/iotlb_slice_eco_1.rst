@@ -12,7 +12,7 @@ Run iotlb_slice_eco_1
 The slice ECO ("faulted-stream wait", patch of commit 81f2e32) was applied
 to the routed base slice by ``make slice-eco`` at flow commit 64e0214, with
 four threads. The base database is ``build/flow/iotlb_slice/7_route.odb``
-of the integrator's run (SHA-1 bf1b1993), read with its SS and FF
+of the base run (SHA-1 bf1b1993), read with its SS and FF
 parasitics. The stage wrote ``build/flow/iotlb_slice_eco/`` with the routed
 database, ``final.def``, ``final.gds``, the routed netlist, the SPEF and
 Liberty view of each corner and the abstract. The abstract is written by the

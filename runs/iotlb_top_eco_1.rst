@@ -11,8 +11,8 @@ Run iotlb_top_eco_1
 
 The top ECO ("link disable", patch of commit bfa3fb9) was applied to the
 routed base top by ``make top-eco`` at flow commit 64e0214, with four
-threads. The base database is ``build/flow/iotlb_top/6_route.odb`` as the
-integrator rebuilt it at 19:22 UTC with the changed clock tree and hold
+threads. The base database is ``build/flow/iotlb_top/6_route.odb`` as it
+was rebuilt at 19:22 UTC with the changed clock tree and hold
 repair (SHA-1 51fcd500), read with its slow and fast parasitics. The slices
 are timed by the ECO slice's views of ``iotlb_slice_eco_1``, and the GDS
 takes the ECO slice's GDS. The top's database carries the slice's abstract,

@@ -11,7 +11,7 @@ Run iotlb_top_groute_5
 
 The routed base of ``iotlb_top_route_2`` was rebuilt from the floorplan
 with the flow of commit fc18a9a, six threads, into a build folder of its
-own. Its routed DEF is byte for byte the integrator's, with the same 15,244
+own. Its routed DEF is byte for byte that of the base run, with the same 15,244
 hold buffers and the same 49 overflowing gcells (13 in the strip). Each
 trial below starts from that placement, runs the tree stage and the route
 stage up to its second global route, and is judged there, since the strip's
