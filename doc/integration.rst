@@ -16,14 +16,12 @@ signed off against the same targets. The design is given in *Sunrose IOTLB
 bridge: specification* and the ports and registers in *Sunrose IOTLB bridge:
 interface*, cited below as the specification and the interface page.
 
-Every figure below names the run that gave it. The base top's layout was
-rebuilt for a clock tree and hold change (routed database 51fcd500). The
-clock, pin and scan figures are measured on that layout, while the sign-off,
-power and drop figures come from the runs of the layouts before it, named in
-each table. The top is built once more with the committed supply grid
-(``iotlb_top_route_3``), and every figure of the top is then taken again by
-the same runs. Figures that no run has given yet are listed in section 10.
-Timing and power through the SRAM macros rest on their single-corner views
+Every figure below names the run that gave it. The figures of both levels
+and both revisions come from the closing sign-off runs in a clean checkout
+of commit 8e19cb8 (``iotlb_slice_signoff_3``, ``iotlb_top_signoff_4``,
+``iotlb_slice_eco_signoff_1``, ``iotlb_top_eco_signoff_1``), whose base top
+is the layout of ``iotlb_top_route_3``. The ECO top does not sign off
+(section 10). Timing and power through the SRAM macros rest on their single-corner views
 and are estimates.
 
 2 Views
@@ -137,31 +135,32 @@ bridge's registers, whose offset from ``clk`` is given in section 4.3.
 The clock's insertion delay from the ``clk`` port to the clock pins of the
 registers of both levels is given in the following table. It was measured
 with both levels' routed netlists and parasitics timed flat in the ``func``
-mode (``make clock-insertion`` on the base hand-off of commit 559b13d, top
-database 51fcd500, slice database bf1b1993). Each pin's delay is the mean of
-its early and late arrival with the 5% derates, and the skew is the spread of
-those delays within the group.
+mode, by ``make clock-insertion`` on the hand-off built in the clean
+checkout of commit 8e19cb8 (top final DEF eaa403ce, the layout of
+``iotlb_top_route_3``). Each pin's delay is the mean of its early and late
+arrival with the 5% derates, and the skew is the spread of those delays
+within the group.
 
 =================  =====  ======  ======  ========  =========  ========  ==========
 Registers          Clock  Sinks   Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 =================  =====  ======  ======  ========  =========  ========  ==========
-top                clk    12,604  SS      367.8     376.1      392.9     25.2
-slice 0            clk    5,128   SS      331.7     363.8      370.6     39.0
-slice 1            clk    5,128   SS      329.4     361.6      368.4     39.0
-slice 2            clk    5,128   SS      342.6     374.8      381.6     39.0
-slice 3            clk    5,128   SS      339.2     371.3      378.1     39.0
-both levels        clk    33,116  SS      329.4     371.0      392.9     63.5
-top                clk    12,604  FF      219.1     227.0      241.4     22.3
-slice 0            clk    5,128   FF      204.5     227.1      233.5     29.0
-slice 1            clk    5,128   FF      200.5     223.0      229.5     29.0
-slice 2            clk    5,128   FF      207.9     230.5      236.9     29.0
-slice 3            clk    5,128   FF      212.5     235.1      241.6     29.0
-both levels        clk    33,116  FF      200.5     228.2      241.6     41.1
+top                clk    12,604  SS      367.0     375.0      392.6     25.6
+slice 0            clk    5,128   SS      331.0     363.2      370.0     39.0
+slice 1            clk    5,128   SS      328.5     360.6      367.4     39.0
+slice 2            clk    5,128   SS      342.3     374.5      381.3     39.0
+slice 3            clk    5,128   SS      337.9     370.1      376.9     39.0
+both levels        clk    33,116  SS      328.5     370.1      392.6     64.2
+top                clk    12,604  FF      218.7     226.7      241.4     22.7
+slice 0            clk    5,128   FF      204.4     227.0      233.4     29.0
+slice 1            clk    5,128   FF      200.1     222.7      229.1     29.0
+slice 2            clk    5,128   FF      207.8     230.4      236.8     29.0
+slice 3            clk    5,128   FF      211.9     234.4      240.9     29.0
+both levels        clk    33,116  FF      200.1     227.9      241.4     41.3
 =================  =====  ======  ======  ========  =========  ========  ==========
 
 Each slice's own tree spreads its registers by 39.0 ps at SS and 29.0 ps
 at FF, the same in every copy, since the copies share one layout. On
-average the slices' registers are reached 8.2 ps before the top's at SS and
+average the slices' registers are reached 7.9 ps before the top's at SS and
 1.9 ps after them at FF. Slices 2 and 3, beside the strip, are reached
 about 10 ps later than slices 0 and 1 at SS.
 
@@ -175,8 +174,8 @@ the mean delay at the top's ``clk`` registers.
 ======  ================  ==========================  ==========
 Corner  ``ctl_clk`` mean  ``ctl_clk`` min to max      Phase
 ======  ================  ==========================  ==========
-SS      372.9 ps          369.6 to 374.9 ps           -3.1 ps
-FF      229.3 ps          226.6 to 231.2 ps           +2.3 ps
+SS      373.3 ps          370.7 to 374.4 ps           -1.8 ps
+FF      229.6 ps          226.9 to 230.8 ps           +3.0 ps
 ======  ================  ==========================  ==========
 
 The two domains are therefore clocked within a few picoseconds of each
@@ -187,24 +186,20 @@ offset included.
 ----------------
 
 The ECO revision keeps the clock tree, and its new flip-flops take existing
-leaf nets. Its figures from the same run on the ECO hand-off (commit
-a41d501, top database 70682e46, slice database 94b03622) are given in the
-following table.
+leaf nets. Its figures from the same run on the ECO hand-off of the same
+checkout are given in the following table.
 
 =================  ===========  ===============  ===============
 Figure             Corner       Base             ECO
 =================  ===========  ===============  ===============
 registers          both         33,116           33,142
-mean insertion     SS           371.0 ps         371.4 ps
-skew, both levels  SS           63.5 ps          63.6 ps
-mean insertion     FF           228.2 ps         228.4 ps
-skew, both levels  FF           41.1 ps          41.2 ps
-phase ``ctl_clk``  SS           -3.1 ps          -3.0 ps
-phase ``ctl_clk``  FF           +2.3 ps          +2.4 ps
+mean insertion     SS           370.1 ps         370.4 ps
+skew, both levels  SS           64.2 ps          64.0 ps
+mean insertion     FF           227.9 ps         228.1 ps
+skew, both levels  FF           41.3 ps          41.2 ps
+phase ``ctl_clk``  SS           -1.8 ps          -1.7 ps
+phase ``ctl_clk``  FF           +3.0 ps          +3.0 ps
 =================  ===========  ===============  ===============
-
-The ECO top was built on the base top of database 51fcd500, so these
-figures are taken again once both are rebuilt with the committed grid.
 
 5 Resets and link partners
 ==========================
@@ -277,14 +272,13 @@ Chain                  Base  ECO
 
 The timing of the shift mode is given in the following table, from the
 sign-off runs of each level with the tester's 2,000 ps on ``scan_in`` and
-``scan_out`` at the top. The top's run judged the layout before the
-rebuild.
+``scan_out`` at the top.
 
 =====  =======================  ====================  ======================
 Level  Setup, SS (5,000 ps)     Hold, FF              Run
 =====  =======================  ====================  ======================
-top    +770.3 ps                +7.9 ps               ``iotlb_top_signoff_3``
-slice  +2,184.0 ps              +7.1 ps               ``iotlb_slice_signoff_2``
+top    +790.6 ps                +6.7 ps               ``iotlb_top_signoff_4``
+slice  +2,184.0 ps              +7.1 ps               ``iotlb_slice_signoff_3``
 =====  =======================  ====================  ======================
 
 7 Port budgets
@@ -324,23 +318,20 @@ table, at the 0.7 V typical supply, with the workload's activity.
 ==========================  =============================  =========  ====================================
 Figure                      Value                          Limit      Run
 ==========================  =============================  =========  ====================================
-slice power                 53.2 mW                                   ``iotlb_slice_signoff_2``
-slice drop, M6 pins to      0.61% (4.30 mV)                0.8%       ``iotlb_slice_signoff_2``
+slice power                 53.2 mW                                   ``iotlb_slice_signoff_3``
+slice drop, M6 pins to      0.61%                          0.8%       ``iotlb_slice_signoff_3``
 cells
-bridge power                258.6 mW, each slice at                   ``iotlb_top_ir_1``
+bridge power                258.1 mW, each slice at                   ``iotlb_top_signoff_4``
                             53.2 mW
-top drop, bumps to slice    1.83% VDD, 1.91% VSS           2.2%       ``iotlb_top_ir_1``, committed grid
-pins                                                                  on the routed signals of
-                                                                      ``iotlb_top_signoff_3``
+top drop, bumps to slice    1.77% VDD, 1.91% VSS           2.2%       ``iotlb_top_signoff_4``
+pins
+both levels                 2.52%                          3%         ``make ir-split``
 ==========================  =============================  =========  ====================================
 
 The bridge draws about 370 mA from each rail. The top's worst spots are the
 link input buffers by the notch on VDD and slice 0's pins on VSS. The drop
 rests on the workload's activity, the walk cache's single view at 3 mW a
-macro and one power figure for each slice, so it is an estimate. The top's
-layout built with this grid from the floorplan on (``iotlb_top_route_3``)
-is judged by its own whole sign-off run, which gives the final figures
-(section 10). The chip's supply up to the bumps is budgeted apart from the
+macro and one power figure for each slice, so it is an estimate. The chip's supply up to the bumps is budgeted apart from the
 3%.
 
 9 ECO revisions
@@ -419,20 +410,12 @@ The flip-flop counts are those of the synthesis of each revision
 10 Open entries
 ===============
 
-The figures that no run has given yet are listed in the following table,
-with the run that will give them.
-
-=============================================  ===============================================
-Figure                                         Run that gives it
-=============================================  ===============================================
-insertion delay, skew and control clock        ``make clock-insertion`` of each revision on
-phase of both revisions with the committed     the rebuilt hand-off
-grid
-base top's shift slack, power and drop on the  the whole sign-off run of
-layout with the committed grid                 ``iotlb_top_route_3``
-ECO timing in both modes                       the ECO sign-off runs of slice and top
-ECO power and drop                             the ECO sign-off runs of slice and top, and
-                                               ``make ir-split-eco``
-throughput with a link disabled under a        a workload run of the ECO revision with one
-uniform hash                                   link disabled, not yet in the testbench
-=============================================  ===============================================
+The ECO top does not sign off in this release. Its run
+``iotlb_top_eco_signoff_1`` misses setup by 43.0 ps at two endpoints on the
+link fold (from a slice's request flit into a queue entry's link register),
+55 of its nets have no or partial parasitics, and its power and drop run
+stopped, so the ECO top's timing, power and drop are not given here. The
+ECO slice signs off (``iotlb_slice_eco_signoff_1``: setup +3.6 ps, hold
++6.5 ps, 52.6 mW, 0.61%). The throughput with a link disabled under a
+uniform hash was not measured; the testbench measures the folded pair alone
+(50 hits per 100 cycles on each port of the pair).

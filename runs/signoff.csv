@@ -2,6 +2,8 @@ name,figure,value
 iotlb_slice,bench_hit_latency_cycles,7
 iotlb_slice,bench_hit_rate_per_100,99
 iotlb_slice,bench_hit_rate_uniform_per_100,62
+iotlb_slice,bench_replay_flits_per_100,100
+iotlb_slice,bench_replay_flits_per_100_followed,100
 iotlb_slice,cell_area_um2,4008.07
 iotlb_slice,core_area_um2,19769.1
 iotlb_slice,die_area_um2,20404.1
@@ -14,18 +16,57 @@ iotlb_slice,setup_slack_ns,0.016822
 iotlb_slice,synth_cells,22935
 iotlb_slice,timed_endpoints,23416
 iotlb_slice,wire_length_um,315579
+iotlb_slice_eco,bench_hit_latency_cycles,7
+iotlb_slice_eco,bench_hit_rate_link_disabled_per_100,50
+iotlb_slice_eco,bench_hit_rate_per_100,99
+iotlb_slice_eco,bench_hit_rate_uniform_per_100,62
+iotlb_slice_eco,bench_replay_flits_per_100,100
+iotlb_slice_eco,bench_replay_flits_per_100_followed,100
+iotlb_slice_eco,cell_area_um2,4039.37
+iotlb_slice_eco,core_area_um2,19769.1
+iotlb_slice_eco,die_area_um2,20404.1
+iotlb_slice_eco,excepted_endpoints,0
+iotlb_slice_eco,exceptions,1
+iotlb_slice_eco,hold_slack_ns,0.006466
+iotlb_slice_eco,period_ns,0.888
+iotlb_slice_eco,power_mw,52.6114
+iotlb_slice_eco,setup_slack_ns,0.00363
+iotlb_slice_eco,synth_cells,22959
+iotlb_slice_eco,timed_endpoints,23420
+iotlb_slice_eco,wire_length_um,329949
 iotlb_top,bench_hit_latency_cycles,7
 iotlb_top,bench_hit_rate_per_100,99
 iotlb_top,bench_hit_rate_uniform_per_100,62
-iotlb_top,cell_area_um2,9511.53
+iotlb_top,bench_replay_flits_per_100,100
+iotlb_top,bench_replay_flits_per_100_followed,100
+iotlb_top,cell_area_um2,9279.69
 iotlb_top,core_area_um2,166170
 iotlb_top,die_area_um2,168001
 iotlb_top,excepted_endpoints,16
 iotlb_top,exceptions,3
-iotlb_top,hold_slack_ns,0.007854
+iotlb_top,hold_slack_ns,0.006658
 iotlb_top,max_delays_ns,0.888
 iotlb_top,period_ns,0.888
-iotlb_top,setup_slack_ns,0.027747
+iotlb_top,power_mw,258.13
+iotlb_top,setup_slack_ns,0.025011
 iotlb_top,synth_cells,35591
 iotlb_top,timed_endpoints,60818
-iotlb_top,wire_length_um,1.02007e+06
+iotlb_top,wire_length_um,1.01537e+06
+iotlb_top_eco,bench_hit_latency_cycles,7
+iotlb_top_eco,bench_hit_rate_link_disabled_per_100,50
+iotlb_top_eco,bench_hit_rate_per_100,99
+iotlb_top_eco,bench_hit_rate_uniform_per_100,62
+iotlb_top_eco,bench_replay_flits_per_100,100
+iotlb_top_eco,bench_replay_flits_per_100_followed,100
+iotlb_top_eco,cell_area_um2,9302.89
+iotlb_top_eco,core_area_um2,166170
+iotlb_top_eco,die_area_um2,168001
+iotlb_top_eco,excepted_endpoints,16
+iotlb_top_eco,exceptions,3
+iotlb_top_eco,hold_slack_ns,0.004641
+iotlb_top_eco,max_delays_ns,0.888
+iotlb_top_eco,period_ns,0.888
+iotlb_top_eco,setup_slack_ns,-0.042977
+iotlb_top_eco,synth_cells,35651
+iotlb_top_eco,timed_endpoints,60906
+iotlb_top_eco,wire_length_um,1.02358e+06
