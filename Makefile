@@ -97,8 +97,9 @@ signoff: build-all
 
 # Own checks of the ECO revision: grid, macros, moves and new flip-flops
 # against the base, scan shift, the drop of both levels, and the bad inputs
+# (the slice patch's gate bar among them)
 .PHONY: eco-checks
-eco-checks: eco-check eco-scan-shift ir-split-eco eco-check-bad
+eco-checks: eco-check eco-scan-shift ir-split-eco eco-check-bad eco-patch-bad
 
 # ============================================================================
 # Continuous integration

@@ -322,8 +322,12 @@ following table with their outcome.
        fix of E1 takes the wait from flip-flops alone, so the enable no
        longer follows the compare and the path has +256.3 ps in the revised
        netlist (``make synth-eco-slice``). The enables were therefore not
-       split (10.1).
-     - slice ECO layout, run iotlb_slice_eco_1, path into the L3 result
+       split (10.1). In the layout, where the patch splices the new
+       ``l3_go`` in front of the base's enable tree, the router's timer on
+       extracted wires gives the worst path into the L3 flit register
+       +137.4 ps at the slow corner, from ``r3_issue`` through the two new
+       gates and the base's enable buffers, against +258.5 ps in the base.
+     - slice ECO layout, run iotlb_slice_eco_2, path into the L3 result
        register at the slow corner
 
 The review found no fault in the new flip-flop's value against the registered

@@ -925,31 +925,39 @@ requirement orders hits only. A waiting hit that an invalidation covers
 becomes a miss (section 2.7) and goes on.
 
 The wait is taken from flip-flops alone. One new flip-flop holds the
-vector's bit for the lookup that will be in L2, computed from the vector's
-and L2's next values, and the wait is that bit with the registered L2 hit
-flag. The L3 decision enables about 300 flip-flops of the L3 result register,
-the 256-bit flit included, and the tracker compare stays off that enable.
-The flip-flop also holds L1 and the macros while the lookup in L2 belongs to
-a faulted stream, so a miss of such a stream leaves a one-cycle bubble behind
-it.
+vector's bit for the lookup that will be in L2: the stream is L1's when L1
+moves and L2's own otherwise, and the bit is read from the vector as the
+status register ``stat_faulted`` loads it, cleared in a reset, which the
+flag's own reset makes void. The wait is that bit with the registered L2 hit
+flag. The L3 decision enables about 300 flip-flops of the L3 result
+register, the 256-bit flit included, and the tracker compare stays off that
+enable. The flip-flop also holds L1 and the macros while the lookup in L2
+belongs to a faulted stream, so a miss of such a stream leaves a one-cycle
+bubble behind it.
 
 The patch must stay under 100 gates and two flip-flops. The base provides the
 vector, the one-cycle stall when it changes, and free rows beside L3. The
 flag is computed from the L1 and L2 lookups apart rather than from L2's next
 contents, because synthesis otherwise folds the enable of the 256 L2 flit
-registers into their data inputs and renames them. A synthesis of the
-patched slice (``make synth-eco-slice``) counts the figures in the following
-table against the base netlist, with every base register under its base
-name. The gates that the ECO adds on the routed database are counted by the
-ECO edit itself.
+registers into their data inputs and renames them. The vector that the flag
+reads is kept as a net of its own (``keep``), and one read serves both
+stages through the choice of the stream: the base netlist holds that vector,
+so the layout patch adds the read alone. A synthesis of the patched slice
+(``make synth-eco-slice``) counts the figures in the following table against
+the base netlist, with every base register under its base name.
 
 ===============  ========  ========  ========
 Figure           Base      ECO       Change
 ===============  ========  ========  ========
-standard cells   22,935    22,959    +24
+standard cells   22,935    22,917    -18
 flip-flops       5,122     5,123     +1
-cell area (um2)  3,182.6   3,187.4   +4.8
+cell area (um2)  3,182.6   3,193.7   +11.1
 ===============  ========  ========  ========
+
+The ECO stage counts the gates that it adds on the routed database. It
+splices the new functions in front of the base nets that they replace, so
+that the base's logic behind them stays, and adds 46 gates and the
+flip-flop, with one buffer of the repair (run ``iotlb_slice_eco_2``).
 
 10.2 Top: link disable
 ----------------------
@@ -994,10 +1002,18 @@ taken while the core reset is asserted has no effect.
 The ECO adds 22 flip-flops to the top's own logic: the register (4), its
 error flag (1), the credit high-water marks (16) and the registered
 links-drained flag (1). They take existing clock leaf nets and scan chains,
-and no pin changes. A synthesis of the patched top (``make synth-eco-top``)
-counts 35,651 cells against the base's 35,591 and 12,805 flip-flops against
-12,783, with 8.1 um2 more cell area. The base reserves the register's address,
-reads it as 0, and leaves free rows beside the hash and the register file.
+and no pin changes. The hash's bits arrive late, so the fold is written as a
+choice by the later bit between two values that the earlier bit and the
+register give, and the hash and both values are kept as nets of their own:
+the layout patch then adds the fold behind the base's hash, and the later
+bit passes one gate. A synthesis of the patched top (``make synth-eco-top``)
+counts 36,184 cells against the base's 35,591 and 12,805 flip-flops against
+12,783, with 39.1 um2 more cell area; the difference is spread over the top's
+logic, which synthesis builds anew around the kept nets. The layout keeps
+the base's logic and adds 220 gates and the 22 flip-flops, with 28 buffers
+of the repair (run ``iotlb_top_eco_2``). The base reserves the register's
+address, reads it as 0, and leaves free rows beside the hash and the
+register file.
 
 11 Protocol models
 ==================

@@ -16,14 +16,14 @@ ECO_CELL_LIBS     = $(sort $(filter-out %250407.lib.gz,$(wildcard $(foreach vt,$
 # outputs are tied low in the RTL and driven by the chains in the layout, so
 # the patch leaves them.
 # $(1): routed base database, $(2): ECO netlist, $(3): folder, $(4): macro
-# masters, $(5): macro LEFs
+# masters, $(5): macro LEFs, $(6): limits of the patch
 define eco_patch_run
 	@mkdir -p $(3)/logs
 	ECO_DB=$(1) NETLIST_OUT=$(3)/base_routed.v $(PNR) -exit flow/common/eco_netlist.tcl \
 	  > $(3)/logs/base_netlist.log 2>&1 || { tail -20 $(3)/logs/base_netlist.log; exit 1; }
 	$(PYTHON_EXE) $(ECO_PATCH_SCRIPT) --base $(3)/base_routed.v --eco $(2) \
 	  $(foreach lef,$(ECO_CELL_LEFS) $(5),--lef $(lef)) $(foreach lib,$(ECO_CELL_LIBS),--lib $(lib)) \
-	  $(foreach macro,$(4),--macro $(macro)) --keep-port 'scan_out*' --tcl $(3)/eco_patch.tcl --summary $(3)/eco_patch.txt \
+	  $(foreach macro,$(4),--macro $(macro)) --keep-port 'scan_out*' $(6) --tcl $(3)/eco_patch.tcl --summary $(3)/eco_patch.txt \
 	  > $(3)/logs/eco_patch.log 2>&1 || { cat $(3)/logs/eco_patch.log; exit 1; }
 	@cat $(3)/logs/eco_patch.log
 endef
@@ -38,13 +38,29 @@ SLICE_ECO_MACRO_LEFS := $(foreach macro,$(FLOW_MACROS_iotlb_slice),$(ECO_LEF_DIR
 
 $(eval $(call flow_stamp,$(SLICE_ECO)/patch.stamp,$(SLICE_BUILD)/7_route.odb $(SLICE_ECO_SYNTH) \
   flow/common/eco_netlist.tcl $(ECO_PATCH_SCRIPT),$(FLOW_VTS)))
+# The specification holds the slice's patch under 100 gates and two
+# flip-flops; the generator fails beyond that.
+SLICE_ECO_LIMITS := --max-gates 100 --max-flops 2
 $(SLICE_ECO)/eco_patch.tcl: $(SLICE_ECO)/patch.stamp
 	$(call eco_patch_run,$(SLICE_BUILD)/7_route.odb,$(SLICE_ECO_SYNTH),$(SLICE_ECO),\
-	  $(FLOW_MACROS_iotlb_slice),$(SLICE_ECO_MACRO_LEFS))
+	  $(FLOW_MACROS_iotlb_slice),$(SLICE_ECO_MACRO_LEFS),$(SLICE_ECO_LIMITS))
+
+# The limit seen failing: the same patch against a bar of 20 gates
+.PHONY: eco-patch-bad
+eco-patch-bad: $(SLICE_ECO)/eco_patch.tcl
+	@mkdir -p $(SLICE_ECO)/bad
+	@if $(PYTHON_EXE) $(ECO_PATCH_SCRIPT) --base $(SLICE_ECO)/base_routed.v --eco $(SLICE_ECO_SYNTH) \
+	  $(foreach lef,$(ECO_CELL_LEFS) $(SLICE_ECO_MACRO_LEFS),--lef $(lef)) $(foreach lib,$(ECO_CELL_LIBS),--lib $(lib)) \
+	  $(foreach macro,$(FLOW_MACROS_iotlb_slice),--macro $(macro)) --keep-port 'scan_out*' --max-gates 20 --max-flops 2 \
+	  --tcl $(SLICE_ECO)/bad/eco_patch.tcl --summary $(SLICE_ECO)/bad/eco_patch.txt > $(SLICE_ECO)/bad/limit.log 2>&1; then \
+	  echo "eco-patch-bad: a patch over the gate bar passed"; exit 1; fi
+	@grep -q "gates, the limit is under 20" $(SLICE_ECO)/bad/limit.log \
+	  || { cat $(SLICE_ECO)/bad/limit.log; echo "eco-patch-bad: failed without the gate count"; exit 1; }
+	@tail -1 $(SLICE_ECO)/bad/limit.log; echo "eco-patch-bad: failed, as it must"
 
 # Patch, place, route and fill on the routed base, then its figures
 SLICE_ECO_INPUTS := $(SLICE_ECO_BASE) $(SLICE_ECO)/eco_patch.tcl flow/iotlb_slice/eco.tcl flow/iotlb_slice/settings.tcl \
-  $(FLOW_COMMON) flow/common/report.tcl $(ECO_EDIT_SCRIPTS) $(FLOW_SDC_iotlb_slice)
+  $(FLOW_COMMON) flow/common/report.tcl $(ECO_EDIT_SCRIPTS) $(FLOW_SDC_iotlb_slice) $(PNR_OPTIONS)
 $(eval $(call flow_stamp,$(SLICE_ECO)/eco.stamp,$(SLICE_ECO_INPUTS),$$(PNR) $(FLOW_VTS) $(FLOW_MACROS_iotlb_slice)))
 $(SLICE_ECO)/7_route.odb: $(SLICE_ECO)/eco.stamp
 	@echo "flow: iotlb_slice eco"
@@ -52,7 +68,7 @@ $(SLICE_ECO)/7_route.odb: $(SLICE_ECO)/eco.stamp
 	@FLOW_BLOCK=iotlb_slice FLOW_STAGE=eco FLOW_BUILD=$(SLICE_ECO) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
 	  FLOW_THREADS=$(FLOW_THREADS) FLOW_VTS="$(FLOW_VTS)" FLOW_MACROS="$(FLOW_MACROS_iotlb_slice)" \
 	  FLOW_SDC="$(FLOW_SDC_iotlb_slice)" ECO_BASE_DB=$(SLICE_BUILD)/7_route.odb ECO_BASE_BUILD=$(SLICE_BUILD) \
-	  ECO_PATCH=$(SLICE_ECO)/eco_patch.tcl ROUTER_HOOK=$(PNR_HOOK) \
+	  ECO_PATCH=$(SLICE_ECO)/eco_patch.tcl ROUTER_HOOK=$(PNR_HOOK) ROUTER_OPTIONS=$(PNR_OPTIONS) \
 	  $(PNR) -exit flow/iotlb_slice/eco.tcl > $(SLICE_ECO)/logs/eco.log 2>&1 \
 	  || { tail -20 $(SLICE_ECO)/logs/eco.log; exit 1; }
 	@test -f $@
@@ -126,7 +142,7 @@ TOP_ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=iotlb_top \
   FLOW_SCRIPTS=$(TOP_FLOW) ROUTER_OPTIONS=$(PNR_OPTIONS)
 
 TOP_ECO_INPUTS := $(TOP_ECO_BASE) $(TOP_ECO_SLICE) $(TOP_ECO)/eco_patch.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/load.tcl \
-  $(TOP_FLOW)/timing.tcl $(TOP_SDC) $(ECO_EDIT_SCRIPTS)
+  $(TOP_FLOW)/timing.tcl $(TOP_SDC) $(ECO_EDIT_SCRIPTS) $(PNR_OPTIONS)
 $(eval $(call flow_stamp,$(TOP_ECO)/eco.stamp,$(TOP_ECO_INPUTS),$$(PNR) $(TOP_SETTINGS)))
 $(TOP_ECO)/6_route.odb: $(TOP_ECO)/eco.stamp
 	@echo "top: eco"

@@ -64,17 +64,19 @@
    output logic                          l3_stall,
    output logic                          l3_go,
  
-@@ -162,6 +164,9 @@
+@@ -162,6 +164,11 @@
    logic                        inv_swept;
  
    logic                        full;
 +  logic                        faulted_lookup;
 +  logic                        base_stall;
 +  logic                        hit_waits;
++  (* keep *) logic [STREAMS-1:0] faulted_held;
++  logic [STREAM_W-1:0]         lookup_stream;
    logic                        fault_change;
    logic [STREAM_W-1:0]         key_stream;
    logic [VPN_W-1:0]            key_vpn;
-@@ -266,9 +271,28 @@
+@@ -266,9 +273,35 @@
    // ==========================================================================
    // The stall comes only from registered flags. Full and low-slot flags lag
    // by a cycle, so one entry and one slot stay in reserve.
@@ -92,12 +94,19 @@
 +  // the wait comes from flip-flops alone. It is built from L1 and L2 apart,
 +  // not from L2's next flit, so that synthesis keeps L2's registers as in
 +  // the base. The flag holds L1 and the macros even for a miss.
++  // The vector is read as the stat_faulted register loads it, cleared in a
++  // reset, which the flag's own reset makes void: the base netlist holds
++  // that vector, so that the layout patch needs only the read. The read is
++  // kept apart (keep) so that synthesis does not fold it into the vector's
++  // own logic, and one read serves both stages through the stream's choice.
++  assign faulted_held  = reset ? '0 : faulted_next;
++  assign lookup_stream = l1_move ? l1_stream : l2_flit[F_STREAM_HI:F_STREAM_LO];
++
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      faulted_lookup <= 1'b0;
 +    end else begin
-+      faulted_lookup <= l1_move ? faulted_next[l1_stream]
-+                                : (l2_valid & ~l3_go & faulted_next[l2_flit[F_STREAM_HI:F_STREAM_LO]]);
++      faulted_lookup <= faulted_held[lookup_stream] & (l1_move | (l2_valid & ~l3_go));
 +    end
 +  end
 +

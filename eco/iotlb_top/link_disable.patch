@@ -113,7 +113,7 @@
      read_data = read_data | (fault_vpn[31:0] & {32{fault_not_empty && (read_address == A_FAULT_VPN_LO)}});
 --- a/rtl/top/iotlb_link_hash.sv
 +++ b/rtl/top/iotlb_link_hash.sv
-@@ -4,6 +4,7 @@
+@@ -4,10 +4,12 @@
  
  module iotlb_link_hash (
    input  logic [39:0] address,
@@ -121,13 +121,27 @@
    output logic [1:0]  link
  );
  
-@@ -17,6 +18,7 @@
+-  logic [1:0] hashed;
++  // Kept apart, so that the fold is logic behind the base's hash
++  (* keep *) logic [1:0] hashed;
+ 
+   // Fold PA[39:8] two bits at a time
+   always_comb begin
+@@ -17,6 +19,15 @@
      end
    end
  
 -  assign link = hashed;
-+  // A disabled link's share goes to its pair (0 with 1, 2 with 3)
-+  assign link = hashed ^ {1'b0, link_disable[hashed]};
++  // A disabled link's share goes to its pair (0 with 1, 2 with 3):
++  // link = hashed ^ {1'b0, link_disable[hashed]}. The hash's bits come
++  // late, hashed[1] the latest, so the choice by hashed[1] is written
++  // last, on values that hashed[0] and the register give. These are kept
++  // apart so that hashed[1] drives that choice alone.
++  (* keep *) logic fold_low;
++  (* keep *) logic fold_high;
++  assign fold_low  = hashed[0] ? ~link_disable[1] : link_disable[0];
++  assign fold_high = hashed[0] ? ~link_disable[3] : link_disable[2];
++  assign link      = {hashed[1], hashed[1] ? fold_high : fold_low};
  
  endmodule
 --- a/rtl/top/iotlb_req_queue.sv

@@ -26,6 +26,13 @@ proc eco_touch {net} {
   }
 }
 
+proc eco_escaped {name} {
+  if {[string first "\\" $name] >= 0} {
+    return $name
+  }
+  return [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+}
+
 proc eco_block {} {
   return [ord::get_db_block]
 }
@@ -227,7 +234,10 @@ proc eco_apply {scan_master_of} {
   foreach entry $::eco_flops {
     lassign $entry name master_name
     set master [$db findMaster [{*}$scan_master_of $master_name]]
-    set inst [odb::dbInst_create $block $master $name]
+    # The database holds a register's name with its brackets escaped, as
+    # the base's registers have them; a bare bracket reads as a bus index
+    # in the DEF and the netlists written from it.
+    set inst [odb::dbInst_create $block $master [eco_escaped $name]]
     if {$inst eq "NULL"} {
       error "eco: cannot create flip-flop $name"
     }
@@ -447,10 +457,39 @@ proc eco_centre {inst} {
 
 # Each new cell starts at the mean place of the placed pins on its nets,
 # and is legalized later. Nets of many pins count by their driver only.
+# A cell that the patch anchors to a base cell (the driver of the net in
+# front of whose loads it is spliced) starts at that cell instead, unless
+# the sweep removed the anchor.
 proc eco_seed_places {} {
   set placed [dict create]
+  set anchored [dict create]
+  if {[info exists ::eco_anchors]} {
+    foreach entry $::eco_anchors {
+      lassign $entry name anchor
+      if {![dict exists $::eco_cell_of $name]} {
+        error "eco: anchored cell $name is not in the patch"
+      }
+      set inst [dict get $::eco_cell_of $name]
+      set base [[eco_block] findInst $anchor]
+      if {$base eq "NULL" && [lsearch -exact $::eco_removed $anchor] >= 0} {
+        # The anchor drove only the moved loads and was swept
+        continue
+      }
+      if {$base eq "NULL"} {
+        error "eco: anchor $anchor of $name is not in the database"
+      }
+      lassign [eco_centre $base] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] 1
+      dict set anchored [$inst getName] 1
+    }
+  }
   for {set round 0} {$round < 4} {incr round} {
     foreach inst $::eco_created {
+      if {[dict exists $anchored [$inst getName]]} {
+        continue
+      }
       set xs {}
       set ys {}
       foreach iterm [$inst getITerms] {
@@ -638,7 +677,7 @@ proc eco_clock_key {root} {
 proc eco_flop_clock {name} {
   foreach entry $::eco_connections {
     lassign $entry cell pin ref
-    if {$cell eq $name && $pin eq "CLK"} {
+    if {[eco_escaped $cell] eq [eco_escaped $name] && $pin eq "CLK"} {
       return $ref
     }
   }
@@ -837,6 +876,11 @@ proc eco_repair {hold_margin setup_margin} {
   }
   set before [llength [$block getInsts]]
 
+  # The router's own repair settings, where the tools give them
+  if {[info exists ::env(ROUTER_OPTIONS)] && $::env(ROUTER_OPTIONS) ne ""} {
+    source $::env(ROUTER_OPTIONS)
+    eco_repair_options
+  }
   estimate_parasitics -placement
   repair_design
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp

@@ -284,6 +284,13 @@ def read_functions(paths):
 
 BLOCK = 64
 BUS_FILLS = {}
+SALT = [""]
+
+
+def set_salt(salt):
+    """Another stimulus: every source and bus takes new values."""
+    SALT[0] = salt
+    BUS_FILLS.clear()
 
 
 def block_mask(modes):
@@ -303,7 +310,7 @@ def bus_fill(bus):
     """One value for every bit of a bus in each block of patterns."""
     import random
     if bus not in BUS_FILLS:
-        choice = random.Random(bus).getrandbits(WIDTH // BLOCK)
+        choice = random.Random(SALT[0] + bus).getrandbits(WIDTH // BLOCK)
         fill = 0
         for block in range(WIDTH // BLOCK):
             if choice >> block & 1:
@@ -324,14 +331,15 @@ def source_value(key):
         FILL_BLOCKS = block_mask({3, 4})
         FLIP_BLOCKS = block_mask({5})
     bus = re.sub(r"\[\d+\]", "", repr(key))
-    generator = random.Random(repr(key))
+    generator = random.Random(SALT[0] + repr(key))
     uniform = generator.getrandbits(WIDTH)
     flips = generator.getrandbits(WIDTH) & generator.getrandbits(WIDTH) & generator.getrandbits(WIDTH)
     fill = bus_fill(bus)
     return (uniform & UNIFORM_BLOCKS) | (fill & FILL_BLOCKS) | ((fill ^ flips) & FLIP_BLOCKS)
 
 
-def signatures(netlist, macros):
+def signatures(netlist, macros, zero_keys=()):
+    """Values of every net. Registers named in zero_keys hold 0."""
     memo = {}
 
     def value(net):
@@ -347,7 +355,8 @@ def signatures(netlist, macros):
             else:
                 master = netlist.cells[cell]
                 if is_register(master):
-                    state = source_value(("register", register_key(cell)))
+                    key = register_key(cell)
+                    state = 0 if key in zero_keys else source_value(("register", key))
                     result = state ^ MASK if pin == "QN" else state
                 elif master in macros:
                     result = source_value(("macro", cell, pin))
@@ -730,6 +739,585 @@ def build_patch(base, eco, macros, available=None, kept_ports=()):
 
 
 # ============================================================================
+# Patch by splicing
+# ============================================================================
+# With its new flip-flops held at 0 the ECO netlist does what the base does,
+# so that each changed function has a base net that it replaces. Splicing a
+# new net in front of that base net's loads keeps every gate behind it, with
+# its buffering and repair, and the patch is the new logic alone. Splices are
+# taken from the new flip-flops outwards and kept where they mend sinks and
+# spoil none; sinks left over take a copy of their ECO cone.
+def rich(value):
+    ones = bin(value).count("1")
+    return 16 <= ones <= WIDTH - 16
+
+
+def net_levels(netlist, macros):
+    """Logic depth of each net from registers, macros and ports."""
+    memo = {}
+
+    def level(net):
+        if net in memo:
+            return memo[net]
+        memo[net] = 0
+        cell = netlist.driver.get(net, ("", ""))[0]
+        if not cell or is_register(netlist.cells[cell]) or netlist.cells[cell] in macros:
+            result = 0
+        else:
+            result = 1 + max([level(netlist.pins[cell][p]) for p in input_pins(netlist, cell)] or [0])
+        memo[net] = result
+        return result
+
+    for net in list(netlist.driver) + list(netlist.loads):
+        level(net)
+    return memo
+
+
+def is_logic(netlist, cell, macros):
+    return cell != "" and not is_register(netlist.cells[cell]) and netlist.cells[cell] not in macros
+
+
+def sink_key(netlist, cell, pin, macros):
+    if cell == "":
+        return ("", pin)
+    master = netlist.cells[cell]
+    if is_register(master):
+        return (register_key(cell), pin)
+    if master in macros:
+        return (cell, pin)
+    return None
+
+
+def evaluate_cell(netlist, cell, pin, value):
+    master = netlist.cells[cell]
+    inputs = {p: value(n) for p, n in netlist.pins[cell].items() if not is_output(master, p, DIRECTIONS)}
+    return eval(FUNCTIONS[(master, pin)], {}, {"v": inputs}) & MASK
+
+
+def build_patch_splice(base, eco, macros, kept_ports=()):
+    import heapq
+
+    hasher = Hasher()
+    base_registers = {register_key(c): c for c, m in base.cells.items() if is_register(m)}
+    eco_registers = {register_key(c): c for c, m in eco.cells.items() if is_register(m)}
+    new_registers = sorted(eco_registers[k] for k in eco_registers if k not in base_registers)
+    new_keys = {register_key(c) for c in new_registers}
+    removed_registers = sorted(base_registers[k] for k in base_registers if k not in eco_registers)
+
+    base_value = signatures(base, macros)
+    eco_value = signatures(eco, macros)
+    eco_zero = signatures(eco, macros, new_keys)
+    base_ids = match_keys(hasher.ids(base, macros), base_value, supports(base, macros))
+    eco_ids = match_keys(hasher.ids(eco, macros), eco_value, supports(eco, macros))
+    base_level = net_levels(base, macros)
+    eco_level = net_levels(eco, macros)
+
+    def kept(key):
+        return key[0] == "" and any(fnmatch.fnmatchcase(key[1], p) for p in kept_ports)
+
+    base_sinks = sinks(base, macros)
+    eco_sinks = sinks(eco, macros)
+    checked = {}
+    for key, net in eco_sinks.items():
+        if kept(key) or key[0] in new_keys:
+            continue
+        if key not in base_sinks:
+            raise SystemExit("eco_patch: sink %s/%s has no base counterpart" % key)
+        checked[key] = eco_value[net]
+    changed = sorted(k for k in checked if base_ids[base_sinks[k]] != eco_ids[eco_sinks[k]])
+    changed += sorted(k for k in eco_sinks if k[0] in new_keys)
+
+    # Values of the base as patched so far, and the load pins moved to new
+    # nets with the value that each now sees
+    patched = dict(base_value)
+    moved = {}
+
+    def pin_value(cell, pin, values, moves):
+        if (cell, pin) in moves:
+            return moves[(cell, pin)]
+        if (cell, pin) in moved:
+            return moved[(cell, pin)]
+        net = pin if cell == "" else base.pins[cell][pin]
+        return values[net] if net in values else patched.get(net, 0)
+
+    def sink_pin(key):
+        return ("", key[1]) if key[0] == "" else (base_registers.get(key[0], key[0]), key[1])
+
+    wrong = {k for k in checked if pin_value(*sink_pin(k), {}, {}) != checked[k]}
+    # Sinks whose two functions differ by structure where the values are too
+    # poor to tell them apart take a copy of their cone.
+    doubtful = {k for k in checked if k not in wrong and base_ids[base_sinks[k]] != eco_ids[eco_sinks[k]]
+                and not (rich(base_value[base_sinks[k]]) and rich(checked[k]))}
+    wrong_at_start = len(wrong)
+
+    # Base nets that can take a splice: driven by a gate, a register or a
+    # macro, not by a buffer, and with a value rich enough to match.
+    roots_of = defaultdict(list)
+    for net, (cell, _) in base.driver.items():
+        if cell == "" or cell in base.aliases or BUFFER.match(base.cells[cell]):
+            continue
+        if base.cells[cell].startswith("TIE") or not rich(base_value[net]):
+            continue
+        roots_of[base_value[net]].append(net)
+
+    def movable_loads(net):
+        """Load pins that take the new net. A plain buffer that only fans
+        the net out is passed through, so that the new gate drives what it
+        drove and the buffer, left without loads, is swept; delay cells of
+        hold repair stay in front of their loads."""
+        result = []
+        for cell, pin in base.loads[net]:
+            if (cell, pin) in moved:
+                continue
+            key = sink_key(base, cell, pin, macros)
+            if key is not None and (key not in eco_sinks or kept(key)):
+                continue          # scan pins and scan outputs stay
+            if is_logic(base, cell, macros) and family(base.cells[cell]) == "BUF":
+                behind = movable_loads(base.pins[cell]["Y"])
+                if behind and len(behind) == len(base.loads[base.pins[cell]["Y"]]):
+                    result.extend(behind)
+                    continue
+            result.append((cell, pin))
+        return result
+
+    def propagate(moves):
+        """Net values and sink values after the given pins see new values."""
+        values = {}
+        heap = []
+        queued = set()
+        touched = []
+
+        def push(pins):
+            for cell, pin in pins:
+                if is_logic(base, cell, macros):
+                    if cell not in queued:
+                        queued.add(cell)
+                        level = max(base_level[base.pins[cell][p]] for p in output_pins(base, cell))
+                        heapq.heappush(heap, (level, cell))
+                else:
+                    touched.append((cell, pin))
+
+        push(list(moves))
+        while heap:
+            _, cell = heapq.heappop(heap)
+            master = base.cells[cell]
+            inputs = {p: pin_value(cell, p, values, moves) for p in input_pins(base, cell)}
+            for pin in output_pins(base, cell):
+                out = base.pins[cell][pin]
+                result = eval(FUNCTIONS[(master, pin)], {}, {"v": inputs}) & MASK
+                if result != (values[out] if out in values else patched.get(out)):
+                    values[out] = result
+                    push([l for l in base.loads[out] if l not in moved])
+        sink_values = {}
+        for cell, pin in touched:
+            key = sink_key(base, cell, pin, macros)
+            if key in checked:
+                sink_values[key] = pin_value(cell, pin, values, moves)
+        return values, sink_values
+
+    candidates = sorted((eco_level[n], n) for n in eco_value
+                        if eco_value[n] != eco_zero[n] and rich(eco_zero[n]) and eco_zero[n] in roots_of)
+    splices = []
+    tried = 0
+    for _, net in candidates:
+        if not wrong:
+            break
+        for root in roots_of[eco_zero[net]]:
+            loads = movable_loads(root)
+            if not loads:
+                continue
+            tried += 1
+            moves = {load: eco_value[net] for load in loads}
+            values, sink_values = propagate(moves)
+            mended = {k for k, v in sink_values.items() if k in wrong and v == checked[k]}
+            spoiled = {k for k, v in sink_values.items() if k not in wrong and v != checked[k]}
+            if mended and not spoiled:
+                splices.append((root, net, loads))
+                patched.update(values)
+                moved.update(moves)
+                wrong -= mended
+                wrong |= {k for k, v in sink_values.items() if v != checked[k]}
+
+    # Nets behind any moved load may not lend their function to new logic:
+    # the new logic would loop through them.
+    altered = set()
+    stack = []
+    for root, _, loads in splices:
+        for cell, _ in loads:
+            if is_logic(base, cell, macros):
+                stack.append(cell)
+    seen = set()
+    while stack:
+        cell = stack.pop()
+        if cell in seen:
+            continue
+        seen.add(cell)
+        for pin in output_pins(base, cell):
+            out = base.pins[cell][pin]
+            altered.add(out)
+            for load, _ in base.loads[out]:
+                if is_logic(base, load, macros):
+                    stack.append(load)
+
+    base_nets_of = defaultdict(list)
+    for net, ident in base_ids.items():
+        if net not in base.driver or net in altered:
+            continue
+        cell = base.driver[net][0]
+        if cell in base.aliases:
+            continue
+        buffered = bool(cell != "" and BUFFER.match(base.cells[cell]))
+        base_nets_of[ident].append((buffered, base_level.get(net, 0), net))
+    for nets in base_nets_of.values():
+        nets.sort()
+
+    def lender(ident):
+        for _, _, base_net in base_nets_of.get(ident, []):
+            cell, pin = base.driver[base_net]
+            return ("port", pin) if cell == "" else ("pin", cell, pin)
+        return None
+
+    def reference(net):
+        return lender(eco_ids.get(net))
+
+    def complement(net):
+        ident = eco_ids.get(net)
+        if ident is None or ident[0] != "function":
+            return None
+        return lender(("function", ident[1] ^ MASK, ident[2]))
+
+    new_gates = {}
+    visiting = set()
+    inverted = {}
+
+    def copy_cone(net):
+        stack = [net]
+        while stack:
+            net = stack.pop()
+            if net in visiting or reference(net) is not None:
+                continue
+            visiting.add(net)
+            if complement(net) is not None:
+                inverted[net] = complement(net)
+                continue
+            if net not in eco.driver:
+                raise SystemExit("eco_patch: ECO net %s has no driver" % net)
+            cell, _ = eco.driver[net]
+            if cell == "":
+                raise SystemExit("eco_patch: input %s has no base counterpart" % net)
+            master = eco.cells[cell]
+            if is_register(master):
+                if cell not in new_registers:
+                    raise SystemExit("eco_patch: register %s unmatched in the base" % cell)
+                continue
+            if master in macros:
+                raise SystemExit("eco_patch: macro pin %s unmatched in the base" % net)
+            new_gates[cell] = master
+            stack.extend(eco.pins[cell][p] for p in input_pins(eco, cell))
+
+    def copy_cost(net):
+        """Gates that a copy of the net's cone would add, beside those taken."""
+        seen = set()
+        stack = [net]
+        count = 0
+        while stack:
+            net = stack.pop()
+            if net in seen or net in visiting or reference(net) is not None:
+                continue
+            seen.add(net)
+            if complement(net) is not None:
+                count += 1
+                continue
+            cell = eco.driver.get(net, ("", ""))[0]
+            if cell == "" or eco.cells[cell] in macros:
+                return None
+            if is_register(eco.cells[cell]):
+                if cell not in new_registers:
+                    return None
+                continue
+            if cell in new_gates:
+                continue
+            count += 1
+            stack.extend(eco.pins[cell][p] for p in input_pins(eco, cell))
+        return count
+
+    def fan_in(net, limit=4000):
+        result = []
+        seen = set()
+        stack = [net]
+        while stack and len(result) < limit:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            result.append(net)
+            cell = eco.driver.get(net, ("", ""))[0]
+            if cell and is_logic(eco, cell, macros):
+                stack.extend(eco.pins[cell][p] for p in input_pins(eco, cell))
+        return result
+
+    # A new function that is the base one joined with a part of the ECO
+    # cone by one gate takes that gate and the part, where that is smaller
+    # than a copy of the whole cone.
+    joins = []
+    reconnect = []
+    anchors = {}
+    for root, net, loads in splices:
+        before = set(new_gates)
+        joins_before = len(joins)
+        whole = copy_cost(net)
+        best = None
+        base_function = base_value[root]
+        for part in fan_in(net)[1:]:
+            value = eco_value[part]
+            for kind, joined in (("OR2x2_ASAP7_75t_L", base_function | value),
+                                 ("AND2x2_ASAP7_75t_L", base_function & value),
+                                 ("XOR2x2_ASAP7_75t_L", base_function ^ value)):
+                if joined != eco_value[net]:
+                    continue
+                cost = copy_cost(part)
+                if cost is not None and (best is None or cost < best[0]):
+                    best = (cost, kind, part)
+        # Else two parts joined first by a gate of their own
+        pair = None
+        if best is None or best[0] > 0:
+            costs = []
+            for part in fan_in(net)[1:]:
+                cost = copy_cost(part)
+                if cost is not None and (whole is None or cost < whole):
+                    costs.append((cost, part))
+            costs = sorted(costs)[:64]
+            for i, (cost_x, x) in enumerate(costs):
+                for cost_y, y in costs[i + 1:]:
+                    cost = cost_x + cost_y + 1
+                    if (best is not None and cost >= best[0]) or (pair is not None and cost >= pair[0]):
+                        continue
+                    vx, vy = eco_value[x], eco_value[y]
+                    for inner, part_value in (("AND2x2_ASAP7_75t_L", vx & vy), ("OR2x2_ASAP7_75t_L", vx | vy),
+                                              ("XOR2x2_ASAP7_75t_L", vx ^ vy)):
+                        for kind, joined in (("OR2x2_ASAP7_75t_L", base_function | part_value),
+                                             ("AND2x2_ASAP7_75t_L", base_function & part_value),
+                                             ("XOR2x2_ASAP7_75t_L", base_function ^ part_value)):
+                            if joined == eco_value[net]:
+                                pair = (cost, kind, inner, x, y)
+                                break
+                        if pair is not None and pair[0] == cost:
+                            break
+        driver, pin = base.driver[root]
+        if pair is not None and (best is None or pair[0] < best[0]) and (whole is None or pair[0] + 1 < whole):
+            _, kind, inner, x, y = pair
+            name = "join_%d" % len(joins)
+            copy_cone(x)
+            copy_cone(y)
+            joins.append((name + "_part", inner, ("eco", x), y))
+            joins.append((name, kind, ("pin", driver, pin), ("join", name + "_part")))
+            for load in loads:
+                reconnect.append((load, ("join", name)))
+        elif best is not None and (whole is None or best[0] + 1 < whole):
+            _, kind, part = best
+            name = "join_%d" % len(joins)
+            copy_cone(part)
+            joins.append((name, kind, ("pin", driver, pin), part))
+            for load in loads:
+                reconnect.append((load, ("join", name)))
+        else:
+            copy_cone(net)
+            for load in loads:
+                reconnect.append((load, net))
+        # The splice's new gates start beside the root's driver, where the
+        # base's wire to the loads began
+        if driver != "":
+            for gate in set(new_gates) - before:
+                anchors.setdefault(gate, driver)
+            for join in joins[joins_before:]:
+                anchors.setdefault(join[0], driver)
+    left = sorted(wrong | doubtful)
+    for key in left:
+        cell = base_registers.get(key[0], key[0])
+        copy_cone(eco_sinks[key])
+        reconnect.append(((cell, key[1]), eco_sinks[key]))
+    for name in new_registers:
+        for pin in input_pins(eco, name):
+            copy_cone(eco.pins[name][pin])
+
+    inverters = {}
+
+    def net_ref(net):
+        ref = reference(net)
+        if ref is not None:
+            return ref
+        if net in inverted:
+            base_ref = inverted[net]
+            if base_ref not in inverters:
+                inverters[base_ref] = "eco_invert_%d" % len(inverters)
+            return ("new", inverters[base_ref] + "_out")
+        return ("new", net)
+
+    cells = [(name, new_gates[name]) for name in sorted(new_gates)]
+    connections = []
+    for name, _ in cells:
+        for pin, net in sorted(eco.pins[name].items()):
+            connections.append((name, pin, net_ref(net)))
+    flops = []
+    for name in new_registers:
+        flops.append((name, eco.cells[name]))
+        for pin, net in sorted(eco.pins[name].items()):
+            connections.append((name, pin, net_ref(net)))
+
+    def source(cell, pin):
+        if cell == "":
+            return ("port", pin, "0")
+        net = base.pins[cell][pin]
+        flips = 0
+        while True:
+            driver, driver_pin = base.driver.get(net, ("", net))
+            if driver == "":
+                return ("port", driver_pin, str(flips))
+            kind = family(base.cells[driver])
+            if kind not in ("BUF", "INV", "HB1", "HB2", "HB3", "HB4"):
+                return ("pin", driver, driver_pin, str(flips))
+            flips ^= kind == "INV"
+            net = base.pins[driver]["A"]
+
+    def like_sources(cell, pin):
+        if cell == "" or cell not in base.cells:
+            return [(pin, source(cell, pin))]
+        group = re.sub(r"[0-9]+$", "", pin)
+        return [(other, source(cell, other)) for other in input_pins(base, cell)
+                if re.sub(r"[0-9]+$", "", other) == group]
+
+    def want_ref(want):
+        return ("new", want[1] + "_y") if isinstance(want, tuple) else net_ref(want)
+
+    sink_refs = [((cell, pin), want_ref(want), like_sources(cell, pin)) for (cell, pin), want in reconnect]
+    for name, kind, first, second in joins:
+        cells.append((name, kind))
+        connections.append((name, "A", net_ref(first[1]) if first[0] == "eco" else first))
+        connections.append((name, "B", want_ref(second)))
+        connections.append((name, "Y", ("new", name + "_y")))
+    for base_ref, name in sorted(inverters.items(), key=lambda item: item[1]):
+        cells.append((name, INVERTER))
+        connections.append((name, "A", base_ref))
+        connections.append((name, "Y", ("new", name + "_out")))
+        if base_ref[0] == "pin":
+            anchors[name] = base_ref[1]
+    return {
+        "cells": cells,
+        "flops": flops,
+        "connections": connections,
+        "sinks": sink_refs,
+        "anchors": sorted(anchors.items()),
+        "redrive": [],
+        "removed_registers": removed_registers,
+        "changed": changed,
+        "kept": [],
+        "splices": [(root, net, len(loads)) for root, net, loads in splices],
+        "left": left,
+        "notes": ["sinks wrong before the patch  %d" % wrong_at_start,
+                  "sinks doubtful by structure   %d" % len(doubtful),
+                  "splices tried                 %d" % tried,
+                  "splices kept                  %d" % len(splices),
+                  "gates that join splices       %d" % len(joins),
+                  "sinks left to cone copies     %d" % len(left)],
+    }
+
+
+# ============================================================================
+# Check of the patch
+# ============================================================================
+class Patched:
+    """The base netlist with the patch applied, as the layout will hold it."""
+    def __init__(self, base, patch):
+        self.ports = base.ports
+        self.cells = dict(base.cells)
+        self.aliases = base.aliases
+        self.pins = dict(base.pins)
+        self.driver = dict(base.driver)
+        self.loads = defaultdict(list)
+        for net, loads in base.loads.items():
+            self.loads[net] = list(loads)
+
+        def ref_net(ref):
+            if ref[0] == "new":
+                return "eco::" + ref[1]
+            if ref[0] == "port":
+                return ref[1]
+            return base.pins[ref[1]][ref[2]]
+
+        new_pins = defaultdict(dict)
+        # New flip-flops keep their ECO names, so that both netlists give
+        # them the same stimulus
+        flop_names = {name for name, _ in patch["flops"]}
+        for name, master in patch["cells"]:
+            self.cells["eco::" + name] = master
+        for name, master in patch["flops"]:
+            self.cells[name] = master
+        for name, pin, ref in patch["connections"]:
+            cell = name if name in flop_names else "eco::" + name
+            master = self.cells[cell]
+            if pin == "CLK" and name in flop_names:
+                continue
+            if is_output(master, pin, DIRECTIONS) and ref[0] != "new":
+                continue
+            new_pins[cell][pin] = ref_net(ref)
+        for cell, pins in new_pins.items():
+            self.pins[cell] = pins
+            for pin, net in pins.items():
+                if is_output(self.cells[cell], pin, DIRECTIONS):
+                    if net in self.driver:
+                        raise SystemExit("eco_patch: check: net %s has two drivers" % net)
+                    self.driver[net] = (cell, pin)
+                else:
+                    self.loads[net].append((cell, pin))
+        for (cell, pin), ref, _ in patch["sinks"]:
+            net = ref_net(ref)
+            if cell == "":
+                # An output port takes the new net as its own
+                old = pin
+                self.loads[old] = [l for l in self.loads[old] if l != ("", pin)]
+                self.port_nets = getattr(self, "port_nets", {})
+                self.port_nets[pin] = net
+                continue
+            old = self.pins[cell][pin]
+            self.pins[cell] = dict(self.pins[cell])
+            self.pins[cell][pin] = net
+            self.loads[old] = [l for l in self.loads[old] if l != (cell, pin)]
+            self.loads[net].append((cell, pin))
+
+
+def check_patch(base, eco, macros, patch, kept_ports, salt="check:"):
+    """Simulate the patched base and the ECO netlist with a stimulus of
+    their own and compare every sink. Returns the sinks that differ."""
+    patched = Patched(base, patch)
+    set_salt(salt)
+    try:
+        patched_value = signatures(patched, macros)
+        eco_value = signatures(eco, macros)
+    finally:
+        set_salt("")
+    patched_sinks = sinks(patched, macros)
+    for bit, net in getattr(patched, "port_nets", {}).items():
+        patched_sinks[("", bit)] = net
+    differ = []
+    for key, net in sorted(eco_sinks_of(eco, macros).items()):
+        if key[0] == "" and any(fnmatch.fnmatchcase(key[1], p) for p in kept_ports):
+            continue
+        if key[1] == "CLK":
+            continue
+        own = key
+        if own not in patched_sinks:
+            differ.append((key, "missing"))
+            continue
+        if patched_value[patched_sinks[own]] != eco_value[net]:
+            differ.append((key, "value"))
+    return differ
+
+
+def eco_sinks_of(eco, macros):
+    return sinks(eco, macros)
+
+
+# ============================================================================
 # Output
 # ============================================================================
 def tcl_quote(text):
@@ -756,6 +1344,9 @@ def write_tcl(patch, path, base_path, eco_path):
         for (cell, pin), ref, old in patch["sinks"]:
             likes = " ".join("{%s %s}" % (tcl_quote(p), ref_text(r)) for p, r in old)
             out.write("  {%s %s %s {%s}}\n" % (tcl_quote(cell), tcl_quote(pin), ref_text(ref), likes))
+        out.write("}\n\nset eco_anchors {\n")
+        for cell, anchor in patch.get("anchors", []):
+            out.write("  {%s %s}\n" % (tcl_quote(cell), tcl_quote(anchor)))
         out.write("}\n\nset eco_redrive {\n")
         for (cell, pin), ref in patch["redrive"]:
             out.write("  {%s %s %s}\n" % (tcl_quote(cell), tcl_quote(pin), ref_text(ref)))
@@ -775,6 +1366,7 @@ def write_summary(patch, path, base, eco):
         "%-36s %8d" % ("sinks changed", len(patch["changed"])),
         "%-36s %8d" % ("base gates kept on the path", len(patch["kept"])),
         "%-36s %8d" % ("new nets", len(new_nets)),
+    ] + patch.get("notes", []) + [
         "",
         "Gates added by master:",
     ]
@@ -801,7 +1393,7 @@ def write_summary(patch, path, base, eco):
         lines.append("  %s %s <- %s" % (cell, pin, " ".join(ref)))
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:12]))
+    print("\n".join(lines[:lines.index("")]))
 
 
 def main():
@@ -816,6 +1408,8 @@ def main():
                         help="output ports that the layout drives on its own (scan outputs)")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--method", choices=["splice", "cone"], default="splice",
+                        help="splice new nets in front of base nets, or copy each changed sink's cone")
     parser.add_argument("--max-gates", type=int, default=0)
     parser.add_argument("--max-flops", type=int, default=0)
     args = parser.parse_args()
@@ -831,9 +1425,18 @@ def main():
     if args.available:
         with open(args.available) as names:
             available = {line.strip() for line in names if line.strip()}
-    patch = build_patch(base, eco, macros, available, args.keep_port)
+    if args.method == "splice":
+        patch = build_patch_splice(base, eco, macros, args.keep_port)
+    else:
+        patch = build_patch(base, eco, macros, available, args.keep_port)
+    differ = check_patch(base, eco, macros, patch, args.keep_port)
+    patch.setdefault("notes", []).append("sinks that differ on a second stimulus  %d" % len(differ))
     write_tcl(patch, args.tcl, args.base, args.eco)
     write_summary(patch, args.summary, base, eco)
+    if differ:
+        for key, why in differ[:20]:
+            print("eco_patch: check: sink %s/%s differs (%s)" % (key[0] or "port", key[1], why))
+        raise SystemExit("eco_patch: the patched base differs from the ECO netlist at %d sinks" % len(differ))
     if args.max_gates and len(patch["cells"]) >= args.max_gates:
         raise SystemExit("eco_patch: %d gates, the limit is under %d" % (len(patch["cells"]), args.max_gates))
     if args.max_flops and len(patch["flops"]) > args.max_flops:
