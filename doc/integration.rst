@@ -16,13 +16,15 @@ signed off against the same targets. The design is given in *Sunrose IOTLB
 bridge: specification* and the ports and registers in *Sunrose IOTLB bridge:
 interface*, cited below as the specification and the interface page.
 
-Every figure below names the run that gave it. The figures of both levels
-and both revisions come from the closing sign-off runs in a clean checkout
-of commit 8e19cb8 (``iotlb_slice_signoff_3``, ``iotlb_top_signoff_4``,
-``iotlb_slice_eco_signoff_1``, ``iotlb_top_eco_signoff_1``), whose base top
-is the layout of ``iotlb_top_route_3``. The ECO top does not sign off
-(section 10). Timing and power through the SRAM macros rest on their single-corner views
-and are estimates.
+Every figure below names the run that gave it. The sign-off figures of both
+levels and both revisions come from the closing sign-off runs in a clean
+checkout of commit 0a8dda5 (``iotlb_slice_signoff_4``,
+``iotlb_top_signoff_5``, ``iotlb_slice_eco_signoff_2``,
+``iotlb_top_eco_signoff_2``), all SIGNOFF PASS; the base layouts are those of
+the earlier closing run at 8e19cb8, whose hand-off and clock figures are
+given here. The ECO layouts changed after that run, and their hand-off and
+clock insertion were not measured again (section 10). Timing and power
+through the SRAM macros rest on their single-corner views and are estimates.
 
 2 Views
 =======
@@ -410,12 +412,16 @@ The flip-flop counts are those of the synthesis of each revision
 10 Open entries
 ===============
 
-The ECO top does not sign off in this release. Its run
-``iotlb_top_eco_signoff_1`` misses setup by 43.0 ps at two endpoints on the
-link fold (from a slice's request flit into a queue entry's link register),
-55 of its nets have no or partial parasitics, and its power and drop run
-stopped, so the ECO top's timing, power and drop are not given here. The
-ECO slice signs off (``iotlb_slice_eco_signoff_1``: setup +3.6 ps, hold
-+6.5 ps, 52.6 mW, 0.61%). The throughput with a link disabled under a
-uniform hash was not measured; the testbench measures the folded pair alone
-(50 hits per 100 cycles on each port of the pair).
+Both levels of both revisions sign off (run record *Closing sign-off,
+release 1.0*): the ECO slice keeps setup +16.8 ps, hold +7.1 ps, 52.5 mW and
+0.61%, and the ECO top setup +24.1 ps, hold +8.0 ps, 253.5 mW, 1.66% VDD and
+1.88% VSS. The ECO rows of sections 4.4 and 6 come from the ECO layouts of
+8e19cb8 and were not measured again on those of 0a8dda5, whose chains
+change as follows: chain 3 of each slice 512 to 513, and top chains 45 and
+48 533 to 534, 47 533 to 535, 50 533 to 551 (own ECO check). The project's
+flat timing of the base top reads a hold miss of 7.1 ps at FF from slice 1's
+``stat_entries[4]`` into the top's ``u_core_regs.slice_entries[9]``, which the
+slice's fast view hides; chip-level timing should be run flat on these
+paths. The throughput with a link disabled under a uniform hash was not
+measured; the testbench measures the folded pair alone (50 hits per 100
+cycles on each port of the pair).

@@ -10,7 +10,7 @@ Sunrose IOTLB bridge: release 1.0
 =========
 
 Release 1.0 delivers the bridge top ``iotlb_top`` with its four slice
-partitions ``iotlb_slice`` in two revisions, built from commit 8e19cb8 and
+partitions ``iotlb_slice`` in two revisions, built from commit 0a8dda5 and
 judged by the closing ``make signoff`` from a clean checkout of that
 commit. The repository tag is ``v1.0``, set on the commit that adds this note.
 
@@ -28,19 +28,19 @@ in the following table.
 ========  =====  =============================  ============
 Revision  Level  Run                            Verdict
 ========  =====  =============================  ============
-base      slice  ``iotlb_slice_signoff_3``      SIGNOFF PASS
-base      top    ``iotlb_top_signoff_4``        SIGNOFF PASS
-eco       slice  ``iotlb_slice_eco_signoff_1``  SIGNOFF PASS
-eco       top    ``iotlb_top_eco_signoff_1``    SIGNOFF FAIL
+base      slice  ``iotlb_slice_signoff_4``      SIGNOFF PASS
+base      top    ``iotlb_top_signoff_5``        SIGNOFF PASS
+eco       slice  ``iotlb_slice_eco_signoff_2``  SIGNOFF PASS
+eco       top    ``iotlb_top_eco_signoff_2``    SIGNOFF PASS
 ========  =====  =============================  ============
 
-The base revision signs off at both levels, and so does the ECO slice. The
-ECO top does not: it misses setup by 43.0 ps at two endpoints, 55 of its
-nets lack full parasitics, and its power and drop were therefore not judged.
-The cause is the ECO stages' patch generator, which copies each changed
-register's whole fan-in cone; *Sunrose IOTLB run records: closing sign-off*
-gives it. The ECO revision is therefore delivered as not signed off at the
-top.
+Both revisions sign off at both levels by the sign-off command, in the
+clean-checkout run of the run record *Closing sign-off, release 1.0*. The
+ECO patches are spliced into the routed bases: the slice's adds 46 gates,
+one flip-flop and one buffer, removes 12 cells and moves none; the top's adds
+270 cells (22 flip-flops) and removes 20. The project's own flat timing of
+the base top reads a hold miss of 7.1 ps at the fast corner on one
+slice-to-top path, which the slice's timing view hides; it is listed below.
 
 3 Hand-off views
 ================
@@ -65,7 +65,7 @@ manifest                    ``MANIFEST.txt`` (SHA-256, revision, level,     ``ma
 clock insertion             ``build/handoff_rev/clock/REVISION/``           ``make clock-insertion``
 ==========================  ==============================================  ==========================
 
-The hand-off of the clean checkout passed ``make handoff-check`` for both
+The hand-off of the clean checkout of 8e19cb8 passed ``make handoff-check`` for both
 revisions and both levels, and ``make handoff-check-bad`` failed each planted
 fault. *Sunrose IOTLB bridge: integration* gives the chip team the clocks,
 resets, scan, supply, pins and the link-disable rules.
@@ -74,16 +74,16 @@ resets, scan, supply, pins and the link-disable rules.
 ============
 
 The items that stay open in this release are given in the following table,
-each with its reason. They also stand in ``signoff/pending`` where a check
-judges them.
+each with its reason. ``signoff/pending`` holds those that a check of the
+sign-off command judges.
 
-======================  ====================================================================================================
-Item                    Reason
-======================  ====================================================================================================
-ECO top setup           misses by 43.0 ps at 2 endpoints (``iotlb_top_eco_signoff_1``); copied hash cone behind the new fold
-ECO top parasitics      55 nets without full parasitics, clock leaves of new flip-flops among them
-ECO top power and drop  not judged: the power run stopped on the parasitics
-slice patch size        1,056 cells added against 100 gates; whole fan-in cones are copied
-strip overflow (R11)    9 strip gcells over by one track at global route, 44 in the die; the detailed router clears them
-release runs            ``signoff run --release`` was not run at either level of either revision
-======================  ====================================================================================================
+====================  ======================================================================================================================================================================================================================================================================================================
+Item                  Reason
+====================  ======================================================================================================================================================================================================================================================================================================
+flat hold, base top   -7.1 ps at FF from ``u_slice1`` ``stat_entries[4]`` into ``u_core_regs.slice_entries[9]`` (own flat timing check); the slice's fast view gives 8.5 ps more clock-to-output than the flat netlist, so repair and sign-off did not see it; a new top layout with boundary hold repaired flat was not run
+strip overflow (R11)  9 strip gcells over by one track at global route, 44 in the die; the detailed router clears them
+release runs          ``signoff run --release`` was started at each level of each revision after the closing run; runs that had not ended when this note was written have no verdict here
+ECO hand-off figures  ``make handoff`` and the ECO clock insertion were not run again on the ECO layouts of 0a8dda5
+assertion arming      the slice repeats one arming block in four modules (next RTL revision)
+slice mutant 93       a hit also written into a free buffer slot survives the bench
+====================  ======================================================================================================================================================================================================================================================================================================

@@ -41,6 +41,12 @@ iotlb_slice_signoff_3      slice  whole sign-off, PASS  +16.8 (2)  0         +7.
 iotlb_top_signoff_4        top    whole sign-off, PASS  +25.0 (4)  0         +6.7 (4)   44, strip 9   0    59,544 cells
 iotlb_slice_eco_signoff_1  slice  whole sign-off, PASS  +3.6 (2)   0         +6.5 (2)   \-            0    28,148 cells
 iotlb_top_eco_signoff_1    top    whole sign-off, FAIL  -43.0 (4)  -83.3     not read   \-            0    59,741 cells
+iotlb_slice_eco_2          slice  ECO, routed           +16.3 (8)  0         +4.4 (8)   \-            0    48 cells added
+iotlb_top_eco_2            top    ECO, routed           +18.3 (8)  0         +7.7 (8)   \-            0    270 cells added
+iotlb_slice_signoff_4      slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    27,808 cells
+iotlb_top_signoff_5        top    whole sign-off, PASS  +25.0 (4)  0         +6.7 (4)   44, strip 9   0    59,544 cells
+iotlb_slice_eco_signoff_2  slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    27,844 cells
+iotlb_top_eco_signoff_2    top    whole sign-off, PASS  +24.1 (4)  0         +8.0 (4)   \-            0    59,794 cells
 =========================  =====  ====================  =========  ========  =========  ============  ===  ========================
 
 (1) Before the clock tree and hold repair.
@@ -68,8 +74,11 @@ strip over and 44 in the die.
 (7) Power and drop checks only, on the grid of each trial; record
 ``iotlb_top_ir_1``.
 
-(8) Slack of the router on extracted wires; sign-off's figures on the same
-layout are those of ``iotlb_top_signoff_4``.
+(8) Slack of the router on extracted wires, in the stage itself; sign-off's
+figures on the same layouts are those of the whole sign-off rows.
 
-The last four rows are the closing ``make signoff`` from a clean checkout,
-recorded in ``make_signoff_1.rst``.
+The rows ``iotlb_slice_signoff_3`` to ``iotlb_top_eco_signoff_1`` are the
+closing ``make signoff`` at 8e19cb8, recorded in ``make_signoff_1.rst``; the
+last four rows are that of 0a8dda5, recorded in ``make_signoff_2.rst``. The
+base layouts of the two are the same, and so are their figures. The ECO top
+of 0a8dda5 was not read at global route (dash).

@@ -15,7 +15,9 @@ both levels gained an outline goal. The start counts below are those of the
 layouts of ``iotlb_slice_signoff_2`` and ``iotlb_top_signoff_3`` judged
 under the corrected limits (the top's power and drop by ``iotlb_top_ir_1``).
 The end counts are those of the closing ``make signoff`` from a clean
-checkout (runs ``iotlb_slice_signoff_3`` and ``iotlb_top_signoff_4``).
+checkout of 0a8dda5 (runs ``iotlb_slice_signoff_4`` and
+``iotlb_top_signoff_5``, the same layouts and figures as
+``iotlb_slice_signoff_3`` and ``iotlb_top_signoff_4``).
 The ECO revisions had no layout at the start and are counted in section 3.
 
 2 Base revision
@@ -45,7 +47,7 @@ antenna                     \-     the kit has no antenna rules                 
 static drop, top            2      M8 and M9 mesh too thin at 0.4 ohm a        M8 and M9 at 2 um every 6.25 um, walk       0   
                                    square; walk cache fed by one M6 strap      cache M5 and M6 straps, VSS bumps 25 um
                                    a rail; 2.63% VDD and 2.59% VSS             east (``iotlb_top_ir_1``)
-power, top                  0      (judged by the command from this issue on)                                              0      
+power, top                  0      (judged by the command, new limits)           0      
 slice control mutants       14/20  five survivors without a test               directed tests in the ``cases`` and         19/20
 (at the bar of 70%)                                                            ``replay`` runs
 outline goals               0      (new goals; slice 20,404 and top 168,001                                                0     
@@ -59,20 +61,32 @@ The ECO revision's layouts were first built during this work, so its
 counts start at the first run of each check on them. They are given in the
 following table.
 
-==========================  ==========================================  ==========================================  ======================
-Class                       First runs                                  Cause                                       Closing runs
-==========================  ==========================================  ==========================================  ======================
-slice patch size            861 gates, 1,057 cells with repair          each changed register's whole fan-in cone   1,056 cells added,
-(under 100 gates)           (``iotlb_slice_eco_1``)                     is copied, and the wait reaches the skid,   716 removed; open
-                                                                        L1 and L3 enables
-slice setup                 +6.0 ps                                     copied enable cones                         +3.6 ps, pass
-top setup                   -57.4 ps (``iotlb_top_eco_1``)              copied hash cone behind the new fold        -43.0 ps, 2 endpoints;
-                                                                                                                    open
-top parasitics              not run                                     nets of the incremental routing and new     55 nets; open
-                                                                        clock leaf joins without full parasitics
-frozen items, both levels   0                                                                                       0
-grid, macros, moved cells   0 (own ECO check)                                                                       not read: the closing
-                                                                                                                    run's own checks ended
-                                                                                                                    with the session
-==========================  ==========================================  ==========================================  ======================
+==================================  ==========================================================  =============================================================================================================  =========================================================================
+Class                               First runs                                                  Cause                                                                                                          Closing runs
+==================================  ==========================================================  =============================================================================================================  =========================================================================
+slice patch size (under 100 gates)  861 gates, 1,057 cells with repair (``iotlb_slice_eco_1``)  each changed register's whole cone copied; the flag built as a compare of every entry's stream                 46 gates, 1 flip-flop, 1 buffer, 12 removed (``iotlb_slice_eco_2``); pass
+slice setup                         +6.0 ps                                                     copied enable cones                                                                                            +16.8 ps; pass
+top setup                           -57.4 ps (``iotlb_top_eco_1``), -43.0 ps at sign-off        copied hash cone; then the fold's gate order, a fan-out buffer, the new gates' start place, the repair margin  +24.1 ps; pass
+top parasitics                      55 nets (``iotlb_top_eco_signoff_1``)                       new flip-flops named with bare brackets, read as bus indexes                                                   0; pass
+top power and drop                  run stopped                                                 same cause                                                                                                     253.5 mW, 1.66% / 1.88%; pass
+frozen items, both levels           0                                                                                                                                                                          0
+grid, macros, moved cells           0 (own ECO check)                                                                                                                                                          0 (own ECO check, ``make_signoff_2``)
+==================================  ==========================================================  =============================================================================================================  =========================================================================
 
+4 Own checks at the close
+=========================
+
+The own flat timing check of the base top, which the first closing run did
+not record, fails on the closing layout: hold at FF is -7.1 ps on one
+slice-to-top path, which the slice's fast timing view hides by 8.5 ps of
+clock-to-output (*Closing sign-off, release 1.0*, section 4). That count
+(one failing check, worst -7.1 ps) is open; its fix needs a new top layout.
+
+5 Totals
+========
+
+Base revision: of the classes above, the top's static drop (2 rails) and the
+slice's control mutants (at the bar) were closed, and no class that passed
+at the start failed at the end; the strip overflow went from 13 to 9 gcells
+and stays open (R11), and the flat hold miss found at the close is open.
+ECO revision: all five classes that failed in the first runs pass.

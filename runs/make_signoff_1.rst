@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =====================================
-Closing sign-off, release 1.0
+Closing sign-off at 8e19cb8
 =====================================
 
 1 Run

@@ -22,18 +22,18 @@ iotlb_slice_eco,bench_hit_rate_per_100,99
 iotlb_slice_eco,bench_hit_rate_uniform_per_100,62
 iotlb_slice_eco,bench_replay_flits_per_100,100
 iotlb_slice_eco,bench_replay_flits_per_100_followed,100
-iotlb_slice_eco,cell_area_um2,4039.37
+iotlb_slice_eco,cell_area_um2,4011.69
 iotlb_slice_eco,core_area_um2,19769.1
 iotlb_slice_eco,die_area_um2,20404.1
 iotlb_slice_eco,excepted_endpoints,0
 iotlb_slice_eco,exceptions,1
-iotlb_slice_eco,hold_slack_ns,0.006466
+iotlb_slice_eco,hold_slack_ns,0.007079
 iotlb_slice_eco,period_ns,0.888
-iotlb_slice_eco,power_mw,52.6114
-iotlb_slice_eco,setup_slack_ns,0.00363
-iotlb_slice_eco,synth_cells,22959
+iotlb_slice_eco,power_mw,52.5298
+iotlb_slice_eco,setup_slack_ns,0.016781
+iotlb_slice_eco,synth_cells,22917
 iotlb_slice_eco,timed_endpoints,23420
-iotlb_slice_eco,wire_length_um,329949
+iotlb_slice_eco,wire_length_um,316120
 iotlb_top,bench_hit_latency_cycles,7
 iotlb_top,bench_hit_rate_per_100,99
 iotlb_top,bench_hit_rate_uniform_per_100,62
@@ -58,15 +58,16 @@ iotlb_top_eco,bench_hit_rate_per_100,99
 iotlb_top_eco,bench_hit_rate_uniform_per_100,62
 iotlb_top_eco,bench_replay_flits_per_100,100
 iotlb_top_eco,bench_replay_flits_per_100_followed,100
-iotlb_top_eco,cell_area_um2,9302.89
+iotlb_top_eco,cell_area_um2,9307.42
 iotlb_top_eco,core_area_um2,166170
 iotlb_top_eco,die_area_um2,168001
 iotlb_top_eco,excepted_endpoints,16
 iotlb_top_eco,exceptions,3
-iotlb_top_eco,hold_slack_ns,0.004641
+iotlb_top_eco,hold_slack_ns,0.007985
 iotlb_top_eco,max_delays_ns,0.888
 iotlb_top_eco,period_ns,0.888
-iotlb_top_eco,setup_slack_ns,-0.042977
-iotlb_top_eco,synth_cells,35651
+iotlb_top_eco,power_mw,253.472
+iotlb_top_eco,setup_slack_ns,0.024058
+iotlb_top_eco,synth_cells,36184
 iotlb_top_eco,timed_endpoints,60906
-iotlb_top_eco,wire_length_um,1.02358e+06
+iotlb_top_eco,wire_length_um,1.02198e+06

@@ -21,43 +21,45 @@ the walk cache in the southeast and the link layer's notch in the northeast
 corner.
 
 **Release 1.0** is the commit tagged `v1.0`. Its figures come from commit
-8e19cb8; the commits after it change documents and records only. **The base
-revision is signed off**: slice and top give SIGNOFF PASS in a clean
-checkout. **The ECO revision is not**: the ECO slice gives SIGNOFF PASS, but
-the ECO top gives SIGNOFF FAIL on setup, parasitics, power and drop, for the
-cause given under Open. The release note is `doc/release_notes.rst`.
+0a8dda5; the commits after it change documents and records only. **Both
+revisions are signed off by the command**: slice and top give SIGNOFF PASS in
+base and ECO from a clean checkout (record `runs/make_signoff_2.rst`). The
+project's own flat timing of the base top misses hold by 7.1 ps at the fast
+corner on a slice-to-top path that the slice's timing view hides (see Open).
+The release note is `doc/release_notes.rst`.
 
 ## Targets and results
 
 Each figure comes from the closing `make signoff` in a clean checkout of
-commit 8e19cb8 (runs `iotlb_slice_signoff_3`, `iotlb_top_signoff_4`,
-`iotlb_slice_eco_signoff_1` and `iotlb_top_eco_signoff_1`, recorded in
+commit 0a8dda5 (runs `iotlb_slice_signoff_4`, `iotlb_top_signoff_5`,
+`iotlb_slice_eco_signoff_2` and `iotlb_top_eco_signoff_2`, recorded in
 `runs/signoff.csv`), unless the row names another run. Figures through the
 SRAM macros rest on their single-corner views and are estimates.
 
 | Target | Specification | Slice, base | Top, base | Slice, ECO | Top, ECO |
 |---|---|---|---|---|---|
-| verdict of the whole run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL |
-| setup slack at SS, 888 ps, 27 ps uncertainty, 5% derates | not negative | +16.8 ps | +25.0 ps | +3.6 ps | -43.0 ps |
-| hold slack at FF, 8 ps uncertainty | not negative | +7.1 ps | +6.7 ps | +6.5 ps | +4.6 ps |
-| clock slew at registers, TT | at most 60 ps | 21.9 ps | 30.3 ps | 21.8 ps | 30.3 ps |
-| static IR drop, each SRAM at 3 mW | slice 0.8%, top 2.2%, 3% in all | 0.61% | 1.77% VDD, 1.91% VSS; 2.52% in all | 0.61% | not given: the run stopped |
-| power on the workload | estimate | 53.2 mW | 258.1 mW | 52.6 mW | not given: the run stopped |
+| verdict of the whole run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| setup slack at SS, 888 ps, 27 ps uncertainty, 5% derates | not negative | +16.8 ps | +25.0 ps | +16.8 ps | +24.1 ps |
+| hold slack at FF, 8 ps uncertainty | not negative | +7.1 ps | +6.7 ps (flat, own check: -7.1 ps) | +7.1 ps | +8.0 ps |
+| clock slew at registers, TT | at most 60 ps | 21.9 ps | 30.3 ps | 21.9 ps | 32.1 ps |
+| static IR drop, each SRAM at 3 mW | slice 0.8%, top 2.2%, 3% in all | 0.61% | 1.77% VDD, 1.91% VSS; 2.52% in all | 0.61% | 1.66% VDD, 1.88% VSS; 2.50% in all |
+| power on the workload | estimate | 53.2 mW | 258.1 mW | 52.5 mW | 253.5 mW |
 | hit latency, fabric port to link port | at most 8 cycles | 7 cycles | 7 cycles | 7 cycles | 7 cycles |
 | hits per 100 cycles, own link per slice | at least 99 | 99 | 99 | 99 | 99 |
 | outline | slice 20,420 um2, top 168,100 um2 | 20,404 um2 | 168,001 um2 | 20,404 um2 | 168,001 um2 |
-| line and branch coverage | command bars | 99.0%, 98.8% | 99.3%, 99.2% | 99.0%, 98.8% | 99.4%, 99.2% |
+| line and branch coverage | command bars | 99.0%, 98.8% | 99.3%, 99.2% | 99.0%, 98.9% | 99.4%, 99.2% |
 | mutants caught, all and control | command bars | 96.7%, 95% | 90.0%, 80% | 93.3%, 90% | 86.7%, 80% |
-| cells, synthesized and placed | 105,000 planned | 22,935, 27,808 | 35,591, 59,544 | 22,959, 28,148 | 35,651, 59,741 |
+| cells, synthesized and placed | 105,000 planned | 22,935, 27,808 | 35,591, 59,544 | 22,917, 27,844 | 36,184, 59,794 |
+| ECO patch on the routed base | slice under 100 gates, 2 flip-flops; 200 moved cells | | | 48 cells added (46 gates, 1 flip-flop, 1 buffer), 12 removed, 0 moved | 270 added (22 flip-flops, 28 buffers), 20 removed, 0 moved |
 | DRC and LVS | no error beyond a stock block's | DRC 0, LVS pass | DRC 0, LVS pass | DRC 0, LVS pass | DRC 0, LVS pass |
 
 The top's figures count its own cells and the slices as macros; both levels
 hold 127,235 cells in the base against the plan's 105,000 (the corrected
-count of the specification is about 127,300). The slice ECO's figures are
-those of the slice with its layout patch; the hits per 100 cycles with link 1
-disabled are 50 on each port of the folded pair in both ECO runs. The clock's
-insertion delay to all 33,116 registers, timed flat, is 370.1 ps at SS with
-64.2 ps of skew (`make clock-insertion`, same checkout).
+count of the specification is about 127,300). The hits per 100 cycles with
+link 1 disabled are 50 on each port of the folded pair in both ECO runs. The
+clock's insertion delay to all 33,116 base registers, timed flat, is
+370.1 ps at SS with 64.2 ps of skew (`make clock-insertion`, clean checkout
+of 8e19cb8, same base layouts).
 
 ## Status
 
@@ -66,19 +68,20 @@ judges also stand in `signoff/pending`, with their figures.
 
 Closed:
 - The corrected locked limits are copied into `signoff/`. The top's power and static drop are judged by the command, and the own stand-in check was retired.
-- The top's grid was strengthened (M8 and M9 at 2 um every 6.25 um, the walk cache's own M5 and M6 straps, VSS bumps 25 um east of VDD); the command's drop went from 2.63% to under 2.2% (`iotlb_top_ir_1`, `iotlb_top_signoff_4`).
-- Base revision: slice SIGNOFF PASS (`iotlb_slice_signoff_3`), top SIGNOFF PASS (`iotlb_top_signoff_4`), both from a clean checkout.
-- ECO slice: SIGNOFF PASS (`iotlb_slice_eco_signoff_1`), with its `[frozen]` table against the base's routed DEF.
-- Testbench: the slice's control mutants went from 14 of 20 to 19 of 20; every test runs on both revisions (`+revision`); the ECO behaviour and each case of the ECO review (E1 to E3) have directed tests; the L4 wait's cost is measured (100 replayed flits per 100 cycles, as with the bypass; review entry C1).
-- ECO stages as scripts on the routed databases (`make slice-eco top-eco`), ECO sign-off configurations, the own ECO check (grid, macros, moved cells, new flip-flops on clock leaves and chains) and the ECO scan shift.
-- Hand-off of both revisions, both levels and both modes with its check and bad inputs; clock insertion check; integration notes of both revisions.
+- The top's grid was strengthened (M8 and M9 at 2 um every 6.25 um, the walk cache's own M5 and M6 straps, VSS bumps 25 um east of VDD); the command's drop went from 2.63% to under 2.2% (`iotlb_top_ir_1`).
+- Base revision: slice and top SIGNOFF PASS from a clean checkout (`iotlb_slice_signoff_4`, `iotlb_top_signoff_5`).
+- ECO revision: slice and top SIGNOFF PASS from a clean checkout (`iotlb_slice_eco_signoff_2`, `iotlb_top_eco_signoff_2`), each with its `[frozen]` table against the base's routed DEF.
+- ECO stages as scripts on the routed databases (`make slice-eco top-eco`): each new function is spliced in front of the base net that it replaces, so the slice patch is 46 gates and one flip-flop in the layout (was 1,056 cells, `iotlb_slice_eco_2`) and the top ECO meets setup (was -43.0 ps, `iotlb_top_eco_2`). The generator checks its patch against the ECO netlist on a second stimulus and fails a slice patch over the 100-gate bar (`make eco-patch-bad` shows it).
+- Testbench: the slice's control mutants went from 14 of 20 to 19 of 20; every test runs on both revisions (`+revision`); the ECO behaviour and each case of the ECO review (E1 to E4) have directed tests or a reading; the L4 wait's cost is measured (100 replayed flits per 100 cycles, as with the bypass; review entry C1).
+- Own checks of the ECO revision (grid, macros, moved cells, new flip-flops on clock leaves and chains, scan shift, drop split), each shown failing on bad inputs.
+- Hand-off of both revisions, both levels and both modes with its check and bad inputs, clock insertion check, integration notes of both revisions (hand-off and clock insertion run in the clean checkout of 8e19cb8; not run again on the ECO layouts of 0a8dda5).
 - `make signoff` builds and judges both revisions from a clean checkout; CI runs lock, design, bench and coverage on both revisions.
 
 Open:
-- ECO top: SIGNOFF FAIL (`iotlb_top_eco_signoff_1`). Setup misses by 43.0 ps at 2 endpoints on the link fold (from `u_slice3/xb_req_flit[16]` to a queue entry's `stored_link`), 55 nets have no or partial parasitics, and the power and drop run stopped because the parasitics do not fit the layout. The cause is the ECO stage, which copies each changed register's whole fan-in cone into the routed base; re-driving only the nets whose function changes would keep the base's logic and repair.
-- The slice ECO's layout patch adds 1,056 cells and removes 716, against the specification's 100 gates and two flip-flops; the RTL change synthesizes to 24 cells and one flip-flop. Same cause.
+- Flat hold of the base top: the own flat timing check reads -7.1 ps at FF on a path from slice 1's `stat_entries[4]` into the top's `u_core_regs.slice_entries[9]`; the slice's fast view gives that output 8.5 ps more clock-to-output than the flat netlist, so the top's repair and sign-off (+6.7 ps) do not see it. The fix is hold repair of the boundary paths on flat timing and a new top layout, not run for this release (record `runs/make_signoff_2.rst`). `make signoff` ends with an error on this check alone.
 - Design review R11: the top's global route leaves 9 strip gcells one track over (44 in the die), cleared by the detailed router. The largest cause is hold buffers on scan hops between clock gate branches (13,405 hold buffers at the top).
-- `signoff run --release`: the closing runs wrote the record, which a release run then compares; no release run followed for lack of time. A base slice release run in the working tree before the record was renewed passed every check but the record.
+- `signoff run --release` at each level of each revision: started after the closing run; see the release note for what had ended.
+- `make handoff handoff-check` and `make clock-insertion CLOCK_REVISION=eco` were not run on the ECO layouts of 0a8dda5, so the ECO figures of `doc/integration.rst` sections 4.4 are those of the earlier ECO layouts (the clock tree is the base's in both).
 - The slice repeats one assertion-arming block in four modules, where the top uses `rtl/common/iotlb_check_arm.sv` (next RTL revision).
 - Slice mutant 93 (a hit also written into a free buffer slot) survives; it is listed in `tb/README.rst`.
 
@@ -95,13 +98,13 @@ result is rebuilt from committed files.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench and coverage of both levels in both revisions, mutants of both base levels, the slice flow through global placement, its equivalence proof, the early sign-off checks of both levels, the floorplan and scan check, and each own check on its bad input |
-| `make signoff` | both revisions of both levels rebuilt to GDS, the whole sign-off run of each, the own checks and their bad inputs (about 2.5 hours on twelve cores) |
+| `make signoff` | both revisions of both levels rebuilt to GDS, the whole sign-off run of each, the own checks and their bad inputs (about 3 hours on twelve cores) |
 | `make synth-slice synth-top` | synthesis of both levels |
 | `make slice-route slice-gds slice-lef slice-views` | the slice from floorplan to GDS and its views |
 | `make top-gds` | the top from floorplan to GDS |
 | `make eco-rtl slice-eco top-eco` | the patched RTL copies and the ECO stages on the routed base databases |
 | `make checks` | the project's own checks of the base: scan shift, targets, flat timing, IR split, four-state check |
-| `make eco-checks` | the own checks of the ECO revision: grid, macros, moved cells and new flip-flops against the base, scan shift, IR split, and their bad inputs |
+| `make eco-checks` | the own checks of the ECO revision: grid, macros, moved cells and new flip-flops against the base, scan shift, IR split, the slice patch's gate bar, and their bad inputs |
 | `make handoff handoff-check` | the hand-off views of both revisions and levels (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode) in `build/handoff_rev/views/`, and their check |
 | `make clock-insertion` | the clock's insertion delay to both levels' registers, flat (`CLOCK_REVISION=base` or `eco`) |
 | `make model` | the protocol models of the miss tracker (outside CI) |
