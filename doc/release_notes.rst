@@ -82,7 +82,7 @@ Item                  Reason
 ====================  ======================================================================================================================================================================================================================================================================================================
 flat hold, base top   -7.1 ps at FF from ``u_slice1`` ``stat_entries[4]`` into ``u_core_regs.slice_entries[9]`` (own flat timing check); the slice's fast view gives 8.5 ps more clock-to-output than the flat netlist, so repair and sign-off did not see it; a new top layout with boundary hold repaired flat was not run
 strip overflow (R11)  9 strip gcells over by one track at global route, 44 in the die; the detailed router clears them
-release runs          ``signoff run --release`` was started at each level of each revision after the closing run; runs that had not ended when this note was written have no verdict here
+release runs          ``signoff run --release`` in the clean checkout of 0a8dda5, after the closing run: both slices gave SIGNOFF PASS (base 28 passed, ECO 29 passed); the two top runs had not ended when this note was written and have no verdict
 ECO hand-off figures  ``make handoff`` and the ECO clock insertion were not run again on the ECO layouts of 0a8dda5
 assertion arming      the slice repeats one arming block in four modules (next RTL revision)
 slice mutant 93       a hit also written into a free buffer slot survives the bench

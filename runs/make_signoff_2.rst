@@ -114,6 +114,11 @@ the earlier top layout of ``iotlb_top_signoff_2`` the same check read
 ==============
 
 ``signoff run --release`` was started at each level of each revision in the
-same checkout after this run, with an output folder of its own for each;
-its results are those given in the README's status, as far as these runs
-had ended when the release was written.
+same checkout after this run, with an output folder of its own for each. The
+slices' verdict lines read::
+
+    SIGNOFF PASS iotlb_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS iotlb_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The two top release runs had not ended when this record was written, and
+have no verdict.
