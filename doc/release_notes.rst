@@ -74,8 +74,8 @@ resets, scan, supply, pins and the link-disable rules.
 ============
 
 The items that stay open in this release are given in the following table,
-each with its reason. ``signoff/pending`` holds those that a check of the
-sign-off command judges.
+each with its reason. ``signoff/pending`` holds the first two with their
+figures.
 
 ====================  ======================================================================================================================================================================================================================================================================================================
 Item                  Reason

@@ -81,7 +81,7 @@ Open:
 - Flat hold of the base top: the own flat timing check reads -7.1 ps at FF on a path from slice 1's `stat_entries[4]` into the top's `u_core_regs.slice_entries[9]`; the slice's fast view gives that output 8.5 ps more clock-to-output than the flat netlist, so the top's repair and sign-off (+6.7 ps) do not see it. The fix is hold repair of the boundary paths on flat timing and a new top layout, not run for this release (record `runs/make_signoff_2.rst`). `make signoff` ends with an error on this check alone.
 - Design review R11: the top's global route leaves 9 strip gcells one track over (44 in the die), cleared by the detailed router. The largest cause is hold buffers on scan hops between clock gate branches (13,405 hold buffers at the top).
 - `signoff run --release`: both slices, base and ECO, gave SIGNOFF PASS in the clean checkout of 0a8dda5; the two top release runs had not ended when this release was written, so they have no verdict.
-- `make handoff handoff-check` and `make clock-insertion CLOCK_REVISION=eco` were not run on the ECO layouts of 0a8dda5, so the ECO figures of `doc/integration.rst` sections 4.4 are those of the earlier ECO layouts (the clock tree is the base's in both).
+- `make handoff handoff-check` and `make clock-insertion CLOCK_REVISION=eco` were not run on the ECO layouts of 0a8dda5, so the ECO figures of `doc/integration.rst` (sections 4.4 and 6) are those of the earlier ECO layouts (the clock tree is the base's in both).
 - The slice repeats one assertion-arming block in four modules, where the top uses `rtl/common/iotlb_check_arm.sv` (next RTL revision).
 - Slice mutant 93 (a hit also written into a free buffer slot) survives; it is listed in `tb/README.rst`.
 
