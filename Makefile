@@ -77,7 +77,14 @@ SIGNOFF_STATUS := build/signoff/make_signoff.status
 # The ECO revision is built after the base, and a failure there fails make
 # at the end without stopping the base's runs. Each revision's slice runs
 # first, since its top's levels check reads the slice's run. The two
-# revisions run side by side at half the cores each.
+# revisions run side by side at half the cores each, and the flat timing of
+# both beside their tops' runs on the cores left over.
+FLAT_CHECKS     := flat-timing boundary-correlation flat-timing-eco boundary-correlation-eco
+SIGNOFF_CHECKS   = $(filter-out $(FLAT_CHECKS),$(CHECKS) $(CHECKS_BAD) $(ECO_CHECKS))
+FLAT_THREADS    ?= 3
+
+# Named through a variable, so that make -n does not start this line
+FLAT_MAKE = $(MAKE) --no-print-directory
 signoff: build-all
 	@mkdir -p $(dir $(SIGNOFF_STATUS)); echo 0 > $(SIGNOFF_STATUS)
 	$(MAKE) build-eco || echo 1 > $(SIGNOFF_STATUS)
@@ -87,19 +94,24 @@ signoff: build-all
 	{ sleep 60; signoff run signoff/iotlb_slice_eco.toml -j $$half $(SIGNOFF_FLAGS) > build/signoff/iotlb_slice_eco.log 2>&1 \
 	    || echo 1 > $(SIGNOFF_STATUS); } & \
 	wait; tail -n 3 build/signoff/iotlb_slice.log build/signoff/iotlb_slice_eco.log; \
+	{ $(FLAT_MAKE) -k $(FLAT_CHECKS) CHECK_THREADS=$(FLAT_THREADS) > build/signoff/flat_checks.log 2>&1 \
+	    || echo 1 > $(SIGNOFF_STATUS); } & \
 	{ signoff run signoff/iotlb_top.toml -j $$half $(SIGNOFF_FLAGS) > build/signoff/iotlb_top.log 2>&1 \
 	    || echo 1 > $(SIGNOFF_STATUS); } & \
 	{ sleep 60; signoff run signoff/iotlb_top_eco.toml -j $$half $(SIGNOFF_FLAGS) > build/signoff/iotlb_top_eco.log 2>&1 \
 	    || echo 1 > $(SIGNOFF_STATUS); } & \
-	wait; tail -n 3 build/signoff/iotlb_top.log build/signoff/iotlb_top_eco.log
-	$(MAKE) -k checks checks-bad eco-checks || echo 1 > $(SIGNOFF_STATUS)
+	wait; tail -n 3 build/signoff/iotlb_top.log build/signoff/iotlb_top_eco.log; \
+	grep -E "^(PASS|FAIL)|: (PASS|FAIL)$$" build/signoff/flat_checks.log
+	$(MAKE) -k $(SIGNOFF_CHECKS) || echo 1 > $(SIGNOFF_STATUS)
 	@exit $$(cat $(SIGNOFF_STATUS))
 
 # Own checks of the ECO revision: grid, macros, moves and new flip-flops
 # against the base, scan shift, the drop of both levels, and the bad inputs
 # (the slice patch's gate bar among them)
+ECO_CHECKS := eco-check eco-scan-shift ir-split-eco flat-timing-eco boundary-correlation-eco eco-check-bad eco-patch-bad
+
 .PHONY: eco-checks
-eco-checks: eco-check eco-scan-shift ir-split-eco eco-check-bad eco-patch-bad
+eco-checks: $(ECO_CHECKS)
 
 # ============================================================================
 # Continuous integration

@@ -149,6 +149,14 @@ define flat_export
 	  || { grep -E "ERROR|Error" $(FLAT_ROOT)/$(1)/export.log; exit 1; }
 endef
 
+# Each corner's parasitics are joined into one flat file, in which every net
+# that crosses a slice boundary is whole (flat_spef.py). FLAT_PARASITIC_STYLE
+# = split reads each level's file apart instead, as this check did before,
+# and is kept only to show what that reading missed.
+FLAT_PARASITIC_STYLE ?= whole
+FLAT_VIEW_SS ?= build/flow/iotlb_slice/iotlb_slice_slow.lib
+FLAT_VIEW_FF ?= build/flow/iotlb_slice/iotlb_slice_fast.lib
+
 .PHONY: flat-timing flat-timing-bad
 flat-timing: $(filter $(FLAT_ROOT)/%,$(FLAT_LIBS_SS) $(FLAT_LIBS_FF))
 	$(call flat_export,slice,$(FLAT_SLICE_DEF),$(SLICE_LEFS),0)
@@ -156,12 +164,18 @@ flat-timing: $(filter $(FLAT_ROOT)/%,$(FLAT_LIBS_SS) $(FLAT_LIBS_FF))
 	@for spef in $(FLAT_SLICE_SPEF_SS) $(FLAT_SLICE_SPEF_FF) $(flat_top_ss) $(flat_top_ff); do \
 	  test -f $$spef || { echo "flat: no parasitics '$$spef'"; exit 1; }; \
 	  $(call check_record,$$spef); done
+	@set -e; for corner in slow fast; do \
+	  case $$corner in slow) slice=$(FLAT_SLICE_SPEF_SS); top=$(flat_top_ss);; \
+	    *) slice=$(FLAT_SLICE_SPEF_FF); top=$(flat_top_ff);; esac; \
+	  python3 scripts/flat_spef.py $$slice $$top $(FLAT_ROOT)/flat_$$corner.spef; done
 	@set -e; for mode in $(FLAT_MODES); do for corner in slow fast; do \
 	  case $$corner in slow) libs="$(FLAT_LIBS_SS)"; slice=$(FLAT_SLICE_SPEF_SS); top=$(flat_top_ss);; \
 	    *) libs="$(FLAT_LIBS_FF)"; slice=$(FLAT_SLICE_SPEF_FF); top=$(flat_top_ff);; esac; \
 	  echo "flat: $$mode $$corner"; \
 	  MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(FLAT_ROOT) CHECK_PROPAGATED=$(flat_propagated) \
 	  CHECK_PARASITICS=$(if $(filter 1,$(flat_estimate)),estimated,extracted) CHECK_LIBS="$$libs" \
+	  CHECK_PARASITIC_STYLE=$(FLAT_PARASITIC_STYLE) CHECK_FLAT_SPEF=$(FLAT_ROOT)/flat_$$corner.spef \
+	  CHECK_BOUNDARY_CSV=$(FLAT_ROOT)/boundary_flat_$${mode}_$$corner.csv \
 	  CHECK_SLICE_NETLIST=$(FLAT_ROOT)/slice/netlist.v CHECK_TOP_NETLIST=$(FLAT_ROOT)/top/netlist.v \
 	  CHECK_SDC=constraints/iotlb_top.sdc CHECK_SLICE_SPEF=$$slice CHECK_TOP_SPEF=$$top \
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
@@ -169,7 +183,57 @@ flat-timing: $(filter $(FLAT_ROOT)/%,$(FLAT_LIBS_SS) $(FLAT_LIBS_FF))
 	done; done
 	tclsh scripts/flat_summary.tcl $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,$(FLAT_ROOT)/flat_$(mode)_$(corner).rpt))
 
-# Must fail: a report whose fast-corner hold section is missing.
+# Slack at every slice pin through the views against flat timing: setup at
+# SS and hold at FF, in both modes. Runs after flat-timing, on its tables.
+# Each pin must keep, through the views, the most that they hide anywhere.
+.PHONY: boundary-correlation boundary-correlation-bad
+boundary-correlation:
+	@rm -f $(FLAT_ROOT)/boundary_correlation.txt; failed=0; \
+	for mode in $(FLAT_MODES); do for corner in slow fast; do \
+	  case $$corner in slow) libs="$(FLAT_LIBS_SS)"; view=$(FLAT_VIEW_SS); top=$(flat_top_ss); check=setup;; \
+	    *) libs="$(FLAT_LIBS_FF)"; view=$(FLAT_VIEW_FF); top=$(flat_top_ff); check=hold;; esac; \
+	  test -f $(FLAT_ROOT)/boundary_flat_$${mode}_$$corner.csv || { echo "boundary: no flat table, run flat-timing first"; exit 1; }; \
+	  $(call check_record,$$view) | tee -a $(FLAT_ROOT)/boundary_correlation.txt; \
+	  MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_SLICE_VIEW=$$view \
+	  CHECK_TOP_NETLIST=$(FLAT_ROOT)/top/netlist.v CHECK_TOP_SPEF=$$top CHECK_SDC=constraints/iotlb_top.sdc \
+	  CHECK_BOUNDARY_CSV=$(FLAT_ROOT)/boundary_view_$${mode}_$$corner.csv \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/boundary_view.tcl \
+	    > $(FLAT_ROOT)/boundary_view_$${mode}_$$corner.log 2>&1 \
+	    || { grep -E "^Error" $(FLAT_ROOT)/boundary_view_$${mode}_$$corner.log; exit 1; }; \
+	  python3 scripts/boundary_compare.py $(FLAT_ROOT)/boundary_view_$${mode}_$$corner.csv \
+	    $(FLAT_ROOT)/boundary_flat_$${mode}_$$corner.csv $$check "$$check $$corner $$mode" \
+	    >> $(FLAT_ROOT)/boundary_correlation.txt 2>&1 || failed=1; \
+	done; done; cat $(FLAT_ROOT)/boundary_correlation.txt; \
+	echo "boundary correlation: $$(test $$failed -eq 0 && echo PASS || echo FAIL)"; exit $$failed
+
+# Must fail: a pin whose slack through the views is less than the 8 ps that
+# the views hide on another pin
+boundary-correlation-bad:
+	@mkdir -p $(FLAT_ROOT)
+	@if python3 scripts/boundary_compare.py tests/cases/scripts_boundary_view.csv tests/cases/scripts_boundary_flat.csv \
+	    hold "hold bad" > $(FLAT_ROOT)/boundary_bad.log 2>&1; then \
+	  cat $(FLAT_ROOT)/boundary_bad.log; echo "boundary-correlation-bad: the comparison passed"; exit 1; \
+	elif grep -q "^FAIL hold bad: least slack through the views 5.0 ps" $(FLAT_ROOT)/boundary_bad.log; then \
+	  tail -n 1 $(FLAT_ROOT)/boundary_bad.log; echo "boundary-correlation-bad: the comparison failed, as it must"; \
+	else cat $(FLAT_ROOT)/boundary_bad.log; echo "boundary-correlation-bad: the comparison failed for another reason"; exit 1; fi
+
+# The ECO revision: both ECO levels, flat, with the same limits
+FLAT_ECO = FLAT_ROOT=$(CHECK_ROOT)/flat_eco \
+  FLAT_SLICE_DEF=build/flow/iotlb_slice_eco/final.def FLAT_TOP_DEF=build/flow/iotlb_top_eco/final.def \
+  FLAT_SLICE_SPEF_SS=build/flow/iotlb_slice_eco/7_route_SS.spef FLAT_SLICE_SPEF_FF=build/flow/iotlb_slice_eco/7_route_FF.spef \
+  FLAT_TOP_SPEF_SS=build/flow/iotlb_top_eco/6_route_slow.spef FLAT_TOP_SPEF_FF=build/flow/iotlb_top_eco/6_route_fast.spef \
+  FLAT_VIEW_SS=build/flow/iotlb_slice_eco/iotlb_slice_slow.lib FLAT_VIEW_FF=build/flow/iotlb_slice_eco/iotlb_slice_fast.lib \
+  TOP_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(CURDIR)/build/flow/iotlb_slice_eco/iotlb_slice.lef"
+
+.PHONY: flat-timing-eco boundary-correlation-eco
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing $(FLAT_ECO)
+
+boundary-correlation-eco:
+	$(MAKE) --no-print-directory boundary-correlation $(FLAT_ECO)
+
+# Must fail: a report whose fast-corner hold section is missing, and one
+# whose boundary nets were read in part.
 flat-timing-bad:
 	@mkdir -p $(FLAT_ROOT)
 	@if tclsh scripts/flat_summary.tcl tests/cases/scripts_flat_missing.rpt > $(FLAT_ROOT)/bad.log 2>&1; then \
@@ -177,6 +241,11 @@ flat-timing-bad:
 	elif grep -q "hold fast func: section missing" $(FLAT_ROOT)/bad.log; then \
 	  cat $(FLAT_ROOT)/bad.log; echo "flat-timing-bad: the summary failed, as it must"; \
 	else cat $(FLAT_ROOT)/bad.log; echo "flat-timing-bad: the summary failed for another reason"; exit 1; fi
+	@if tclsh scripts/flat_summary.tcl tests/cases/scripts_flat_partial.rpt > $(FLAT_ROOT)/bad_partial.log 2>&1; then \
+	  cat $(FLAT_ROOT)/bad_partial.log; echo "flat-timing-bad: the summary passed boundary nets read in part"; exit 1; \
+	elif grep -q "drivers with partial parasitics" $(FLAT_ROOT)/bad_partial.log; then \
+	  cat $(FLAT_ROOT)/bad_partial.log; echo "flat-timing-bad: the summary failed on partial parasitics, as it must"; \
+	else cat $(FLAT_ROOT)/bad_partial.log; echo "flat-timing-bad: the summary failed for another reason"; exit 1; fi
 
 # ============================================================================
 # IR drop of both levels together
@@ -204,5 +273,8 @@ ir-split-bad:
 # All of the project's own checks
 # ============================================================================
 .PHONY: checks checks-bad
-checks: scan-shift targets flat-timing ir-split xcheck
-checks-bad: scan-shift-bad targets-bad flat-timing-bad ir-split-bad xcheck-case
+CHECKS     := scan-shift targets flat-timing boundary-correlation ir-split xcheck
+CHECKS_BAD := scan-shift-bad targets-bad flat-timing-bad boundary-correlation-bad ir-split-bad xcheck-case
+
+checks: $(CHECKS)
+checks-bad: $(CHECKS_BAD)

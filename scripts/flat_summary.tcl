@@ -17,7 +17,7 @@ foreach report $argv {
   set handle [open $report]
   set text [read $handle]
   close $handle
-  if {![regexp {mode (\w+), corner (\w+), parasitics (\w+), top clocks (\w+)} $text -> mode corner parasitics clocks]} {
+  if {![regexp {mode (\w+), corner (\w+), parasitics (\w+) (\w+), top clocks (\w+)} $text -> mode corner parasitics style clocks]} {
     puts "FAIL $report: no header line"
     incr failures
     continue
@@ -29,7 +29,13 @@ foreach report $argv {
     continue
   }
   puts "note: $mode $corner: $unannotated drivers without parasitics, $partial with partial ones,\
-    $parasitics top wires, $clocks top clocks"
+    $parasitics top wires read $style, $clocks top clocks"
+
+  # A driver that sees only part of its net times a short wire
+  if {$partial > 0} {
+    puts "FAIL $mode $corner: $partial drivers with partial parasitics"
+    incr failures
+  }
   foreach check {setup hold "boundary setup" "boundary hold"} {
     set title "=== $check $corner $mode"
     set start [string first $title $text]

@@ -31,12 +31,20 @@ foreach slice $slices {
 }
 
 # ============================================================================
-# Parasitics of each slice copy and of the top
+# Parasitics
 # ============================================================================
-foreach slice $slices {
-  read_spef -path [get_full_name $slice] $::env(CHECK_SLICE_SPEF)
+# The joined file holds each boundary net whole, from the driver on one level
+# to the loads on the other. Read apart, each level's file gave the driver
+# only its own level's part of such a net, and boundary hold read up to 40 ps
+# short. The split reading stays only to show that difference.
+if {$::env(CHECK_PARASITIC_STYLE) eq "split"} {
+  foreach slice $slices {
+    read_spef -path [get_full_name $slice] $::env(CHECK_SLICE_SPEF)
+  }
+  read_spef $::env(CHECK_TOP_SPEF)
+} else {
+  read_spef $::env(CHECK_FLAT_SPEF)
 }
-read_spef $::env(CHECK_TOP_SPEF)
 
 # ============================================================================
 # Constraints
@@ -62,7 +70,7 @@ if {$::env(CHECK_PROPAGATED) eq "1"} {
 # Reports
 # ============================================================================
 set handle [open $report w]
-puts $handle "flat timing, mode $mode, corner $corner, parasitics $::env(CHECK_PARASITICS),\
+puts $handle "flat timing, mode $mode, corner $corner, parasitics $::env(CHECK_PARASITICS) $::env(CHECK_PARASITIC_STYLE),\
   top clocks [expr {$::env(CHECK_PROPAGATED) eq "1" ? "propagated" : "ideal"}]"
 puts $handle "\n=== parasitics $corner $mode"
 close $handle
@@ -87,3 +95,34 @@ foreach {check delay} {setup max hold min} {
   report_checks -path_delay $delay -through $boundary -format full_clock_expanded -fields {cap slew} \
     -digits 1 >> $report
 }
+
+# ============================================================================
+# Slack at each slice pin
+# ============================================================================
+# The slack of the leaf pin inside the slice on each pin's net, which the
+# boundary correlation sets against the top's reading through the views
+set table [open $::env(CHECK_BOUNDARY_CSV) w]
+puts $table "pin,direction,setup,hold"
+foreach pin [get_pins u_slice*/*] {
+  set name [get_full_name $pin]
+  if {[string match */clk $name]} {
+    continue
+  }
+  set setup ""
+  set hold ""
+  foreach leaf [get_pins -of_objects [get_nets $name]] {
+    if {[get_full_name $leaf] eq $name} {
+      continue
+    }
+    set leaf_setup [get_property $leaf slack_max]
+    set leaf_hold [get_property $leaf slack_min]
+    if {$setup eq "" || $leaf_setup < $setup} { set setup $leaf_setup }
+    if {$hold eq "" || $leaf_hold < $hold} { set hold $leaf_hold }
+  }
+  if {$setup eq ""} {
+    error "flat_timing: no leaf pin inside the slice on $name"
+  }
+  puts $table "$name,[get_property $pin direction],$setup,$hold"
+}
+close $table
+puts "flat_timing: wrote $::env(CHECK_BOUNDARY_CSV)"
