@@ -336,13 +336,39 @@ def chain_length(layout, members, block_chains):
 # ============================================================================
 # Comparison
 # ============================================================================
-def compare(level, base_path, eco_path, block_chains_base, block_chains_eco, out):
+def via_cut(layout, name):
+    match = re.search(r"\+ LAYERS \S+ (\S+) \S+", layout.vias.get(name, ""))
+    if match:
+        return match.group(1)
+    cuts = re.findall(r"\+ RECT (V\d+)", layout.vias.get(name, ""))
+    return cuts[0] if cuts else None
+
+
+def held_by_command(layout, shape, layers):
+    """A grid shape on a layer that the sign-off command's frozen table holds."""
+    if shape[0] == "RECT":
+        return shape[1] in layers
+    if shape[0] in layers:
+        return True
+    vias = [item[1] for item in shape if isinstance(item, tuple) and item[0] == "via"]
+    return shape[1] == "0" and bool(vias) and all(via_cut(layout, via) in layers for via in vias)
+
+
+def compare(level, base_path, eco_path, block_chains_base, block_chains_eco, out, command_layers=()):
     base = Layout(base_path)
     eco = Layout(eco_path)
     misses = []
     print(f"eco_check {level}: base {base_path} sha1 {sha1(base_path)}, eco {eco_path} sha1 {sha1(eco_path)}")
     if base.units != eco.units:
         raise Unreadable(f"units differ: {base.units} and {eco.units} a micron")
+
+    # Layers that the sign-off command holds are left to it
+    if command_layers:
+        for layout in (base, eco):
+            held = [key for key in layout.grid if held_by_command(layout, key[1], command_layers)]
+            for key in held:
+                del layout.grid[key]
+        print(f"grid: shapes on {', '.join(sorted(command_layers))} left to the sign-off command's frozen layers")
 
     # Power grid shapes
     missing = base.grid - eco.grid
@@ -614,6 +640,8 @@ def main():
     parser.add_argument("--block", action="append", default=[], metavar="MASTER=FIGURES",
                         help="chain lengths of a hardened block from this check's figures of its own level")
     parser.add_argument("--out", help="figures as JSON")
+    parser.add_argument("--command-layers", default="", metavar="LAYERS",
+                        help="comma-separated layers whose grid shapes the sign-off command compares")
     arguments = parser.parse_args()
     block_base, block_eco = {}, {}
     try:
@@ -624,7 +652,8 @@ def main():
                 raise Unreadable(f"{path}: no passing chain figures of {master}")
             block_base.update({f"{master}:{index}": length for index, length in figures["chains_base"].items()})
             block_eco.update({f"{master}:{index}": length for index, length in figures["chains"].items()})
-        passed = compare(arguments.level, arguments.base, arguments.eco, block_base, block_eco, arguments.out)
+        layers = {layer for layer in arguments.command_layers.split(",") if layer}
+        passed = compare(arguments.level, arguments.base, arguments.eco, block_base, block_eco, arguments.out, layers)
     except Unreadable as error:
         print(f"FAIL {error}")
         print(f"eco_check {arguments.level}: FAIL")

@@ -33,9 +33,13 @@ eco-check-slice:
 
 # The slice chains inside the top take their lengths from the slice's own
 # comparison, so the ECO slice's added flip-flop counts in the top's chains.
+# The layers that the top ECO's [frozen] table holds are left to the command.
+ECO_TOP_COMMAND_LAYERS := $(shell python3 -c 'import tomllib; \
+  print(",".join(tomllib.load(open("signoff/iotlb_top_eco.toml", "rb"))["frozen"].get("layers", [])))')
+
 eco-check-top: eco-check-slice
 	$(call eco_compare,top,$(ECO_BASE_TOP_DEF),$(ECO_TOP_DEF),$(ECO_CHECK_ROOT)/top,\
-	  --block iotlb_slice=$(ECO_CHECK_ROOT)/slice/figures.json)
+	  --block iotlb_slice=$(ECO_CHECK_ROOT)/slice/figures.json --command-layers "$(ECO_TOP_COMMAND_LAYERS)")
 
 # Synthetic ECO layouts made from the base DEFs: one stitched flip-flop and
 # exactly 200 moved cells in each level, which must pass.

@@ -15,6 +15,7 @@ gds   = "build/flow/iotlb_top_eco/final.gds"
 [frozen]
 start  = "build/flow/iotlb_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "V7", "M9", "V8"]   # power straps only: signals stop at M7
 except = [
   "u_core_regs.link_disable*",   # four bits of the new link-disable register
   "u_core_regs.link_refused*",   # status flag of a refused write to that register
