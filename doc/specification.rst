@@ -247,7 +247,10 @@ sending the same page on every cycle, as the bypass would (``+test=replay``,
 seed 1, figures ``replay_flits_per_100`` and
 ``replay_flits_per_100_followed``, simulator on the RTL). Held flits are
 written to the macro that the sequencer did not read last (section 2.4), so
-its reads seldom meet a write.
+its reads seldom meet a write. With one macro full, a batch of 30 flits
+replaying from the other leaves at 74 flits per 100 cycles against a hit of
+another page on every fourth cycle, because hits are not written to the
+buffer (figure ``replay_flits_per_100_full_macro``).
 
 2.6 Faults, resume and abort
 ----------------------------

@@ -1113,6 +1113,63 @@
       repair_and_resume(record);
       drain(8000);
     end
+
+    // 64 flits of a faulted page fill one buffer macro, so the slot offered
+    // to each lookup lies in the macro that the replay reads. A hit every
+    // fourth cycle must cost the replay its L4 turn alone, never a read.
+    begin
+      logic [35:0] page_faulted;
+      logic [35:0] page_replay;
+      logic [35:0] page_hit;
+      int          first;
+      int          hit_serials[$];
+      int          hits_between;
+      int          rate;
+      longint      start;
+      longint      stop;
+      int          gap;
+      page_faulted = 36'h0_0560_0000;
+      page_replay  = 36'h0_0560_0201;
+      page_hit     = 36'h0_0560_0200;
+      void'(map_page(0, page_replay, 1'b1, 1'b1));
+      void'(map_page(0, page_hit, 1'b1, 1'b1));
+      lone_latency(0, request(0, page_hit, 1'b0, 0), latency);
+      for (int i = 0; i < 64; i++) fab_queue[0].push_back(request(1, page_faulted, 1'b0, i % LINKS));
+      wait_record(record);
+      check_fault(record);
+      csr_write(REG_FAULT_POP, 32'd1);
+      read_latency_lo = 200;
+      read_latency_hi = 200;
+      first = serial_next;
+      for (int i = 0; i < 30; i++) fab_queue[0].push_back(request(0, page_replay, 1'b0, 1 + i % 3));
+      wait_sent(0);
+      wait_walk_return();
+      while (!egress_cycle.exists(first + 29) && hit_serials.size() < 40) begin
+        fab_queue[0].push_back(request(0, page_hit, 1'b0, 0));
+        hit_serials.push_back(serial_next - 1);
+        wait_cycles(4);
+      end
+      drain_to(64, 2000);
+      read_latency_lo = 4;
+      read_latency_hi = 40;
+      egress_span(first, 30, start, stop, gap);
+      hits_between = 0;
+      foreach (hit_serials[i]) begin
+        if (egress_cycle.exists(hit_serials[i]) && egress_cycle[hit_serials[i]] > start && egress_cycle[hit_serials[i]] < stop) begin
+          hits_between++;
+        end
+      end
+      rate = stop > start ? int'((100 * 29) / (stop - start)) : 0;
+      $display("replay beside a full macro: 30 flits and %0d hits left over %0d cycles, longest gap %0d",
+               hits_between, stop - start, gap);
+      $display("FIGURE replay_flits_per_100_full_macro %0d", rate);
+      if (rate < 74) begin
+        fail($sformatf("cycle %0d: a replay beside a full buffer macro left at %0d flits per 100 cycles against hits every fourth cycle, expected 74",
+                       cycle, rate));
+      end
+      repair_and_resume(record);
+      drain(8000);
+    end
   endtask
 
   // ==========================================================================
