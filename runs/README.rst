@@ -47,6 +47,7 @@ iotlb_slice_signoff_4      slice  whole sign-off, PASS  +16.8 (2)  0         +7.
 iotlb_top_signoff_5        top    whole sign-off, PASS  +25.0 (4)  0         +6.7 (4)   44, strip 9   0    59,544 cells
 iotlb_slice_eco_signoff_2  slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    27,844 cells
 iotlb_top_eco_signoff_2    top    whole sign-off, PASS  +24.1 (4)  0         +8.0 (4)   \-            0    59,794 cells
+iotlb_top_flat_1           both   flat, own check       +30.9 (9)  0         +7.9 (9)   \-            \-   base layouts of 1.0
 =========================  =====  ====================  =========  ========  =========  ============  ===  ========================
 
 (1) Before the clock tree and hold repair.
@@ -76,6 +77,9 @@ strip over and 44 in the die.
 
 (8) Slack of the router on extracted wires, in the stage itself; sign-off's
 figures on the same layouts are those of the whole sign-off rows.
+
+(9) Own flat timing of both levels, each boundary net read whole; the same
+check read -7.1 ps of hold before (record ``iotlb_top_flat_1``).
 
 The rows ``iotlb_slice_signoff_3`` to ``iotlb_top_eco_signoff_1`` are the
 closing ``make signoff`` at 8e19cb8, recorded in ``make_signoff_1.rst``; the
