@@ -409,7 +409,7 @@ handoff-bad-case: $(TOP_BUILD)/iotlb_top.v
 # Clock insertion delay
 # ============================================================================
 # Both levels of one revision's hand-off timed flat in the func mode at the
-# slow and fast corners: the clock's insertion delay from the clk port to
+# slow and fast corners, with each boundary net read whole: the clock's insertion delay from the clk port to
 # the registers of the top and of each slice copy, and the control clock's
 # phase. The figures name the hand-off's commit and databases.
 CLOCK_ROOT     ?= build/handoff_rev/clock
@@ -433,12 +433,14 @@ clock-insertion: $(filter $(FLAT_ROOT)/%,$(FLAT_LIBS_SS) $(FLAT_LIBS_FF))
 	@set -e; for corner in slow fast; do \
 	  case $$corner in slow) libs="$(FLAT_LIBS_SS)"; set -- $(call clock_inputs,slow);; \
 	    *) libs="$(FLAT_LIBS_FF)"; set -- $(call clock_inputs,fast);; esac; \
+	  python3 scripts/flat_spef.py $$3 $$4 $(CLOCK_ROOT)/$(CLOCK_REVISION)/flat_$$corner.spef; \
 	  databases=$$(grep '^# database $(CLOCK_REVISION) ' $(HANDOFF_ROOT)/MANIFEST.txt | cut -d' ' -f4,6 | paste -sd' '); \
 	  run="$(CLOCK_REVISION) $$(head -1 $(HANDOFF_ROOT)/MANIFEST.txt | cut -c3-), databases $$databases"; \
 	  echo "clock-insertion: $(CLOCK_REVISION) $$corner"; \
 	  MODE=func CHECK_CORNER=$$corner CHECK_OUT=$(CLOCK_ROOT)/$(CLOCK_REVISION) CHECK_PROPAGATED=1 \
 	  CHECK_PARASITICS=extracted CHECK_LIBS="$$libs" CHECK_SLICE_NETLIST=$$1 CHECK_TOP_NETLIST=$$2 \
 	  CHECK_SLICE_SPEF=$$3 CHECK_TOP_SPEF=$$4 CHECK_SDC=constraints/iotlb_top.sdc CHECK_RUN="$$run" \
+	  CHECK_PARASITIC_STYLE=whole CHECK_FLAT_SPEF=$(CLOCK_ROOT)/$(CLOCK_REVISION)/flat_$$corner.spef \
 	  $(PNR) -exit scripts/clock_insertion.tcl > $(CLOCK_ROOT)/$(CLOCK_REVISION)/clock_$$corner.log 2>&1 \
 	    || { grep -E "^Error|rror:" $(CLOCK_ROOT)/$(CLOCK_REVISION)/clock_$$corner.log; exit 1; }; \
 	done
