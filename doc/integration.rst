@@ -16,15 +16,13 @@ signed off against the same targets. The design is given in *Sunrose IOTLB
 bridge: specification* and the ports and registers in *Sunrose IOTLB bridge:
 interface*, cited below as the specification and the interface page.
 
-Every figure below names the run that gave it. The sign-off figures of both
-levels and both revisions come from the closing sign-off runs in a clean
-checkout of commit 0a8dda5 (``iotlb_slice_signoff_4``,
-``iotlb_top_signoff_5``, ``iotlb_slice_eco_signoff_2``,
-``iotlb_top_eco_signoff_2``), all SIGNOFF PASS; the base layouts are those of
-the earlier closing run at 8e19cb8, whose hand-off and clock figures are
-given here. The ECO layouts changed after that run, and their hand-off and
-clock insertion were not measured again (section 10). Timing and power
-through the SRAM macros rest on their single-corner views and are estimates.
+Every figure below names the run that gave it. The layouts of both
+revisions are those of release 1.0 (base slice ``final.def`` SHA-1 8086145a,
+base top eaa403ce, ECO slice 706a703b, ECO top 1f8ee215), which release 1.1
+keeps. The hand-off and the clock insertion of both revisions were made on
+these layouts in the working tree at commits fe3459e and eaaf97e. Timing and
+power through the SRAM macros rest on their single-corner views and are
+estimates.
 
 2 Views
 =======
@@ -137,9 +135,11 @@ bridge's registers, whose offset from ``clk`` is given in section 4.3.
 The clock's insertion delay from the ``clk`` port to the clock pins of the
 registers of both levels is given in the following table. It was measured
 with both levels' routed netlists and parasitics timed flat in the ``func``
-mode, by ``make clock-insertion`` on the hand-off built in the clean
-checkout of commit 8e19cb8 (top final DEF eaa403ce, the layout of
-``iotlb_top_route_3``). Each pin's delay is the mean of its early and late
+mode, by ``make clock-insertion`` at commit eaaf97e on the hand-off of
+commit fe3459e (top final DEF eaa403ce, the layout of ``iotlb_top_route_3``),
+with each boundary net read whole. The figures are the same as those of the
+clean checkout of 8e19cb8, which read the two levels' parasitics apart.
+Each pin's delay is the mean of its early and late
 arrival with the 5% derates, and the skew is the spread of those delays
 within the group.
 
@@ -188,17 +188,17 @@ offset included.
 ----------------
 
 The ECO revision keeps the clock tree, and its new flip-flops take existing
-leaf nets. Its figures from the same run on the ECO hand-off of the same
-checkout are given in the following table.
+leaf nets. Its figures from ``make clock-insertion CLOCK_REVISION=eco`` on
+the ECO hand-off of the same commits are given in the following table.
 
 =================  ===========  ===============  ===============
 Figure             Corner       Base             ECO
 =================  ===========  ===============  ===============
 registers          both         33,116           33,142
-mean insertion     SS           370.1 ps         370.4 ps
-skew, both levels  SS           64.2 ps          64.0 ps
-mean insertion     FF           227.9 ps         228.1 ps
-skew, both levels  FF           41.3 ps          41.2 ps
+mean insertion     SS           370.1 ps         370.1 ps
+skew, both levels  SS           64.2 ps          64.3 ps
+mean insertion     FF           227.9 ps         227.9 ps
+skew, both levels  FF           41.3 ps          41.4 ps
 phase ``ctl_clk``  SS           -1.8 ps          -1.7 ps
 phase ``ctl_clk``  FF           +3.0 ps          +3.0 ps
 =================  ===========  ===============  ===============
@@ -259,17 +259,17 @@ Chains     Level              Flip-flops per chain          Flip-flops
 Every chain holds at most 600 flip-flops. The ECO adds one flip-flop to
 chain 3 of each slice, which then holds 513, and 22 to the top's chains,
 which keep their numbers. The chains that change are given in the following
-table, traced by the same script on the ECO layouts (top DEF 6fb2e909,
-slice DEF e3dc9ca6).
+table, traced by the own ECO check on the ECO layouts (top DEF 1f8ee215,
+slice DEF 706a703b).
 
 =====================  ====  ===
 Chain                  Base  ECO
 =====================  ====  ===
 10s+3                  512   513
 45                     533   534
-46                     533   537
-47                     533   534
-50                     533   549
+47                     533   535
+48                     533   534
+50                     533   551
 =====================  ====  ===
 
 The timing of the shift mode is given in the following table, from the
@@ -413,15 +413,15 @@ The flip-flop counts are those of the synthesis of each revision
 ===============
 
 Both levels of both revisions sign off (run record *Closing sign-off,
-release 1.0*): the ECO slice keeps setup +16.8 ps, hold +7.1 ps, 52.5 mW and
+release 1.1*): the ECO slice keeps setup +16.8 ps, hold +7.1 ps, 52.5 mW and
 0.61%, and the ECO top setup +24.1 ps, hold +8.0 ps, 253.5 mW, 1.66% VDD and
-1.88% VSS. The ECO rows of sections 4.4 and 6 come from the ECO layouts of
-8e19cb8 and were not measured again on those of 0a8dda5, whose chains
-change as follows: chain 3 of each slice 512 to 513, and top chains 45 and
-48 533 to 534, 47 533 to 535, 50 533 to 551 (own ECO check). The project's
-flat timing of the base top reads a hold miss of 7.1 ps at FF from slice 1's
-``stat_entries[4]`` into the top's ``u_core_regs.slice_entries[9]``, which the
-slice's fast view hides; chip-level timing should be run flat on these
-paths. The throughput with a link disabled under a uniform hash was not
-measured; the testbench measures the folded pair alone (50 hits per 100
-cycles on each port of the pair).
+1.88% VSS. The project's flat timing of both levels, with each boundary net
+read whole, gives hold +7.9 ps at FF and setup +30.9 ps (base) and +17.7 ps
+(ECO) at SS. Through the slices' timing views the top reads between 31.9 ps
+less and 8.9 ps more hold slack than flat timing at a slice pin; the views
+read more at inputs on the walk response and command buses, which reach all
+four slices, since each slice pin is a lumped capacitance in a view. A
+chip-level run that uses the views should keep that margin on those pins.
+The throughput with a link disabled under a uniform hash was not measured;
+the testbench measures the folded pair alone (50 hits per 100 cycles on
+each port of the pair).

@@ -1,21 +1,109 @@
 .. ============================================================================
-.. release_notes.rst : release 1.0 of the bridge, both revisions
+.. release_notes.rst : releases of the bridge, both revisions
 .. ============================================================================
 
 ======================================
-Sunrose IOTLB bridge: release 1.0
+Sunrose IOTLB bridge: release notes
 ======================================
 
-1 Release
-=========
+1 Releases
+==========
+
+Each release is named by the commit that holds its documents and records,
+and by the commit whose clean checkout gave its figures. The repository
+keeps no tags. The releases are given in the following table.
+
+=======  ==================  ==================  =====================================
+Release  Figures from        Documents end at    Verdict
+=======  ==================  ==================  =====================================
+1.1      53df867             this note's commit  SIGNOFF PASS at every level; every own
+                                                 check passes
+1.0      0a8dda5             6d37b6d             SIGNOFF PASS at every level; own flat
+                                                 timing failed (hold -7.1 ps)
+=======  ==================  ==================  =====================================
+
+2 Release 1.1
+=============
+
+2.1 Changes against 1.0
+-----------------------
+
+Release 1.1 keeps every layout of release 1.0 (base slice ``final.def``
+SHA-1 8086145a, base top eaa403ce, ECO slice 706a703b, ECO top 1f8ee215)
+and changes the checks, the testbench and the ECO configuration, as given
+in the following table.
+
+==============================  ==============================================================
+Change                          Effect
+==============================  ==============================================================
+flat timing reads each          the hold miss of 7.1 ps at FF of release 1.0 came from the
+boundary net whole              check, which gave each boundary net's driver only its own
+                                level's wire; read whole, hold is +7.9 ps and setup +30.9 ps
+                                in the base (run record *Boundary timing, views against flat*)
+boundary correlation            slack at every slice pin through the views against flat
+                                timing; the views read -31.9 to +8.9 ps more hold slack, and
+                                every pin keeps at least 12.3 ps through them
+flat timing of the ECO          both ECO levels flat: setup +17.7 ps, hold +7.9 ps
+revision
+replay beside a full buffer     the specification states 74 flits per 100 cycles for it; the
+macro                           test catches slice mutant 93 (control mutants 20 of 20)
+top ECO frozen layers           the command holds M8, V7, M9 and V8 to the base; the own ECO
+                                check compares the grid on the layers that carry signals
+clock insertion                 reads the hand-off's parasitics whole; figures unchanged
+==============================  ==============================================================
+
+2.2 Verdicts
+------------
+
+The verdict of each level's whole sign-off run in the clean checkout of
+53df867 is given in the following table (run record *Closing sign-off,
+release 1.1*). The timing, drop, power and cell figures are those of
+release 1.0, since the layouts are the same.
+
+========  =====  =============================  ============  =======================
+Revision  Level  Run                            Verdict       Release run
+========  =====  =============================  ============  =======================
+base      slice  ``iotlb_slice_signoff_5``      SIGNOFF PASS  SIGNOFF PASS, 28 passed
+base      top    ``iotlb_top_signoff_6``        SIGNOFF PASS  stopped, no verdict
+eco       slice  ``iotlb_slice_eco_signoff_3``  SIGNOFF PASS  SIGNOFF PASS, 29 passed
+eco       top    ``iotlb_top_eco_signoff_3``    SIGNOFF PASS  stopped, no verdict
+========  =====  =============================  ============  =======================
+
+Every own check passes, flat timing of both revisions among them, and each
+bad input fails as it must. The two top runs of the first ``make signoff``
+were stopped by the kernel's out-of-memory killer, with the tops' release
+runs beside them, and were run again in the same checkout with the
+Makefile's command lines. The tops' release runs were then stopped by hand
+after their first eight and ten checks had passed, so that the closing runs
+could end within the session.
+
+2.3 Open items
+--------------
+
+The items that stay open in release 1.1 are given in the following table.
+``signoff/pending`` holds the first.
+
+======================  ====================================================================
+Item                    Reason
+======================  ====================================================================
+strip overflow (R11)    9 strip gcells over by one track at global route, 44 in the die;
+                        the detailed router clears them; unchanged
+top release runs        stopped before their end, no verdict
+control mutants         ECO slice mutant 106 survives; the tops' four control survivors
+                        were not answered
+assertion arming        the slice repeats one arming block in four modules
+======================  ====================================================================
+
+3 Release 1.0
+=============
 
 Release 1.0 delivers the bridge top ``iotlb_top`` with its four slice
 partitions ``iotlb_slice`` in two revisions, built from commit 0a8dda5 and
 judged by the closing ``make signoff`` from a clean checkout of that
-commit. The repository tag is ``v1.0``, set on the commit that adds this note.
+commit. Its documents and records end at commit 6d37b6d.
 
-2 Revisions
-===========
+3.1 Revisions
+-------------
 
 The base revision is the RTL of the freeze (commit 1552e72). The eco
 revision adds the slice ECO (hits of a faulted stream wait; ``eco/iotlb_slice/``)
@@ -42,8 +130,8 @@ one flip-flop and one buffer, removes 12 cells and moves none; the top's adds
 the base top reads a hold miss of 7.1 ps at the fast corner on one
 slice-to-top path, which the slice's timing view hides; it is listed below.
 
-3 Hand-off views
-================
+3.2 Hand-off views
+------------------
 
 ``make handoff`` builds the views of each level of each revision into
 ``build/handoff_rev/views/REVISION/LEVEL/`` with a manifest, and ``make
@@ -70,8 +158,8 @@ revisions and both levels, and ``make handoff-check-bad`` failed each planted
 fault. *Sunrose IOTLB bridge: integration* gives the chip team the clocks,
 resets, scan, supply, pins and the link-disable rules.
 
-4 Open items
-============
+3.3 Open items
+--------------
 
 The items that stay open in this release are given in the following table,
 each with its reason. ``signoff/pending`` holds the first two with their

@@ -48,6 +48,10 @@ iotlb_top_signoff_5        top    whole sign-off, PASS  +25.0 (4)  0         +6.
 iotlb_slice_eco_signoff_2  slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    27,844 cells
 iotlb_top_eco_signoff_2    top    whole sign-off, PASS  +24.1 (4)  0         +8.0 (4)   \-            0    59,794 cells
 iotlb_top_flat_1           both   flat, own check       +30.9 (9)  0         +7.9 (9)   \-            \-   base layouts of 1.0
+iotlb_slice_signoff_5      slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    27,808 cells
+iotlb_top_signoff_6        top    whole sign-off, PASS  +25.0 (4)  0         +6.7 (4)   44, strip 9   0    59,544 cells
+iotlb_slice_eco_signoff_3  slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    27,844 cells
+iotlb_top_eco_signoff_3    top    whole sign-off, PASS  +24.1 (4)  0         +8.0 (4)   \-            0    59,794 cells
 =========================  =====  ====================  =========  ========  =========  ============  ===  ========================
 
 (1) Before the clock tree and hold repair.
@@ -83,6 +87,8 @@ check read -7.1 ps of hold before (record ``iotlb_top_flat_1``).
 
 The rows ``iotlb_slice_signoff_3`` to ``iotlb_top_eco_signoff_1`` are the
 closing ``make signoff`` at 8e19cb8, recorded in ``make_signoff_1.rst``; the
-last four rows are that of 0a8dda5, recorded in ``make_signoff_2.rst``. The
+four rows after them are that of 0a8dda5, recorded in ``make_signoff_2.rst``,
+and the last four that of 53df867 (release 1.1), recorded in
+``make_signoff_3.rst``, on the same layouts. The
 base layouts of the two are the same, and so are their figures. The ECO top
 of 0a8dda5 was not read at global route (dash).

@@ -14,10 +14,10 @@ macro power names only the walk cache, the control clock is 1.776 ns, and
 both levels gained an outline goal. The start counts below are those of the
 layouts of ``iotlb_slice_signoff_2`` and ``iotlb_top_signoff_3`` judged
 under the corrected limits (the top's power and drop by ``iotlb_top_ir_1``).
-The end counts are those of the closing ``make signoff`` from a clean
-checkout of 0a8dda5 (runs ``iotlb_slice_signoff_4`` and
-``iotlb_top_signoff_5``, the same layouts and figures as
-``iotlb_slice_signoff_3`` and ``iotlb_top_signoff_4``).
+The end counts are those of the closing ``make signoff`` of release 1.0
+from a clean checkout of 0a8dda5 (runs ``iotlb_slice_signoff_4`` and
+``iotlb_top_signoff_5``), whose layouts release 1.1 keeps, except the slice's
+control mutants, which are those of release 1.1 (section 4).
 The ECO revisions had no layout at the start and are counted in section 3.
 
 2 Base revision
@@ -48,7 +48,7 @@ static drop, top            2      M8 and M9 mesh too thin at 0.4 ohm a        M
                                    square; walk cache fed by one M6 strap      cache M5 and M6 straps, VSS bumps 25 um
                                    a rail; 2.63% VDD and 2.59% VSS             east (``iotlb_top_ir_1``)
 power, top                  0      (judged by the command, new limits)           0      
-slice control mutants       14/20  five survivors without a test               directed tests in the ``cases`` and         19/20
+slice control mutants       14/20  five survivors without a test               directed tests in the ``cases`` and         20/20
 (at the bar of 70%)                                                            ``replay`` runs
 outline goals               0      (new goals; slice 20,404 and top 168,001                                                0     
                                    um2 against 20,420 and 168,100)
@@ -77,16 +77,22 @@ grid, macros, moved cells           0 (own ECO check)                           
 =========================
 
 The own flat timing check of the base top, which the first closing run did
-not record, fails on the closing layout: hold at FF is -7.1 ps on one
-slice-to-top path, which the slice's fast timing view hides by 8.5 ps of
-clock-to-output (*Closing sign-off, release 1.0*, section 4). That count
-(one failing check, worst -7.1 ps) is open; its fix needs a new top layout.
+not record, failed on the closing layout of release 1.0: hold at FF read
+-7.1 ps on one slice-to-top path. The cause was the check's own reading of
+the parasitics, which gave each boundary net's driver only its own level's
+part of the net (run record *Boundary timing, views against flat*). Read
+whole, the same layouts give +7.9 ps of hold at FF and +30.9 ps of setup at
+SS in the base, and +7.9 ps and +17.7 ps in the ECO revision, which had no
+flat check before. That count (one failing check) went to 0 with no change
+to a layout. The slice's control mutants went from 19 of 20 to 20 of 20
+with a replay case beside a full buffer macro, which catches mutant 93.
 
 5 Totals
 ========
 
-Base revision: of the classes above, the top's static drop (2 rails) and the
-slice's control mutants (at the bar) were closed, and no class that passed
-at the start failed at the end; the strip overflow went from 13 to 9 gcells
-and stays open (R11), and the flat hold miss found at the close is open.
-ECO revision: all five classes that failed in the first runs pass.
+Base revision: of the classes above, the top's static drop (2 rails), the
+slice's control mutants and the flat hold miss found at the close were
+closed, and no class that passed at the start failed at the end. The strip
+overflow went from 13 to 9 gcells and stays open (R11); release 1.1 did not
+change it. ECO revision: all five classes that failed in the first runs
+pass, and its flat timing passes.

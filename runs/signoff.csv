@@ -4,6 +4,7 @@ iotlb_slice,bench_hit_rate_per_100,99
 iotlb_slice,bench_hit_rate_uniform_per_100,62
 iotlb_slice,bench_replay_flits_per_100,100
 iotlb_slice,bench_replay_flits_per_100_followed,100
+iotlb_slice,bench_replay_flits_per_100_full_macro,74
 iotlb_slice,cell_area_um2,4008.07
 iotlb_slice,core_area_um2,19769.1
 iotlb_slice,die_area_um2,20404.1
@@ -22,6 +23,7 @@ iotlb_slice_eco,bench_hit_rate_per_100,99
 iotlb_slice_eco,bench_hit_rate_uniform_per_100,62
 iotlb_slice_eco,bench_replay_flits_per_100,100
 iotlb_slice_eco,bench_replay_flits_per_100_followed,100
+iotlb_slice_eco,bench_replay_flits_per_100_full_macro,74
 iotlb_slice_eco,cell_area_um2,4011.69
 iotlb_slice_eco,core_area_um2,19769.1
 iotlb_slice_eco,die_area_um2,20404.1
@@ -39,6 +41,7 @@ iotlb_top,bench_hit_rate_per_100,99
 iotlb_top,bench_hit_rate_uniform_per_100,62
 iotlb_top,bench_replay_flits_per_100,100
 iotlb_top,bench_replay_flits_per_100_followed,100
+iotlb_top,bench_replay_flits_per_100_full_macro,74
 iotlb_top,cell_area_um2,9279.69
 iotlb_top,core_area_um2,166170
 iotlb_top,die_area_um2,168001
@@ -58,6 +61,7 @@ iotlb_top_eco,bench_hit_rate_per_100,99
 iotlb_top_eco,bench_hit_rate_uniform_per_100,62
 iotlb_top_eco,bench_replay_flits_per_100,100
 iotlb_top_eco,bench_replay_flits_per_100_followed,100
+iotlb_top_eco,bench_replay_flits_per_100_full_macro,74
 iotlb_top_eco,cell_area_um2,9307.42
 iotlb_top_eco,core_area_um2,166170
 iotlb_top_eco,die_area_um2,168001

@@ -20,19 +20,19 @@ four slices along the west edge, the top's logic in the strip beside them,
 the walk cache in the southeast and the link layer's notch in the northeast
 corner.
 
-**Release 1.0** is the commit tagged `v1.0`. Its figures come from commit
-0a8dda5; the commits after it change documents and records only. **Both
-revisions are signed off by the command**: slice and top give SIGNOFF PASS in
-base and ECO from a clean checkout (record `runs/make_signoff_2.rst`). The
-project's own flat timing of the base top misses hold by 7.1 ps at the fast
-corner on a slice-to-top path that the slice's timing view hides (see Open).
+**Release 1.1** takes its figures from the clean-checkout `make signoff` of
+commit 53df867 (record `runs/make_signoff_3.rst`); the commits after it change
+the clock insertion's reading of the parasitics, documents and records
+only. The release note names the commit of release 1.1; the repository
+keeps no tags. It keeps the layouts of release 1.0 (figures of
+0a8dda5, documents ending at 6d37b6d). **Both revisions are signed off**: slice and top give SIGNOFF PASS in base and ECO, and every own check passes, flat timing included. `signoff run --release` gave SIGNOFF PASS for both slices; the two top release runs were stopped before their end (see Open).
 The release note is `doc/release_notes.rst`.
 
 ## Targets and results
 
 Each figure comes from the closing `make signoff` in a clean checkout of
-commit 0a8dda5 (runs `iotlb_slice_signoff_4`, `iotlb_top_signoff_5`,
-`iotlb_slice_eco_signoff_2` and `iotlb_top_eco_signoff_2`, recorded in
+commit 53df867 (runs `iotlb_slice_signoff_5`, `iotlb_top_signoff_6`,
+`iotlb_slice_eco_signoff_3` and `iotlb_top_eco_signoff_3`, recorded in
 `runs/signoff.csv`), unless the row names another run. Figures through the
 SRAM macros rest on their single-corner views and are estimates.
 
@@ -40,7 +40,7 @@ SRAM macros rest on their single-corner views and are estimates.
 |---|---|---|---|---|---|
 | verdict of the whole run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | setup slack at SS, 888 ps, 27 ps uncertainty, 5% derates | not negative | +16.8 ps | +25.0 ps | +16.8 ps | +24.1 ps |
-| hold slack at FF, 8 ps uncertainty | not negative | +7.1 ps | +6.7 ps (flat, own check: -7.1 ps) | +7.1 ps | +8.0 ps |
+| hold slack at FF, 8 ps uncertainty | not negative | +7.1 ps | +6.7 ps (flat, own check: +7.9 ps) | +7.1 ps | +8.0 ps (flat: +7.9 ps) |
 | clock slew at registers, TT | at most 60 ps | 21.9 ps | 30.3 ps | 21.9 ps | 32.1 ps |
 | static IR drop, each SRAM at 3 mW | slice 0.8%, top 2.2%, 3% in all | 0.61% | 1.77% VDD, 1.91% VSS; 2.52% in all | 0.61% | 1.66% VDD, 1.88% VSS; 2.50% in all |
 | power on the workload | estimate | 53.2 mW | 258.1 mW | 52.5 mW | 253.5 mW |
@@ -48,7 +48,7 @@ SRAM macros rest on their single-corner views and are estimates.
 | hits per 100 cycles, own link per slice | at least 99 | 99 | 99 | 99 | 99 |
 | outline | slice 20,420 um2, top 168,100 um2 | 20,404 um2 | 168,001 um2 | 20,404 um2 | 168,001 um2 |
 | line and branch coverage | command bars | 99.0%, 98.8% | 99.3%, 99.2% | 99.0%, 98.9% | 99.4%, 99.2% |
-| mutants caught, all and control | command bars | 96.7%, 95% | 90.0%, 80% | 93.3%, 90% | 86.7%, 80% |
+| mutants caught, all and control | command bars | 96.7%, 100% | 90.0%, 80% | 93.3%, 95% | 86.7%, 80% |
 | cells, synthesized and placed | 105,000 planned | 22,935, 27,808 | 35,591, 59,544 | 22,917, 27,844 | 36,184, 59,794 |
 | ECO patch on the routed base | slice under 100 gates, 2 flip-flops; 200 moved cells | | | 48 cells added (46 gates, 1 flip-flop, 1 buffer), 12 removed, 0 moved | 270 added (22 flip-flops, 28 buffers), 20 removed, 0 moved |
 | DRC and LVS | no error beyond a stock block's | DRC 0, LVS pass | DRC 0, LVS pass | DRC 0, LVS pass | DRC 0, LVS pass |
@@ -58,8 +58,8 @@ hold 127,235 cells in the base against the plan's 105,000 (the corrected
 count of the specification is about 127,300). The hits per 100 cycles with
 link 1 disabled are 50 on each port of the folded pair in both ECO runs. The
 clock's insertion delay to all 33,116 base registers, timed flat, is
-370.1 ps at SS with 64.2 ps of skew (`make clock-insertion`, clean checkout
-of 8e19cb8, same base layouts).
+370.1 ps at SS with 64.2 ps of skew, and 370.1 ps with 64.3 ps to the 33,142
+ECO registers (`make clock-insertion` at commit eaaf97e, same layouts).
 
 ## Status
 
@@ -69,21 +69,21 @@ judges also stand in `signoff/pending`, with their figures.
 Closed:
 - The corrected locked limits are copied into `signoff/`. The top's power and static drop are judged by the command, and the own stand-in check was retired.
 - The top's grid was strengthened (M8 and M9 at 2 um every 6.25 um, the walk cache's own M5 and M6 straps, VSS bumps 25 um east of VDD); the command's drop went from 2.63% to under 2.2% (`iotlb_top_ir_1`).
-- Base revision: slice and top SIGNOFF PASS from a clean checkout (`iotlb_slice_signoff_4`, `iotlb_top_signoff_5`).
-- ECO revision: slice and top SIGNOFF PASS from a clean checkout (`iotlb_slice_eco_signoff_2`, `iotlb_top_eco_signoff_2`), each with its `[frozen]` table against the base's routed DEF.
+- Base revision: slice and top SIGNOFF PASS from a clean checkout (`iotlb_slice_signoff_5`, `iotlb_top_signoff_6`).
+- ECO revision: slice and top SIGNOFF PASS from a clean checkout (`iotlb_slice_eco_signoff_3`, `iotlb_top_eco_signoff_3`), each with its `[frozen]` table against the base's routed DEF; the ECO patches add 48 cells at the slice (46 gates, 1 flip-flop, 1 buffer) and 270 at the top, and move none.
+- Flat timing: the own check's hold miss of 7.1 ps in release 1.0 came from the check, which read each level's parasitics apart and so gave every boundary net's driver only its own level's wire. Each boundary net is now read whole; the base gives hold +7.9 ps at FF and setup +30.9 ps at SS, and the ECO revision, now checked flat too, +7.9 and +17.7 ps. The views agree with flat timing within -31.9 to +8.9 ps of hold at every slice pin, and every pin keeps at least 12.3 ps through them (record `runs/iotlb_top_flat_1.rst`); the layouts did not change.
 - ECO stages as scripts on the routed databases (`make slice-eco top-eco`): each new function is spliced in front of the base net that it replaces, so the slice patch is 46 gates and one flip-flop in the layout (was 1,056 cells, `iotlb_slice_eco_2`) and the top ECO meets setup (was -43.0 ps, `iotlb_top_eco_2`). The generator checks its patch against the ECO netlist on a second stimulus and fails a slice patch over the 100-gate bar (`make eco-patch-bad` shows it).
-- Testbench: the slice's control mutants went from 14 of 20 to 19 of 20; every test runs on both revisions (`+revision`); the ECO behaviour and each case of the ECO review (E1 to E4) have directed tests or a reading; the L4 wait's cost is measured (100 replayed flits per 100 cycles, as with the bypass; review entry C1).
-- Own checks of the ECO revision (grid, macros, moved cells, new flip-flops on clock leaves and chains, scan shift, drop split), each shown failing on bad inputs.
-- Hand-off of both revisions, both levels and both modes with its check and bad inputs, clock insertion check, integration notes of both revisions (hand-off and clock insertion run in the clean checkout of 8e19cb8; not run again on the ECO layouts of 0a8dda5).
+- The top ECO's `[frozen]` table holds its power-only layers (M8, V7, M9, V8) to the base; the own ECO check compares the grid on the layers that also carry signals.
+- Testbench: the slice's control mutants went from 14 of 20 to 20 of 20 (mutant 93 is caught by a replay beside a full buffer macro, held to the specification's 74 flits per 100 cycles); every test runs on both revisions (`+revision`); the L4 wait's cost is measured (review entry C1).
+- Hand-off of both revisions, both levels and both modes passes its check, and the clock insertion of both revisions was measured, on the final layouts (commits fe3459e and eaaf97e, `doc/integration.rst`).
 - `make signoff` builds and judges both revisions from a clean checkout; CI runs lock, design, bench and coverage on both revisions.
 
 Open:
-- Flat hold of the base top: the own flat timing check reads -7.1 ps at FF on a path from slice 1's `stat_entries[4]` into the top's `u_core_regs.slice_entries[9]`; the slice's fast view gives that output 8.5 ps more clock-to-output than the flat netlist, so the top's repair and sign-off (+6.7 ps) do not see it. The fix is hold repair of the boundary paths on flat timing and a new top layout, not run for this release (record `runs/make_signoff_2.rst`). `make signoff` ends with an error on this check alone.
-- Design review R11: the top's global route leaves 9 strip gcells one track over (44 in the die), cleared by the detailed router. The largest cause is hold buffers on scan hops between clock gate branches (13,405 hold buffers at the top).
-- `signoff run --release`: both slices, base and ECO, gave SIGNOFF PASS in the clean checkout of 0a8dda5; the two top release runs had not ended when this release was written, so they have no verdict.
-- `make handoff handoff-check` and `make clock-insertion CLOCK_REVISION=eco` were not run on the ECO layouts of 0a8dda5, so the ECO figures of `doc/integration.rst` (sections 4.4 and 6) are those of the earlier ECO layouts (the clock tree is the base's in both).
+- Design review R11: the top's global route leaves 9 strip gcells one track over (44 in the die), cleared by the detailed router. The largest cause is hold buffers on scan hops between clock gate branches (13,405 hold buffers at the top). Unchanged in release 1.1.
+- `signoff run --release`: both slices, base and ECO, give SIGNOFF PASS (28 and 29 passed). The two top release runs were stopped by hand after an hour, with their first eight (base) and ten (ECO) checks passed, to let the closing top runs finish after the out-of-memory stop; they have no verdict.
+- The first `make signoff` of 53df867 lost its two top runs to the kernel's out-of-memory killer, with the tops' release runs beside them; the two runs were started again in the same checkout (record `runs/make_signoff_3.rst`).
+- The ECO slice's control mutant 106 (`~r3_go` stuck at 1 in the L3 stall) survives, as in release 1.0; the top's control survivors (80%) were not answered.
 - The slice repeats one assertion-arming block in four modules, where the top uses `rtl/common/iotlb_check_arm.sv` (next RTL revision).
-- Slice mutant 93 (a hit also written into a free buffer slot) survives; it is listed in `tb/README.rst`.
 
 RTL freeze: the RTL is frozen at commit 1552e72. Functional changes after it
 are the ECO patches in `eco/`, which make applies to copies of `rtl/`.
@@ -103,8 +103,8 @@ result is rebuilt from committed files.
 | `make slice-route slice-gds slice-lef slice-views` | the slice from floorplan to GDS and its views |
 | `make top-gds` | the top from floorplan to GDS |
 | `make eco-rtl slice-eco top-eco` | the patched RTL copies and the ECO stages on the routed base databases |
-| `make checks` | the project's own checks of the base: scan shift, targets, flat timing, IR split, four-state check |
-| `make eco-checks` | the own checks of the ECO revision: grid, macros, moved cells and new flip-flops against the base, scan shift, IR split, the slice patch's gate bar, and their bad inputs |
+| `make checks` | the project's own checks of the base: scan shift, targets, flat timing with each boundary net whole, views against flat timing at every slice pin, IR split, four-state check |
+| `make eco-checks` | the own checks of the ECO revision: grid, macros, moved cells and new flip-flops against the base, scan shift, IR split, flat timing and views against flat, the slice patch's gate bar, and their bad inputs |
 | `make handoff handoff-check` | the hand-off views of both revisions and levels (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode) in `build/handoff_rev/views/`, and their check |
 | `make clock-insertion` | the clock's insertion delay to both levels' registers, flat (`CLOCK_REVISION=base` or `eco`) |
 | `make model` | the protocol models of the miss tracker (outside CI) |
