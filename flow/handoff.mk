@@ -409,9 +409,10 @@ handoff-bad-case: $(TOP_BUILD)/iotlb_top.v
 # Clock insertion delay
 # ============================================================================
 # Both levels of one revision's hand-off timed flat in the func mode at the
-# slow and fast corners, with each boundary net read whole: the clock's insertion delay from the clk port to
-# the registers of the top and of each slice copy, and the control clock's
-# phase. The figures name the hand-off's commit and databases.
+# slow and fast corners, with each boundary net read whole: the clock's
+# insertion delay from the clk port to the registers of the top and of each
+# slice copy, and the control clock's phase. The figures name the hand-off's
+# commit and databases.
 CLOCK_ROOT     ?= build/handoff_rev/clock
 CLOCK_REVISION ?= base
 CLOCK_VIEWS     = $(HANDOFF_ROOT)/$(CLOCK_REVISION)

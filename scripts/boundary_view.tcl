@@ -20,14 +20,10 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
-set table [open $::env(CHECK_BOUNDARY_CSV) w]
-puts $table "pin,direction,setup,hold"
-foreach pin [get_pins u_slice*/*] {
-  set name [get_full_name $pin]
-  if {[string match */clk $name]} {
-    continue
-  }
-  puts $table "$name,[get_property $pin direction],[get_property $pin slack_max],[get_property $pin slack_min]"
+proc pin_slacks {pin} {
+  return [list [get_property $pin slack_max] [get_property $pin slack_min]]
 }
-close $table
-puts "boundary_view: wrote $::env(CHECK_BOUNDARY_CSV), mode $mode, corner $corner"
+
+source [file join [file dirname [info script]] boundary_table.tcl]
+write_boundary_table $::env(CHECK_BOUNDARY_CSV) pin_slacks
+puts "boundary_view: mode $mode, corner $corner"

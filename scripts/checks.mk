@@ -232,20 +232,21 @@ flat-timing-eco:
 boundary-correlation-eco:
 	$(MAKE) --no-print-directory boundary-correlation $(FLAT_ECO)
 
+# $(1): report, $(2): log, $(3): line that the log must hold, $(4): case
+define flat_bad
+	@if tclsh scripts/flat_summary.tcl $(1) > $(2) 2>&1; then \
+	  cat $(2); echo "flat-timing-bad: the summary passed $(4)"; exit 1; \
+	elif grep -q "$(3)" $(2); then \
+	  cat $(2); echo "flat-timing-bad: the summary failed on $(4), as it must"; \
+	else cat $(2); echo "flat-timing-bad: the summary failed for another reason"; exit 1; fi
+endef
+
 # Must fail: a report whose fast-corner hold section is missing, and one
 # whose boundary nets were read in part.
 flat-timing-bad:
 	@mkdir -p $(FLAT_ROOT)
-	@if tclsh scripts/flat_summary.tcl tests/cases/scripts_flat_missing.rpt > $(FLAT_ROOT)/bad.log 2>&1; then \
-	  cat $(FLAT_ROOT)/bad.log; echo "flat-timing-bad: the summary passed a report with a missing section"; exit 1; \
-	elif grep -q "hold fast func: section missing" $(FLAT_ROOT)/bad.log; then \
-	  cat $(FLAT_ROOT)/bad.log; echo "flat-timing-bad: the summary failed, as it must"; \
-	else cat $(FLAT_ROOT)/bad.log; echo "flat-timing-bad: the summary failed for another reason"; exit 1; fi
-	@if tclsh scripts/flat_summary.tcl tests/cases/scripts_flat_partial.rpt > $(FLAT_ROOT)/bad_partial.log 2>&1; then \
-	  cat $(FLAT_ROOT)/bad_partial.log; echo "flat-timing-bad: the summary passed boundary nets read in part"; exit 1; \
-	elif grep -q "drivers with partial parasitics" $(FLAT_ROOT)/bad_partial.log; then \
-	  cat $(FLAT_ROOT)/bad_partial.log; echo "flat-timing-bad: the summary failed on partial parasitics, as it must"; \
-	else cat $(FLAT_ROOT)/bad_partial.log; echo "flat-timing-bad: the summary failed for another reason"; exit 1; fi
+	$(call flat_bad,tests/cases/scripts_flat_missing.rpt,$(FLAT_ROOT)/bad.log,hold fast func: section missing,a report with a missing section)
+	$(call flat_bad,tests/cases/scripts_flat_partial.rpt,$(FLAT_ROOT)/bad_partial.log,drivers with partial parasitics,boundary nets read in part)
 
 # ============================================================================
 # IR drop of both levels together

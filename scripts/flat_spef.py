@@ -95,7 +95,7 @@ class Spef:
         return token
 
     def node(self, token):
-        """A node as (kind, owner, suffix): pin, internal or port."""
+        """A node as (owner, suffix): owner None for a port."""
         if ":" in token:
             owner, suffix = token.rsplit(":", 1)
             return (self.name(owner), suffix)
@@ -110,16 +110,15 @@ def main():
     out_path = sys.argv[3]
 
     slice_net_names = {net["name"] for net in slice_spef.nets}
-    top_net_names = {net["name"] for net in top_spef.nets}
 
     # Slice nets by the port that they reach
     port_pieces = {}
-    for number, net in enumerate(slice_spef.nets):
+    for net in slice_spef.nets:
         ports = [entry[1] for entry in net["conn"] if entry[0] == "*P"]
         if len(ports) > 1:
             raise ValueError(f"slice net {net['name']} reaches {len(ports)} ports")
         if ports:
-            port_pieces[ports[0]] = (number, net)
+            port_pieces[ports[0]] = net
     port_numbers = {name: index for index, name in enumerate(sorted(port_pieces))}
 
     # Slice instances and the top net on each of their pins
@@ -146,9 +145,7 @@ def main():
             return joined[(instance, piece_port)]
         return f"{instance}/{net_name}"
 
-    piece_of_net = {}
-    for port, (number, net) in port_pieces.items():
-        piece_of_net[net["name"]] = port
+    piece_of_net = {net["name"]: port for port, net in port_pieces.items()}
 
     def junction(instance, port):
         return JUNCTION_BASE + slot[instance] * 10_000 + port_numbers[port]
@@ -159,7 +156,7 @@ def main():
             port = suffix
             if port not in port_pieces:
                 raise ValueError(f"slice node '{token}' is neither a pin, a net node nor a port")
-            final = slice_net_name(instance, port_pieces[port][1]["name"], port)
+            final = slice_net_name(instance, port_pieces[port]["name"], port)
             return f"{final}:{junction(instance, port)}"
         if owner in slice_net_names and suffix.isdigit():
             port = piece_of_net.get(owner)
@@ -176,8 +173,6 @@ def main():
             return suffix
         if owner in slot:
             return f"{joined[(owner, suffix)]}:{junction(owner, suffix)}"
-        if owner in top_net_names and suffix.isdigit():
-            return f"{owner}:{suffix}"
         return f"{owner}:{suffix}"
 
     with open(out_path, "w") as out:
@@ -220,7 +215,7 @@ def main():
             for entry in net["conn"]:
                 owner, pin = top_spef.node(entry[1])
                 if entry[0] == "*I" and owner in slot:
-                    piece = port_pieces[pin][1]
+                    piece = port_pieces[pin]
                     piece_conn, piece_caps, piece_res = slice_parts(owner, piece)
                     conn += piece_conn
                     caps += piece_caps

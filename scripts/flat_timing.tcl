@@ -102,30 +102,26 @@ foreach {check delay} {setup max hold min} {
 # The slack of the leaf pin inside the slice on each pin's net, which the
 # boundary correlation sets against the top's reading through the views.
 # The clock insertion run, which reads this script too, needs no table.
-if {[info exists ::env(CHECK_BOUNDARY_CSV)]} {
-  set table [open $::env(CHECK_BOUNDARY_CSV) w]
-  puts $table "pin,direction,setup,hold"
-  foreach pin [get_pins u_slice*/*] {
-    set name [get_full_name $pin]
-    if {[string match */clk $name]} {
+proc leaf_slacks {pin} {
+  set name [get_full_name $pin]
+  set setup ""
+  set hold ""
+  foreach leaf [get_pins -of_objects [get_nets $name]] {
+    if {[get_full_name $leaf] eq $name} {
       continue
     }
-    set setup ""
-    set hold ""
-    foreach leaf [get_pins -of_objects [get_nets $name]] {
-      if {[get_full_name $leaf] eq $name} {
-        continue
-      }
-      set leaf_setup [get_property $leaf slack_max]
-      set leaf_hold [get_property $leaf slack_min]
-      if {$setup eq "" || $leaf_setup < $setup} { set setup $leaf_setup }
-      if {$hold eq "" || $leaf_hold < $hold} { set hold $leaf_hold }
-    }
-    if {$setup eq ""} {
-      error "flat_timing: no leaf pin inside the slice on $name"
-    }
-    puts $table "$name,[get_property $pin direction],$setup,$hold"
+    set leaf_setup [get_property $leaf slack_max]
+    set leaf_hold [get_property $leaf slack_min]
+    if {$setup eq "" || $leaf_setup < $setup} { set setup $leaf_setup }
+    if {$hold eq "" || $leaf_hold < $hold} { set hold $leaf_hold }
   }
-  close $table
-  puts "flat_timing: wrote $::env(CHECK_BOUNDARY_CSV)"
+  if {$setup eq ""} {
+    error "flat_timing: no leaf pin inside the slice on $name"
+  }
+  return [list $setup $hold]
+}
+
+if {[info exists ::env(CHECK_BOUNDARY_CSV)]} {
+  source [file join [file dirname [info script]] boundary_table.tcl]
+  write_boundary_table $::env(CHECK_BOUNDARY_CSV) leaf_slacks
 }
