@@ -11,6 +11,7 @@ JOBS   ?= 4
 -include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/eco_checks.mk
+-include scripts/hold_tree.mk
 -include flow/handoff.mk
 -include flow/eco.mk
 
@@ -80,7 +81,7 @@ SIGNOFF_STATUS := build/signoff/make_signoff.status
 # revisions run side by side at half the cores each, and the flat timing of
 # both beside their tops' runs on the cores left over.
 FLAT_CHECKS     := flat-timing boundary-correlation flat-timing-eco boundary-correlation-eco
-SIGNOFF_CHECKS   = $(filter-out $(FLAT_CHECKS),$(CHECKS) $(CHECKS_BAD) $(ECO_CHECKS))
+SIGNOFF_CHECKS   = $(filter-out $(FLAT_CHECKS),$(CHECKS) $(CHECKS_BAD) $(ECO_CHECKS) $(if $(filter 1,$(TOP_HOLD_RECOVERY)),$(RECOVERY_CHECKS)))
 FLAT_THREADS    ?= 3
 
 # Named through a variable, so that make -n does not start this line
