@@ -573,7 +573,25 @@ have no scan version and stay off the chains. Chains are stitched by location
 after the first global placement. In the first top run (run
 iotlb_top_groute_1) the top's 12,498 scan flip-flops form 22 chains of 536
 and one of 527 on ``clk``, and the control-domain flip-flops one chain of 179
-on ``ctl_clk``.
+on ``ctl_clk``. With the top's hold recovery (section 5.1) a chain runs
+through the flip-flops of one clock gate, ordered along bands, before it
+passes to the nearest end of the next gate's, so that neighbours on a chain
+share the tree below their gate. The top's 12,779 scan flip-flops then form
+23 chains of 533 and one of 520, with 45 hops between gates (run
+iotlb_top_recovery_1); a hop between gates takes a hold buffer, not a
+lockup latch.
+
+5.1 Hold recovery at the top
+----------------------------
+
+The hold recovery is a setting of the top's flow (``make
+TOP_HOLD_RECOVERY=1``). It stitches the chains by clock gate, routes the
+clock nets on M5 to M7, and lets the route stage pad hold with the kit's
+hold cells to 10 ps. It cuts the top's hold buffers from 13,405 to 4,893
+and its standard-cell area from 9,279.7 to 8,632.9 um2, and leaves no strip
+gcell over at global route. It stays off by default until its layout is
+signed off in a whole run, so the default build gives the layouts of
+release 1.1.
 
 6 Memories and size
 ===================

@@ -133,7 +133,7 @@ $(TOP_ECO)/eco_patch.tcl: $(TOP_ECO)/patch.stamp
 	$(call eco_patch_run,$(TOP_BUILD)/6_route.odb,$(TOP_ECO_SYNTH),$(TOP_ECO),\
 	  fakeram_256x64 iotlb_slice,$(TOP_ECO_MACRO_LEFS))
 
-TOP_ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=iotlb_top \
+TOP_ECO_ENV = $(TOP_RECOVERY_ENV) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=iotlb_top \
   TECH_LEF=$(TOP_LEF_DIR)/asap7_tech_1x_201209.lef SC_LEFS="$(TOP_SC_LEFS)" \
   MACRO_LEFS="$(TOP_ECO_MACRO_LEFS)" LIB_FILES="$(TOP_LIBS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
   FAST_LIB_FILES="$(TOP_FAST_LIBS)" SLICE_LIB=$(SLICE_ECO)/iotlb_slice_slow.lib \

@@ -699,7 +699,13 @@ proc eco_hook_flops {report} {
       lassign [eco_centre $flop] fx fy
       lappend ranked [list [expr {abs($fx - $x) + abs($fy - $y)}] $flop]
     }
+    # Where chains run through one clock gate's flip-flops at a time
+    # (ECO_CHAIN_GATES), the nearest flip-flop whose successor sits behind
+    # the same gate is taken first, and the new one lands inside its gate's
+    # part of the chain
+    set same_gate [expr {[info exists ::env(ECO_CHAIN_GATES)] && $::env(ECO_CHAIN_GATES)}]
     set chosen ""
+    set fallback ""
     set root [eco_flop_clock [$inst getName]]
     foreach entry [lsort -integer -index 0 $ranked] {
       set flop [lindex $entry 1]
@@ -711,10 +717,26 @@ proc eco_hook_flops {report} {
         continue
       }
       set successor [eco_scan_successor $flop]
-      if {[llength $successor] == 2 && ![string match *sync*stage* [$flop getName]]} {
+      if {[llength $successor] != 2 || [string match *sync*stage* [$flop getName]]} {
+        continue
+      }
+      if {!$same_gate} {
         set chosen $flop
         break
       }
+      set next_inst [[lindex $successor 1] getInst]
+      set next_clock [$next_inst findITerm CLK]
+      if {$next_clock ne "NULL" && [$next_clock getNet] ne "NULL"
+          && [eco_clock_key [eco_clock_root [$next_clock getNet]]] eq [eco_clock_key $root]} {
+        set chosen $flop
+        break
+      }
+      if {$fallback eq ""} {
+        set fallback $flop
+      }
+    }
+    if {$chosen eq ""} {
+      set chosen $fallback
     }
     if {$chosen eq ""} {
       error "eco: no scan flip-flop with a successor for [$inst getName]"

@@ -8,7 +8,12 @@ set stage_timing  1
 set stage_corners {slow fast}
 source $::env(FLOW_SCRIPTS)/load.tcl
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+# With the hold recovery the clock nets stay on M5 to M7. Routed on M4 too,
+# the link transmit registers' branch came out 22 ps later than the mean at
+# global route against 4 ps on the tree's estimates, near the edge of the
+# sign-off's port skew window once the chains follow the gates; on M5 to M7
+# the port registers lie within 13 ps of the mean.
+set_routing_layers -signal M2-M7 -clock $::env(TOP_CLOCK_LAYERS)
 
 # ============================================================================
 # Walk cache clock pins

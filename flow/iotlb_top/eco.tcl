@@ -12,7 +12,7 @@ source $::env(ECO_SCRIPTS)/eco_edit.tcl
 source $::env(ECO_SCRIPTS)/eco_figures.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock $::env(TOP_CLOCK_LAYERS)
 
 proc report_file {name} {
   return [file join $::env(REPORTS_DIR) $name]

@@ -7,7 +7,7 @@ set stage_input  $::env(RESULTS_DIR)/3_place.odb
 set stage_timing 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock $::env(TOP_CLOCK_LAYERS)
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Overflow is reported below, the strip's apart, so the router is let finish

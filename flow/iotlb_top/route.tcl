@@ -12,7 +12,7 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
 # The slices' obstructions close M1 to M6, so top wires cross them on M7
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock $::env(TOP_CLOCK_LAYERS)
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # ============================================================================
@@ -21,8 +21,16 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Hold was repaired with a 10 ps margin after the tree. On global routes the
 # repair aims at 5 ps, which keeps the ends that moved most on the routed
 # wires (the receive buffers behind the link ports) clear of a miss once
-# routed. It costs about 4,400 buffers.
-set hold_margin 5
+# routed, and pads with plain buffers (about 4,400). The hold recovery
+# frees the kit's hold cells, which pad an end with one cell where plain
+# buffers take two or three, and aims at 10 ps: at 5 ps two link inputs
+# missed hold at the slow corner by 3.7 ps in sign-off, whose port budgets
+# count from a register that the stage's own reading of the mean arrival
+# does not pick (about 2,300 hold cells).
+set hold_margin $::env(TOP_ROUTE_HOLD_MARGIN)
+if {$::env(TOP_ROUTE_HOLD_CELLS)} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
 global_route -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/6_route_congestion_first.rpt
 

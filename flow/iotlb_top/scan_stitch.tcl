@@ -4,7 +4,10 @@
 
 # Chains 40 to 63 belong to the top. Each chain holds flip-flops of one
 # clock root and edge only. Gated branches of one root share chains, since
-# the tree builder balances them and the gates pass the clock in shift.
+# the gates pass the clock in shift. With TOP_CHAIN_ORDER = gate a chain
+# runs through one gate's flip-flops before it moves on to the next gate's:
+# neighbours behind different gates share only the top of the tree, and
+# each such hop needs hold padding against the derates on the rest.
 set chain_first 40
 set chain_count 24
 set chain_limit 600
@@ -41,14 +44,44 @@ proc clock_root {net} {
   return [$net getName]
 }
 
+# The clock gate in front of a flip-flop, or the root port for one with none
+proc clock_gate {net} {
+  for {set hops 0} {$hops < 64} {incr hops} {
+    if {[llength [$net getBTerms]] > 0} {
+      return "ungated"
+    }
+    set input "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        return [$inst getName]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set input [$inst findITerm A]
+      }
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return "ungated"
+    }
+    set net [$input getNet]
+  }
+  return "ungated"
+}
+
 set groups [dict create]
+set gates [dict create]
 set total 0
 foreach inst [$block getInsts] {
   if {![regexp {^SDF([HL])x} [[$inst getMaster] getName] -> edge]} {
     continue
   }
-  set key "[clock_root [[$inst findITerm CLK] getNet]] $edge"
+  set clock_net [[$inst findITerm CLK] getNet]
+  set key "[clock_root $clock_net] $edge"
   dict lappend groups $key $inst
+  dict set gates [$inst getName] [clock_gate $clock_net]
   incr total
 }
 if {$total == 0} {
@@ -153,9 +186,66 @@ proc band_order {a b} {
   return [expr {$ax > $bx ? -1 : ($ax < $bx ? 1 : 0)}]
 }
 
+# Within a clock group, each gate's flip-flops are ordered along bands, and
+# the gates follow one another from the nearest end of the next: the
+# ungated flip-flops first, then at each step the gate whose first or last
+# flip-flop lies nearest to the end so far.
+proc distance {a b} {
+  lassign [center_of $a] ax ay
+  lassign [center_of $b] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc gate_order {members} {
+  set by_gate [dict create]
+  foreach inst $members {
+    dict lappend by_gate [dict get $::gates [$inst getName]] $inst
+  }
+  set runs {}
+  dict for {gate flops} $by_gate {
+    lappend runs [lsort -command band_order $flops]
+  }
+  set ordered {}
+  set start [lsearch -exact [dict keys $by_gate] ungated]
+  if {$start < 0} {
+    set start 0
+  }
+  set ordered [lindex $runs $start]
+  set runs [lreplace $runs $start $start]
+  while {[llength $runs] > 0} {
+    set tail [lindex $ordered end]
+    set best ""
+    set best_index 0
+    set best_reverse 0
+    set index 0
+    foreach run $runs {
+      foreach {end reverse} [list [lindex $run 0] 0 [lindex $run end] 1] {
+        set d [distance $tail $end]
+        if {$best eq "" || $d < $best} {
+          set best $d
+          set best_index $index
+          set best_reverse $reverse
+        }
+      }
+      incr index
+    }
+    set run [lindex $runs $best_index]
+    if {$best_reverse} {
+      set run [lreverse $run]
+    }
+    lappend ordered {*}$run
+    set runs [lreplace $runs $best_index $best_index]
+  }
+  return $ordered
+}
+
 set chain $chain_first
 dict for {key members} $groups {
-  set ordered [lsort -command band_order $members]
+  if {$::env(TOP_CHAIN_ORDER) eq "gate"} {
+    set ordered [gate_order $members]
+  } else {
+    set ordered [lsort -command band_order $members]
+  }
   set share [dict get $shares $key]
   set length [expr {int(ceil([llength $ordered] / double($share)))}]
   if {$length > $chain_limit} {
@@ -189,7 +279,13 @@ dict for {key members} $groups {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 
-    puts [format "scan: chain %2d %5d flip-flops on %s" $chain [llength $flops] $key]
+    set crossings 0
+    for {set index 1} {$index < [llength $flops]} {incr index} {
+      if {[dict get $gates [[lindex $flops $index] getName]] ne [dict get $gates [[lindex $flops $index-1] getName]]} {
+        incr crossings
+      }
+    }
+    puts [format "scan: chain %2d %5d flip-flops on %s, %d gate crossings" $chain [llength $flops] $key $crossings]
     incr chain
   }
 }

@@ -45,9 +45,28 @@ TOP_FAST_LIBS := $(foreach vt,$(FLOW_VTS), \
 TOP_MACRO_LEFS := $(TOP_LEF_DIR)/fakeram_256x64.lef $(TOP_SLICE_LEF)
 TOP_MACRO_LIBS := $(TOP_LIB_DIR)/fakeram_256x64.lib
 
+# Hold recovery: chains by clock gate, clock nets on M5 to M7, and the route
+# stage's hold repair with the kit's hold cells to 10 ps. It stays off by
+# default until its layout is signed off (make TOP_HOLD_RECOVERY=1).
+TOP_HOLD_RECOVERY ?= 0
+ifeq ($(TOP_HOLD_RECOVERY),1)
+TOP_CHAIN_ORDER       ?= gate
+TOP_CLOCK_LAYERS      ?= M5-M7
+TOP_ROUTE_HOLD_MARGIN ?= 10
+TOP_ROUTE_HOLD_CELLS  ?= 1
+else
+TOP_CHAIN_ORDER       ?= band
+TOP_CLOCK_LAYERS      ?= M4-M7
+TOP_ROUTE_HOLD_MARGIN ?= 5
+TOP_ROUTE_HOLD_CELLS  ?= 0
+endif
+TOP_RECOVERY_ENV = TOP_CHAIN_ORDER=$(TOP_CHAIN_ORDER) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+  TOP_ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) TOP_ROUTE_HOLD_CELLS=$(TOP_ROUTE_HOLD_CELLS) \
+  ECO_CHAIN_GATES=$(TOP_HOLD_RECOVERY)
+
 # The scripts read these from the environment, so they are set per command
 # and stay out of other blocks' recipes.
-TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=iotlb_top \
+TOP_ENV = $(TOP_RECOVERY_ENV) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=iotlb_top \
   TECH_LEF=$(TOP_LEF_DIR)/asap7_tech_1x_201209.lef SC_LEFS="$(TOP_SC_LEFS)" \
   MACRO_LEFS="$(TOP_MACRO_LEFS)" LIB_FILES="$(TOP_LIBS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
   FAST_LIB_FILES="$(TOP_FAST_LIBS)" SLICE_LIB=$(TOP_SLICE_LIB) SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) MODE=$(TOP_MODE) \
@@ -77,7 +96,7 @@ TOP_INPUTS_gds         := $(TOP_FLOW)/gds.py $(TOP_BUILD)/6_route.odb $(TOP_SLIC
 # rewritten only when they change. The database follows the stamp's date,
 # so a touched but unchanged input redoes nothing.
 TOP_SETTINGS = $(FLOW_VTS) $(TOP_LIBS) $(TOP_FAST_LIBS) $(TOP_MACRO_LIBS) $(TOP_SLICE_LIB) \
-  $(TOP_SLICE_FAST_LIB) $(TOP_MODE) $(TOP_THREADS)
+  $(TOP_SLICE_FAST_LIB) $(TOP_MODE) $(TOP_THREADS) $(TOP_RECOVERY_ENV)
 
 $(TOP_BUILD)/%.stamp: FORCE
 	@mkdir -p $(@D)/reports
