@@ -16,16 +16,79 @@ keeps no tags. The releases are given in the following table.
 =======  ==================  ==================  =====================================
 Release  Figures from        Documents end at    Verdict
 =======  ==================  ==================  =====================================
-1.1      53df867             this note's commit  SIGNOFF PASS at every level; every own
+1.1      53df867             e1783dc             SIGNOFF PASS at every level; every own
                                                  check passes
 1.0      0a8dda5             6d37b6d             SIGNOFF PASS at every level; own flat
                                                  timing failed (hold -7.1 ps)
 =======  ==================  ==================  =====================================
 
-2 Release 1.1
+2 Release 1.2, in progress
+==========================
+
+Release 1.2 recovers the top's hold buffers, area and power at their
+causes. Its flow setting, the top's hold recovery (``make
+TOP_HOLD_RECOVERY=1``), is off by default until a clean-checkout ``make
+signoff`` passes with it; that run and the release runs have not been made,
+so release 1.2 has no verdict. The recovery leaves the function, the tests,
+the constraints, the budgets, uncertainty and derates as they are, and the
+slices' layouts too.
+
+2.1 Changes against 1.1
+-----------------------
+
+The changes are given in the following table.
+
+==============================  ==============================================================
+Change                          Effect
+==============================  ==============================================================
+chains by clock gate            each of the 24 chains runs through one gate's flip-flops
+                                before the next gate's (45 hops between gates); the scan
+                                hops between gates take 46 hold buffers against 7,412
+clock nets on M5 to M7          the port registers lie within 13 ps of the mean arrival once
+                                routed (the sign-off's port skew reads 10.8 ps)
+hold cells in the route stage   one cell pads an end where two or three plain buffers did;
+                                the route stage repairs to 10 ps
+own scripts                     hold buffers by path group, the clock tree's levels, latency
+                                and shared paths, and the recovery targets
+==============================  ==============================================================
+
+2.2 Before and after
+--------------------
+
+The figures of the top are given in the following table, from the routed
+layouts (record *Run iotlb_top_recovery_1*) and the whole top runs in the
+working tree (``iotlb_top_signoff_7``, ``iotlb_top_eco_signoff_4``).
+
+=========================================  ================  ================
+Figure                                     Release 1.1       Hold recovery
+=========================================  ================  ================
+hold buffers                               13,405            4,893
+placed cells (no fill, decap or tap)       59,550            51,348
+standard-cell area                         9,279.7 um2       8,632.9 um2
+top's own power on the workload (1)        45.2 mW           44.0 mW
+strip gcells over at global route (die)    9 (44)            0 (39)
+tree levels, latency at SS (mean)          10 to 11, 375     ps 10 to 11, 400 ps
+setup, hold slack at sign-off              +25.0, +6.7 ps    +32.5, +1.7 ps
+ECO top setup, hold slack at sign-off      +24.1, +8.0 ps    +22.3, +1.7 ps
+static drop of the top                     1.91%             1.71%
+=========================================  ================  ================
+
+(1) Without the four slices, whose layout is unchanged; release 1.1's whole
+figure is 258.1 mW.
+
+2.3 Open items
+--------------
+
+The closing run and the release runs of release 1.2 are to come. With the recovery the own
+boundary correlation fails by its reading of pin slack properties, which
+stand up to 34 ps off the worst path through a pin, while flat timing
+passes; that check's reading must change before the closing run.
+The tree was not redesigned.
+
+3 Release 1.1
 =============
 
-2.1 Changes against 1.0
+3.1 Changes against 1.0
 -----------------------
 
 Release 1.1 keeps every layout of release 1.0 (base slice ``final.def``
@@ -52,7 +115,7 @@ top ECO frozen layers           the command holds M8, V7, M9 and V8 to the base;
 clock insertion                 reads the hand-off's parasitics whole; figures unchanged
 ==============================  ==============================================================
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 The verdict of each level's whole sign-off run in the clean checkout of
@@ -77,7 +140,7 @@ Makefile's command lines. The tops' release runs were then stopped by hand
 after their first eight and ten checks had passed, so that the closing runs
 could end within the session.
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The items that stay open in release 1.1 are given in the following table.
@@ -94,7 +157,7 @@ control mutants         ECO slice mutant 106 survives; the tops' four control su
 assertion arming        the slice repeats one arming block in four modules
 ======================  ====================================================================
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 delivers the bridge top ``iotlb_top`` with its four slice
@@ -102,7 +165,7 @@ partitions ``iotlb_slice`` in two revisions, built from commit 0a8dda5 and
 judged by the closing ``make signoff`` from a clean checkout of that
 commit. Its documents and records end at commit 6d37b6d.
 
-3.1 Revisions
+4.1 Revisions
 -------------
 
 The base revision is the RTL of the freeze (commit 1552e72). The eco
@@ -130,7 +193,7 @@ one flip-flop and one buffer, removes 12 cells and moves none; the top's adds
 the base top reads a hold miss of 7.1 ps at the fast corner on one
 slice-to-top path, which the slice's timing view hides; it is listed below.
 
-3.2 Hand-off views
+4.2 Hand-off views
 ------------------
 
 ``make handoff`` builds the views of each level of each revision into
@@ -158,7 +221,7 @@ revisions and both levels, and ``make handoff-check-bad`` failed each planted
 fault. *Sunrose IOTLB bridge: integration* gives the chip team the clocks,
 resets, scan, supply, pins and the link-disable rules.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The items that stay open in this release are given in the following table,

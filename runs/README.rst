@@ -14,45 +14,48 @@ record of its own beside this page. Slack is at the slow corner with the
 specification's uncertainty and derates. A dash marks a figure that the
 stage does not produce.
 
-=========================  =====  ====================  =========  ========  =========  ============  ===  ========================
-Run                        Level  Stage reached         WNS (ps)   TNS (ps)  Hold (ps)  Overflow      DRC  Area (um2)
-=========================  =====  ====================  =========  ========  =========  ============  ===  ========================
-iotlb_slice_place_1        slice  placed, ideal clock   +48.7      0         -10.8 (1)  \-            \-   3,846 cells, 19,769 core
-iotlb_slice_route_1        slice  routed, sign-off      +5.8 (2)   0         +9.0 (2)   \-            0    10,036 design
-iotlb_slice_signoff_1      slice  whole sign-off        +16.8 (2)  0         +7.1 (2)   \-            0    4,008 cells, 19,769 core
-iotlb_slice_signoff_2      slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    4,008 cells, 19,769 core
-iotlb_top_route_1          top    routed, GDS           +29.0 (4)  0         +9.0 (4)   36, strip 1   0    9,442 top cells
-iotlb_top_signoff_1        top    whole sign-off, FAIL  +29.0 (4)  0         +9.0 (4)   36, strip 1   \-   9,442 top cells
-iotlb_top_route_2          top    routed, GDS           +27.4 (4)  0         +7.7 (4)   49, strip 13  0    9,512 top cells
-iotlb_top_signoff_2        top    whole sign-off, OPEN  +27.4 (4)  0         +7.7 (4)   49, strip 13  0    9,512 top cells
-iotlb_top_signoff_3        top    whole sign-off, OPEN  +27.7 (4)  0         +7.9 (4)   49, strip 13  0    9,512 top cells
-iotlb_top_groute_1         top    global route          +50.6 (3)  0         -7.8 (1)   37, strip 0   \-   8,851 top cells
-iotlb_top_groute_2         top    global route          +62.2 (3)  0         -8.0 (1)   28, strip 0   \-   8,810 top cells
-iotlb_top_groute_3         top    global route          +54.1 (3)  0         -8.0 (1)   11, strip 0   \-   8,819 top cells
-iotlb_top_groute_4         top    global route          +89.3 (3)  0         -7.8 (1)   15, strip 1   \-   7,755 top cells
-iotlb_top_groute_5         top    global route, trials  +38.1 (5)  0         +5.0 (5)   50, strip 7   \-   9,299 top cells
-iotlb_top_groute_6         top    routed (6)            +30.3 (4)  0         +7.9 (4)   45, strip 0   0    9,459 top cells
-iotlb_top_groute_7         top    routed (6)            +29.9 (4)  0         +1.3 (4)   37, strip 0   0    9,371 top cells
-iotlb_top_ir_1             top    power and drop only   \-         \-        \-         \-            \-   strengthened grid (7)
-iotlb_top_route_3          top    routed, GDS           +22.3 (8)  0         +7.6 (8)   44, strip 9   0    13,405 hold buffers
-iotlb_slice_eco_1          slice  ECO, routed           +6.0 (2)   0         \-         \-            \-   1,057 cells added
-iotlb_top_eco_1            top    ECO, routed           -57.4 (4)  \-        +6.9 (4)   \-            \-   359 cells added
-iotlb_slice_signoff_3      slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    27,808 cells
-iotlb_top_signoff_4        top    whole sign-off, PASS  +25.0 (4)  0         +6.7 (4)   44, strip 9   0    59,544 cells
-iotlb_slice_eco_signoff_1  slice  whole sign-off, PASS  +3.6 (2)   0         +6.5 (2)   \-            0    28,148 cells
-iotlb_top_eco_signoff_1    top    whole sign-off, FAIL  -43.0 (4)  -83.3     not read   \-            0    59,741 cells
-iotlb_slice_eco_2          slice  ECO, routed           +16.3 (8)  0         +4.4 (8)   \-            0    48 cells added
-iotlb_top_eco_2            top    ECO, routed           +18.3 (8)  0         +7.7 (8)   \-            0    270 cells added
-iotlb_slice_signoff_4      slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    27,808 cells
-iotlb_top_signoff_5        top    whole sign-off, PASS  +25.0 (4)  0         +6.7 (4)   44, strip 9   0    59,544 cells
-iotlb_slice_eco_signoff_2  slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    27,844 cells
-iotlb_top_eco_signoff_2    top    whole sign-off, PASS  +24.1 (4)  0         +8.0 (4)   \-            0    59,794 cells
-iotlb_top_flat_1           both   flat, own check       +30.9 (9)  0         +7.9 (9)   \-            \-   base layouts of 1.0
-iotlb_slice_signoff_5      slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    27,808 cells
-iotlb_top_signoff_6        top    whole sign-off, PASS  +25.0 (4)  0         +6.7 (4)   44, strip 9   0    59,544 cells
-iotlb_slice_eco_signoff_3  slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    27,844 cells
-iotlb_top_eco_signoff_3    top    whole sign-off, PASS  +24.1 (4)  0         +8.0 (4)   \-            0    59,794 cells
-=========================  =====  ====================  =========  ========  =========  ============  ===  ========================
+=========================  =====  ====================  =========  ========  =========  ============  ===  ================
+Run                        Level  Stage reached         WNS (ps)   TNS (ps)  Hold (ps)  Overflow      DRC  Cell area (um2)
+=========================  =====  ====================  =========  ========  =========  ============  ===  ================
+iotlb_slice_place_1        slice  placed, ideal clock   +48.7      0         -10.8 (1)  \-            \-   3,846
+iotlb_slice_route_1        slice  routed, sign-off      +5.8 (2)   0         +9.0 (2)   \-            0    10,036 (10)
+iotlb_slice_signoff_1      slice  whole sign-off        +16.8 (2)  0         +7.1 (2)   \-            0    4,008
+iotlb_slice_signoff_2      slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    4,008
+iotlb_top_route_1          top    routed, GDS           +29.0 (4)  0         +9.0 (4)   36, strip 1   0    9,442
+iotlb_top_signoff_1        top    whole sign-off, FAIL  +29.0 (4)  0         +9.0 (4)   36, strip 1   \-   9,442
+iotlb_top_route_2          top    routed, GDS           +27.4 (4)  0         +7.7 (4)   49, strip 13  0    9,512
+iotlb_top_signoff_2        top    whole sign-off, OPEN  +27.4 (4)  0         +7.7 (4)   49, strip 13  0    9,512
+iotlb_top_signoff_3        top    whole sign-off, OPEN  +27.7 (4)  0         +7.9 (4)   49, strip 13  0    9,512
+iotlb_top_groute_1         top    global route          +50.6 (3)  0         -7.8 (1)   37, strip 0   \-   8,851
+iotlb_top_groute_2         top    global route          +62.2 (3)  0         -8.0 (1)   28, strip 0   \-   8,810
+iotlb_top_groute_3         top    global route          +54.1 (3)  0         -8.0 (1)   11, strip 0   \-   8,819
+iotlb_top_groute_4         top    global route          +89.3 (3)  0         -7.8 (1)   15, strip 1   \-   7,755
+iotlb_top_groute_5         top    global route, trials  +38.1 (5)  0         +5.0 (5)   50, strip 7   \-   9,299
+iotlb_top_groute_6         top    routed (6)            +30.3 (4)  0         +7.9 (4)   45, strip 0   0    9,459
+iotlb_top_groute_7         top    routed (6)            +29.9 (4)  0         +1.3 (4)   37, strip 0   0    9,371
+iotlb_top_ir_1             top    power and drop only   \-         \-        \-         \-            \-   \- (11)
+iotlb_top_route_3          top    routed, GDS           +22.3 (8)  0         +7.6 (8)   44, strip 9   0    9,280
+iotlb_slice_eco_1          slice  ECO, routed           +6.0 (2)   0         \-         \-            \-   \- (12)
+iotlb_top_eco_1            top    ECO, routed           -57.4 (4)  \-        +6.9 (4)   \-            \-   \- (12)
+iotlb_slice_signoff_3      slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    4,008
+iotlb_top_signoff_4        top    whole sign-off, PASS  +25.0 (4)  0         +6.7 (4)   44, strip 9   0    9,280
+iotlb_slice_eco_signoff_1  slice  whole sign-off, PASS  +3.6 (2)   0         +6.5 (2)   \-            0    \- (12)
+iotlb_top_eco_signoff_1    top    whole sign-off, FAIL  -43.0 (4)  -83.3     not read   \-            0    \- (12)
+iotlb_slice_eco_2          slice  ECO, routed           +16.3 (8)  0         +4.4 (8)   \-            0    4,012
+iotlb_top_eco_2            top    ECO, routed           +18.3 (8)  0         +7.7 (8)   \-            0    9,307
+iotlb_slice_signoff_4      slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    4,008
+iotlb_top_signoff_5        top    whole sign-off, PASS  +25.0 (4)  0         +6.7 (4)   44, strip 9   0    9,280
+iotlb_slice_eco_signoff_2  slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    4,012
+iotlb_top_eco_signoff_2    top    whole sign-off, PASS  +24.1 (4)  0         +8.0 (4)   \-            0    9,307
+iotlb_top_flat_1           both   flat, own check       +30.9 (9)  0         +7.9 (9)   \-            \-   9,280 and 4,008
+iotlb_slice_signoff_5      slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    4,008
+iotlb_top_signoff_6        top    whole sign-off, PASS  +25.0 (4)  0         +6.7 (4)   44, strip 9   0    9,280
+iotlb_slice_eco_signoff_3  slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    4,012
+iotlb_top_eco_signoff_3    top    whole sign-off, PASS  +24.1 (4)  0         +8.0 (4)   \-            0    9,307
+iotlb_top_recovery_1       top    routed, trials        +32.5 (4)  0         +1.7 (4)   39, strip 0   0    8,633
+iotlb_top_signoff_7        top    whole sign-off (13)   +32.5 (4)  0         +1.7 (4)   39, strip 0   0    8,633
+iotlb_top_eco_signoff_4    top    whole sign-off (13)   +22.3 (4)  0         +1.7 (4)   \-            0    8,660
+=========================  =====  ====================  =========  ========  =========  ============  ===  ================
 
 (1) Before the clock tree and hold repair.
 
@@ -84,6 +87,26 @@ figures on the same layouts are those of the whole sign-off rows.
 
 (9) Own flat timing of both levels, each boundary net read whole; the same
 check read -7.1 ps of hold before (record ``iotlb_top_flat_1``).
+
+(10) The design area of the router's report, cells and macros together; the
+run recorded no standard-cell area.
+
+(11) Power and drop checks only, on the grid of each trial; no cell area
+was recorded.
+
+(12) The run recorded only the cells that the ECO added or the placed cell
+count, and its layout was replaced before a cell area was read.
+
+(13) In the working tree, on the layouts of the top's hold recovery: every
+check that such a run can judge passed; levels and record failed, as they
+must there (the slices' runs had judged an earlier GDS, and the recovery
+moves recorded figures), and the ECO top's power and drop did not run for
+the same reason. The recovery row gives the kept trial, the sign-off's
+slack of the same layout.
+
+The cell area is the placed standard-cell area in um2, fill, decap and
+macros aside, as the sign-off's placement check or the router's report
+gives it for the run's layout.
 
 The rows ``iotlb_slice_signoff_3`` to ``iotlb_top_eco_signoff_1`` are the
 closing ``make signoff`` at 8e19cb8, recorded in ``make_signoff_1.rst``; the

@@ -96,3 +96,26 @@ closed, and no class that passed at the start failed at the end. The strip
 overflow went from 13 to 9 gcells and stays open (R11); release 1.1 did not
 change it. ECO revision: all five classes that failed in the first runs
 pass, and its flat timing passes.
+
+6 Hold recovery of the top
+==========================
+
+The classes that release 1.2 works on are given in the following table,
+from release 1.1's routed top to the layout of the hold recovery (record
+``iotlb_top_recovery_1``; whole top runs ``iotlb_top_signoff_7`` and
+``iotlb_top_eco_signoff_4`` in the working tree). The recovery is a flow
+setting that stays off until a clean-checkout ``make signoff`` passes with
+it, so the default build still ends at release 1.1's counts.
+
+==============================  =========  ==============================================  =========
+Class                           Start      Fix                                             End
+==============================  =========  ==============================================  =========
+hold buffers (at most 6,700)    13,405     chains by clock gate, hold cells in the route   4,893
+                                           stage, clock nets on M5 to M7
+strip gcells over at global     9          the same; the strip's scan hop and link         0
+route                                      buffers went with them
+standard-cell area (um2)        9,279.7    the same                                        8,632.9
+top's own power (mW)            45.2       the same (slices left out in both)              44.0
+boundary correlation (own)      0          none yet: the check's reading of pin slack      3
+items failing                              properties, not the layout (record section 6)
+==============================  =========  ==============================================  =========

@@ -28,6 +28,18 @@ keeps no tags. It keeps the layouts of release 1.0 (figures of
 0a8dda5, documents ending at 6d37b6d). **Both revisions are signed off**: slice and top give SIGNOFF PASS in base and ECO, and every own check passes, flat timing included. `signoff run --release` gave SIGNOFF PASS for both slices; the two top release runs were stopped before their end (see Open).
 The release note is `doc/release_notes.rst`.
 
+**Release 1.2** is in progress and not signed off. The top's hold recovery
+(`make TOP_HOLD_RECOVERY=1`, record `runs/iotlb_top_recovery_1.rst`)
+stitches the chains by clock gate, routes the clock nets on M5 to M7 and pads
+hold with the kit's hold cells. It gives 4,893 hold buffers against 13,405,
+8,632.9 um2 of standard cells against 9,279.7 and no strip gcell over at
+global route. Whole top runs of its base and ECO layouts in the working tree
+passed every timing, layout, drop and function check they could judge there
+(runs `iotlb_top_signoff_7` and `iotlb_top_eco_signoff_4`, on the layouts
+that commit 3d7675f builds with the setting on). The setting
+stays off by default, so the default build gives the layouts of release 1.1,
+until a clean-checkout `make signoff` passes with it.
+
 ## Targets and results
 
 Each figure comes from the closing `make signoff` in a clean checkout of
@@ -77,9 +89,12 @@ Closed:
 - Testbench: the slice's control mutants went from 14 of 20 to 20 of 20 (mutant 93 is caught by a replay beside a full buffer macro, held to the specification's 74 flits per 100 cycles); every test runs on both revisions (`+revision`); the L4 wait's cost is measured (review entry C1).
 - Hand-off of both revisions, both levels and both modes passes its check, and the clock insertion of both revisions was measured, on the final layouts (commits fe3459e and eaaf97e, `doc/integration.rst`).
 - `make signoff` builds and judges both revisions from a clean checkout; CI runs lock, design, bench and coverage on both revisions.
+- Hold recovery of the top, as a flow setting off by default (`make TOP_HOLD_RECOVERY=1`): chains through one clock gate at a time (45 hops between gates), clock nets on M5 to M7, route-stage repair with the kit's hold cells to 10 ps. Hold buffers 13,405 to 4,893, scan hops between gates 7,412 buffers to 46, cell area 9,279.7 to 8,632.9 um2, strip gcells over 9 to 0 (39 in the die), setup +32.5 ps and hold +1.7 ps at sign-off (`runs/iotlb_top_recovery_1.rst`). The own scripts `hold_groups.tcl` and `tree_report.tcl` measure hold buffers by path group and the tree; `make recovery-targets` holds the recovery's targets.
 
 Open:
-- Design review R11: the top's global route leaves 9 strip gcells one track over (44 in the die), cleared by the detailed router. The largest cause is hold buffers on scan hops between clock gate branches (13,405 hold buffers at the top). Unchanged in release 1.1.
+- Release 1.2: no clean-checkout `make signoff` with the hold recovery has run, and no release run of it. The top's release runs of release 1.1 also have no verdict.
+- With the hold recovery: `make boundary-correlation` fails on its layouts (base setup keeps 30.1 ps through the views against 33.3 ps hidden, hold 12.6 against 20.3; ECO setup 19.4 against 39.1), while flat timing passes; on each worst pin the views and flat timing agree within 1.3 ps on the worst path, and the miss comes from the check's reading of a pin's slack property, which stands up to 34 ps off that path (record `runs/iotlb_top_recovery_1.rst`, section 6). A path-search reading was too slow to keep. The tree keeps 10 to 11 levels and is 25 ps longer at SS than in release 1.1 (not redesigned); the link inputs take 2,260 hold buffers (1,175 before); the top's own power on the workload is 44.0 mW against 45.2 mW, measured without the slices' own runs (working tree). The slice's 1,707 hold buffers are counted but not sorted by group.
+- Design review R11: the top's global route leaves 9 strip gcells one track over (44 in the die), cleared by the detailed router. The largest cause is hold buffers on scan hops between clock gate branches (13,405 hold buffers at the top). Unchanged in release 1.1; the hold recovery clears it, and stays off until signed off.
 - `signoff run --release`: both slices, base and ECO, give SIGNOFF PASS (28 and 29 passed). The two top release runs were stopped by hand after an hour, with their first eight (base) and ten (ECO) checks passed, to let the closing top runs finish after the out-of-memory stop; they have no verdict.
 - The first `make signoff` of 53df867 lost its two top runs to the kernel's out-of-memory killer, with the tops' release runs beside them; the two runs were started again in the same checkout (record `runs/make_signoff_3.rst`).
 - The ECO slice's control mutant 106 (`~r3_go` stuck at 1 in the L3 stall) survives, as in release 1.0; the top's control survivors (80%) were not answered.
@@ -107,6 +122,8 @@ result is rebuilt from committed files.
 | `make eco-checks` | the own checks of the ECO revision: grid, macros, moved cells and new flip-flops against the base, scan shift, IR split, flat timing and views against flat, the slice patch's gate bar, and their bad inputs |
 | `make handoff handoff-check` | the hand-off views of both revisions and levels (GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC per mode) in `build/handoff_rev/views/`, and their check |
 | `make clock-insertion` | the clock's insertion delay to both levels' registers, flat (`CLOCK_REVISION=base` or `eco`) |
+| `make hold-groups tree-report` | the top's hold buffers by path group and its clock tree, on any stage's database (`HOLD_DB`, `TREE_DB`) |
+| `make TOP_HOLD_RECOVERY=1 ...` | any target with the top's hold recovery on (not yet signed off); `make signoff` then also runs `recovery-targets` |
 | `make model` | the protocol models of the miss tracker (outside CI) |
 
 ## Documents
@@ -117,7 +134,7 @@ result is rebuilt from committed files.
 | `doc/interface.rst` | ports, flits, registers, ordering, resets, link disable |
 | `doc/integration.rst` | notes for chip integration, both revisions |
 | `doc/design_review.rst` | review findings, the ECO review and later changes, with the tests that cover them |
-| `doc/release_notes.rst` | release 1.0: revisions, verdicts, views, open items |
+| `doc/release_notes.rst` | releases 1.0 and 1.1, and the state of 1.2: revisions, verdicts, views, open items |
 | `tb/README.rst` | the testbench, its runs and its revision switch |
 | `model/README.rst` | the protocol models and what they found |
 | `runs/README.rst` | the table of deciding runs, and `runs/burndown.rst` the closure by class |
