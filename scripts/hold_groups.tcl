@@ -2,107 +2,18 @@
 # hold_groups.tcl : hold buffers of the top by path group
 # ============================================================================
 
-# Runs in the top's stage settings (make hold-groups). HOLD_DB names the
-# database, HOLD_SPEF_DIR the folder of its stage's slow and fast SPEF, or
-# HOLD_ESTIMATE=placement times it on placement estimates instead.
-# HOLD_REPORT is the table written. Nothing is written to the database.
-foreach name {HOLD_DB HOLD_REPORT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "hold_groups: $name is not set"
-  }
-}
-set database $::env(HOLD_DB)
-set report   $::env(HOLD_REPORT)
-set spef_dir [expr {[info exists ::env(HOLD_SPEF_DIR)] ? $::env(HOLD_SPEF_DIR) : ""}]
-set estimate [expr {[info exists ::env(HOLD_ESTIMATE)] ? $::env(HOLD_ESTIMATE) : ""}]
-
-if {![file readable $database]} {
-  error "hold_groups: no database at '$database'"
-}
-set spef_files {}
-if {$estimate eq "placement"} {
-  set parasitics "placement estimates"
-} elseif {$estimate ne ""} {
-  error "hold_groups: unknown estimate '$estimate', only placement"
-} else {
-  if {$spef_dir eq ""} {
-    error "hold_groups: neither HOLD_SPEF_DIR nor HOLD_ESTIMATE=placement is set"
-  }
-  foreach corner {slow fast} {
-    set spef [file join $spef_dir [file rootname [file tail $database]]_$corner.spef]
-    if {![file readable $spef]} {
-      error "hold_groups: no $corner parasitics at '$spef'"
-    }
-    dict set spef_files $corner $spef
-  }
-  set parasitics "extracted ([dict get $spef_files slow], [dict get $spef_files fast])"
-}
-
-# ============================================================================
-# Design, corners and parasitics
-# ============================================================================
-set stage_input   $database
-set stage_timing  1
-set stage_corners {slow fast}
-set ::clock_tree_built 1
-source $::env(FLOW_SCRIPTS)/load.tcl
-set_propagated_clock [all_clocks]
-
-# Names as they stand, brackets taken literally
-proc exact {name} {
-  string map {[ \\[ ] \\]} $name
-}
-
-if {[dict size $spef_files] > 0} {
-  dict for {corner spef} $spef_files {
-    read_spef -corner $corner $spef
-  }
-
-  # Drivers without parasitics are allowed only where nothing is loaded
-  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    error "hold_groups: parasitic annotation report not read"
-  }
-  if {$partial > 0} {
-    error "hold_groups: $partial drivers with partial parasitics"
-  }
-  foreach line [split $annotation \n] {
-    if {[regexp {^\s+(\S+)$} $line -> name]
-        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins [exact $name]]] -filter "direction == input"]] > 0} {
-      error "hold_groups: loaded driver $name has no parasitics"
-    }
-  }
-} else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
+# Runs in the top's stage settings (make hold-groups), on the database and
+# parasitics that HOLD_DB and HOLD_SPEF_DIR or HOLD_ESTIMATE name.
+set check_name   hold_groups
+set check_prefix HOLD
+source [file join [file dirname [info script]] top_database.tcl]
 
 # ============================================================================
 # Strip
 # ============================================================================
-# The strip as strip.tcl finds it: from the east edge of slice 2 to the
+# The strip as the route stage finds it: from the east edge of slice 2 to the
 # notch's west edge, from the bottom of slice 2 to the top of slice 3.
-set slice_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "iotlb_slice"} {
-    lappend slice_boxes [$inst getBBox]
-  }
-}
-set notch_box ""
-foreach obstruction [$block getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M9"} {
-    set notch_box [$obstruction getBBox]
-  }
-}
-if {[llength $slice_boxes] != 4 || $notch_box eq ""} {
-  error "hold_groups: slices or notch blockage not found"
-}
-set slice_boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $slice_boxes]
-set strip_x1 [[lindex $slice_boxes 2] xMax]
-set strip_x2 [$notch_box xMin]
-set strip_y1 [[lindex $slice_boxes 2] yMin]
-set strip_y2 [[lindex $slice_boxes 3] yMax]
+source $::env(FLOW_SCRIPTS)/strip_box.tcl
 
 # ============================================================================
 # Cells and area
@@ -188,22 +99,6 @@ foreach inst $hold_cells {
 # ============================================================================
 # Worst hold path through each padded pin
 # ============================================================================
-# Library flags of a master, read once
-set master_flags [dict create]
-proc flags_of {master_name} {
-  global master_flags
-  if {![dict exists $master_flags $master_name]} {
-    set cell [lindex [get_lib_cells -quiet */$master_name] 0]
-    if {$cell eq ""} {
-      error "hold_groups: no timing view of $master_name"
-    }
-    dict set master_flags $master_name [dict create \
-      buffer [get_property $cell is_buffer] inverter [get_property $cell is_inverter] \
-      gate [get_property $cell is_clock_gate] sequential [get_property $cell is_sequential]]
-  }
-  return [dict get $master_flags $master_name]
-}
-
 # Register clock gate: the first clock gate upstream of the clock pin
 # through buffers and inverters, or ungated where the clock port comes first
 set gate_of [dict create]

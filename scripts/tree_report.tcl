@@ -2,81 +2,15 @@
 # tree_report.tcl : levels, latency and shared paths of clk
 # ============================================================================
 
-# Runs in the top's stage settings (make tree-report). TREE_DB names the
-# database, TREE_SPEF_DIR the folder of its stage's slow and fast SPEF, or
-# TREE_ESTIMATE=placement times it on placement estimates instead.
-# TREE_REPORT is the report written. Nothing is written to the database.
-foreach name {TREE_DB TREE_REPORT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "tree_report: $name is not set"
-  }
-}
-set database $::env(TREE_DB)
-set report   $::env(TREE_REPORT)
-set spef_dir [expr {[info exists ::env(TREE_SPEF_DIR)] ? $::env(TREE_SPEF_DIR) : ""}]
-set estimate [expr {[info exists ::env(TREE_ESTIMATE)] ? $::env(TREE_ESTIMATE) : ""}]
-
-if {![file readable $database]} {
-  error "tree_report: no database at '$database'"
-}
-set spef_files {}
-if {$estimate eq "placement"} {
-  set parasitics "placement estimates"
-} elseif {$estimate ne ""} {
-  error "tree_report: unknown estimate '$estimate', only placement"
-} else {
-  if {$spef_dir eq ""} {
-    error "tree_report: neither TREE_SPEF_DIR nor TREE_ESTIMATE=placement is set"
-  }
-  foreach corner {slow fast} {
-    set spef [file join $spef_dir [file rootname [file tail $database]]_$corner.spef]
-    if {![file readable $spef]} {
-      error "tree_report: no $corner parasitics at '$spef'"
-    }
-    dict set spef_files $corner $spef
-  }
-  set parasitics "extracted ([dict get $spef_files slow], [dict get $spef_files fast])"
-}
-
-# ============================================================================
-# Design, corners and parasitics
-# ============================================================================
-# As the route stage reads them: both corners defined, one SPEF each
-set stage_input   $database
-set stage_timing  1
-set stage_corners {slow fast}
-set ::clock_tree_built 1
-source $::env(FLOW_SCRIPTS)/load.tcl
-set_propagated_clock [all_clocks]
-
-if {[dict size $spef_files] > 0} {
-  dict for {corner spef} $spef_files {
-    read_spef -corner $corner $spef
-  }
-} else {
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-}
+# Runs in the top's stage settings (make tree-report), on the database and
+# parasitics that TREE_DB and TREE_SPEF_DIR or TREE_ESTIMATE name.
+set check_name   tree_report
+set check_prefix TREE
+source [file join [file dirname [info script]] top_database.tcl]
 
 # ============================================================================
 # Tree levels
 # ============================================================================
-# Library flags of a master, read once
-set master_flags [dict create]
-proc flags_of {master_name} {
-  global master_flags
-  if {![dict exists $master_flags $master_name]} {
-    set cell [lindex [get_lib_cells -quiet */$master_name] 0]
-    if {$cell eq ""} {
-      error "tree_report: no timing view of $master_name"
-    }
-    dict set master_flags $master_name [dict create \
-      buffer [get_property $cell is_buffer] inverter [get_property $cell is_inverter] \
-      gate [get_property $cell is_clock_gate] sequential [get_property $cell is_sequential]]
-  }
-  return [dict get $master_flags $master_name]
-}
-
 # Each load of a clock net is a tree cell, passed, or a sink. Its level is
 # the count of buffers, inverters and gates from the port.
 set root [$block findBTerm clk]

@@ -17,11 +17,13 @@ set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 # ============================================================================
 # Scan flip-flops by clock
 # ============================================================================
-# A clock net is followed back through clock gates and buffers to its port
-proc clock_root {net} {
+# A clock net is followed back through clock buffers, and through clock
+# gates too unless the first gate is asked for. It gives the root port's
+# name, or the first gate's ("ungated" where no gate is met).
+proc clock_trace {net want_gate} {
   for {set hops 0} {$hops < 64} {incr hops} {
     if {[llength [$net getBTerms]] > 0} {
-      return [[lindex [$net getBTerms] 0] getName]
+      return [expr {$want_gate ? "ungated" : [[lindex [$net getBTerms] 0] getName]}]
     }
     set input "NULL"
     foreach iterm [$net getITerms] {
@@ -31,44 +33,20 @@ proc clock_root {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match ICG* $master]} {
+        if {$want_gate} {
+          return [$inst getName]
+        }
         set input [$inst findITerm CLK]
       } elseif {[regexp {^(BUF|HB)} $master]} {
         set input [$inst findITerm A]
       }
     }
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return [$net getName]
+      break
     }
     set net [$input getNet]
   }
-  return [$net getName]
-}
-
-# The clock gate in front of a flip-flop, or the root port for one with none
-proc clock_gate {net} {
-  for {set hops 0} {$hops < 64} {incr hops} {
-    if {[llength [$net getBTerms]] > 0} {
-      return "ungated"
-    }
-    set input "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        return [$inst getName]
-      } elseif {[regexp {^(BUF|HB)} $master]} {
-        set input [$inst findITerm A]
-      }
-    }
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return "ungated"
-    }
-    set net [$input getNet]
-  }
-  return "ungated"
+  return [expr {$want_gate ? "ungated" : [$net getName]}]
 }
 
 set groups [dict create]
@@ -79,9 +57,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
-  set key "[clock_root $clock_net] $edge"
+  set key "[clock_trace $clock_net 0] $edge"
   dict lappend groups $key $inst
-  dict set gates [$inst getName] [clock_gate $clock_net]
+  dict set gates [$inst getName] [clock_trace $clock_net 1]
   incr total
 }
 if {$total == 0} {

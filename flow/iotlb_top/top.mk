@@ -82,12 +82,12 @@ TOP_INPUTS_2_grid      := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/grid.tcl $(TOP_BUILD)
 TOP_INPUTS_3_place     := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl \
                           $(TOP_FLOW)/timing.tcl $(TOP_SDC) $(wildcard $(TOP_SLICE_LIB)) \
                           $(TOP_BUILD)/2_grid.odb
-TOP_INPUTS_4_groute    := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/strip.tcl \
+TOP_INPUTS_4_groute    := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/strip.tcl $(TOP_FLOW)/strip_box.tcl \
                           $(TOP_FLOW)/timing.tcl $(TOP_SDC) $(wildcard $(TOP_SLICE_LIB)) \
                           $(TOP_BUILD)/3_place.odb
 TOP_INPUTS_5_cts       := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/timing.tcl $(TOP_SDC) \
                           $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_BUILD)/3_place.odb
-TOP_INPUTS_6_route     := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/route.tcl $(TOP_FLOW)/strip.tcl \
+TOP_INPUTS_6_route     := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/route.tcl $(TOP_FLOW)/strip.tcl $(TOP_FLOW)/strip_box.tcl \
                           $(TOP_FLOW)/timing.tcl $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) \
                           $(TOP_BUILD)/5_cts.odb
 TOP_INPUTS_gds         := $(TOP_FLOW)/gds.py $(TOP_BUILD)/6_route.odb $(TOP_SLICE_GDS)
