@@ -226,7 +226,13 @@ pessimism taken back. The miss is in the check's reading of a pin's slack
 property, which stands off the worst path through the pin in both
 directions, not in the layout. A reading by path search through every pin
 was written and tried: a views table took about 20 minutes and a flat table
-many times that, too slow for make signoff, so it was not kept. Release
+many times that, too slow for make signoff, so it was not kept. The router's timer, given
+both readings with the worst path through every pin (func mode, a second a
+table, scratch scripts not kept), passes the base (setup 27.3 ps through
+the views against 10.5 ps hidden, hold 12.8 against 7.1) and the ECO's hold
+(13.0 against 7.1), but reads the ECO's setup 3.3 ps through the views
+against 5.8 hidden: its timer gives the ECO top's flat setup as +4.6 ps
+where the sign-off's and the own flat check's read +22.3 and +17.7. Release
 1.1's layouts pass the check as before.
 
 No clean-checkout ``make signoff`` with the hold recovery was run, so the
