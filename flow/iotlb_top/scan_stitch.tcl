@@ -183,7 +183,6 @@ proc gate_order {members} {
   dict for {gate flops} $by_gate {
     lappend runs [lsort -command band_order $flops]
   }
-  set ordered {}
   set start [lsearch -exact [dict keys $by_gate] ungated]
   if {$start < 0} {
     set start 0
