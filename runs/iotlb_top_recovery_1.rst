@@ -199,6 +199,18 @@ and 5.5 mW to 23.1, 14.4, 0.42 and 5.3 mW.
 The worst hold path at FF is a walk cache address input (+1.7 ps); paths
 into the walk cache rest on its single-corner view and are estimates.
 
+The lines below are those of the two runs' logs::
+
+    iotlb_top:     PASS  slack     42 of 42 items passed
+    iotlb_top:     PASS  clocks    16 of 16 items passed
+    iotlb_top:     PASS  drc       3 of 3 items passed
+    iotlb_top:     FAIL  levels    fail iotlb_slice: no run of its own has judged this GDS
+    iotlb_top:     FAIL  record    fail cell_area_um2: 8632.9, recorded as 9279.7 (within 186)
+    iotlb_top:     FAIL  record    fail power_mw: 43.989, recorded as 258.13 (within 5.16)
+    SIGNOFF FAIL iotlb_top (not signed off): 28 passed; failed: levels, record
+    iotlb_top_eco: FAIL  record    fail cell_area_um2: 8660.3, recorded as 9307.4 (within 186)
+    SIGNOFF FAIL iotlb_top_eco (not signed off): 27 passed; failed: power, ir, levels, record
+
 6 Not met and not checked
 =========================
 
