@@ -3,9 +3,13 @@
 # ============================================================================
 
 # The top as its flow and sign-off time it, with the slice's timing view of
-# one corner, so that each pin's slack can be set against flat timing.
+# one corner. Each pin's worst path is read for the check that the corner
+# judges (setup at SS, hold at FF). CHECK_SHARD "i n" reads every n-th pin
+# from the i-th, so that sessions can share the table.
 set mode   $::env(MODE)
 set corner $::env(CHECK_CORNER)
+set delay  [dict get {slow max fast min} $corner]
+lassign $::env(CHECK_SHARD) shard shards
 
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
@@ -20,10 +24,32 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
-proc pin_slacks {pin} {
-  return [list [get_property $pin slack_max] [get_property $pin slack_min]]
-}
+source [file join [file dirname [info script]] boundary_paths.tcl]
 
-source [file join [file dirname [info script]] boundary_table.tcl]
-write_boundary_table $::env(CHECK_BOUNDARY_CSV) pin_slacks
-puts "boundary_view: mode $mode, corner $corner"
+# A view's input pin with no arc onward is only an endpoint, and every path
+# through it ends there: the search to it is exact and takes a millisecond,
+# against about a third of a second through it.
+set table [open $::env(CHECK_BOUNDARY_CSV) w]
+puts $table "pin,direction,slack"
+set index 0
+set read 0
+foreach pin [boundary_pins] {
+  if {$index % $shards != $shard} {
+    incr index
+    continue
+  }
+  incr index
+  set direction [get_property $pin direction]
+  if {$direction eq "input" && [llength [get_fanout -from $pin -flat -trace_arcs all]] == 1} {
+    set slack [worst_path_slack $delay -to $pin]
+  } else {
+    set slack [worst_path_slack $delay -through $pin]
+  }
+  if {$slack eq ""} {
+    set slack INF
+  }
+  puts $table "[get_full_name $pin],$direction,$slack"
+  incr read
+}
+close $table
+puts "boundary_view: mode $mode, corner $corner, shard $shard of $shards, $read pins"

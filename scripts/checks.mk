@@ -175,7 +175,6 @@ flat-timing: $(filter $(FLAT_ROOT)/%,$(FLAT_LIBS_SS) $(FLAT_LIBS_FF))
 	  MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(FLAT_ROOT) CHECK_PROPAGATED=$(flat_propagated) \
 	  CHECK_PARASITICS=$(if $(filter 1,$(flat_estimate)),estimated,extracted) CHECK_LIBS="$$libs" \
 	  CHECK_PARASITIC_STYLE=$(FLAT_PARASITIC_STYLE) CHECK_FLAT_SPEF=$(FLAT_ROOT)/flat_$$corner.spef \
-	  CHECK_BOUNDARY_CSV=$(FLAT_ROOT)/boundary_flat_$${mode}_$$corner.csv \
 	  CHECK_SLICE_NETLIST=$(FLAT_ROOT)/slice/netlist.v CHECK_TOP_NETLIST=$(FLAT_ROOT)/top/netlist.v \
 	  CHECK_SDC=constraints/iotlb_top.sdc CHECK_SLICE_SPEF=$$slice CHECK_TOP_SPEF=$$top \
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
@@ -184,38 +183,60 @@ flat-timing: $(filter $(FLAT_ROOT)/%,$(FLAT_LIBS_SS) $(FLAT_LIBS_FF))
 	tclsh scripts/flat_summary.tcl $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,$(FLAT_ROOT)/flat_$(mode)_$(corner).rpt))
 
 # Slack at every slice pin through the views against flat timing: setup at
-# SS and hold at FF, in both modes. Runs after flat-timing, on its tables.
-# Each pin must keep, through the views, the most that they hide anywhere.
+# SS and hold at FF, in both modes, each pin read by its worst path (see
+# boundary_paths.tcl). Runs after flat-timing, whose netlists and joined
+# parasitics it reads. BOUNDARY_SHARDS sessions share each view table, and
+# the flat reading then searches groups of pins (boundary_flat.tcl).
+BOUNDARY_SHARDS ?= 3
 .PHONY: boundary-correlation boundary-correlation-bad
 boundary-correlation:
 	@rm -f $(FLAT_ROOT)/boundary_correlation.txt; failed=0; \
 	for mode in $(FLAT_MODES); do for corner in slow fast; do \
-	  case $$corner in slow) libs="$(FLAT_LIBS_SS)"; view=$(FLAT_VIEW_SS); top=$(flat_top_ss); check=setup;; \
-	    *) libs="$(FLAT_LIBS_FF)"; view=$(FLAT_VIEW_FF); top=$(flat_top_ff); check=hold;; esac; \
-	  test -f $(FLAT_ROOT)/boundary_flat_$${mode}_$$corner.csv || { echo "boundary: no flat table, run flat-timing first"; exit 1; }; \
+	  case $$corner in slow) libs="$(FLAT_LIBS_SS)"; view=$(FLAT_VIEW_SS); top=$(flat_top_ss); slice=$(FLAT_SLICE_SPEF_SS); check=setup;; \
+	    *) libs="$(FLAT_LIBS_FF)"; view=$(FLAT_VIEW_FF); top=$(flat_top_ff); slice=$(FLAT_SLICE_SPEF_FF); check=hold;; esac; \
+	  test -f $(FLAT_ROOT)/flat_$$corner.spef || { echo "boundary: no flat parasitics, run flat-timing first"; exit 1; }; \
 	  $(call check_record,$$view) | tee -a $(FLAT_ROOT)/boundary_correlation.txt; \
-	  MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_SLICE_VIEW=$$view \
-	  CHECK_TOP_NETLIST=$(FLAT_ROOT)/top/netlist.v CHECK_TOP_SPEF=$$top CHECK_SDC=constraints/iotlb_top.sdc \
-	  CHECK_BOUNDARY_CSV=$(FLAT_ROOT)/boundary_view_$${mode}_$$corner.csv \
-	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/boundary_view.tcl \
-	    > $(FLAT_ROOT)/boundary_view_$${mode}_$$corner.log 2>&1 \
-	    || { grep -E "^Error" $(FLAT_ROOT)/boundary_view_$${mode}_$$corner.log; exit 1; }; \
-	  python3 scripts/boundary_compare.py $(FLAT_ROOT)/boundary_view_$${mode}_$$corner.csv \
-	    $(FLAT_ROOT)/boundary_flat_$${mode}_$$corner.csv $$check "$$check $$corner $$mode" \
-	    >> $(FLAT_ROOT)/boundary_correlation.txt 2>&1 || failed=1; \
+	  table=$(FLAT_ROOT)/boundary_view_$${mode}_$$corner; pids=""; \
+	  for shard in $$(seq 0 $$(( $(BOUNDARY_SHARDS) - 1 ))); do \
+	    MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_SLICE_VIEW=$$view \
+	    CHECK_TOP_NETLIST=$(FLAT_ROOT)/top/netlist.v CHECK_TOP_SPEF=$$top CHECK_SDC=constraints/iotlb_top.sdc \
+	    CHECK_SHARD="$$shard $(BOUNDARY_SHARDS)" CHECK_BOUNDARY_CSV=$$table.$$shard.csv \
+	    sta -no_init -no_splash -threads 1 -exit scripts/boundary_view.tcl > $$table.$$shard.log 2>&1 & \
+	    pids="$$pids $$!"; done; \
+	  for pid in $$pids; do wait $$pid || { cat $$table.*.log | grep -E "^Error"; echo "boundary: a view session failed"; exit 1; }; done; \
+	  head -n 1 $$table.0.csv > $$table.csv; \
+	  for shard in $$(seq 0 $$(( $(BOUNDARY_SHARDS) - 1 ))); do tail -n +2 $$table.$$shard.csv >> $$table.csv; done; \
+	  MODE=$$mode CHECK_CORNER=$$corner CHECK_PROPAGATED=$(flat_propagated) CHECK_LIBS="$$libs" \
+	  CHECK_PARASITICS=$(if $(filter 1,$(flat_estimate)),estimated,extracted) CHECK_PARASITIC_STYLE=$(FLAT_PARASITIC_STYLE) \
+	  CHECK_FLAT_SPEF=$(FLAT_ROOT)/flat_$$corner.spef CHECK_SLICE_SPEF=$$slice \
+	  CHECK_SLICE_NETLIST=$(FLAT_ROOT)/slice/netlist.v CHECK_TOP_NETLIST=$(FLAT_ROOT)/top/netlist.v \
+	  CHECK_SDC=constraints/iotlb_top.sdc CHECK_TOP_SPEF=$$top CHECK_BOUNDARY_VIEW=$$table.csv \
+	  CHECK_BOUNDARY_CSV=$(FLAT_ROOT)/boundary_flat_$${mode}_$$corner.csv \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/boundary_flat.tcl \
+	    > $(FLAT_ROOT)/boundary_flat_$${mode}_$$corner.log 2>&1 \
+	    || { grep -E "^Error" $(FLAT_ROOT)/boundary_flat_$${mode}_$$corner.log; exit 1; }; \
+	  tail -n 1 $(FLAT_ROOT)/boundary_flat_$${mode}_$$corner.log >> $(FLAT_ROOT)/boundary_correlation.txt; \
+	  python3 scripts/boundary_compare.py $$table.csv $(FLAT_ROOT)/boundary_flat_$${mode}_$$corner.csv \
+	    "$$check $$corner $$mode" >> $(FLAT_ROOT)/boundary_correlation.txt 2>&1 || failed=1; \
 	done; done; cat $(FLAT_ROOT)/boundary_correlation.txt; \
 	echo "boundary correlation: $$(test $$failed -eq 0 && echo PASS || echo FAIL)"; exit $$failed
 
 # Must fail: a pin whose slack through the views is less than the 8 ps that
-# the views hide on another pin
+# the views hide on another pin, and a group whose bound alone exceeds it
 boundary-correlation-bad:
 	@mkdir -p $(FLAT_ROOT)
 	@if python3 scripts/boundary_compare.py tests/cases/scripts_boundary_view.csv tests/cases/scripts_boundary_flat.csv \
-	    hold "hold bad" > $(FLAT_ROOT)/boundary_bad.log 2>&1; then \
+	    "hold bad" > $(FLAT_ROOT)/boundary_bad.log 2>&1; then \
 	  cat $(FLAT_ROOT)/boundary_bad.log; echo "boundary-correlation-bad: the comparison passed"; exit 1; \
-	elif grep -q "^FAIL hold bad: least slack through the views 5.0 ps" $(FLAT_ROOT)/boundary_bad.log; then \
+	elif grep -q "^FAIL hold bad: least slack through the views 5.0 ps (u_slice0/a), largest hidden by them 8.0 ps (u_slice0/b)" $(FLAT_ROOT)/boundary_bad.log; then \
 	  tail -n 1 $(FLAT_ROOT)/boundary_bad.log; echo "boundary-correlation-bad: the comparison failed, as it must"; \
 	else cat $(FLAT_ROOT)/boundary_bad.log; echo "boundary-correlation-bad: the comparison failed for another reason"; exit 1; fi
+	@if python3 scripts/boundary_compare.py tests/cases/scripts_boundary_view.csv tests/cases/scripts_boundary_group.csv \
+	    "hold group" > $(FLAT_ROOT)/boundary_group.log 2>&1; then \
+	  cat $(FLAT_ROOT)/boundary_group.log; echo "boundary-correlation-bad: the grouped comparison passed"; exit 1; \
+	elif grep -q "^FAIL hold group: least slack through the views 5.0 ps (u_slice0/a), largest hidden by them 8.0 ps (at most, group of 2 pins)" $(FLAT_ROOT)/boundary_group.log; then \
+	  tail -n 1 $(FLAT_ROOT)/boundary_group.log; echo "boundary-correlation-bad: the grouped comparison failed, as it must"; \
+	else cat $(FLAT_ROOT)/boundary_group.log; echo "boundary-correlation-bad: the grouped comparison failed for another reason"; exit 1; fi
 
 # The ECO revision: both ECO levels, flat, with the same limits
 FLAT_ECO = FLAT_ROOT=$(CHECK_ROOT)/flat_eco \
