@@ -42,19 +42,19 @@ iotlb_top,bench_hit_rate_uniform_per_100,62
 iotlb_top,bench_replay_flits_per_100,100
 iotlb_top,bench_replay_flits_per_100_followed,100
 iotlb_top,bench_replay_flits_per_100_full_macro,74
-iotlb_top,cell_area_um2,9279.69
+iotlb_top,cell_area_um2,8632.88
 iotlb_top,core_area_um2,166170
 iotlb_top,die_area_um2,168001
 iotlb_top,excepted_endpoints,16
 iotlb_top,exceptions,3
-iotlb_top,hold_slack_ns,0.006658
+iotlb_top,hold_slack_ns,0.001709
 iotlb_top,max_delays_ns,0.888
 iotlb_top,period_ns,0.888
-iotlb_top,power_mw,258.13
-iotlb_top,setup_slack_ns,0.025011
+iotlb_top,power_mw,256.863
+iotlb_top,setup_slack_ns,0.032548
 iotlb_top,synth_cells,35591
 iotlb_top,timed_endpoints,60818
-iotlb_top,wire_length_um,1.01537e+06
+iotlb_top,wire_length_um,1.00988e+06
 iotlb_top_eco,bench_hit_latency_cycles,7
 iotlb_top_eco,bench_hit_rate_link_disabled_per_100,50
 iotlb_top_eco,bench_hit_rate_per_100,99
@@ -62,16 +62,16 @@ iotlb_top_eco,bench_hit_rate_uniform_per_100,62
 iotlb_top_eco,bench_replay_flits_per_100,100
 iotlb_top_eco,bench_replay_flits_per_100_followed,100
 iotlb_top_eco,bench_replay_flits_per_100_full_macro,74
-iotlb_top_eco,cell_area_um2,9307.42
+iotlb_top_eco,cell_area_um2,8660.35
 iotlb_top_eco,core_area_um2,166170
 iotlb_top_eco,die_area_um2,168001
 iotlb_top_eco,excepted_endpoints,16
 iotlb_top_eco,exceptions,3
-iotlb_top_eco,hold_slack_ns,0.007985
+iotlb_top_eco,hold_slack_ns,0.001708
 iotlb_top_eco,max_delays_ns,0.888
 iotlb_top_eco,period_ns,0.888
-iotlb_top_eco,power_mw,253.472
-iotlb_top_eco,setup_slack_ns,0.024058
+iotlb_top_eco,power_mw,252.304
+iotlb_top_eco,setup_slack_ns,0.022276
 iotlb_top_eco,synth_cells,36184
 iotlb_top_eco,timed_endpoints,60906
-iotlb_top_eco,wire_length_um,1.02198e+06
+iotlb_top_eco,wire_length_um,1.01761e+06
