@@ -46,9 +46,10 @@ TOP_MACRO_LEFS := $(TOP_LEF_DIR)/fakeram_256x64.lef $(TOP_SLICE_LEF)
 TOP_MACRO_LIBS := $(TOP_LIB_DIR)/fakeram_256x64.lib
 
 # Hold recovery: chains by clock gate, clock nets on M5 to M7, and the route
-# stage's hold repair with the kit's hold cells to 10 ps. It stays off by
-# default until its layout is signed off (make TOP_HOLD_RECOVERY=1).
-TOP_HOLD_RECOVERY ?= 0
+# stage's hold repair with the kit's hold cells to 10 ps. On by default since
+# its layouts signed off in release 1.2; TOP_HOLD_RECOVERY=0 builds the
+# layouts of release 1.1.
+TOP_HOLD_RECOVERY ?= 1
 ifeq ($(TOP_HOLD_RECOVERY),1)
 TOP_CHAIN_ORDER       ?= gate
 TOP_CLOCK_LAYERS      ?= M5-M7
