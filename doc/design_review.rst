@@ -134,9 +134,12 @@ were measured on the RTL.
        iotlb_top_groute_4: one gcell over by one track; run
        iotlb_top_route_2: 13 gcells over by up to 3 tracks; thirteen tree
        and hold repair trials in runs iotlb_top_groute_5 to _7; run
-       iotlb_top_route_3, the final layout: 9 gcells over by one track at
-       global route, none after detailed routing; open, the largest cause
-       being hold buffers on scan hops between clock gate branches)
+       iotlb_top_route_3, release 1.1's layout: 9 gcells over by one track
+       at global route, none after detailed routing, the largest cause
+       being hold buffers on scan hops between clock gate branches; run
+       iotlb_top_recovery_1, release 1.2's layout with chains by clock
+       gate: no strip gcell over, 39 in the die, held by ``make
+       recovery-targets`` in release 1.2's closing run; closed)
    * - R12
      - A slice holds about 5,100 flip-flops, more than 8 chains of 600 take.
      - moderate

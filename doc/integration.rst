@@ -17,12 +17,13 @@ bridge: specification* and the ports and registers in *Sunrose IOTLB bridge:
 interface*, cited below as the specification and the interface page.
 
 Every figure below names the run that gave it. The layouts of both
-revisions are those of release 1.0 (base slice ``final.def`` SHA-1 8086145a,
-base top eaa403ce, ECO slice 706a703b, ECO top 1f8ee215), which release 1.1
-keeps. The hand-off and the clock insertion of both revisions were made on
-these layouts in the working tree at commits fe3459e and eaaf97e. Timing and
-power through the SRAM macros rest on their single-corner views and are
-estimates.
+revisions are those of release 1.2 (base slice ``final.def`` SHA-1
+8086145a, base top f2bfb51a, ECO slice 706a703b, ECO top d93b1d45), signed
+off by the closing run of commit af354e8; the slices are release 1.1's, the
+tops those of the top's hold recovery. The hand-off and the clock insertion
+of both revisions were made on these layouts in the clean checkout of
+commit 7396923, which builds them by default. Timing and power through the
+SRAM macros rest on their single-corner views and are estimates.
 
 2 Views
 =======
@@ -102,8 +103,9 @@ Pins                                         Edge                               
 ===========================================  ======================================  ======  ========
 
 Signals use M1 to M7 and the slices M1 to M6. M8 and M9 carry only the
-supply mesh. The spans were read from the base hand-off's abstract, and the
-ECO keeps every pin.
+supply mesh. The spans were read from the base hand-off's abstract of
+release 1.1; the pin shapes of release 1.2's abstracts, base and ECO, are
+the same, and the ECO keeps every pin.
 
 4 Clocks
 ========
@@ -135,36 +137,37 @@ bridge's registers, whose offset from ``clk`` is given in section 4.3.
 The clock's insertion delay from the ``clk`` port to the clock pins of the
 registers of both levels is given in the following table. It was measured
 with both levels' routed netlists and parasitics timed flat in the ``func``
-mode, by ``make clock-insertion`` at commit eaaf97e on the hand-off of
-commit fe3459e (top final DEF eaa403ce, the layout of ``iotlb_top_route_3``),
-with each boundary net read whole. The figures are the same as those of the
-clean checkout of 8e19cb8, which read the two levels' parasitics apart.
-Each pin's delay is the mean of its early and late
-arrival with the 5% derates, and the skew is the spread of those delays
-within the group.
+mode, each boundary net read whole, by ``make clock-insertion`` in the clean
+checkout of commit 7396923 on its own hand-off (databases: base slice
+``7_route.odb`` SHA-1 bf1b1993, base top ``6_route.odb`` 78f2c296). Each
+pin's delay is the mean of its early and late arrival with the 5% derates,
+and the skew is the spread of those delays within the group.
 
 =================  =====  ======  ======  ========  =========  ========  ==========
 Registers          Clock  Sinks   Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 =================  =====  ======  ======  ========  =========  ========  ==========
-top                clk    12,604  SS      367.0     375.0      392.6     25.6
-slice 0            clk    5,128   SS      331.0     363.2      370.0     39.0
-slice 1            clk    5,128   SS      328.5     360.6      367.4     39.0
-slice 2            clk    5,128   SS      342.3     374.5      381.3     39.0
-slice 3            clk    5,128   SS      337.9     370.1      376.9     39.0
-both levels        clk    33,116  SS      328.5     370.1      392.6     64.2
-top                clk    12,604  FF      218.7     226.7      241.4     22.7
-slice 0            clk    5,128   FF      204.4     227.0      233.4     29.0
-slice 1            clk    5,128   FF      200.1     222.7      229.1     29.0
-slice 2            clk    5,128   FF      207.8     230.4      236.8     29.0
-slice 3            clk    5,128   FF      211.9     234.4      240.9     29.0
-both levels        clk    33,116  FF      200.1     227.9      241.4     41.3
+top                clk    12,604  SS      386.9     399.9      412.5     25.7
+slice 0            clk    5,128   SS      351.3     383.4      390.3     39.0
+slice 1            clk    5,128   SS      353.4     385.5      392.4     39.0
+slice 2            clk    5,128   SS      362.3     394.4      401.2     39.0
+slice 3            clk    5,128   SS      362.9     395.0      401.8     39.0
+both levels        clk    33,116  SS      351.3     393.5      412.5     61.2
+top                clk    12,604  FF      237.4     244.4      255.0     17.7
+slice 0            clk    5,128   FF      217.8     240.3      246.8     29.0
+slice 1            clk    5,128   FF      219.7     242.3      248.7     29.0
+slice 2            clk    5,128   FF      223.4     246.0      252.4     29.0
+slice 3            clk    5,128   FF      230.3     252.9      259.3     29.0
+both levels        clk    33,116  FF      217.8     245.0      259.3     41.6
 =================  =====  ======  ======  ========  =========  ========  ==========
 
 Each slice's own tree spreads its registers by 39.0 ps at SS and 29.0 ps
 at FF, the same in every copy, since the copies share one layout. On
-average the slices' registers are reached 7.9 ps before the top's at SS and
-1.9 ps after them at FF. Slices 2 and 3, beside the strip, are reached
-about 10 ps later than slices 0 and 1 at SS.
+average the slices' registers are reached 10.3 ps before the top's at SS and
+1.0 ps after them at FF. Slices 2 and 3, beside the strip, are reached about
+10 ps later than slices 0 and 1 at SS. Against release 1.1 (commit eaaf97e,
+top DEF eaa403ce) the mean insertion is 23.4 ps longer at SS (393.5 against
+370.1 ps) and 17.1 ps at FF, since the recovery's tree reaches the slices'
+clock pins one level deeper; the skew over both levels is 3.0 ps less at SS.
 
 4.3 Control clock phase
 -----------------------
@@ -176,8 +179,8 @@ the mean delay at the top's ``clk`` registers.
 ======  ================  ==========================  ==========
 Corner  ``ctl_clk`` mean  ``ctl_clk`` min to max      Phase
 ======  ================  ==========================  ==========
-SS      373.3 ps          370.7 to 374.4 ps           -1.8 ps
-FF      229.6 ps          226.9 to 230.8 ps           +3.0 ps
+SS      392.8 ps          389.3 to 394.4 ps           -7.1 ps
+FF      240.6 ps          237.9 to 242.3 ps           -3.8 ps
 ======  ================  ==========================  ==========
 
 The two domains are therefore clocked within a few picoseconds of each
@@ -189,19 +192,23 @@ offset included.
 
 The ECO revision keeps the clock tree, and its new flip-flops take existing
 leaf nets. Its figures from ``make clock-insertion CLOCK_REVISION=eco`` on
-the ECO hand-off of the same commits are given in the following table.
+the ECO hand-off of the same checkout (ECO top ``6_route.odb`` SHA-1
+93aeb13b) are given in the following table.
 
 =================  ===========  ===============  ===============
 Figure             Corner       Base             ECO
 =================  ===========  ===============  ===============
 registers          both         33,116           33,142
-mean insertion     SS           370.1 ps         370.1 ps
-skew, both levels  SS           64.2 ps          64.3 ps
-mean insertion     FF           227.9 ps         227.9 ps
-skew, both levels  FF           41.3 ps          41.4 ps
-phase ``ctl_clk``  SS           -1.8 ps          -1.7 ps
-phase ``ctl_clk``  FF           +3.0 ps          +3.0 ps
+mean insertion     SS           393.5 ps         393.7 ps
+skew, both levels  SS           61.2 ps          67.1 ps
+mean insertion     FF           245.0 ps         245.1 ps
+skew, both levels  FF           41.6 ps          41.5 ps
+phase ``ctl_clk``  SS           -7.1 ps          -7.1 ps
+phase ``ctl_clk``  FF           -3.8 ps          -3.8 ps
 =================  ===========  ===============  ===============
+
+The ECO top's own registers spread by 31.4 ps at SS against 25.7 ps in the
+base: its latest register is reached at 418.5 ps.
 
 5 Resets and link partners
 ==========================
@@ -245,7 +252,9 @@ top's own flip-flops. The kit's scan flip-flop drives only its inverted
 output, so a chain of an odd length inverts. The control clock gate passes ``clk`` while ``scan_en`` is high.
 The reset synchronisers are on no chain. The chain lengths of the base
 layouts are given in the following table, traced by the scan check's chain
-script on the routed DEFs (top DEF 1415dec9, slice DEF 8086145a).
+script on the routed DEFs (top DEF f2bfb51a, slice DEF 8086145a). In release
+1.2 each of the top's chains runs through one clock gate's flip-flops before
+the next gate's, with 45 hops between gates; the lengths are release 1.1's.
 
 =========  =================  ============================  ================
 Chains     Level              Flip-flops per chain          Flip-flops
@@ -258,30 +267,34 @@ Chains     Level              Flip-flops per chain          Flip-flops
 
 Every chain holds at most 600 flip-flops. The ECO adds one flip-flop to
 chain 3 of each slice, which then holds 513, and 22 to the top's chains,
-which keep their numbers. The chains that change are given in the following
-table, traced by the own ECO check on the ECO layouts (top DEF 1f8ee215,
-slice DEF 706a703b).
+which keep their numbers; each new flip-flop of the top takes a chain that
+passes its own clock gate's flip-flops. The chains that change are given in
+the following table, traced by the own ECO check on the ECO layouts (top
+DEF d93b1d45, slice DEF 706a703b) in the closing run of release 1.2.
 
 =====================  ====  ===
 Chain                  Base  ECO
 =====================  ====  ===
 10s+3                  512   513
 45                     533   534
-47                     533   535
-48                     533   534
-50                     533   551
+46                     533   554
 =====================  ====  ===
 
 The timing of the shift mode is given in the following table, from the
-sign-off runs of each level with the tester's 2,000 ps on ``scan_in`` and
-``scan_out`` at the top.
+sign-off runs of each level in the closing run of release 1.2, with the
+tester's 2,000 ps on ``scan_in`` and ``scan_out`` at the top. Release 1.1's
+table gave the top's reset recovery slack in shift (+790.6 ps) as its setup
+slack; that figure is +821.4 ps now, and setup is given below.
 
-=====  =======================  ====================  ======================
+=====  =======================  ====================  ==========================
 Level  Setup, SS (5,000 ps)     Hold, FF              Run
-=====  =======================  ====================  ======================
-top    +790.6 ps                +6.7 ps               ``iotlb_top_signoff_4``
-slice  +2,184.0 ps              +7.1 ps               ``iotlb_slice_signoff_3``
-=====  =======================  ====================  ======================
+=====  =======================  ====================  ==========================
+top    +2,494.3 ps              +1.7 ps               ``iotlb_top_signoff_8``
+slice  +2,184.0 ps              +7.1 ps               ``iotlb_slice_signoff_6``
+=====  =======================  ====================  ==========================
+
+The top's hold at FF in shift is the walk cache's address input, the same
+path as in ``func``.
 
 7 Port budgets
 ==============
@@ -320,14 +333,14 @@ table, at the 0.7 V typical supply, with the workload's activity.
 ==========================  =============================  =========  ====================================
 Figure                      Value                          Limit      Run
 ==========================  =============================  =========  ====================================
-slice power                 53.2 mW                                   ``iotlb_slice_signoff_3``
-slice drop, M6 pins to      0.61%                          0.8%       ``iotlb_slice_signoff_3``
+slice power                 53.2 mW                                   ``iotlb_slice_signoff_6``
+slice drop, M6 pins to      0.61%                          0.8%       ``iotlb_slice_signoff_6``
 cells
-bridge power                258.1 mW, each slice at                   ``iotlb_top_signoff_4``
+bridge power                256.9 mW, each slice at                   ``iotlb_top_signoff_8``
                             53.2 mW
-top drop, bumps to slice    1.77% VDD, 1.91% VSS           2.2%       ``iotlb_top_signoff_4``
+top drop, bumps to slice    1.72% VDD, 1.91% VSS           2.2%       ``iotlb_top_signoff_8``
 pins
-both levels                 2.52%                          3%         ``make ir-split``
+both levels                 2.52%                          3%         ``make ir-split``, closing run
 ==========================  =============================  =========  ====================================
 
 The bridge draws about 370 mA from each rail. The top's worst spots are the
@@ -413,15 +426,18 @@ The flip-flop counts are those of the synthesis of each revision
 ===============
 
 Both levels of both revisions sign off (run record *Closing sign-off,
-release 1.1*): the ECO slice keeps setup +16.8 ps, hold +7.1 ps, 52.5 mW and
-0.61%, and the ECO top setup +24.1 ps, hold +8.0 ps, 253.5 mW, 1.66% VDD and
-1.88% VSS. The project's flat timing of both levels, with each boundary net
-read whole, gives hold +7.9 ps at FF and setup +30.9 ps (base) and +17.7 ps
-(ECO) at SS. Through the slices' timing views the top reads between 31.9 ps
-less and 8.9 ps more hold slack than flat timing at a slice pin; the views
-read more at inputs on the walk response and command buses, which reach all
-four slices, since each slice pin is a lumped capacitance in a view. A
-chip-level run that uses the views should keep that margin on those pins.
-The throughput with a link disabled under a uniform hash was not measured;
-the testbench measures the folded pair alone (50 hits per 100 cycles on
-each port of the pair).
+release 1.2*): the ECO slice keeps setup +16.8 ps, hold +7.1 ps, 52.5 mW and
+0.61%, and the ECO top setup +22.3 ps, hold +1.7 ps, 252.3 mW, 1.60% VDD and
+1.88% VSS. Both tops' hold at FF is the walk cache's address input, timed by
+the macro's single typical view; a chip-level run with another view of that
+macro should recheck it. The project's flat timing of both levels, with each
+boundary net read whole, gives hold +3.5 ps at FF and setup +34.2 ps (base)
+and +17.7 ps (ECO) at SS. Through the slices' timing views the top reads at
+most 7.0 ps more hold slack and 9.0 ps more setup slack than flat timing at
+any slice pin, each pin read by its worst path, and every pin keeps at
+least 12.6 ps of hold and 19.4 ps of setup through them; the views read
+more at inputs that a top net brings to several slice pins, since each
+slice pin is a lumped capacitance in a view. A chip-level run that uses the
+views should keep that margin on those pins. The throughput with a link
+disabled under a uniform hash was not measured; the testbench measures the
+folded pair alone (50 hits per 100 cycles on each port of the pair).

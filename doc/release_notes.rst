@@ -16,22 +16,27 @@ keeps no tags. The releases are given in the following table.
 =======  ==================  ==================  =====================================
 Release  Figures from        Documents end at    Verdict
 =======  ==================  ==================  =====================================
+1.2      af354e8, default    this note           SIGNOFF PASS at every level; every own
+         since 7396923                           check passes
 1.1      53df867             e1783dc             SIGNOFF PASS at every level; every own
                                                  check passes
 1.0      0a8dda5             6d37b6d             SIGNOFF PASS at every level; own flat
                                                  timing failed (hold -7.1 ps)
 =======  ==================  ==================  =====================================
 
-2 Release 1.2, in progress
-==========================
+2 Release 1.2
+=============
 
 Release 1.2 recovers the top's hold buffers, area and power at their
-causes. Its flow setting, the top's hold recovery (``make
-TOP_HOLD_RECOVERY=1``), is off by default until a clean-checkout ``make
-signoff`` passes with it; that run and the release runs have not been made,
-so release 1.2 has no verdict. The recovery leaves the function, the tests,
-the constraints, the budgets, uncertainty and derates as they are, and the
-slices' layouts too.
+causes. Its flow setting, the top's hold recovery, passed the closing
+``make signoff TOP_HOLD_RECOVERY=1`` in a clean checkout of af354e8 (run
+record *Closing sign-off, release 1.2*) and is the default since commit
+7396923, which changes nothing else in the build; ``make
+TOP_HOLD_RECOVERY=0`` builds release 1.1's layouts. The recovery leaves the
+function, the tests, the constraints, the budgets, uncertainty and derates
+as they are, and the slices' layouts too (base slice ``final.def`` SHA-1
+8086145a, ECO slice 706a703b); the tops' are f2bfb51a (base) and d93b1d45
+(ECO).
 
 2.1 Changes against 1.1
 -----------------------
@@ -50,40 +55,83 @@ hold cells in the route stage   one cell pads an end where two or three plain bu
                                 the route stage repairs to 10 ps
 own scripts                     hold buffers by path group, the clock tree's levels, latency
                                 and shared paths, and the recovery targets
+boundary correlation reading    each slice pin is read by the worst path through it, from the
+                                timer's path search; the pin's slack property, read before,
+                                stood up to 35 ps off that path in both directions on the
+                                recovery's layouts. Flat pins are searched in groups, and the
+                                largest hidden amount is exact. The margin is unchanged
 ==============================  ==============================================================
 
 2.2 Before and after
 --------------------
 
-The figures of the top are given in the following table, from the routed
-layouts (record *Run iotlb_top_recovery_1*) and the whole top runs in the
-working tree (``iotlb_top_signoff_7``, ``iotlb_top_eco_signoff_4``).
+The figures of the top are given in the following table, from the closing
+runs of the two releases (record *Closing sign-off, release 1.2*) and, for
+hold buffers, tree and strip, the record *Run iotlb_top_recovery_1* and the
+recovery targets of the closing run.
 
 =========================================  ================  ================
-Figure                                     Release 1.1       Hold recovery
+Figure                                     Release 1.1       Release 1.2
 =========================================  ================  ================
-hold buffers                               13,405            4,893
-placed cells (no fill, decap or tap)       59,550            51,348
+hold buffers (at most 6,700)               13,405            4,893
+scan hops into another gate's branch       7,412             46
+link inputs to receive buffers             1,175             2,260
+placed cells (command's count)             59,544            51,342
 standard-cell area                         9,279.7 um2       8,632.9 um2
-top's own power on the workload (1)        45.2 mW           44.0 mW
+power on the workload, TT                  258.1 mW          256.9 mW
 strip gcells over at global route (die)    9 (44)            0 (39)
-tree levels, latency at SS (mean)          10 to 11, 375     ps 10 to 11, 400 ps
+tree levels, mean latency at SS            10 to 11, 375 ps  10 to 11, 400 ps
 setup, hold slack at sign-off              +25.0, +6.7 ps    +32.5, +1.7 ps
+static drop, VDD and VSS                   1.77%, 1.91%      1.72%, 1.91%
 ECO top setup, hold slack at sign-off      +24.1, +8.0 ps    +22.3, +1.7 ps
-static drop of the top                     1.91%             1.71%
+ECO top cell area, power                   9,307.4 um2,      8,660.3 um2,
+                                           253.5 mW          252.3 mW
+ECO top patch: added, removed, moved       270, 20, 0        268, 20, 0
 =========================================  ================  ================
 
-(1) Without the four slices, whose layout is unchanged; release 1.1's whole
-figure is 258.1 mW.
+2.3 Verdicts
+------------
 
-2.3 Open items
+The verdict of each level's whole sign-off run in the clean checkout of
+af354e8, and of its release run, is given in the following table.
+
+========  =====  =============================  ============  =======================
+Revision  Level  Run                            Verdict       Release run
+========  =====  =============================  ============  =======================
+base      slice  ``iotlb_slice_signoff_6``      SIGNOFF PASS  running
+base      top    ``iotlb_top_signoff_8``        SIGNOFF PASS  to come
+eco       slice  ``iotlb_slice_eco_signoff_4``  SIGNOFF PASS  running
+eco       top    ``iotlb_top_eco_signoff_5``    SIGNOFF PASS  to come
+========  =====  =============================  ============  =======================
+
+Every own check passes, and each bad input fails as it must: scan shift
+through every chain, floorplan and scan targets, recovery targets, flat
+timing and boundary correlation of both revisions, IR split, four-state
+check and the ECO layout checks. The closing run ran once, with no restart
+and nothing beside it. ``make handoff handoff-check`` passed for both
+revisions and levels, and ``make clock-insertion`` for both revisions, in
+the clean checkout of 7396923 on the same layouts (*Sunrose IOTLB bridge:
+integration*). The release runs run in that checkout; a release run that
+has not ended claims nothing.
+
+2.4 Open items
 --------------
 
-The closing run and the release runs of release 1.2 are to come. With the recovery the own
-boundary correlation fails by its reading of pin slack properties, which
-stand up to 34 ps off the worst path through a pin, while flat timing
-passes; that check's reading must change before the closing run.
-The tree was not redesigned.
+The items that stay open in release 1.2 are given in the following table.
+``signoff/pending`` is empty.
+
+======================  ====================================================================
+Item                    Reason
+======================  ====================================================================
+hold at FF              +1.7 ps at both tops, on the walk cache's address input, timed by
+                        the macro's single typical view; it passes, thinly
+clock tree              not redesigned: 10 to 11 levels, 25 ps longer at SS than in 1.1
+link input padding      2,260 hold buffers against 1,175 in 1.1, cause not traced
+slice hold buffers      1,707, counted but not sorted by group
+control mutants         ECO slice mutant 106 survives; the tops' four control survivors
+                        were not answered
+assertion arming        the slice repeats one arming block in four modules
+======================  ====================================================================
 
 3 Release 1.1
 =============

@@ -55,6 +55,10 @@ iotlb_top_eco_signoff_3    top    whole sign-off, PASS  +24.1 (4)  0         +8.
 iotlb_top_recovery_1       top    routed, trials        +32.5 (4)  0         +1.7 (4)   39, strip 0   0    8,633
 iotlb_top_signoff_7        top    whole sign-off (13)   +32.5 (4)  0         +1.7 (4)   39, strip 0   0    8,633
 iotlb_top_eco_signoff_4    top    whole sign-off (13)   +22.3 (4)  0         +1.7 (4)   \-            0    8,660
+iotlb_slice_signoff_6      slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    4,008
+iotlb_top_signoff_8        top    whole sign-off, PASS  +32.5 (4)  0         +1.7 (4)   39, strip 0   0    8,633
+iotlb_slice_eco_signoff_4  slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    4,012
+iotlb_top_eco_signoff_5    top    whole sign-off, PASS  +22.3 (4)  0         +1.7 (4)   \-            0    8,660
 =========================  =====  ====================  =========  ========  =========  ============  ===  ================
 
 (1) Before the clock tree and hold repair.
@@ -111,7 +115,9 @@ gives it for the run's layout.
 The rows ``iotlb_slice_signoff_3`` to ``iotlb_top_eco_signoff_1`` are the
 closing ``make signoff`` at 8e19cb8, recorded in ``make_signoff_1.rst``; the
 four rows after them are that of 0a8dda5, recorded in ``make_signoff_2.rst``,
-and the last four that of 53df867 (release 1.1), recorded in
-``make_signoff_3.rst``, on the same layouts. The
+the four after them that of 53df867 (release 1.1), recorded in
+``make_signoff_3.rst``, on the same layouts, and the last four that of
+af354e8 with the top's hold recovery on (release 1.2), recorded in
+``make_signoff_4.rst``, on the layouts of ``iotlb_top_recovery_1``. The
 base layouts of the two are the same, and so are their figures. The ECO top
 of 0a8dda5 was not read at global route (dash).

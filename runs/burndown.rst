@@ -101,11 +101,9 @@ pass, and its flat timing passes.
 ==========================
 
 The classes that release 1.2 works on are given in the following table,
-from release 1.1's routed top to the layout of the hold recovery (record
-``iotlb_top_recovery_1``; whole top runs ``iotlb_top_signoff_7`` and
-``iotlb_top_eco_signoff_4`` in the working tree). The recovery is a flow
-setting that stays off until a clean-checkout ``make signoff`` passes with
-it, so the default build still ends at release 1.1's counts.
+from release 1.1's routed top to release 1.2's (record
+``iotlb_top_recovery_1`` for the layout, record *Closing sign-off, release
+1.2* for the closing run of af354e8 that signed it off).
 
 ==============================  =========  ==============================================  =========
 Class                           Start      Fix                                             End
@@ -113,9 +111,13 @@ Class                           Start      Fix                                  
 hold buffers (at most 6,700)    13,405     chains by clock gate, hold cells in the route   4,893
                                            stage, clock nets on M5 to M7
 strip gcells over at global     9          the same; the strip's scan hop and link         0
-route                                      buffers went with them
+route (R11)                                buffers went with them
 standard-cell area (um2)        9,279.7    the same                                        8,632.9
-top's own power (mW)            45.2       the same (slices left out in both)              44.0
-boundary correlation (own)      0          none yet: the check's reading of pin slack      3
-items failing                              properties, not the layout (record section 6)
+power on the workload (mW)      258.1      the same                                        256.9
+boundary correlation (own)      0          the check reads each pin's worst path, not its  0
+items failing                   (3 on the  slack property; on the new layouts it had
+                                new        failed three tables on that property alone
+                                layouts)
+top runs with no release        2          release runs of release 1.2                     running
+verdict
 ==============================  =========  ==============================================  =========

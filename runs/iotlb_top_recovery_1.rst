@@ -250,3 +250,10 @@ where the sign-off's and the own flat check's read +22.3 and +17.7. Release
 No clean-checkout ``make signoff`` with the hold recovery was run, so the
 recovery is not signed off and stays off by default, and no release run of
 release 1.2 was made.
+
+Later: commit af354e8 changed the boundary correlation's reading to the
+worst path through each pin, and the closing run of release 1.2 (record
+*Closing sign-off, release 1.2*) passed it on these layouts (base setup
+30.1 ps through the views against 5.5 ps hidden, hold 12.6 against 7.0; ECO
+setup 19.4 against 9.0, hold 12.9 against 7.0), signed both revisions off
+and made the recovery the default.
