@@ -170,3 +170,56 @@ layouts, and no stage ran again): ``make handoff handoff-check`` wrote and
 checked the 56 files of both revisions and levels (``HANDOFF CHECK PASS``
 for each), and ``make clock-insertion`` passed for the base and the ECO
 revision. Their figures are in *Sunrose IOTLB bridge: integration*.
+
+8 Excerpts
+==========
+
+The check lines of the base top's run (``iotlb_top_signoff_8``), as the
+command printed them::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  placement    4 of 4 items passed, 46 s
+    PASS  structure    7 of 7 items passed, 49 s
+    PASS  design       14 of 14 items passed, 101 s
+    PASS  crossings    4 of 4 items passed, 108 s
+    PASS  grid         7 of 7 items passed, 123 s
+    PASS  equiv        6 of 6 items passed, 258 s
+    PASS  lvs          7 of 7 items passed, 498 s
+    PASS  parasitics   3 of 3 items passed, 2162 s
+    PASS  electrical   13 of 13 items passed, 2162 s
+    PASS  slack        42 of 42 items passed, 2163 s
+    PASS  corners      11 of 11 items passed, 2163 s
+    PASS  bench        15 of 15 items passed, 2604 s
+    PASS  coverage     3 of 3 items passed, 2684 s
+    PASS  rtl          6 of 6 items passed, 2686 s
+    PASS  macros       11 of 11 items passed, 2780 s
+    PASS  power        3 of 3 items passed, 2798 s
+    PASS  gatesim      24 of 24 items passed, 3301 s
+    PASS  ir           2 of 2 items passed, 3321 s
+    PASS  routing      6 of 6 items passed, 3490 s
+    PASS  exceptions   3 of 3 items passed, 4710 s
+    PASS  clocks       16 of 16 items passed, 4711 s
+    PASS  constrained  19 of 19 items passed, 4712 s
+    PASS  sdc          20 of 20 items passed, 4717 s
+    PASS  mutants      2 of 2 items passed, 5072 s
+    PASS  drc          3 of 3 items passed, 5373 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+
+The ECO top's run (``iotlb_top_eco_signoff_5``) printed the same checks, with
+frozen passing (10 of 10 items), in 30 checks; its slack, clock and drop
+items that the tables above quote read::
+
+    slack setup/func/SS pass 0.022276 ns (at least 0), u_slice3/xb_req_flit[35] to u_req_xbar.g_queue[3].u_queue.g_entry[1].stored_link[0]$
+    slack hold/func/FF pass 0.001708 ns (at least 0), u_walker.u_cache.macro_address[3]$_DFFE_PP_/QN to u_walker.u_cache.g_way[1].u_way.u_
+    clocks port_skew/func/SS/clk pass 0.01426 ns (at most 0.0444), u_req_xbar.credits[11]$_DFF_P_/CLK at 0.4223, mean 0.4081; 0 of 5373 port registe
+    clocks slew/func/TT pass 33.957 ps (at most 60), u_req_xbar.g_queue[0].u_queue.entry_mark[0]$_DFF_P_/CLK; 0 of 12805 pins over
+    ir drop/VDD pass 1.6043 % (at most 2.2), 11.2 mV at input32281 (309.474, 235.71)
+    ir drop/VSS pass 1.8804 % (at most 2.2), 13.2 mV at u_slice0 (97.834, 56.9)
+    frozen ports pass 0 changes
