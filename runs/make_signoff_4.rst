@@ -157,8 +157,12 @@ each level with its own ``--out`` under ``/var/cache``: the two slices side
 by side with ``-j 3`` from 12:53 UTC, beside the hand-off and the clock
 insertion, then the two tops side by side with ``-j 6`` and nothing else.
 The base slice's first start left a log with only its end time and no
-verdict, and was started again at 12:54. No release run had ended when
-this record was written; none of them claims anything yet.
+verdict, and was started again at 12:54. At -j 3 the two slice runs had
+passed 11 and 17 checks after 45 minutes, with the bench and gate-level
+simulations still to come, so they were stopped at 13:40 to give the tops
+the machine; they have no verdict. The two top release runs started at
+13:40 and 13:41. No release run had ended when this record was written;
+none of them claims anything yet.
 
 7 Not run
 =========
