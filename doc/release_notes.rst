@@ -98,10 +98,10 @@ af354e8, and of its release run, is given in the following table.
 ========  =====  =============================  ============  =======================
 Revision  Level  Run                            Verdict       Release run
 ========  =====  =============================  ============  =======================
-base      slice  ``iotlb_slice_signoff_6``      SIGNOFF PASS  stopped, no verdict
-base      top    ``iotlb_top_signoff_8``        SIGNOFF PASS  running
-eco       slice  ``iotlb_slice_eco_signoff_4``  SIGNOFF PASS  stopped, no verdict
-eco       top    ``iotlb_top_eco_signoff_5``    SIGNOFF PASS  running
+base      slice  ``iotlb_slice_signoff_6``      SIGNOFF PASS  running again
+base      top    ``iotlb_top_signoff_8``        SIGNOFF PASS  SIGNOFF PASS, 30 passed
+eco       slice  ``iotlb_slice_eco_signoff_4``  SIGNOFF PASS  running again
+eco       top    ``iotlb_top_eco_signoff_5``    SIGNOFF PASS  SIGNOFF PASS, 31 passed
 ========  =====  =============================  ============  =======================
 
 Every own check passes, and each bad input fails as it must: scan shift

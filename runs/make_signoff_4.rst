@@ -161,8 +161,15 @@ verdict, and was started again at 12:54. At -j 3 the two slice runs had
 passed 11 and 17 checks after 45 minutes, with the bench and gate-level
 simulations still to come, so they were stopped at 13:40 to give the tops
 the machine; they have no verdict. The two top release runs started at
-13:40 and 13:41. No release run had ended when this record was written;
-none of them claims anything yet.
+13:40 and 13:41 with ``-j 6`` and nothing beside them, and ended by 15:06 UTC:
+base top SIGNOFF PASS, 30 passed, ECO top SIGNOFF PASS, 31 passed. The slices' release runs were then started
+again with ``-j 6`` each. The verdict lines of the tops read::
+
+    SIGNOFF PASS iotlb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS iotlb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record check, which the closing run could not judge, passed in both
+(its figures equal ``runs/signoff.csv``).
 
 7 Not run
 =========

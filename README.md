@@ -96,7 +96,7 @@ Closed:
 - `make signoff` builds and judges both revisions from a clean checkout; CI runs lock, design, bench and coverage on both revisions.
 
 Open:
-- `signoff run --release` of release 1.2: the two tops' release runs run side by side in the clean checkout of 7396923 since 13:40 UTC; the slices' release runs were stopped after 45 minutes to give the tops the machine. None has a verdict yet. The tops' release runs of release 1.1 also have no verdict.
+- `signoff run --release` of release 1.2, in the clean checkout of 7396923: the two tops, run side by side alone, gave SIGNOFF PASS, 30 passed (base) and SIGNOFF PASS, 31 passed (ECO) (`runs/make_signoff_4.rst`, section 6). The slices' release runs were stopped after 45 minutes at three cores each to give the tops the machine, and were started again after them; no slice release verdict is recorded.
 - Hold slack at FF is +1.7 ps at both tops, on the walk cache's address input, timed by the macro's single typical view (release 1.1: +6.7 ps on a link input). It passes, but thinly.
 - The tree was not redesigned: 10 to 11 levels, 25 ps longer at SS than in release 1.1 (slice clock pins at level 5 against 4). The link inputs take 2,260 hold buffers against 1,175 in release 1.1, cause not traced. The slice's 1,707 hold buffers are counted, not sorted by group.
 - The ECO slice's control mutant 106 (`~r3_go` stuck at 1 in the L3 stall) survives, as in release 1.0; the top's control survivors (80%) were not answered.
