@@ -98,9 +98,9 @@ af354e8, and of its release run, is given in the following table.
 ========  =====  =============================  ============  =======================
 Revision  Level  Run                            Verdict       Release run
 ========  =====  =============================  ============  =======================
-base      slice  ``iotlb_slice_signoff_6``      SIGNOFF PASS  running again
+base      slice  ``iotlb_slice_signoff_6``      SIGNOFF PASS  SIGNOFF PASS, 29 passed
 base      top    ``iotlb_top_signoff_8``        SIGNOFF PASS  SIGNOFF PASS, 30 passed
-eco       slice  ``iotlb_slice_eco_signoff_4``  SIGNOFF PASS  running again
+eco       slice  ``iotlb_slice_eco_signoff_4``  SIGNOFF PASS  SIGNOFF PASS, 30 passed
 eco       top    ``iotlb_top_eco_signoff_5``    SIGNOFF PASS  SIGNOFF PASS, 31 passed
 ========  =====  =============================  ============  =======================
 
@@ -111,8 +111,8 @@ check and the ECO layout checks. The closing run ran once, with no restart
 and nothing beside it. ``make handoff handoff-check`` passed for both
 revisions and levels, and ``make clock-insertion`` for both revisions, in
 the clean checkout of 7396923 on the same layouts (*Sunrose IOTLB bridge:
-integration*). The release runs run in that checkout; a release run that
-has not ended claims nothing.
+integration*). The four release runs ran in that checkout, the two tops
+side by side alone, and each gave SIGNOFF PASS.
 
 2.4 Open items
 --------------

@@ -118,6 +118,6 @@ boundary correlation (own)      0          the check reads each pin's worst path
 items failing                   (3 on the  slack property; on the new layouts it had
                                 new        failed three tables on that property alone
                                 layouts)
-top runs with no release        2          release runs of release 1.2                     0 (tops)
+top runs with no release        2          release runs of release 1.2                     0
 verdict
 ==============================  =========  ==============================================  =========

@@ -163,7 +163,9 @@ simulations still to come, so they were stopped at 13:40 to give the tops
 the machine; they have no verdict. The two top release runs started at
 13:40 and 13:41 with ``-j 6`` and nothing beside them, and ended by 15:06 UTC:
 base top SIGNOFF PASS, 30 passed, ECO top SIGNOFF PASS, 31 passed. The slices' release runs were then started
-again with ``-j 6`` each. The verdict lines of the tops read::
+again at 15:07 with ``-j 6`` each, the two side by side, and ended by 15:49 UTC:
+base slice SIGNOFF PASS, 29 passed, ECO slice SIGNOFF PASS, 30 passed.
+All four release runs of release 1.2 gave SIGNOFF PASS. The verdict lines of the tops read::
 
     SIGNOFF PASS iotlb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS iotlb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults

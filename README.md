@@ -23,7 +23,8 @@ the northeast corner.
 
 **Release 1.2** takes its figures from the clean-checkout `make signoff
 TOP_HOLD_RECOVERY=1` of commit af354e8 (record `runs/make_signoff_4.rst`),
-which gave SIGNOFF PASS at all four levels and passed every own check.
+which gave SIGNOFF PASS at all four levels and passed every own check;
+`signoff run --release` then gave SIGNOFF PASS at all four levels.
 Commit 7396923 makes that hold recovery the default, with the same layouts
 and the renewed `runs/signoff.csv`; the commits after it change documents
 and records only. The recovery stitches the top's scan chains by clock gate,
@@ -83,6 +84,7 @@ empty.
 
 Closed:
 - Release 1.2, the top's hold recovery: clean-checkout `make signoff` of af354e8 with the recovery on gave SIGNOFF PASS at all four levels (`iotlb_slice_signoff_6`, `iotlb_top_signoff_8`, `iotlb_slice_eco_signoff_4`, `iotlb_top_eco_signoff_5`) and every own check passed, the recovery targets among them (record `runs/make_signoff_4.rst`). The recovery is the default since 7396923. Against release 1.1: hold buffers 13,405 to 4,893 (scan hops between gates 7,412 buffers to 46), placed cells 59,544 to 51,342, cell area 9,279.7 to 8,632.9 um2, workload power 258.1 to 256.9 mW, strip gcells over at global route 9 to 0 and 44 to 39 in the die (design review R11 closed), setup +25.0 to +32.5 ps, hold +6.7 to +1.7 ps (`runs/iotlb_top_recovery_1.rst`).
+- `signoff run --release` of release 1.2 in the clean checkout of 7396923: base top SIGNOFF PASS (30 passed) and ECO top SIGNOFF PASS (31 passed), run side by side alone; base slice SIGNOFF PASS (29 passed) and ECO slice SIGNOFF PASS (30 passed) (`runs/make_signoff_4.rst`, section 6). The tops' release runs of release 1.1 had no verdict.
 - ECO revision on the new base: the top ECO adds 268 cells (22 flip-flops, 24 repair buffers), removes 20 and moves none (release 1.1: 270, 20, none); SIGNOFF PASS with its `[frozen]` table against the new base.
 - Boundary correlation reads each slice pin by the worst path through it (path search), where the pin's slack property stood up to 35 ps off that path; flat pins are searched in groups and the largest hidden amount is exact. On the release 1.2 layouts every pin keeps 19.4 ps of setup and 12.6 ps of hold through the views, against at most 9.0 and 7.0 ps hidden (`scripts/README.rst`, section 4).
 - Hand-off of both revisions and levels (`make handoff handoff-check`, 56 files) and the clock insertion of both revisions (`make clock-insertion`) on the release 1.2 layouts, in the clean checkout of 7396923 (`doc/integration.rst`).
@@ -96,7 +98,6 @@ Closed:
 - `make signoff` builds and judges both revisions from a clean checkout; CI runs lock, design, bench and coverage on both revisions.
 
 Open:
-- `signoff run --release` of release 1.2, in the clean checkout of 7396923: the two tops, run side by side alone, gave SIGNOFF PASS, 30 passed (base) and SIGNOFF PASS, 31 passed (ECO) (`runs/make_signoff_4.rst`, section 6). The slices' release runs were stopped after 45 minutes at three cores each to give the tops the machine, and were started again after them; no slice release verdict is recorded.
 - Hold slack at FF is +1.7 ps at both tops, on the walk cache's address input, timed by the macro's single typical view (release 1.1: +6.7 ps on a link input). It passes, but thinly.
 - The tree was not redesigned: 10 to 11 levels, 25 ps longer at SS than in release 1.1 (slice clock pins at level 5 against 4). The link inputs take 2,260 hold buffers against 1,175 in release 1.1, cause not traced. The slice's 1,707 hold buffers are counted, not sorted by group.
 - The ECO slice's control mutant 106 (`~r3_go` stuck at 1 in the L3 stall) survives, as in release 1.0; the top's control survivors (80%) were not answered.
