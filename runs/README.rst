@@ -59,6 +59,10 @@ iotlb_slice_signoff_6      slice  whole sign-off, PASS  +16.8 (2)  0         +7.
 iotlb_top_signoff_8        top    whole sign-off, PASS  +32.5 (4)  0         +1.7 (4)   39, strip 0   0    8,633
 iotlb_slice_eco_signoff_4  slice  whole sign-off, PASS  +16.8 (2)  0         +7.1 (2)   \-            0    4,012
 iotlb_top_eco_signoff_5    top    whole sign-off, PASS  +22.3 (4)  0         +1.7 (4)   \-            0    8,660
+iotlb_slice_release_1      slice  release bars, PASS    +16.8 (2)  0         +7.1 (2)   \-            0    4,008
+iotlb_top_release_1        top    release bars, PASS    +32.5 (4)  0         +1.7 (4)   39, strip 0   0    8,633
+iotlb_slice_eco_release_1  slice  release bars, PASS    +16.8 (2)  0         +7.1 (2)   \-            0    4,012
+iotlb_top_eco_release_1    top    release bars, PASS    +22.3 (4)  0         +1.7 (4)   \-            0    8,660
 =========================  =====  ====================  =========  ========  =========  ============  ===  ================
 
 (1) Before the clock tree and hold repair.
@@ -119,5 +123,7 @@ the four after them that of 53df867 (release 1.1), recorded in
 ``make_signoff_3.rst``, on the same layouts, and the last four that of
 af354e8 with the top's hold recovery on (release 1.2), recorded in
 ``make_signoff_4.rst``, on the layouts of ``iotlb_top_recovery_1``. The
+four ``release_1`` rows are ``signoff run --release`` on the same layouts in
+the clean checkout of 7396923, recorded in section 6 of the same record. The
 base layouts of the two are the same, and so are their figures. The ECO top
 of 0a8dda5 was not read at global route (dash).

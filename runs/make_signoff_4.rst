@@ -165,7 +165,9 @@ the machine; they have no verdict. The two top release runs started at
 base top SIGNOFF PASS, 30 passed, ECO top SIGNOFF PASS, 31 passed. The slices' release runs were then started
 again at 15:07 with ``-j 6`` each, the two side by side, and ended by 15:49 UTC:
 base slice SIGNOFF PASS, 29 passed, ECO slice SIGNOFF PASS, 30 passed.
-All four release runs of release 1.2 gave SIGNOFF PASS. The verdict lines of the tops read::
+All four release runs of release 1.2 gave SIGNOFF PASS; the run table
+names them ``iotlb_slice_release_1``, ``iotlb_top_release_1``,
+``iotlb_slice_eco_release_1`` and ``iotlb_top_eco_release_1``. The verdict lines of the tops read::
 
     SIGNOFF PASS iotlb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS iotlb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
