@@ -1006,6 +1006,13 @@ to     = ["u_ctl_reset.stage"]
 modes  = ["func"]
 reason = "the control reset is asserted asynchronously and released through its synchroniser on the control clock"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "ctl_rst_n"]
+to     = ["u_core_regs.reset_pins_meta"]
+modes  = ["func"]
+reason = "both reset pins are sampled as data on clk, so that LINK_DISABLE is cleared only on an edge at which both are asserted"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

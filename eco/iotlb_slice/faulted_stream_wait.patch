@@ -4,27 +4,27 @@
 
 --- a/rtl/slice/iotlb_slice.sv
 +++ b/rtl/slice/iotlb_slice.sv
-@@ -85,6 +85,8 @@
-   logic                        l2_hit;
-   logic [PPN_W-1:0]            l2_ppn;
+@@ -87,6 +87,8 @@
+   logic [3:0]                  l2_ways;
+   logic                        l2_held;
    logic [1:0]                  l2_way;
 +  logic                        l1_move;
 +  logic [STREAM_W-1:0]         l1_stream;
- 
-   logic                        fill_slot;
-   logic                        fill_write;
-@@ -207,6 +209,8 @@
-     .l2_hit          (l2_hit),
-     .l2_ppn          (l2_ppn),
+   logic [3:0]                  port_ways;
+   logic [7:0]                  port_set;
+   logic                        port_fill;
+@@ -214,6 +216,8 @@
+     .l2_ways         (l2_ways),
+     .l2_held         (l2_held),
      .l2_way          (l2_way),
 +    .l1_move         (l1_move),
 +    .l1_stream       (l1_stream),
-     .fill_slot       (fill_slot),
-     .fill_write      (fill_write),
-     .fill_way        (fill_way),
-@@ -236,6 +240,8 @@
-     .l2_hit           (l2_hit),
-     .l2_ppn           (l2_ppn),
+     .port_ways       (port_ways),
+     .port_set        (port_set),
+     .port_fill       (port_fill),
+@@ -248,6 +252,8 @@
+     .l2_ways          (l2_ways),
+     .l2_held          (l2_held),
      .l2_way           (l2_way),
 +    .l1_move          (l1_move),
 +    .l1_stream        (l1_stream),
@@ -33,16 +33,16 @@
      .r3_issue         (r3_issue),
 --- a/rtl/slice/iotlb_slice_tlb.sv
 +++ b/rtl/slice/iotlb_slice_tlb.sv
-@@ -22,6 +22,8 @@
-   output logic                l2_hit,
-   output logic [PPN_W-1:0]    l2_ppn,
+@@ -24,6 +24,8 @@
+   output logic [3:0]          l2_ways,
+   output logic                l2_held,
    output logic [1:0]          l2_way,
 +  output logic                l1_move,
 +  output logic [STREAM_W-1:0] l1_stream,
  
-   // Fill from a walk result
-   input  logic                fill_slot,
-@@ -327,6 +329,10 @@
+   // Macro write of this cycle
+   output logic [3:0]          port_ways,
+@@ -371,6 +373,10 @@
  
    assign l2_hit = r2_hit & ~r2_force;
  
@@ -51,20 +51,20 @@
 +  assign l1_stream = r1_flit[F_STREAM_HI:F_STREAM_LO];
 +
    // ==========================================================================
-   // Replacement pointer
+   // Clear after reset and invalidation sweeps
    // ==========================================================================
 --- a/rtl/slice/iotlb_slice_tracker.sv
 +++ b/rtl/slice/iotlb_slice_tracker.sv
-@@ -16,6 +16,8 @@
-   input  logic                          l2_hit,
-   input  logic [PPN_W-1:0]              l2_ppn,
+@@ -18,6 +18,8 @@
+   input  logic [3:0]                    l2_ways,
+   input  logic                          l2_held,
    input  logic [1:0]                    l2_way,
 +  input  logic                          l1_move,
 +  input  logic [STREAM_W-1:0]           l1_stream,
    output logic                          l3_stall,
    output logic                          l3_go,
  
-@@ -162,6 +164,11 @@
+@@ -175,6 +177,11 @@
    logic                        inv_swept;
  
    logic                        full;
@@ -76,7 +76,7 @@
    logic                        fault_change;
    logic [STREAM_W-1:0]         key_stream;
    logic [VPN_W-1:0]            key_vpn;
-@@ -266,9 +273,35 @@
+@@ -279,9 +286,35 @@
    // ==========================================================================
    // The stall comes only from registered flags. Full and low-slot flags lag
    // by a cycle, so one entry and one slot stay in reserve.

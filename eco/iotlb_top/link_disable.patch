@@ -4,15 +4,16 @@
 
 --- a/rtl/top/iotlb_core_regs.sv
 +++ b/rtl/top/iotlb_core_regs.sv
-@@ -7,6 +7,7 @@
+@@ -7,6 +7,8 @@
  (
    input  logic                               clk,
    input  logic                               rst_n,
-+  input  logic                               ctl_rst_n,
++  input  logic                               rst_pin_n,
++  input  logic                               ctl_rst_pin_n,
  
    input  logic                               ctl_phase,
    input  logic                               write_strobe,
-@@ -36,6 +37,8 @@
+@@ -36,6 +38,8 @@
    input  logic                               drain_pending,
    input  logic                               sweeping,
  
@@ -21,7 +22,7 @@
    output logic [STREAMS-1:0]                 stream_enable,
    output logic [STREAMS-1:0][PPN_W-1:0]      stream_base,
  
-@@ -50,7 +53,8 @@
+@@ -50,7 +54,8 @@
  
    input  logic                               walker_idle,
    input  logic                               request_idle,
@@ -31,7 +32,7 @@
  );
  
    // ==========================================================================
-@@ -58,6 +62,7 @@
+@@ -58,6 +63,7 @@
    // ==========================================================================
    localparam logic [13:0] A_ID           = 14'h0000;
    localparam logic [13:0] A_STATUS       = 14'h0001;
@@ -39,7 +40,7 @@
    localparam logic [13:0] A_INV_CMD      = 14'h0004;
    localparam logic [13:0] A_FAULT_INFO   = 14'h0008;
    localparam logic [13:0] A_FAULT_VPN_LO = 14'h0009;
-@@ -66,8 +71,6 @@
+@@ -66,8 +72,6 @@
    localparam logic [13:0] A_ENTRY_CMD    = 14'h000c;
    localparam logic [31:0] ID_VALUE       = 32'h10B7_0001;
  
@@ -48,18 +49,21 @@
    logic                               write_take;
  
    logic [PORTS-1:0]                   hit_event;
-@@ -90,6 +93,10 @@
+@@ -90,6 +94,13 @@
    logic                               inv_busy;
    logic                               entry_busy;
    logic                               bridge_idle;
 +  logic                               link_write;
 +  logic                               link_pair_off;
 +  logic                               link_refused;
++  logic                               link_pending;
++  logic [1:0]                         reset_pins_meta;
++  logic [1:0]                         reset_pins;
 +  logic                               links_home;
  
    // ==========================================================================
    // Slice status, registered at the boundary
-@@ -176,6 +183,30 @@
+@@ -176,6 +187,47 @@
    end
  
    // ==========================================================================
@@ -71,14 +75,31 @@
 +  assign link_write    = write_take & (write_address == A_LINK_DISABLE);
 +  assign link_pair_off = (write_data[0] & write_data[1]) | (write_data[2] & write_data[3]);
 +
-+  // The register is cleared only while both resets are asserted, so that a
-+  // core reset alone, taken to recover a failed link, keeps that link off.
++  // The register is cleared on a clk edge at which both reset pins are
++  // asserted, so that either reset alone, taken to recover a failed link,
++  // keeps that link off. Each pin is sampled as data by a synchroniser of its
++  // own, and the clear follows two edges later.
++  always_ff @(posedge clk) begin
++    reset_pins_meta <= {rst_pin_n, ctl_rst_pin_n};
++    reset_pins      <= reset_pins_meta;
++  end
++
++  // A write is applied on the next edge from a flag that the core reset
++  // clears, so that the register sees that reset only through a flip-flop.
 +  // Writes during a core reset have no effect, as for every core register.
 +  always_ff @(posedge clk) begin
-+    if (!rst_n && !ctl_rst_n) begin
++    if (!rst_n) begin
++      link_pending <= 1'b0;
++    end else begin
++      link_pending <= link_write;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (reset_pins == 2'b00) begin
 +      link_disable <= '0;
 +      link_refused <= 1'b0;
-+    end else if (link_write && rst_n) begin
++    end else if (link_pending) begin
 +      link_refused <= link_pair_off;
 +      if (!link_pair_off) begin
 +        link_disable <= write_data[3:0];
@@ -90,7 +111,7 @@
    // Command engine
    // ==========================================================================
    iotlb_cmd_engine u_cmd_engine (
-@@ -209,8 +240,10 @@
+@@ -209,8 +261,10 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        bridge_idle <= 1'b0;
@@ -101,7 +122,7 @@
      end
    end
  
-@@ -221,7 +254,8 @@
+@@ -221,7 +275,8 @@
    always_comb begin
      read_data = '0;
      read_data = read_data | (ID_VALUE & {32{read_address == A_ID}});
@@ -237,7 +258,7 @@
    logic checks_armed;
 --- a/rtl/top/iotlb_top.sv
 +++ b/rtl/top/iotlb_top.sv
-@@ -178,6 +178,8 @@
+@@ -179,6 +179,8 @@
    logic [15:2]                        read_address;
    logic [31:0]                        core_read_data;
  
@@ -246,7 +267,7 @@
    logic [STREAMS-1:0]                 stream_enable;
    logic [STREAMS-1:0][PPN_W-1:0]      stream_base;
    logic                               walker_inv;
-@@ -504,6 +506,8 @@
+@@ -515,6 +517,8 @@
      .in_flit       (xb_req_flit),
      .in_ready      (xb_req_ready),
      .drain_mark    (drain_mark),
@@ -255,15 +276,16 @@
      .tx_valid      (tx_valid),
      .tx_flit       (tx_flit),
      .tx_credit     (tx_credit),
-@@ -598,6 +602,7 @@
+@@ -609,6 +613,8 @@
    iotlb_core_regs u_core_regs (
      .clk             (clk),
      .rst_n           (core_rst_n),
-+    .ctl_rst_n       (control_rst_n),
++    .rst_pin_n       (rst_n),
++    .ctl_rst_pin_n   (ctl_rst_n),
      .ctl_phase       (ctl_phase),
      .write_strobe    (write_strobe),
      .write_address   (write_address),
-@@ -621,6 +626,7 @@
+@@ -632,6 +638,7 @@
      .drain_mark      (drain_mark),
      .drain_pending   (drain_pending),
      .sweeping        (sweeping),
@@ -271,7 +293,7 @@
      .stream_enable   (stream_enable),
      .stream_base     (stream_base),
      .fault_pop       (fault_pop),
-@@ -633,7 +639,8 @@
+@@ -644,7 +651,8 @@
      .fault_write     (head_write),
      .walker_idle     (walker_idle),
      .request_idle    (request_idle),

@@ -84,7 +84,12 @@ module iotlb_slice
   logic [FLIT_W-1:0]           l2_flit;
   logic                        l2_hit;
   logic [PPN_W-1:0]            l2_ppn;
+  logic [3:0]                  l2_ways;
+  logic                        l2_held;
   logic [1:0]                  l2_way;
+  logic [3:0]                  port_ways;
+  logic [7:0]                  port_set;
+  logic                        port_fill;
 
   logic                        fill_slot;
   logic                        fill_write;
@@ -206,7 +211,12 @@ module iotlb_slice
     .l2_flit         (l2_flit),
     .l2_hit          (l2_hit),
     .l2_ppn          (l2_ppn),
+    .l2_ways         (l2_ways),
+    .l2_held         (l2_held),
     .l2_way          (l2_way),
+    .port_ways       (port_ways),
+    .port_set        (port_set),
+    .port_fill       (port_fill),
     .fill_slot       (fill_slot),
     .fill_write      (fill_write),
     .fill_way        (fill_way),
@@ -235,6 +245,8 @@ module iotlb_slice
     .l2_flit          (l2_flit),
     .l2_hit           (l2_hit),
     .l2_ppn           (l2_ppn),
+    .l2_ways          (l2_ways),
+    .l2_held          (l2_held),
     .l2_way           (l2_way),
     .l3_stall         (l3_stall),
     .l3_go            (l3_go),
@@ -269,6 +281,9 @@ module iotlb_slice
     .fill_slot        (fill_slot),
     .fill_write       (fill_write),
     .fill_way         (fill_way),
+    .port_ways        (port_ways),
+    .port_set         (port_set),
+    .port_fill        (port_fill),
     .fill_stream      (fill_stream),
     .fill_vpn         (fill_vpn),
     .fill_ppn         (fill_ppn),

@@ -21,7 +21,14 @@ module iotlb_slice_tlb
   output logic [FLIT_W-1:0]   l2_flit,
   output logic                l2_hit,
   output logic [PPN_W-1:0]    l2_ppn,
+  output logic [3:0]          l2_ways,
+  output logic                l2_held,
   output logic [1:0]          l2_way,
+
+  // Macro write of this cycle
+  output logic [3:0]          port_ways,
+  output logic [7:0]          port_set,
+  output logic                port_fill,
 
   // Fill from a walk result
   input  logic                fill_slot,
@@ -103,7 +110,6 @@ module iotlb_slice_tlb
   logic [7:0]          way_address;
   logic [63:0]         way_write_data;
   logic [63:0]         way_data [4];
-  logic [1:0]          replace;
 
   logic [STREAM_W-1:0] key_stream;
   logic [TAG_W-1:0]    key_tag;
@@ -116,8 +122,12 @@ module iotlb_slice_tlb
   logic                lookup_hit;
   logic [PPN_W-1:0]    lookup_ppn;
   logic [1:0]          match_way;
-  logic [1:0]          victim_way;
-  logic [1:0]          lookup_way;
+  logic [3:0]          r2_ways;
+  logic                r2_held;
+  logic [1:0]          r2_way;
+  logic [3:0]          enter_ways;
+  logic                enter_held;
+  logic [1:0]          enter_way;
 
   logic                r1_inv_match;
   logic                r2_inv_match;
@@ -129,12 +139,13 @@ module iotlb_slice_tlb
   // ==========================================================================
   // Port use: fill, then sweep, then lookups
   // ==========================================================================
-  // An invalidation's sweep leaves every other slot to lookups. The clear
-  // after reset takes every slot, since no lookup is accepted before it ends.
+  // An invalidation's sweep leaves every other slot to lookups. A clear
+  // takes every slot while ready is low, since no lookup is accepted before
+  // the clear after reset ends, even with a command landing during it.
   assign sweep_read_go  = ~fill_slot & (sweep_state == SWEEP_READ);
   assign sweep_write_go = ~fill_slot & (sweep_state == SWEEP_WRITE) & (|sweep_match);
-  assign sweep_clear_go = ~fill_slot & (sweep_state == SWEEP_CLEAR) & (clear_turn | ~sweep_for_command);
-  assign sweep_port     = (sweep_state == SWEEP_READ) | ((sweep_state == SWEEP_WRITE) & (|sweep_match)) | ((sweep_state == SWEEP_CLEAR) & (clear_turn | ~sweep_for_command));
+  assign sweep_clear_go = ~fill_slot & (sweep_state == SWEEP_CLEAR) & (clear_turn | ~sweep_for_command | ~ready);
+  assign sweep_port     = (sweep_state == SWEEP_READ) | ((sweep_state == SWEEP_WRITE) & (|sweep_match)) | ((sweep_state == SWEEP_CLEAR) & (clear_turn | ~sweep_for_command | ~ready));
   assign sweep_active   = sweep_for_command & (sweep_state != SWEEP_IDLE) & (sweep_state != SWEEP_DONE);
   assign port_free      = ~fill_slot & ~sweep_port & ~inv_start & ready;
 
@@ -215,22 +226,46 @@ module iotlb_slice_tlb
     end
   end
 
-  // A fill goes to the way that already holds the page, else to a free way,
-  // else to the rotating victim, so that a page never sits in two ways.
+  assign match_way = {tag_match[3] | tag_match[2], tag_match[3] | tag_match[1]};
+
+  // ==========================================================================
+  // Set view for the fill
+  // ==========================================================================
+  // A miss carries its set's valid ways and the way holding its page, as the
+  // lookup read them, and every later write to the set is applied to them,
+  // so that the fill chooses its way from the set as it is when it writes.
+  assign port_ways = way_write ? way_enable : 4'b0000;
+  assign port_set  = way_address;
+  assign port_fill = fill_slot;
+
   always_comb begin
-    match_way = {tag_match[3] | tag_match[2], tag_match[3] | tag_match[1]};
-    if (~way_valid[0]) begin
-      victim_way = 2'd0;
-    end else if (~way_valid[1]) begin
-      victim_way = 2'd1;
-    end else if (~way_valid[2]) begin
-      victim_way = 2'd2;
-    end else if (~way_valid[3]) begin
-      victim_way = 2'd3;
-    end else begin
-      victim_way = replace;
+    enter_ways = way_valid;
+    enter_held = |tag_match;
+    enter_way  = match_way;
+    if (port_set == r1_flit[19:12]) begin
+      enter_ways = port_fill ? (enter_ways | port_ways) : (enter_ways & ~port_ways);
+      if (r1_fill_match) begin
+        enter_held = 1'b1;
+        enter_way  = fill_way;
+      end else if (port_ways[enter_way]) begin
+        enter_held = 1'b0;
+      end
     end
-    lookup_way = (|tag_match) ? match_way : victim_way;
+  end
+
+  always_comb begin
+    l2_ways = r2_ways;
+    l2_held = r2_held;
+    l2_way  = r2_way;
+    if (port_set == l2_flit[19:12]) begin
+      l2_ways = port_fill ? (l2_ways | port_ways) : (l2_ways & ~port_ways);
+      if (r2_fill_match) begin
+        l2_held = 1'b1;
+        l2_way  = fill_way;
+      end else if (port_ways[l2_way]) begin
+        l2_held = 1'b0;
+      end
+    end
   end
 
   // ==========================================================================
@@ -312,31 +347,29 @@ module iotlb_slice_tlb
       if (r1_fill_match) begin
         r2_hit <= r1_fill_permit;
         l2_ppn <= fill_ppn;
-        l2_way <= fill_way;
       end else begin
         r2_hit <= lookup_hit;
         l2_ppn <= lookup_ppn;
-        l2_way <= lookup_way;
       end
     end else if (~r2_move & r2_fill_match) begin
       r2_hit <= r2_fill_permit;
       l2_ppn <= fill_ppn;
-      l2_way <= fill_way;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r1_move) begin
+      r2_ways <= enter_ways;
+      r2_held <= enter_held;
+      r2_way  <= enter_way;
+    end else begin
+      r2_ways <= l2_ways;
+      r2_held <= l2_held;
+      r2_way  <= l2_way;
     end
   end
 
   assign l2_hit = r2_hit & ~r2_force;
-
-  // ==========================================================================
-  // Replacement pointer
-  // ==========================================================================
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      replace <= 2'd0;
-    end else if (fill_write) begin
-      replace <= replace + 2'd1;
-    end
-  end
 
   // ==========================================================================
   // Clear after reset and invalidation sweeps

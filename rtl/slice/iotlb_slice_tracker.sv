@@ -15,6 +15,8 @@ module iotlb_slice_tracker
   input  logic [FLIT_W-1:0]             l2_flit,
   input  logic                          l2_hit,
   input  logic [PPN_W-1:0]              l2_ppn,
+  input  logic [3:0]                    l2_ways,
+  input  logic                          l2_held,
   input  logic [1:0]                    l2_way,
   output logic                          l3_stall,
   output logic                          l3_go,
@@ -64,6 +66,9 @@ module iotlb_slice_tracker
   output logic [PPN_W-1:0]              fill_ppn,
   output logic                          fill_read,
   output logic                          fill_write_perm,
+  input  logic [3:0]                    port_ways,
+  input  logic [7:0]                    port_set,
+  input  logic                          port_fill,
 
   // Invalidation
   output logic                          inv_start,
@@ -132,7 +137,15 @@ module iotlb_slice_tracker
   logic [N-1:0]                record;
   logic [N-1:0][1:0]           cause;
   logic [N-1:0][STREAM_W-1:0]  stream;
+  logic [N-1:0][3:0]           ways;
+  logic [N-1:0]                held;
   logic [N-1:0][1:0]           way;
+  logic [N-1:0][1:0]           pick;
+  logic [N-1:0][3:0]           ways_next;
+  logic [N-1:0]                held_next;
+  logic [N-1:0][1:0]           way_next;
+  logic [1:0]                  replace;
+  logic [1:0]                  replace_next;
 
   logic                        w_valid;
   logic [ENTRY_W-1:0]          w_entry;
@@ -352,7 +365,7 @@ module iotlb_slice_tracker
     record_head     = '0;
     for (int i = 0; i < N; i++) begin
       if (w_entry == ENTRY_W'(i)) begin
-        returned_way    = way[i];
+        returned_way    = pick[i];
         returned_stream = stream[i];
         returned_vpn    = entry_vpn[i];
       end
@@ -379,6 +392,66 @@ module iotlb_slice_tracker
   assign fill_ppn        = w_ppn;
   assign fill_read       = w_read;
   assign fill_write_perm = w_write;
+
+  // ==========================================================================
+  // Set view and the fill's way
+  // ==========================================================================
+  // Each entry follows the writes to its set from its lookup on. Its fill
+  // goes to the way holding its page, else to the first invalid way, else to
+  // the victim counter, registered a cycle ahead from that view.
+  assign replace_next = replace + {1'b0, fill_write};
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      if (append[i] & ~live[i]) begin
+        ways_next[i] = l2_ways;
+        held_next[i] = l2_held;
+        way_next[i]  = l2_way;
+      end else begin
+        ways_next[i] = ways[i];
+        held_next[i] = held[i];
+        way_next[i]  = way[i];
+        if (entry_vpn[i][7:0] == port_set) begin
+          ways_next[i] = port_fill ? (ways[i] | port_ways) : (ways[i] & ~port_ways);
+          if (walk_here[i] & port_fill & (port_ways != 4'b0000)) begin
+            held_next[i] = 1'b1;
+            way_next[i]  = fill_way;
+          end else if (port_ways[way[i]]) begin
+            held_next[i] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replace <= 2'd0;
+    end else begin
+      replace <= replace_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      ways[i] <= ways_next[i];
+      held[i] <= held_next[i];
+      way[i]  <= way_next[i];
+      if (held_next[i]) begin
+        pick[i] <= way_next[i];
+      end else if (~ways_next[i][0]) begin
+        pick[i] <= 2'd0;
+      end else if (~ways_next[i][1]) begin
+        pick[i] <= 2'd1;
+      end else if (~ways_next[i][2]) begin
+        pick[i] <= 2'd2;
+      end else if (~ways_next[i][3]) begin
+        pick[i] <= 2'd3;
+      end else begin
+        pick[i] <= replace_next;
+      end
+    end
+  end
 
   // ==========================================================================
   // Entry events
@@ -506,7 +579,6 @@ module iotlb_slice_tracker
         entry_stale[i]    <= 1'b0;
         stream[i]         <= l2_flit[F_STREAM_HI:F_STREAM_LO];
         entry_vpn[i]      <= l2_flit[F_ADDR_HI:12];
-        way[i]            <= l2_way;
       end else begin
 
         // Walk request sent

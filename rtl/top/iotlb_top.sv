@@ -115,6 +115,7 @@ module iotlb_top
   logic                               ctl_clk;
   logic                               core_rst_n;
   logic                               control_rst_n;
+  logic                               core_ready;
 
   logic [PORTS-1:0]                   fab_req_valid;
   logic [PORTS-1:0][FLIT_W-1:0]       fab_req_flit;
@@ -224,6 +225,16 @@ module iotlb_top
     .async_rst_n (ctl_rst_n),
     .sync_rst_n  (control_rst_n)
   );
+
+  // The AXI4-Lite port's flags are not cleared by the core reset, so they
+  // see it through a register, whose own reset takes the assertion.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= 1'b1;
+    end
+  end
 
   // ==========================================================================
   // Fabric and link ports
@@ -642,7 +653,7 @@ module iotlb_top
   iotlb_csr_port u_csr_port (
     .ctl_clk         (ctl_clk),
     .ctl_rst_n       (control_rst_n),
-    .core_ready      (core_rst_n),
+    .core_ready      (core_ready),
     .csr_awvalid     (csr_awvalid),
     .csr_awready     (csr_awready),
     .csr_awaddr      (csr_awaddr[15:2]),

@@ -28,6 +28,11 @@ module iotlb_walk_cache
   input  logic [PPN_W-1:0]    fill_frame,
   input  logic [1:0]          fill_ways_valid,
 
+  // Macro write of this cycle
+  output logic [1:0]          write_ways,
+  output logic [7:0]          write_set,
+  output logic                write_fill,
+
   input  logic                clear,
   output logic                sweeping
 );
@@ -46,6 +51,7 @@ module iotlb_walk_cache
   logic                fill_write;
   logic [7:0]          fill_set;
   logic                fill_way;
+  logic [1:0]          fill_ways_now;
   logic                victim_toggle;
 
   logic                stage1_valid;
@@ -60,6 +66,9 @@ module iotlb_walk_cache
   logic [TAG_W-1:0]    stage2_tag;
   logic [8:0]          stage1_top_index;
   logic [8:0]          stage2_top_index;
+  logic [7:0]          stage1_set;
+  logic [7:0]          stage2_set;
+  logic [1:0]          stage2_ways;
 
   logic [1:0]          way_valid;
   logic [1:0]          way_hit;
@@ -89,10 +98,33 @@ module iotlb_walk_cache
   assign fill_write   = fill_valid & !sweeping & !clear;
   assign lookup_ready = !fill_write;
 
+  // ==========================================================================
+  // Set view for the fill
+  // ==========================================================================
+  // A walk carries its set's valid ways from its lookup, with every later
+  // write to the set applied, so that the fill chooses its way from the set
+  // as it is when it writes. The write in the macro registers lands at the
+  // end of this cycle.
+  assign write_ways = macro_write ? macro_enable : 2'b00;
+  assign write_set  = macro_address;
+  assign write_fill = macro_write_data[0];
+
+  function automatic logic [1:0] ways_after(input logic [1:0] ways, input logic [7:0] set);
+    if (set != write_set) begin
+      ways_after = ways;
+    end else if (write_fill) begin
+      ways_after = ways | write_ways;
+    end else begin
+      ways_after = ways & ~write_ways;
+    end
+  endfunction
+
+  assign fill_ways_now = ways_after(fill_ways_valid, fill_set);
+
   always_comb begin
-    if (!fill_ways_valid[0]) begin
+    if (!fill_ways_now[0]) begin
       fill_way = 1'b0;
-    end else if (!fill_ways_valid[1]) begin
+    end else if (!fill_ways_now[1]) begin
       fill_way = 1'b1;
     end else begin
       fill_way = victim_toggle;
@@ -156,6 +188,8 @@ module iotlb_walk_cache
     stage1_stream      <= lookup_stream;
     stage1_tag         <= lookup_key[35:17];
     stage1_top_index   <= lookup_key[35:27];
+    stage1_set         <= lookup_key[16:9] ^ {lookup_stream, 4'b0000};
+    stage2_set         <= stage1_set;
     stage2_top_index   <= stage1_top_index;
     stage2_slot        <= stage1_slot;
     stage2_forced_miss <= stage1_forced_miss;
@@ -168,6 +202,10 @@ module iotlb_walk_cache
     assign way_valid[w] = !stage2_forced_miss & macro_read_data[w][0];
     assign way_hit[w]   = way_valid[w] & (macro_read_data[w][4:1] == stage2_stream) & (macro_read_data[w][23:5] == stage2_tag);
   end
+
+  // A lookup held off by a sweep reads no macro. No fill is written until the
+  // sweep has cleared every set, so its set counts as empty.
+  assign stage2_ways = stage2_forced_miss ? 2'b00 : ways_after(way_valid, stage2_set);
 
   // The stream in the compare stage, for the stream registers' lookup beside it
   assign compare_stream = stage2_stream;
@@ -187,7 +225,7 @@ module iotlb_walk_cache
     result_top_index  <= stage2_top_index;
     result_hit        <= (way_hit != '0);
     result_frame      <= way_hit[0] ? macro_read_data[0][51:24] : macro_read_data[1][51:24];
-    result_ways_valid <= stage2_forced_miss ? 2'b11 : way_valid;
+    result_ways_valid <= stage2_ways;
   end
 
 endmodule

@@ -122,6 +122,10 @@ module iotlb_walker
   logic                  result_hit;
   logic [PPN_W-1:0]      result_frame;
   logic [1:0]            result_ways_valid;
+  logic [1:0]            write_ways;
+  logic [7:0]            write_set;
+  logic                  write_fill;
+  logic [WALK_SLOTS-1:0][1:0] slot_ways_next;
   logic [STREAM_W-1:0]   compare_stream;
   logic [8:0]            result_top_index;
   logic [8:0]            result_leaf_index;
@@ -357,6 +361,9 @@ module iotlb_walker
     .fill_key          (entry_key),
     .fill_frame        (response_entry[PTE_FRAME_HI:PTE_FRAME_LO]),
     .fill_ways_valid   (entry_ways),
+    .write_ways        (write_ways),
+    .write_set         (write_set),
+    .write_fill        (write_fill),
     .clear             (cache_clear),
     .sweeping          (sweeping)
   );
@@ -473,7 +480,7 @@ module iotlb_walker
     entry_index     <= response_index;
     entry_stream    <= slot_stream[response_id];
     entry_key       <= slot_vpn[response_id][VPN_W-1:9];
-    entry_ways      <= slot_ways_valid[response_id];
+    entry_ways      <= slot_ways_next[response_id];
     response_entry  <= response_data[64*response_lane +: 64];
   end
 
@@ -566,6 +573,14 @@ module iotlb_walker
     assign response_here = response_go & entry_select[i];
     assign deliver_here  = deliver_chosen[i];
 
+    // The walk cache set's valid ways, with this cycle's write applied
+    always_comb begin
+      slot_ways_next[i] = result_here ? result_ways_valid : slot_ways_valid[i];
+      if ((slot_vpn[i][16:9] ^ {slot_stream[i], 4'b0000}) == write_set) begin
+        slot_ways_next[i] = write_fill ? (slot_ways_next[i] | write_ways) : (slot_ways_next[i] & ~write_ways);
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_state[i] <= FREE;
@@ -606,8 +621,8 @@ module iotlb_walker
         slot_read[i]   <= 1'b0;
         slot_write[i]  <= 1'b0;
       end
+      slot_ways_valid[i] <= slot_ways_next[i];
       if (result_here) begin
-        slot_ways_valid[i] <= result_ways_valid;
         if (!result_enabled) begin
           slot_fault[i] <= 1'b1;
           slot_cause[i] <= CAUSE_DISABLED;
