@@ -40,14 +40,15 @@ eco_seed_places
 eco_hook_flops [report_file eco_scan.rpt]
 set moved [eco_legalize $::eco_created]
 
-# Repair of the new paths, in ps: the base's hold margin on global routes,
-# and a setup margin for the wires that routing adds. The link fold's new
-# gates drive the base's long wires to the queue entries, which the
-# placement's estimate reads up to 30 ps faster than routing. The repair
-# also goes on past a worst end on base logic that it holds (the tools'
-# repair option, tools/router_options.tcl). At a margin of 20 ps the routed
-# fold missed setup by 11 ps; at 40 ps it met with 18 ps to spare.
-set repaired [eco_repair 5 40]
+# Repair of the new paths, in ps: the base route stage's hold margin
+# (TOP_ROUTE_HOLD_MARGIN), and a setup margin for the wires that routing
+# adds. The link fold's new gates drive the base's long wires to the queue
+# entries, which the placement's estimate reads up to 30 ps faster than
+# routing. The repair also goes on past a worst end on base logic that it
+# holds (the tools' repair option, tools/router_options.tcl). At a setup
+# margin of 20 ps the routed fold missed setup by 11 ps; at 40 ps it met
+# with 18 ps to spare.
+set repaired [eco_repair $::env(TOP_ROUTE_HOLD_MARGIN) 40]
 lappend ::eco_created {*}$repaired
 incr moved [eco_legalize [concat $repaired $::eco_resized]]
 check_placement -verbose
