@@ -138,23 +138,32 @@ module iotlb_walk_cache
       macro_write   <= 1'b0;
       victim_toggle <= 1'b0;
     end else if (sweeping) begin
-      macro_enable     <= 2'b11;
-      macro_write      <= 1'b1;
+      macro_enable <= 2'b11;
+      macro_write  <= 1'b1;
+    end else if (fill_write) begin
+      macro_enable  <= fill_way ? 2'b10 : 2'b01;
+      macro_write   <= 1'b1;
+      victim_toggle <= !victim_toggle;
+    end else if (lookup_valid && !clear) begin
+      macro_enable <= 2'b11;
+      macro_write  <= 1'b0;
+    end else begin
+      macro_enable <= '0;
+      macro_write  <= 1'b0;
+    end
+  end
+
+  // Address and data have no reset and do not see it, because the core
+  // reset falls at any time in a cycle and the enables are off meanwhile.
+  always_ff @(posedge clk) begin
+    if (sweeping) begin
       macro_address    <= sweep_set;
       macro_write_data <= '0;
     end else if (fill_write) begin
-      macro_enable     <= fill_way ? 2'b10 : 2'b01;
-      macro_write      <= 1'b1;
       macro_address    <= fill_set;
       macro_write_data <= {12'd0, fill_frame, fill_key[35:17], fill_stream, 1'b1};
-      victim_toggle    <= !victim_toggle;
     end else if (lookup_valid && !clear) begin
-      macro_enable     <= 2'b11;
-      macro_write      <= 1'b0;
-      macro_address    <= lookup_key[16:9] ^ {lookup_stream, 4'b0000};
-    end else begin
-      macro_enable     <= '0;
-      macro_write      <= 1'b0;
+      macro_address <= lookup_key[16:9] ^ {lookup_stream, 4'b0000};
     end
   end
 
