@@ -260,8 +260,8 @@ Software reaches the registers over the AXI4-Lite port on ``ctl_clk``.
 The port accepts a write when ``csr_awvalid`` and ``csr_wvalid`` are both
 high and answers it with ``csr_bvalid`` on a later control edge. It accepts a
 read with ``csr_arvalid`` and answers with ``csr_rvalid`` on a later control
-edge. One transaction of each kind is open at a time. An address that no
-register holds reads as 0 and ignores writes. Every response is OKAY. The
+edge. One transaction of each kind is open at a time. Address bits 1:0 are
+ignored. An address that no register holds reads as 0 and ignores writes. Every response is OKAY. The
 port accepts nothing while either reset holds the logic behind it
 (section 11).
 
@@ -282,14 +282,16 @@ Register           Address    Access  Fields
                                       [11:8] slice idle, one bit a slice
 ``LINK_DISABLE``   0x000C     RW      [3:0] one bit a link (ECO revision; reads 0 in the base)
 ``INV_CMD``        0x0010     RW      write: [1:0] operation (1 page, 2 stream, 3 all), [7:4]
-                                      stream; read: [31] busy
+                                      stream; read: [31] busy; a page invalidation removes
+                                      that page of stream [7:4]; all ignores [7:4]
 ``INV_VPN_LO``     0x0014     RW      virtual page bits 31:0
 ``INV_VPN_HI``     0x0018     RW      [3:0] virtual page bits 35:32
 ``FAULT_INFO``     0x0020     RO      head record: [0] valid, [2:1] slice, [7:3] entry,
                                       [11:8] stream, [13:12] cause, [14] write
 ``FAULT_VPN_LO``   0x0024     RO      head record: virtual page bits 31:0
 ``FAULT_VPN_HI``   0x0028     RO      head record: [3:0] virtual page bits 35:32
-``FAULT_POP``      0x002C     WO      any write removes the head record
+``FAULT_POP``      0x002C     WO      any write removes the head record; no effect while the
+                                      queue is empty
 ``ENTRY_CMD``      0x0030     RW      write: [1:0] slice, [6:2] entry, [8] 0 resume or 1 abort;
                                       read: [31] busy
 ``HIT_COUNT``      0x0040+4s  RO      lookups of slice s issued as hits
@@ -360,8 +362,12 @@ request counts as translated, so an abort of a stale entry turns every held
 request into an error response. An abort covers the requests held when the slice takes it. A
 request that merges behind the entry after that is walked again, and the
 entry's fault bit clears when the last aborted request has left. A command for an entry that is not
-faulted is ignored. ``ENTRY_CMD`` reads busy until the slice has taken the
-command, and software waits for that before the next command.
+faulted is ignored. An abort leaves the entry not faulted, so a resume after
+it is ignored. A command for an entry number of ``MISS_ENTRIES`` or more is
+ignored. A record waiting in its slice is sent even if its entry has been
+answered meanwhile. ``ENTRY_CMD`` reads busy until the slice has taken the
+command, and software waits for that before the next command. An entry
+command waits until a running invalidation has cleared its busy flag.
 
 8.3 Faulted streams
 -------------------
@@ -424,7 +430,10 @@ resume and abort of one entry                       in the order written; the se
 responses in one link's receive buffer behind a     wait, whatever their port, until the
 response for a port that holds its ready low        response ahead of them is taken
 ECO: a hit of a stream faulted in its slice, and    the hit leaves after the faulted request has
-the stream's faulted request                        left or been answered as an error
+the stream's faulted request                        left its entry, sent on or turned into an error
+                                                    response; after an abort the hit may leave
+                                                    before the error responses have been taken by
+                                                    the fabric
 ECO: a miss of a faulted stream, and the stream's   order is free
 faulted request
 ECO: requests to one address before and after a     arrival order when the change keeps the rule
@@ -450,11 +459,14 @@ after the assertion until the release, ``lnkJ_tx_valid``,
 ``lnkJ_rx_credit`` and ``ptw_arvalid`` are low. Every flip-flop but the
 synchronisers takes a synchronous reset, so no output can change before that
 edge. ``fabK_req_ready`` and ``fabK_rsp_valid`` drop one edge later, because
-the slice registers its reset. The AXI4-Lite port accepts nothing after the first control edge
-that follows the assertion. An AXI4-Lite
-transaction already accepted when ``rst_n`` asserts is answered. A read of a
-core-domain register then returns its reset value, and a write to one has no
-effect. A command already passed to the core domain is dropped, and its busy
+the slice registers its reset. The AXI4-Lite port accepts nothing after the
+second control edge that follows the assertion, and accepts again at most 6
+``clk`` cycles after ``rst_n`` is sampled high. An AXI4-Lite transaction
+already accepted when ``rst_n`` asserts is answered. A read then returns the
+register's value from before the reset or its value in the reset. A write to
+a core-domain register takes effect on the control edge after the one that
+raises ``csr_bvalid``, and a core reset whose first ``clk`` edge is not later
+discards it. A command already passed to the core domain is dropped, and its busy
 bit reads 0. The fabric partners, the link layer and the AXI4 interconnect are
 reset with ``rst_n``.
 
@@ -466,8 +478,9 @@ released through a synchroniser on ``ctl_clk``, and must be held low for at
 least 4 ``ctl_clk`` cycles (8 ``clk`` cycles). A control reset alone clears
 the AXI4-Lite port, any transaction that has not been answered,
 ``INV_VPN_LO``, ``INV_VPN_HI`` and ``csr_irq``. Translation goes on. A command
-already passed to the core domain completes, and the stream registers,
-``LINK_DISABLE``, the fault queue and the counters keep their values. The
+already passed to the core domain completes, and its busy bit stays set until
+it completes. The stream registers, ``LINK_DISABLE``, the fault queue and the
+counters keep their values. The
 AXI4-Lite master is reset with ``ctl_rst_n``. ``ctl_clk_en`` keeps toggling
 through both resets.
 
@@ -514,7 +527,8 @@ Port                       Dir    Width  Function
 ``fab_rsp_valid``          out    1      fabric response, as ``fabK_rsp_*``
 ``fab_rsp_flit``           out    256
 ``fab_rsp_ready``          in     1
-``xb_req_valid``           out    1      translated request to the crossbar
+``xb_req_valid``           out    1      translated request to the crossbar; valid
+                                          and flit held until ``xb_req_ready``
 ``xb_req_flit``            out    256    physical address in 39:0; port and error zero
 ``xb_req_ready``           in     1      from a top flip-flop
 ``xb_rsp_valid``           in     1      response from the crossbar
@@ -578,7 +592,8 @@ stage, stalling the slice, until the stream is no longer faulted there. It
 waits whatever live miss entry it matches, including an entry of the same
 page. Because the fault bit clears only when the faulted entry's held requests
 have left, the hit leaves after them, whether software resumes or aborts the
-entry. A waiting hit that an invalidation covers becomes a miss and goes on.
+entry. After an abort the hit may leave before the error responses have been
+taken by the fabric. A waiting hit that an invalidation covers becomes a miss and goes on.
 
 Misses never wait. A miss of a faulted stream merges or allocates an entry as
 in the base, is walked, and may leave before the stream's faulted request,
@@ -614,9 +629,11 @@ layers, waits until both flags are set and then writes the register.
 cleared only on a ``clk`` edge at which both ``rst_n`` and ``ctl_rst_n`` are
 asserted, as at power-up. A core reset alone keeps them, so that a disabled
 link stays disabled through a recovery reset and requests for it go to its
-pair from the first one accepted. A control reset alone keeps them too. A
-write taken while the core reset is asserted has no effect. The register
-reads back its applied value.
+pair from the first one accepted. A control reset alone keeps them too. Each
+pin is sampled on ``clk`` through a synchroniser, so the clear lands two
+edges after such an edge. A write takes effect one ``clk`` edge after the
+control edge of section 11.1, under the same rule for a core reset. The
+register reads back its applied value.
 
 The base revision reads ``LINK_DISABLE`` and ``STATUS[5:4]`` as 0 and ignores
 writes to ``LINK_DISABLE``.

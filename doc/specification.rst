@@ -120,7 +120,10 @@ if the walk returns the same permission.
 A fill writes the translation that a walk returned. It first checks whether
 the page is already in the set and then rewrites that way. Otherwise it
 takes the first invalid way, or the way named by a 2-bit victim counter that
-advances with every fill. Fills and invalidations use the macros' single port
+advances with every fill. The way is chosen as the fill writes. Each miss
+carries its set's valid ways and the way that holds its page, as its lookup
+read them, and L2 and its tracker entry apply every later write to the set,
+so that misses of one set in flight together fill different ways. Fills and invalidations use the macros' single port
 and take one lookup slot each, ahead of the flit waiting in I0. They never
 wait for L3.
 
@@ -286,7 +289,8 @@ all). A slice then does the following before it reports ``cmd_done``:
 * drops a fill of a matching page that has not yet written the TLB,
 * removes the matching TLB entries, reading, comparing and writing one set
   for a page or each of the 256 sets for a stream, and writing every set on
-  every second cycle for all,
+  every second cycle for all (on every cycle during the clear after a core
+  reset),
 * makes every matching lookup in L1 to L3 miss, from the command's arrival
   until its last TLB write,
 * waits until no flit translated before the command is in the sequencer's
@@ -361,11 +365,15 @@ many walk at once.
 
 The walk cache holds the level 2 frame of recent walks, which stands for the
 level 4, 3 and 2 entries of a path. It has two ways of 256 sets, one
-``fakeram_256x64`` macro per way, indexed by virtual address bits 28:21 and
-tagged with the stream and bits 47:29. A walk that finds its key reads only
+``fakeram_256x64`` macro per way, indexed by virtual address bits 28:21 with
+the stream XORed into bits 7:4, and tagged with the stream and bits 47:29. A walk that finds its key reads only
 the level 1 entry. A walk that misses fills the cache after its level 2 read,
 unless it is stale, into the first invalid way or else the way named by a
-victim bit that toggles with every fill. Two walks of one key can fill both
+victim bit that toggles with every fill. Each walk slot keeps the set's
+valid ways from its lookup and applies every later write to the set, so the
+way is chosen from the set as the fill writes. A lookup during a clear reads
+no macro and counts its set as empty, since no fill is written before the
+clear ends. Two walks of one key can fill both
 ways with equal contents, and a lookup then takes either. Invalidations by
 stream and of everything clear the whole cache, for every stream, one set a
 cycle, and a walk that looks it up during those 256 cycles misses.
@@ -519,10 +527,14 @@ reset. The control domain keeps its state. From the first
 ``lnkJ_rx_credit``, ``ptw_arvalid`` and ``ptw_rready`` are low. The slices
 register their reset, so ``fabK_rsp_valid`` is low from the second edge until
 the release, and ``fabK_req_ready`` from the second edge until the TLB and
-walk cache have been cleared, 256 cycles after the release. The AXI4-Lite port accepts nothing after the first
-control edge that follows the assertion (interface page, section 11.1). An AXI4-Lite transaction accepted before the core reset asserted is
-answered, a read of a core-domain register with its reset value and a write
-to one without effect.
+walk cache have been cleared, 256 cycles after the release. The AXI4-Lite port accepts nothing after the second
+control edge that follows the assertion (interface page, section 11.1),
+because its ready flags, which the core reset does not clear, see that reset
+through a register. An AXI4-Lite transaction accepted before the core reset
+asserted is answered. A read then returns the register's value from before
+the reset or its value in the reset. A write takes effect unless the reset's
+first ``clk`` edge comes no later than the control edge on which it would
+take effect.
 
 A control reset alone clears the AXI4-Lite port, any transaction not yet
 answered, ``INV_VPN_LO``, ``INV_VPN_HI`` and the ``csr_irq`` register, which
@@ -1016,8 +1028,15 @@ folds onto the pair link from the first request. If the core reset cleared
 the register, the idle flag would stay low through the TLB clear, the fabric
 would then send, and requests for the failed link would wait at their queue
 heads without credits, so the idle flag would never set again. A control
-reset alone keeps them too, as it keeps every core-domain register. A write
-taken while the core reset is asserted has no effect.
+reset alone keeps them too, as it keeps every core-domain register. Each
+reset pin is sampled as data on ``clk`` by a two-stage synchroniser of its
+own, and the clear lands two edges after an edge at which both pins were
+low. The synchronisers' outputs are not used, because they stay low two
+edges after their pins rise, and two resets that never overlap would then
+clear the register. A write is applied one edge after the core registers'
+writes, from a flag that the core reset clears, so the register sees that
+reset only through a flip-flop, and a write taken while the core reset is
+asserted has no effect.
 
 The ECO adds 22 flip-flops to the top's own logic: the register (4), its
 error flag (1), the credit high-water marks (16) and the registered
