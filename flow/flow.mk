@@ -141,7 +141,8 @@ slice-gate-bad: $(SLICE_BUILD)/4_gpl.odb | flow-check-tools
 # Floorplan and scan check
 # ============================================================================
 # The floorplan's own DEF gives the starting utilization; the placed DEF
-# gives pins, macros, keep-outs, layers and chains.
+# gives pins, macros, keep-outs, layers and chains. Both runs also hold the
+# settings to the specification's targets.
 FLOORPLAN_CHECK = FLOW_BLOCK=$(SLICE) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_VTS="$(FLOW_VTS)" \
   FLOW_MACROS="$(FLOW_MACROS_iotlb_slice)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
@@ -153,24 +154,32 @@ floorplan-check: $(SLICE_BUILD)/4_gpl.odb
 	  > $(SLICE_BUILD)/logs/check_placed.log 2>&1 || { grep -E "^(FAIL|Error)" $(SLICE_BUILD)/logs/check_placed.log; exit 1; }
 	@grep -h -E "^(PASS|FAIL)" $(SLICE_BUILD)/logs/check_floorplan.log $(SLICE_BUILD)/logs/check_placed.log
 
-# Each bad case must fail, and for the faults planted in it.
-#   $(1) stage  $(2) DEF  $(3) items that must fail
+# Each bad case must fail, and for the faults planted in it. A case of bad
+# settings is read after the slice's own settings and run on the placed
+# slice, which passes the check, so it must fail on settings items alone.
+#   $(1) case  $(2) stage  $(3) DEF  $(4) items that must fail  $(5) settings
 define floorplan_bad
-	@if CHECK_STAGE=$(1) CHECK_DEF=$(2) $(FLOORPLAN_CHECK) > $(FLOW_ROOT)/floorplan_bad_$(1).log 2>&1; then \
-	  echo "floorplan check passed $(2)"; exit 1; \
+	@if CHECK_STAGE=$(2) CHECK_DEF=$(3) $(if $(5),CHECK_SETTINGS="flow/$(SLICE)/settings.tcl $(strip $(5))") \
+	  $(FLOORPLAN_CHECK) > $(FLOW_ROOT)/floorplan_bad_$(1).log 2>&1; then \
+	  echo "floorplan check passed $(3)$(if $(5), with $(strip $(5)))"; exit 1; \
 	fi
-	@for item in $(3); do \
+	@for item in $(4); do \
 	  grep -q "^FAIL $$item " $(FLOW_ROOT)/floorplan_bad_$(1).log \
-	    || { echo "floorplan check did not fail $$item on $(2)"; cat $(FLOW_ROOT)/floorplan_bad_$(1).log; exit 1; }; \
+	    || { echo "floorplan check did not fail $$item on $(3)"; cat $(FLOW_ROOT)/floorplan_bad_$(1).log; exit 1; }; \
 	done
+	$(if $(5),@if grep "^FAIL" $(FLOW_ROOT)/floorplan_bad_$(1).log | grep -v "^FAIL settings_"; then \
+	  echo "floorplan check failed $(3) on more than its settings"; exit 1; fi)
 	@grep "^FAIL" $(FLOW_ROOT)/floorplan_bad_$(1).log
-	@echo "floorplan check failed $(2) on $(3), as it must"
+	@echo "floorplan check failed $(3)$(if $(5), with $(strip $(5))) on $(strip $(4)), as it must"
 endef
 
-floorplan-check-bad:
+floorplan-check-bad: $(SLICE_BUILD)/4_gpl.odb
 	@mkdir -p $(FLOW_ROOT)
-	$(call floorplan_bad,floorplan,tests/cases/floorplan_bad/floorplan.def,tlb_orientation pin_sides)
-	$(call floorplan_bad,placed,tests/cases/floorplan_bad/placed.def,scan_chains scan_enable supply_layers)
+	$(call floorplan_bad,floorplan,floorplan,tests/cases/floorplan_bad/floorplan.def,tlb_orientation pin_sides)
+	$(call floorplan_bad,placed,placed,tests/cases/floorplan_bad/placed.def,scan_chains scan_enable supply_layers)
+	$(call floorplan_bad,settings,placed,$(SLICE_BUILD)/4_gpl.def,\
+	  settings_utilization settings_macros settings_keep_out settings_pins settings_layers settings_scan,\
+	  tests/cases/floorplan_bad/settings.tcl)
 
 # ============================================================================
 # Other blocks

@@ -6,17 +6,87 @@ set failures 0
 
 proc result {ok name detail} {
   if {$ok} {
-    puts [format "PASS %-22s %s" $name $detail]
+    puts [format "PASS %-22s %s" $name [string trimright $detail]]
   } else {
-    puts [format "FAIL %-22s %s" $name $detail]
+    puts [format "FAIL %-22s %s" $name [string trimright $detail]]
     incr ::failures
   }
+}
+
+# Settings off their target, appended to an item's detail
+proc off_target {errors} {
+  if {[llength $errors] == 0} { return "" }
+  return "; [join $errors {, }]"
 }
 
 set block_name  $::env(FLOW_BLOCK)
 set stage       $::env(CHECK_STAGE)
 set platform    $::env(PLATFORM_DIR)
-source [file join flow $block_name settings.tcl]
+
+# ============================================================================
+# Specification's targets
+# ============================================================================
+# Utilization and macros (specification, sections 6 and 7.2)
+set spec_utilization     0.46
+set spec_tlb_master      fakeram_256x64
+set spec_tlb_count       4
+set spec_tlb_channel     20.0
+set spec_buffer_master   fakeram7_64x256
+set spec_buffer_count    2
+
+# Pins (specification, section 7.2)
+set spec_west_pins       fab_*
+set spec_pin_layer       M4
+
+# Layers (specification, sections 7.5 and 9)
+set spec_layer_min       M1
+set spec_layer_max       M6
+set spec_supply_layer    M6
+
+# Scan (specification, section 5)
+set spec_scan_chains     10
+set spec_chain_limit     600
+
+# The core is rounded to whole sites and rows and the macros to their
+# placement grid, so each measure is held within a tolerance.
+set utilization_margin   0.005
+set channel_margin       1.0
+
+# ============================================================================
+# Flow settings
+# ============================================================================
+# The settings are read in an interpreter of their own, so that no setting
+# can overwrite a target. CHECK_SETTINGS may list more files, read in order.
+set settings_files [file join flow $block_name settings.tcl]
+if {[info exists ::env(CHECK_SETTINGS)]} {
+  set settings_files $::env(CHECK_SETTINGS)
+}
+set reader [interp create]
+foreach settings_file $settings_files {
+  set handle [open $settings_file]
+  interp eval $reader [read $handle]
+  close $handle
+}
+foreach name [interp eval $reader {info globals}] {
+  if {![interp eval $reader [list array exists $name]]} {
+    set setting($name) [interp eval $reader [list set $name]]
+  }
+}
+interp delete $reader
+
+set missing {}
+foreach name {
+  core_utilization tlb_master tlb_count tlb_channel buffer_master buffer_count buffer_east_strip
+  macro_halo pin_layer pins_west pins_east supply_layer signal_layers clock_layers layer_min layer_max
+  scan_chains scan_chain_limit scan_enable_port scan_enable_fanout scan_no_end
+} {
+  if {![info exists setting($name)]} { lappend missing $name }
+}
+if {[llength $missing] > 0} {
+  result 0 settings_read "not set in $settings_files: $missing"
+  puts "check_floorplan: $stage: settings incomplete"
+  exit 1
+}
 
 # ============================================================================
 # Design
@@ -31,6 +101,7 @@ foreach master $::env(FLOW_MACROS) {
 read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
@@ -42,6 +113,78 @@ proc um {value} {
 proc is_tap {master} {
   return [string match "CORE_WELLTAP" [$master getType]]
 }
+
+# Routing level of a layer name, or 0 for a name that is no routing layer
+proc layer_level {name} {
+  set layer [$::tech findLayer $name]
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} { return 0 }
+  return [$layer getRoutingLevel]
+}
+
+# A range such as M2-M6 lies within the targets' layers
+proc layers_within {range} {
+  lassign [split $range -] low high
+  set low_level  [layer_level $low]
+  set high_level [layer_level $high]
+  return [expr {$low_level > 0 && $high_level >= $low_level &&
+    $low_level >= [layer_level $::spec_layer_min] && $high_level <= [layer_level $::spec_layer_max]}]
+}
+
+# ============================================================================
+# Settings against the targets
+# ============================================================================
+result [expr {[string is double -strict $setting(core_utilization)] &&
+  abs($setting(core_utilization) - $spec_utilization) < 1e-6}] settings_utilization \
+  "core_utilization $setting(core_utilization) (target $spec_utilization)"
+
+set macro_errors {}
+foreach {name target} [list tlb_master $spec_tlb_master tlb_count $spec_tlb_count \
+    buffer_master $spec_buffer_master buffer_count $spec_buffer_count] {
+  if {$setting($name) ne $target} { lappend macro_errors "$name $setting($name)" }
+}
+if {![string is double -strict $setting(tlb_channel)] ||
+    abs($setting(tlb_channel) - $spec_tlb_channel) > $channel_margin} {
+  lappend macro_errors "tlb_channel $setting(tlb_channel)"
+}
+result [expr {[llength $macro_errors] == 0}] settings_macros \
+  "$spec_tlb_count of $spec_tlb_master, channel $spec_tlb_channel um +- $channel_margin,\
+  $spec_buffer_count of $spec_buffer_master[off_target $macro_errors]"
+
+# The slice height counts halos, but no width is given for them, so the
+# setting is held only to be above zero.
+result [expr {[string is double -strict $setting(macro_halo)] && $setting(macro_halo) > 0}] settings_keep_out \
+  "macro_halo $setting(macro_halo) um, above zero"
+
+set pin_errors {}
+if {$setting(pin_layer) ne $spec_pin_layer} { lappend pin_errors "pin_layer $setting(pin_layer)" }
+foreach group $setting(pins_west) {
+  if {![string match $spec_west_pins $group]} { lappend pin_errors "$group west" }
+}
+foreach group $setting(pins_east) {
+  if {[string match $spec_west_pins $group]} { lappend pin_errors "$group east" }
+}
+result [expr {[llength $pin_errors] == 0}] settings_pins \
+  "$spec_west_pins west, all else east, on $spec_pin_layer[off_target $pin_errors]"
+
+set layer_errors {}
+if {$setting(layer_min) ne $spec_layer_min} { lappend layer_errors "layer_min $setting(layer_min)" }
+if {$setting(layer_max) ne $spec_layer_max} { lappend layer_errors "layer_max $setting(layer_max)" }
+if {$setting(supply_layer) ne $spec_supply_layer} { lappend layer_errors "supply_layer $setting(supply_layer)" }
+foreach name {signal_layers clock_layers} {
+  if {![layers_within $setting($name)]} { lappend layer_errors "$name $setting($name)" }
+}
+result [expr {[llength $layer_errors] == 0}] settings_layers \
+  "signal $setting(signal_layers), clock $setting(clock_layers), within $spec_layer_min-$spec_layer_max,\
+  supply on $spec_supply_layer[off_target $layer_errors]"
+
+set scan_errors {}
+if {$setting(scan_chains) != $spec_scan_chains} { lappend scan_errors "scan_chains $setting(scan_chains)" }
+if {![string is integer -strict $setting(scan_chain_limit)] || $setting(scan_chain_limit) < 1 ||
+    $setting(scan_chain_limit) > $spec_chain_limit} {
+  lappend scan_errors "scan_chain_limit $setting(scan_chain_limit)"
+}
+result [expr {[llength $scan_errors] == 0}] settings_scan \
+  "$spec_scan_chains chains of at most $spec_chain_limit[off_target $scan_errors]"
 
 # ============================================================================
 # Starting utilization (floorplan only)
@@ -58,9 +201,9 @@ if {$stage eq "floorplan"} {
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {$area / $core_area}]
-  result [expr {abs($utilization - $core_utilization) <= $utilization_margin}] utilization \
+  result [expr {abs($utilization - $spec_utilization) <= $utilization_margin}] utilization \
     [format "%.2f %% of %.1f um2 (target %.1f +- %.1f)" [expr {100 * $utilization}] $core_area \
-      [expr {100 * $core_utilization}] [expr {100 * $utilization_margin}]]
+      [expr {100 * $spec_utilization}] [expr {100 * $utilization_margin}]]
 }
 
 # ============================================================================
@@ -76,8 +219,8 @@ proc macros_of {master_name} {
   return $found
 }
 
-set tlb [macros_of $tlb_master]
-result [expr {[llength $tlb] == $tlb_count}] tlb_count "[llength $tlb] of $tlb_master"
+set tlb [macros_of $spec_tlb_master]
+result [expr {[llength $tlb] == $spec_tlb_count}] tlb_count "[llength $tlb] of $spec_tlb_master"
 set tlb_columns [dict create]
 foreach inst $tlb {
   dict lappend tlb_columns [[$inst getBBox] xMin] $inst
@@ -96,11 +239,13 @@ if {[llength $columns] == 2} {
   result $orients_ok tlb_orientation "left column MY, right column R0"
   set left_edge  [[[lindex [dict get $tlb_columns $left] 0] getBBox] xMax]
   set channel [um [expr {$right - $left_edge}]]
-  result [expr {abs($channel - $tlb_channel) <= 1.0}] tlb_channel [format "%.2f um (target %.1f +- 1)" $channel $tlb_channel]
+  result [expr {abs($channel - $spec_tlb_channel) <= $channel_margin}] tlb_channel \
+    [format "%.2f um (target %.1f +- %.1f)" $channel $spec_tlb_channel $channel_margin]
 }
 
-set buffers [macros_of $buffer_master]
-result [expr {[llength $buffers] == $buffer_count}] buffer_count "[llength $buffers] of $buffer_master"
+# The buffers' orientation and east strip are the floorplan's own choice.
+set buffers [macros_of $spec_buffer_master]
+result [expr {[llength $buffers] == $spec_buffer_count}] buffer_count "[llength $buffers] of $spec_buffer_master"
 set buffer_ok 1
 set buffer_x {}
 foreach inst $buffers {
@@ -116,7 +261,7 @@ if {[llength $buffer_x] == 1 && [llength $tlb] > 0} {
   foreach inst $tlb {
     set tlb_east [expr {max($tlb_east, [[$inst getBBox] xMax])}]
   }
-  result [expr {[$buffer_box xMin] > $tlb_east && $east_strip >= $buffer_east_strip - 1.0}] buffer_east \
+  result [expr {[$buffer_box xMin] > $tlb_east && $east_strip >= $setting(buffer_east_strip) - 1.0}] buffer_east \
     [format "east of the TLB, %.2f um from the core's east edge" $east_strip]
 }
 
@@ -134,7 +279,7 @@ result $macro_ok macro_fixed "every macro fixed inside the core"
 # ============================================================================
 # Keep-outs: no standard cell and no row within the halo of a macro
 # ============================================================================
-set halo [expr {round($macro_halo * $dbu) - 1}]
+set halo [expr {round($setting(macro_halo) * $dbu) - 1}]
 set intruders {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
@@ -158,10 +303,10 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {[llength $intruders] == 0}] keep_out \
-  "[llength $intruders] cells or rows within $macro_halo um of a macro [lrange $intruders 0 4]"
+  "[llength $intruders] cells or rows within $setting(macro_halo) um of a macro [lrange $intruders 0 4]"
 
 # ============================================================================
-# Pins: sides, order and layers
+# Pins: sides, layer, and the settings' lists and order
 # ============================================================================
 proc pin_place {bterm} {
   foreach bpin [$bterm getBPins] {
@@ -187,29 +332,40 @@ proc group_of {name groups} {
 
 set side_errors {}
 set layer_errors {}
-set order_errors {}
-foreach side {west east} groups [list $pins_west $pins_east] {
-  set seen {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} { continue }
-    set name [$bterm getName]
-    set group [group_of $name $groups]
-    if {$group < 0} { continue }
-    set place [pin_place $bterm]
-    if {$place eq {}} {
-      lappend side_errors "$name unplaced"
-      continue
-    }
-    lassign $place layer x y
-    if {[edge_of $x] ne $side} { lappend side_errors "$name [edge_of $x]" }
-    if {$layer ne $pin_layer} { lappend layer_errors "$name $layer" }
-    regexp {\[([0-9]+)\]$} $name -> index
-    if {![info exists index]} { set index 0 }
-    lappend seen [list $y $group $index $name]
-    unset index
+set unlisted {}
+set seen [dict create west {} east {}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  set name [$bterm getName]
+  set place [pin_place $bterm]
+  if {$place eq {}} {
+    lappend side_errors "$name unplaced"
+    continue
   }
+  lassign $place layer x y
+  set side [expr {[string match $spec_west_pins $name] ? "west" : "east"}]
+  if {[edge_of $x] ne $side} { lappend side_errors "$name [edge_of $x]" }
+  if {$layer ne $spec_pin_layer} { lappend layer_errors "$name $layer" }
+
+  set west_group [group_of $name $setting(pins_west)]
+  set east_group [group_of $name $setting(pins_east)]
+  if {($west_group >= 0) + ($east_group >= 0) != 1} {
+    lappend unlisted $name
+    continue
+  }
+  set index 0
+  regexp {\[([0-9]+)\]$} $name -> index
+  if {$west_group >= 0} {
+    dict lappend seen west [list $y $west_group $index $name]
+  } else {
+    dict lappend seen east [list $y $east_group $index $name]
+  }
+}
+
+set order_errors {}
+foreach side {west east} {
   set previous {-1 -1}
-  foreach entry [lsort -integer -index 0 $seen] {
+  foreach entry [lsort -integer -index 0 [dict get $seen $side]] {
     lassign $entry y group index name
     if {[lindex $previous 0] > $group || ([lindex $previous 0] == $group && [lindex $previous 1] > $index)} {
       lappend order_errors $name
@@ -218,38 +374,16 @@ foreach side {west east} groups [list $pins_west $pins_east] {
   }
 }
 
-set fabric_ok 1
-set unlisted {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} { continue }
-  set name [$bterm getName]
-  set west [expr {[group_of $name $pins_west] >= 0}]
-  set east [expr {[group_of $name $pins_east] >= 0}]
-  if {$west + $east != 1} { lappend unlisted $name }
-  if {[string match fab_* $name] != $west} { set fabric_ok 0 }
-}
-result [expr {$fabric_ok && [llength $unlisted] == 0}] pin_groups "fab_* west, all else east; unlisted: [llength $unlisted]"
-result [expr {[llength $side_errors] == 0}] pin_sides "[llength $side_errors] off their edge [lrange $side_errors 0 4]"
-result [expr {[llength $order_errors] == 0}] pin_order "[llength $order_errors] out of order [lrange $order_errors 0 4]"
-result [expr {[llength $layer_errors] == 0}] pin_layer "[llength $layer_errors] not on $pin_layer [lrange $layer_errors 0 4]"
+result [expr {[llength $side_errors] == 0}] pin_sides \
+  "$spec_west_pins west, all else east; [llength $side_errors] off their edge [lrange $side_errors 0 4]"
+result [expr {[llength $layer_errors] == 0}] pin_layer "[llength $layer_errors] not on $spec_pin_layer [lrange $layer_errors 0 4]"
+result [expr {[llength $unlisted] == 0}] pin_groups "[llength $unlisted] ports in no list of the settings or in both [lrange $unlisted 0 4]"
+result [expr {[llength $order_errors] == 0}] pin_order "[llength $order_errors] out of the settings' order [lrange $order_errors 0 4]"
 
 # ============================================================================
-# Routing and supply layers
+# Supply pins and grid
 # ============================================================================
-set tech [ord::get_db_tech]
-proc layer_level {name} {
-  return [[$::tech findLayer $name] getRoutingLevel]
-}
-set top_level [layer_level $layer_max]
-set layers_ok 1
-foreach range [list $signal_layers $clock_layers] {
-  lassign [split $range -] low high
-  if {[layer_level $high] > $top_level || [layer_level $low] < [layer_level $layer_min]} {
-    set layers_ok 0
-  }
-}
-result $layers_ok routing_layers "signal $signal_layers, clock $clock_layers, within $layer_min-$layer_max"
-
+set top_level [layer_level $spec_layer_max]
 set supply_errors {}
 foreach name {VDD VSS} {
   set net [$block findNet $name]
@@ -264,7 +398,7 @@ foreach net [$block getNets] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         incr pins
-        if {[[$box getTechLayer] getName] ne $supply_layer} {
+        if {[[$box getTechLayer] getName] ne $spec_supply_layer} {
           lappend supply_errors "[$net getName] pin on [[$box getTechLayer] getName]"
         }
       }
@@ -282,7 +416,7 @@ foreach net [$block getNets] {
 }
 if {$stage ne "floorplan"} {
   result [expr {[llength $supply_errors] == 0}] supply_layers \
-    "VDD and VSS pins on $supply_layer, grid under $layer_max [lrange [lsort -unique $supply_errors] 0 4]"
+    "VDD and VSS pins on $spec_supply_layer, grid within $spec_layer_max [lrange [lsort -unique $supply_errors] 0 4]"
 }
 
 # ============================================================================
@@ -337,7 +471,14 @@ if {$stage ne "floorplan"} {
   set chain_errors {}
   set lengths {}
   set chained 0
-  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set ports [dict create in 0 out 0]
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_(in|out)\[[0-9]+\]$} [$bterm getName] -> direction]} { dict incr ports $direction }
+  }
+  dict for {direction count} $ports {
+    if {$count != $spec_scan_chains} { lappend chain_errors "$count scan_$direction ports" }
+  }
+  for {set chain 0} {$chain < $spec_scan_chains} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL"} {
       lappend chain_errors "scan_in\[$chain\] missing"
@@ -367,19 +508,19 @@ if {$stage ne "floorplan"} {
     }
     lappend lengths $length
     incr chained $length
-    if {$length > $scan_chain_limit} { lappend chain_errors "chain $chain holds $length flops" }
-    foreach pattern $scan_no_end {
+    if {$length > $spec_chain_limit} { lappend chain_errors "chain $chain holds $length flops" }
+    foreach pattern $setting(scan_no_end) {
       if {$last ne "" && [string match $pattern $last]} { lappend chain_errors "chain $chain ends on $last" }
     }
   }
   result [expr {[llength $chain_errors] == 0}] scan_chains \
-    "$scan_chains chains of at most $scan_chain_limit, lengths $lengths [lrange $chain_errors 0 3]"
+    "$spec_scan_chains chains of at most $spec_chain_limit, lengths $lengths [lrange $chain_errors 0 3]"
   result [expr {$chained == $scan_flops && $scan_flops > 0}] scan_coverage "$chained of $scan_flops scan flops in chains"
 
   # Scan enable reaches every SE pin through a buffer tree
   set enable_loads 0
   set widest 0
-  set pending [list [[$block findBTerm $scan_enable_port] getNet]]
+  set pending [list [[$block findBTerm $setting(scan_enable_port)] getNet]]
   set se_pins 0
   foreach inst [$block getInsts] {
     set term [$inst findITerm SE]
@@ -400,8 +541,8 @@ if {$stage ne "floorplan"} {
       }
     }
   }
-  result [expr {$enable_loads == $se_pins && $widest <= $scan_enable_fanout}] scan_enable \
-    "$enable_loads of $se_pins SE pins, widest net $widest loads (at most $scan_enable_fanout)"
+  result [expr {$enable_loads == $se_pins && $widest <= $setting(scan_enable_fanout)}] scan_enable \
+    "$enable_loads of $se_pins SE pins, widest net $widest loads (at most $setting(scan_enable_fanout))"
 }
 
 # ============================================================================
