@@ -10,7 +10,6 @@ set site_name           asap7sc7p5t
 set core_utilization    0.46
 set core_aspect         [expr {110.0 / 190.0}]
 set core_margin         1.08
-set utilization_margin  0.005
 
 # ============================================================================
 # Macros
