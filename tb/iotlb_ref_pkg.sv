@@ -238,6 +238,18 @@ package iotlb_ref_pkg;
       return table_base + 40'(vpn[8:0]) * 8;
     endfunction
 
+    // Address of the entry read at one level of a mapped page's walk
+    function logic [39:0] entry_address(int stream, logic [35:0] vpn, int level);
+      logic [39:0] table_base;
+      logic [63:0] word;
+      table_base = stream_base[stream];
+      for (int upper = 4; upper > level; upper--) begin
+        word = read_word(table_base + 40'(vpn[(upper-1)*9+:9]) * 8);
+        table_base = {word[PTE_FRAME_HI:PTE_FRAME_LO], 12'd0};
+      end
+      return table_base + 40'(vpn[(level-1)*9+:9]) * 8;
+    endfunction
+
     function page_history history_of(int stream, logic [35:0] vpn);
       longint key;
       key = page_key(stream, vpn);

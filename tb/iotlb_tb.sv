@@ -253,7 +253,10 @@ module iotlb_tb;
   int          read_error_pct  = 0;
   bit          memory_frozen   = 1'b0;
   logic [39:0] memory_release  = '0;
+  longint      read_release[longint];
   longint      walk_returns    = 0;
+  longint      return_cycles[$];
+  logic [39:0] return_beats[$];
   longint      bus_errors_made = 0;
   longint      bus_faults_seen = 0;
 
@@ -550,10 +553,17 @@ module iotlb_tb;
     if (ptw_rvalid && ptw_rready && rst_n) begin
       r_taken = 1'b1;
       walk_returns++;
+      return_cycles.push_back(cycle);
+      return_beats.push_back(read_address[int'(ptw_rid)]);
+      if (return_cycles.size() > 64) begin
+        void'(return_cycles.pop_front());
+        void'(return_beats.pop_front());
+      end
       last_progress = cycle;
     end
     if (ptw_arvalid && ptw_arready && rst_n) begin
-      int id;
+      int     id;
+      longint beat;
       id = int'(ptw_arid);
       walk_reads++;
       last_progress = cycle;
@@ -570,6 +580,8 @@ module iotlb_tb;
       read_address[id] = {ptw_araddr[39:5], 5'd0};
       read_error[id] = bit'(chance(read_error_pct));
       read_due[id]   = cycle + longint'($urandom_range(read_latency_hi, read_latency_lo));
+      beat           = longint'(ptw_araddr[39:5]);
+      if (read_release.exists(beat) && read_release[beat] > read_due[id]) read_due[id] = read_release[beat];
       read_busy[id]  = 1'b1;
     end
   endtask
@@ -951,6 +963,12 @@ module iotlb_tb;
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
+
+  // Answer the read of the beat that holds a table entry no earlier than
+  // cycle 'at'
+  function automatic void hold_read(logic [39:0] address, longint at);
+    read_release[longint'(address[39:5])] = at;
+  endfunction
 
   // Resets: asserted part way through a cycle and released a quarter cycle
   // after an edge, so that the fabric partners present a request and the

@@ -495,6 +495,82 @@
     fold_traffic(1, "case 3, both resets");
   endtask
 
+  // One reset pin; the partners leave with rst_n
+  task automatic reset_pin(bit core, bit level);
+    if (core) begin
+      rst_n = level;
+      if (!level) partners_reset();
+    end else begin
+      ctl_rst_n = level;
+    end
+  endtask
+
+  // The two resets in turn, each low for 8 cycles, the second asserted 'gap'
+  // cycles after the first is released. Every change comes three quarters
+  // of a cycle after an edge, so no edge samples both low unless 'gap' is
+  // negative.
+  task automatic resets_in_turn(bit core_first, int gap);
+    @(posedge clk);
+    #(period_ns * 0.75);
+    for (int step = 0; step <= 16 + gap; step++) begin
+      if (step == 0) reset_pin(core_first, 1'b0);
+      if (step == 8 + gap) reset_pin(!core_first, 1'b0);
+      if (step == 8) reset_pin(core_first, 1'b1);
+      if (step == 16 + gap) reset_pin(!core_first, 1'b1);
+      if (step < 16 + gap) begin
+        @(posedge clk);
+        #(period_ns * 0.75);
+      end
+    end
+  endtask
+
+  task automatic expect_link_disable(logic [3:0] applied, bit refused, string label);
+    logic [31:0] value;
+    logic [31:0] status;
+    csr_read(REG_LINK_DISABLE, value);
+    csr_read(REG_STATUS, status);
+    if (value[3:0] != applied || status[4] != refused) begin
+      fail($sformatf("cycle %0d: %s: LINK_DISABLE %h and STATUS[4] %0d, expected %h and %0d",
+                     cycle, label, value[3:0], status[4], applied, refused));
+    end
+  endtask
+
+  // A core reset and a control reset that never overlap on a clk edge keep
+  // LINK_DISABLE and the refused flag, in either order and at any spacing;
+  // one shared edge clears both
+  task automatic eco_reset_order();
+    string label;
+    eco_quiet();
+    for (int shift = 0; shift < 2; shift++) begin
+      for (int order = 0; order < 2; order++) begin
+        for (int gap = 0; gap <= (order == 0 ? 3 : 4); gap++) begin
+          label = $sformatf("%s reset released, the other asserted %0d edges later, %s phase",
+                            order == 0 ? "core" : "control", gap, shift == 0 ? "first" : "second");
+          set_link_disable(4'h1, label);
+          set_link_disable(4'h3, {label, ", refused"});
+          while (csr_lock) @(posedge clk);
+          ctl_edge();
+          if (shift == 1) wait_cycles(1);
+          resets_in_turn(order == 0, gap);
+          expect_link_disable(4'h1, 1'b1, label);
+          for (int s = 0; s < 4; s++) program_stream(s, 1'b1);
+          wait_ready();
+        end
+      end
+    end
+
+    for (int order = 0; order < 2; order++) begin
+      set_link_disable(4'h1, "reset order, shared edge");
+      set_link_disable(4'h3, "reset order, shared edge, refused");
+      resets_in_turn(order == 0, -1);
+      model.link_disable = 4'h0;
+      expect_link_disable(4'h0, 1'b0, $sformatf("%s reset first, both low on one edge", order == 0 ? "core" : "control"));
+      for (int s = 0; s < 4; s++) program_stream(s, 1'b1);
+      wait_ready();
+    end
+    fold_traffic(1, "reset order");
+  endtask
+
   // A write against the rule, with requests in flight, is applied. Each
   // page gets one request in the window, because order across the change is
   // free.
@@ -565,7 +641,10 @@
       "cases": eco_merge_behind_walk();
       "resets": begin
         eco_wait_reset();
-        if (eco_top) eco_reset_while_disabled();
+        if (eco_top) begin
+          eco_reset_while_disabled();
+          eco_reset_order();
+        end
       end
       "registers": begin
         if (eco_top) begin

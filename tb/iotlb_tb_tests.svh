@@ -269,6 +269,405 @@
     drain(20000);
     read_latency_lo = 4;
     read_latency_hi = 40;
+    set_fills();
+    walk_cache_pairs();
+  endtask
+
+  // ==========================================================================
+  // Fills of one TLB set and one walk cache set in flight together
+  // ==========================================================================
+  localparam logic [35:0] SET_REGIONS  = 36'h0_0c00_0000;
+  localparam logic [35:0] PAIR_REGIONS = 36'h0_0d00_0000;
+
+  int set_trial = 0;
+
+  // Pages of one TLB set, each in its own 2 MB region, whose upper levels a
+  // walk of another page there has put in the walk cache. Every trial takes
+  // a set that is empty since the last full invalidation.
+  task automatic set_pages(int port, int count, output logic [35:0] pages[$]);
+    logic [7:0] set;
+    set = 8'h20 + 8'(set_trial);
+    pages.delete();
+    for (int i = 0; i < count; i++) begin
+      logic [35:0] region;
+      region = SET_REGIONS + 36'((set_trial * 8 + i) * 'h200);
+      pages.push_back(region + 36'(set));
+      void'(map_page(port, region + 36'(set), 1'b1, 1'b1));
+      void'(map_page(port, region + 36'(set ^ 8'h80), 1'b1, 1'b1));
+      send(port, port, region + 36'(set ^ 8'h80), 1'b0, 1);
+    end
+    drain(4000);
+    set_trial++;
+  endtask
+
+  // One request to each page, accepted on consecutive cycles, every walk
+  // reading its leaf alone, the results 'spacing' cycles apart in page order
+  task automatic set_burst(int port, logic [35:0] pages[$], int spacing, string label);
+    logic [31:0] h;
+    logic [31:0] m;
+    logic [31:0] g;
+    longint      reads;
+    snapshot_counts(port, h, m, g);
+    reads = walk_reads;
+    foreach (pages[i]) hold_read(model.leaf_address(port, pages[i]), cycle + 60 + i * spacing);
+    return_cycles.delete();
+    return_beats.delete();
+    foreach (pages[i]) fab_queue[port].push_back(request(port, pages[i], 1'b0));
+    drain(4000);
+    read_release.delete();
+    if (walk_reads - reads != longint'(pages.size())) begin
+      fail($sformatf("cycle %0d: %s: %0d walker reads for %0d walks of cached regions",
+                     cycle, label, walk_reads - reads, pages.size()));
+    end
+    for (int i = 1; i < return_cycles.size(); i++) begin
+      if (return_cycles[i] - return_cycles[i - 1] != longint'(spacing)) begin
+        fail($sformatf("cycle %0d: set-up: %s: walk results %0d cycles apart", cycle, label,
+                       return_cycles[i] - return_cycles[i - 1]));
+      end
+    end
+    expect_counts(port, h, m, g, 0, pages.size(), 0, {label, ", the burst"});
+  endtask
+
+  // Every page of the list hits
+  task automatic set_hits(int port, logic [35:0] pages[$], string label);
+    logic [31:0] h;
+    logic [31:0] m;
+    logic [31:0] g;
+    snapshot_counts(port, h, m, g);
+    foreach (pages[i]) fab_queue[port].push_back(request(port, pages[i], 1'b0));
+    drain(4000);
+    expect_counts(port, h, m, g, pages.size(), 0, 0, {label, ", read again"});
+  endtask
+
+  // Fill the set one page at a time, so the pages take ways 0 upwards
+  task automatic set_fill_each(int port, logic [35:0] pages[$]);
+    foreach (pages[i]) begin
+      send(port, port, pages[i], 1'b0, 1);
+      drain(4000);
+    end
+  endtask
+
+  task automatic set_fills();
+    int          spacings[8] = '{1, 2, 3, 4, 6, 8, 11, 16};
+    logic [35:0] pages[$];
+    logic [35:0] filled[$];
+    logic [35:0] burst[$];
+    logic [31:0] h;
+    logic [31:0] m;
+    logic [31:0] g;
+    longint      reads;
+    longint      returns;
+    logic [27:0] frame;
+    string       label;
+    int          port;
+
+    invalidate(3, 0, '0);
+    ar_ready_pct    = 100;
+    read_latency_lo = 30;
+    read_latency_hi = 30;
+
+    // Two, three and four misses of an empty set in flight together
+    for (int count = 2; count <= 4; count++) begin
+      foreach (spacings[k]) begin
+        // two and three pages at every other spacing
+        if (count < 4 && k % 2 != count % 2) continue;
+        port = set_trial % PORTS;
+        set_pages(port, count, pages);
+        label = $sformatf("%0d pages of one set, walk results %0d cycles apart", count, spacings[k]);
+        set_burst(port, pages, spacings[k], label);
+        set_hits(port, pages, label);
+      end
+    end
+
+    // Twenty bursts of four pages of one set, idle between them
+    read_latency_lo = 10;
+    read_latency_hi = 40;
+    port = set_trial % PORTS;
+    set_pages(port, 4, pages);
+    snapshot_counts(port, h, m, g);
+    reads = walk_reads;
+    for (int round = 0; round < 20; round++) begin
+      foreach (pages[i]) fab_queue[port].push_back(request(port, pages[i], 1'b0));
+      drain(4000);
+    end
+    expect_counts(port, h, m, g, 76, 4, 0, "twenty bursts of four pages of one set");
+    if (walk_reads - reads != 4) begin
+      fail($sformatf("cycle %0d: twenty bursts of four pages of one set: %0d walker reads, expected 4", cycle, walk_reads - reads));
+    end
+    read_latency_lo = 30;
+    read_latency_hi = 30;
+
+    // Two misses in flight in a set with two valid ways
+    port = set_trial % PORTS;
+    set_pages(port, 4, pages);
+    filled = pages[0:1];
+    burst  = pages[2:3];
+    set_fill_each(port, filled);
+    set_burst(port, burst, 3, "two pages into a set with two valid ways");
+    set_hits(port, pages, "two pages into a set with two valid ways");
+
+    // Four misses in flight in a full set: the victim counter moves on with
+    // each fill, so the four take four different ways
+    port = set_trial % PORTS;
+    set_pages(port, 8, pages);
+    filled = pages[0:3];
+    burst  = pages[4:7];
+    set_fill_each(port, filled);
+    set_burst(port, burst, 2, "four pages into a full set");
+    set_hits(port, burst, "four pages into a full set");
+
+    // A miss in flight in a full set while another page of the set is
+    // invalidated: the fill takes the way freed
+    for (int freed = 0; freed < 4; freed++) begin
+      port = set_trial % PORTS;
+      set_pages(port, 5, pages);
+      filled = pages[0:3];
+      set_fill_each(port, filled);
+      hold_read(model.leaf_address(port, pages[4]), cycle + 300);
+      returns = walk_returns;
+      send(port, port, pages[4], 1'b0, 1);
+      wait_sent(port);
+      wait_cycles(20);
+      invalidate(1, port, pages[freed]);
+      if (walk_returns != returns) fail($sformatf("cycle %0d: set-up: the walk returned before the invalidation completed", cycle));
+      drain(4000);
+      read_release.delete();
+      pages.delete(freed);
+      set_hits(port, pages, $sformatf("a miss in a full set while way %0d is invalidated", freed));
+    end
+
+    // A write to a read-only page of a full set misses and is walked after
+    // the page is made writable: the fill rewrites the page's own way
+    port = set_trial % PORTS;
+    set_pages(port, 4, pages);
+    frame = frame_of(port, pages[0]);
+    model.map(port, pages[0], 1'b1, frame, 1'b1, 1'b0, cycle);
+    set_fill_each(port, pages);
+    model.map(port, pages[0], 1'b1, frame, 1'b1, 1'b1, cycle);
+    snapshot_counts(port, h, m, g);
+    send(port, port, pages[0], 1'b1, 1);
+    drain(4000);
+    expect_counts(port, h, m, g, 0, 1, 0, "write to a read-only page of a full set");
+    snapshot_counts(port, h, m, g);
+    send(port, port, pages[0], 1'b1, 1);
+    for (int i = 1; i < 4; i++) send(port, port, pages[i], 1'b0, 1);
+    drain(4000);
+    expect_counts(port, h, m, g, 4, 0, 0, "full set after a write to its read-only page was walked");
+
+    // The same write in flight with a miss of a new page, in a set with one
+    // free way, each walk returning first in turn
+    for (int order = 0; order < 2; order++) begin
+      port = set_trial % PORTS;
+      set_pages(port, 4, pages);
+      frame = frame_of(port, pages[0]);
+      model.map(port, pages[0], 1'b1, frame, 1'b1, 1'b0, cycle);
+      filled = pages[0:2];
+      set_fill_each(port, filled);
+      model.map(port, pages[0], 1'b1, frame, 1'b1, 1'b1, cycle);
+      hold_read(model.leaf_address(port, pages[0]), cycle + (order == 0 ? 60 : 66));
+      hold_read(model.leaf_address(port, pages[3]), cycle + (order == 0 ? 66 : 60));
+      snapshot_counts(port, h, m, g);
+      send(port, port, pages[0], 1'b1, 1);
+      send(port, port, pages[3], 1'b0, 1);
+      drain(4000);
+      read_release.delete();
+      expect_counts(port, h, m, g, 0, 2, 0, "write to a read-only page and a new page of one set");
+      snapshot_counts(port, h, m, g);
+      send(port, port, pages[0], 1'b1, 1);
+      for (int i = 1; i < 4; i++) send(port, port, pages[i], 1'b0, 1);
+      drain(4000);
+      expect_counts(port, h, m, g, 4, 0, 0,
+                    $sformatf("set after a rewrite and a new page filled %s", order == 0 ? "in that order" : "the other way round"));
+    end
+
+    // A second page of the set looked up in each cycle around the fill of
+    // the first, so that the fill writes while the lookup is in L1 to L3
+    for (int offset = -3; offset <= 8; offset++) begin
+      longint released;
+      port = set_trial % PORTS;
+      set_pages(port, 2, pages);
+      released = cycle + 60;
+      hold_read(model.leaf_address(port, pages[0]), released);
+      send(port, port, pages[0], 1'b0, 1);
+      while (cycle < released + offset - 1) @(posedge clk);
+      send(port, port, pages[1], 1'b0, 1);
+      drain(4000);
+      read_release.delete();
+      set_hits(port, pages, $sformatf("a second page of one set accepted %0d cycles from the first one's walk result", offset));
+    end
+
+    // A write to a read-only page of a full set in flight with a miss of a
+    // new page that fills first. Whichever way the new page takes, both
+    // pages hit after. Each round makes 11 fills in slice 2, so the four
+    // rounds meet every value of its victim counter.
+    port = 2;
+    for (int round = 0; round < 4; round++) begin
+      set_pages(port, 5, pages);
+      frame = frame_of(port, pages[0]);
+      model.map(port, pages[0], 1'b1, frame, 1'b1, 1'b0, cycle);
+      filled = pages[0:3];
+      set_fill_each(port, filled);
+      model.map(port, pages[0], 1'b1, frame, 1'b1, 1'b1, cycle);
+      hold_read(model.leaf_address(port, pages[4]), cycle + 60);
+      hold_read(model.leaf_address(port, pages[0]), cycle + 70);
+      send(port, port, pages[0], 1'b1, 1);
+      send(port, port, pages[4], 1'b0, 1);
+      drain(4000);
+      read_release.delete();
+      snapshot_counts(port, h, m, g);
+      send(port, port, pages[0], 1'b1, 1);
+      send(port, port, pages[4], 1'b0, 1);
+      drain(4000);
+      expect_counts(port, h, m, g, 2, 0, 0, $sformatf("round %0d: a new page filled ahead of a rewrite in a full set", round));
+    end
+
+    // A read and a merged write of a read-only page in a set with two valid
+    // ways. The write faults at replay, the fault service makes the page
+    // writable and resumes, and the second walk rewrites the way of the
+    // first fill, so a new page then takes the last free way. Each round
+    // makes 9 fills in slice 1, so the victim counter differs in each.
+    port = 1;
+    for (int round = 0; round < 4; round++) begin
+      set_pages(port, 4, pages);
+      frame = frame_of(port, pages[2]);
+      model.map(port, pages[2], 1'b1, frame, 1'b1, 1'b0, cycle);
+      filled = pages[0:1];
+      set_fill_each(port, filled);
+      send(port, port, pages[2], 1'b0, 1);
+      send(port, port, pages[2], 1'b1, 1);
+      drain(4000);
+      send(port, port, pages[3], 1'b0, 1);
+      drain(4000);
+      set_hits(port, pages, $sformatf("round %0d: a page walked again after a permission fault, then a new page", round));
+    end
+
+    ar_ready_pct    = 80;
+    read_latency_lo = 4;
+    read_latency_hi = 40;
+  endtask
+
+  // One walk cache fill in a set of its own, which moves the victim bit on
+  task automatic extra_cache_fill(int stream, int index);
+    logic [35:0] vpn;
+    vpn = PAIR_REGIONS + 36'(('h80 + index) * 'h200);
+    void'(map_page(stream, vpn, 1'b1, 1'b1));
+    send(2, stream, vpn, 1'b0, 1);
+    drain(4000);
+  endtask
+
+  // Walks of one stream in two 2 MB regions with equal VA[28:21] and
+  // different VA[47:29], so that both fill one walk cache set
+  task automatic walk_cache_pairs();
+    int          spacings[11] = '{0, 1, 2, 3, 5, 8, 13, 21, 30, 38, -6};
+    logic [35:0] first;
+    logic [35:0] second;
+    longint      reads;
+    int          stream;
+
+    stream = 1;
+    invalidate(3, 0, '0);
+    wait_cycles(300);
+    ar_ready_pct    = 100;
+    read_latency_lo = 12;
+    read_latency_hi = 12;
+    first  = '0;
+    second = '0;
+    foreach (spacings[k]) begin
+      if (k % 2 == 1) extra_cache_fill(stream, k);
+      first  = PAIR_REGIONS + 36'(k * 'h200);
+      second = first + 36'h2_0000;
+      void'(map_page(stream, first, 1'b1, 1'b1));
+      void'(map_page(stream, second, 1'b1, 1'b1));
+      void'(map_page(stream, first + 36'd1, 1'b1, 1'b1));
+      void'(map_page(stream, second + 36'd1, 1'b1, 1'b1));
+      hold_read(model.entry_address(stream, first, 2), cycle + 100 + (spacings[k] < 0 ? -spacings[k] : 0));
+      hold_read(model.entry_address(stream, second, 2), cycle + 100 + (spacings[k] > 0 ? spacings[k] : 0));
+      reads = walk_reads;
+      return_cycles.delete();
+      return_beats.delete();
+      fab_queue[0].push_back(request(stream, first, 1'b0));
+      fab_queue[1].push_back(request(stream, second, 1'b0));
+      drain(4000);
+      read_release.delete();
+      if (walk_reads - reads != 8) begin
+        fail($sformatf("cycle %0d: set-up: %0d walker reads for two walks of new regions", cycle, walk_reads - reads));
+      end
+      begin
+        longint level2[2];
+        level2 = '{-1, -1};
+        foreach (return_beats[i]) begin
+          if (return_beats[i][39:5] == model.entry_address(stream, first, 2) >> 5) level2[0] = return_cycles[i];
+          if (return_beats[i][39:5] == model.entry_address(stream, second, 2) >> 5) level2[1] = return_cycles[i];
+        end
+        if (level2[0] < 0 || level2[1] < 0 || level2[1] - level2[0] > longint'(spacings[k] + 1) ||
+            level2[1] - level2[0] < longint'(spacings[k] - 1)) begin
+          fail($sformatf("cycle %0d: set-up: level 2 reads returned on cycles %0d and %0d, %0d cycles apart intended",
+                         cycle, level2[0], level2[1], spacings[k]));
+        end
+      end
+      for (int region = 0; region < 2; region++) begin
+        reads = walk_reads;
+        send(region, stream, (region == 0 ? first : second) + 36'd1, 1'b0, 1);
+        drain(4000);
+        if (walk_reads - reads != 1) begin
+          fail($sformatf("cycle %0d: walk cache: level 2 reads of two walks %0d cycles apart into one empty set, then %0d walker reads for a next page of the %s region, expected 1",
+                         cycle, spacings[k], walk_reads - reads, region == 0 ? "first" : "second"));
+        end
+      end
+    end
+
+    // The second walk looked up in each cycle around the first one's fill,
+    // so that the fill writes while the lookup is in the walk cache's stages
+    for (int offset = -14; offset <= 4; offset++) begin
+      longint released;
+      if (offset % 2 != 0) extra_cache_fill(stream, 40 + offset);
+      first  = PAIR_REGIONS + 36'((offset + 'h50) * 'h200);
+      second = first + 36'h2_0000;
+      void'(map_page(stream, first, 1'b1, 1'b1));
+      void'(map_page(stream, second, 1'b1, 1'b1));
+      void'(map_page(stream, first + 36'd1, 1'b1, 1'b1));
+      void'(map_page(stream, second + 36'd1, 1'b1, 1'b1));
+      released = cycle + 80;
+      hold_read(model.entry_address(stream, first, 2), released);
+      send(0, stream, first, 1'b0, 1);
+      while (cycle < released + offset - 1) @(posedge clk);
+      send(1, stream, second, 1'b0, 1);
+      drain(4000);
+      read_release.delete();
+      for (int region = 0; region < 2; region++) begin
+        reads = walk_reads;
+        send(region, stream, (region == 0 ? first : second) + 36'd1, 1'b0, 1);
+        drain(4000);
+        if (walk_reads - reads != 1) begin
+          fail($sformatf("cycle %0d: walk cache: a walk accepted %0d cycles from another's level 2 result, same set, then %0d walker reads for a next page of the %s region, expected 1",
+                         cycle, offset, walk_reads - reads, region == 0 ? "first" : "second"));
+        end
+      end
+    end
+    first = PAIR_REGIONS + 36'(($size(spacings) - 1) * 'h200);
+
+    // Two more regions of the last set, walked one after the other: the
+    // victim bit toggles between their fills, so they take both ways and the
+    // first region is left out
+    begin
+      logic [35:0] probes[5];
+      int          expected[5] = '{4, 4, 1, 1, 4};
+      probes = '{first + 36'h4_0000, first + 36'h6_0000, first + 36'h4_0001, first + 36'h6_0001, first + 36'd2};
+      foreach (probes[i]) begin
+        void'(map_page(stream, probes[i], 1'b1, 1'b1));
+        reads = walk_reads;
+        send(0, stream, probes[i], 1'b0, 1);
+        drain(4000);
+        if (walk_reads - reads != longint'(expected[i])) begin
+          fail($sformatf("cycle %0d: walk cache: %0d walker reads for page %h after two fills of a full set, expected %0d",
+                         cycle, walk_reads - reads, probes[i], expected[i]));
+        end
+      end
+    end
+
+    ar_ready_pct    = 80;
+    read_latency_lo = 4;
+    read_latency_hi = 40;
   endtask
 
   // ==========================================================================
@@ -1296,7 +1695,78 @@
     wait_ready();
     traffic_on();
     wait_cycles(500);
+    clear_with_command();
     service_on = 1;
+  endtask
+
+  localparam logic [35:0] CLEAR_PAGE = 36'h0_0630_0000;
+
+  // A core reset alone, with an invalidation of 'kind' (0 none) written as
+  // soon as the AXI4-Lite port accepts after it. Returns, for each port, the
+  // cycles from the edge that samples rst_n high to the first ready edge.
+  task automatic reset_with_command(int kind, output int delay[PORTS]);
+    bit seen[PORTS];
+    foreach (delay[p]) begin
+      delay[p] = -1;
+      seen[p]  = 1'b0;
+    end
+    if (kind != 0) begin
+      fork
+        begin
+          wait_cycles(4);
+          model.invalidation_started(kind, 1, CLEAR_PAGE, cycle);
+          csr_write(REG_INV_CMD, {24'd0, 4'd1, 2'd0, 2'(kind)});
+        end
+      join_none
+    end
+    pulse_resets(1'b1, 1'b0, 8);
+    for (int waited = 0; waited < 2000 && !(seen[0] && seen[1] && seen[2] && seen[3]); waited++) begin
+      @(posedge clk);
+      for (int p = 0; p < PORTS; p++) begin
+        if (fab_req_ready[p] && !seen[p]) begin
+          seen[p]  = 1'b1;
+          delay[p] = int'(cycle - core_release);
+        end
+      end
+    end
+    while (csr_lock) @(posedge clk);
+    if (kind != 0) begin
+      wait_command(REG_INV_CMD);
+      model.invalidation_done(kind, 1, CLEAR_PAGE, cycle);
+    end
+    for (int s = 0; s < 4; s++) program_stream(s, 1'b1);
+    wait_ready();
+  endtask
+
+  // An invalidation written during the clear after a core reset is covered
+  // by the clear, so ready rises on the same edge as without it
+  task automatic clear_with_command();
+    int    alone[PORTS];
+    int    delay[PORTS];
+    string kinds[4] = '{"no", "page", "stream", "full"};
+
+    service_on = 0;
+    generators(1'b0);
+    drain(8000);
+    clear_pools();
+    while (csr_lock) @(posedge clk);
+    csr_write(REG_INV_VPN_LO, CLEAR_PAGE[31:0]);
+    csr_write(REG_INV_VPN_HI, {28'd0, CLEAR_PAGE[35:32]});
+    for (int shift = 0; shift < 2; shift++) begin
+      ctl_edge();
+      if (shift == 1) wait_cycles(1);
+      reset_with_command(0, alone);
+      $display("core reset: fabric ready %0d cycles after the release", alone[0]);
+      for (int kind = 1; kind <= 3; kind++) begin
+        ctl_edge();
+        if (shift == 1) wait_cycles(1);
+        reset_with_command(kind, delay);
+        if (delay != alone || alone[0] < 0) begin
+          fail($sformatf("cycle %0d: ports 0 to 3 ready %0d %0d %0d %0d cycles after the core reset's release with a %s invalidation written during the clear, %0d %0d %0d %0d without",
+                         cycle, delay[0], delay[1], delay[2], delay[3], kinds[kind], alone[0], alone[1], alone[2], alone[3]));
+        end
+      end
+    end
   endtask
 
   // ==========================================================================
