@@ -61,12 +61,6 @@ set fabric_in  [get_ports {fab_req_valid fab_req_flit* fab_rsp_ready}]
 set fabric_out [get_ports {fab_req_ready fab_rsp_valid fab_rsp_flit*}]
 set_input_delay  {*}$core -max 320 $fabric_in
 set_input_delay  {*}$core -min 0   $fabric_in
-
-# fab_rsp_ready enables the response skid's 256 data registers. At the top
-# it passes an input buffer and hold cells (up to about 110 ps), and the
-# slice's registers are clocked about 70 ps ahead of the top's mean arrival
-# that the 320 ps counts from, so this one input is held to 500 ps.
-set_input_delay  {*}$core -max 500 [get_ports fab_rsp_ready]
 set_output_delay {*}$core -max 320 $fabric_out
 set_output_delay {*}$core -min 0   $fabric_out
 

@@ -873,8 +873,7 @@ constraints as given in the following table.
 ===================================================  ===========  ============
 Slice ports                                          Budget (ps)  Mode
 ===================================================  ===========  ============
-``fab_*`` but ``fab_rsp_ready``                      320          func, shift
-``fab_rsp_ready``                                    500          func, shift
+``fab_*``                                            320          func, shift
 ``xb_*``, ``walk_*``, ``fault_*``, ``cmd_*``,        600          func, shift
 ``stat_*``, ``ev_*``, ``rst_n``
 ``scan_in``, ``scan_out``                            600          func
@@ -883,11 +882,7 @@ Slice ports                                          Budget (ps)  Mode
 
 The fabric pins face the die edge 5 um away, and that wire takes a few
 picoseconds, so the slice keeps the top's 320 ps. The top's own check covers
-the wire. ``fab_rsp_ready`` is the exception. It enables the response skid's
-256 data registers, and at the top it passes an input buffer and hold cells
-(up to about 110 ps) while the slice's registers are clocked about 70 ps
-ahead of the top's mean arrival that the 320 ps counts from, so the slice
-holds it to 500 ps. Every east pin is one end of a register-to-register hop across the
+the wire. Every east pin is one end of a register-to-register hop across the
 boundary. Outside the slice the hop takes about 600 ps of clock to output,
 wire and repeaters, so the slice keeps 888 - 27 - 600 = 261 ps between its
 register and its pin. The slice's scan pins in the shift mode take the top's
