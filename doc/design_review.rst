@@ -366,3 +366,59 @@ following table, with their reason and cost.
        as with the bypass (``+test=replay``, seed 1, figures
        ``replay_flits_per_100`` and ``replay_flits_per_100_followed``).
        ``+test=cases`` (P4) checks the wait itself.
+   * - C2
+     - A TLB fill chooses its way as it writes. Each miss carries its set's
+       valid ways and the way that holds its page, and L2 and its tracker
+       entry apply every later write to the set; the victim counter moves
+       to the tracker (2.2).
+     - The way was chosen at the lookup, so misses of one set in flight
+       together all took one way and only the page filled last stayed.
+     - Eight tracker entries gain a view of 7 bits and a way register of
+       2. ``+test=misses`` checks two to four misses of one set at result
+       spacings of 1 to 16 cycles, twenty bursts of one set, and fills
+       into full and half-full sets around invalidations.
+   * - C3
+     - Each walk slot applies every later write of the walk cache to its
+       set's valid ways; a lookup held off by a clear counts its set as
+       empty (3.2).
+     - Two walks of one index that looked up before either filled both
+       took way 0.
+     - ``+test=misses`` checks two walks filling one empty set with their
+       level 2 reads -6 to 38 cycles apart.
+   * - C4
+     - The clear after a core reset writes a set on every cycle while
+       ``fabK_req_ready`` is low, even with an invalidation written during
+       it (2.7).
+     - A command landing in the clear set the alternation that an
+       invalidation's clear uses, and ``fabK_req_ready`` rose about 490
+       cycles after the release instead of 260.
+     - ``+test=resets`` compares the rise with and without a page, stream
+       or full invalidation written as the port first accepts.
+   * - C5
+     - The AXI4-Lite port's ready flags take a registered copy of the
+       synchronised core reset (``core_ready``), and the walk cache's macro
+       address and data registers leave the reset's block (4.3).
+     - The synchroniser's output falls at any time in a cycle, and it
+       reached flip-flops that the core reset does not clear.
+     - The port accepts nothing after the second control edge that
+       follows the assertion, one more than before. Judged in the RTL, since
+       a zero-delay simulation cannot show it.
+   * - C6
+     - ECO top: ``LINK_DISABLE`` and ``STATUS[4]`` clear two edges after a
+       ``clk`` edge at which both reset pins are low, each pin sampled by a
+       synchroniser of its own; a write is applied one edge later, from a
+       flag that the core reset clears (10.2).
+     - The register cleared on both synchronisers' outputs low, which stay
+       low after their pins rise, so two resets that never overlapped
+       cleared it; and its enable held the reset's asynchronous net.
+     - Five flip-flops on existing leaves and chains, and a crossing entry
+       of its own. ``+test=resets`` in the ECO revision checks each order
+       of the two resets with the second 0 to 4 edges after the first.
+   * - C7
+     - The slice's layout aims ``fab_rsp_ready`` at 500 ps against its
+       320 ps budget (8.4).
+     - At the top the pin takes an input buffer and hold cells, and the
+       slice is clocked ahead of the top's mean arrival; one layout left
+       +0.2 ps of setup there.
+     - The slice's view asks about 130 ps of setup on the pin instead of
+       220. Synthesis and sign-off keep the budget.
