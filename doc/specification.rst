@@ -1042,21 +1042,22 @@ writes, from a flag that the core reset clears, so the register sees that
 reset only through a flip-flop, and a write taken while the core reset is
 asserted has no effect.
 
-The ECO adds 22 flip-flops to the top's own logic: the register (4), its
-error flag (1), the credit high-water marks (16) and the registered
-links-drained flag (1). They take existing clock leaf nets and scan chains,
-and no pin changes. The hash's bits arrive late, so the fold is written as a
-choice by the later bit between two values that the earlier bit and the
-register give, and the hash and both values are kept as nets of their own:
-the layout patch then adds the fold behind the base's hash, and the later
-bit passes one gate. A synthesis of the patched top (``make synth-eco-top``)
-counts 36,184 cells against the base's 35,591 and 12,805 flip-flops against
-12,783, with 39.1 um2 more cell area; the difference is spread over the top's
-logic, which synthesis builds anew around the kept nets. The layout keeps
-the base's logic and adds 220 gates and the 22 flip-flops, with 28 buffers
-of the repair (run ``iotlb_top_eco_2``). The base reserves the register's
-address, reads it as 0, and leaves free rows beside the hash and the
-register file.
+The ECO adds 27 flip-flops to the top's own logic: the register (4), its
+error flag (1), the write flag (1), the two pin synchronisers (4), the
+credit high-water marks (16) and the registered links-drained flag (1). They
+take existing clock leaf nets and scan chains, and no pin changes. The hash's
+bits arrive late, so the fold is written as a choice by the later bit
+between two values that the earlier bit and the register give, and the hash
+and both values are kept as nets of their own: the layout patch then adds
+the fold behind the base's hash, and the later bit passes one gate. A
+synthesis of the patched top (``make synth-eco-top``) counts 35,931 cells
+against the base's 36,271 and 12,827 flip-flops against 12,800, with 11.9
+um2 less cell area; the difference is spread over the top's logic, which
+synthesis builds anew around the kept nets. The layout keeps the base's
+logic, adds 289 cells, the 27 flip-flops and 14 buffers of the repair among
+them, and removes 85 that the patch leaves without loads (closing run of
+release 1.3). The base reserves the register's address, reads it as 0, and
+leaves free rows beside the hash and the register file.
 
 11 Protocol models
 ==================

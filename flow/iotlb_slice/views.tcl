@@ -29,6 +29,9 @@ if {$::env(FLOW_VIEWS_FROM) eq $routed_stage} {
 } else {
   estimate_parasitics -placement
 }
+# The library's name carries a mode other than func, as the top's views do,
+# since the slice's func and shift views can time alike
 set name [dict get {SS slow TT typ FF fast} $corner]
-write_timing_model -library_name ${flow_block}_$name \
-  [file join $flow_build ${flow_block}_$name.lib]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set library [expr {$mode eq "func" ? "${flow_block}_$name" : "${flow_block}_${mode}_$name"}]
+write_timing_model -library_name $library [file join $flow_build ${flow_block}_$name.lib]
