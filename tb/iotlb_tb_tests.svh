@@ -276,8 +276,9 @@
   // ==========================================================================
   // Fills of one TLB set and one walk cache set in flight together
   // ==========================================================================
-  localparam logic [35:0] SET_REGIONS  = 36'h0_0c00_0000;
-  localparam logic [35:0] PAIR_REGIONS = 36'h0_0d00_0000;
+  localparam logic [35:0] SET_REGIONS   = 36'h0_0c00_0000;
+  localparam logic [35:0] PAIR_REGIONS  = 36'h0_0d00_0000;
+  localparam logic [35:0] BLOCK_REGIONS = 36'h0_0f00_0000;
 
   int set_trial = 0;
 
@@ -434,6 +435,41 @@
       read_release.delete();
       pages.delete(freed);
       set_hits(port, pages, $sformatf("a miss in a full set while way %0d is invalidated", freed));
+    end
+
+    // The same with way 0 freed and the miss in the last tracker entry,
+    // which only the eighth of eight misses accepted on consecutive cycles
+    // takes. Each round makes exactly 17 fills in slice 3, so the four
+    // rounds meet every value of its victim counter.
+    port = 3;
+    for (int round = 0; round < 4; round++) begin
+      logic [35:0] blockers[$];
+      logic [31:0] status;
+      longint      released;
+      set_pages(port, 5, pages);
+      filled = pages[0:3];
+      set_fill_each(port, filled);
+      for (int i = 0; i < 7; i++) begin
+        blockers.push_back(BLOCK_REGIONS + 36'((round * 8 + i) * 'h200 + 'h60 + i));
+        void'(map_page(port, blockers[i], 1'b1, 1'b1));
+        hold_read(model.leaf_address(port, blockers[i]), cycle + 150);
+      end
+      released = cycle + 400;
+      hold_read(model.leaf_address(port, pages[4]), released);
+      foreach (blockers[i]) send(port, port, blockers[i], 1'b0, 1);
+      send(port, port, pages[4], 1'b0, 1);
+      wait_sent(port);
+      wait_cycles(10);
+      csr_read(REG_SLICE_STATUS + 16'(4 * port), status);
+      if (status[28:24] != 5'd8) begin
+        fail($sformatf("cycle %0d: set-up: round %0d: slice %0d holds %0d misses, expected 8", cycle, round, port, status[28:24]));
+      end
+      invalidate(1, port, pages[0]);
+      if (cycle >= released) fail($sformatf("cycle %0d: set-up: round %0d: the walk returned before the invalidation completed", cycle, round));
+      drain(4000);
+      read_release.delete();
+      pages.delete(0);
+      set_hits(port, pages, $sformatf("round %0d: a miss in the last tracker entry in a full set while way 0 is invalidated", round));
     end
 
     // A write to a read-only page of a full set misses and is walked after
@@ -1476,6 +1512,44 @@
       drain(8000);
     end
 
+    // Three pages of slice 0 interleaved at the port, their walks answered
+    // together: the entries take turns a flit at a time, so each page
+    // starts at once and the batch leaves at one flit a cycle
+    begin
+      logic [35:0] region;
+      int          first;
+      int          rate;
+      int          late;
+      longint      start;
+      longint      stop;
+      int          gap;
+      longint      page_start[3];
+      region = 36'h0_0570_0000;
+      warm_region(0, region);
+      for (int page = 0; page < 3; page++) begin
+        void'(map_page(0, near(region, page + 1), 1'b1, 1'b1));
+        hold_read(model.leaf_address(0, near(region, page + 1)), cycle + 200);
+      end
+      first = serial_next;
+      for (int i = 0; i < 60; i++) fab_queue[0].push_back(request(0, near(region, i % 3 + 1), 1'b0, i % LINKS));
+      drain(8000);
+      read_release.delete();
+      egress_span(first, 60, start, stop, gap);
+      rate = stop > start ? int'((100 * 59) / (stop - start)) : 0;
+      late = 0;
+      for (int page = 0; page < 3; page++) begin
+        page_start[page] = stop;
+        for (int i = page; i < 60; i += 3) begin
+          if (egress_cycle.exists(first + i) && egress_cycle[first + i] < page_start[page]) page_start[page] = egress_cycle[first + i];
+        end
+        if (int'(page_start[page] - start) > late) late = int'(page_start[page] - start);
+      end
+      $display("three replays: 60 flits left over %0d cycles, %0d per 100, last page started after %0d cycles",
+               stop - start, rate, late);
+      if (rate < 90) fail($sformatf("cycle %0d: three entries replayed together at %0d flits per 100 cycles", cycle, rate));
+      if (late > 8) fail($sformatf("cycle %0d: a replaying entry waited %0d cycles for its first turn", cycle, late));
+    end
+
     // 64 flits of a faulted page held, another page replaying while hits
     // arrive on every cycle: the replay keeps every second turn at L4
     begin
@@ -2320,6 +2394,42 @@
     release_entries(held);
   endtask
 
+  // Slice 0, each of entries 0 to 6: a write merged behind a read miss to
+  // a read-only page fails its check at replay, so the entry faults
+  task automatic permission_sweep();
+    logic [35:0]   region;
+    logic [35:0]   vpn;
+    fault_record_t held[$];
+    fault_record_t record;
+    int            serial;
+
+    region = 36'h0_0ad0_0000;
+    warm_region(0, region);
+    for (int entry = 0; entry < 7; entry++) begin
+      hold_entries(entry, 36'h0_0b20_0000 + 36'(entry * 'h1000), held);
+      vpn = near(region, entry + 1);
+      void'(map_page(0, vpn, 1'b1, 1'b0));
+      send(0, 0, vpn, 1'b0, 1);
+      fab_queue[0].push_back(request(0, vpn, 1'b1));
+      serial = serial_next - 1;
+      wait_record(record);
+      csr_write(REG_FAULT_POP, 32'd1);
+      if (record.stream != 0 || record.vpn != vpn || record.cause != int'(CAUSE_PERMISSION) || !record.write) begin
+        fail($sformatf("cycle %0d: entry %0d: fault record stream %0d VPN %h cause %0d write %0d, expected a write permission fault of VPN %h",
+                       cycle, entry, record.stream, record.vpn, record.cause, record.write, vpn));
+      end
+      if (record.entry != entry) begin
+        fail($sformatf("cycle %0d: set-up: the permission fault took entry %0d, expected %0d", cycle, record.entry, entry));
+      end
+      abort_fault(record);
+      drain_to(held.size(), 4000);
+      if (!errored(serial)) begin
+        fail($sformatf("cycle %0d: entry %0d: a write merged behind a read of a read-only page was not failed", cycle, entry));
+      end
+      release_entries(held);
+    end
+  endtask
+
   task automatic test_cases();
     logic [35:0]   region;
     logic [35:0]   vpn;
@@ -2522,6 +2632,7 @@
     write_around_fill();
     entry_sweep();
     held_miss_way();
+    permission_sweep();
 
     read_latency_lo = 4;
     read_latency_hi = 40;
