@@ -882,11 +882,7 @@ Slice ports                                          Budget (ps)  Mode
 
 The fabric pins face the die edge 5 um away, and that wire takes a few
 picoseconds, so the slice keeps the top's 320 ps. The top's own check covers
-the wire. The slice's layout aims ``fab_rsp_ready``, which enables the
-response skid's 256 data registers, at 500 ps, because at the top it passes
-an input buffer and hold cells (about 90 ps) and the slice's registers are
-clocked about 70 ps ahead of the top's mean arrival that the 320 ps counts
-from. Every east pin is one end of a register-to-register hop across the
+the wire. Every east pin is one end of a register-to-register hop across the
 boundary. Outside the slice the hop takes about 600 ps of clock to output,
 wire and repeaters, so the slice keeps 888 - 27 - 600 = 261 ps between its
 register and its pin. The slice's scan pins in the shift mode take the top's

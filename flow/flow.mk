@@ -57,7 +57,7 @@ endef
 SLICE                     := iotlb_slice
 SLICE_BUILD               := $(FLOW_ROOT)/$(SLICE)
 FLOW_NETLIST_iotlb_slice  ?= build/synth/iotlb_slice/synth.v
-FLOW_SDC_iotlb_slice      ?= constraints/iotlb_slice.sdc constraints/iotlb_slice_layout.sdc
+FLOW_SDC_iotlb_slice      ?= constraints/iotlb_slice.sdc
 FLOW_MACROS_iotlb_slice   := fakeram_256x64 fakeram7_64x256
 FLOW_VIEWS_SDC_iotlb_slice ?= constraints/iotlb_slice_views.sdc
 FLOW_VIEWS_FROM_iotlb_slice ?= 7_route
