@@ -415,10 +415,10 @@ following table, with their reason and cost.
        of its own. ``+test=resets`` in the ECO revision checks each order
        of the two resets with the second 0 to 4 edges after the first.
    * - C7
-     - The slice's layout aims ``fab_rsp_ready`` at 500 ps against its
-       320 ps budget (8.4).
-     - At the top the pin takes an input buffer and hold cells, and the
-       slice is clocked ahead of the top's mean arrival; one layout left
-       +0.2 ps of setup there.
-     - The slice's view asks about 130 ps of setup on the pin instead of
-       220. Synthesis and sign-off keep the budget.
+     - With the hold recovery, the top's route stage keeps 20 ps of setup
+       on the paths that its hold repair pads (5.1).
+     - A second hold cell on ``fab3_rsp_ready`` into slice 3, added on
+       global routes, left +0.2 ps of setup at sign-off with 40 ps of hold
+       to spare.
+     - The top's route stage reads +23.7 ps on the fabric inputs instead of
+       -5.5 ps; hold cells and the strip as recorded in the closing run.

@@ -599,10 +599,11 @@ lockup latch.
 The hold recovery is a setting of the top's flow (``TOP_HOLD_RECOVERY``),
 on by default since release 1.2 signed off its layouts. It stitches the
 chains by clock gate, routes the clock nets on M5 to M7, and lets the route
-stage pad hold with the kit's hold cells to 10 ps. It cuts the top's hold
-buffers from 13,405 to 4,893 and its standard-cell area from 9,279.7 to
-8,632.9 um2, and leaves no strip gcell over at global route.
-``TOP_HOLD_RECOVERY=0`` builds the layouts of release 1.1.
+stage pad hold with the kit's hold cells to 10 ps, keeping 20 ps of setup
+on the paths that it pads. In release 1.2 it cut the top's hold buffers from
+13,405 to 4,893 and its standard-cell area from 9,279.7 to 8,632.9 um2, and
+left no strip gcell over at global route. ``TOP_HOLD_RECOVERY=0`` builds
+the layouts of release 1.1.
 
 6 Memories and size
 ===================

@@ -28,6 +28,15 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # count from a register that the stage's own reading of the mean arrival
 # does not pick (about 2,300 hold cells).
 set hold_margin $::env(TOP_ROUTE_HOLD_MARGIN)
+
+# With the hold recovery, the repair also keeps 20 ps of setup on the paths
+# that it pads (TOP_ROUTE_SETUP_KEEP). The fabric inputs into the slices read
+# up to 25 ps faster on global routes than routed, and a second hold cell on
+# fab3_rsp_ready once left +0.2 ps of setup at sign-off with 40 ps of hold.
+set hold_options [list -hold_margin $hold_margin]
+if {$::env(TOP_ROUTE_SETUP_KEEP) > 0} {
+  lappend hold_options -setup_margin $::env(TOP_ROUTE_SETUP_KEEP)
+}
 if {$::env(TOP_ROUTE_HOLD_CELLS)} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 }
@@ -39,7 +48,7 @@ global_route -allow_congestion \
 # limit asks for, and they overflow the slices' east edges.
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold {*}$hold_options
 
 # Hold cells with slow edges
 # The hold cells are weak, and one that drives a walk cache input alone
@@ -74,7 +83,7 @@ for {set round 0} {$round < 3} {incr round} {
     $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt]
   }
   estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold {*}$hold_options
 }
 set_max_transition $slew_limit [current_design]
 

@@ -46,23 +46,26 @@ TOP_MACRO_LEFS := $(TOP_LEF_DIR)/fakeram_256x64.lef $(TOP_SLICE_LEF)
 TOP_MACRO_LIBS := $(TOP_LIB_DIR)/fakeram_256x64.lib
 
 # Hold recovery: chains by clock gate, clock nets on M5 to M7, and the route
-# stage's hold repair with the kit's hold cells to 10 ps. On by default since
-# its layouts signed off in release 1.2; TOP_HOLD_RECOVERY=0 builds the
-# layouts of release 1.1.
+# stage's hold repair with the kit's hold cells to 10 ps, keeping 20 ps of
+# setup on the paths that it pads. On by default since its layouts signed off
+# in release 1.2; TOP_HOLD_RECOVERY=0 builds the layouts of release 1.1.
 TOP_HOLD_RECOVERY ?= 1
 ifeq ($(TOP_HOLD_RECOVERY),1)
 TOP_CHAIN_ORDER       ?= gate
 TOP_CLOCK_LAYERS      ?= M5-M7
 TOP_ROUTE_HOLD_MARGIN ?= 10
 TOP_ROUTE_HOLD_CELLS  ?= 1
+TOP_ROUTE_SETUP_KEEP  ?= 20
 else
 TOP_CHAIN_ORDER       ?= band
 TOP_CLOCK_LAYERS      ?= M4-M7
 TOP_ROUTE_HOLD_MARGIN ?= 5
 TOP_ROUTE_HOLD_CELLS  ?= 0
+TOP_ROUTE_SETUP_KEEP  ?= 0
 endif
 TOP_RECOVERY_ENV = TOP_CHAIN_ORDER=$(TOP_CHAIN_ORDER) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
   TOP_ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) TOP_ROUTE_HOLD_CELLS=$(TOP_ROUTE_HOLD_CELLS) \
+  TOP_ROUTE_SETUP_KEEP=$(TOP_ROUTE_SETUP_KEEP) \
   ECO_CHAIN_GATES=$(TOP_HOLD_RECOVERY)
 
 # The scripts read these from the environment, so they are set per command
