@@ -31,9 +31,9 @@ strip gcells over at global route (die)        1 (22)            0 (20)
 =============================================  ================  ================
 
 The hold repair on global routes no longer puts the second cell on
-``fab3_rsp_ready``, whose hold at FF kept 40.5 ps with it; the number of
-hold cells is unchanged, since the cells that the margin refuses on the
-fabric inputs go elsewhere in the repair's later rounds. The strip's one
-gcell went with the changed placement of the cells. The change holds only
+``fab3_rsp_ready``, whose hold at FF kept 40.5 ps with it. The number of
+hold cells came out the same, 6,520; where the cells went was not
+compared. The strip's gcell over is gone at this run's global route, for a
+cause that was not traced. The change holds only
 where hold padding would take a path under 20 ps of setup, so hold misses
 that it leaves would show in sign-off's hold check (none in the ECO top's).
