@@ -45,6 +45,15 @@ set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width  [expr {sqrt($core_target / $core_aspect)}]
 set core_width  [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_target / $core_width / $row_height) * $row_height}]
+if {[info exists die_outline]} {
+  lassign $die_outline die_width die_height
+  set core_width  [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  set held [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  if {abs($held - $core_utilization) > 0.005} {
+    error "floorplan: the outline $die_outline gives [format %.2f [expr {100 * $held}]]% utilization"
+  }
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

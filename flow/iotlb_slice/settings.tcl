@@ -6,10 +6,14 @@
 # Core and die
 # ============================================================================
 # The core is sized from the netlist: cell and macro area over core area.
+# The outline is then held at the one that the top's floorplan and the
+# outline goal (20,420 um2) were set on, and the netlist must take the
+# starting utilization of that core within half a point.
 set site_name           asap7sc7p5t
 set core_utilization    0.46
 set core_aspect         [expr {110.0 / 190.0}]
 set core_margin         1.08
+set die_outline         {187.056 109.080}
 
 # ============================================================================
 # Macros
