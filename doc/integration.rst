@@ -17,13 +17,12 @@ bridge: specification* and the ports and registers in *Sunrose IOTLB bridge:
 interface*, cited below as the specification and the interface page.
 
 Every figure below names the run that gave it. The layouts of both
-revisions are those of release 1.2 (base slice ``final.def`` SHA-1
-8086145a, base top f2bfb51a, ECO slice 706a703b, ECO top d93b1d45), signed
-off by the closing run of commit af354e8; the slices are release 1.1's, the
-tops those of the top's hold recovery. The hand-off and the clock insertion
-of both revisions were made on these layouts in the clean checkout of
-commit 7396923, which builds them by default. Timing and power through the
-SRAM macros rest on their single-corner views and are estimates.
+revisions are those of release 1.3 (base slice ``final.def`` SHA-1
+2aa36d03, base top 22be2066, ECO slice ef097814, ECO top 26c1d3fe), built
+and judged by the closing run of commit fd8a659. The hand-off and the clock
+insertion of both revisions were made in a second clean checkout of the same
+commit, on layouts byte for byte the same. Timing and power through the SRAM
+macros rest on their single-corner views and are estimates.
 
 2 Views
 =======
@@ -104,8 +103,8 @@ Pins                                         Edge                               
 
 Signals use M1 to M7 and the slices M1 to M6. M8 and M9 carry only the
 supply mesh. The spans were read from the base hand-off's abstract of
-release 1.1; the pin shapes of release 1.2's abstracts, base and ECO, are
-the same, and the ECO keeps every pin.
+release 1.1. The top's pins in release 1.3's routed DEF are those of a
+rebuild of release 1.2, shape for shape, and the ECO keeps every pin.
 
 4 Clocks
 ========
@@ -137,37 +136,35 @@ bridge's registers, whose offset from ``clk`` is given in section 4.3.
 The clock's insertion delay from the ``clk`` port to the clock pins of the
 registers of both levels is given in the following table. It was measured
 with both levels' routed netlists and parasitics timed flat in the ``func``
-mode, each boundary net read whole, by ``make clock-insertion`` in the clean
-checkout of commit 7396923 on its own hand-off (databases: base slice
-``7_route.odb`` SHA-1 bf1b1993, base top ``6_route.odb`` 78f2c296). Each
+mode, each boundary net read whole, by ``make clock-insertion`` in a clean
+checkout of commit fd8a659 on its own hand-off (databases: base slice
+``7_route.odb`` SHA-1 fb1e5e57, base top ``6_route.odb`` 0d869104). Each
 pin's delay is the mean of its early and late arrival with the 5% derates,
 and the skew is the spread of those delays within the group.
 
 =================  =====  ======  ======  ========  =========  ========  ==========
 Registers          Clock  Sinks   Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 =================  =====  ======  ======  ========  =========  ========  ==========
-top                clk    12,604  SS      386.9     399.9      412.5     25.7
-slice 0            clk    5,128   SS      351.3     383.4      390.3     39.0
-slice 1            clk    5,128   SS      353.4     385.5      392.4     39.0
-slice 2            clk    5,128   SS      362.3     394.4      401.2     39.0
-slice 3            clk    5,128   SS      362.9     395.0      401.8     39.0
-both levels        clk    33,116  SS      351.3     393.5      412.5     61.2
-top                clk    12,604  FF      237.4     244.4      255.0     17.7
-slice 0            clk    5,128   FF      217.8     240.3      246.8     29.0
-slice 1            clk    5,128   FF      219.7     242.3      248.7     29.0
-slice 2            clk    5,128   FF      223.4     246.0      252.4     29.0
-slice 3            clk    5,128   FF      230.3     252.9      259.3     29.0
-both levels        clk    33,116  FF      217.8     245.0      259.3     41.6
+top                clk    12,621  SS      358.3     369.2      380.6     22.3
+slice 0            clk    5,189   SS      354.4     358.5      367.2     12.8
+slice 1            clk    5,189   SS      351.9     356.0      364.7     12.8
+slice 2            clk    5,189   SS      349.5     353.7      362.4     12.8
+slice 3            clk    5,189   SS      356.8     361.0      369.7     12.8
+both levels        clk    33,377  SS      349.5     361.8      380.6     31.0
+top                clk    12,621  FF      213.7     222.7      231.7     18.0
+slice 0            clk    5,189   FF      218.5     221.9      225.8     7.3
+slice 1            clk    5,189   FF      210.6     213.9      217.8     7.3
+slice 2            clk    5,189   FF      217.3     220.7      224.6     7.3
+slice 3            clk    5,189   FF      226.6     230.0      233.9     7.3
+both levels        clk    33,377  FF      210.6     222.0      233.9     23.3
 =================  =====  ======  ======  ========  =========  ========  ==========
 
-Each slice's own tree spreads its registers by 39.0 ps at SS and 29.0 ps
-at FF, the same in every copy, since the copies share one layout. On
-average the slices' registers are reached 10.3 ps before the top's at SS and
-1.0 ps after them at FF. Slices 2 and 3, beside the strip, are reached about
-10 ps later than slices 0 and 1 at SS. Against release 1.1 (commit eaaf97e,
-top DEF eaa403ce) the mean insertion is 23.4 ps longer at SS (393.5 against
-370.1 ps) and 17.1 ps at FF, since the recovery's tree reaches the slices'
-clock pins one level deeper; the skew over both levels is 3.0 ps less at SS.
+Each slice's own tree spreads its registers by 12.8 ps at SS and 7.3 ps at
+FF, the same in every copy, since the copies share one layout. On average
+the slices' registers are reached 11.9 ps before the top's at SS and 1.1 ps
+before them at FF. Against release 1.2 (mean 393.5 ps and skew 61.2 ps at
+SS over both levels) the mean insertion is 31.7 ps shorter and the skew
+30.2 ps less, with the slice's new layout, whose tree spread 39.0 ps.
 
 4.3 Control clock phase
 -----------------------
@@ -179,8 +176,8 @@ the mean delay at the top's ``clk`` registers.
 ======  ================  ==========================  ==========
 Corner  ``ctl_clk`` mean  ``ctl_clk`` min to max      Phase
 ======  ================  ==========================  ==========
-SS      392.8 ps          389.3 to 394.4 ps           -7.1 ps
-FF      240.6 ps          237.9 to 242.3 ps           -3.8 ps
+SS      364.9 ps          362.4 to 366.7 ps           -4.3 ps
+FF      220.4 ps          218.3 to 222.1 ps           -2.3 ps
 ======  ================  ==========================  ==========
 
 The two domains are therefore clocked within a few picoseconds of each
@@ -193,22 +190,22 @@ offset included.
 The ECO revision keeps the clock tree, and its new flip-flops take existing
 leaf nets. Its figures from ``make clock-insertion CLOCK_REVISION=eco`` on
 the ECO hand-off of the same checkout (ECO top ``6_route.odb`` SHA-1
-93aeb13b) are given in the following table.
+9bea1388) are given in the following table.
 
 =================  ===========  ===============  ===============
 Figure             Corner       Base             ECO
 =================  ===========  ===============  ===============
-registers          both         33,116           33,142
-mean insertion     SS           393.5 ps         393.7 ps
-skew, both levels  SS           61.2 ps          67.1 ps
-mean insertion     FF           245.0 ps         245.1 ps
-skew, both levels  FF           41.6 ps          41.5 ps
-phase ``ctl_clk``  SS           -7.1 ps          -7.1 ps
-phase ``ctl_clk``  FF           -3.8 ps          -3.8 ps
+registers          both         33,377           33,408
+mean insertion     SS           361.8 ps         362.2 ps
+skew, both levels  SS           31.0 ps          43.4 ps
+mean insertion     FF           222.0 ps         222.2 ps
+skew, both levels  FF           23.3 ps          30.3 ps
+phase ``ctl_clk``  SS           -4.3 ps          -4.4 ps
+phase ``ctl_clk``  FF           -2.3 ps          -2.4 ps
 =================  ===========  ===============  ===============
 
-The ECO top's own registers spread by 31.4 ps at SS against 25.7 ps in the
-base: its latest register is reached at 418.5 ps.
+The ECO top's own registers spread by 34.7 ps at SS against 22.3 ps in the
+base: its latest register is reached at 393.3 ps.
 
 5 Resets and link partners
 ==========================

@@ -1051,8 +1051,8 @@ synthesis of the patched top (``make synth-eco-top``) counts 35,931 cells
 against the base's 36,271 and 12,827 flip-flops against 12,800, with 11.9
 um2 less cell area; the difference is spread over the top's logic, which
 synthesis builds anew around the kept nets. The layout keeps the base's
-logic, adds 289 cells, the 27 flip-flops and 14 buffers of the repair among
-them, and removes 85 that the patch leaves without loads (closing run of
+logic, adds 279 cells, the 27 flip-flops and 17 buffers of the repair among
+them, and removes 72 that the patch leaves without loads (closing run of
 release 1.3). The base reserves the register's address, reads it as 0, and
 leaves free rows beside the hash and the register file.
 
