@@ -21,8 +21,10 @@ except = [
   "u_core_regs.link_refused*",   # status flag of a refused write to that register
   "u_core_regs.links_home*",     # status flag of every link's credits back at their peak
   "u_req_xbar.credit_peak*",     # high-water mark of each link's transmit credits
+  "u_core_regs.link_pending*",   # write flag of the link-disable register
+  "u_core_regs.reset_pins*",     # both stages of the two reset pins' synchronisers
 ]
-reason = "the 22 new flip-flops of the core registers and the request crossbar are connected to existing clock leaf nets, so the tree gains those sinks and nothing else"
+reason = "the 27 new flip-flops of the core registers and the request crossbar are connected to existing clock leaf nets, so the tree gains those sinks and nothing else"
 
 # Macros
 [[macro]]
