@@ -249,32 +249,33 @@ top's own flip-flops. The kit's scan flip-flop drives only its inverted
 output, so a chain of an odd length inverts. The control clock gate passes ``clk`` while ``scan_en`` is high.
 The reset synchronisers are on no chain. The chain lengths of the base
 layouts are given in the following table, traced by the scan check's chain
-script on the routed DEFs (top DEF f2bfb51a, slice DEF 8086145a). In release
-1.2 each of the top's chains runs through one clock gate's flip-flops before
-the next gate's, with 45 hops between gates; the lengths are release 1.1's.
+script on the routed DEFs (top DEF 22be2066, slice DEF 2aa36d03). Each of
+the top's chains runs through one clock gate's flip-flops before the next
+gate's.
 
 =========  =================  ============================  ================
 Chains     Level              Flip-flops per chain          Flip-flops
 =========  =================  ============================  ================
-10s to     slice s            8 chains of 512, 2 of 513     5,122 per slice
+10s to     slice s            7 chains of 518, 3 of 519     5,183 per slice
 10s+9
-40 to 62   top                533                           12,259
-63         top                520                           520
+40 to 62   top                534                           12,282
+63         top                514                           514
 =========  =================  ============================  ================
 
 Every chain holds at most 600 flip-flops. The ECO adds one flip-flop to
-chain 3 of each slice, which then holds 513, and 22 to the top's chains,
+chain 3 of each slice, which then holds 520, and 27 to the top's chains,
 which keep their numbers; each new flip-flop of the top takes a chain that
 passes its own clock gate's flip-flops. The chains that change are given in
-the following table, traced by the own ECO check on the ECO layouts (top
-DEF d93b1d45, slice DEF 706a703b) in the closing run of release 1.2.
+the following table, traced by the ECO's scan check on the ECO layouts (top
+DEF 26c1d3fe, slice DEF ef097814) of release 1.3.
 
 =====================  ====  ===
 Chain                  Base  ECO
 =====================  ====  ===
-10s+3                  512   513
-45                     533   534
-46                     533   554
+10s+3                  519   520
+40                     534   536
+42 to 45               534   535
+46                     534   555
 =====================  ====  ===
 
 The timing of the shift mode is given in the following table, from the
