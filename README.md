@@ -21,6 +21,18 @@ with the four slices along the west edge, the top's logic in the strip
 beside them, the walk cache in the southeast and the link layer's notch in
 the northeast corner.
 
+**Release 1.3 is in progress at this commit.** The RTL of both levels was
+changed after release 1.2 to mend six defects (commits 012c2ea, 402246e,
+0aa3079; design review C2 to C7), each with a test in the testbench, and
+both levels of both revisions were laid out anew. The closing `make
+signoff` of commit fd8a659 gave SIGNOFF PASS for the base slice
+(`iotlb_slice_signoff_7`) and the ECO slice (`iotlb_slice_eco_signoff_5`);
+the tops' runs had not ended when this was written, and the ECO top's run
+failed `frozen` on five new flip-flops missing from its exception list
+(mended in 84de865, run again). Until the record *Closing sign-off,
+release 1.3* lands, the target table, the picture and the status below are
+release 1.2's, and claim nothing for the current RTL.
+
 **Release 1.2** takes its figures from the clean-checkout `make signoff
 TOP_HOLD_RECOVERY=1` of commit af354e8 (record `runs/make_signoff_4.rst`),
 which gave SIGNOFF PASS at all four levels and passed every own check;
