@@ -16,7 +16,10 @@ keeps no tags. The releases are given in the following table.
 =======  ==================  ==================  =====================================
 Release  Figures from        Documents end at    Verdict
 =======  ==================  ==================  =====================================
-1.2      af354e8, default    this note           SIGNOFF PASS at every level; every own
+1.3      fd8a659             this note           slices and base top SIGNOFF PASS;
+                                                 ECO top run again, not ended at
+                                                 this note; three own checks fail
+1.2      af354e8, default    5fc4fe5             SIGNOFF PASS at every level; every own
          since 7396923                           check passes
 1.1      53df867             e1783dc             SIGNOFF PASS at every level; every own
                                                  check passes
@@ -24,7 +27,121 @@ Release  Figures from        Documents end at    Verdict
                                                  timing failed (hold -7.1 ps)
 =======  ==================  ==================  =====================================
 
-2 Release 1.2
+2 Release 1.3
+=============
+
+Release 1.3 mends six defects found after release 1.2, in the RTL of both
+levels and in the ECO flow, and lays out both levels of both revisions
+anew. Its figures come from the closing ``make signoff`` in a clean checkout
+of fd8a659 (run record *Closing sign-off, release 1.3*); the layouts are
+base slice ``final.def`` SHA-1 2aa36d03, base top 22be2066, ECO
+slice ef097814 and ECO top 26c1d3fe.
+
+2.1 Changes against 1.2
+-----------------------
+
+The changes are given in the following table. Each functional change has a
+test of the testbench that fails on the RTL of release 1.2 (*Sunrose IOTLB
+bridge: testbench*, section 4), except the reset paths, which a zero-delay
+simulation cannot show and which are judged in the RTL.
+
+==============================  ==============================================================
+Change                          Effect
+==============================  ==============================================================
+TLB fill way                    chosen as the fill writes, from the set's valid ways and the
+                                page's way as the lookup read them with every later write
+                                applied; misses of one set in flight fill different ways
+walk cache fill way             the same for the walk slots; two walks of one index no longer
+                                both fill way 0
+clear after a core reset        a set every cycle while ``fabK_req_ready`` is low, also with
+                                an invalidation written during it (260 cycles, not 490)
+AXI4-Lite ready flags           take a registered copy of the synchronised core reset; the
+                                port accepts nothing after the second control edge that
+                                follows the assertion, and again at most 6 cycles after the
+                                release
+walk cache address and data     no longer held by the core reset's asynchronous net
+``LINK_DISABLE`` (ECO top)      cleared two edges after a ``clk`` edge at which both reset
+                                pins are low, each pin sampled by a synchroniser; a write is
+                                applied one edge later from a flag that the core reset clears
+ECO top hold repair             to the route stage's margin (10 ps), not 5 ps
+top route stage                 hold repair keeps 20 ps of setup on the paths it pads
+slice outline                   held at 187.056 x 109.080 um; the mended netlist takes 46.4%
+                                of its core
+floorplan check                 holds the slice's settings and layout to the specification's
+                                targets, typed into the check
+documents                       twelve rules that the interface page left open, and two
+                                statements that were false
+==============================  ==============================================================
+
+2.2 Before and after
+--------------------
+
+The figures are given in the following table, from the closing runs of the
+two releases.
+
+=========================================  ================  ================
+Figure                                     Release 1.2       Release 1.3
+=========================================  ================  ================
+slice setup, hold slack at sign-off        +16.8, +7.1 ps    +8.9, +8.9 ps
+slice cell area, power                     4,008.1 um2,      4,108.7 um2,
+                                           53.2 mW           53.4 mW
+top setup, hold slack at sign-off          +32.5, +1.7 ps    +21.5, +4.4 ps
+top hold buffers (at most 6,700)           4,893             5,140
+strip gcells over at global route (die)    0 (39)            1 (25)
+top standard-cell area                     8,632.9 um2       8,689.3 um2
+power on the workload, TT                  256.9 mW          257.5 mW
+static drop, VDD and VSS                   1.72%, 1.91%      1.91% (worse rail)
+ECO top setup, hold slack at sign-off      +22.3, +1.7 ps    +8.1, +4.1 ps
+ECO top cell area, power                   8,660.3 um2,      not read um2,
+                                           252.3 mW          passed in its run, not read mW
+ECO top patch: added, removed, moved       268, 20, 0        279, 72, 0
+ECO slice patch: added, removed, moved     48, 12, 0         65, 15, 0
+=========================================  ================  ================
+
+2.3 Verdicts
+------------
+
+The verdict of each level's whole sign-off run in the clean checkout of
+fd8a659 is given in the following table.
+
+========  =====  =============================  ============
+Revision  Level  Run                            Verdict
+========  =====  =============================  ============
+base      slice  ``iotlb_slice_signoff_7``      SIGNOFF PASS, 28 passed
+base      top    ``iotlb_top_signoff_9``        SIGNOFF PASS
+eco       slice  ``iotlb_slice_eco_signoff_5``  SIGNOFF PASS, 29 passed
+eco       top    ``iotlb_top_eco_signoff_6``    run again at 84de865, not ended at this note
+========  =====  =============================  ============
+
+Own checks on the same layouts: scan shift through every chain of both revisions, floorplan and scan targets, four-state check, the ECO layout checks (grid, macros, no cell moved, new flip-flops on leaf nets and chains) and every bad input pass, as does flat timing of the base (+30.5 ps setup, +2.8 ps hold at FF, +0.5 ps at SS). Three fail: flat timing of the ECO revision (setup -4.4 ps on slice 3's ``xb_req_flit[33]``), boundary correlation of both revisions (the views hide up to 10.2 ps of hold, more than the 7.4 ps, in the ECO 5.7 ps, that the least pin keeps through them), and the strip's recovery target (1 gcell over; 5,140 hold buffers pass).
+
+2.4 Open items
+--------------
+
+The items that stay open in release 1.3 are given in the following table.
+``signoff/pending`` is empty.
+
+======================  ====================================================================
+Item                    Reason
+======================  ====================================================================
+strip target            1 gcell over by one track at the route stage's global route
+                        (197.5, 260.2 um), 25 in the die; ``make recovery-targets`` fails;
+                        0 to 5 across this release's trials, cause not traced
+boundary margin         the views hide up to 10.2 ps of hold, more than the least pin keeps
+                        (7.4 ps base, 5.7 ps ECO); ECO flat setup -4.4 ps; not traced
+hold buffers            top 5,140 (4,893 in 1.2), slice 1,971 (1,707), the slice's not
+                        sorted by group; the link inputs remain the largest group
+AXI4-Lite acceptance    up to the second control edge after a core reset's assertion,
+                        since the ready flags see the reset through a register
+mutant survivors        base top 0, 6, 15, 22, control 97 and 106; ECO slice control 105;
+                        not answered
+testbench limits        victim counter and bit judged by their advance only; the walk
+                        cache compare stage's race seen at one offset of the sweep
+duplicated RTL          four copies of the set-view update; assertion arming repeated in
+                        the slice
+======================  ====================================================================
+
+3 Release 1.2
 =============
 
 Release 1.2 recovers the top's hold buffers, area and power at their
@@ -38,7 +155,7 @@ as they are, and the slices' layouts too (base slice ``final.def`` SHA-1
 8086145a, ECO slice 706a703b); the tops' are f2bfb51a (base) and d93b1d45
 (ECO).
 
-2.1 Changes against 1.1
+3.1 Changes against 1.1
 -----------------------
 
 The changes are given in the following table.
@@ -62,7 +179,7 @@ boundary correlation reading    each slice pin is read by the worst path through
                                 largest hidden amount is exact. The margin is unchanged
 ==============================  ==============================================================
 
-2.2 Before and after
+3.2 Before and after
 --------------------
 
 The figures of the top are given in the following table, from the closing
@@ -89,7 +206,7 @@ ECO top cell area, power                   9,307.4 um2,      8,660.3 um2,
 ECO top patch: added, removed, moved       270, 20, 0        268, 20, 0
 =========================================  ================  ================
 
-2.3 Verdicts
+3.3 Verdicts
 ------------
 
 The verdict of each level's whole sign-off run in the clean checkout of
@@ -114,7 +231,7 @@ the clean checkout of 7396923 on the same layouts (*Sunrose IOTLB bridge:
 integration*). The four release runs ran in that checkout, the two tops
 side by side alone, and each gave SIGNOFF PASS.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The items that stay open in release 1.2 are given in the following table.
@@ -133,10 +250,10 @@ control mutants         ECO slice mutant 106 survives; the tops' four control su
 assertion arming        the slice repeats one arming block in four modules
 ======================  ====================================================================
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Changes against 1.0
+4.1 Changes against 1.0
 -----------------------
 
 Release 1.1 keeps every layout of release 1.0 (base slice ``final.def``
@@ -163,7 +280,7 @@ top ECO frozen layers           the command holds M8, V7, M9 and V8 to the base;
 clock insertion                 reads the hand-off's parasitics whole; figures unchanged
 ==============================  ==============================================================
 
-3.2 Verdicts
+4.2 Verdicts
 ------------
 
 The verdict of each level's whole sign-off run in the clean checkout of
@@ -188,7 +305,7 @@ Makefile's command lines. The tops' release runs were then stopped by hand
 after their first eight and ten checks had passed, so that the closing runs
 could end within the session.
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The items that stay open in release 1.1 are given in the following table.
@@ -205,7 +322,7 @@ control mutants         ECO slice mutant 106 survives; the tops' four control su
 assertion arming        the slice repeats one arming block in four modules
 ======================  ====================================================================
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 delivers the bridge top ``iotlb_top`` with its four slice
@@ -213,7 +330,7 @@ partitions ``iotlb_slice`` in two revisions, built from commit 0a8dda5 and
 judged by the closing ``make signoff`` from a clean checkout of that
 commit. Its documents and records end at commit 6d37b6d.
 
-4.1 Revisions
+5.1 Revisions
 -------------
 
 The base revision is the RTL of the freeze (commit 1552e72). The eco
@@ -241,7 +358,7 @@ one flip-flop and one buffer, removes 12 cells and moves none; the top's adds
 the base top reads a hold miss of 7.1 ps at the fast corner on one
 slice-to-top path, which the slice's timing view hides; it is listed below.
 
-4.2 Hand-off views
+5.2 Hand-off views
 ------------------
 
 ``make handoff`` builds the views of each level of each revision into
@@ -269,7 +386,7 @@ revisions and both levels, and ``make handoff-check-bad`` failed each planted
 fault. *Sunrose IOTLB bridge: integration* gives the chip team the clocks,
 resets, scan, supply, pins and the link-disable rules.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 The items that stay open in this release are given in the following table,

@@ -63,6 +63,13 @@ iotlb_slice_release_1      slice  release bars, PASS    +16.8 (2)  0         +7.
 iotlb_top_release_1        top    release bars, PASS    +32.5 (4)  0         +1.7 (4)   39, strip 0   0    8,633
 iotlb_slice_eco_release_1  slice  release bars, PASS    +16.8 (2)  0         +7.1 (2)   \-            0    4,012
 iotlb_top_eco_release_1    top    release bars, PASS    +22.3 (4)  0         +1.7 (4)   \-            0    8,660
+iotlb_top_route_4          top    routed, timing (14)   +0.2 (4)   0         +3.5 (4)   22, strip 1   0    8,819
+iotlb_slice_layout_1       both   routed, trials (15)   +67.5 (4)  0         +4.9 (4)   4, strip 0    0    8,671
+iotlb_top_route_5          top    routed, timing (16)   +23.7 (8)  0         +8.2 (8)   20, strip 0   0    \-
+iotlb_slice_signoff_7      slice  whole sign-off, PASS  +8.9 (2)   0         +8.9 (2)   \-            0    4,109
+iotlb_top_signoff_9        top    whole sign-off, PASS  +21.5 (4)  0         +3.7 (4)   25, strip 1   0    8,689
+iotlb_slice_eco_signoff_5  slice  whole sign-off, PASS  +9.0 (2)   0         +8.9 (2)   \-            0    4,114
+iotlb_top_eco_signoff_6    top    whole sign-off (17)   +8.1 (4)   0         +4.1 (4)   \-            \-   \-
 =========================  =====  ====================  =========  ========  =========  ============  ===  ================
 
 (1) Before the clock tree and hold repair.
@@ -127,3 +134,23 @@ four ``release_1`` rows are ``signoff run --release`` on the same layouts in
 the clean checkout of 7396923, recorded in section 6 of the same record. The
 base layouts of the two are the same, and so are their figures. The ECO top
 of 0a8dda5 was not read at global route (dash).
+
+(14) The first layout of the mended RTL (4f0dba2): the slices' runs passed
+every check up to ``routing`` before the run was stopped; the top's and the
+ECO top's figures are sign-off's timing checks alone (``--only``).
+
+(15) Trial A of the record, whose slice ECO patch failed; trial B's slice
+failed setup (-8.5 ps). The figures are trial A's top.
+
+(16) The route stage's own slack; sign-off's slack check on the ECO top
+read +20.6 ps of setup and +5.4 ps of hold. No cell area was read.
+
+(17) The closing run's ECO top run failed ``frozen`` on five flip-flops
+missing from its exception list and was stopped by the kernel's
+out-of-memory killer; the row is its run again at 84de865 on the same
+layout, which had not ended when this table was written. Slack is from its
+timing reports.
+
+The four rows ``iotlb_slice_signoff_7`` to ``iotlb_top_eco_signoff_6`` are
+the closing ``make signoff`` of fd8a659 (release 1.3), recorded in
+``make_signoff_5.rst``.

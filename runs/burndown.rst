@@ -121,3 +121,25 @@ items failing                   (3 on the  slack property; on the new layouts it
 top runs with no release        2          release runs of release 1.2                     0
 verdict
 ==============================  =========  ==============================================  =========
+
+7 Release 1.3
+=============
+
+The classes that moved between the first layout of the mended RTL (record
+``iotlb_top_route_4``, commit 4f0dba2) and the closing layout of release
+1.3 (record *Closing sign-off, release 1.3*) are given in the following
+table.
+
+==============================  =========  ==============================================  =========
+Class                           Start      Fix                                             End
+==============================  =========  ==============================================  =========
+top setup on the fabric inputs  +0.2 ps    hold repair keeps 20 ps of setup on the paths   +21.5 ps
+at sign-off                                it pads (``iotlb_top_route_5``)
+outline goals over              0 (2 on    slice outline held at the goals' 187.056 x      0
+                                0e0ae4b)   109.080 um
+slice ECO patch over its bar    0 (1 on    budget left at 320 ps                           0
+                                4dbf3fe)
+top hold buffers                6,520      the same, and the held outline                  5,140
+strip gcells over at global     1          none aimed at it                                1
+route
+==============================  =========  ==============================================  =========
