@@ -15,7 +15,7 @@ both revisions to GDS from the mended RTL in about seven minutes
 (base slice ``final.def`` SHA-1 2aa36d03, base top 22be2066, ECO slice
 ef097814, ECO top 26c1d3fe), then ran the two slice runs side
 by side, the two top runs beside the own flat checks, and the other own
-checks. It ended at had not ended when this record was written UTC with exit status not yet known. ``runs/signoff.csv``
+checks. It ended at 08:07 UTC with exit status 2, after 4 hours and 26 minutes. ``runs/signoff.csv``
 holds the figures that the four runs recorded. Beside it ran ``make handoff
 handoff-check`` and ``make clock-insertion`` for both revisions, in a second
 clean checkout of the same commit with a build folder of its own, on
@@ -88,4 +88,4 @@ The slices read +8.9 ps of setup and hold (ECO +9.0 and +8.9 ps), 53.4 mW (ECO 5
 5 Own checks
 ============
 
-Flat timing: base PASS (+30.5 ps setup, +2.8 ps hold at FF, +0.5 ps at SS); ECO FAIL, setup -4.4 ps at SS. Boundary correlation: FAIL in both revisions; base setup 14.6 ps through the views against 10.6 ps hidden (pass), hold 7.4 ps against 10.2 ps (fail); ECO setup -5.5 ps and hold 5.7 ps against 9.8 and 10.2 ps. Recovery targets: hold buffers 5,140 (pass), strip 1 gcell over (fail). Scan shift, targets, four-state check, ECO layout checks and the bad inputs pass (the same checks in the second checkout on the same layouts gave the same).
+Flat timing: base PASS (+30.5 ps setup, +2.8 ps hold at FF, +0.5 ps at SS); ECO FAIL, setup -4.4 ps at SS. Boundary correlation: FAIL in both revisions; base setup 14.6 ps through the views against 10.6 ps hidden (pass), hold 7.4 ps against 10.2 ps (fail); ECO setup -5.5 ps and hold 5.7 ps against 9.8 and 10.2 ps. Recovery targets: hold buffers 5,140 (pass), strip 1 gcell over (fail). IR split: base 2.59% in all (pass); the ECO's split failed for want of the ECO top's report, whose run the out-of-memory killer had stopped. Scan shift, targets, four-state check, ECO layout checks and the bad inputs pass (the same checks in the second checkout on the same layouts gave the same).
