@@ -17,8 +17,8 @@ keeps no tags. The releases are given in the following table.
 Release  Figures from        Documents end at    Verdict
 =======  ==================  ==================  =====================================
 1.3      fd8a659             this note           slices and base top SIGNOFF PASS;
-                                                 ECO top run again, not ended at
-                                                 this note; three own checks fail
+                                                 ECO top not signed off; three own
+                                                 checks fail
 1.2      af354e8, default    5fc4fe5             SIGNOFF PASS at every level; every own
          since 7396923                           check passes
 1.1      53df867             e1783dc             SIGNOFF PASS at every level; every own
@@ -110,10 +110,17 @@ Revision  Level  Run                            Verdict
 base      slice  ``iotlb_slice_signoff_7``      SIGNOFF PASS, 28 passed
 base      top    ``iotlb_top_signoff_9``        SIGNOFF PASS
 eco       slice  ``iotlb_slice_eco_signoff_5``  SIGNOFF PASS, 29 passed
-eco       top    ``iotlb_top_eco_signoff_6``    run again at 84de865, not ended at this note
+eco       top    ``iotlb_top_eco_signoff_6``    SIGNOFF FAIL (run again at 84de865)
 ========  =====  =============================  ============
 
 Own checks on the same layouts: scan shift through every chain of both revisions, floorplan and scan targets, four-state check, the ECO layout checks (grid, macros, no cell moved, new flip-flops on leaf nets and chains) and every bad input pass, as does flat timing of the base (+30.5 ps setup, +2.8 ps hold at FF, +0.5 ps at SS). Three fail: flat timing of the ECO revision (setup -4.4 ps on slice 3's ``xb_req_flit[33]``), boundary correlation of both revisions (the views hide up to 10.2 ps of hold, more than the 7.4 ps, in the ECO 5.7 ps, that the least pin keeps through them), and the strip's recovery target (1 gcell over; 5,140 hold buffers pass).
+
+The ECO top's run in the closing run failed ``frozen`` on five new
+flip-flops missing from its exception list and was stopped by the kernel's
+out-of-memory killer. Its run again at 84de865, with the list completed,
+passed 28 checks and failed two for reasons of the run: the routing check's
+router was stopped by the same out-of-memory event, and the levels check
+did not take the ECO slice's run copied from the closing checkout.
 
 2.4 Open items
 --------------

@@ -69,7 +69,7 @@ iotlb_top_route_5          top    routed, timing (16)   +23.7 (8)  0         +8.
 iotlb_slice_signoff_7      slice  whole sign-off, PASS  +8.9 (2)   0         +8.9 (2)   \-            0    4,109
 iotlb_top_signoff_9        top    whole sign-off, PASS  +21.5 (4)  0         +3.7 (4)   25, strip 1   0    8,689
 iotlb_slice_eco_signoff_5  slice  whole sign-off, PASS  +9.0 (2)   0         +8.9 (2)   \-            0    4,114
-iotlb_top_eco_signoff_6    top    whole sign-off (17)   +8.1 (4)   0         +4.1 (4)   \-            \-   \-
+iotlb_top_eco_signoff_6    top    whole sign-off, FAIL  +8.1 (4)   0         +4.1 (4)   \-            0    \- (17)
 =========================  =====  ====================  =========  ========  =========  ============  ===  ================
 
 (1) Before the clock tree and hold repair.
@@ -148,8 +148,9 @@ read +20.6 ps of setup and +5.4 ps of hold. No cell area was read.
 (17) The closing run's ECO top run failed ``frozen`` on five flip-flops
 missing from its exception list and was stopped by the kernel's
 out-of-memory killer; the row is its run again at 84de865 on the same
-layout, which had not ended when this table was written. Slack is from its
-timing reports.
+layout, which failed routing (its router stopped by the same out-of-memory
+event) and levels (the slice run copied beside it was not taken); 28 checks
+passed. Slack is from its timing reports.
 
 The four rows ``iotlb_slice_signoff_7`` to ``iotlb_top_eco_signoff_6`` are
 the closing ``make signoff`` of fd8a659 (release 1.3), recorded in

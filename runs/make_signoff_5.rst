@@ -31,7 +31,15 @@ With the two names added (commit 84de865, a change to the sign-off
 configuration alone), the ECO top's whole run, ``iotlb_top_eco_signoff_6``
 below, ran again from 05:52 UTC in the second checkout at that commit, with
 the ECO slice's run of the closing run copied beside it for the levels
-check, on the same layouts.
+check, on the same layouts. It ended at 08:23 UTC::
+
+    SIGNOFF FAIL iotlb_top_eco (not signed off): 28 passed; failed: routing, levels; not applicable: antenna, rebuilt, faults, record
+
+Its routing check's router was stopped with signal 9 by the out-of-memory
+event of 07:45 UTC, when three top runs and the flat checks ran together,
+and its levels check did not take the copied slice run (``no run of its own
+has judged this GDS``). The other 28 checks passed, ``frozen`` among
+them.
 
 Three earlier starts of this run were stopped, each on a finding that its
 own build or first checks gave:
@@ -60,7 +68,7 @@ Run                            Revision  Verdict
 ``iotlb_slice_signoff_7``      base      SIGNOFF PASS, 28 passed
 ``iotlb_top_signoff_9``        base      SIGNOFF PASS
 ``iotlb_slice_eco_signoff_5``  eco       SIGNOFF PASS, 29 passed
-``iotlb_top_eco_signoff_6``    eco       run again at 84de865, not ended at this note
+``iotlb_top_eco_signoff_6``    eco       SIGNOFF FAIL, 28 passed (run again)
 =============================  ========  =======================
 
 The verdict lines read::

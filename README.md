@@ -23,7 +23,7 @@ corner. It is drawn by `flow/iotlb_top/picture.tcl` (`make
 top-route-picture`).
 
 **Release 1.3** takes its figures from the clean-checkout `make signoff` of
-commit fd8a659 (record `runs/make_signoff_5.rst`), which gave SIGNOFF PASS for both slices and the base top. The ECO top's run there failed `frozen` on five new flip-flops missing from its exception list and was then stopped by the kernel's out-of-memory killer; its run again at 84de865, on the same layout, had passed every check that had ended (frozen among them) but had not ended when this was written. Three own checks fail: flat timing of the ECO revision (setup -4.4 ps), boundary correlation in both revisions, and the strip's recovery target. Release 1.3 is therefore not complete. It
+commit fd8a659 (record `runs/make_signoff_5.rst`), which gave SIGNOFF PASS for both slices and the base top. The ECO top's run there failed `frozen` on five new flip-flops missing from its exception list and was then stopped by the kernel's out-of-memory killer; its run again at 84de865, on the same layout, passed 28 checks (frozen among them) and failed two for reasons of the run itself: its routing check's router was stopped by the same out-of-memory event, and its levels check did not take the ECO slice's run copied from the closing checkout (`no run of its own has judged this GDS`). The ECO top therefore has no SIGNOFF PASS in release 1.3. Three own checks fail: flat timing of the ECO revision (setup -4.4 ps), boundary correlation in both revisions, and the strip's recovery target. Release 1.3 is therefore not complete. It
 mends six defects in both levels' RTL and the ECO flow (design review C2 to
 C7): a TLB or walk cache fill now chooses its way as it writes, so misses
 of one set in flight fill different ways; the clear after a core reset
@@ -46,7 +46,7 @@ SRAM macros rest on their single-corner views and are estimates.
 
 | Target | Specification | Slice, base | Top, base | Slice, ECO | Top, ECO |
 |---|---|---|---|---|---|
-| verdict of the whole run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | run again at 84de865, not ended at this commit |
+| verdict of the whole run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL in its run again: routing (router stopped, out of memory) and levels (copied slice run); 28 passed |
 | setup slack at SS, 888 ps, 27 ps uncertainty, 5% derates | not negative | +8.9 ps | +21.5 ps | +9.0 ps | +8.1 ps |
 | hold slack at FF, 8 ps uncertainty | not negative | +8.9 ps | +4.4 ps (flat, own check: +2.8 ps) | +8.9 ps | +4.1 ps (flat: +2.8 ps; flat setup -4.4 ps, missed) |
 | clock slew at registers, TT | at most 60 ps | 21.8 ps | 30.1 ps | 21.8 ps | not read |
@@ -58,7 +58,7 @@ SRAM macros rest on their single-corner views and are estimates.
 | line and branch coverage | command bars | 99.4%, 99.3% | 99.5%, 99.4% | 99.7%, 99.7% | not read |
 | mutants caught, all and control | command bars | 100%, 100% | 86.7%, 90% | 100%, 95% | not read |
 | cells, synthesized and placed | 105,000 planned | 23,354, 28,730 | 36,271, 52,164 | 23,354, 28,780 | 35,931, not read |
-| standard-cell area | top below 9,279.7 um2 (release 1.2) | 4,108.7 um2 | 8,689.3 um2 | 4,113.8 um2 | not read |
+| standard-cell area | top below 9,279.7 um2 (release 1.2) | 4,108.7 um2 | 8,689.3 um2 | 4,113.8 um2 | 8,717.5 um2 |
 | top hold buffers | at most 6,700 (release 1.2) | | 5,140 | | |
 | strip gcells over at global route | none (design review R11) | | 1, by one track (25 in the die): missed | | |
 | ECO patch on the routed base | slice under 100 gates, 2 flip-flops; 200 moved cells | | | patch of 60 gates and 1 flip-flop; 65 cells added (6 repair buffers among them), 15 removed, 0 moved | 279 added (27 flip-flops, 17 repair buffers), 72 removed, 0 moved |
@@ -79,7 +79,7 @@ judges would stand in `signoff/pending`, with their figures; the list is
 empty.
 
 Closed:
-- Release 1.3: six defects mended in both levels' RTL and the ECO flow, each with a test that fails on release 1.2's RTL where a zero-delay simulation can show it (design review C2 to C7, `tb/README.rst` section 4): TLB and walk cache fills choose their way as they write; the clear after a core reset keeps 256 cycles with an invalidation written during it; `LINK_DISABLE` is cleared only by both reset pins low on one `clk` edge; the core reset's asynchronous net reaches only flip-flops that it clears (AXI4-Lite ready flags, walk cache address and data, `LINK_DISABLE`'s write); the ECO top's hold repair takes the route stage's margin. Both levels of both revisions were laid out anew: both slices and the base top gave SIGNOFF PASS in the closing run; the ECO top's run again at 84de865 had not ended at this commit, and three own checks fail (see Open) (record `runs/make_signoff_5.rst`).
+- Release 1.3: six defects mended in both levels' RTL and the ECO flow, each with a test that fails on release 1.2's RTL where a zero-delay simulation can show it (design review C2 to C7, `tb/README.rst` section 4): TLB and walk cache fills choose their way as they write; the clear after a core reset keeps 256 cycles with an invalidation written during it; `LINK_DISABLE` is cleared only by both reset pins low on one `clk` edge; the core reset's asynchronous net reaches only flip-flops that it clears (AXI4-Lite ready flags, walk cache address and data, `LINK_DISABLE`'s write); the ECO top's hold repair takes the route stage's margin. Both levels of both revisions were laid out anew: both slices and the base top gave SIGNOFF PASS in the closing run; the ECO top's run again at 84de865 passed 28 checks and failed routing and levels for reasons of the run, and three own checks fail (see Open) (record `runs/make_signoff_5.rst`).
 - The floorplan and scan check holds the slice's settings and its placed layout to the specification's targets, typed into the check; a bad settings file fails every settings item (`scripts/README.rst`, section 5).
 - The interface page and the specification state the twelve rules that they left open, and two false statements are corrected (a read racing a core reset, the walk cache index).
 - Hand-off of both revisions and levels (`make handoff handoff-check`, 56 files) and the clock insertion of both revisions (`make clock-insertion`) on the release 1.3 layouts, in a second clean checkout of fd8a659 (`doc/integration.rst`).
