@@ -85,15 +85,15 @@ Figure                                     Release 1.2       Release 1.3
 slice setup, hold slack at sign-off        +16.8, +7.1 ps    +8.9, +8.9 ps
 slice cell area, power                     4,008.1 um2,      4,108.7 um2,
                                            53.2 mW           53.4 mW
-top setup, hold slack at sign-off          +32.5, +1.7 ps    +21.5, +4.4 ps
+top setup, hold slack at sign-off          +32.5, +1.7 ps    +21.5, +3.7 ps
 top hold buffers (at most 6,700)           4,893             5,140
 strip gcells over at global route (die)    0 (39)            1 (25)
 top standard-cell area                     8,632.9 um2       8,689.3 um2
 power on the workload, TT                  256.9 mW          257.5 mW
 static drop, VDD and VSS                   1.72%, 1.91%      1.91% (worse rail)
 ECO top setup, hold slack at sign-off      +22.3, +1.7 ps    +8.1, +4.1 ps
-ECO top cell area, power                   8,660.3 um2,      not read um2,
-                                           252.3 mW          passed in its run, not read mW
+ECO top cell area, power                   8,660.3 um2,      8,717.5 um2,
+                                           252.3 mW          not read
 ECO top patch: added, removed, moved       268, 20, 0        279, 72, 0
 ECO slice patch: added, removed, moved     48, 12, 0         65, 15, 0
 =========================================  ================  ================
@@ -108,19 +108,21 @@ fd8a659 is given in the following table.
 Revision  Level  Run                            Verdict
 ========  =====  =============================  ============
 base      slice  ``iotlb_slice_signoff_7``      SIGNOFF PASS, 28 passed
-base      top    ``iotlb_top_signoff_9``        SIGNOFF PASS
+base      top    ``iotlb_top_signoff_9``        SIGNOFF PASS, 29 passed
 eco       slice  ``iotlb_slice_eco_signoff_5``  SIGNOFF PASS, 29 passed
-eco       top    ``iotlb_top_eco_signoff_6``    SIGNOFF FAIL (run again at 84de865)
+eco       top    ``iotlb_top_eco_signoff_6``    SIGNOFF FAIL, 28 passed
 ========  =====  =============================  ============
 
-Own checks on the same layouts: scan shift through every chain of both revisions, floorplan and scan targets, four-state check, the ECO layout checks (grid, macros, no cell moved, new flip-flops on leaf nets and chains) and every bad input pass, as does flat timing of the base (+30.5 ps setup, +2.8 ps hold at FF, +0.5 ps at SS). Three fail: flat timing of the ECO revision (setup -4.4 ps on slice 3's ``xb_req_flit[33]``), boundary correlation of both revisions (the views hide up to 10.2 ps of hold, more than the 7.4 ps, in the ECO 5.7 ps, that the least pin keeps through them), and the strip's recovery target (1 gcell over; 5,140 hold buffers pass).
+Own checks on the same layouts: scan shift through every chain of both revisions, floorplan and scan targets, four-state check, the ECO layout checks (grid, macros, no cell moved, new flip-flops on leaf nets and chains) and every bad input pass, as does flat timing of the base (+30.5 ps setup, +2.8 ps hold at FF, +0.5 ps at SS). Three fail: flat timing of the ECO revision (setup -4.4 ps on slice 3's ``xb_req_flit[33]``), boundary correlation of both revisions (the views hide up to 10.2 ps of hold, more than the 7.4 ps, in the ECO 5.7 ps, that the least pin keeps through them), and the strip's recovery target (1 gcell over; 5,140 hold buffers pass). The ECO's IR split failed for want of the ECO top's report.
 
 The ECO top's run in the closing run failed ``frozen`` on five new
 flip-flops missing from its exception list and was stopped by the kernel's
 out-of-memory killer. Its run again at 84de865, with the list completed,
 passed 28 checks and failed two for reasons of the run: the routing check's
 router was stopped by the same out-of-memory event, and the levels check
-did not take the ECO slice's run copied from the closing checkout.
+did not take the ECO slice's run copied from the closing checkout. Its
+power figure (41.4 mW) counts no slice, for the same reason, and is not
+given as the ECO top's.
 
 2.4 Open items
 --------------

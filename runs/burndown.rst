@@ -139,7 +139,11 @@ outline goals over              0 (2 on    slice outline held at the goals' 187.
                                 0e0ae4b)   109.080 um
 slice ECO patch over its bar    0 (1 on    budget left at 320 ps                           0
                                 4dbf3fe)
-top hold buffers                6,520      the same, and the held outline                  5,140
+top hold buffers                6,520      none aimed at it; the layout changed with the   5,140
+                                           route stage and the held outline
 strip gcells over at global     1          none aimed at it                                1
 route
+ECO flat setup (own check)      not read   none                                            -4.4 ps
+boundary correlation (own)      not read   none                                            5 of 8
+tables failing                                                                             tables
 ==============================  =========  ==============================================  =========

@@ -66,7 +66,7 @@ The verdict of each run is given in the following table.
 Run                            Revision  Verdict
 =============================  ========  =======================
 ``iotlb_slice_signoff_7``      base      SIGNOFF PASS, 28 passed
-``iotlb_top_signoff_9``        base      SIGNOFF PASS
+``iotlb_top_signoff_9``        base      SIGNOFF PASS, 29 passed
 ``iotlb_slice_eco_signoff_5``  eco       SIGNOFF PASS, 29 passed
 ``iotlb_top_eco_signoff_6``    eco       SIGNOFF FAIL, 28 passed (run again)
 =============================  ========  =======================

@@ -23,7 +23,7 @@ corner. It is drawn by `flow/iotlb_top/picture.tcl` (`make
 top-route-picture`).
 
 **Release 1.3** takes its figures from the clean-checkout `make signoff` of
-commit fd8a659 (record `runs/make_signoff_5.rst`), which gave SIGNOFF PASS for both slices and the base top. The ECO top's run there failed `frozen` on five new flip-flops missing from its exception list and was then stopped by the kernel's out-of-memory killer; its run again at 84de865, on the same layout, passed 28 checks (frozen among them) and failed two for reasons of the run itself: its routing check's router was stopped by the same out-of-memory event, and its levels check did not take the ECO slice's run copied from the closing checkout (`no run of its own has judged this GDS`). The ECO top therefore has no SIGNOFF PASS in release 1.3. Three own checks fail: flat timing of the ECO revision (setup -4.4 ps), boundary correlation in both revisions, and the strip's recovery target. Release 1.3 is therefore not complete. It
+commit fd8a659 (record `runs/make_signoff_5.rst`), which gave SIGNOFF PASS for both slices and the base top. The ECO top's run there failed `frozen` on five new flip-flops missing from its exception list and was then stopped by the kernel's out-of-memory killer; its run again at 84de865, on the same layout, passed 28 checks (frozen among them) and failed two for reasons of the run itself: its routing check's router was stopped by the same out-of-memory event, and its levels check did not take the ECO slice's run copied from the closing checkout (`no run of its own has judged this GDS`). The ECO top therefore has no SIGNOFF PASS in release 1.3. Three own checks fail: flat timing of the ECO revision (setup -4.4 ps), boundary correlation in both revisions, and the strip's recovery target; the ECO's IR split failed for want of the ECO top's report. Release 1.3 is not complete. It
 mends six defects in both levels' RTL and the ECO flow (design review C2 to
 C7): a TLB or walk cache fill now chooses its way as it writes, so misses
 of one set in flight fill different ways; the clear after a core reset
@@ -48,7 +48,7 @@ SRAM macros rest on their single-corner views and are estimates.
 |---|---|---|---|---|---|
 | verdict of the whole run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL in its run again: routing (router stopped, out of memory) and levels (copied slice run); 28 passed |
 | setup slack at SS, 888 ps, 27 ps uncertainty, 5% derates | not negative | +8.9 ps | +21.5 ps | +9.0 ps | +8.1 ps |
-| hold slack at FF, 8 ps uncertainty | not negative | +8.9 ps | +4.4 ps (flat, own check: +2.8 ps) | +8.9 ps | +4.1 ps (flat: +2.8 ps; flat setup -4.4 ps, missed) |
+| hold slack at FF, 8 ps uncertainty | not negative | +8.9 ps | +4.4 ps, +3.7 ps at SS (flat, own check: +2.8 ps) | +8.9 ps | +4.1 ps (flat: +2.8 ps; flat setup -4.4 ps, missed) |
 | clock slew at registers, TT | at most 60 ps | 21.8 ps | 30.1 ps | 21.8 ps | not read |
 | static IR drop, each SRAM at 3 mW | slice 0.8%, top 2.2%, 3% in all | 0.68% | 1.91% at the worse rail | 0.68% | not read |
 | power on the workload | estimate; top below 258.1 mW (release 1.2) | 53.4 mW | 257.5 mW | 52.5 mW | not read |
@@ -76,7 +76,9 @@ clock's insertion delay to all registers, timed flat, is given in
 
 What is closed and what is open is listed below. Open items that a check
 judges would stand in `signoff/pending`, with their figures; the list is
-empty.
+empty, since the ECO top's two failed checks were failures of its run (a
+router stopped for memory, a slice run copied from another checkout) and
+the misses below are judged by the project's own checks.
 
 Closed:
 - Release 1.3: six defects mended in both levels' RTL and the ECO flow, each with a test that fails on release 1.2's RTL where a zero-delay simulation can show it (design review C2 to C7, `tb/README.rst` section 4): TLB and walk cache fills choose their way as they write; the clear after a core reset keeps 256 cycles with an invalidation written during it; `LINK_DISABLE` is cleared only by both reset pins low on one `clk` edge; the core reset's asynchronous net reaches only flip-flops that it clears (AXI4-Lite ready flags, walk cache address and data, `LINK_DISABLE`'s write); the ECO top's hold repair takes the route stage's margin. Both levels of both revisions were laid out anew: both slices and the base top gave SIGNOFF PASS in the closing run; the ECO top's run again at 84de865 passed 28 checks and failed routing and levels for reasons of the run, and three own checks fail (see Open) (record `runs/make_signoff_5.rst`).
