@@ -1155,6 +1155,109 @@ module iotlb_tb;
   `include "iotlb_tb_tests.svh"
   `include "iotlb_tb_eco_tests.svh"
 
+  // Run selection: the block below sets run_test to the test's place in
+  // TEST_NAMES, and each test runs in a process of its own
+  localparam string TEST_NAMES [11] = '{"workload", "misses", "faults", "invalidate", "credits", "replay", "resets", "crossing", "registers", "random", "cases"};
+  int    run_test = -1;
+  bit    test_over = 1'b0;
+  bit    run_eco = 1'b0;
+  bit    eco_over = 1'b0;
+  initial begin
+    wait (run_test == 0);
+    if (run_test == 0) begin
+      void'($urandom(seed));
+      test_workload();
+      test_over = 1'b1;
+    end
+  end
+  initial begin
+    wait (run_test == 1);
+    if (run_test == 1) begin
+      void'($urandom(seed));
+      test_misses();
+      test_over = 1'b1;
+    end
+  end
+  initial begin
+    wait (run_test == 2);
+    if (run_test == 2) begin
+      void'($urandom(seed));
+      test_faults();
+      test_over = 1'b1;
+    end
+  end
+  initial begin
+    wait (run_test == 3);
+    if (run_test == 3) begin
+      void'($urandom(seed));
+      test_invalidate();
+      test_over = 1'b1;
+    end
+  end
+  initial begin
+    wait (run_test == 4);
+    if (run_test == 4) begin
+      void'($urandom(seed));
+      test_credits();
+      test_over = 1'b1;
+    end
+  end
+  initial begin
+    wait (run_test == 5);
+    if (run_test == 5) begin
+      void'($urandom(seed));
+      test_replay();
+      test_over = 1'b1;
+    end
+  end
+  initial begin
+    wait (run_test == 6);
+    if (run_test == 6) begin
+      void'($urandom(seed));
+      test_resets();
+      test_over = 1'b1;
+    end
+  end
+  initial begin
+    wait (run_test == 7);
+    if (run_test == 7) begin
+      void'($urandom(seed));
+      test_crossing();
+      test_over = 1'b1;
+    end
+  end
+  initial begin
+    wait (run_test == 8);
+    if (run_test == 8) begin
+      void'($urandom(seed));
+      test_registers();
+      test_over = 1'b1;
+    end
+  end
+  initial begin
+    wait (run_test == 9);
+    if (run_test == 9) begin
+      void'($urandom(seed));
+      test_random();
+      test_over = 1'b1;
+    end
+  end
+  initial begin
+    wait (run_test == 10);
+    if (run_test == 10) begin
+      void'($urandom(seed));
+      test_cases();
+      test_over = 1'b1;
+    end
+  end
+  initial begin
+    wait (run_eco);
+    if (run_eco) begin
+      eco_tests(test_name);
+      eco_over = 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
@@ -1179,24 +1282,18 @@ module iotlb_tb;
     fork
       fault_service();
     join_none
-    case (test_name)
-      "workload":   test_workload();
-      "misses":     test_misses();
-      "faults":     test_faults();
-      "invalidate": test_invalidate();
-      "credits":    test_credits();
-      "replay":     test_replay();
-      "resets":     test_resets();
-      "crossing":   test_crossing();
-      "registers":  test_registers();
-      "random":     test_random();
-      "cases":      test_cases();
-      default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
-        $finish;
-      end
-    endcase
-    if (revision != "") eco_tests(test_name);
+    // Each test runs in a process of its own (below), which keeps each
+    // compiled process small
+    if (!(test_name inside {TEST_NAMES})) begin
+      $display("BENCH FAIL unknown test %s", test_name);
+      $finish;
+    end
+    foreach (TEST_NAMES[i]) if (TEST_NAMES[i] == test_name) run_test = i;
+    wait (test_over);
+    if (revision != "") begin
+      run_eco = 1'b1;
+      wait (eco_over);
+    end
     finish_run();
   end
 
