@@ -15,7 +15,7 @@ JOBS   ?= 4
 -include flow/handoff.mk
 -include flow/eco.mk
 
-.PHONY: ci function function-eco mutants ci-flow ci-early ci-bad-inputs model signoff build-all build-eco
+.PHONY: ci ci-runs function function-eco mutants ci-flow ci-early ci-bad-inputs model signoff build-all build-eco
 
 # ============================================================================
 # Function: lock, design, bench and coverage of both levels
@@ -117,4 +117,33 @@ eco-checks: $(ECO_CHECKS)
 # ============================================================================
 # Continuous integration
 # ============================================================================
-ci: function function-eco mutants ci-flow ci-early ci-bad-inputs
+# The six sign-off runs of CI (function of four levels, mutants of the two
+# base levels) run side by side at CI_JOBS threads each, beside the flow's
+# checks; each run writes a log of its own, printed when all have ended,
+# and any failure fails make at the end.
+CI_JOBS ?= 2
+CI_LOGS := build/signoff/ci
+
+ci-runs: eco-rtl
+	@mkdir -p $(CI_LOGS); pids=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(CI_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/$$level.function \
+	    > $(CI_LOGS)/$$level.function.log 2>&1 & pids="$$pids $$!"; \
+	  signoff run signoff/$${level}_eco.toml -j $(CI_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/$${level}_eco.function \
+	    > $(CI_LOGS)/$${level}_eco.function.log 2>&1 & pids="$$pids $$!"; \
+	  signoff run signoff/$$level.toml -j $(CI_JOBS) --only mutants --out build/signoff/$$level.mutants \
+	    > $(CI_LOGS)/$$level.mutants.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for log in $(CI_LOGS)/*.log; do echo "== $$log"; cat $$log; done; \
+	exit $$status
+
+ci:
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/runs.status; \
+	{ $(MAKE) --no-print-directory ci-runs > $(CI_LOGS)/runs.out 2>&1; echo $$? > $(CI_LOGS)/runs.status; } & \
+	runs=$$!; \
+	$(MAKE) --no-print-directory ci-flow ci-early ci-bad-inputs; checks=$$?; \
+	wait $$runs; cat $(CI_LOGS)/runs.out; \
+	runs_status=$$(cat $(CI_LOGS)/runs.status 2>/dev/null || echo 1); \
+	echo "ci: sign-off runs exit $$runs_status, flow checks exit $$checks"; \
+	test "$$runs_status" = 0 && test "$$checks" = 0
