@@ -139,11 +139,15 @@ TOP_ECO_ENV = $(TOP_RECOVERY_ENV) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=iotlb
   FAST_LIB_FILES="$(TOP_FAST_LIBS)" SLICE_LIB=$(SLICE_ECO)/iotlb_slice_slow.lib \
   SLICE_FAST_LIB=$(SLICE_ECO)/iotlb_slice_fast.lib NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) MODE=$(TOP_MODE) \
   NUM_CORES=$(ECO_THREADS) RESULTS_DIR=$(TOP_ECO) REPORTS_DIR=$(TOP_ECO)/reports \
-  FLOW_SCRIPTS=$(TOP_FLOW) ROUTER_OPTIONS=$(PNR_OPTIONS)
+  FLOW_SCRIPTS=$(TOP_FLOW) ROUTER_OPTIONS=$(PNR_OPTIONS) TOP_ECO_ROUTED_SETUP=$(TOP_ECO_ROUTED_SETUP)
+
+# Setup target of the top ECO's routed repair round, in ps, as the stage
+# reads its extracted wires (eco.tcl)
+TOP_ECO_ROUTED_SETUP ?= 5
 
 TOP_ECO_INPUTS := $(TOP_ECO_BASE) $(TOP_ECO_SLICE) $(TOP_ECO)/eco_patch.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/load.tcl \
   $(TOP_FLOW)/timing.tcl $(TOP_SDC) $(ECO_EDIT_SCRIPTS) $(PNR_OPTIONS)
-$(eval $(call flow_stamp,$(TOP_ECO)/eco.stamp,$(TOP_ECO_INPUTS),$$(PNR) $(TOP_SETTINGS)))
+$(eval $(call flow_stamp,$(TOP_ECO)/eco.stamp,$(TOP_ECO_INPUTS),$$(PNR) $(TOP_SETTINGS) $(TOP_ECO_ROUTED_SETUP)))
 $(TOP_ECO)/6_route.odb: $(TOP_ECO)/eco.stamp
 	@echo "top: eco"
 	@mkdir -p $(TOP_ECO)/reports $(TOP_ECO)/logs

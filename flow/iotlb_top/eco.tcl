@@ -61,6 +61,27 @@ global_route -end_incremental -allow_congestion -congestion_report_file [report_
 detailed_route -output_drc [report_file eco_route_drc.rpt] -bottom_routing_layer M2 -top_routing_layer M7
 eco_antenna_rounds M2 M7
 
+# ============================================================================
+# Routed repair round
+# ============================================================================
+# The repair above times estimated wires. The link fold's new gates drive
+# the base's long wires to the queue entries, and on release 1.3's layout
+# the routed fold missed setup in flat timing by 4.4 ps (slice 3
+# xb_req_flit[33] into request queue 3), where this stage read -16.2 ps on
+# its extracted wires and the views at sign-off +8.1 ps. The router's routed
+# repair (tools/router_options.tcl) extracts the wires, repairs setup to
+# TOP_ECO_ROUTED_SETUP in ps without touching the clock tree, routes each
+# round again and takes back a round that loses; with the target met it
+# changes nothing. The router's own extraction keeps its patches, as its
+# guide's order of steps has it.
+if {[info commands eco_routed_repair] eq ""} {
+  error "eco: no routed repair (tools/router_options.tcl)"
+}
+eco_routed_repair $::env(TOP_ECO_ROUTED_SETUP) $::env(PLATFORM_DIR)/rcx_patterns.rules
+set ::eco_routed_after [sta::worst_slack -max]
+puts [format "eco: routed setup %.1f ps after the routed repair (target %s ps)" \
+  $::eco_routed_after $::env(TOP_ECO_ROUTED_SETUP)]
+
 set fillers {}
 foreach vt {L SL} {
   foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
