@@ -82,6 +82,11 @@
     wait_cycles(1000);
     for (int p = 0; p < PORTS; p++) counted[p] = (link_flits[p] - earlier[p]) * 100 / 1000;
     $display("FIGURE hit_rate_per_100 %0d", lowest(counted));
+    $display("all-hit phase: flits in 1000 cycles per slice %0d %0d %0d %0d", link_flits[0] - earlier[0],
+             link_flits[1] - earlier[1], link_flits[2] - earlier[2], link_flits[3] - earlier[3]);
+    for (int p = 0; p < PORTS; p++) begin
+      if (counted[p] < 99) fail($sformatf("cycle %0d: slice %0d translated %0d hits per 100 cycles, not one a cycle", cycle, p, counted[p]));
+    end
     for (int p = 0; p < PORTS; p++) begin
       read_counter(REG_MISS_COUNT, p, misses_after);
       if (misses_after != misses_before[p]) begin
@@ -775,6 +780,75 @@
     drain(4000);
     if (model.error_count[1] != 4) fail($sformatf("cycle %0d: %0d error responses for 4 aborted requests", cycle, model.error_count[1]));
 
+    // Not present in the last tracker entry, then aborted. Only the eighth
+    // of eight misses accepted on consecutive cycles takes that entry, so
+    // seven walks are held open around it.
+    begin
+      logic [35:0] blockers[$];
+      int          serial;
+      for (int i = 0; i < 7; i++) begin
+        blockers.push_back(36'h0_02a0_0000 + 36'(i * 'h200));
+        void'(map_page(0, blockers[i], 1'b1, 1'b1));
+        hold_read(model.leaf_address(0, blockers[i]), cycle + 300);
+      end
+      vpn = 36'h0_02b0_0000;
+      foreach (blockers[i]) send(0, 0, blockers[i], 1'b0, 1);
+      send(0, 0, vpn, 1'b0, 1);
+      serial = serial_next - 1;
+      expect_record(record, 0, 0, vpn, int'(CAUSE_NOT_PRESENT), 1'b0);
+      if (record.entry != 7) fail($sformatf("cycle %0d: set-up: the fault took entry %0d, expected 7", cycle, record.entry));
+      errors_before = model.error_count[0];
+      abort_fault(record);
+      wait_cycles(40);
+      if (model.error_count[0] - errors_before != 1 || !errored(serial)) begin
+        fail($sformatf("cycle %0d: the request held in entry 7 of slice 0 gave %0d error responses 40 cycles after its abort",
+                       cycle, model.error_count[0] - errors_before));
+      end
+      drain(4000);
+      read_release.delete();
+    end
+
+    // Error responses of an abort and responses of hits, both waiting at a
+    // port that takes one response every fourth cycle: the two sources
+    // alternate, so at most the 2 responses already in the skid buffer and
+    // one for each error response leave before the last error response
+    begin
+      logic [35:0] hit_page;
+      longint      responses_before;
+      longint      normal;
+      longint      error;
+      hit_page = 36'h0_02c0_0000;
+      vpn      = 36'h0_02d0_0000;
+      void'(map_page(2, hit_page, 1'b1, 1'b1));
+      send(3, 2, hit_page, 1'b0, 1);
+      drain(4000);
+      send(3, 3, vpn, 1'b0, 8);
+      expect_record(record, 3, 3, vpn, int'(CAUSE_NOT_PRESENT), 1'b0);
+      rsp_ready_pct[3] = 0;
+      send(3, 2, hit_page, 1'b0, 24);
+      wait_sent(3);
+      wait_cycles(40);
+      responses_before = model.response_count[3];
+      errors_before    = model.error_count[3];
+      abort_fault(record);
+      wait_cycles(20);
+      normal = 0;
+      error  = 0;
+      for (int n = 0; n < 400 && error < 8; n++) begin
+        rsp_ready_pct[3] = (n % 4 == 0) ? 100 : 0;
+        @(posedge clk);
+        normal = model.response_count[3] - responses_before;
+        error  = model.error_count[3] - errors_before;
+      end
+      rsp_ready_pct[3] = 100;
+      $display("abort at a slow port: %0d responses before the last of 8 error responses", normal);
+      if (error != 8 || normal > 10) begin
+        fail($sformatf("cycle %0d: %0d responses left port 3 before the last of %0d of 8 error responses at a slow port",
+                       cycle, normal, error));
+      end
+      drain(4000);
+    end
+
     // A write merged behind a read miss on a read-only page faults at replay
     for (int variant = 0; variant < 2; variant++) begin
       int port;
@@ -1286,6 +1360,33 @@
     rsp_ready_pct[1] = 100;
     generators(1'b0);
     drain(8000);
+
+    // A stopped port holds 4 responses in its response register, east
+    // register and skid buffer, and the link's receive buffer 4 more. The
+    // responses come 12 cycles apart, so each finds the ones before it
+    // settled.
+    begin
+      logic [35:0] vpn;
+      longint      sent_before;
+      vpn = 36'h0_0420_0000;
+      void'(map_page(2, vpn, 1'b1, 1'b1));
+      send(2, 2, vpn, 1'b0, 1);
+      drain(4000);
+      rsp_ready_pct[2] = 0;
+      sent_before = rx_sent[1];
+      for (int i = 0; i < 10; i++) begin
+        fab_queue[2].push_back(request(2, vpn, 1'b0, 1));
+        wait_sent(2);
+        wait_cycles(12);
+      end
+      wait_cycles(100);
+      if (rx_sent[1] - sent_before != 8 || link_responses[1].size() != 2) begin
+        fail($sformatf("cycle %0d: link 1 sent %0d of 10 responses to a stopped port, expected 8",
+                       cycle, rx_sent[1] - sent_before));
+      end
+      rsp_ready_pct[2] = 100;
+      drain(4000);
+    end
   endtask
 
   // ==========================================================================
