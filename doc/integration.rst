@@ -18,8 +18,8 @@ interface*, cited below as the specification and the interface page.
 
 Every figure below names the run that gave it. The layouts of both
 revisions are those of release 1.3 (base slice ``final.def`` SHA-1
-2aa36d03, base top 22be2066, ECO slice ef097814, ECO top 26c1d3fe), built
-and judged by the closing run of commit fd8a659. The hand-off and the clock
+2aa36d03, base top 22be2066, ECO slice ef097814, ECO top f4c7c96b), built
+and judged by the closing run of commit dd911d4. The hand-off and the clock
 insertion of both revisions were made in a second clean checkout of the same
 commit, on layouts byte for byte the same. Timing and power through the SRAM
 macros rest on their single-corner views and are estimates.
@@ -137,7 +137,7 @@ The clock's insertion delay from the ``clk`` port to the clock pins of the
 registers of both levels is given in the following table. It was measured
 with both levels' routed netlists and parasitics timed flat in the ``func``
 mode, each boundary net read whole, by ``make clock-insertion`` in a clean
-checkout of commit fd8a659 on its own hand-off (databases: base slice
+checkout of commit dd911d4 on its own hand-off (databases: base slice
 ``7_route.odb`` SHA-1 fb1e5e57, base top ``6_route.odb`` 0d869104). Each
 pin's delay is the mean of its early and late arrival with the 5% derates,
 and the skew is the spread of those delays within the group.
@@ -190,7 +190,7 @@ offset included.
 The ECO revision keeps the clock tree, and its new flip-flops take existing
 leaf nets. Its figures from ``make clock-insertion CLOCK_REVISION=eco`` on
 the ECO hand-off of the same checkout (ECO top ``6_route.odb`` SHA-1
-9bea1388) are given in the following table.
+1c04d912) are given in the following table.
 
 =================  ===========  ===============  ===============
 Figure             Corner       Base             ECO
@@ -267,7 +267,7 @@ chain 3 of each slice, which then holds 520, and 27 to the top's chains,
 which keep their numbers; each new flip-flop of the top takes a chain that
 passes its own clock gate's flip-flops. The chains that change are given in
 the following table, traced by the ECO's scan check on the ECO layouts (top
-DEF 26c1d3fe, slice DEF ef097814) of release 1.3.
+DEF f4c7c96b, slice DEF ef097814) of release 1.3.
 
 =====================  ====  ===
 Chain                  Base  ECO
@@ -423,19 +423,21 @@ The flip-flop counts are those of the synthesis of each revision
 10 Open entries
 ===============
 
-Both levels of both revisions sign off (run record *Closing sign-off,
-release 1.2*): the ECO slice keeps setup +16.8 ps, hold +7.1 ps, 52.5 mW and
-0.61%, and the ECO top setup +22.3 ps, hold +1.7 ps, 252.3 mW, 1.60% VDD and
-1.88% VSS. Both tops' hold at FF is the walk cache's address input, timed by
-the macro's single typical view; a chip-level run with another view of that
-macro should recheck it. The project's flat timing of both levels, with each
-boundary net read whole, gives hold +3.5 ps at FF and setup +34.2 ps (base)
-and +17.7 ps (ECO) at SS. Through the slices' timing views the top reads at
-most 7.0 ps more hold slack and 9.0 ps more setup slack than flat timing at
-any slice pin, each pin read by its worst path, and every pin keeps at
-least 12.6 ps of hold and 19.4 ps of setup through them; the views read
-more at inputs that a top net brings to several slice pins, since each
-slice pin is a lumped capacitance in a view. A chip-level run that uses the
-views should keep that margin on those pins. The throughput with a link
-disabled under a uniform hash was not measured; the testbench measures the
-folded pair alone (50 hits per 100 cycles on each port of the pair).
+Both levels of both revisions sign off (run record *Closing sign-off 2,
+release 1.3*): the ECO slice keeps setup +9.0 ps, hold +8.9 ps, 52.5 mW and
+0.68%, and the ECO top setup +22.5 ps, hold +4.6 ps, 251.3 mW, 1.60% VDD
+and 1.88% VSS. The base top's hold at FF is on a link input
+(``lnk3_rx_flit[247]``), the ECO top's on ``ptw_rvalid``. The project's flat
+timing of both levels, with each boundary net read whole, gives hold +2.8
+ps at FF and +0.5 ps at SS and setup +30.5 ps in the base, and hold +4.9
+and +6.9 ps and setup +9.7 ps in the ECO. Through the slices' timing views
+the top reads up to 10.2 ps more hold slack at FF than flat timing (slice
+2's ``cmd_vpn[32]``) and up to 11.5 ps more setup slack at SS (slice 2's
+``fab_rsp_flit[80]``), each pin read by its worst path; the least pin keeps
+7.4 ps of hold (ECO 7.7 ps) and 14.6 ps of setup (ECO 15.5 ps) through
+them. A view's hold check leaves out the derate of the slice's own clock
+tree and input buffers, which flat timing applies. A chip-level run that
+uses the views should keep at least 10.2 ps of hold and 11.5 ps of setup
+at the slices' pins, which the top itself does not keep for hold. The
+throughput with a link disabled under a uniform hash was not measured; the
+testbench measures the folded pair alone (50 hits per 100 cycles on each port of the pair).

@@ -16,9 +16,8 @@ keeps no tags. The releases are given in the following table.
 =======  ==================  ==================  =====================================
 Release  Figures from        Documents end at    Verdict
 =======  ==================  ==================  =====================================
-1.3      fd8a659             this note           slices and base top SIGNOFF PASS;
-                                                 ECO top not signed off; three own
-                                                 checks fail
+1.3      dd911d4 (base       this note           SIGNOFF PASS at every level; two
+         slice 4d5d075)                          own checks fail
 1.2      af354e8, default    5fc4fe5             SIGNOFF PASS at every level; every own
          since 7396923                           check passes
 1.1      53df867             e1783dc             SIGNOFF PASS at every level; every own
@@ -32,10 +31,14 @@ Release  Figures from        Documents end at    Verdict
 
 Release 1.3 mends six defects found after release 1.2, in the RTL of both
 levels and in the ECO flow, and lays out both levels of both revisions
-anew. Its figures come from the closing ``make signoff`` in a clean checkout
-of fd8a659 (run record *Closing sign-off, release 1.3*); the layouts are
-base slice ``final.def`` SHA-1 2aa36d03, base top 22be2066, ECO
-slice ef097814 and ECO top 26c1d3fe.
+anew. Its figures come from the second closing run, in one clean checkout
+(run record *Closing sign-off 2, release 1.3*): the base slice's run at
+4d5d075 and the other three at dd911d4, which adds the top ECO's routed
+repair round and leaves the other layouts byte for byte the same. The
+layouts are base slice ``final.def`` SHA-1 2aa36d03, base top 22be2066,
+ECO slice ef097814 and ECO top f4c7c96b. The first closing run, of fd8a659
+(run record *Closing sign-off, release 1.3*), gave the same base layouts
+and left the ECO top without a verdict.
 
 2.1 Changes against 1.2
 -----------------------
@@ -64,6 +67,10 @@ walk cache address and data     no longer held by the core reset's asynchronous 
                                 pins are low, each pin sampled by a synchroniser; a write is
                                 applied one edge later from a flag that the core reset clears
 ECO top hold repair             to the route stage's margin (10 ps), not 5 ps
+ECO top routed repair           a round on the extracted wires after the incremental route
+                                repairs setup to 5 ps without changing the clock tree: the
+                                link fold's flat setup goes from -4.4 to +9.7 ps (25 cells
+                                sized, 16 limit buffers and 83 hold pads added)
 top route stage                 hold repair keeps 20 ps of setup on the paths it pads
 slice outline                   held at 187.056 x 109.080 um; the mended netlist takes 46.4%
                                 of its core
@@ -71,6 +78,10 @@ floorplan check                 holds the slice's settings and layout to the spe
                                 targets, typed into the check
 documents                       twelve rules that the interface page left open, and two
                                 statements that were false
+testbench                       each test sequence in a process of its own, so the bench
+                                compiles in about 2 minutes, not 30; four checks for
+                                surviving mutants
+continuous integration          the six sign-off runs side by side; about 25 minutes
 ==============================  ==============================================================
 
 2.2 Before and after
@@ -91,38 +102,45 @@ strip gcells over at global route (die)    0 (39)            1 (25)
 top standard-cell area                     8,632.9 um2       8,689.3 um2
 power on the workload, TT                  256.9 mW          257.5 mW
 static drop, VDD and VSS                   1.72%, 1.91%      1.91% (worse rail)
-ECO top setup, hold slack at sign-off      +22.3, +1.7 ps    +8.1, +4.1 ps
-ECO top cell area, power                   8,660.3 um2,      8,717.5 um2,
-                                           252.3 mW          not read
-ECO top patch: added, removed, moved       268, 20, 0        279, 72, 0
+ECO top setup, hold slack at sign-off      +22.3, +1.7 ps    +22.5, +4.6 ps
+ECO top cell area, power                   8,660.3 um2,      8,723.7 um2,
+                                           252.3 mW          251.3 mW
+ECO top patch: added, removed, moved       268, 20, 0        378, 72, 0
+                                                             (25 sized)
 ECO slice patch: added, removed, moved     48, 12, 0         65, 15, 0
 =========================================  ================  ================
 
 2.3 Verdicts
 ------------
 
-The verdict of each level's whole sign-off run in the clean checkout of
-fd8a659 is given in the following table.
+The verdict of each level's whole sign-off run in the second closing run
+is given in the following table.
 
-========  =====  =============================  ============
-Revision  Level  Run                            Verdict
-========  =====  =============================  ============
-base      slice  ``iotlb_slice_signoff_7``      SIGNOFF PASS, 28 passed
-base      top    ``iotlb_top_signoff_9``        SIGNOFF PASS, 29 passed
-eco       slice  ``iotlb_slice_eco_signoff_5``  SIGNOFF PASS, 29 passed
-eco       top    ``iotlb_top_eco_signoff_6``    SIGNOFF FAIL, 28 passed
-========  =====  =============================  ============
+========  =====  =============================  ========  =======================
+Revision  Level  Run                            Commit    Verdict
+========  =====  =============================  ========  =======================
+base      slice  ``iotlb_slice_signoff_8``      4d5d075   SIGNOFF PASS, 28 passed
+base      top    ``iotlb_top_signoff_10``       dd911d4   SIGNOFF PASS, 29 passed
+eco       slice  ``iotlb_slice_eco_signoff_6``  dd911d4   SIGNOFF PASS, 29 passed
+eco       top    ``iotlb_top_eco_signoff_7``    dd911d4   SIGNOFF PASS, 30 passed
+========  =====  =============================  ========  =======================
 
-Own checks on the same layouts: scan shift through every chain of both revisions, floorplan and scan targets, four-state check, the ECO layout checks (grid, macros, no cell moved, new flip-flops on leaf nets and chains) and every bad input pass, as does flat timing of the base (+30.5 ps setup, +2.8 ps hold at FF, +0.5 ps at SS). Three fail: flat timing of the ECO revision (setup -4.4 ps on slice 3's ``xb_req_flit[33]``), boundary correlation of both revisions (the views hide up to 10.2 ps of hold, more than the 7.4 ps, in the ECO 5.7 ps, that the least pin keeps through them), and the strip's recovery target (1 gcell over; 5,140 hold buffers pass). The ECO's IR split failed for want of the ECO top's report.
+The base top's and the ECO top's runs are their runs again: the first run
+of the base top lost its routing check's router to the out-of-memory
+killer, and the first run of the ECO top did not take the ECO slice's run,
+whose GDS the ECO stage had written again with a new date. Every other
+check of those runs passed.
 
-The ECO top's run in the closing run failed ``frozen`` on five new
-flip-flops missing from its exception list and was stopped by the kernel's
-out-of-memory killer. Its run again at 84de865, with the list completed,
-passed 28 checks and failed two for reasons of the run: the routing check's
-router was stopped by the same out-of-memory event, and the levels check
-did not take the ECO slice's run copied from the closing checkout. Its
-power figure (41.4 mW) counts no slice, for the same reason, and is not
-given as the ECO top's.
+Own checks on the same layouts: flat timing of both revisions (base +30.5
+ps setup, +2.8 ps hold at FF and +0.5 ps at SS; ECO +9.7, +4.9 and +6.9
+ps), scan shift through every chain of both revisions, floorplan and scan
+targets, four-state check, IR split, the ECO layout checks (grid, macros,
+no cell moved, new flip-flops on leaf nets and chains) and every bad input
+pass, as do 5,140 hold buffers against the recovery target. Two fail. In
+boundary correlation the views hide up to 10.2 ps of hold at FF (slice 2's
+``cmd_vpn[32]``), more than the least pin keeps through them (7.4 ps base,
+7.7 ps ECO, slice 0's ``fab_req_flit[133]``); both setup tables pass. The
+strip's recovery target is missed by one gcell, over by one track.
 
 2.4 Open items
 --------------
@@ -134,16 +152,20 @@ The items that stay open in release 1.3 are given in the following table.
 Item                    Reason
 ======================  ====================================================================
 strip target            1 gcell over by one track at the route stage's global route
-                        (197.5, 260.2 um), 25 in the die; ``make recovery-targets`` fails;
-                        0 to 5 across this release's trials, cause not traced
+                        (197.5, 260.2 um, at the slices' east pin edge), 25 in the die;
+                        ``make recovery-targets`` fails; more rounds of the global router
+                        (100 against 50) end on the same count
 boundary margin         the views hide up to 10.2 ps of hold, more than the least pin keeps
-                        (7.4 ps base, 5.7 ps ECO); ECO flat setup -4.4 ps; not traced
+                        (7.4 ps base, 7.7 ps ECO). About 7.7 ps of it is the derate that
+                        flat timing puts on the slice's own clock tree and input buffer and
+                        that a view's hold check leaves out; not mended
 hold buffers            top 5,140 (4,893 in 1.2), slice 1,971 (1,707), the slice's not
                         sorted by group; the link inputs remain the largest group
 AXI4-Lite acceptance    up to the second control edge after a core reset's assertion,
                         since the ready flags see the reset through a register
-mutant survivors        base top 0, 6, 15, 22, control 97 and 106; ECO slice control 105;
-                        not answered
+mutant survivors        base top 6 (an order of walk results that the interface leaves
+                        free), 22 (needs over a million hits of one slice) and control 97
+                        (equivalent at the ports); the ECO top leaves the same three
 testbench limits        victim counter and bit judged by their advance only; the walk
                         cache compare stage's race seen at one offset of the sweep
 duplicated RTL          four copies of the set-view update; assertion arming repeated in

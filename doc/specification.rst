@@ -1052,8 +1052,10 @@ against the base's 36,271 and 12,827 flip-flops against 12,800, with 11.9
 um2 less cell area; the difference is spread over the top's logic, which
 synthesis builds anew around the kept nets. The layout keeps the base's
 logic, adds 279 cells, the 27 flip-flops and 17 buffers of the repair among
-them, and removes 72 that the patch leaves without loads (closing run of
-release 1.3). The base reserves the register's address, reads it as 0, and
+them, and removes 72 that the patch leaves without loads. A repair round on
+the routed wires then sizes 25 cells and adds 99 (16 buffers for slew and
+load limits, 83 hold pads), which takes the fold's setup at the slow corner
+from -4.4 ps to +9.7 ps in flat timing (closing run of release 1.3). The base reserves the register's address, reads it as 0, and
 leaves free rows beside the hash and the register file.
 
 11 Protocol models

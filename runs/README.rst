@@ -70,6 +70,10 @@ iotlb_slice_signoff_7      slice  whole sign-off, PASS  +8.9 (2)   0         +8.
 iotlb_top_signoff_9        top    whole sign-off, PASS  +21.5 (4)  0         +3.7 (4)   25, strip 1   0    8,689
 iotlb_slice_eco_signoff_5  slice  whole sign-off, PASS  +9.0 (2)   0         +8.9 (2)   \-            0    4,114
 iotlb_top_eco_signoff_6    top    whole sign-off, FAIL  +8.1 (4)   0         +4.1 (4)   \-            0    \- (17)
+iotlb_slice_signoff_8      slice  whole sign-off, PASS  +8.9 (2)   0         +8.9 (2)   \-            0    4,109
+iotlb_top_signoff_10       top    whole sign-off, PASS  +21.5 (4)  0         +3.7 (4)   25, strip 1   0    8,689
+iotlb_slice_eco_signoff_6  slice  whole sign-off, PASS  +9.0 (2)   0         +8.9 (2)   \-            0    4,114
+iotlb_top_eco_signoff_7    top    whole sign-off, PASS  +22.5 (4)  0         +4.6 (4)   \-            0    8,724
 =========================  =====  ====================  =========  ========  =========  ============  ===  ================
 
 (1) Before the clock tree and hold repair.
@@ -155,3 +159,11 @@ passed. Slack is from its timing reports.
 The four rows ``iotlb_slice_signoff_7`` to ``iotlb_top_eco_signoff_6`` are
 the closing ``make signoff`` of fd8a659 (release 1.3), recorded in
 ``make_signoff_5.rst``.
+
+The four rows ``iotlb_slice_signoff_8`` to ``iotlb_top_eco_signoff_7`` are
+the second closing run of release 1.3, in one clean checkout, recorded in
+``make_signoff_6.rst``: the base slice's run at 4d5d075, the others at
+dd911d4, which adds the top ECO's routed repair round. The base top's and
+the ECO top's rows are their runs again there, after a first run of each
+failed for reasons of the run (a router stopped for memory, a slice GDS
+rebuilt after its run).

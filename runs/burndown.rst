@@ -126,9 +126,9 @@ verdict
 =============
 
 The classes that moved between the first layout of the mended RTL (record
-``iotlb_top_route_4``, commit 4f0dba2) and the closing layout of release
-1.3 (record *Closing sign-off, release 1.3*) are given in the following
-table.
+``iotlb_top_route_4``, commit 4f0dba2) and the closing layouts of release
+1.3 (records *Closing sign-off, release 1.3* and *Closing sign-off 2,
+release 1.3*) are given in the following table.
 
 ==============================  =========  ==============================================  =========
 Class                           Start      Fix                                             End
@@ -143,7 +143,8 @@ top hold buffers                6,520      none aimed at it; the layout changed 
                                            route stage and the held outline
 strip gcells over at global     1          none aimed at it                                1
 route
-ECO flat setup (own check)      not read   none                                            -4.4 ps
-boundary correlation (own)      not read   none                                            5 of 8
-tables failing                                                                             tables
+ECO flat setup (own check)      -4.4 ps    routed repair round after the ECO's             +9.7 ps
+                                           incremental route (*Closing sign-off 2*)
+boundary correlation (own)      5 of 8     the same round mends the ECO's setup tables;    4 of 8
+tables failing                  tables     the hold tables, none                           tables
 ==============================  =========  ==============================================  =========

@@ -62,16 +62,16 @@ iotlb_top_eco,bench_hit_rate_uniform_per_100,62
 iotlb_top_eco,bench_replay_flits_per_100,100
 iotlb_top_eco,bench_replay_flits_per_100_followed,100
 iotlb_top_eco,bench_replay_flits_per_100_full_macro,74
-iotlb_top_eco,cell_area_um2,8717.51
+iotlb_top_eco,cell_area_um2,8723.71
 iotlb_top_eco,core_area_um2,166170
 iotlb_top_eco,die_area_um2,168001
 iotlb_top_eco,excepted_endpoints,24
 iotlb_top_eco,exceptions,3
-iotlb_top_eco,hold_slack_ns,0.0041
+iotlb_top_eco,hold_slack_ns,0.004554
 iotlb_top_eco,max_delays_ns,0.888
 iotlb_top_eco,period_ns,0.888
-iotlb_top_eco,power_mw,41.4312
-iotlb_top_eco,setup_slack_ns,0.008147
+iotlb_top_eco,power_mw,251.309
+iotlb_top_eco,setup_slack_ns,0.022463
 iotlb_top_eco,synth_cells,35931
 iotlb_top_eco,timed_endpoints,60994
-iotlb_top_eco,wire_length_um,1.0155e+06
+iotlb_top_eco,wire_length_um,1.01559e+06
