@@ -1156,100 +1156,38 @@ module iotlb_tb;
   `include "iotlb_tb_eco_tests.svh"
 
   // Run selection: the block below sets run_test to the test's place in
-  // TEST_NAMES, and each test runs in a process of its own
+  // TEST_NAMES, and each test runs in a process of its own. The repeated
+  // condition after each wait keeps the simulator from splitting the
+  // process at a fork, which it compiles wrongly.
   localparam string TEST_NAMES [11] = '{"workload", "misses", "faults", "invalidate", "credits", "replay", "resets", "crossing", "registers", "random", "cases"};
   int    run_test = -1;
   bit    test_over = 1'b0;
   bit    run_eco = 1'b0;
   bit    eco_over = 1'b0;
-  initial begin
-    wait (run_test == 0);
-    if (run_test == 0) begin
-      void'($urandom(seed));
-      test_workload();
-      test_over = 1'b1;
-    end
+
+`define IOTLB_TEST_PROCESS(number, sequence) \
+  initial begin \
+    wait (run_test == number); \
+    if (run_test == number) begin \
+      void'($urandom(seed)); \
+      sequence(); \
+      test_over = 1'b1; \
+    end \
   end
-  initial begin
-    wait (run_test == 1);
-    if (run_test == 1) begin
-      void'($urandom(seed));
-      test_misses();
-      test_over = 1'b1;
-    end
-  end
-  initial begin
-    wait (run_test == 2);
-    if (run_test == 2) begin
-      void'($urandom(seed));
-      test_faults();
-      test_over = 1'b1;
-    end
-  end
-  initial begin
-    wait (run_test == 3);
-    if (run_test == 3) begin
-      void'($urandom(seed));
-      test_invalidate();
-      test_over = 1'b1;
-    end
-  end
-  initial begin
-    wait (run_test == 4);
-    if (run_test == 4) begin
-      void'($urandom(seed));
-      test_credits();
-      test_over = 1'b1;
-    end
-  end
-  initial begin
-    wait (run_test == 5);
-    if (run_test == 5) begin
-      void'($urandom(seed));
-      test_replay();
-      test_over = 1'b1;
-    end
-  end
-  initial begin
-    wait (run_test == 6);
-    if (run_test == 6) begin
-      void'($urandom(seed));
-      test_resets();
-      test_over = 1'b1;
-    end
-  end
-  initial begin
-    wait (run_test == 7);
-    if (run_test == 7) begin
-      void'($urandom(seed));
-      test_crossing();
-      test_over = 1'b1;
-    end
-  end
-  initial begin
-    wait (run_test == 8);
-    if (run_test == 8) begin
-      void'($urandom(seed));
-      test_registers();
-      test_over = 1'b1;
-    end
-  end
-  initial begin
-    wait (run_test == 9);
-    if (run_test == 9) begin
-      void'($urandom(seed));
-      test_random();
-      test_over = 1'b1;
-    end
-  end
-  initial begin
-    wait (run_test == 10);
-    if (run_test == 10) begin
-      void'($urandom(seed));
-      test_cases();
-      test_over = 1'b1;
-    end
-  end
+
+  `IOTLB_TEST_PROCESS(0, test_workload)
+  `IOTLB_TEST_PROCESS(1, test_misses)
+  `IOTLB_TEST_PROCESS(2, test_faults)
+  `IOTLB_TEST_PROCESS(3, test_invalidate)
+  `IOTLB_TEST_PROCESS(4, test_credits)
+  `IOTLB_TEST_PROCESS(5, test_replay)
+  `IOTLB_TEST_PROCESS(6, test_resets)
+  `IOTLB_TEST_PROCESS(7, test_crossing)
+  `IOTLB_TEST_PROCESS(8, test_registers)
+  `IOTLB_TEST_PROCESS(9, test_random)
+  `IOTLB_TEST_PROCESS(10, test_cases)
+`undef IOTLB_TEST_PROCESS
+
   initial begin
     wait (run_eco);
     if (run_eco) begin
