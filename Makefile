@@ -22,15 +22,19 @@ JOBS   ?= 4
 # ============================================================================
 FUNCTION_CHECKS ?= lock,design,bench,coverage
 
+# One part of a level's sign-off in a folder of its own
+#   $(1) configuration (shell word), $(2) threads, $(3) checks, $(4) folder suffix
+signoff_part = signoff run signoff/$(1).toml -j $(2) --only $(3) --out build/signoff/$(1).$(4)
+
 function:
 	@set -e; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/$$level.function; \
+	  $(call signoff_part,$$level,$(JOBS),$(FUNCTION_CHECKS),function); \
 	done
 
 # The same checks on the ECO revision, from the patched RTL copies
 function-eco: eco-rtl
 	@set -e; for level in $(LEVELS); do \
-	  signoff run signoff/$${level}_eco.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/$${level}_eco.function; \
+	  $(call signoff_part,$${level}_eco,$(JOBS),$(FUNCTION_CHECKS),function); \
 	done
 
 # ============================================================================
@@ -42,7 +46,7 @@ model:
 # Mutants of both levels, drawn over the RTL and caught by the bench
 mutants:
 	@set -e; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(JOBS) --only mutants --out build/signoff/$$level.mutants; \
+	  $(call signoff_part,$$level,$(JOBS),mutants,mutants); \
 	done
 
 # ============================================================================
@@ -127,11 +131,11 @@ CI_LOGS := build/signoff/ci
 ci-runs: eco-rtl
 	@mkdir -p $(CI_LOGS); pids=""; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(CI_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/$$level.function \
+	  $(call signoff_part,$$level,$(CI_JOBS),$(FUNCTION_CHECKS),function) \
 	    > $(CI_LOGS)/$$level.function.log 2>&1 & pids="$$pids $$!"; \
-	  signoff run signoff/$${level}_eco.toml -j $(CI_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/$${level}_eco.function \
+	  $(call signoff_part,$${level}_eco,$(CI_JOBS),$(FUNCTION_CHECKS),function) \
 	    > $(CI_LOGS)/$${level}_eco.function.log 2>&1 & pids="$$pids $$!"; \
-	  signoff run signoff/$$level.toml -j $(CI_JOBS) --only mutants --out build/signoff/$$level.mutants \
+	  $(call signoff_part,$$level,$(CI_JOBS),mutants,mutants) \
 	    > $(CI_LOGS)/$$level.mutants.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
