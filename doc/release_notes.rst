@@ -146,7 +146,8 @@ strip's recovery target is missed by one gcell, over by one track.
 --------------
 
 The items that stay open in release 1.3 are given in the following table.
-``signoff/pending`` is empty.
+The strip target and the boundary margin stand in ``signoff/pending`` as
+rows of the project's own checks.
 
 ======================  ====================================================================
 Item                    Reason

@@ -83,10 +83,12 @@ clock's insertion delay to all registers, timed flat, is given in
 ## Status
 
 What is closed and what is open is listed below, as of the second closing
-run of release 1.3 and commit 42ea755. Open items that a check of the
-sign-off command judges would stand in `signoff/pending`, with their
-figures; the list is empty, since every level gives SIGNOFF PASS and the
-misses below are judged by the project's own checks.
+run of release 1.3 and commit 42ea755; later commits restructure the
+testbench's run selection and the Makefile's sign-off commands without
+changing what they run. Every level gives SIGNOFF PASS, so no row of
+`signoff/pending` names a check of the sign-off command; its two rows
+(`strip_overflow`, `boundary_hold`) are the project's own checks that
+fail, with their figures.
 
 Closed:
 - Release 1.3: six defects mended in both levels' RTL and the ECO flow, each with a test that fails on release 1.2's RTL where a zero-delay simulation can show it (design review C2 to C7, `tb/README.rst` section 4): TLB and walk cache fills choose their way as they write; the clear after a core reset keeps 256 cycles with an invalidation written during it; `LINK_DISABLE` is cleared only by both reset pins low on one `clk` edge; the core reset's asynchronous net reaches only flip-flops that it clears (AXI4-Lite ready flags, walk cache address and data, `LINK_DISABLE`'s write); the ECO top's hold repair takes the route stage's margin. Both levels of both revisions were laid out anew, and all four give SIGNOFF PASS (record `runs/make_signoff_6.rst`).
