@@ -145,7 +145,7 @@ TOP_ECO_ENV = $(TOP_RECOVERY_ENV) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=iotlb
 # reads its extracted wires (eco.tcl)
 TOP_ECO_ROUTED_SETUP ?= 5
 
-TOP_ECO_INPUTS := $(TOP_ECO_BASE) $(TOP_ECO_SLICE) $(TOP_ECO)/eco_patch.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/load.tcl \
+TOP_ECO_INPUTS := $(TOP_ECO_BASE) $(TOP_ECO_SLICE) $(TOP_ECO)/eco_patch.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/slice_hold.tcl $(TOP_FLOW)/load.tcl \
   $(TOP_FLOW)/timing.tcl $(TOP_SDC) $(ECO_EDIT_SCRIPTS) $(PNR_OPTIONS)
 $(eval $(call flow_stamp,$(TOP_ECO)/eco.stamp,$(TOP_ECO_INPUTS),$$(PNR) $(TOP_SETTINGS) $(TOP_ECO_ROUTED_SETUP)))
 $(TOP_ECO)/6_route.odb: $(TOP_ECO)/eco.stamp

@@ -73,11 +73,11 @@ eco_antenna_rounds M2 M7
 # TOP_ECO_ROUTED_SETUP in ps without touching the clock tree, routes each
 # round again and takes back a round that loses; with the target met it
 # changes nothing. The router's own extraction keeps its patches, as its
-# guide's order of steps has it.
-if {[info commands eco_routed_repair] eq ""} {
-  error "eco: no routed repair (tools/router_options.tcl)"
-}
-eco_routed_repair $::env(TOP_ECO_ROUTED_SETUP) $::env(PLATFORM_DIR)/rcx_patterns.rules
+# guide's order of steps has it. The round pads hold only at ends that miss,
+# with the slices' clock pins carrying the route stage's extra hold margin
+# (slice_hold.tcl), so that the slices' pins keep what the base keeps.
+source $::env(FLOW_SCRIPTS)/slice_hold.tcl
+slice_hold_round $::env(TOP_ROUTE_SLICE_HOLD_EXTRA) $::env(TOP_ECO_ROUTED_SETUP) $::env(PLATFORM_DIR)/rcx_patterns.rules
 set ::eco_routed_after [sta::worst_slack -max]
 puts [format "eco: routed setup %.1f ps after the routed repair (target %s ps)" \
   $::eco_routed_after $::env(TOP_ECO_ROUTED_SETUP)]

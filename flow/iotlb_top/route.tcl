@@ -123,6 +123,24 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_route_drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer M7
 
 # ============================================================================
+# Routed hold round at the slices' pins
+# ============================================================================
+# The slices' fast views read hold at the slices' pins up to about 10 ps
+# better than flat timing of both levels (boundary correlation): a view
+# lumps the slice's wire behind a pin into the pin's capacitance, which
+# slows the top's driver in the view's reading. Global routes also read the
+# fabric inputs of slice 0 up to 11 ps better than their routed wires. On
+# the extracted wires, a routed repair round pads every end that misses
+# hold, with TOP_ROUTE_SLICE_HOLD_EXTRA ps more hold uncertainty at the
+# slices' clock pins (slice_hold.tcl), so that each slice pin keeps more
+# through the views than they hide; setup is kept, and the clock tree is
+# not touched.
+if {$::env(TOP_ROUTE_SLICE_HOLD_EXTRA) > 0} {
+  source $::env(FLOW_SCRIPTS)/slice_hold.tcl
+  slice_hold_round $::env(TOP_ROUTE_SLICE_HOLD_EXTRA) 0 $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+
+# ============================================================================
 # Fill
 # ============================================================================
 set fillers {}

@@ -49,6 +49,9 @@ TOP_MACRO_LIBS := $(TOP_LIB_DIR)/fakeram_256x64.lib
 # stage's hold repair with the kit's hold cells to 10 ps, keeping 20 ps of
 # setup on the paths that it pads. On by default since its layouts signed off
 # in release 1.2; TOP_HOLD_RECOVERY=0 builds the layouts of release 1.1.
+# With it, a routed repair round ends the route stage and the top ECO, with
+# TOP_ROUTE_SLICE_HOLD_EXTRA ps more hold margin at the slices' pins than
+# the SDC's (slice_hold.tcl).
 TOP_HOLD_RECOVERY ?= 1
 ifeq ($(TOP_HOLD_RECOVERY),1)
 TOP_CHAIN_ORDER       ?= gate
@@ -56,16 +59,18 @@ TOP_CLOCK_LAYERS      ?= M5-M7
 TOP_ROUTE_HOLD_MARGIN ?= 10
 TOP_ROUTE_HOLD_CELLS  ?= 1
 TOP_ROUTE_SETUP_KEEP  ?= 20
+TOP_ROUTE_SLICE_HOLD_EXTRA ?= 12
 else
 TOP_CHAIN_ORDER       ?= band
 TOP_CLOCK_LAYERS      ?= M4-M7
 TOP_ROUTE_HOLD_MARGIN ?= 5
 TOP_ROUTE_HOLD_CELLS  ?= 0
 TOP_ROUTE_SETUP_KEEP  ?= 0
+TOP_ROUTE_SLICE_HOLD_EXTRA ?= 0
 endif
 TOP_RECOVERY_ENV = TOP_CHAIN_ORDER=$(TOP_CHAIN_ORDER) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
   TOP_ROUTE_HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) TOP_ROUTE_HOLD_CELLS=$(TOP_ROUTE_HOLD_CELLS) \
-  TOP_ROUTE_SETUP_KEEP=$(TOP_ROUTE_SETUP_KEEP) \
+  TOP_ROUTE_SETUP_KEEP=$(TOP_ROUTE_SETUP_KEEP) TOP_ROUTE_SLICE_HOLD_EXTRA=$(TOP_ROUTE_SLICE_HOLD_EXTRA) \
   ECO_CHAIN_GATES=$(TOP_HOLD_RECOVERY)
 
 # The scripts read these from the environment, so they are set per command
@@ -90,10 +95,10 @@ TOP_INPUTS_4_groute    := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW
                           $(TOP_FLOW)/timing.tcl $(TOP_SDC) $(wildcard $(TOP_SLICE_LIB)) \
                           $(TOP_BUILD)/3_place.odb
 TOP_INPUTS_5_cts       := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/timing.tcl $(TOP_SDC) \
-                          $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_BUILD)/3_place.odb
-TOP_INPUTS_6_route     := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/route.tcl $(TOP_FLOW)/strip.tcl $(TOP_FLOW)/strip_box.tcl \
+                          $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) $(PNR_OPTIONS) $(TOP_BUILD)/3_place.odb
+TOP_INPUTS_6_route     := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/route.tcl $(TOP_FLOW)/slice_hold.tcl $(TOP_FLOW)/strip.tcl $(TOP_FLOW)/strip_box.tcl \
                           $(TOP_FLOW)/timing.tcl $(TOP_SDC) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB) \
-                          $(TOP_BUILD)/5_cts.odb
+                          $(PNR_OPTIONS) $(TOP_BUILD)/5_cts.odb
 TOP_INPUTS_gds         := $(TOP_FLOW)/gds.py $(TOP_BUILD)/6_route.odb $(TOP_SLICE_GDS)
 
 # A stage's stamp holds the checksums of its inputs and settings, and is
