@@ -18,7 +18,7 @@ proc eco_repair_options {} {
 
 # Routed repair round: the router's own round of timing repair on extracted
 # wires (repair_routed_timing), which routes each round and takes back a
-# round that loses. It ends the top ECO. Hold
+# round that loses. It ends the top's route stage and the top ECO. Hold
 # margin 0 mends only ends that miss (a caller adds its margin as hold
 # uncertainty at the pins where it wants more); the repair changes no clock
 # tree (-skip_last_gasp) and moves no pins or copies gates, as the ECO
@@ -28,9 +28,4 @@ proc routed_repair {setup_margin rules} {
     -extract_args [list -ext_model_file $rules] \
     -repair_args {-skip_last_gasp -skip_pin_swap -skip_gate_cloning} \
     -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
-}
-
-# The top ECO's name for the same round
-proc eco_routed_repair {setup_margin rules} {
-  routed_repair $setup_margin $rules
 }
