@@ -18,10 +18,10 @@ interface*, cited below as the specification and the interface page.
 
 Every figure below names the run that gave it. The layouts of both
 revisions are those of release 1.3 (base slice ``final.def`` SHA-1
-2aa36d03, base top 22be2066, ECO slice ef097814, ECO top f4c7c96b), built
-and judged by the closing run of commit dd911d4. The hand-off and the clock
-insertion of both revisions were made in a second clean checkout of the same
-commit, on layouts byte for byte the same. Timing and power through the SRAM
+2aa36d03, base top 6943408c, ECO slice ef097814, ECO top 82e34aa5), built
+and judged by the third closing run, of commit 0648e88. The hand-off and the
+clock insertion of both revisions were made in the same clean checkout,
+after the sign-off runs. Timing and power through the SRAM
 macros rest on their single-corner views and are estimates.
 
 2 Views
@@ -137,8 +137,8 @@ The clock's insertion delay from the ``clk`` port to the clock pins of the
 registers of both levels is given in the following table. It was measured
 with both levels' routed netlists and parasitics timed flat in the ``func``
 mode, each boundary net read whole, by ``make clock-insertion`` in a clean
-checkout of commit dd911d4 on its own hand-off (databases: base slice
-``7_route.odb`` SHA-1 fb1e5e57, base top ``6_route.odb`` 0d869104). Each
+checkout of commit 0648e88 on its own hand-off (databases: base slice
+``7_route.odb`` SHA-1 fb1e5e57, base top ``6_route.odb`` a6710acd). Each
 pin's delay is the mean of its early and late arrival with the 5% derates,
 and the skew is the spread of those delays within the group.
 
@@ -190,22 +190,22 @@ offset included.
 The ECO revision keeps the clock tree, and its new flip-flops take existing
 leaf nets. Its figures from ``make clock-insertion CLOCK_REVISION=eco`` on
 the ECO hand-off of the same checkout (ECO top ``6_route.odb`` SHA-1
-1c04d912) are given in the following table.
+a9793c60) are given in the following table.
 
 =================  ===========  ===============  ===============
 Figure             Corner       Base             ECO
 =================  ===========  ===============  ===============
 registers          both         33,377           33,408
-mean insertion     SS           361.8 ps         362.2 ps
-skew, both levels  SS           31.0 ps          43.4 ps
-mean insertion     FF           222.0 ps         222.2 ps
-skew, both levels  FF           23.3 ps          30.3 ps
+mean insertion     SS           361.8 ps         362.3 ps
+skew, both levels  SS           31.0 ps          43.0 ps
+mean insertion     FF           222.0 ps         222.3 ps
+skew, both levels  FF           23.3 ps          30.1 ps
 phase ``ctl_clk``  SS           -4.3 ps          -4.4 ps
 phase ``ctl_clk``  FF           -2.3 ps          -2.4 ps
 =================  ===========  ===============  ===============
 
-The ECO top's own registers spread by 34.7 ps at SS against 22.3 ps in the
-base: its latest register is reached at 393.3 ps.
+The ECO top's own registers spread by 34.2 ps at SS against 22.3 ps in the
+base: its latest register is reached at 393.0 ps.
 
 5 Resets and link partners
 ==========================
@@ -249,7 +249,7 @@ top's own flip-flops. The kit's scan flip-flop drives only its inverted
 output, so a chain of an odd length inverts. The control clock gate passes ``clk`` while ``scan_en`` is high.
 The reset synchronisers are on no chain. The chain lengths of the base
 layouts are given in the following table, traced by the scan check's chain
-script on the routed DEFs (top DEF 22be2066, slice DEF 2aa36d03). Each of
+script on the routed DEFs (top DEF 6943408c, slice DEF 2aa36d03). Each of
 the top's chains runs through one clock gate's flip-flops before the next
 gate's.
 
@@ -267,7 +267,7 @@ chain 3 of each slice, which then holds 520, and 27 to the top's chains,
 which keep their numbers; each new flip-flop of the top takes a chain that
 passes its own clock gate's flip-flops. The chains that change are given in
 the following table, traced by the ECO's scan check on the ECO layouts (top
-DEF f4c7c96b, slice DEF ef097814) of release 1.3.
+DEF 82e34aa5, slice DEF ef097814) of release 1.3.
 
 =====================  ====  ===
 Chain                  Base  ECO
@@ -423,21 +423,22 @@ The flip-flop counts are those of the synthesis of each revision
 10 Open entries
 ===============
 
-Both levels of both revisions sign off (run record *Closing sign-off 2,
+Both levels of both revisions sign off (run record *Closing sign-off 3,
 release 1.3*): the ECO slice keeps setup +9.0 ps, hold +8.9 ps, 52.5 mW and
-0.68%, and the ECO top setup +22.5 ps, hold +4.6 ps, 251.3 mW, 1.60% VDD
-and 1.88% VSS. The base top's hold at FF is on a link input
-(``lnk3_rx_flit[247]``), the ECO top's on ``ptw_rvalid``. The project's flat
-timing of both levels, with each boundary net read whole, gives hold +2.8
-ps at FF and +0.5 ps at SS and setup +30.5 ps in the base, and hold +4.9
-and +6.9 ps and setup +9.7 ps in the ECO. Through the slices' timing views
-the top reads up to 10.2 ps more hold slack at FF than flat timing (slice
-2's ``cmd_vpn[32]``) and up to 11.5 ps more setup slack at SS (slice 2's
+0.68%, and the ECO top setup +20.9 ps, hold +4.6 ps, 251.3 mW, 1.60% VDD
+and 1.88% VSS. Both tops' hold at FF is on ``ptw_rvalid``, and at SS on a
+link input (``lnk2_rx_flit[153]``). The project's flat timing of both
+levels, with each boundary net read whole, gives hold +4.6 ps at FF and
++5.1 ps at SS and setup +30.5 ps in the base, and hold +5.0 and +5.2 ps and
+setup +8.1 ps in the ECO. Through the slices' timing views the top reads up
+to 10.2 ps more hold slack at FF than flat timing (slice 2's
+``cmd_vpn[32]``) and up to 11.0 ps more setup slack at SS (slice 2's
 ``fab_rsp_flit[80]``), each pin read by its worst path; the least pin keeps
-7.4 ps of hold (ECO 7.7 ps) and 14.6 ps of setup (ECO 15.5 ps) through
-them. A view's hold check leaves out the derate of the slice's own clock
-tree and input buffers, which flat timing applies. A chip-level run that
-uses the views should keep at least 10.2 ps of hold and 11.5 ps of setup
-at the slices' pins, which the top itself does not keep for hold. The
+15.6 ps of hold (ECO 14.2 ps) and 14.6 ps of setup (ECO 14.4 ps) through
+them. The views carry the constraints' derates; what they hide lies in the
+boundary nets, since a view lumps the slice's wire behind a pin into the
+pin's capacitance, which slows the driver on the other level in a reading
+through the views. A chip-level run that uses the views should keep at least
+10.2 ps of hold and 11.0 ps of setup at the slices' pins, as the top does. The
 throughput with a link disabled under a uniform hash was not measured; the
 testbench measures the folded pair alone (50 hits per 100 cycles on each port of the pair).

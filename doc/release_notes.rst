@@ -16,8 +16,8 @@ keeps no tags. The releases are given in the following table.
 =======  ==================  ==================  =====================================
 Release  Figures from        Documents end at    Verdict
 =======  ==================  ==================  =====================================
-1.3      dd911d4 (base       this note           SIGNOFF PASS at every level; two
-         slice 4d5d075)                          own checks fail
+1.3      0648e88             this note           SIGNOFF PASS at every level; one
+                                                 own check fails (strip target)
 1.2      af354e8, default    5fc4fe5             SIGNOFF PASS at every level; every own
          since 7396923                           check passes
 1.1      53df867             e1783dc             SIGNOFF PASS at every level; every own
@@ -31,14 +31,14 @@ Release  Figures from        Documents end at    Verdict
 
 Release 1.3 mends six defects found after release 1.2, in the RTL of both
 levels and in the ECO flow, and lays out both levels of both revisions
-anew. Its figures come from the second closing run, in one clean checkout
-(run record *Closing sign-off 2, release 1.3*): the base slice's run at
-4d5d075 and the other three at dd911d4, which adds the top ECO's routed
-repair round and leaves the other layouts byte for byte the same. The
-layouts are base slice ``final.def`` SHA-1 2aa36d03, base top 22be2066,
-ECO slice ef097814 and ECO top f4c7c96b. The first closing run, of fd8a659
-(run record *Closing sign-off, release 1.3*), gave the same base layouts
-and left the ECO top without a verdict.
+anew. Its figures come from the third closing run, in one clean checkout
+of 0648e88 (run record *Closing sign-off 3, release 1.3*). The layouts are
+base slice ``final.def`` SHA-1 2aa36d03, base top 6943408c, ECO slice
+ef097814 and ECO top 82e34aa5. The first closing run, of fd8a659 (run
+record *Closing sign-off, release 1.3*), left the ECO top without a
+verdict; the second, of dd911d4 (run record *Closing sign-off 2, release
+1.3*), signed off every level on the same slices and on tops without the
+routed hold round, where boundary correlation failed on hold.
 
 2.1 Changes against 1.2
 -----------------------
@@ -69,9 +69,11 @@ walk cache address and data     no longer held by the core reset's asynchronous 
 ECO top hold repair             to the route stage's margin (10 ps), not 5 ps
 ECO top routed repair           a round on the extracted wires after the incremental route
                                 repairs setup to 5 ps without changing the clock tree: the
-                                link fold's flat setup goes from -4.4 to +9.7 ps (25 cells
-                                sized, 16 limit buffers and 83 hold pads added)
-top route stage                 hold repair keeps 20 ps of setup on the paths it pads
+                                link fold's flat setup goes from -4.4 to +8.1 ps
+top route stage                 hold repair keeps 20 ps of setup on the paths it pads; a
+                                routed repair round after detailed routing keeps 12 ps more
+                                hold at the slices' clock pins than the constraints (269
+                                cells), which the ECO's routed round keeps as well
 slice outline                   held at 187.056 x 109.080 um; the mended netlist takes 46.4%
                                 of its core
 floorplan check                 holds the slice's settings and layout to the specification's
@@ -96,71 +98,61 @@ Figure                                     Release 1.2       Release 1.3
 slice setup, hold slack at sign-off        +16.8, +7.1 ps    +8.9, +8.9 ps
 slice cell area, power                     4,008.1 um2,      4,108.7 um2,
                                            53.2 mW           53.4 mW
-top setup, hold slack at sign-off          +32.5, +1.7 ps    +21.5, +3.7 ps
-top hold buffers (at most 6,700)           4,893             5,140
+top setup, hold slack at sign-off          +32.5, +1.7 ps    +21.5, +5.3 ps
+top hold buffers (at most 6,700)           4,893             5,394
 strip gcells over at global route (die)    0 (39)            1 (25)
-top standard-cell area                     8,632.9 um2       8,689.3 um2
+top standard-cell area                     8,632.9 um2       8,703.8 um2
 power on the workload, TT                  256.9 mW          257.5 mW
-static drop, VDD and VSS                   1.72%, 1.91%      1.91% (worse rail)
-ECO top setup, hold slack at sign-off      +22.3, +1.7 ps    +22.5, +4.6 ps
-ECO top cell area, power                   8,660.3 um2,      8,723.7 um2,
+static drop, VDD and VSS                   1.72%, 1.91%      1.75%, 1.91%
+ECO top setup, hold slack at sign-off      +22.3, +1.7 ps    +20.9, +4.6 ps
+ECO top cell area, power                   8,660.3 um2,      8,733.1 um2,
                                            252.3 mW          251.3 mW
-ECO top patch: added, removed, moved       268, 20, 0        378, 72, 0
-                                                             (25 sized)
+ECO top patch: added, removed, moved       268, 20, 0        295, 72, 0
+                                                             (3 sized)
 ECO slice patch: added, removed, moved     48, 12, 0         65, 15, 0
 =========================================  ================  ================
 
 2.3 Verdicts
 ------------
 
-The verdict of each level's whole sign-off run in the second closing run
+The verdict of each level's whole sign-off run in the third closing run
 is given in the following table.
 
 ========  =====  =============================  ========  =======================
 Revision  Level  Run                            Commit    Verdict
 ========  =====  =============================  ========  =======================
-base      slice  ``iotlb_slice_signoff_8``      4d5d075   SIGNOFF PASS, 28 passed
-base      top    ``iotlb_top_signoff_10``       dd911d4   SIGNOFF PASS, 29 passed
-eco       slice  ``iotlb_slice_eco_signoff_6``  dd911d4   SIGNOFF PASS, 29 passed
-eco       top    ``iotlb_top_eco_signoff_7``    dd911d4   SIGNOFF PASS, 30 passed
+base      slice  ``iotlb_slice_signoff_9``      0648e88   SIGNOFF PASS, 28 passed
+base      top    ``iotlb_top_signoff_11``       0648e88   SIGNOFF PASS, 29 passed
+eco       slice  ``iotlb_slice_eco_signoff_7``  0648e88   SIGNOFF PASS, 29 passed
+eco       top    ``iotlb_top_eco_signoff_8``    0648e88   SIGNOFF PASS, 30 passed
 ========  =====  =============================  ========  =======================
 
-The base top's and the ECO top's runs are their runs again: the first run
-of the base top lost its routing check's router to the out-of-memory
-killer, and the first run of the ECO top did not take the ECO slice's run,
-whose GDS the ECO stage had written again with a new date. Every other
-check of those runs passed.
-
 Own checks on the same layouts: flat timing of both revisions (base +30.5
-ps setup, +2.8 ps hold at FF and +0.5 ps at SS; ECO +9.7, +4.9 and +6.9
-ps), scan shift through every chain of both revisions, floorplan and scan
-targets, four-state check, IR split, the ECO layout checks (grid, macros,
-no cell moved, new flip-flops on leaf nets and chains) and every bad input
-pass, as do 5,140 hold buffers against the recovery target. Two fail. In
-boundary correlation the views hide up to 10.2 ps of hold at FF (slice 2's
-``cmd_vpn[32]``), more than the least pin keeps through them (7.4 ps base,
-7.7 ps ECO, slice 0's ``fab_req_flit[133]``); both setup tables pass. The
-strip's recovery target is missed by one gcell, over by one track.
+ps setup, +4.6 ps hold at FF and +5.1 ps at SS; ECO +8.1, +5.0 and +5.2
+ps), boundary correlation of both revisions (all eight tables; the least
+hold slack through the views at a slice pin 15.6 ps base and 14.2 ps ECO,
+against at most 10.2 ps that the views hide), scan shift through every
+chain of both revisions, floorplan and scan targets, four-state check, IR
+split, the ECO layout checks (grid, macros, no cell moved, new flip-flops
+on leaf nets and chains) and every bad input pass, as do 5,394 hold buffers
+against the recovery target. The strip's recovery target is missed by one
+gcell, over by one track.
 
 2.4 Open items
 --------------
 
 The items that stay open in release 1.3 are given in the following table.
-The strip target and the boundary margin stand in ``signoff/pending`` as
-rows of the project's own checks.
+The strip target stands in ``signoff/pending`` as a row of the project's
+own checks.
 
 ======================  ====================================================================
 Item                    Reason
 ======================  ====================================================================
 strip target            1 gcell over by one track at the route stage's global route
-                        (197.5, 260.2 um, at the slices' east pin edge), 25 in the die;
-                        ``make recovery-targets`` fails; more rounds of the global router
-                        (100 against 50) end on the same count
-boundary margin         the views hide up to 10.2 ps of hold, more than the least pin keeps
-                        (7.4 ps base, 7.7 ps ECO). About 7.7 ps of it is the derate that
-                        flat timing puts on the slice's own clock tree and input buffer and
-                        that a view's hold check leaves out; not mended
-hold buffers            top 5,140 (4,893 in 1.2), slice 1,971 (1,707), the slice's not
+                        (197.5, 260.2 um, under an M7 strap 5 um east of the slices' pin
+                        edge), 25 in the die; ``make recovery-targets`` fails; more rounds
+                        of the global router (100 against 50) end on the same count
+hold buffers            top 5,394 (4,893 in 1.2), slice 1,971 (1,707), the slice's not
                         sorted by group; the link inputs remain the largest group
 AXI4-Lite acceptance    up to the second control edge after a core reset's assertion,
                         since the ready flags see the reset through a register

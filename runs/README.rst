@@ -74,6 +74,10 @@ iotlb_slice_signoff_8      slice  whole sign-off, PASS  +8.9 (2)   0         +8.
 iotlb_top_signoff_10       top    whole sign-off, PASS  +21.5 (4)  0         +3.7 (4)   25, strip 1   0    8,689
 iotlb_slice_eco_signoff_6  slice  whole sign-off, PASS  +9.0 (2)   0         +8.9 (2)   \-            0    4,114
 iotlb_top_eco_signoff_7    top    whole sign-off, PASS  +22.5 (4)  0         +4.6 (4)   \-            0    8,724
+iotlb_slice_signoff_9      slice  whole sign-off, PASS  +8.9 (2)   0         +8.9 (2)   \-            0    4,109
+iotlb_top_signoff_11       top    whole sign-off, PASS  +21.5 (4)  0         +5.3 (4)   25, strip 1   0    8,704
+iotlb_slice_eco_signoff_7  slice  whole sign-off, PASS  +9.0 (2)   0         +8.9 (2)   \-            0    4,114
+iotlb_top_eco_signoff_8    top    whole sign-off, PASS  +20.9 (4)  0         +4.6 (4)   \-            0    8,733
 =========================  =====  ====================  =========  ========  =========  ============  ===  ================
 
 (1) Before the clock tree and hold repair.
@@ -167,3 +171,9 @@ dd911d4, which adds the top ECO's routed repair round. The base top's and
 the ECO top's rows are their runs again there, after a first run of each
 failed for reasons of the run (a router stopped for memory, a slice GDS
 rebuilt after its run).
+
+The four rows ``iotlb_slice_signoff_9`` to ``iotlb_top_eco_signoff_8`` are
+the third closing run of release 1.3, in one clean checkout of 0648e88,
+recorded in ``make_signoff_7.rst``: the slices' layouts of the second
+closing run, and tops whose route stage and ECO end with a routed repair
+round that keeps 12 ps more hold at the slices' pins.

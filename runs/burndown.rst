@@ -127,8 +127,9 @@ verdict
 
 The classes that moved between the first layout of the mended RTL (record
 ``iotlb_top_route_4``, commit 4f0dba2) and the closing layouts of release
-1.3 (records *Closing sign-off, release 1.3* and *Closing sign-off 2,
-release 1.3*) are given in the following table.
+1.3 (records *Closing sign-off, release 1.3*, *Closing sign-off 2, release
+1.3* and *Closing sign-off 3, release 1.3*) are given in the following
+table.
 
 ==============================  =========  ==============================================  =========
 Class                           Start      Fix                                             End
@@ -139,12 +140,16 @@ outline goals over              0 (2 on    slice outline held at the goals' 187.
                                 0e0ae4b)   109.080 um
 slice ECO patch over its bar    0 (1 on    budget left at 320 ps                           0
                                 4dbf3fe)
-top hold buffers                6,520      none aimed at it; the layout changed with the   5,140
-                                           route stage and the held outline
-strip gcells over at global     1          none aimed at it                                1
-route
-ECO flat setup (own check)      -4.4 ps    routed repair round after the ECO's             +9.7 ps
+top hold buffers                6,520      none aimed at it; the layout changed with the   5,394
+                                           route stage and the held outline; the routed
+                                           round at the slices' pins added 254
+strip gcells over at global     1          none; traced to a column under an M7 strap      1
+route                                      beside the slices' pins (*Closing sign-off 3*)
+ECO flat setup (own check)      -4.4 ps    routed repair round after the ECO's             +8.1 ps
                                            incremental route (*Closing sign-off 2*)
-boundary correlation (own)      5 of 8     the same round mends the ECO's setup tables;    4 of 8
-tables failing                  tables     the hold tables, none                           tables
+boundary correlation (own)      5 of 8     the same round mends the ECO's setup tables     0 of 8
+tables failing                  tables     (*Closing sign-off 2*); a routed round with     tables
+                                           12 ps more hold at the slices' pins ends the
+                                           top's route stage and the ECO (*Closing
+                                           sign-off 3*)
 ==============================  =========  ==============================================  =========
