@@ -422,3 +422,13 @@ following table, with their reason and cost.
        to spare.
      - The top's route stage reads +23.7 ps on the fabric inputs instead of
        -5.5 ps; hold cells and the strip as recorded in the closing run.
+   * - C8
+     - With the hold recovery, the top's route stage and the top ECO end
+       with a routed repair round in which the slices' clock pins carry
+       12 ps more hold uncertainty than the constraints (5.1).
+     - The slices' views read hold at their pins up to 10.2 ps better than
+       flat timing, and the least pin kept 7.4 ps through them once
+       routed, so boundary correlation failed at FF.
+     - 269 cells in the base top and 16 hold pads in the ECO's round; the
+       least pin keeps 15.6 ps (ECO 14.2 ps) and boundary correlation
+       passes (record *Closing sign-off 3, release 1.3*).

@@ -605,6 +605,14 @@ on the paths that it pads. In release 1.2 it cut the top's hold buffers from
 left no strip gcell over at global route. ``TOP_HOLD_RECOVERY=0`` builds
 the layouts of release 1.1.
 
+With the hold recovery, the route stage and the top ECO end with a routed
+repair round on the extracted wires in which the slices' clock pins carry
+12 ps more hold uncertainty than the constraints
+(``TOP_ROUTE_SLICE_HOLD_EXTRA``), so that each slice pin keeps more hold
+through the slices' timing views than the views read above flat timing
+(10.2 ps in release 1.3). It pads only ends below that margin and leaves
+the clock tree and setup as they are.
+
 6 Memories and size
 ===================
 
