@@ -217,4 +217,6 @@ unchanged, so nothing after the placement ran again, and the GDS files
 kept their build dates. The script's own hand-off after the own checks
 passed again at 20:09.
 
-``.ci/run`` ran with an empty home folder in a second clean checkout after this record was written; its result is in the commit that follows.
+``.ci/run`` passed with an empty home folder in a second clean checkout of
+3d0016d, which adds only documents and records to 0648e88, in 1,128 s
+(all six sign-off runs and the flow checks PASS).
