@@ -74,6 +74,7 @@ iotlb_slice_signoff_8      slice  whole sign-off, PASS  +8.9 (2)   0         +8.
 iotlb_top_signoff_10       top    whole sign-off, PASS  +21.5 (4)  0         +3.7 (4)   25, strip 1   0    8,689
 iotlb_slice_eco_signoff_6  slice  whole sign-off, PASS  +9.0 (2)   0         +8.9 (2)   \-            0    4,114
 iotlb_top_eco_signoff_7    top    whole sign-off, PASS  +22.5 (4)  0         +4.6 (4)   \-            0    8,724
+iotlb_top_route_6          top    routed, trial (18)    +10.9 (8)  0         +9.8 (8)   25, strip 1   0    \-
 iotlb_slice_signoff_9      slice  whole sign-off, PASS  +8.9 (2)   0         +8.9 (2)   \-            0    4,109
 iotlb_top_signoff_11       top    whole sign-off, PASS  +21.5 (4)  0         +5.3 (4)   25, strip 1   0    8,704
 iotlb_slice_eco_signoff_7  slice  whole sign-off, PASS  +9.0 (2)   0         +8.9 (2)   \-            0    4,114
@@ -177,3 +178,8 @@ the third closing run of release 1.3, in one clean checkout of 0648e88,
 recorded in ``make_signoff_7.rst``: the slices' layouts of the second
 closing run, and tops whose route stage and ECO end with a routed repair
 round that keeps 12 ps more hold at the slices' pins.
+
+(18) The trial of the routed hold round in a working copy of 2240bcc, on
+the second closing run's slices; its two top layouts are those of the
+third closing run byte for byte. Its own checks are given in
+``make_signoff_7.rst``, section 5.2; no cell area was read.
