@@ -372,8 +372,9 @@ unless it is stale, into the first invalid way or else the way named by a
 victim bit that toggles with every fill. Each walk slot keeps the set's
 valid ways from its lookup and applies every later write to the set, so the
 way is chosen from the set as the fill writes. A lookup during a clear reads
-no macro and counts its set as empty, since no fill is written before the
-clear ends. Two walks of one key can fill both
+no macro and starts from an empty set, to which every later write is applied
+as for any other lookup. Fills wait for the clear to end, so only a lookup in
+the clear's last cycle meets one this way. Two walks of one key can fill both
 ways with equal contents, and a lookup then takes either. Invalidations by
 stream and of everything clear the whole cache, for every stream, one set a
 cycle, and a walk that looks it up during those 256 cycles misses.

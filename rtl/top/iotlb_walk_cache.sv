@@ -212,9 +212,10 @@ module iotlb_walk_cache
     assign way_hit[w]   = way_valid[w] & (macro_read_data[w][4:1] == stage2_stream) & (macro_read_data[w][23:5] == stage2_tag);
   end
 
-  // A lookup held off by a sweep reads no macro. No fill is written until the
-  // sweep has cleared every set, so its set counts as empty.
-  assign stage2_ways = stage2_forced_miss ? 2'b00 : ways_after(way_valid, stage2_set);
+  // A lookup held off by a sweep reads no macro and starts from an empty set.
+  // The write of its compare cycle is applied as for any other lookup, since a
+  // lookup in the sweep's last cycle meets the first fill after it there.
+  assign stage2_ways = ways_after(way_valid, stage2_set);
 
   // The stream in the compare stage, for the stream registers' lookup beside it
   assign compare_stream = stage2_stream;
