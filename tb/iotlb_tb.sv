@@ -590,6 +590,7 @@ module iotlb_tb;
   // AXI4-Lite handshakes seen at control edges
   // --------------------------------------------------------------------------
   longint csr_aw_accepts = 0;
+  longint csr_aw_cycle   = -1;
   longint csr_ar_accepts = 0;
   longint csr_b_seen     = 0;
   longint csr_r_seen     = 0;
@@ -605,6 +606,7 @@ module iotlb_tb;
     if (!edge_ctl) return;
     if (csr_awvalid && csr_wvalid && csr_awready && csr_wready) begin
       csr_aw_accepts++;
+      csr_aw_cycle = cycle;
       if (port_held()) begin
         fail($sformatf("cycle %0d: AXI4-Lite write accepted while a reset holds the bridge", cycle));
       end
@@ -968,6 +970,21 @@ module iotlb_tb;
   // cycle 'at'
   function automatic void hold_read(logic [39:0] address, longint at);
     read_release[longint'(address[39:5])] = at;
+  endfunction
+
+  // Move the answer of a held read, issued or still to come, to cycle 'at'
+  function automatic void answer_read(logic [39:0] address, longint at);
+    hold_read(address, at);
+    for (int i = 0; i < WALK_SLOTS; i++) begin
+      if (read_busy[i] && read_address[i] == {address[39:5], 5'd0}) read_due[i] = at;
+    end
+  endfunction
+
+  function automatic bit read_open(logic [39:0] address);
+    for (int i = 0; i < WALK_SLOTS; i++) begin
+      if (read_busy[i] && read_address[i] == {address[39:5], 5'd0}) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // Resets: asserted part way through a cycle and released a quarter cycle

@@ -276,6 +276,7 @@
     read_latency_hi = 40;
     set_fills();
     walk_cache_pairs();
+    walk_cache_clear_end();
   endtask
 
   // ==========================================================================
@@ -702,6 +703,219 @@
         if (walk_reads - reads != longint'(expected[i])) begin
           fail($sformatf("cycle %0d: walk cache: %0d walker reads for page %h after two fills of a full set, expected %0d",
                          cycle, walk_reads - reads, probes[i], expected[i]));
+        end
+      end
+    end
+
+    ar_ready_pct    = 80;
+    read_latency_lo = 4;
+    read_latency_hi = 40;
+  endtask
+
+  // ==========================================================================
+  // Walk cache fill in the first cycle after a clear
+  // ==========================================================================
+  localparam logic [35:0] CLEAR_REGIONS = 36'h0_1000_0000;
+
+  int clear_trial = 0;
+
+  task automatic wait_left(flit_t flit, int limit);
+    longint start;
+    start = cycle;
+    while (!egress_cycle.exists(flit_serial(flit)) && cycle - start < limit) @(posedge clk);
+  endtask
+
+  // One trial in a walk cache set of its own: regions R1 and R2 share the
+  // set and R3 lies in another. Page A of R1 holds its level 2 read while a
+  // stream invalidation of stream 2 clears the walk cache, and the read is
+  // answered from 'answer' cycles after the edge that took the INV_CMD
+  // write. Kinds 1 and 2 queue a page for port 2 and page C of R3 for port 1
+  // 'queued' cycles after that edge, to be accepted together. The outcome:
+  //   kind 0, A alone: walker reads for a next page of R1 (1 or 4)
+  //   kind 1, another page of R1: reads of A's level 2 entry (2 when that
+  //     page missed)
+  //   kind 2, page B of R2: walker reads for a next page of R1
+  task automatic clear_end_trial(int kind, int answer, int queued, output int outcome,
+                                 output longint returned, output longint accepted);
+    logic [35:0] first;
+    logic [35:0] second;
+    logic [35:0] third;
+    logic [39:0] level2_first;
+    logic [39:0] level2_second;
+    flit_t       page_a;
+    flit_t       page_c;
+    flit_t       page_late;
+    flit_t       probe;
+    longint      written;
+    longint      start;
+    longint      reads;
+    int          stream;
+
+    stream = 1;
+    first  = CLEAR_REGIONS + 36'(clear_trial * 'h200);
+    second = first + 36'h2_0000;
+    third  = first + 36'h1_0000;
+    clear_trial++;
+    for (int page = 0; page < 4; page++) void'(map_page(stream, first + 36'(page), 1'b1, 1'b1));
+    void'(map_page(stream, second, 1'b1, 1'b1));
+    void'(map_page(stream, second + 36'd1, 1'b1, 1'b1));
+    void'(map_page(stream, third, 1'b1, 1'b1));
+    level2_first  = model.entry_address(stream, first, 2);
+    level2_second = model.entry_address(stream, second, 2);
+    hold_read(level2_first, cycle + 100000);
+    hold_read(level2_second, cycle + 100000);
+    return_cycles.delete();
+    return_beats.delete();
+    outcome  = -1;
+    returned = -1;
+    accepted = -1;
+
+    // A walked up to its level 2 read
+    page_a = request(stream, first, 1'b0);
+    fab_queue[0].push_back(page_a);
+    start = cycle;
+    while (!read_open(level2_first) && cycle - start < 400) @(posedge clk);
+    if (!read_open(level2_first)) fail($sformatf("cycle %0d: set-up: no level 2 read for page %h", cycle, first));
+
+    // Clear of the walk cache
+    model.invalidation_started(2, 2, '0, cycle);
+    csr_write(REG_INV_CMD, {24'd0, 4'd2, 2'd0, 2'd2});
+    written = csr_aw_cycle;
+    answer_read(level2_first, written + answer);
+
+    // Port 2 and C on port 1 in one cycle
+    if (kind != 0) begin
+      while (cycle < written + queued - 1) @(posedge clk);
+      page_c    = request(stream, third, 1'b0);
+      page_late = request(stream, kind == 1 ? first + 36'd3 : second, 1'b0);
+      fab_queue[1].push_back(page_c);
+      fab_queue[2].push_back(page_late);
+      wait_sent(1);
+      wait_sent(2);
+      accepted = last_accept_cycle[2] - written;
+      if (last_accept_cycle[1] != last_accept_cycle[2]) begin
+        fail($sformatf("cycle %0d: set-up: ports 1 and 2 accepted on cycles %0d and %0d, not together",
+                       cycle, last_accept_cycle[1], last_accept_cycle[2]));
+      end
+    end
+    wait_command(REG_INV_CMD);
+    model.invalidation_done(2, 2, '0, cycle);
+
+    // A's fill seen in the walk cache before B's level 2 read is answered
+    if (kind == 2) begin
+      wait_left(page_a, 2000);
+      wait_left(page_c, 2000);
+      probe = request(stream, first + 36'd2, 1'b0);
+      reads = walk_reads;
+      fab_queue[0].push_back(probe);
+      wait_left(probe, 2000);
+      if (!egress_cycle.exists(flit_serial(probe)) || walk_reads - reads != 1) begin
+        fail($sformatf("cycle %0d: set-up: level 2 read held to %0d cycles after the INV_CMD write, then %0d walker reads for a next page of its region before the second walk's fill, expected 1",
+                       cycle, answer, walk_reads - reads));
+      end
+    end
+    answer_read(level2_second, cycle);
+    drain(4000);
+    read_release.delete();
+    foreach (return_beats[i]) begin
+      if (return_beats[i][39:5] == level2_first[39:5]) begin
+        if (returned < 0) returned = return_cycles[i] - written;
+        if (kind == 1) outcome = outcome < 0 ? 1 : outcome + 1;
+      end
+    end
+
+    // Next pages of R1 and R2
+    if (kind != 1) begin
+      reads = walk_reads;
+      send(0, stream, first + 36'd1, 1'b0, 1);
+      drain(4000);
+      outcome = int'(walk_reads - reads);
+    end
+    if (kind == 2) begin
+      reads = walk_reads;
+      send(2, stream, second + 36'd1, 1'b0, 1);
+      drain(4000);
+      if (walk_reads - reads != 1) begin
+        fail($sformatf("cycle %0d: walk cache: two fills of one set after a clear, then %0d walker reads for a next page of the second region, expected 1",
+                       cycle, walk_reads - reads));
+      end
+    end
+  endtask
+
+  // A fill in the first cycle after a clear, while a walk of its set looked
+  // up in the clear's last cycle is in the compare stage. The walk must
+  // take the other way, so that both regions then read one level.
+  task automatic walk_cache_clear_end();
+    int     outcome;
+    longint returned;
+    longint accepted;
+    longint level2_return;
+    int     answer;
+    int     last_miss;
+    bit     seen_hit;
+    string  lookup;
+
+    ar_ready_pct    = 100;
+    read_latency_lo = 12;
+    read_latency_hi = 12;
+
+    // A's answer one cycle later each trial until its fill is kept, which
+    // puts the fill in the first cycle after the clear
+    answer        = -1;
+    level2_return = -1;
+    for (int offset = 256; offset < 266 && answer < 0; offset++) begin
+      clear_end_trial(0, offset, 0, outcome, returned, accepted);
+      if (outcome == 1) begin
+        answer        = offset;
+        level2_return = returned;
+      end else if (outcome != 4) begin
+        fail($sformatf("cycle %0d: set-up: level 2 read held to %0d cycles after the INV_CMD write, then %0d walker reads for a next page of its region, expected 1 or 4",
+                       cycle, offset, outcome));
+      end
+    end
+    if (answer <= 256) begin
+      fail($sformatf("cycle %0d: set-up: with the level 2 read held to 256 to 265 cycles after the INV_CMD write, no fill dropped by the clear was followed by one kept",
+                     cycle));
+    end
+
+    // Another page of A's region one cycle later each trial until its
+    // lookup finds A's fill. The last one that misses was looked up in the
+    // clear's last cycle.
+    last_miss = -1;
+    seen_hit  = 1'b0;
+    if (answer > 256) begin
+      for (int offset = 247; offset < 257 && !seen_hit; offset++) begin
+        clear_end_trial(1, answer, offset, outcome, returned, accepted);
+        if (returned != level2_return) begin
+          fail($sformatf("cycle %0d: set-up: level 2 read returned %0d cycles after the INV_CMD write, %0d when the fill was placed",
+                         cycle, returned, level2_return));
+        end
+        if (outcome == 2) begin
+          last_miss = offset;
+        end else if (outcome == 1) begin
+          seen_hit = 1'b1;
+        end else begin
+          fail($sformatf("cycle %0d: set-up: %0d reads of one level 2 entry for two walks", cycle, outcome));
+        end
+      end
+      if (last_miss < 0 || !seen_hit) begin
+        fail($sformatf("cycle %0d: set-up: with pages queued 247 to 256 cycles after the INV_CMD write, no lookup in the clear was followed by one that found the fill",
+                       cycle));
+      end
+    end
+
+    // B accepted in that cycle and one cycle either side
+    if (last_miss >= 0 && seen_hit) begin
+      for (int offset = last_miss - 1; offset <= last_miss + 1; offset++) begin
+        clear_end_trial(2, answer, offset, outcome, returned, accepted);
+        if (returned != level2_return) begin
+          fail($sformatf("cycle %0d: set-up: level 2 read returned %0d cycles after the INV_CMD write, %0d when the fill was placed",
+                         cycle, returned, level2_return));
+        end
+        lookup = offset == last_miss ? "in the clear's last cycle" : offset < last_miss ? "in the clear" : "after the fill";
+        if (outcome != 1) begin
+          fail($sformatf("cycle %0d: walk cache: a fill in the first cycle after a clear and a walk of its set looked up %s (level 2 read returned and second walk accepted %0d and %0d cycles after the INV_CMD write), then %0d walker reads for a next page of the first region, expected 1",
+                         cycle, lookup, returned, accepted, outcome));
         end
       end
     end
