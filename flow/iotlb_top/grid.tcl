@@ -61,7 +61,23 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 
+# ============================================================================
+# Column beside the slices' east pins
+# ============================================================================
+# The gcells just east of the slices carry the top's densest vertical
+# wiring, where the slices' east pins meet the buses that run along them,
+# and an M7 strap there takes 11 of a gcell's 27 vertical tracks. Over the
+# die's height, no M7 strap enters the half pitch east of the slices' edge,
+# so the strap that overhangs the edge goes too, and the M6 straps feed the
+# cells there from the next M7 strap east. The blockage only keeps pdngen
+# out and goes once the grid is built.
+source $::env(FLOW_SCRIPTS)/strip_box.tcl
+set column_width [expr {round(5.4 * $dbu)}]
+set pin_column [odb::dbObstruction_create $block [$tech findLayer M7] \
+  $strip_x1 0 [expr {$strip_x1 + $column_width}] [[$block getDieArea] yMax]]
+
 pdngen
+odb::dbObstruction_destroy $pin_column
 check_power_grid -net VDD
 check_power_grid -net VSS
 
