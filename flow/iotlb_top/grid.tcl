@@ -66,7 +66,7 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 # ============================================================================
 # The gcells just east of the slices carry the top's densest vertical
 # wiring, where the slices' east pins meet the buses that run along them,
-# and an M7 strap there takes 11 of a gcell's 27 vertical tracks. Over the
+# and an M7 strap closes about nine M7 tracks, a whole gcell's. Over the
 # die's height, no M7 strap enters the half pitch east of the slices' edge,
 # so the strap that overhangs the edge goes too, and the M6 straps feed the
 # cells there from the next M7 strap east. The blockage only keeps pdngen
