@@ -757,9 +757,11 @@ first three global routes of the top (runs iotlb_top_groute_1 to _3) leave
 no gcell of the strip overflowing. Just above the crossbars, where their own
 nets add to the buses, the routes use 54% to 71% of the vertical tracks, and
 from 40 um above the bottom of slice 2 the crossings fall to the estimate of
-about 2,400 and below. On the gated-clock netlist (run iotlb_top_groute_4)
-one gcell of the strip beside slice 2's pins, which an M7 supply strap
-crosses, is over by one track, and this stays open.
+about 2,400 and below. The gcells in the 6 um east of the slices' edge
+carry the densest vertical wiring, where the slices' east pins meet the
+buses along them. The top grid leaves its M7 straps out of that column
+(section 9), and the route stage's global route then leaves no gcell of the
+strip over (run iotlb_top_route_7).
 
 7.4 Pins
 --------
@@ -908,7 +910,9 @@ library.
 The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
 on M6. The top grid has M7 straps that land on the slices' M6 pins, and M8
 and M9 meshes fed at bumps on M9 at a 50 um pitch for each rail, about 65
-bumps a rail over the L. Each SRAM is taken at 3 mW.
+bumps a rail over the L. No M7 strap lies in the 5.4 um east of the slices'
+edge, whose gcells carry the strip's densest vertical wiring, so the top's
+cells there are fed by M6 from the next M7 strap east. Each SRAM is taken at 3 mW.
 
 The routed slice draws 53.3 mW with the workload's activity, of which the
 macros take 37.0 mW, the clock 3.6 mW and leakage 0.8 mW (run

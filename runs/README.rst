@@ -79,6 +79,7 @@ iotlb_slice_signoff_9      slice  whole sign-off, PASS  +8.9 (2)   0         +8.
 iotlb_top_signoff_11       top    whole sign-off, PASS  +21.5 (4)  0         +5.3 (4)   25, strip 1   0    8,704
 iotlb_slice_eco_signoff_7  slice  whole sign-off, PASS  +9.0 (2)   0         +8.9 (2)   \-            0    4,114
 iotlb_top_eco_signoff_8    top    whole sign-off, PASS  +20.9 (4)  0         +4.6 (4)   \-            0    8,733
+iotlb_top_route_7          top    routed, trials (19)   +11.0 (8)  0         +5.5 (8)   32, strip 0   0    \-
 =========================  =====  ====================  =========  ========  =========  ============  ===  ================
 
 (1) Before the clock tree and hold repair.
@@ -183,3 +184,8 @@ round that keeps 12 ps more hold at the slices' pins.
 the second closing run's slices; its two top layouts are those of the
 third closing run byte for byte. Its own checks are given in
 ``make_signoff_7.rst``, section 5.2; no cell area was read.
+
+(19) Five grid trials on the walk cache's mend (77eec4c) and release 1.3's
+slices, each routed through the route stage; the figures are the kept
+trial's (commit 60963c0), whose layout the closing run of release 1.4
+rebuilds. No cell area was read.
