@@ -139,7 +139,11 @@ were measured on the RTL.
        being hold buffers on scan hops between clock gate branches; run
        iotlb_top_recovery_1, release 1.2's layout with chains by clock
        gate: no strip gcell over, 39 in the die, held by ``make
-       recovery-targets`` in release 1.2's closing run; closed)
+       recovery-targets`` in release 1.2's closing run; release 1.3's
+       layouts: one gcell over by one track, 25 in the die; run
+       iotlb_top_route_7, no M7 strap in the column east of the slices
+       (C10): no strip gcell over, 32 in the die, held by ``make
+       recovery-targets`` in release 1.4's closing run; closed)
    * - R12
      - A slice holds about 5,100 flip-flops, more than 8 chains of 600 take.
      - moderate
@@ -379,8 +383,8 @@ following table, with their reason and cost.
        into full and half-full sets around invalidations.
    * - C3
      - Each walk slot applies every later write of the walk cache to its
-       set's valid ways; a lookup held off by a clear counts its set as
-       empty (3.2).
+       set's valid ways; a lookup held off by a clear starts from an empty
+       set (3.2).
      - Two walks of one index that looked up before either filled both
        took way 0.
      - ``+test=misses`` checks two walks filling one empty set with their
@@ -429,6 +433,27 @@ following table, with their reason and cost.
      - The slices' views read hold at their pins up to 10.2 ps better than
        flat timing, and the least pin kept 7.4 ps through them once
        routed, so boundary correlation failed at FF.
-     - 269 cells in the base top and 16 hold pads in the ECO's round; the
-       least pin keeps 15.6 ps (ECO 14.2 ps) and boundary correlation
-       passes (record *Closing sign-off 3, release 1.3*).
+     - On release 1.4's layouts no cell in the base top, whose slices'
+       pins already kept the margin, and 735 in the ECO's round (724 hold
+       pads); the least pin keeps 13.6 ps (ECO 22.1 ps) and boundary
+       correlation passes (record *Closing sign-off, release 1.4*).
+   * - C9
+     - A walk cache lookup held off by a clear applies the write of its
+       compare cycle to its empty set view, as every other lookup does
+       (3.2).
+     - A lookup in the clear's last cycle is in its compare stage when the
+       first fill after the clear writes. Its view missed that write, so
+       its walk later filled the same way and dropped the fill's key.
+     - None; the view's forced-empty select goes. ``+test=misses`` places a fill in the first cycle after a clear and
+       a lookup of its set in the clear's last cycle and either side.
+   * - C10
+     - The top grid leaves out the M7 straps in the 5.4 um east of the
+       slices' edge, over the die's height (9).
+     - The strip's gcell over at the route stage's global route lay in that
+       column, where the slices' east pins meet the buses along them, and
+       a strap there closes a gcell's M7 tracks.
+     - Two M7 straps of the top grid, one of each rail. The top's VDD
+       drop rises from 1.75% to 2.11% against its 2.2% share, since the VDD
+       strap overhung the slices' edge and fed their supply pins. No strip
+       gcell over at either global route of the route stage (run
+       iotlb_top_route_7, record *Closing sign-off, release 1.4*).

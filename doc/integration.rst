@@ -17,9 +17,9 @@ bridge: specification* and the ports and registers in *Sunrose IOTLB bridge:
 interface*, cited below as the specification and the interface page.
 
 Every figure below names the run that gave it. The layouts of both
-revisions are those of release 1.3 (base slice ``final.def`` SHA-1
-2aa36d03, base top 6943408c, ECO slice ef097814, ECO top 82e34aa5), built
-and judged by the third closing run, of commit 0648e88. The hand-off and the
+revisions are those of release 1.4 (base slice ``final.def`` SHA-1
+2aa36d03, base top 9e0c32b2, ECO slice ef097814, ECO top fabb5a13), built
+and judged by the closing run of release 1.4, of commit a406744. The hand-off and the
 clock insertion of both revisions were made in the same clean checkout,
 after the sign-off runs. Timing and power through the SRAM
 macros rest on their single-corner views and are estimates.
@@ -103,8 +103,9 @@ Pins                                         Edge                               
 
 Signals use M1 to M7 and the slices M1 to M6. M8 and M9 carry only the
 supply mesh. The spans were read from the base hand-off's abstract of
-release 1.1. The top's pins in release 1.3's routed DEF are those of a
-rebuild of release 1.2, shape for shape, and the ECO keeps every pin.
+release 1.1. The top's pins in release 1.4's routed DEF are those of
+release 1.3 and of a rebuild of release 1.2, shape for shape, and the ECO
+keeps every pin.
 
 4 Clocks
 ========
@@ -137,34 +138,33 @@ The clock's insertion delay from the ``clk`` port to the clock pins of the
 registers of both levels is given in the following table. It was measured
 with both levels' routed netlists and parasitics timed flat in the ``func``
 mode, each boundary net read whole, by ``make clock-insertion`` in a clean
-checkout of commit 0648e88 on its own hand-off (databases: base slice
-``7_route.odb`` SHA-1 fb1e5e57, base top ``6_route.odb`` a6710acd). Each
+checkout of commit a406744 on its own hand-off (databases: base slice
+``7_route.odb`` SHA-1 fb1e5e57, base top ``6_route.odb`` b5ce1194). Each
 pin's delay is the mean of its early and late arrival with the 5% derates,
 and the skew is the spread of those delays within the group.
 
 =================  =====  ======  ======  ========  =========  ========  ==========
 Registers          Clock  Sinks   Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 =================  =====  ======  ======  ========  =========  ========  ==========
-top                clk    12,621  SS      358.3     369.2      380.6     22.3
-slice 0            clk    5,189   SS      354.4     358.5      367.2     12.8
-slice 1            clk    5,189   SS      351.9     356.0      364.7     12.8
-slice 2            clk    5,189   SS      349.5     353.7      362.4     12.8
-slice 3            clk    5,189   SS      356.8     361.0      369.7     12.8
-both levels        clk    33,377  SS      349.5     361.8      380.6     31.0
-top                clk    12,621  FF      213.7     222.7      231.7     18.0
-slice 0            clk    5,189   FF      218.5     221.9      225.8     7.3
-slice 1            clk    5,189   FF      210.6     213.9      217.8     7.3
-slice 2            clk    5,189   FF      217.3     220.7      224.6     7.3
-slice 3            clk    5,189   FF      226.6     230.0      233.9     7.3
-both levels        clk    33,377  FF      210.6     222.0      233.9     23.3
+top                clk    12,621  SS      347.9     361.6      376.2     28.3
+slice 0            clk    5,189   SS      352.0     356.1      364.8     12.8
+slice 1            clk    5,189   SS      363.8     368.0      376.6     12.8
+slice 2            clk    5,189   SS      364.9     369.1      377.7     12.8
+slice 3            clk    5,189   SS      363.2     367.3      376.0     12.8
+both levels        clk    33,377  SS      347.9     363.8      377.7     29.8
+top                clk    12,621  FF      213.3     222.1      233.7     20.4
+slice 0            clk    5,189   FF      223.6     227.0      230.9     7.3
+slice 1            clk    5,189   FF      225.4     228.8      232.7     7.3
+slice 2            clk    5,189   FF      226.9     230.2      234.1     7.3
+slice 3            clk    5,189   FF      233.3     236.6      240.5     7.3
+both levels        clk    33,377  FF      213.3     227.4      240.5     27.2
 =================  =====  ======  ======  ========  =========  ========  ==========
 
 Each slice's own tree spreads its registers by 12.8 ps at SS and 7.3 ps at
 FF, the same in every copy, since the copies share one layout. On average
-the slices' registers are reached 11.9 ps before the top's at SS and 1.1 ps
-before them at FF. Against release 1.2 (mean 393.5 ps and skew 61.2 ps at
-SS over both levels) the mean insertion is 31.7 ps shorter and the skew
-30.2 ps less, with the slice's new layout, whose tree spread 39.0 ps.
+the slices' registers are reached 3.5 ps after the top's at SS and 8.6 ps
+after them at FF; slice 0 is reached about 12 ps before slices 1 to 3 at
+SS.
 
 4.3 Control clock phase
 -----------------------
@@ -176,8 +176,8 @@ the mean delay at the top's ``clk`` registers.
 ======  ================  ==========================  ==========
 Corner  ``ctl_clk`` mean  ``ctl_clk`` min to max      Phase
 ======  ================  ==========================  ==========
-SS      364.9 ps          362.4 to 366.7 ps           -4.3 ps
-FF      220.4 ps          218.3 to 222.1 ps           -2.3 ps
+SS      358.2 ps          355.3 to 359.8 ps           -3.4 ps
+FF      222.3 ps          219.8 to 224.0 ps           +0.2 ps
 ======  ================  ==========================  ==========
 
 The two domains are therefore clocked within a few picoseconds of each
@@ -190,22 +190,22 @@ offset included.
 The ECO revision keeps the clock tree, and its new flip-flops take existing
 leaf nets. Its figures from ``make clock-insertion CLOCK_REVISION=eco`` on
 the ECO hand-off of the same checkout (ECO top ``6_route.odb`` SHA-1
-a9793c60) are given in the following table.
+a27a32bb) are given in the following table.
 
 =================  ===========  ===============  ===============
 Figure             Corner       Base             ECO
 =================  ===========  ===============  ===============
 registers          both         33,377           33,408
-mean insertion     SS           361.8 ps         362.3 ps
-skew, both levels  SS           31.0 ps          43.0 ps
-mean insertion     FF           222.0 ps         222.3 ps
-skew, both levels  FF           23.3 ps          30.1 ps
-phase ``ctl_clk``  SS           -4.3 ps          -4.4 ps
-phase ``ctl_clk``  FF           -2.3 ps          -2.4 ps
+mean insertion     SS           363.8 ps         363.7 ps
+skew, both levels  SS           29.8 ps          30.1 ps
+mean insertion     FF           227.4 ps         227.3 ps
+skew, both levels  FF           27.2 ps          27.1 ps
+phase ``ctl_clk``  SS           -3.4 ps          -3.4 ps
+phase ``ctl_clk``  FF           +0.2 ps          +0.2 ps
 =================  ===========  ===============  ===============
 
-The ECO top's own registers spread by 34.2 ps at SS against 22.3 ps in the
-base: its latest register is reached at 393.0 ps.
+The ECO top's own registers spread by 30.1 ps at SS against 28.3 ps in the
+base: its latest register is reached at 378.0 ps.
 
 5 Resets and link partners
 ==========================
@@ -249,7 +249,7 @@ top's own flip-flops. The kit's scan flip-flop drives only its inverted
 output, so a chain of an odd length inverts. The control clock gate passes ``clk`` while ``scan_en`` is high.
 The reset synchronisers are on no chain. The chain lengths of the base
 layouts are given in the following table, traced by the scan check's chain
-script on the routed DEFs (top DEF 6943408c, slice DEF 2aa36d03). Each of
+script on the routed DEFs (top DEF 9e0c32b2, slice DEF 2aa36d03). Each of
 the top's chains runs through one clock gate's flip-flops before the next
 gate's.
 
@@ -267,32 +267,32 @@ chain 3 of each slice, which then holds 520, and 27 to the top's chains,
 which keep their numbers; each new flip-flop of the top takes a chain that
 passes its own clock gate's flip-flops. The chains that change are given in
 the following table, traced by the ECO's scan check on the ECO layouts (top
-DEF 82e34aa5, slice DEF ef097814) of release 1.3.
+DEF fabb5a13, slice DEF ef097814) of release 1.4.
 
 =====================  ====  ===
 Chain                  Base  ECO
 =====================  ====  ===
 10s+3                  519   520
-40                     534   536
-42 to 45               534   535
+40                     534   537
+41                     534   535
+45                     534   536
 46                     534   555
 =====================  ====  ===
 
 The timing of the shift mode is given in the following table, from the
-sign-off runs of each level in the closing run of release 1.2, with the
-tester's 2,000 ps on ``scan_in`` and ``scan_out`` at the top. Release 1.1's
-table gave the top's reset recovery slack in shift (+790.6 ps) as its setup
-slack; that figure is +821.4 ps now, and setup is given below.
+sign-off runs of each level in the closing run of release 1.4, with the
+tester's 2,000 ps on ``scan_in`` and ``scan_out`` at the top. The top's
+reset recovery slack in shift is +786.9 ps.
 
 =====  =======================  ====================  ==========================
 Level  Setup, SS (5,000 ps)     Hold, FF              Run
 =====  =======================  ====================  ==========================
-top    +2,494.3 ps              +1.7 ps               ``iotlb_top_signoff_8``
-slice  +2,184.0 ps              +7.1 ps               ``iotlb_slice_signoff_6``
+top    +2,492.5 ps              +4.3 ps               ``iotlb_top_signoff_12``
+slice  +2,214.4 ps              +8.9 ps               ``iotlb_slice_signoff_10``
 =====  =======================  ====================  ==========================
 
-The top's hold at FF in shift is the walk cache's address input, the same
-path as in ``func``.
+The top's hold at FF in shift is the walk cache's write data input, the
+same path as in ``func``.
 
 7 Port budgets
 ==============
@@ -331,18 +331,20 @@ table, at the 0.7 V typical supply, with the workload's activity.
 ==========================  =============================  =========  ====================================
 Figure                      Value                          Limit      Run
 ==========================  =============================  =========  ====================================
-slice power                 53.2 mW                                   ``iotlb_slice_signoff_6``
-slice drop, M6 pins to      0.61%                          0.8%       ``iotlb_slice_signoff_6``
+slice power                 53.4 mW                                   ``iotlb_slice_signoff_10``
+slice drop, M6 pins to      0.68% VDD, 0.51% VSS           0.8%       ``iotlb_slice_signoff_10``
 cells
-bridge power                256.9 mW, each slice at                   ``iotlb_top_signoff_8``
-                            53.2 mW
-top drop, bumps to slice    1.72% VDD, 1.91% VSS           2.2%       ``iotlb_top_signoff_8``
+bridge power                257.3 mW, each slice at                   ``iotlb_top_signoff_12``
+                            53.4 mW
+top drop, bumps to slice    2.11% VDD, 1.91% VSS           2.2%       ``iotlb_top_signoff_12``
 pins
-both levels                 2.52%                          3%         ``make ir-split``, closing run
+both levels                 2.79%                          3%         ``make ir-split``, closing run
 ==========================  =============================  =========  ====================================
 
-The bridge draws about 370 mA from each rail. The top's worst spots are the
-link input buffers by the notch on VDD and slice 0's pins on VSS. The drop
+The bridge draws about 370 mA from each rail. The top's worst spots are
+slice 3's supply on VDD and slice 0's on VSS. The top grid has no M7 strap
+in the 5.4 um east of the slices' edge, which leaves the VDD drop 0.09
+points under its share. The drop
 rests on the workload's activity, the walk cache's single view at 3 mW a
 macro and one power figure for each slice, so it is an estimate. The chip's supply up to the bumps is budgeted apart from the
 3%.
@@ -423,22 +425,23 @@ The flip-flop counts are those of the synthesis of each revision
 10 Open entries
 ===============
 
-Both levels of both revisions sign off (run record *Closing sign-off 3,
-release 1.3*): the ECO slice keeps setup +9.0 ps, hold +8.9 ps, 52.5 mW and
-0.68%, and the ECO top setup +20.9 ps, hold +4.6 ps, 251.3 mW, 1.60% VDD
-and 1.88% VSS. Both tops' hold at FF is on ``ptw_rvalid``, and at SS on a
-link input (``lnk2_rx_flit[153]``). The project's flat timing of both
-levels, with each boundary net read whole, gives hold +4.6 ps at FF and
-+5.1 ps at SS and setup +30.5 ps in the base, and hold +5.0 and +5.2 ps and
-setup +8.1 ps in the ECO. Through the slices' timing views the top reads up
-to 10.2 ps more hold slack at FF than flat timing (slice 2's
-``cmd_vpn[32]``) and up to 11.0 ps more setup slack at SS (slice 2's
-``fab_rsp_flit[80]``), each pin read by its worst path; the least pin keeps
-15.6 ps of hold (ECO 14.2 ps) and 14.6 ps of setup (ECO 14.4 ps) through
-them. The views carry the constraints' derates; what they hide lies in the
-boundary nets, since a view lumps the slice's wire behind a pin into the
-pin's capacitance, which slows the driver on the other level in a reading
-through the views. A chip-level run that uses the views should keep at least
-10.2 ps of hold and 11.0 ps of setup at the slices' pins, as the top does. The
+Both levels of both revisions sign off (run record *Closing sign-off,
+release 1.4*): the ECO slice keeps setup +9.0 ps, hold +8.9 ps, 52.5 mW and
+0.68%, and the ECO top setup +17.9 ps, hold +7.7 ps, 251.2 mW, 2.07% VDD
+and 1.88% VSS. Both tops' hold at FF is on the walk cache's write data,
+and at SS on a link input (``lnk2_rx_flit[54]`` base, ``lnk3_rx_flit[77]``
+ECO). The project's flat timing of both levels, with each boundary net read
+whole, gives hold +5.6 ps at FF and +10.4 ps at SS and setup +15.1 ps in the
+base, and hold +8.1 and +20.4 ps and setup +13.8 ps in the ECO. Through the
+slices' timing views the top reads up to 7.5 ps more hold slack at FF than
+flat timing (slice 3's ``cmd_vpn[18]``) and up to 2.6 ps more setup slack
+at SS (slice 0's ``scan_in[9]`` in the ECO), each pin read by its worst
+path; the least pin keeps 13.6 ps of hold (ECO 22.1 ps) and 10.0 ps of
+setup (ECO 11.1 ps) through them. The views carry the constraints' derates;
+what they hide lies in the boundary nets, since a view lumps the slice's
+wire behind a pin into the pin's capacitance, which slows the driver on the
+other level in a reading through the views. A chip-level run that uses the
+views should keep at least 7.5 ps of hold and 2.6 ps of setup at the
+slices' pins, as the top does. The
 throughput with a link disabled under a uniform hash was not measured; the
 testbench measures the folded pair alone (50 hits per 100 cycles on each port of the pair).

@@ -16,7 +16,9 @@ keeps no tags. The releases are given in the following table.
 =======  ==================  ==================  =====================================
 Release  Figures from        Documents end at    Verdict
 =======  ==================  ==================  =====================================
-1.3      0648e88             this note           SIGNOFF PASS at every level; one
+1.4      a406744             this note           SIGNOFF PASS at every level; every own
+                                                 check passes
+1.3      0648e88             34e18db             SIGNOFF PASS at every level; one
                                                  own check fails (strip target)
 1.2      af354e8, default    5fc4fe5             SIGNOFF PASS at every level; every own
          since 7396923                           check passes
@@ -26,7 +28,118 @@ Release  Figures from        Documents end at    Verdict
                                                  timing failed (hold -7.1 ps)
 =======  ==================  ==================  =====================================
 
-2 Release 1.3
+2 Release 1.4
+=============
+
+Release 1.4 mends the walk cache's view of a lookup taken in the last cycle
+of a clear, in both revisions of the top, and lays out the top of both
+revisions anew on a grid that leaves the M7 straps out of the column east
+of the slices. Its figures come from one clean checkout of a406744 (run
+record *Closing sign-off, release 1.4*). The slices are unchanged: base
+slice ``final.def`` SHA-1 2aa36d03 and ECO slice ef097814, as in release
+1.3. The tops are new: base top 9e0c32b2 and ECO top fabb5a13.
+
+2.1 Changes against 1.3
+-----------------------
+
+The changes are given in the following table. The walk cache change has a
+test of the testbench that fails on the RTL of release 1.3 in both
+revisions (*Sunrose IOTLB bridge: testbench*, section 4).
+
+==============================  ==============================================================
+Change                          Effect
+==============================  ==============================================================
+walk cache set view             a lookup held off by a clear applies the write of its compare
+                                cycle to its empty view, so a lookup in the clear's last
+                                cycle no longer fills the way that the first fill after the
+                                clear took (design review C9)
+top grid                        no M7 strap in the 5.4 um east of the slices' edge, over the
+                                die's height; the strip has no gcell over at the route
+                                stage's global route (design review C10, R11)
+==============================  ==============================================================
+
+2.2 Before and after
+--------------------
+
+The figures are given in the following table, from the closing runs of the
+two releases. The slices' figures are unchanged.
+
+=========================================  ================  ================
+Figure                                     Release 1.3       Release 1.4
+=========================================  ================  ================
+top setup, hold slack at sign-off          +21.5, +5.3 ps    +16.8, +4.3 ps
+top hold buffers (at most 6,700)           5,394             4,731
+strip gcells over at global route (die)    1 (25)            0 (32)
+top standard-cell area                     8,703.8 um2       8,656.2 um2
+power on the workload, TT                  257.5 mW          257.3 mW
+static drop, VDD and VSS                   1.75%, 1.91%      2.11%, 1.91%
+ECO top setup, hold slack at sign-off      +20.9, +4.6 ps    +17.9, +7.7 ps
+ECO top cell area, power                   8,733.1 um2,      8,741.4 um2,
+                                           251.3 mW          251.2 mW
+ECO top patch: added, removed, moved       295, 72, 0        1,010, 3, 0
+                                           (3 sized)         (18 sized)
+=========================================  ================  ================
+
+The top's drop on VDD rose by 0.36 points, to 0.09 points under its 2.2%
+share: the M7 strap that the grid no longer places overhung the slices'
+east edge and fed their M6 supply pins, and each slice's supply reads
+about 6 mV lower. VSS, whose strap in the column lay outside the slices,
+is unchanged. The base top's routed hold round at the slices' pins added
+no cell: the slices' pins already kept 2.1 ps of hold above the round's
+12 ps, and the router undid both of its rounds as gaining less than they
+cost. The ECO top's round kept 724 hold pads and 11 slew buffers, the
+pads on ends that meet hold too narrowly by the router's own rule for
+coupling and variation.
+
+2.3 Verdicts
+------------
+
+The verdict of each level's whole sign-off run in the closing run is given
+in the following table.
+
+========  =====  ==============================  ========  =======================
+Revision  Level  Run                             Commit    Verdict
+========  =====  ==============================  ========  =======================
+base      slice  ``iotlb_slice_signoff_10``      a406744   SIGNOFF PASS, 28 passed
+base      top    ``iotlb_top_signoff_12``        a406744   SIGNOFF PASS, 29 passed
+eco       slice  ``iotlb_slice_eco_signoff_8``   a406744   SIGNOFF PASS, 29 passed
+eco       top    ``iotlb_top_eco_signoff_9``     a406744   SIGNOFF PASS, 30 passed
+========  =====  ==============================  ========  =======================
+
+Own checks on the same layouts: flat timing of both revisions (base +15.1
+ps setup, +5.6 ps hold at FF and +10.4 ps at SS; ECO +13.8, +8.1 and +20.4
+ps), boundary correlation of both revisions (all eight tables; the least hold slack through the views at a slice pin 13.6 ps base and 22.1 ps ECO, against at most 7.5 ps that the views hide), scan shift through
+every chain of both revisions, floorplan and scan targets, four-state
+check, IR split, the ECO layout checks and every bad input pass, as do the
+recovery targets (4,731 hold buffers, no strip gcell over).
+
+2.4 Open items
+--------------
+
+The items that stay open in release 1.4 are given in the following table.
+``signoff/pending`` is empty.
+
+======================  ====================================================================
+Item                    Reason
+======================  ====================================================================
+top drop on VDD         2.11% against the 2.2% share, 0.09 points of margin, since the
+                        column east of the slices has no M7 strap
+hold buffers            the slice's 1,971 not sorted by group; the link inputs remain the
+                        top's largest group
+AXI4-Lite acceptance    up to the second control edge after a core reset's assertion,
+                        since the ready flags see the reset through a register
+mutant survivors        base top 6 (an order of walk results that the interface leaves
+                        free), 22 (needs over a million hits of one slice) and control 97
+                        (equivalent at the ports); the ECO top leaves the same three
+testbench limits        victim counter and bit judged by their advance only; the walk
+                        cache compare stage's race seen at one offset of the sweep; a
+                        lookup in a clear's second-to-last cycle not told from one in its
+                        last at the ports
+duplicated RTL          four copies of the set-view update; assertion arming repeated in
+                        the slice
+======================  ====================================================================
+
+3 Release 1.3
 =============
 
 Release 1.3 mends six defects found after release 1.2, in the RTL of both
@@ -40,7 +153,7 @@ verdict; the second, of dd911d4 (run record *Closing sign-off 2, release
 1.3*), signed off every level on the same slices and on tops without the
 routed hold round, where boundary correlation failed on hold.
 
-2.1 Changes against 1.2
+3.1 Changes against 1.2
 -----------------------
 
 The changes are given in the following table. Each functional change has a
@@ -86,7 +199,7 @@ testbench                       each test sequence in a process of its own, so t
 continuous integration          the six sign-off runs side by side; about 25 minutes
 ==============================  ==============================================================
 
-2.2 Before and after
+3.2 Before and after
 --------------------
 
 The figures are given in the following table, from the closing runs of the
@@ -112,7 +225,7 @@ ECO top patch: added, removed, moved       268, 20, 0        295, 72, 0
 ECO slice patch: added, removed, moved     48, 12, 0         65, 15, 0
 =========================================  ================  ================
 
-2.3 Verdicts
+3.3 Verdicts
 ------------
 
 The verdict of each level's whole sign-off run in the third closing run
@@ -138,7 +251,7 @@ on leaf nets and chains) and every bad input pass, as do 5,394 hold buffers
 against the recovery target. The strip's recovery target is missed by one
 gcell, over by one track.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The items that stay open in release 1.3 are given in the following table.
@@ -165,7 +278,7 @@ duplicated RTL          four copies of the set-view update; assertion arming rep
                         the slice
 ======================  ====================================================================
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 recovers the top's hold buffers, area and power at their
@@ -179,7 +292,7 @@ as they are, and the slices' layouts too (base slice ``final.def`` SHA-1
 8086145a, ECO slice 706a703b); the tops' are f2bfb51a (base) and d93b1d45
 (ECO).
 
-3.1 Changes against 1.1
+4.1 Changes against 1.1
 -----------------------
 
 The changes are given in the following table.
@@ -203,7 +316,7 @@ boundary correlation reading    each slice pin is read by the worst path through
                                 largest hidden amount is exact. The margin is unchanged
 ==============================  ==============================================================
 
-3.2 Before and after
+4.2 Before and after
 --------------------
 
 The figures of the top are given in the following table, from the closing
@@ -230,7 +343,7 @@ ECO top cell area, power                   9,307.4 um2,      8,660.3 um2,
 ECO top patch: added, removed, moved       270, 20, 0        268, 20, 0
 =========================================  ================  ================
 
-3.3 Verdicts
+4.3 Verdicts
 ------------
 
 The verdict of each level's whole sign-off run in the clean checkout of
@@ -255,7 +368,7 @@ the clean checkout of 7396923 on the same layouts (*Sunrose IOTLB bridge:
 integration*). The four release runs ran in that checkout, the two tops
 side by side alone, and each gave SIGNOFF PASS.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The items that stay open in release 1.2 are given in the following table.
@@ -274,10 +387,10 @@ control mutants         ECO slice mutant 106 survives; the tops' four control su
 assertion arming        the slice repeats one arming block in four modules
 ======================  ====================================================================
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Changes against 1.0
+5.1 Changes against 1.0
 -----------------------
 
 Release 1.1 keeps every layout of release 1.0 (base slice ``final.def``
@@ -304,7 +417,7 @@ top ECO frozen layers           the command holds M8, V7, M9 and V8 to the base;
 clock insertion                 reads the hand-off's parasitics whole; figures unchanged
 ==============================  ==============================================================
 
-4.2 Verdicts
+5.2 Verdicts
 ------------
 
 The verdict of each level's whole sign-off run in the clean checkout of
@@ -329,7 +442,7 @@ Makefile's command lines. The tops' release runs were then stopped by hand
 after their first eight and ten checks had passed, so that the closing runs
 could end within the session.
 
-4.3 Open items
+5.3 Open items
 --------------
 
 The items that stay open in release 1.1 are given in the following table.
@@ -346,7 +459,7 @@ control mutants         ECO slice mutant 106 survives; the tops' four control su
 assertion arming        the slice repeats one arming block in four modules
 ======================  ====================================================================
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 delivers the bridge top ``iotlb_top`` with its four slice
@@ -354,7 +467,7 @@ partitions ``iotlb_slice`` in two revisions, built from commit 0a8dda5 and
 judged by the closing ``make signoff`` from a clean checkout of that
 commit. Its documents and records end at commit 6d37b6d.
 
-5.1 Revisions
+6.1 Revisions
 -------------
 
 The base revision is the RTL of the freeze (commit 1552e72). The eco
@@ -382,7 +495,7 @@ one flip-flop and one buffer, removes 12 cells and moves none; the top's adds
 the base top reads a hold miss of 7.1 ps at the fast corner on one
 slice-to-top path, which the slice's timing view hides; it is listed below.
 
-5.2 Hand-off views
+6.2 Hand-off views
 ------------------
 
 ``make handoff`` builds the views of each level of each revision into
@@ -410,7 +523,7 @@ revisions and both levels, and ``make handoff-check-bad`` failed each planted
 fault. *Sunrose IOTLB bridge: integration* gives the chip team the clocks,
 resets, scan, supply, pins and the link-disable rules.
 
-5.3 Open items
+6.3 Open items
 --------------
 
 The items that stay open in this release are given in the following table,

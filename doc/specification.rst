@@ -611,7 +611,7 @@ repair round on the extracted wires in which the slices' clock pins carry
 12 ps more hold uncertainty than the constraints
 (``TOP_ROUTE_SLICE_HOLD_EXTRA``), so that each slice pin keeps more hold
 through the slices' timing views than the views read above flat timing
-(10.2 ps in release 1.3). It pads only ends below that margin and leaves
+(7.5 ps in release 1.4). It pads only ends below that margin and leaves
 the clock tree and setup as they are.
 
 6 Memories and size
@@ -1060,15 +1060,17 @@ bits arrive late, so the fold is written as a choice by the later bit
 between two values that the earlier bit and the register give, and the hash
 and both values are kept as nets of their own: the layout patch then adds
 the fold behind the base's hash, and the later bit passes one gate. A
-synthesis of the patched top (``make synth-eco-top``) counts 35,931 cells
-against the base's 36,271 and 12,827 flip-flops against 12,800, with 11.9
-um2 less cell area; the difference is spread over the top's logic, which
+synthesis of the patched top (``make synth-eco-top``) counts 36,476 cells
+against the base's 35,711 and 12,827 flip-flops against 12,800, with 52.4
+um2 more cell area; the difference is spread over the top's logic, which
 synthesis builds anew around the kept nets. The layout keeps the base's
-logic, adds 279 cells, the 27 flip-flops and 17 buffers of the repair among
-them, and removes 72 that the patch leaves without loads. A repair round on
-the routed wires then sizes 25 cells and adds 99 (16 buffers for slew and
-load limits, 83 hold pads), which takes the fold's setup at the slow corner
-from -4.4 ps to +9.7 ps in flat timing (closing run of release 1.3). The base reserves the register's address, reads it as 0, and
+logic, adds 275 cells, the 27 flip-flops and 35 buffers of the repair among
+them, and removes 3 that the patch leaves without loads. A repair round on
+the routed wires then sizes 18 of the base's cells and adds 735 (11 buffers
+for slew and load limits, 724 hold pads on ends that meet hold too narrowly
+by the router's rule for coupling and variation), and flat timing of the
+ECO revision reads +13.8 ps of setup at the slow corner (closing run of
+release 1.4). The base reserves the register's address, reads it as 0, and
 leaves free rows beside the hash and the register file.
 
 11 Protocol models

@@ -80,6 +80,10 @@ iotlb_top_signoff_11       top    whole sign-off, PASS  +21.5 (4)  0         +5.
 iotlb_slice_eco_signoff_7  slice  whole sign-off, PASS  +9.0 (2)   0         +8.9 (2)   \-            0    4,114
 iotlb_top_eco_signoff_8    top    whole sign-off, PASS  +20.9 (4)  0         +4.6 (4)   \-            0    8,733
 iotlb_top_route_7          top    routed, trials (19)   +11.0 (8)  0         +5.5 (8)   32, strip 0   0    \-
+iotlb_slice_signoff_10     slice  whole sign-off, PASS  +8.9 (2)   0         +8.9 (2)   \-            0    4,109
+iotlb_top_signoff_12       top    whole sign-off, PASS  +16.8 (4)  0         +4.3 (4)   32, strip 0   0    8,656
+iotlb_slice_eco_signoff_8  slice  whole sign-off, PASS  +9.0 (2)   0         +8.9 (2)   \-            0    4,114
+iotlb_top_eco_signoff_9    top    whole sign-off, PASS  +17.9 (4)  0         +7.7 (4)   \-            0    8,741
 =========================  =====  ====================  =========  ========  =========  ============  ===  ================
 
 (1) Before the clock tree and hold repair.
@@ -189,3 +193,9 @@ third closing run byte for byte. Its own checks are given in
 slices, each routed through the route stage; the figures are the kept
 trial's (commit 60963c0), whose layout the closing run of release 1.4
 rebuilds. No cell area was read.
+
+The four rows ``iotlb_slice_signoff_10`` to ``iotlb_top_eco_signoff_9`` are
+the closing run of release 1.4, in one clean checkout of a406744, recorded
+in ``make_signoff_8.rst``: the slices' layouts of release 1.3 and tops on
+the walk cache's mend and the grid without M7 straps in the column east of
+the slices.

@@ -153,3 +153,23 @@ tables failing                  tables     (*Closing sign-off 2*); a routed roun
                                            top's route stage and the ECO (*Closing
                                            sign-off 3*)
 ==============================  =========  ==============================================  =========
+
+8 Release 1.4
+=============
+
+The classes that moved between the closing layouts of release 1.3 and
+those of release 1.4 (records ``iotlb_top_route_7`` and *Closing sign-off,
+release 1.4*) are given in the following table.
+
+==============================  =========  ==============================================  =========
+Class                           Start      Fix                                             End
+==============================  =========  ==============================================  =========
+walk cache keys lost after a    1 case     a lookup held off by a clear applies the write  0
+clear                                      of its compare cycle (C9)
+strip gcells over at global     1          no M7 strap in the column east of the slices    0
+route                                      (C10, ``iotlb_top_route_7``)
+top drop on VDD                 1.75%      none; the grid's column costs the slices'       2.11%
+                                           supply about 6 mV (limit 2.2%)
+top hold buffers                5,394      none aimed at it; the base's routed round at    4,731
+                                           the slices' pins kept no cell
+==============================  =========  ==============================================  =========
