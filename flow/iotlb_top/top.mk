@@ -87,7 +87,7 @@ TOP_ENV = $(TOP_RECOVERY_ENV) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=iotlb_top
 # ============================================================================
 TOP_INPUTS_1_floorplan := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl \
                           $(TOP_FLOW)/scan_swap.tcl $(TOP_NETLIST) $(TOP_SLICE_LEF)
-TOP_INPUTS_2_grid      := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/grid.tcl $(TOP_BUILD)/1_floorplan.odb
+TOP_INPUTS_2_grid      := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/grid.tcl $(TOP_FLOW)/strip_box.tcl $(TOP_BUILD)/1_floorplan.odb
 TOP_INPUTS_3_place     := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl \
                           $(TOP_FLOW)/timing.tcl $(TOP_SDC) $(wildcard $(TOP_SLICE_LIB)) \
                           $(TOP_BUILD)/2_grid.odb
