@@ -168,5 +168,6 @@ top reaches slices 1 to 3 about 12 ps later at SS than slice 0 (means
 356.1 to 369.1 ps), against 353.7 to 361.0 ps in release 1.3.
 
 ``.ci/run`` passed with an empty home folder in a clean checkout of
-60963c0, whose build equals a406744's, in 1,292 s (all six sign-off runs
-and the flow checks PASS).
+60963c0 in 1,292 s, and again in one of b349f24, which adds the records
+and the grid stage's input list, in 1,304 s (all six sign-off runs and the
+flow checks PASS both times).
