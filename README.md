@@ -30,7 +30,8 @@ fill after the clear (design review C9), in both revisions of the top. The
 top of both revisions was laid out anew on a grid that leaves the M7
 straps out of the column east of the slices (C10), which meets the strip
 target that release 1.3 missed. The slices are those of release 1.3. The
-commits after a406744 change documents and records. The release note is
+commits after a406744 change documents and records, and the grid stage's
+list of inputs (b349f24), which rebuilds the same layout. The release note is
 `doc/release_notes.rst`; the repository keeps no tags.
 
 ## Targets and results
